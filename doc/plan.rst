@@ -306,7 +306,12 @@ Inbound path
 
 ``qde_link_rx`` checks each received beat and writes it in order into the
 inbound staging with its row data (queue, sof, eof, byte count, abort). It
-returns one credit per freed row. ``qde_in_drain`` reads the rows, asks the
+returns one credit per freed row. A row is committed at the same link edge
+that writes it. This is safe because the drain sees the commit pointer only
+through its two-flop synchronizer, by which time the row has been stable for
+more than the 1 ns bound on the crossing. The drain compares the synchronized
+pointer with its own read pointer in Gray code, so no decode stage follows the
+synchronizer. ``qde_in_drain`` reads the rows, asks the
 scheduler for an entry at each frame start and whenever the open entry is
 full, rotates the bytes to the entry's buffer address, generates check bits
 and sends write beats with enables. A frame for a queue without a posted entry
@@ -445,7 +450,7 @@ channel, 32 GB/s.
      - about 13.7 ns of 16
      - see below
    * - inbound transit
-     - about 13.1 ns of 16
+     - about 14.8 ns of 16
      - see below
 
 A staging row is reserved when its read is issued and freed when the link side
@@ -481,14 +486,18 @@ limit at about 99% at 159 ns.
 
    * - Stage
      - Time
-   * - port flop, check, staging write, commit pointer
-     - 4 link cycles, 5.12 ns
-   * - commit pointer synchronizer
-     - 2 to 3 core cycles, up to 3.0 ns
-   * - read, rotate, check bits, port flop, departure
-     - 5 core cycles, 5.0 ns
+   * - port flop, check, staging write and commit
+     - 3 link cycles, 3.84 ns
+   * - commit pointer synchronizer, compared in Gray code
+     - 1 to 2 core cycles, up to 2.0 ns
+   * - read issue and row read
+     - 2 core cycles, 2.0 ns
+   * - entry take at a frame start (request flop and three-cycle answer)
+     - 4 core cycles, 4.0 ns
+   * - rotate, check bits, port flop, departure
+     - 3 core cycles, 3.0 ns
    * - total
-     - about 13.1 ns (estimate)
+     - about 14.8 ns (estimate)
 
 Cases below full rate
 ~~~~~~~~~~~~~~~~~~~~~

@@ -725,27 +725,28 @@ module qde (
   qde_staging #(
     .META_WIDTH (1)
   ) u_out_stage (
-    .wclk          (core_clk),
-    .wrst_n        (cross_core_rst_n),
-    .wr_en         (out_wr_en),
-    .wr_row        (out_wr_row),
-    .wr_data       (out_wr_data),
-    .wr_mask       (out_wr_mask),
-    .wr_poison     (out_wr_poison),
-    .wr_meta_en    (1'b0),
-    .wr_meta_row   (7'd0),
-    .wr_meta       (1'b0),
-    .wr_commit     (out_wr_commit),
-    .wr_read_ptr   (out_stage_read_ptr),
-    .rclk          (link_clk),
-    .rrst_n        (cross_link_rst_n),
-    .rd_en         (out_rd_en),
-    .rd_row        (out_rd_row),
-    .rd_data       (out_rd_data),
-    .rd_poison     (out_rd_poison),
-    .rd_meta       (),
-    .rd_release    (out_rd_release),
-    .rd_commit_ptr (out_rd_commit_ptr)
+    .wclk           (core_clk),
+    .wrst_n         (cross_core_rst_n),
+    .wr_en          (out_wr_en),
+    .wr_row         (out_wr_row),
+    .wr_data        (out_wr_data),
+    .wr_mask        (out_wr_mask),
+    .wr_poison      (out_wr_poison),
+    .wr_meta_en     (1'b0),
+    .wr_meta_row    (7'd0),
+    .wr_meta        (1'b0),
+    .wr_commit      (out_wr_commit),
+    .wr_read_ptr    (out_stage_read_ptr),
+    .rclk           (link_clk),
+    .rrst_n         (cross_link_rst_n),
+    .rd_en          (out_rd_en),
+    .rd_row         (out_rd_row),
+    .rd_data        (out_rd_data),
+    .rd_poison      (out_rd_poison),
+    .rd_meta        (),
+    .rd_release     (out_rd_release),
+    .rd_commit_ptr  (out_rd_commit_ptr),
+    .rd_commit_gray ()
   );
 
   // Outbound records across the crossing
@@ -866,32 +867,33 @@ module qde (
   logic [3:0] in_rd_poison;
   logic [13:0] in_rd_meta;
   logic in_rd_release;
-  logic [7:0] in_rd_commit_ptr;
+  logic [7:0] in_rd_commit_gray;
 
   qde_staging #(
     .META_WIDTH (14)
   ) u_in_stage (
-    .wclk          (link_clk),
-    .wrst_n        (cross_link_rst_n),
-    .wr_en         (in_wr_en),
-    .wr_row        (in_wr_row),
-    .wr_data       (in_wr_data),
-    .wr_mask       (in_wr_mask),
-    .wr_poison     (in_wr_poison),
-    .wr_meta_en    (in_wr_meta_en),
-    .wr_meta_row   (in_wr_meta_row),
-    .wr_meta       (in_wr_meta),
-    .wr_commit     (in_wr_commit),
-    .wr_read_ptr   (in_wr_read_ptr),
-    .rclk          (core_clk),
-    .rrst_n        (cross_core_rst_n),
-    .rd_en         (in_rd_en),
-    .rd_row        (in_rd_row),
-    .rd_data       (in_rd_data),
-    .rd_poison     (in_rd_poison),
-    .rd_meta       (in_rd_meta),
-    .rd_release    (in_rd_release),
-    .rd_commit_ptr (in_rd_commit_ptr)
+    .wclk           (link_clk),
+    .wrst_n         (cross_link_rst_n),
+    .wr_en          (in_wr_en),
+    .wr_row         (in_wr_row),
+    .wr_data        (in_wr_data),
+    .wr_mask        (in_wr_mask),
+    .wr_poison      (in_wr_poison),
+    .wr_meta_en     (in_wr_meta_en),
+    .wr_meta_row    (in_wr_meta_row),
+    .wr_meta        (in_wr_meta),
+    .wr_commit      (in_wr_commit),
+    .wr_read_ptr    (in_wr_read_ptr),
+    .rclk           (core_clk),
+    .rrst_n         (cross_core_rst_n),
+    .rd_en          (in_rd_en),
+    .rd_row         (in_rd_row),
+    .rd_data        (in_rd_data),
+    .rd_poison      (in_rd_poison),
+    .rd_meta        (in_rd_meta),
+    .rd_release     (in_rd_release),
+    .rd_commit_ptr  (),
+    .rd_commit_gray (in_rd_commit_gray)
   );
 
   // Inbound drain
@@ -915,7 +917,7 @@ module qde (
     .rd_poison      (in_rd_poison),
     .rd_meta        (in_rd_meta),
     .rd_release     (in_rd_release),
-    .rd_commit_ptr  (in_rd_commit_ptr),
+    .rd_commit_gray (in_rd_commit_gray),
     .take_valid     (take_valid),
     .take_ready     (take_ready),
     .take_queue     (take_queue),

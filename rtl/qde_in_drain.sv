@@ -10,7 +10,7 @@ module qde_in_drain (
   input  logic [3:0]   rd_poison,
   input  logic [13:0]  rd_meta,
   output logic         rd_release,
-  input  logic [7:0]   rd_commit_ptr,
+  input  logic [7:0]   rd_commit_gray,
   output logic         take_valid,
   input  logic         take_ready,
   output logic [5:0]   take_queue,
@@ -77,6 +77,16 @@ module qde_in_drain (
     return bytes;
   endfunction
 
+  // Convert a Gray pointer to binary
+  function automatic logic [7:0] from_gray(input logic [7:0] gray);
+    logic [7:0] binary;
+    binary[7] = gray[7];
+    for (int i = 6; i >= 0; i--) begin
+      binary[i] = binary[i + 1] ^ gray[i];
+    end
+    return binary;
+  endfunction
+
   // Rotate byte lanes up by shift
   function automatic logic [255:0] rotate_row(input logic [255:0] row, input logic [4:0] shift);
     logic [255:0] stage;
@@ -122,7 +132,11 @@ module qde_in_drain (
 
   // Row reads and row slots
   logic [7:0]   read_ptr;
+  logic [7:0]   read_gray;
+  logic [7:0]   read_ptr_next;
+  logic         rows_waiting;
   logic         returning;
+  logic [7:0]   commit_ptr;
   logic [7:0]   rows_ready;
   logic [2:0]   slot_write;
   logic [2:0]   slot_scan;
@@ -287,27 +301,33 @@ module qde_in_drain (
   logic [63:14] next_high;
 
   // Issue row reads
-  assign rows_ready = rd_commit_ptr - read_ptr;
+  // Rows wait while the synchronized commit pointer differs from the read pointer. Both are compared in
+  // Gray code, so the commit pointer is used straight from its synchronizer without a decode stage.
+  assign rows_waiting = rd_commit_gray != read_gray;
   assign slot_count = slot_write - slot_head;
   assign slot_claimed = {1'b0, slot_count} + {3'd0, rd_en} + {3'd0, returning};
-  assign issue = !link_flush && rows_ready != 8'd0 && slot_claimed < 4'd4;
+  assign issue = !link_flush && rows_waiting && slot_claimed < 4'd4;
+  assign read_ptr_next = read_ptr + 8'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_en <= 1'b0;
       rd_row <= 7'd0;
       read_ptr <= 8'd0;
+      read_gray <= 8'd0;
       returning <= 1'b0;
     end else if (link_flush) begin
       rd_en <= 1'b0;
       read_ptr <= 8'd0;
+      read_gray <= 8'd0;
       returning <= 1'b0;
     end else begin
       rd_en <= issue;
       returning <= rd_en;
       if (issue) begin
         rd_row <= read_ptr[6:0];
-        read_ptr <= read_ptr + 8'd1;
+        read_ptr <= read_ptr_next;
+        read_gray <= read_ptr_next ^ (read_ptr_next >> 1);
       end
     end
   end
@@ -768,7 +788,7 @@ module qde_in_drain (
   // Look for a row on its way
   // At the link rate a row's pointer is seen before the previous row leaves the placement, so an empty
   // pipeline means that the link has paused.
-  assign row_in_sight = rows_ready != 8'd0 || rd_en || returning || slot_count != 3'd0;
+  assign row_in_sight = rows_waiting || rd_en || returning || slot_count != 3'd0;
 
   // Merge with the held bytes
   // A closing item carries no bytes, so its lane masks are ignored.
@@ -950,6 +970,9 @@ module qde_in_drain (
   end
 
   // Check the pipeline invariants
+  assign commit_ptr = from_gray(rd_commit_gray);
+  assign rows_ready = commit_ptr - read_ptr;
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(take_done || take_none) || take_wait || (take_valid && take_ready))

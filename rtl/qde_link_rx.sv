@@ -107,7 +107,7 @@ module qde_link_rx (
     end else begin
       wr_en <= {4{keep}};
       wr_meta_en <= keep;
-      wr_commit <= wr_meta_en;
+      wr_commit <= keep;
       if (keep) begin
         alloc_ptr <= alloc_ptr + 8'd1;
       end

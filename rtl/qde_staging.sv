@@ -24,7 +24,8 @@ module qde_staging #(
   output logic [3:0]            rd_poison,
   output logic [META_WIDTH-1:0] rd_meta,
   input  logic                  rd_release,
-  output logic [7:0]            rd_commit_ptr
+  output logic [7:0]            rd_commit_ptr,
+  output logic [7:0]            rd_commit_gray
 );
 
   // Convert between binary and Gray code
@@ -155,6 +156,8 @@ module qde_staging #(
     .async_in (commit_gray),
     .sync_out (commit_gray_at_reader)
   );
+
+  assign rd_commit_gray = commit_gray_at_reader;
 
   always_ff @(posedge rclk) begin
     if (!rrst_n) begin

@@ -96,6 +96,7 @@ module qde_in_drain_tb;
   logic [13:0]      rd_meta;
   logic             rd_release;
   logic [7:0]       rd_commit_ptr;
+  logic [7:0]       rd_commit_gray;
 
   // Core side units
   logic             take_valid;
@@ -154,27 +155,28 @@ module qde_in_drain_tb;
   );
 
   qde_staging #(.META_WIDTH(14)) u_stage (
-    .wclk          (link_clk),
-    .wrst_n        (link_cross_rst_n),
-    .wr_en         (wr_en),
-    .wr_row        (wr_row),
-    .wr_data       (wr_data),
-    .wr_mask       (wr_mask),
-    .wr_poison     (wr_poison),
-    .wr_meta_en    (wr_meta_en),
-    .wr_meta_row   (wr_meta_row),
-    .wr_meta       (wr_meta),
-    .wr_commit     (wr_commit),
-    .wr_read_ptr   (wr_read_ptr),
-    .rclk          (core_clk),
-    .rrst_n        (core_cross_rst_n),
-    .rd_en         (rd_en),
-    .rd_row        (rd_row),
-    .rd_data       (rd_data),
-    .rd_poison     (rd_poison),
-    .rd_meta       (rd_meta),
-    .rd_release    (rd_release),
-    .rd_commit_ptr (rd_commit_ptr)
+    .wclk           (link_clk),
+    .wrst_n         (link_cross_rst_n),
+    .wr_en          (wr_en),
+    .wr_row         (wr_row),
+    .wr_data        (wr_data),
+    .wr_mask        (wr_mask),
+    .wr_poison      (wr_poison),
+    .wr_meta_en     (wr_meta_en),
+    .wr_meta_row    (wr_meta_row),
+    .wr_meta        (wr_meta),
+    .wr_commit      (wr_commit),
+    .wr_read_ptr    (wr_read_ptr),
+    .rclk           (core_clk),
+    .rrst_n         (core_cross_rst_n),
+    .rd_en          (rd_en),
+    .rd_row         (rd_row),
+    .rd_data        (rd_data),
+    .rd_poison      (rd_poison),
+    .rd_meta        (rd_meta),
+    .rd_release     (rd_release),
+    .rd_commit_ptr  (rd_commit_ptr),
+    .rd_commit_gray (rd_commit_gray)
   );
 
   qde_in_drain dut (
@@ -187,7 +189,7 @@ module qde_in_drain_tb;
     .rd_poison      (rd_poison),
     .rd_meta        (rd_meta),
     .rd_release     (rd_release),
-    .rd_commit_ptr  (rd_commit_ptr),
+    .rd_commit_gray (rd_commit_gray),
     .take_valid     (take_valid),
     .take_ready     (take_ready),
     .take_queue     (take_queue),

@@ -272,12 +272,6 @@ module qde_link_rx_tb;
       stage_freed = 0;
       expected.delete();
     end else begin
-      // A commit must follow the write of its row, so it is checked against the rows written before this edge
-      if (wr_commit) begin
-        if (stage_committed >= stage_written) fail("commit before its row is written");
-        commit_cycle[stage_committed % ROWS] = cycle;
-        stage_committed++;
-      end
       if (wr_en != 4'b0) begin
         beat_t b;
         int row;
@@ -313,6 +307,13 @@ module qde_link_rx_tb;
         end
       end else if (wr_meta_en) begin
         fail("meta written without data");
+      end
+
+      // A commit may take effect at the edge that writes its row, never before it
+      if (wr_commit) begin
+        if (stage_committed >= stage_written) fail("commit before its row is written");
+        commit_cycle[stage_committed % ROWS] = cycle;
+        stage_committed++;
       end
     end
     if (rst_n) begin
