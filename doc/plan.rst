@@ -319,6 +319,16 @@ is read and dropped, so the staging never waits on a queue that cannot take
 its frame. The drain waits only while the scheduler is still reading the
 descriptor line of a posted entry.
 
+The drain reads each committed row's side data on a port of its own, up to
+sixteen rows ahead of the row being placed, and keeps it in flops. The data
+rows follow in a window of four. A scanner works on the side data alone and
+decides where entries are needed. It waits at a row that needs an entry until
+the answer comes, and afterwards steps over two rows per cycle while the open
+entry has room for both. It therefore runs ahead of the placement again after
+each take and asks for the next frame's entry while the current frame is
+still being placed, so the four cycles of a take are hidden whenever the
+staging holds the next frame.
+
 Completion unit
 ~~~~~~~~~~~~~~~
 

@@ -743,6 +743,8 @@ module qde (
     .rd_row         (out_rd_row),
     .rd_data        (out_rd_data),
     .rd_poison      (out_rd_poison),
+    .rd_meta_en     (1'b0),
+    .rd_meta_row    (7'd0),
     .rd_meta        (),
     .rd_release     (out_rd_release),
     .rd_commit_ptr  (out_rd_commit_ptr),
@@ -865,6 +867,8 @@ module qde (
   logic [6:0] in_rd_row;
   logic [255:0] in_rd_data;
   logic [3:0] in_rd_poison;
+  logic in_rd_meta_en;
+  logic [6:0] in_rd_meta_row;
   logic [13:0] in_rd_meta;
   logic in_rd_release;
   logic [7:0] in_rd_commit_gray;
@@ -890,6 +894,8 @@ module qde (
     .rd_row         (in_rd_row),
     .rd_data        (in_rd_data),
     .rd_poison      (in_rd_poison),
+    .rd_meta_en     (in_rd_meta_en),
+    .rd_meta_row    (in_rd_meta_row),
     .rd_meta        (in_rd_meta),
     .rd_release     (in_rd_release),
     .rd_commit_ptr  (),
@@ -915,6 +921,8 @@ module qde (
     .rd_row         (in_rd_row),
     .rd_data        (in_rd_data),
     .rd_poison      (in_rd_poison),
+    .rd_meta_en     (in_rd_meta_en),
+    .rd_meta_row    (in_rd_meta_row),
     .rd_meta        (in_rd_meta),
     .rd_release     (in_rd_release),
     .rd_commit_gray (in_rd_commit_gray),

@@ -8,6 +8,8 @@ module qde_in_drain (
   output logic [6:0]   rd_row,
   input  logic [255:0] rd_data,
   input  logic [3:0]   rd_poison,
+  output logic         rd_meta_en,
+  output logic [6:0]   rd_meta_row,
   input  logic [13:0]  rd_meta,
   output logic         rd_release,
   input  logic [7:0]   rd_commit_gray,
@@ -130,19 +132,36 @@ module qde_in_drain (
     return stage;
   endfunction
 
+  // Row side data read ahead of the rows
+  logic [7:0]   meta_ptr;
+  logic [7:0]   meta_gray;
+  logic [7:0]   meta_ptr_next;
+  logic         meta_waiting;
+  logic         meta_issue;
+  logic         meta_returning;
+  logic         meta_capture;
+  logic [15:0]  meta_select;
+  logic [4:0]   meta_write;
+  logic [4:0]   meta_scan;
+  logic [4:0]   meta_head;
+  logic [4:0]   meta_write_next;
+  logic [4:0]   meta_scan_next;
+  logic [4:0]   meta_head_next;
+  logic [4:0]   meta_count;
+  logic [5:0]   meta_claimed;
+  logic [13:0]  meta_store [16];
+  logic         head_meta_stored;
+
   // Row reads and row slots
   logic [7:0]   read_ptr;
-  logic [7:0]   read_gray;
   logic [7:0]   read_ptr_next;
   logic         rows_waiting;
   logic         returning;
   logic [7:0]   commit_ptr;
   logic [7:0]   rows_ready;
   logic [2:0]   slot_write;
-  logic [2:0]   slot_scan;
   logic [2:0]   slot_head;
   logic [2:0]   slot_write_next;
-  logic [2:0]   slot_scan_next;
   logic [2:0]   slot_head_next;
   logic [2:0]   slot_count;
   logic [3:0]   slot_claimed;
@@ -151,7 +170,6 @@ module qde_in_drain (
   logic [3:0]   capture_select;
   logic [255:0] slot_data [4];
   logic [3:0]   slot_poison [4];
-  logic [13:0]  slot_meta [4];
 
   // Scanner
   logic [1:0]   scan_state;
@@ -165,7 +183,7 @@ module qde_in_drain (
   logic [5:0]   scan_queue_row;
   logic         scan_begun;
   logic         scan_advance;
-  logic         scan_in_slot;
+  logic         scan_stored;
   logic         scan_avail;
   logic [13:0]  scan_meta;
   logic         scan_sof;
@@ -173,6 +191,18 @@ module qde_in_drain (
   logic [5:0]   scan_bytes;
   logic         scan_start;
   logic         scan_need;
+  logic         pair_stored;
+  logic [3:0]   pair_index;
+  logic         pair_sof;
+  logic         pair_eof;
+  logic         pair_err;
+  logic [4:0]   pair_count;
+  logic [5:0]   pair_bytes;
+  logic [6:0]   pair_sum;
+  logic         pair_need;
+  logic         scan_pair;
+  logic [5:0]   scan_step_bytes;
+  logic         scan_step_eof;
   logic         take_wait;
   logic         take_stale;
   logic         take_busy;
@@ -300,10 +330,41 @@ module qde_in_drain (
   logic [63:14] row_high;
   logic [63:14] next_high;
 
+  // Read the side data of committed rows ahead of the rows
+  // The commit pointer is compared in Gray code straight from its synchronizer, so no decode stage
+  // precedes the read. The scanner works from this side data, up to sixteen rows ahead of the head.
+  assign meta_waiting = rd_commit_gray != meta_gray;
+  assign meta_count = meta_write - meta_head;
+  assign meta_claimed = {1'b0, meta_count} + {5'd0, rd_meta_en} + {5'd0, meta_returning};
+  assign meta_issue = !link_flush && meta_waiting && meta_claimed < 6'd16;
+  assign meta_ptr_next = meta_ptr + 8'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_meta_en <= 1'b0;
+      rd_meta_row <= 7'd0;
+      meta_ptr <= 8'd0;
+      meta_gray <= 8'd0;
+      meta_returning <= 1'b0;
+    end else if (link_flush) begin
+      rd_meta_en <= 1'b0;
+      meta_ptr <= 8'd0;
+      meta_gray <= 8'd0;
+      meta_returning <= 1'b0;
+    end else begin
+      rd_meta_en <= meta_issue;
+      meta_returning <= rd_meta_en;
+      if (meta_issue) begin
+        rd_meta_row <= meta_ptr[6:0];
+        meta_ptr <= meta_ptr_next;
+        meta_gray <= meta_ptr_next ^ (meta_ptr_next >> 1);
+      end
+    end
+  end
+
   // Issue row reads
-  // Rows wait while the synchronized commit pointer differs from the read pointer. Both are compared in
-  // Gray code, so the commit pointer is used straight from its synchronizer without a decode stage.
-  assign rows_waiting = rd_commit_gray != read_gray;
+  // A row is read once its side data has been read, or in the same cycle.
+  assign rows_waiting = read_ptr != meta_ptr || meta_issue;
   assign slot_count = slot_write - slot_head;
   assign slot_claimed = {1'b0, slot_count} + {3'd0, rd_en} + {3'd0, returning};
   assign issue = !link_flush && rows_waiting && slot_claimed < 4'd4;
@@ -314,12 +375,10 @@ module qde_in_drain (
       rd_en <= 1'b0;
       rd_row <= 7'd0;
       read_ptr <= 8'd0;
-      read_gray <= 8'd0;
       returning <= 1'b0;
     end else if (link_flush) begin
       rd_en <= 1'b0;
       read_ptr <= 8'd0;
-      read_gray <= 8'd0;
       returning <= 1'b0;
     end else begin
       rd_en <= issue;
@@ -327,7 +386,6 @@ module qde_in_drain (
       if (issue) begin
         rd_row <= read_ptr[6:0];
         read_ptr <= read_ptr_next;
-        read_gray <= read_ptr_next ^ (read_ptr_next >> 1);
       end
     end
   end
@@ -352,43 +410,77 @@ module qde_in_drain (
       if (capture_select[k]) begin
         slot_data[k] <= rd_data;
         slot_poison[k] <= rd_poison;
-        slot_meta[k] <= rd_meta;
+      end
+    end
+  end
+
+  // Capture returned side data
+  assign meta_capture = meta_returning && !link_flush;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meta_select <= 16'b0;
+    end else begin
+      for (int k = 0; k < 16; k++) begin
+        meta_select[k] <= rd_meta_en && meta_write_next[3:0] == 4'(k);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 16; k++) begin
+      if (meta_select[k]) begin
+        meta_store[k] <= rd_meta;
       end
     end
   end
 
   // Track the slot pointers
-  // Whether the head and scanned rows sit in a slot is kept in flops, because it selects many bits.
+  // Whether the head and scanned rows are held here is kept in flops, because it selects many bits.
   assign slot_write_next = slot_write + {2'd0, capture};
   assign slot_head_next = slot_head + {2'd0, place_release};
-  assign slot_scan_next = slot_scan + {2'd0, scan_advance};
+  assign meta_write_next = meta_write + {4'd0, meta_capture};
+  assign meta_head_next = meta_head + {4'd0, place_release};
+  assign meta_scan_next = meta_scan + {3'd0, scan_advance && scan_pair, scan_advance && !scan_pair};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_write <= 3'd0;
       slot_head <= 3'd0;
-      slot_scan <= 3'd0;
       head_in_slot <= 1'b0;
-      scan_in_slot <= 1'b0;
+      meta_write <= 5'd0;
+      meta_head <= 5'd0;
+      meta_scan <= 5'd0;
+      head_meta_stored <= 1'b0;
+      scan_stored <= 1'b0;
+      pair_stored <= 1'b0;
     end else if (link_flush) begin
       slot_write <= 3'd0;
       slot_head <= 3'd0;
-      slot_scan <= 3'd0;
       head_in_slot <= 1'b0;
-      scan_in_slot <= 1'b0;
+      meta_write <= 5'd0;
+      meta_head <= 5'd0;
+      meta_scan <= 5'd0;
+      head_meta_stored <= 1'b0;
+      scan_stored <= 1'b0;
+      pair_stored <= 1'b0;
     end else begin
       slot_write <= slot_write_next;
       slot_head <= slot_head_next;
-      slot_scan <= slot_scan_next;
       head_in_slot <= slot_head_next != slot_write_next;
-      scan_in_slot <= slot_scan_next != slot_write_next;
+      meta_write <= meta_write_next;
+      meta_head <= meta_head_next;
+      meta_scan <= meta_scan_next;
+      head_meta_stored <= meta_head_next != meta_write_next;
+      scan_stored <= meta_scan_next != meta_write_next;
+      pair_stored <= 5'(meta_write_next - meta_scan_next) >= 5'd2;
     end
   end
 
   // Select the scanned row
-  // A row returning this cycle is used straight from the staging when no older row waits.
-  assign scan_avail = !link_flush && (scan_in_slot || returning);
-  assign scan_meta = scan_in_slot ? slot_meta[slot_scan[1:0]] : rd_meta;
+  // Side data returning this cycle is used straight from the staging when no older row waits.
+  assign scan_avail = !link_flush && (scan_stored || meta_returning);
+  assign scan_meta = scan_stored ? meta_store[meta_scan[3:0]] : rd_meta;
   assign scan_sof = scan_meta[0];
   assign scan_eof = scan_meta[1];
   assign scan_bytes = row_bytes(scan_meta[1], scan_meta[13], scan_meta[6:2]);
@@ -399,6 +491,21 @@ module qde_in_drain (
   assign scan_room_row = scan_start ? 13'd0 : scan_room;
   assign scan_queue_row = scan_start ? scan_meta[12:7] : scan_queue;
   assign scan_need = scan_room_row < {7'd0, scan_bytes};
+
+  // Look at the following row too
+  // A frame's middle rows need no entry while the room lasts, so the scanner steps over two of them in
+  // one cycle. This lets it move ahead of the head again after it has waited for a take.
+  assign pair_index = meta_scan[3:0] + 4'd1;
+  assign pair_sof = meta_store[pair_index][0];
+  assign pair_eof = meta_store[pair_index][1];
+  assign pair_count = meta_store[pair_index][6:2];
+  assign pair_err = meta_store[pair_index][13];
+  assign pair_bytes = row_bytes(pair_eof, pair_err, pair_count);
+  assign pair_sum = {1'b0, scan_bytes} + {1'b0, pair_bytes};
+  assign pair_need = scan_room_row < {6'd0, pair_sum};
+  assign scan_pair = pair_stored && scan_state_row == FRAME_PLACE && !scan_eof && !pair_sof && !pair_need;
+  assign scan_step_bytes = scan_pair ? pair_sum[5:0] : scan_bytes;
+  assign scan_step_eof = scan_pair ? pair_eof : scan_eof;
 
   // Match take answers
   // A take still open when the link side flushes is answered stale: its entry completes with RESET.
@@ -490,8 +597,8 @@ module qde_in_drain (
             scan_queue <= scan_queue_row;
             if (!scan_need) begin
               scan_begun <= 1'b0;
-              scan_room <= scan_room_row - {7'd0, scan_bytes};
-              scan_state <= scan_eof ? FRAME_IDLE : FRAME_PLACE;
+              scan_room <= scan_room_row - {6'd0, scan_pair && pair_sum[6], scan_step_bytes};
+              scan_state <= scan_step_eof ? FRAME_IDLE : FRAME_PLACE;
             end else begin
               scan_begun <= 1'b1;
               scan_room <= scan_room_row;
@@ -563,7 +670,7 @@ module qde_in_drain (
   assign head_avail = !link_flush && (head_in_slot || returning);
   assign head_data = head_in_slot ? slot_data[slot_head[1:0]] : rd_data;
   assign head_poison = head_in_slot ? slot_poison[slot_head[1:0]] : rd_poison;
-  assign head_meta = head_in_slot ? slot_meta[slot_head[1:0]] : rd_meta;
+  assign head_meta = head_meta_stored ? meta_store[meta_head[3:0]] : rd_meta;
   assign head_sof = head_meta[0];
   assign head_eof = head_meta[1];
   assign head_abort = head_meta[1] && head_meta[13];
@@ -788,7 +895,7 @@ module qde_in_drain (
   // Look for a row on its way
   // At the link rate a row's pointer is seen before the previous row leaves the placement, so an empty
   // pipeline means that the link has paused.
-  assign row_in_sight = rows_waiting || rd_en || returning || slot_count != 3'd0;
+  assign row_in_sight = meta_waiting || rows_waiting || rd_en || returning || slot_count != 3'd0;
 
   // Merge with the held bytes
   // A closing item carries no bytes, so its lane masks are ignored.
@@ -971,7 +1078,7 @@ module qde_in_drain (
 
   // Check the pipeline invariants
   assign commit_ptr = from_gray(rd_commit_gray);
-  assign rows_ready = commit_ptr - read_ptr;
+  assign rows_ready = commit_ptr - meta_ptr;
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
@@ -981,8 +1088,10 @@ module qde_in_drain (
         else $error("qde_in_drain: held bytes belong to another beat");
       assert (!(inw_valid && inw_ready && inw_done && icp_valid && !icp_ready))
         else $error("qde_in_drain: completion record overrun");
-      assert (link_flush || 3'(slot_scan - slot_head) <= 3'(slot_write - slot_head))
+      assert (link_flush || 5'(meta_scan - meta_head) <= 5'(meta_write - meta_head))
         else $error("qde_in_drain: scanner behind the head row");
+      assert (link_flush || 8'(meta_ptr - read_ptr) <= 8'd16)
+        else $error("qde_in_drain: row read ahead of its side data");
       assert (link_flush || rows_ready <= 8'd128)
         else $error("qde_in_drain: commit pointer behind the read pointer");
       assert (!(entry_push && entry_count == 2'd2))

@@ -22,6 +22,8 @@ module qde_staging #(
   input  logic [6:0]            rd_row,
   output logic [255:0]          rd_data,
   output logic [3:0]            rd_poison,
+  input  logic                  rd_meta_en,
+  input  logic [6:0]            rd_meta_row,
   output logic [META_WIDTH-1:0] rd_meta,
   input  logic                  rd_release,
   output logic [7:0]            rd_commit_ptr,
@@ -167,18 +169,25 @@ module qde_staging #(
     end
   end
 
-  // Align poison and meta with the macro output
+  // Align poison with the macro output
   // A committed row stays stable here until the reader releases it, so these reads need no synchronizer.
   // A reader that reads a row before its commit shows must drop what it gets.
   always_ff @(posedge rclk) begin
     if (!rrst_n) begin
       rd_poison <= '0;
-      rd_meta <= '0;
     end else if (rd_en) begin
       for (int word = 0; word < 4; word++) begin
         rd_poison[word] <= poison[word][rd_row];
       end
-      rd_meta <= meta[rd_row];
+    end
+  end
+
+  // Read the side data on its own port, which may run ahead of the row reads
+  always_ff @(posedge rclk) begin
+    if (!rrst_n) begin
+      rd_meta <= '0;
+    end else if (rd_meta_en) begin
+      rd_meta <= meta[rd_meta_row];
     end
   end
 

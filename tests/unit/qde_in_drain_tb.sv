@@ -93,6 +93,8 @@ module qde_in_drain_tb;
   logic [6:0]       rd_row;
   logic [255:0]     rd_data;
   logic [3:0]       rd_poison;
+  logic             rd_meta_en;
+  logic [6:0]       rd_meta_row;
   logic [13:0]      rd_meta;
   logic             rd_release;
   logic [7:0]       rd_commit_ptr;
@@ -173,6 +175,8 @@ module qde_in_drain_tb;
     .rd_row         (rd_row),
     .rd_data        (rd_data),
     .rd_poison      (rd_poison),
+    .rd_meta_en     (rd_meta_en),
+    .rd_meta_row    (rd_meta_row),
     .rd_meta        (rd_meta),
     .rd_release     (rd_release),
     .rd_commit_ptr  (rd_commit_ptr),
@@ -187,6 +191,8 @@ module qde_in_drain_tb;
     .rd_row         (rd_row),
     .rd_data        (rd_data),
     .rd_poison      (rd_poison),
+    .rd_meta_en     (rd_meta_en),
+    .rd_meta_row    (rd_meta_row),
     .rd_meta        (rd_meta),
     .rd_release     (rd_release),
     .rd_commit_gray (rd_commit_gray),
