@@ -329,6 +329,15 @@ each take and asks for the next frame's entry while the current frame is
 still being placed, so the four cycles of a take are hidden whenever the
 staging holds the next frame.
 
+An entry that an abort beat closes, or that a new frame closes before its
+frame's eof, can have every placed byte already written. The drain then ends
+it with a silent beat. This is a closing beat with no byte enabled that takes
+its turn in the port's write register and counts as accepted when it leaves
+it, but is never presented to the fabric, so the entry's status write still
+follows its last data beat. Only an entry that a link reset closes before its
+first byte gets a presented beat with no byte enabled, as the interface
+document states under Resets.
+
 Completion unit
 ~~~~~~~~~~~~~~~
 
@@ -341,8 +350,10 @@ Interrupt requests set one flag per queue. The message sender serves the flags
 round robin, one message per 64 cycles at most, once the status write that
 raised the flag has been accepted.
 
-The write arbiter in ``qde_host_port`` serves inbound data beats first, then
-status writes, then messages.
+The write arbiter in ``qde_host_port`` alternates between inbound data beats
+and the completion unit's beats while both wait. The completion unit sends a
+due message ahead of status writes and alternates between outbound and inbound
+status writes.
 
 Memories
 --------

@@ -616,6 +616,7 @@ module qde (
   logic [255:0] inw_data;
   logic [31:0] inw_ecc;
   logic inw_done;
+  logic inw_silent;
   logic inw_done_accepted;
   logic cwr_valid;
   logic cwr_ready;
@@ -669,6 +670,7 @@ module qde (
     .inw_data          (inw_data),
     .inw_ecc           (inw_ecc),
     .inw_done          (inw_done),
+    .inw_silent        (inw_silent),
     .inw_done_accepted (inw_done_accepted),
     .cwr_valid         (cwr_valid),
     .cwr_ready         (cwr_ready),
@@ -939,6 +941,7 @@ module qde (
     .inw_data       (inw_data),
     .inw_ecc        (inw_ecc),
     .inw_done       (inw_done),
+    .inw_silent     (inw_silent),
     .icp_valid      (icp_valid),
     .icp_ready      (icp_ready),
     .icp_queue      (icp_queue),

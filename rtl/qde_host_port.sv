@@ -51,6 +51,7 @@ module qde_host_port (
   input  logic [255:0] inw_data,
   input  logic [31:0]  inw_ecc,
   input  logic         inw_done,
+  input  logic         inw_silent,
   output logic         inw_done_accepted,
 
   input  logic         cwr_valid,
@@ -263,6 +264,7 @@ module qde_host_port (
   logic [255:0] inbound_skid_data;
   logic [31:0]  inbound_skid_ecc;
   logic         inbound_skid_done;
+  logic         inbound_skid_silent;
   logic         status_skid_valid;
   logic [63:5]  status_skid_addr;
   logic [31:0]  status_skid_strb;
@@ -278,6 +280,8 @@ module qde_host_port (
   logic [31:0]  wr_ecc_q;
   logic         wr_from_status_q;
   logic         wr_done_q;
+  logic         wr_silent_q;
+  logic         wr_shown_q;
 
   // Write candidates
   logic         inbound_live;
@@ -295,8 +299,10 @@ module qde_host_port (
   assign status_candidate = status_skid_valid || status_live;
 
   // Arbitrate write beats
-  assign wr_accept = wr_valid_q && hst_wr_ready;
-  assign wr_open = !wr_valid_q || hst_wr_ready;
+  // A silent beat closes an entry without a transfer. It takes its turn in the port register, so its
+  // acceptance is reported after every earlier beat, but it is never shown to the fabric.
+  assign wr_accept = wr_valid_q && (hst_wr_ready || wr_silent_q);
+  assign wr_open = !wr_valid_q || hst_wr_ready || wr_silent_q;
   assign take_inbound = wr_open && inbound_candidate && (!status_candidate || !write_prefer_status);
   assign take_status = wr_open && status_candidate && (!inbound_candidate || write_prefer_status);
 
@@ -304,13 +310,17 @@ module qde_host_port (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_valid_q <= 1'b0;
+      wr_shown_q <= 1'b0;
       wr_addr_q <= '0;
       wr_strb_q <= '0;
       wr_from_status_q <= 1'b0;
       wr_done_q <= 1'b0;
+      wr_silent_q <= 1'b0;
       write_prefer_status <= 1'b0;
     end else if (wr_open) begin
       wr_valid_q <= take_inbound || take_status;
+      wr_shown_q <= (take_inbound && !(inbound_skid_valid ? inbound_skid_silent : inw_silent)) || take_status;
+      wr_silent_q <= take_inbound && (inbound_skid_valid ? inbound_skid_silent : inw_silent);
       if (take_inbound) begin
         wr_addr_q <= inbound_skid_valid ? inbound_skid_addr : inw_addr;
         wr_strb_q <= inbound_skid_valid ? inbound_skid_strb : inw_strb;
@@ -359,6 +369,7 @@ module qde_host_port (
       inbound_skid_data <= inw_data;
       inbound_skid_ecc <= inw_ecc;
       inbound_skid_done <= inw_done;
+      inbound_skid_silent <= inw_silent;
     end
   end
 
@@ -397,7 +408,7 @@ module qde_host_port (
     end
   end
 
-  assign hst_wr_valid = wr_valid_q;
+  assign hst_wr_valid = wr_shown_q;
   assign hst_wr_addr = {wr_addr_q, 5'b0};
   assign hst_wr_strb = wr_strb_q;
   assign hst_wr_data = wr_data_q;

@@ -26,6 +26,7 @@ module qde_in_drain (
   output logic [255:0] inw_data,
   output logic [31:0]  inw_ecc,
   output logic         inw_done,
+  output logic         inw_silent,
   output logic         icp_valid,
   input  logic         icp_ready,
   output logic [5:0]   icp_queue,
@@ -318,6 +319,7 @@ module qde_in_drain (
   logic         out_consume;
   logic [1:0]   held_op;
   logic [31:0]  emit_strb;
+  logic         emit_silent;
   logic [31:0]  emit_from_item;
   logic [255:0] emit_data;
   logic [31:0]  emit_poison;
@@ -1034,13 +1036,20 @@ module qde_in_drain (
   end
 
   // Drive the write beat
+  // An entry closed by an abort, or by a frame that lost its end, may have no byte left to write. Its
+  // closing beat is marked silent, so the port reports it in order without a transfer. Only an entry
+  // closed by a link reset before its first byte shows a beat with no byte enabled.
+  assign emit_silent = out_done && emit_strb == 32'b0 && !(placed_status == STATUS_RESET && placed_bytes == 13'd0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inw_valid <= 1'b0;
       inw_done <= 1'b0;
+      inw_silent <= 1'b0;
     end else if (inw_free) begin
       inw_valid <= out_emit;
       inw_done <= out_done;
+      inw_silent <= out_emit && emit_silent;
     end
   end
 

@@ -114,6 +114,7 @@ module qde_in_drain_tb;
   logic [255:0]     inw_data;
   logic [31:0]      inw_ecc;
   logic             inw_done;
+  logic             inw_silent;
   logic             icp_valid;
   logic             icp_ready;
   logic [5:0]       icp_queue;
@@ -209,6 +210,7 @@ module qde_in_drain_tb;
     .inw_data       (inw_data),
     .inw_ecc        (inw_ecc),
     .inw_done       (inw_done),
+    .inw_silent     (inw_silent),
     .icp_valid      (icp_valid),
     .icp_ready      (icp_ready),
     .icp_queue      (icp_queue),
@@ -275,8 +277,9 @@ module qde_in_drain_tb;
   int     entry_extent = 0;
   int     written_counts [$];
   int     written_extents [$];
-  bit     empty_closes [$];
+  int     empty_closes [$];
   int     empty_close_count = 0;
+  int     silent_close_count = 0;
   int     reset_completions = 0;
   int     reset_partial = 0;
   int     write_beats = 0;
@@ -639,6 +642,7 @@ module qde_in_drain_tb;
         end else begin
           e = given_writes[0];
           if (inw_strb == 32'b0 && !inw_done) fail("empty write beat");
+          if (inw_silent && (!inw_done || inw_strb != 32'b0)) fail("silent beat that is not an empty closing beat");
           for (int lane = 0; lane < 32; lane++) begin
             longint address;
             address = {inw_addr, 5'b0} + lane;
@@ -676,7 +680,7 @@ module qde_in_drain_tb;
           write_beats++;
           if (inw_done) begin
             void'(given_writes.pop_front());
-            empty_closes.push_back(inw_strb == 32'b0);
+            empty_closes.push_back(inw_silent ? 2 : (inw_strb == 32'b0) ? 1 : 0);
             written_counts.push_back(entry_written);
             written_extents.push_back(entry_extent);
             entry_written = 0;
@@ -708,11 +712,23 @@ module qde_in_drain_tb;
           end
           if (int'(icp_bytes) > e.length) fail("completion bytes exceed the entry");
           // Every entry holds a gapless prefix of its bytes, as many as it reports
-          // A last beat without bytes closes only an entry cut by a reset or an abort
-          if (empty_closes.size() != 0 && empty_closes.pop_front()) begin
-            empty_close_count++;
-            if (icp_status != STATUS_RESET && icp_status != STATUS_FRAME_ERROR) begin
-              fail($sformatf("entry %0d closed by an empty beat with status %0d", e.index, icp_status));
+          // A last beat without bytes closes only an entry cut by a reset or an abort. It reaches the fabric
+          // only for an entry that a reset cut before its first byte, and is silent otherwise.
+          if (empty_closes.size() != 0) begin
+            int close;
+            close = empty_closes.pop_front();
+            if (close == 1) begin
+              empty_close_count++;
+              if (icp_status != STATUS_RESET || icp_bytes != 13'd0) begin
+                fail($sformatf("entry %0d closed by an empty beat with status %0d and %0d bytes", e.index, icp_status,
+                               icp_bytes));
+              end
+            end else if (close == 2) begin
+              silent_close_count++;
+              if (icp_status != STATUS_FRAME_ERROR && !(icp_status == STATUS_RESET && icp_bytes != 13'd0)) begin
+                fail($sformatf("entry %0d closed by a silent beat with status %0d and %0d bytes", e.index, icp_status,
+                               icp_bytes));
+              end
             end
           end
           if (written_counts.size() != 0) begin
@@ -792,8 +808,9 @@ module qde_in_drain_tb;
     if (seen_frame_errors != expected_frame_errors) begin
       fail($sformatf("%s: %0d frame errors, expected %0d", label, seen_frame_errors, expected_frame_errors));
     end
-    $display("  %s: %0d bytes, %0d takes, %0d completions (%0d closed by an empty beat), %0d drops, %0d frame errors checked",
-             label, expected_memory.size(), taken, completed, empty_close_count, seen_drops, seen_frame_errors);
+    $display("  %s: %0d bytes, %0d takes, %0d completions (%0d closed by an empty beat, %0d by a silent one), %0d drops, %0d frame errors checked",
+             label, expected_memory.size(), taken, completed, empty_close_count, silent_close_count, seen_drops,
+             seen_frame_errors);
   endtask
 
   // Measure transit from the link pins to the write channel
@@ -822,6 +839,7 @@ module qde_in_drain_tb;
 
   function automatic void clear_memory();
     empty_close_count = 0;
+    silent_close_count = 0;
     expected_memory.delete();
     expected_poison.delete();
     write_time.delete();
