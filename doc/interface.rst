@@ -837,9 +837,9 @@ testbench measures each of them and reports its figure:
      - Why
      - Run
    * - 256-byte entries at a read latency of 159 ns
-     - 128 staging rows hold 163.84 ns of link traffic, and about 21 ns of
+     - 128 staging rows hold 163.84 ns of link traffic, and about 20 ns of
        that goes to the loop around the staging, so full rate ends near
-       143 ns (about 91% at 159 ns, an estimate). 32 tags of 128 bytes alone
+       144 ns (about 91% at 159 ns, an estimate). 32 tags of 128 bytes alone
        end full rate near 157 ns (about 99% at 159 ns).
      - workload (unaligned), aligned
    * - Entries of 258 to 324 bytes at their worst offsets

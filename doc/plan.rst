@@ -298,7 +298,9 @@ input ready is registered and falls only when the spill slots could overflow.
 
 ``qde_link_tx`` reads one row per frame beat as soon as the synchronized commit
 pointer passes it, generates check bits and sends a beat per credit. It does
-no byte shifting. When the beat that holds an entry's last byte is sent, it
+no byte shifting. It compares the synchronized pointer in Gray code with Gray
+copies of its next two rows, kept in flops, so no decode stage follows the
+synchronizer. When the beat that holds an entry's last byte is sent, it
 pushes an acceptance record with the entry's status.
 
 Inbound path
@@ -464,24 +466,24 @@ channel, 32 GB/s.
        beats of a five-beat read and the return of the tag), so full rate
        holds to about 157 ns (estimate).
    * - outbound staging
-     - 128 rows, about 143 ns
-     - 128 x 32 bytes / 25 GB/s = 163.84 ns, less about 21 ns of loop (see
+     - 128 rows, about 144 ns
+     - 128 x 32 bytes / 25 GB/s = 163.84 ns, less about 20 ns of loop (see
        below), estimate
    * - outbound transit
-     - about 13.7 ns of 16
+     - about 12.4 ns of 16
      - see below
    * - inbound transit
      - about 14.8 ns of 16
      - see below
 
 A staging row is reserved when its read is issued and freed when the link side
-reads it. The loop that it makes without the read latency is about 21 ns (an
+reads it. The loop that it makes without the read latency is about 20 ns (an
 estimate): the request leaves in 2 ns, the last beat of a five-beat read comes
 4 ns after the first, the fill takes 5 ns to commit, the commit pointer
-crossing 3.8 ns, the link read 1.3 ns, the read pointer crossing back 3 ns, and
+crossing 2.6 ns, the link read 1.3 ns, the read pointer crossing back 3 ns, and
 a reservation waits on average 2.5 ns for a whole read of free rows. With 128
-rows, full rate therefore ends at about 163.84 - 21 = 143 ns, and at 159 ns
-the rate is about 163.84 / (159 + 21) = 91%. Sixteen more rows in flops would
+rows, full rate therefore ends at about 163.84 - 20 = 144 ns, and at 159 ns
+the rate is about 163.84 / (159 + 20) = 91%. Sixteen more rows in flops would
 add 20.48 ns and move the end to about 163 ns. Whether they are added is open,
 and the workload run's figure decides it. With them, the data tags become the
 limit at about 99% at 159 ns.
@@ -495,12 +497,12 @@ limit at about 99% at 159 ns.
      - 5 core cycles, 5.0 ns
    * - wait for the next beat of the same read to complete a split word
      - 1 core cycle, 1.0 ns
-   * - commit pointer synchronizer
-     - 2 to 3 link cycles, up to 3.84 ns
+   * - commit pointer synchronizer, compared in Gray code
+     - 1 to 2 link cycles, up to 2.56 ns
    * - link read, check bits and port flop, departure
      - 3 link cycles, 3.84 ns
    * - total
-     - about 13.7 ns (estimate)
+     - about 12.4 ns (estimate)
 
 .. list-table:: Inbound transit, from the received beat's arrival to the write beat's departure
    :header-rows: 1
@@ -526,7 +528,7 @@ Cases below full rate
 Some cases cannot run at full rate with these ports and memories. The
 interface document lists them with the runs that measure them.
 
-Read latency. The outbound staging loop ends full rate near 143 ns and the
+Read latency. The outbound staging loop ends full rate near 144 ns and the
 data tags near 157 ns, both below the 159 ns at which the workload runs. The
 expected rate at 159 ns is about 91% with 128 rows. A shortfall is listed as a
 miss with its measured figure.

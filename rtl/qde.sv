@@ -722,7 +722,7 @@ module qde (
   logic [255:0] out_rd_data;
   logic [3:0] out_rd_poison;
   logic out_rd_release;
-  logic [7:0] out_rd_commit_ptr;
+  logic [7:0] out_rd_commit_gray;
 
   qde_staging #(
     .META_WIDTH (1)
@@ -749,8 +749,7 @@ module qde (
     .rd_meta_row    (7'd0),
     .rd_meta        (),
     .rd_release     (out_rd_release),
-    .rd_commit_ptr  (out_rd_commit_ptr),
-    .rd_commit_gray ()
+    .rd_commit_gray (out_rd_commit_gray)
   );
 
   // Outbound records across the crossing
@@ -798,30 +797,30 @@ module qde (
 
   // Link transmit
   qde_link_tx u_link_tx (
-    .clk           (link_clk),
-    .rst_n         (link_domain_rst_n),
-    .core_flush    (core_flush),
-    .entry_valid   (entry_valid),
-    .entry_ready   (entry_ready),
-    .entry_record  (entry_record),
-    .accept_valid  (accept_valid),
-    .accept_ready  (accept_ready),
-    .accept_status (accept_status),
-    .rd_en         (out_rd_en),
-    .rd_row        (out_rd_row),
-    .rd_data       (out_rd_data),
-    .rd_poison     (out_rd_poison),
-    .rd_release    (out_rd_release),
-    .rd_commit_ptr (out_rd_commit_ptr),
-    .lnk_tx_valid  (lnk_tx_valid),
-    .lnk_tx_data   (lnk_tx_data),
-    .lnk_tx_ecc    (lnk_tx_ecc),
-    .lnk_tx_sof    (lnk_tx_sof),
-    .lnk_tx_eof    (lnk_tx_eof),
-    .lnk_tx_bytes  (lnk_tx_bytes),
-    .lnk_tx_queue  (lnk_tx_queue),
-    .lnk_tx_err    (lnk_tx_err),
-    .lnk_tx_credit (lnk_tx_credit)
+    .clk            (link_clk),
+    .rst_n          (link_domain_rst_n),
+    .core_flush     (core_flush),
+    .entry_valid    (entry_valid),
+    .entry_ready    (entry_ready),
+    .entry_record   (entry_record),
+    .accept_valid   (accept_valid),
+    .accept_ready   (accept_ready),
+    .accept_status  (accept_status),
+    .rd_en          (out_rd_en),
+    .rd_row         (out_rd_row),
+    .rd_data        (out_rd_data),
+    .rd_poison      (out_rd_poison),
+    .rd_release     (out_rd_release),
+    .rd_commit_gray (out_rd_commit_gray),
+    .lnk_tx_valid   (lnk_tx_valid),
+    .lnk_tx_data    (lnk_tx_data),
+    .lnk_tx_ecc     (lnk_tx_ecc),
+    .lnk_tx_sof     (lnk_tx_sof),
+    .lnk_tx_eof     (lnk_tx_eof),
+    .lnk_tx_bytes   (lnk_tx_bytes),
+    .lnk_tx_queue   (lnk_tx_queue),
+    .lnk_tx_err     (lnk_tx_err),
+    .lnk_tx_credit  (lnk_tx_credit)
   );
 
   // Link receive and inbound staging
@@ -900,7 +899,6 @@ module qde (
     .rd_meta_row    (in_rd_meta_row),
     .rd_meta        (in_rd_meta),
     .rd_release     (in_rd_release),
-    .rd_commit_ptr  (),
     .rd_commit_gray (in_rd_commit_gray)
   );
 

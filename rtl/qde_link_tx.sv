@@ -20,7 +20,7 @@ module qde_link_tx
   input  logic [255:0] rd_data,
   input  logic [3:0]   rd_poison,
   output logic         rd_release,
-  input  logic [7:0]   rd_commit_ptr,
+  input  logic [7:0]   rd_commit_gray,
 
   output logic         lnk_tx_valid,
   output logic [255:0] lnk_tx_data,
@@ -53,6 +53,16 @@ module qde_link_tx
     logic [31:0] end_mask;
     logic        frame_last;
   } sent_row_t;
+
+  // Convert a Gray pointer to binary
+  function automatic logic [7:0] from_gray(input logic [7:0] gray);
+    logic [7:0] binary;
+    binary[7] = gray[7];
+    for (int i = 6; i >= 0; i--) begin
+      binary[i] = binary[i + 1] ^ gray[i];
+    end
+    return binary;
+  endfunction
 
   // Tell whether a row is within the committed range
   function automatic logic row_committed(input logic [7:0] commit_ptr, input logic [7:0] row);
@@ -316,6 +326,8 @@ module qde_link_tx
   beat_plan_t   head_plan;
   logic         head_uses_row;
   logic [7:0]   send_row;
+  logic [7:0]   send_gray;
+  logic [7:0]   following_gray;
   logic [7:0]   flight_row;
   logic         data_valid;
   logic [7:0]   data_row;
@@ -353,9 +365,10 @@ module qde_link_tx
 
   // Tell whether the next two rows are committed
   // Outside a flush the commit pointer never falls behind the send row, so equality tests suffice. The
-  // staging read side is reset only while the core flush is high, which holds every row here.
-  assign committed_at[0] = rd_commit_ptr != row_ahead[0];
-  assign committed_at[1] = committed_at[0] && rd_commit_ptr != row_ahead[1];
+  // staging read side is reset only while the core flush is high, which holds every row here. The tests
+  // take the synchronized pointer in Gray code against Gray copies of the two rows, kept in flops.
+  assign committed_at[0] = rd_commit_gray != send_gray;
+  assign committed_at[1] = committed_at[0] && rd_commit_gray != following_gray;
 
   assign head_plan = plan_queue[plan_read];
   assign head_uses_row = plan_uses_row[plan_read];
@@ -399,6 +412,8 @@ module qde_link_tx
   always_ff @(posedge clk) begin
     if (!rst_n || core_flush) begin
       send_row <= '0;
+      send_gray <= '0;
+      following_gray <= 8'd1;
       rd_en <= 1'b0;
       rd_row <= '0;
       flight_row <= '0;
@@ -409,6 +424,10 @@ module qde_link_tx
       rd_release <= 1'b0;
     end else begin
       send_row <= sent_push ? row_ahead[1] : send_row;
+      if (sent_push) begin
+        send_gray <= following_gray;
+        following_gray <= row_ahead[2] ^ (row_ahead[2] >> 1);
+      end
       rd_en <= plan_count != 3'd0 || committed_at[0];
       rd_row <= issue_row[6:0];
       flight_row <= issue_row;
@@ -629,7 +648,7 @@ module qde_link_tx
         else $error("transmit credit count overflow");
       assert (credit_some == (credit_count != 10'd0) && credit_more == (credit_count > 10'd1))
         else $error("credit flags disagree with the count");
-      assert (!committed_at[0] || row_committed(rd_commit_ptr, send_row))
+      assert (!committed_at[0] || row_committed(from_gray(rd_commit_gray), send_row))
         else $error("commit pointer behind the send row");
       assert (!item_push || item_count < 3'(ITEM_DEPTH))
         else $error("entry queue overflow");

@@ -26,7 +26,6 @@ module qde_staging #(
   input  logic [6:0]            rd_meta_row,
   output logic [META_WIDTH-1:0] rd_meta,
   input  logic                  rd_release,
-  output logic [7:0]            rd_commit_ptr,
   output logic [7:0]            rd_commit_gray
 );
 
@@ -159,15 +158,9 @@ module qde_staging #(
     .sync_out (commit_gray_at_reader)
   );
 
-  assign rd_commit_gray = commit_gray_at_reader;
-
-  always_ff @(posedge rclk) begin
-    if (!rrst_n) begin
-      rd_commit_ptr <= '0;
-    end else begin
-      rd_commit_ptr <= from_gray(commit_gray_at_reader);
-    end
-  end
+  // Pass the pointer on in Gray code, so the reader compares it without a decode stage
+  // It reads as 0 while the reader is in reset, so that a short reset cannot leave a stale pointer.
+  assign rd_commit_gray = commit_gray_at_reader & {8{rrst_n}};
 
   // Align poison with the macro output
   // A committed row stays stable here until the reader releases it, so these reads need no synchronizer.

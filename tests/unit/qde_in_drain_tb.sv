@@ -180,9 +180,20 @@ module qde_in_drain_tb;
     .rd_meta_row    (rd_meta_row),
     .rd_meta        (rd_meta),
     .rd_release     (rd_release),
-    .rd_commit_ptr  (rd_commit_ptr),
     .rd_commit_gray (rd_commit_gray)
   );
+
+  // Decode the synchronized commit pointer
+  function automatic logic [7:0] gray_to_binary(input logic [7:0] gray);
+    logic [7:0] binary;
+    binary[7] = gray[7];
+    for (int i = 6; i >= 0; i--) begin
+      binary[i] = binary[i + 1] ^ gray[i];
+    end
+    return binary;
+  endfunction
+
+  assign rd_commit_ptr = gray_to_binary(rd_commit_gray);
 
   qde_in_drain dut (
     .clk            (core_clk),

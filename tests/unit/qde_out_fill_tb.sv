@@ -58,7 +58,7 @@ module qde_out_fill_tb;
   logic [255:0] rd_data;
   logic [3:0]   rd_poison;
   logic         rd_release;
-  logic [7:0]   rd_commit_ptr;
+  logic [7:0]   rd_commit_gray;
   logic [0:0]   rd_meta;
 
   // Record queues
@@ -115,27 +115,29 @@ module qde_out_fill_tb;
   );
 
   qde_staging #(.META_WIDTH(1)) u_stage (
-    .wclk          (core_clk),
-    .wrst_n        (cross_core_rst_n),
-    .wr_en         (wr_en),
-    .wr_row        (wr_row),
-    .wr_data       (wr_data),
-    .wr_mask       (wr_mask),
-    .wr_poison     (wr_poison),
-    .wr_meta_en    (1'b0),
-    .wr_meta_row   (7'd0),
-    .wr_meta       (1'b0),
-    .wr_commit     (wr_commit),
-    .wr_read_ptr   (wr_read_ptr),
-    .rclk          (link_clk),
-    .rrst_n        (cross_link_rst_n),
-    .rd_en         (rd_en),
-    .rd_row        (rd_row),
-    .rd_data       (rd_data),
-    .rd_poison     (rd_poison),
-    .rd_meta       (rd_meta),
-    .rd_release    (rd_release),
-    .rd_commit_ptr (rd_commit_ptr)
+    .wclk           (core_clk),
+    .wrst_n         (cross_core_rst_n),
+    .wr_en          (wr_en),
+    .wr_row         (wr_row),
+    .wr_data        (wr_data),
+    .wr_mask        (wr_mask),
+    .wr_poison      (wr_poison),
+    .wr_meta_en     (1'b0),
+    .wr_meta_row    (7'd0),
+    .wr_meta        (1'b0),
+    .wr_commit      (wr_commit),
+    .wr_read_ptr    (wr_read_ptr),
+    .rclk           (link_clk),
+    .rrst_n         (cross_link_rst_n),
+    .rd_en          (rd_en),
+    .rd_row         (rd_row),
+    .rd_data        (rd_data),
+    .rd_poison      (rd_poison),
+    .rd_meta_en     (1'b0),
+    .rd_meta_row    (7'd0),
+    .rd_meta        (rd_meta),
+    .rd_release     (rd_release),
+    .rd_commit_gray (rd_commit_gray)
   );
 
   qde_async_fifo #(.WIDTH(20), .DEPTH(32)) u_records (
@@ -165,30 +167,30 @@ module qde_out_fill_tb;
   );
 
   qde_link_tx u_tx (
-    .clk           (link_clk),
-    .rst_n         (link_rst_n),
-    .core_flush    (core_flush),
-    .entry_valid   (entry_valid),
-    .entry_ready   (entry_ready),
-    .entry_record  (entry_record),
-    .accept_valid  (accept_valid),
-    .accept_ready  (accept_ready),
-    .accept_status (accept_status),
-    .rd_en         (rd_en),
-    .rd_row        (rd_row),
-    .rd_data       (rd_data),
-    .rd_poison     (rd_poison),
-    .rd_release    (rd_release),
-    .rd_commit_ptr (rd_commit_ptr),
-    .lnk_tx_valid  (lnk_tx_valid),
-    .lnk_tx_data   (lnk_tx_data),
-    .lnk_tx_ecc    (lnk_tx_ecc),
-    .lnk_tx_sof    (lnk_tx_sof),
-    .lnk_tx_eof    (lnk_tx_eof),
-    .lnk_tx_bytes  (lnk_tx_bytes),
-    .lnk_tx_queue  (lnk_tx_queue),
-    .lnk_tx_err    (lnk_tx_err),
-    .lnk_tx_credit (lnk_tx_credit)
+    .clk            (link_clk),
+    .rst_n          (link_rst_n),
+    .core_flush     (core_flush),
+    .entry_valid    (entry_valid),
+    .entry_ready    (entry_ready),
+    .entry_record   (entry_record),
+    .accept_valid   (accept_valid),
+    .accept_ready   (accept_ready),
+    .accept_status  (accept_status),
+    .rd_en          (rd_en),
+    .rd_row         (rd_row),
+    .rd_data        (rd_data),
+    .rd_poison      (rd_poison),
+    .rd_release     (rd_release),
+    .rd_commit_gray (rd_commit_gray),
+    .lnk_tx_valid   (lnk_tx_valid),
+    .lnk_tx_data    (lnk_tx_data),
+    .lnk_tx_ecc     (lnk_tx_ecc),
+    .lnk_tx_sof     (lnk_tx_sof),
+    .lnk_tx_eof     (lnk_tx_eof),
+    .lnk_tx_bytes   (lnk_tx_bytes),
+    .lnk_tx_queue   (lnk_tx_queue),
+    .lnk_tx_err     (lnk_tx_err),
+    .lnk_tx_credit  (lnk_tx_credit)
   );
 
   // Workload records

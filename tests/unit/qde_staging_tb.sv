@@ -35,6 +35,7 @@ module qde_staging_tb;
   logic [3:0]            rd_poison;
   logic [META_WIDTH-1:0] rd_meta;
   logic                  rd_release = 1'b0;
+  logic [7:0]            rd_commit_gray;
   logic [7:0]            rd_commit_ptr;
 
   qde_staging #(.META_WIDTH(META_WIDTH)) u_stage (
@@ -60,9 +61,20 @@ module qde_staging_tb;
     .rd_meta_row    (rd_row),
     .rd_meta        (rd_meta),
     .rd_release     (rd_release),
-    .rd_commit_ptr  (rd_commit_ptr),
-    .rd_commit_gray ()
+    .rd_commit_gray (rd_commit_gray)
   );
+
+  // Decode the synchronized commit pointer
+  function automatic logic [7:0] gray_to_binary(input logic [7:0] gray);
+    logic [7:0] binary;
+    binary[7] = gray[7];
+    for (int i = 6; i >= 0; i--) begin
+      binary[i] = binary[i + 1] ^ gray[i];
+    end
+    return binary;
+  endfunction
+
+  assign rd_commit_ptr = gray_to_binary(rd_commit_gray);
 
   // Record queues, one each way
   logic        forward_in_valid = 1'b0;
