@@ -48,6 +48,7 @@ module qde_completion_tb;
   logic [255:0] inw_data;
   logic [31:0]  inw_ecc;
   logic         inw_done;
+  logic         inw_silent;
   logic         inw_done_accepted;
 
   // Completion writes
@@ -131,6 +132,7 @@ module qde_completion_tb;
     .inw_data          (inw_data),
     .inw_ecc           (inw_ecc),
     .inw_done          (inw_done),
+    .inw_silent        (inw_silent),
     .inw_done_accepted (inw_done_accepted),
     .cwr_valid         (cwr_valid),
     .cwr_ready         (cwr_ready),
@@ -334,22 +336,31 @@ module qde_completion_tb;
     logic [31:0] strb;
     logic [255:0] data;
     bit done;
+    bit silent;
     int id;
   } inbound_beat_t;
 
   inbound_beat_t inw_send[$];
   inbound_beat_t inw_expect[$];
+  int silent_beats = 0;
   int icp_send[$];
   longint icp_due[$];
 
   always @(posedge clk) begin
     if (!rst_n) begin
       inw_valid <= 1'b0;
+      inw_silent <= 1'b0;
     end else begin
       if (inw_valid && inw_ready) begin
         inbound_beat_t b;
         b = inw_send.pop_front();
-        inw_expect.push_back(b);
+        // A silent beat is never presented, so its entry is ready once every earlier beat is
+        if (b.silent && inw_expect.size() == 0) begin
+          entries[b.id].ready_at = cycle;
+          silent_beats++;
+        end else begin
+          inw_expect.push_back(b);
+        end
         if (b.done) begin
           icp_send.push_back(b.id);
           icp_due.push_back(cycle + longint'($urandom_range(icp_delay_max)));
@@ -362,6 +373,7 @@ module qde_completion_tb;
         inw_data <= inw_send[0].data;
         inw_ecc <= secded_encode_beat(inw_send[0].data, 4'b0);
         inw_done <= inw_send[0].done;
+        inw_silent <= inw_send[0].silent;
       end else begin
         inw_valid <= 1'b0;
       end
@@ -446,6 +458,9 @@ module qde_completion_tb;
         if (hst_wr_ecc != secded_encode_beat(hst_wr_data, 4'b0)) begin
           fail("write beat check bytes");
         end
+        if (hst_wr_strb == 32'b0) begin
+          fail("write beat with no byte enabled presented");
+        end
         if (hst_wr_addr[4:0] != 5'd0) begin
           fail("write address not beat aligned");
         end
@@ -462,6 +477,11 @@ module qde_completion_tb;
               entries[b.id].ready_at = cycle;
             end
             inbound_beats++;
+            while (inw_expect.size() != 0 && inw_expect[0].silent) begin
+              b = inw_expect.pop_front();
+              entries[b.id].ready_at = cycle;
+              silent_beats++;
+            end
           end
         end else if (hst_wr_addr[63:5] == interrupt_address) begin
           int queue;
@@ -579,15 +599,23 @@ module qde_completion_tb;
       int id;
       int beats;
       int status;
+      bit silent;
       status = $urandom_range(3);
       id = new_entry(1'b1, queue, $urandom_range(4096, 0), status, $urandom_range(1), interrupt_all || ($urandom_range(4) == 0));
       beats = $urandom_range(3, 1);
+      // Some entries end with a silent beat, as an entry cut by an abort does
+      silent = status == 3 && $urandom_range(1) == 1;
       for (int k = 0; k < beats; k++) begin
         inbound_beat_t b;
         b.addr = 64'h0000_5000_0000_0000 + longint'($urandom()) * 32;
         b.strb = $urandom();
         b.data = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
         b.done = k == beats - 1;
+        b.silent = b.done && silent;
+        if (b.silent) begin
+          b.strb = 32'b0;
+          b.data = '0;
+        end
         b.id = id;
         inw_send.push_back(b);
       end
@@ -757,8 +785,11 @@ module qde_completion_tb;
     wait_idle(20000);
     check_all_done();
 
-    $display("status writes %0d, merged %0d, inbound beats %0d, messages %0d, requests %0d, cursor updates %0d",
-      status_writes, merged_writes, inbound_beats, messages, requests, cups);
+    $display("status writes %0d, merged %0d, inbound beats %0d, silent beats %0d, messages %0d, requests %0d, cursor updates %0d",
+      status_writes, merged_writes, inbound_beats, silent_beats, messages, requests, cups);
+    if (silent_beats == 0) begin
+      fail("no silent beat was sent");
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

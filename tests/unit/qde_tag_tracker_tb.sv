@@ -151,6 +151,7 @@ module qde_tag_tracker_tb;
     .inw_data          ('0),
     .inw_ecc           ('0),
     .inw_done          (1'b0),
+    .inw_silent        (1'b0),
     .inw_done_accepted (inw_done_accepted),
     .cwr_valid         (1'b0),
     .cwr_ready         (cwr_ready),
