@@ -151,6 +151,12 @@ module qde_in_drain (
   logic [4:0]   meta_count;
   logic [5:0]   meta_claimed;
   logic [13:0]  meta_store [16];
+  logic [5:0]   meta_bytes [16];
+  logic [6:0]   meta_sum [16];
+  logic [1:0]   meta_next [16];
+  logic [15:0]  sum_select;
+  logic [5:0]   captured_bytes;
+  logic [5:0]   last_bytes;
   logic         head_meta_stored;
 
   // Row reads and row slots
@@ -193,12 +199,7 @@ module qde_in_drain (
   logic         scan_start;
   logic         scan_need;
   logic         pair_stored;
-  logic [3:0]   pair_index;
-  logic         pair_sof;
-  logic         pair_eof;
-  logic         pair_err;
-  logic [4:0]   pair_count;
-  logic [5:0]   pair_bytes;
+  logic [1:0]   pair_next;
   logic [6:0]   pair_sum;
   logic         pair_need;
   logic         scan_pair;
@@ -422,17 +423,31 @@ module qde_in_drain (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       meta_select <= 16'b0;
+      sum_select <= 16'b0;
     end else begin
       for (int k = 0; k < 16; k++) begin
         meta_select[k] <= rd_meta_en && meta_write_next[3:0] == 4'(k);
+        sum_select[k] <= rd_meta_en && meta_write_next[3:0] == 4'(k + 1);
       end
     end
   end
 
+  // Keep each row's byte count, and with the row before it the bytes of both and the flags of the later
+  // one, so that the scanner reads a pair's figures from flops instead of adding them on its own path.
+  assign captured_bytes = row_bytes(rd_meta[1], rd_meta[13], rd_meta[6:2]);
+
   always_ff @(posedge clk) begin
+    if (meta_capture) begin
+      last_bytes <= captured_bytes;
+    end
     for (int k = 0; k < 16; k++) begin
       if (meta_select[k]) begin
         meta_store[k] <= rd_meta;
+        meta_bytes[k] <= captured_bytes;
+      end
+      if (sum_select[k]) begin
+        meta_sum[k] <= {1'b0, last_bytes} + {1'b0, captured_bytes};
+        meta_next[k] <= rd_meta[1:0];
       end
     end
   end
@@ -485,7 +500,7 @@ module qde_in_drain (
   assign scan_meta = scan_stored ? meta_store[meta_scan[3:0]] : rd_meta;
   assign scan_sof = scan_meta[0];
   assign scan_eof = scan_meta[1];
-  assign scan_bytes = row_bytes(scan_meta[1], scan_meta[13], scan_meta[6:2]);
+  assign scan_bytes = scan_stored ? meta_bytes[meta_scan[3:0]] : row_bytes(scan_meta[1], scan_meta[13], scan_meta[6:2]);
 
   // Decide whether the row needs another entry
   assign scan_start = scan_sof && !scan_begun;
@@ -497,17 +512,12 @@ module qde_in_drain (
   // Look at the following row too
   // A frame's middle rows need no entry while the room lasts, so the scanner steps over two of them in
   // one cycle. This lets it move ahead of the head again after it has waited for a take.
-  assign pair_index = meta_scan[3:0] + 4'd1;
-  assign pair_sof = meta_store[pair_index][0];
-  assign pair_eof = meta_store[pair_index][1];
-  assign pair_count = meta_store[pair_index][6:2];
-  assign pair_err = meta_store[pair_index][13];
-  assign pair_bytes = row_bytes(pair_eof, pair_err, pair_count);
-  assign pair_sum = {1'b0, scan_bytes} + {1'b0, pair_bytes};
-  assign pair_need = scan_room_row < {6'd0, pair_sum};
-  assign scan_pair = pair_stored && scan_state_row == FRAME_PLACE && !scan_eof && !pair_sof && !pair_need;
+  assign pair_sum = meta_sum[meta_scan[3:0]];
+  assign pair_next = meta_next[meta_scan[3:0]];
+  assign pair_need = scan_room < {6'd0, pair_sum};
+  assign scan_pair = pair_stored && !scan_start && scan_state == FRAME_PLACE && !scan_eof && !pair_next[0] && !pair_need;
   assign scan_step_bytes = scan_pair ? pair_sum[5:0] : scan_bytes;
-  assign scan_step_eof = scan_pair ? pair_eof : scan_eof;
+  assign scan_step_eof = scan_pair ? pair_next[1] : scan_eof;
 
   // Match take answers
   // A take still open when the link side flushes is answered stale: its entry completes with RESET.
