@@ -147,6 +147,9 @@ module qde_in_drain (
   logic [4:0]   meta_head;
   logic [4:0]   meta_write_next;
   logic [4:0]   meta_scan_next;
+  logic [4:0]   meta_scan_step [3];
+  logic [2:0]   scan_stored_step;
+  logic [2:0]   pair_stored_step;
   logic [4:0]   meta_head_next;
   logic [4:0]   meta_count;
   logic [5:0]   meta_claimed;
@@ -203,7 +206,8 @@ module qde_in_drain (
   logic [6:0]   pair_sum;
   logic         pair_need;
   logic         scan_pair;
-  logic [5:0]   scan_step_bytes;
+  logic [12:0]  single_room;
+  logic [12:0]  pair_room;
   logic         scan_step_eof;
   logic         take_wait;
   logic         take_stale;
@@ -458,7 +462,17 @@ module qde_in_drain (
   assign slot_head_next = slot_head + {2'd0, place_release};
   assign meta_write_next = meta_write + {4'd0, meta_capture};
   assign meta_head_next = meta_head + {4'd0, place_release};
-  assign meta_scan_next = meta_scan + {3'd0, scan_advance && scan_pair, scan_advance && !scan_pair};
+  // Prepare the scanner's next position and its flags for a step of 0, 1 or 2 rows, so that the late
+  // step decision only selects among them
+  always_comb begin
+    for (int step = 0; step < 3; step++) begin
+      meta_scan_step[step] = meta_scan + 5'(step);
+      scan_stored_step[step] = meta_scan_step[step] != meta_write_next;
+      pair_stored_step[step] = 5'(meta_write_next - meta_scan_step[step]) >= 5'd2;
+    end
+  end
+
+  assign meta_scan_next = !scan_advance ? meta_scan_step[0] : scan_pair ? meta_scan_step[2] : meta_scan_step[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -489,8 +503,8 @@ module qde_in_drain (
       meta_head <= meta_head_next;
       meta_scan <= meta_scan_next;
       head_meta_stored <= meta_head_next != meta_write_next;
-      scan_stored <= meta_scan_next != meta_write_next;
-      pair_stored <= 5'(meta_write_next - meta_scan_next) >= 5'd2;
+      scan_stored <= !scan_advance ? scan_stored_step[0] : scan_pair ? scan_stored_step[2] : scan_stored_step[1];
+      pair_stored <= !scan_advance ? pair_stored_step[0] : scan_pair ? pair_stored_step[2] : pair_stored_step[1];
     end
   end
 
@@ -516,7 +530,8 @@ module qde_in_drain (
   assign pair_next = meta_next[meta_scan[3:0]];
   assign pair_need = scan_room < {6'd0, pair_sum};
   assign scan_pair = pair_stored && !scan_start && scan_state == FRAME_PLACE && !scan_eof && !pair_next[0] && !pair_need;
-  assign scan_step_bytes = scan_pair ? pair_sum[5:0] : scan_bytes;
+  assign single_room = scan_room_row - {7'd0, scan_bytes};
+  assign pair_room = scan_room - {6'd0, pair_sum};
   assign scan_step_eof = scan_pair ? pair_next[1] : scan_eof;
 
   // Match take answers
@@ -609,7 +624,7 @@ module qde_in_drain (
             scan_queue <= scan_queue_row;
             if (!scan_need) begin
               scan_begun <= 1'b0;
-              scan_room <= scan_room_row - {6'd0, scan_pair && pair_sum[6], scan_step_bytes};
+              scan_room <= scan_pair ? pair_room : single_room;
               scan_state <= scan_step_eof ? FRAME_IDLE : FRAME_PLACE;
             end else begin
               scan_begun <= 1'b1;
