@@ -37,4 +37,5 @@ global and detailed routing.
 
 The record of these runs is ``trial_placement.rst``. The layout picture is
 ``qde_place.png`` (placement density of 7e6ddde, macros outlined), and the
-report excerpts are the files named ``place_7e6ddde_*``.
+report excerpts are the files named ``place_7e6ddde_*``. The bench rates and
+transit of the RTL after 7e6ddde are recorded in ``bench_rates.rst``.

@@ -13,18 +13,18 @@ synthesis and the project's own Tcl stages.
 ## Status
 
 The design is not signed off. This is the trial netlist: full RTL, testbench, constraints and the flow through
-placement. Figures come from commit 7e6ddde: the bench figures from `signoff run signoff/qde.toml --only
-lock,design,bench` (SIGNOFF PARTIAL, bench OPEN), the others from `make place` on a clean checkout and its reports
-(`runs/trial_placement.rst`), at eight threads as CI runs it. The picture above is that run's placement density with the macros outlined.
+placement. The bench figures come from `tb/run.sh` on the RTL of commit bbff387 (`runs/bench_rates.rst`). The
+others come from commit 7e6ddde, from `make place` on a clean checkout and its reports
+(`runs/trial_placement.rst`), at eight threads as CI runs it. The RTL since then has not been placed. The picture above is that run's placement density with the macros outlined.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Outbound rate, workload at 159 ns | 100% | 88.99% (open) | workload run |
-| Inbound rate, workload at 159 ns | 100% | 66.82% (open) | workload run |
+| Outbound rate, workload at 159 ns | 100% | 89.70% (open) | workload run |
+| Inbound rate, workload at 159 ns | 100% | 71.90% (open) | workload run |
 | Host read latency applied | at least 159 ns | 159 ns | workload run |
-| Outbound transit | at most 16 ns | 13.35 ns | transit run |
-| Inbound transit | at most 16 ns | 17.81 ns (open) | transit run |
-| Bench runs | 12 pass | 12 pass (11 at 7e6ddde; the ecc run passes since the inbound drain of the next commit) | `tb/run.sh` on the final commit |
+| Outbound transit | at most 16 ns | 12.07 ns | transit run |
+| Inbound transit | at most 16 ns | 15.49 ns | transit run |
+| Bench runs | 12 pass | 12 pass | `tb/run.sh` at bbff387 |
 | Cells | about 50,000 (estimate), ceiling 100,000 | 139,578 synthesized | `make synth` |
 | Utilization at the floorplan | 53% | 52.76% | floorplan check |
 | Outline, two wide by three tall | fixed at RTL freeze | 169.02 x 253.53 um (not frozen) | floorplan stage |
@@ -33,9 +33,10 @@ lock,design,bench` (SIGNOFF PARTIAL, bench OPEN), the others from `make place` o
 | Controller pulses (requirement 6) | two full-width pulses per capture | pass on the RTL, 32 phases each | `tests/occ/run.sh` |
 | Clock trees, routing, sign-off timing, IR drop, DRC, LVS | requirements 7, 10 | not run yet | |
 
-Open items stand in `signoff/pending`. The bench rates and transit figures are unchanged by the last inbound drain commit, which was simulated but not yet placed. The outbound rate is held by the staging loop (128 rows
-cover about 143 ns of read latency) and by the tag turnaround. The inbound rate and transit are held by the time
-the drain waits for each frame's entry. The synthesized design is 2.8 times the planned size, which makes the
+Open items stand in `signoff/pending`. The outbound rate is held by the staging loop (128 rows cover about 144 ns
+of read latency) and by the tag turnaround. The inbound rate is held by the wait for a queue's next descriptor
+line, which is read only after the last entry of its line has been taken, and by the status writes that share
+the write channel (`doc/plan.rst`, Cases below full rate). The synthesized design is 2.8 times the planned size, which makes the
 die larger than the plan's 113 x 170 um. NUM_TAGS stays at 32 (`doc/plan.rst`, Floorplan).
 
 ## Layout of the repository
