@@ -462,6 +462,7 @@ module qde_in_drain (
   assign slot_head_next = slot_head + {2'd0, place_release};
   assign meta_write_next = meta_write + {4'd0, meta_capture};
   assign meta_head_next = meta_head + {4'd0, place_release};
+
   // Prepare the scanner's next position and its flags for a step of 0, 1 or 2 rows, so that the late
   // step decision only selects among them
   always_comb begin
