@@ -308,18 +308,19 @@ Inbound path
 
 ``qde_link_rx`` checks each received beat and writes it in order into the
 inbound staging with its row data (queue, sof, eof, byte count, abort). It
-returns one credit per freed row. A row is committed at the same link edge
-that writes it. This is safe because the drain sees the commit pointer only
-through its two-flop synchronizer, by which time the row has been stable for
-more than the 1 ns bound on the crossing. The drain compares the synchronized
-pointer with its own read pointer in Gray code, so no decode stage follows the
-synchronizer. ``qde_in_drain`` reads the rows, asks the
+returns one credit per freed row. ``qde_in_drain`` reads the rows, asks the
 scheduler for an entry at each frame start and whenever the open entry is
 full, rotates the bytes to the entry's buffer address, generates check bits
 and sends write beats with enables. A frame for a queue without a posted entry
 is read and dropped, so the staging never waits on a queue that cannot take
 its frame. The drain waits only while the scheduler is still reading the
 descriptor line of a posted entry.
+
+A row is committed at the same link edge that writes it. This is safe because
+the drain sees the commit pointer only through its two-flop synchronizer, by
+which time the row has been stable for longer than the 1 ns bound on the
+crossing. The drain compares the synchronized pointer with its own pointers
+in Gray code, so no decode stage follows the synchronizer.
 
 The drain reads each committed row's side data on a port of its own, up to
 sixteen rows ahead of the row being placed, and keeps it in flops. The data
