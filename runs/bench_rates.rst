@@ -77,10 +77,13 @@ enabled when an abort beat cut an entry whose placed bytes ended at a 32-byte
 boundary. The drain unit bench's random test shows one such close with seed
 7. That beat is now silent and never reaches the fabric.
 
-Not run: synthesis of the whole design, placement and timing of the changed
-RTL. The cell counts below are single-unit mappings (Yosys, ``synth
+``make synth`` (three threads) gives 139,392 cells and 21,479 um2 for
+4bfa412, and 142,204 cells (23,355 flops, 10.5% SLVT) and 21,834 um2 for the
+later RTL. The cell counts below are single-unit mappings (Yosys, ``synth
 -flatten``, ``dfflibmap`` and ``abc`` against the RVT slow libraries, macros
-as black boxes), which are estimates of the change, not of the whole design.
+as black boxes). Placement and timing of the later RTL were not run, so the
+depth of its new logic is a count by hand: about 15 gate levels on the
+scanner's pair decision and about 11 on the side data read issue.
 
 .. list-table:: Cells of the changed units
    :header-rows: 1

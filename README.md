@@ -25,7 +25,7 @@ others come from commit 7e6ddde, from `make place` on a clean checkout and its r
 | Outbound transit | at most 16 ns | 12.07 ns | transit run |
 | Inbound transit | at most 16 ns | 15.49 ns | transit run |
 | Bench runs | 12 pass | 12 pass | `tb/run.sh` at bbff387 |
-| Cells | about 50,000 (estimate), ceiling 100,000 | 139,578 synthesized | `make synth` |
+| Cells | about 50,000 (estimate), ceiling 100,000 | 142,204 synthesized at bbff387 (139,578 at 7e6ddde) | `make synth` |
 | Utilization at the floorplan | 53% | 52.76% | floorplan check |
 | Outline, two wide by three tall | fixed at RTL freeze | 169.02 x 253.53 um (not frozen) | floorplan stage |
 | SLVT share | at most 28% of cells | 13.1% | synthesized netlist |
