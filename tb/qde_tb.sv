@@ -215,6 +215,8 @@ module qde_tb;
   end
 
   // Ports of a domain in reset accept nothing
+  // The checks hold in functional mode only, and the capture test turns them off.
+  bit port_checks = 1;
   bit core_low_before = 0;
   bit link_low_before = 0;
   bit fabric_low_before = 0;
@@ -222,31 +224,31 @@ module qde_tb;
   int link_edges_after = 0;
 
   always @(posedge core_pll_clk) begin
-    if (core_low_before && !core_rst_n && (hst_rd_valid || hst_wr_valid || hst_rsp_ready))
+    if (port_checks && core_low_before && !core_rst_n && (hst_rd_valid || hst_wr_valid || hst_rsp_ready))
       bench_error("host port active while the core domain is in reset");
     if (!core_rst_n) core_edges_after = 0;
     else core_edges_after++;
 
     // Sample the ready flop at the fourth edge after the pin rises: two edges in the synchronizer, one to load it
-    if (core_edges_after == 4 && hst_rsp_ready !== 1'b1)
+    if (port_checks && core_edges_after == 4 && hst_rsp_ready !== 1'b1)
       bench_error("hst_rsp_ready is not high in the first cycle after the core synchronizer releases");
     core_low_before = !core_rst_n;
   end
 
   always @(posedge link_pll_clk) begin
-    if (link_low_before && !link_rst_n && (lnk_tx_valid || lnk_rx_credit))
+    if (port_checks && link_low_before && !link_rst_n && (lnk_tx_valid || lnk_rx_credit))
       bench_error("link port active while the link domain is in reset");
     if (!link_rst_n) link_edges_after = 0;
     else link_edges_after++;
 
     // Sample the credit flop at the fourth edge after the pin rises, as for hst_rsp_ready
-    if (link_edges_after == 4 && lnk_rx_credit !== 1'b1)
+    if (port_checks && link_edges_after == 4 && lnk_rx_credit !== 1'b1)
       bench_error("receive credits do not start in the first cycle after the link domain leaves reset");
     link_low_before = !link_rst_n;
   end
 
   always @(posedge ahb_hclk) begin
-    if (fabric_low_before && !ahb_hresetn && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+    if (port_checks && fabric_low_before && !ahb_hresetn && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
       bench_error("AHB slave not idle OKAY while the fabric domain is in reset");
     fabric_low_before = !ahb_hresetn;
   end
@@ -332,9 +334,10 @@ module qde_tb;
   endtask
 
   // Lay out a ring and enable its queue
-  task automatic add_queue(int q, bit is_inbound, int log2_size, longint high = 0);
+  task automatic add_queue(int q, bit is_inbound, int log2_size, longint high = 0, longint at = -1);
     longint base;
-    base = host.new_ring(q, is_inbound, log2_size, high);
+    if (at >= 0) base = host.ring_at(q, is_inbound, log2_size, at);
+    else base = host.new_ring(q, is_inbound, log2_size, high);
     write_register(host.queue_register(q, Q_BASE_LO), base[31:0]);
     if (base[63:32] != 0) write_register(host.queue_register(q, Q_BASE_HI), base[63:32]);
     write_register(host.queue_register(q, Q_CFG), host.config_value(q, 1'b1));
@@ -628,7 +631,10 @@ module qde_tb;
     foreach (queues[i]) begin
       int q;
       q = queues[i];
-      add_queue(q, i % 2 == 1, random_range(2, 4), (i % 8 == 3) ? longint'(random_range(1, 255)) << 24 : 0);
+      // Rings that cross a 64 KB boundary and the 2^40 boundary, so that line addresses carry into the upper bits
+      if (i == 5) add_queue(q, 1'b1, 4, 0, 64'h0000_0000_3001_0000 - 64);
+      else if (i == 6) add_queue(q, 1'b0, 4, 0, 64'h0000_0100_0000_0000 - 64);
+      else add_queue(q, i % 2 == 1, random_range(2, 4), (i % 8 == 3) ? longint'(random_range(1, 255)) << 24 : 0);
 
       // Plan the entries, grouped into frames of one to three
       left = random_range(3, 10);
@@ -735,6 +741,8 @@ module qde_tb;
   // Error injection in both directions
   task automatic run_ecc();
     int queues [$];
+    int length;
+    int cut_length;
     qde_tb_entry first;
     qde_tb_entry second;
     qde_tb_frame frame;
@@ -754,6 +762,22 @@ module qde_tb;
     add_queue(queues[3], 1'b0, 4);
     add_queue(queues[5], 1'b1, 4);
     add_queue(queues[6], 1'b1, 4);
+
+    // A frame of six entries whose second descriptor line fails, so the frame is cut after its fourth entry.
+    // Its first four entries end on a row boundary, or with +cut_partial inside a row.
+    memory.add_line_fault(host.next_ring_base(0) + 64, 2);
+    add_queue(queues[7], 1'b0, 4);
+    cut_length = 0;
+    for (int e = 0; e < 3; e++) begin
+      length = random_range(20, 90);
+      cut_length += length;
+      void'(host.post_outbound(queues[7], length, random_range(0, 63), 1'b0, e == 1));
+    end
+    length = 32 * ((cut_length + 20 + 31) / 32) - cut_length;
+    if ($test$plusargs("cut_partial")) length -= random_range(1, 19);
+    void'(host.post_outbound(queues[7], length, random_range(0, 63), 1'b0, 1'b0));
+    model.close_cut_frame(queues[7]);
+    for (int e = 0; e < 2; e++) void'(host.post_outbound(queues[7], random_range(20, 90), random_range(0, 63), e == 1, e == 1));
 
     // Outbound faults at entry boundaries inside two-entry frames
     for (int i = 0; i < 4; i++) begin
@@ -807,14 +831,14 @@ module qde_tb;
       frame.double_words[1][3] = 1'b1;
       u_link.send(frame);
     end
-    for (int i = 0; i < 7; i++) ring(queues[i]);
+    for (int i = 0; i < 8; i++) ring(queues[i]);
 
     // Faulted lines clear their queue's ENABLE
     #1000;
     read_register(REG_ERROR, value);
     if (!value[ERR_DESC_ERROR]) bench_error("DESC_ERROR not set after failed descriptor lines");
     foreach (queues[i]) begin
-      if (i == 1 || i == 4) begin
+      if (i == 1 || i == 4 || i == 7) begin
         read_register(host.queue_register(queues[i], Q_CFG), value);
         if (value[9]) bench_error($sformatf("queue %0d still enabled after its descriptor line failed", queues[i]));
         bench_note($sformatf("queue %0d disabled after its bad descriptor line; enabling it again", queues[i]));
@@ -823,6 +847,7 @@ module qde_tb;
     end
     u_link.rx_hold = 0;
     wait_done(20000.0);
+    if (model.frames_cut != 1) bench_error($sformatf("%0d frames ended with an abort beat after a failed line, not 1", model.frames_cut));
     closing_checks();
   endtask
 
@@ -850,6 +875,9 @@ module qde_tb;
         void'(host.post_outbound(outbound_queue, random_range(1, 16), random_range(0, 63), e == frame_entries - 1,
                                        step % 3 == 0));
       ring(outbound_queue);
+
+      // Rewrite the ring base with its own value while the line read that the doorbell started is in flight
+      if (step % 4 == 2) write_register(host.queue_register(outbound_queue, Q_BASE_LO), host.ring_base[outbound_queue][31:0]);
       check_cursors(outbound_queue);
 
       // One inbound entry per doorbell, with its frame right behind
@@ -1116,8 +1144,47 @@ module qde_tb;
     ring(queues[0]);
     #200;
     model.events_uncertain = 0;
+    short_fabric_reset(host.queue_register(queues[1], Q_CFG), 32'h200 | host.size_log2[queues[1]]);
     wait_done(20000.0);
     closing_checks();
+  endtask
+
+  // Reset the fabric domain briefly while a core register read waits for its answer, then read in the first cycle
+  task automatic short_fabric_reset(logic [11:0] address, logic [31:0] expected);
+    model.events_uncertain = 1;
+    fork
+      begin
+        bit error;
+        logic [31:0] unused;
+        u_ahb.transfer(1'b0, address, '0, unused, error);
+      end
+      begin
+        @(posedge ahb_hclk);
+        while (ahb_hreadyout) @(posedge ahb_hclk);
+        repeat (2) @(posedge ahb_hclk);
+        #(FABRIC_PERIOD / 4.0);
+        ahb_hresetn = 1'b0;
+        model.fabric_reset();
+        bench_note("short fabric reset asserted with a core read in flight");
+      end
+    join
+    u_ahb.lock();
+    u_ahb.ignore_reset = 1;
+    u_ahb.ops.delete();
+    u_ahb.add(1'b0, REG_ID, '0);
+    u_ahb.add(1'b0, address, '0);
+    fork
+      release_fabric();
+      begin
+        @(negedge ahb_hclk);
+        #0.1;
+        u_ahb.execute();
+      end
+    join
+    u_ahb.ignore_reset = 0;
+    check_op(1, 0, WAITS_CORE, 1, expected, "core register read in the first cycle after a short fabric reset");
+    u_ahb.unlock();
+    model.events_uncertain = 0;
   endtask
 
   // Wait states of check_op: a count, any, or the core register range
@@ -1149,12 +1216,82 @@ module qde_tb;
                             u_ahb.ops[index].waits, u_ahb.ops[index].rdata, wanted, wanted_waits, expected));
   endfunction
 
+  // Count output changes while a capture runs
+  int capture_changes [4];
+  bit capture_watch = 0;
+
+  always @(hst_rsp_ready) if (capture_watch) capture_changes[0]++;
+  always @(lnk_rx_credit) if (capture_watch) capture_changes[1]++;
+  always @(ahb_hreadyout) if (capture_watch) capture_changes[2]++;
+  always @(ahb_hresp) if (capture_watch) capture_changes[3]++;
+
+  // Give one controller its capture pulses and return to shift
+  task automatic capture(int domain, string name);
+    occ_sel = 3'(1 << domain);
+    #40;
+    foreach (capture_changes[i]) capture_changes[i] = 0;
+    capture_watch = 1;
+    scan_en = 1'b0;
+    #40;
+    capture_watch = 0;
+    scan_en = 1'b1;
+    #40;
+    bench_note($sformatf("%s capture: %0d, %0d, %0d and %0d changes of hst_rsp_ready, lnk_rx_credit, ahb_hreadyout and ahb_hresp",
+                         name, capture_changes[0], capture_changes[1], capture_changes[2], capture_changes[3]));
+    if (domain != 0 && capture_changes[0] != 0) bench_error($sformatf("core domain clocked in the %s capture", name));
+    if (domain != 1 && capture_changes[1] != 0) bench_error($sformatf("link domain clocked in the %s capture", name));
+    if (domain != 2 && capture_changes[2] + capture_changes[3] != 0)
+      bench_error($sformatf("fabric domain clocked in the %s capture", name));
+    foreach (capture_changes[i]) begin
+      if (capture_changes[i] > 2) bench_error($sformatf("an output changed %0d times in the %s capture", capture_changes[i], name));
+    end
+  endtask
+
+  // At-speed capture with the reset synchronizers bypassed, one domain per pattern
+  task automatic capture_test();
+    bench_note("capture pulses in test mode");
+    port_checks = 0;
+    u_link.stopped = 1;
+    #20;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    #40;
+    ahb_hresetn = 1'b1;
+    link_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+
+    // A byte read waits on the bus, so the first fabric pulse takes its address phase
+    u_ahb.ops.delete();
+    u_ahb.add(1'b0, REG_ID, '0, 3'd0);
+    u_ahb.drive_address(0);
+    capture(2, "fabric");
+    if (ahb_hreadyout !== 1'b0) bench_error("a transfer ended within the two pulses of the fabric capture");
+    u_ahb.drive_idle();
+    capture(1, "link");
+    capture(0, "core");
+    if (hst_rsp_ready !== 1'b1) bench_error("hst_rsp_ready is low after the core capture with core_rst_n high");
+
+    // Leave test mode in reset
+    ahb_hresetn = 1'b0;
+    link_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    #20;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    occ_sel = 3'b000;
+    #40;
+    port_checks = 1;
+    u_link.stopped = 0;
+  endtask
+
   // Register map, responses and drops
   task automatic run_registers();
     int queues [$];
+    int disable_cases;
     logic [31:0] value;
     qde_tb_frame frame;
     set_latency(60.0);
+    capture_test();
     release_fabric();
     release_link();
     #3;
@@ -1274,6 +1411,14 @@ module qde_tb;
     frame = host.inbound_frame(queues[1], 33);
     frame.need_entries = 0;
     u_link.send(frame);
+
+    // Frames of one beat, with and without a full last beat
+    frame = host.inbound_frame(queues[2], 20);
+    frame.need_entries = 0;
+    u_link.send(frame);
+    frame = host.inbound_frame(queues[3], 32);
+    frame.need_entries = 0;
+    u_link.send(frame);
     frame = host.inbound_frame(queues[5], 2000);
     frame.need_entries = 0;
     frame.double_words[2][1] = 1'b1;
@@ -1312,7 +1457,29 @@ module qde_tb;
     if (model.outstanding() == 0) bench_error("entry completed while CTRL.ENABLE is clear");
     set_engine(1'b1);
     wait_done(5000.0);
+
+    // The frame in progress finishes when its queue (+disable_in_frame=1) or the engine (=2) is disabled
+    if (!$value$plusargs("disable_in_frame=%d", disable_cases)) disable_cases = 0;
+    if (disable_cases[0]) disable_in_frame(queues[4], 1'b0);
+    if (disable_cases[1]) disable_in_frame(queues[4], 1'b1);
     closing_checks();
+  endtask
+
+  // Disable a queue, or the engine, once the first entry of an eight-entry frame has been sent
+  task automatic disable_in_frame(int q, bit engine);
+    int sent_before;
+    if (engine) bench_note("disabling the engine in the middle of a frame");
+    else bench_note("disabling the queue in the middle of a frame");
+    if (!model.configured[q]) add_queue(q, 1'b0, 4);
+    for (int e = 0; e < 8; e++) void'(host.post_outbound(q, 200, random_range(0, 63), e == 7, 1'b0));
+    sent_before = model.entries_sent;
+    ring(q);
+    while (model.entries_sent == sent_before) #2;
+    if (engine) set_engine(1'b0);
+    else set_queue_enable(q, 1'b0);
+    wait_done(5000.0);
+    if (engine) set_engine(1'b1);
+    else set_queue_enable(q, 1'b1);
   endtask
 
   // Run selection and verdict

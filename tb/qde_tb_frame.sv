@@ -14,6 +14,7 @@ class qde_tb_frame;
   // Outbound progress
   bit uncertain;
   bit resolved_reset;
+  bit cut;
 
   // Inbound stimulus
   bit abort;
@@ -40,6 +41,7 @@ class qde_tb_frame;
     end
     uncertain = 0;
     resolved_reset = 0;
+    cut = 0;
     abort = 0;
     need_entries = 1;
     may_discard = 0;

@@ -58,6 +58,15 @@ class qde_tb_host;
     return base;
   endfunction
 
+  // Lay out a ring at a chosen base
+  function longint ring_at(int q, bit is_inbound, int log2_size, longint base);
+    inbound[q] = is_inbound;
+    size_log2[q] = log2_size;
+    ring_base[q] = base;
+    producer[q] = 0;
+    return base;
+  endfunction
+
   function logic [31:0] config_value(int q, bit enable);
     return 32'(size_log2[q]) | (32'(inbound[q]) << 8) | (32'(enable) << 9);
   endfunction

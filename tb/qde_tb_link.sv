@@ -33,6 +33,7 @@ module qde_tb_link
   int  rx_gap_percent = 0;
   bit  rx_hold = 0;
   bit  force_credit = 0;
+  bit  stopped = 0;
 
   // Transmit side of the engine, received here
   int  tx_granted = 0;
@@ -137,9 +138,9 @@ module qde_tb_link
   bit           sending;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || stopped) begin
 
-      // Reset the link layer with the engine's link domain
+      // Reset the link layer with the engine's link domain, or hold it while the engine is in test mode
       tx_granted = 0;
       tx_received = 0;
       edges_out_of_reset = 0;

@@ -66,6 +66,7 @@ class qde_tb_model;
 
   // Counts and figures
   int          frames_received;
+  int          frames_cut;
   int          status_writes;
   int          frames_dropped;
   int          reset_statuses;
@@ -99,6 +100,7 @@ class qde_tb_model;
     link_uncertain = 0;
     check_arrival = 1;
     frames_received = 0;
+    frames_cut = 0;
     status_writes = 0;
     frames_dropped = 0;
     reset_statuses = 0;
@@ -228,6 +230,14 @@ class qde_tb_model;
     out_frames[q].push_back(frame);
   endfunction
 
+  // Close the entries built so far as a frame that a failed descriptor line cuts short
+  function void close_cut_frame(int q);
+    close_frame(q);
+    out_frames[q][$].cut = 1;
+    bench_note($sformatf("queue %0d: frame of %0d bytes in %0d entries to be cut by its next line", q,
+                         out_frames[q][$].length, out_frames[q][$].entries.size()));
+  endfunction
+
   function bit word_poisoned(qde_tb_frame frame, int word);
     for (int p = 8 * word; p < 8 * word + 8 && p < frame.length; p++) begin
       if (frame.bad[p]) return 1;
@@ -301,9 +311,9 @@ class qde_tb_model;
       bench_error($sformatf("descriptor read at %h outside every ring", address));
       return;
     end
-    if (!enabled[owner] && $realtime - disabled_at[owner] > 100.0)
+    if (!enabled[owner] && $realtime - disabled_at[owner] > 100.0 && !frame_started(owner))
       bench_error($sformatf("descriptor read for disabled queue %0d", owner));
-    if (!engine_enabled && $realtime - engine_disabled_at > 100.0)
+    if (!engine_enabled && $realtime - engine_disabled_at > 100.0 && !frame_started(owner))
       bench_error("descriptor read while CTRL.ENABLE is clear");
     first_slot = int'((address - ring_base[owner]) / 16);
     wanted = 0;
@@ -311,6 +321,12 @@ class qde_tb_model;
       if ((s % ring_size(owner)) >= first_slot && (s % ring_size(owner)) < first_slot + 4) wanted = 1;
     end
     if (!wanted) bench_error($sformatf("descriptor line %h of queue %0d read with no rung entry in it", address, owner));
+  endfunction
+
+  // An outbound frame of the queue has had its first entry read, so the engine must finish it
+  function bit frame_started(int q);
+    if (out_frames[q].size() == 0) return 0;
+    return out_frames[q][0].entries[0].read_beat > 0;
   endfunction
 
   // Host read returns
@@ -435,18 +451,25 @@ class qde_tb_model;
     end
     if (q != tx_frame.queue) bench_error($sformatf("lnk_tx queue changed from %0d to %0d inside a frame", tx_frame.queue, q));
 
-    // Abort beat
+    // Abort beat, expected only in a reset or after every byte of a cut frame
     if (err) begin
       if (!eof) bench_error("lnk_tx_err without lnk_tx_eof");
-      if (!tx_flush) bench_error($sformatf("lnk_tx frame of queue %0d aborted", q));
+      if (tx_frame.cut && 32 * tx_beats < tx_frame.length)
+        bench_error($sformatf("lnk_tx frame of queue %0d aborted after %0d of its %0d bytes", q, 32 * tx_beats,
+                              tx_frame.length));
+      else if (!tx_flush && !tx_frame.cut) bench_error($sformatf("lnk_tx frame of queue %0d aborted", q));
+      if (tx_frame.cut) frames_cut++;
       if (data != 0 || check != 0) bench_error("lnk_tx abort beat carries nonzero data");
       tx_frame = null;
       return;
     end
 
     // Byte count
+    // The last data beat of a cut frame carries its remaining bytes and padding, without eof.
     start = 32 * tx_beats;
     count = eof ? (bytes == 0 ? 32 : bytes) : 32;
+    if (!eof && tx_frame.cut && start < tx_frame.length && start + count > tx_frame.length) count = tx_frame.length - start;
+    if (eof && tx_frame.cut) bench_error($sformatf("lnk_tx frame of queue %0d ended with eof, not with an abort beat", q));
     if (!eof && bytes != 0) bench_error("lnk_tx_bytes is not 0 on a beat without eof");
     if (start + count > tx_frame.length || (eof && start + count != tx_frame.length)) begin
       bench_error($sformatf("lnk_tx frame of queue %0d: beat %0d carries bytes %0d..%0d, frame length is %0d",
@@ -721,8 +744,8 @@ class qde_tb_model;
         window_resets++;
       end
       if (!entry.frame.resolved_reset && !entry.sent && !(entry.frame.uncertain && value == reset_value))
-        bench_error($sformatf("queue %0d entry %0d: status written before its last byte was sent on lnk_tx", q,
-                              entry.number));
+        bench_error($sformatf("queue %0d entry %0d: status %h written before its last byte was sent on lnk_tx", q,
+                              entry.number, value));
     end else begin
       expected = entry.expected_status;
       if (entry.uncertain && value != expected && value[17:16] == ST_RESET && value[12:0] <= 13'(entry.placed)) begin
