@@ -111,3 +111,9 @@ reason = "Yosys writes the per-queue write of line_eof[q][2*place_beat +: 2] as 
 [[mutants.keep]]
 module = "qde_out_fill"
 reason = "Yosys writes the spill counter update spilled[3*spill_macro[slot] +: 3] as a select with a negative base, which Verilator 5.046 reads as base 0, so the module as Yosys reads it does not simulate as written. The RTL is simulated as written instead."
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "qde_in_drain"
+text = ["FRAME_IDLE: begin", "if (row_start && active) begin", "end else if (place_state_row == FRAME_IDLE) begin"]
+reason = "These arms handle a received beat outside a frame, or a sof inside an open frame. The link protocol rules out both (a frame is sof through eof, and frames never interleave), and after a core or link reset the link side takes rows again only from a sof, so no legal input reaches them."

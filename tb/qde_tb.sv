@@ -1140,17 +1140,22 @@ module qde_tb;
     expect_register(REG_ERROR, 32'h0, "ERROR after the fabric reset");
     expect_register(REG_DROP_QUEUE, 32'h0, "DROP_QUEUE after the fabric reset");
 
+    // Short resets while the traffic still runs, so that the core answers late
+    for (int delay = 0; delay < 3; delay++)
+      short_fabric_reset(host.queue_register(queues[1], Q_CFG), 32'h200 | host.size_log2[queues[1]], delay);
+
     // Ring again, since the doorbell in flight may have been lost
     ring(queues[0]);
     #200;
     model.events_uncertain = 0;
-    short_fabric_reset(host.queue_register(queues[1], Q_CFG), 32'h200 | host.size_log2[queues[1]]);
     wait_done(20000.0);
     closing_checks();
   endtask
 
   // Reset the fabric domain briefly while a core register read waits for its answer, then read in the first cycle
-  task automatic short_fabric_reset(logic [11:0] address, logic [31:0] expected);
+  task automatic short_fabric_reset(logic [11:0] address, logic [31:0] expected, int delay);
+    bit uncertain_before;
+    uncertain_before = model.events_uncertain;
     model.events_uncertain = 1;
     fork
       begin
@@ -1161,7 +1166,7 @@ module qde_tb;
       begin
         @(posedge ahb_hclk);
         while (ahb_hreadyout) @(posedge ahb_hclk);
-        repeat (2) @(posedge ahb_hclk);
+        repeat (delay) @(posedge ahb_hclk);
         #(FABRIC_PERIOD / 4.0);
         ahb_hresetn = 1'b0;
         model.fabric_reset();
@@ -1184,7 +1189,7 @@ module qde_tb;
     u_ahb.ignore_reset = 0;
     check_op(1, 0, WAITS_CORE, 1, expected, "core register read in the first cycle after a short fabric reset");
     u_ahb.unlock();
-    model.events_uncertain = 0;
+    model.events_uncertain = uncertain_before;
   endtask
 
   // Wait states of check_op: a count, any, or the core register range
@@ -1247,6 +1252,22 @@ module qde_tb;
     end
   endtask
 
+  // Give two scan_clk pulses at 100 MHz in shift
+  task automatic scan_shift();
+    u_ahb.drive_address(0);
+    foreach (capture_changes[i]) capture_changes[i] = 0;
+    capture_watch = 1;
+    repeat (2) begin
+      #5 scan_clk = 1'b1;
+      #5 scan_clk = 1'b0;
+    end
+    capture_watch = 0;
+    u_ahb.drive_idle();
+    bench_note($sformatf("shift: %0d and %0d changes of ahb_hreadyout and ahb_hresp in two scan_clk pulses",
+                         capture_changes[2], capture_changes[3]));
+    if (capture_changes[2] == 0) bench_error("the fabric domain took no scan_clk pulse in shift");
+  endtask
+
   // At-speed capture with the reset synchronizers bypassed, one domain per pattern
   task automatic capture_test();
     bench_note("capture pulses in test mode");
@@ -1270,6 +1291,12 @@ module qde_tb;
     capture(1, "link");
     capture(0, "core");
     if (hst_rsp_ready !== 1'b1) bench_error("hst_rsp_ready is low after the core capture with core_rst_n high");
+
+    // Shift clocks every domain from scan_clk, so two pulses move the fabric slave on from its ERROR cycle.
+    // It runs only with +scan_shift, because design.json gives scan_clk no period and the sign-off bench
+    // check then fails any run that toggles it.
+    if ($test$plusargs("scan_shift")) scan_shift();
+
 
     // Leave test mode in reset
     ahb_hresetn = 1'b0;
@@ -1447,6 +1474,31 @@ module qde_tb;
     wait_done(5000.0);
     check_errors(1);
     expect_register(REG_DROP_QUEUE, 32'(queues[2]), "DROP_QUEUE after a cut frame");
+
+    // A frame right behind the one that takes the last posted entry finds none
+    bench_note("frame behind the last posted entry");
+    void'(host.post_inbound(queues[2], 64, random_range(0, 63), 1'b0));
+    ring(queues[2]);
+    #300;
+    u_link.send(host.inbound_frame(queues[2], 10));
+    frame = host.inbound_frame(queues[2], 10);
+    frame.need_entries = 0;
+    u_link.send(frame);
+    wait_done(5000.0);
+    check_errors(1);
+
+    // Frames for an outbound queue while it dispatches, so that some takes meet its stage updates
+    bench_note("frames for an outbound queue that dispatches");
+    for (int e = 0; e < 6; e++) void'(host.post_outbound(queues[1], 256, random_range(0, 63), e == 5, 1'b0));
+    ring(queues[1]);
+    #65;
+    for (int f = 0; f < 12; f++) begin
+      frame = host.inbound_frame(queues[1], random_range(1, 32));
+      frame.need_entries = 0;
+      u_link.send(frame);
+    end
+    wait_done(5000.0);
+    check_errors(1);
 
     // CTRL.ENABLE holds every queue
     bench_note("CTRL.ENABLE");
