@@ -1140,7 +1140,7 @@ module qde_tb;
     expect_register(REG_ERROR, 32'h0, "ERROR after the fabric reset");
     expect_register(REG_DROP_QUEUE, 32'h0, "DROP_QUEUE after the fabric reset");
 
-    // Short resets while the traffic still runs, so that the core answers late
+    // Short resets at three points of a core read, while the traffic still runs
     for (int delay = 0; delay < 3; delay++)
       short_fabric_reset(host.queue_register(queues[1], Q_CFG), 32'h200 | host.size_log2[queues[1]], delay);
 
