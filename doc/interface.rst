@@ -661,9 +661,13 @@ predicts the failing set from the packed byte positions.
 
 A descriptor line that holds an uncorrectable word or came from a beat with
 ``hst_rsp_err`` sets DESC_ERROR. The engine drops the line and clears the
-queue's ENABLE bit, and an outbound frame in progress on that queue ends with
-an abort beat. When you enable the queue again, the engine reads the line
-again and goes on from the fetch cursor.
+queue's ENABLE bit. An outbound frame in progress on that queue is cut after
+the entries read from earlier lines. Every byte of those entries is sent, each
+of them completes with its own status, and an abort beat follows. The beat
+before the abort beat has no eof, and its bytes past the last entry's end carry
+no meaning, as in an eof beat. When you enable the queue again, the engine
+reads the line again and goes on from the fetch cursor, so the rest of the
+frame's entries go out as a new frame.
 
 Resets
 ------

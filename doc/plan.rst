@@ -303,6 +303,12 @@ copies of its next two rows, kept in flops, so no decode stage follows the
 synchronizer. When the beat that holds an entry's last byte is sent, it
 pushes an acceptance record with the entry's status.
 
+An abort record ends a frame cut by a failed descriptor line. When the cut
+falls inside a row, the tag tracker pads that row so that it commits, and
+``qde_link_tx`` sends it as an ordinary beat without eof before the abort beat.
+The entries that end in that row are therefore accepted only once their bytes
+have left, and the row's leftover poison is not carried into the next frame.
+
 Inbound path
 ~~~~~~~~~~~~
 
@@ -858,7 +864,8 @@ Testbench runs
        credit stalls, frames for queues without entries
    * - ecc
      - single and double errors and read errors at entry boundaries in both
-       directions, and in descriptor lines
+       directions, and in descriptor lines, with two outbound frames cut by a
+       failed second line, one inside a row and one on a row boundary
    * - reset_core
      - core reset alone in mid-traffic, credits after it, and the first
        access after it

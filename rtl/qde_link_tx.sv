@@ -42,6 +42,7 @@ module qde_link_tx
     logic        frame_abort;
     logic        sof;
     logic        eof;
+    logic        row_last;
     logic [4:0]  bytes;
     logic [5:0]  queue_number;
     logic [31:0] end_mask;
@@ -159,6 +160,9 @@ module qde_link_tx
   end
 
   always_ff @(posedge clk) begin
+    if (row_sent) begin
+      item_partial[item_read] <= 1'b0;
+    end
     if (item_push) begin
       item_abort[item_write] <= record_abort;
       item_eof[item_write] <= record_eof;
@@ -196,6 +200,7 @@ module qde_link_tx
   logic [31:0] row_mask;
   logic        frame_started;
   logic [5:0]  frame_queue;
+  logic        row_sent;
   logic [7:0]  plan_row_next;
   logic [31:0] row_mask_next;
   logic        frame_started_next;
@@ -222,17 +227,28 @@ module qde_link_tx
     row_mask_next = row_mask;
     frame_started_next = frame_started;
     frame_queue_next = frame_queue;
+    row_sent = 1'b0;
     if (item_count != 3'd0 && plan_count < 3'(PLAN_DEPTH)) begin
-      if (head_abort) begin
+      // A cut frame sends its open row as a data beat first, so the entries that end in it are accepted
+      // only once their bytes are on the link. The abort beat follows in the next plan.
+      if (head_abort && head_partial) begin
+        plan_push = 1'b1;
+        row_sent = 1'b1;
+        plan_new_uses_row = 1'b1;
+        plan_new.sof = !frame_started;
+        plan_new.row_last = 1'b1;
+        plan_new.queue_number = frame_queue;
+        plan_new.end_mask = row_mask;
+        plan_row_next = plan_row + 8'd1;
+        row_mask_next = '0;
+        frame_started_next = 1'b1;
+      end else if (head_abort) begin
         plan_push = 1'b1;
         item_pop = 1'b1;
-        plan_new_uses_row = head_partial;
         plan_new.frame_abort = 1'b1;
         plan_new.sof = !frame_started;
         plan_new.eof = 1'b1;
         plan_new.queue_number = frame_queue;
-        plan_new.end_mask = row_mask;
-        plan_row_next = plan_row + {7'b0, head_partial};
         row_mask_next = '0;
         frame_started_next = 1'b0;
       end else if (head_end_row == plan_row) begin
@@ -245,6 +261,7 @@ module qde_link_tx
         if (head_eof) begin
           plan_push = 1'b1;
           plan_new.eof = 1'b1;
+          plan_new.row_last = 1'b1;
           plan_new.bytes = head_end_byte + 5'd1;
           plan_row_next = plan_row + 8'd1;
           row_mask_next = '0;
@@ -557,7 +574,7 @@ module qde_link_tx
 
   assign sent_new.poison = row_poison;
   assign sent_new.end_mask = head_plan.end_mask;
-  assign sent_new.frame_last = head_plan.eof;
+  assign sent_new.frame_last = head_plan.row_last;
 
   always_ff @(posedge clk) begin
     if (sent_push) begin

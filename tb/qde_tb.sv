@@ -749,7 +749,7 @@ module qde_tb;
     logic [31:0] value;
     set_latency(159.0);
     bring_up();
-    pick_queues(8, queues);
+    pick_queues(9, queues);
 
     // Descriptor line faults on the first line of three queues
     memory.add_line_fault(host.next_ring_base(0), 1);
@@ -763,21 +763,24 @@ module qde_tb;
     add_queue(queues[5], 1'b1, 4);
     add_queue(queues[6], 1'b1, 4);
 
-    // A frame of six entries whose second descriptor line fails, so the frame is cut after its fourth entry.
-    // Its first four entries end on a row boundary, or with +cut_partial inside a row.
-    memory.add_line_fault(host.next_ring_base(0) + 64, 2);
-    add_queue(queues[7], 1'b0, 4);
-    cut_length = 0;
-    for (int e = 0; e < 3; e++) begin
-      length = random_range(20, 90);
-      cut_length += length;
-      void'(host.post_outbound(queues[7], length, random_range(0, 63), 1'b0, e == 1));
+    // Two frames of six entries whose second descriptor line fails, so each is cut after its fourth entry.
+    // The first four entries end inside a row in the first frame and on a row boundary in the second.
+    for (int cut = 0; cut < 2; cut++) begin
+      memory.add_line_fault(host.next_ring_base(0) + 64, 2);
+      add_queue(queues[7 + cut], 1'b0, 4);
+      cut_length = 0;
+      for (int e = 0; e < 3; e++) begin
+        length = random_range(20, 90);
+        cut_length += length;
+        void'(host.post_outbound(queues[7 + cut], length, random_range(0, 63), 1'b0, e == 1));
+      end
+      length = 32 * ((cut_length + 20 + 31) / 32) - cut_length;
+      if (cut == 0) length -= random_range(1, 19);
+      void'(host.post_outbound(queues[7 + cut], length, random_range(0, 63), 1'b0, 1'b0));
+      model.close_cut_frame(queues[7 + cut]);
+      for (int e = 0; e < 2; e++)
+        void'(host.post_outbound(queues[7 + cut], random_range(20, 90), random_range(0, 63), e == 1, e == 1));
     end
-    length = 32 * ((cut_length + 20 + 31) / 32) - cut_length;
-    if ($test$plusargs("cut_partial")) length -= random_range(1, 19);
-    void'(host.post_outbound(queues[7], length, random_range(0, 63), 1'b0, 1'b0));
-    model.close_cut_frame(queues[7]);
-    for (int e = 0; e < 2; e++) void'(host.post_outbound(queues[7], random_range(20, 90), random_range(0, 63), e == 1, e == 1));
 
     // Outbound faults at entry boundaries inside two-entry frames
     for (int i = 0; i < 4; i++) begin
@@ -831,14 +834,14 @@ module qde_tb;
       frame.double_words[1][3] = 1'b1;
       u_link.send(frame);
     end
-    for (int i = 0; i < 8; i++) ring(queues[i]);
+    for (int i = 0; i < 9; i++) ring(queues[i]);
 
     // Faulted lines clear their queue's ENABLE
     #1000;
     read_register(REG_ERROR, value);
     if (!value[ERR_DESC_ERROR]) bench_error("DESC_ERROR not set after failed descriptor lines");
     foreach (queues[i]) begin
-      if (i == 1 || i == 4 || i == 7) begin
+      if (i == 1 || i == 4 || i >= 7) begin
         read_register(host.queue_register(queues[i], Q_CFG), value);
         if (value[9]) bench_error($sformatf("queue %0d still enabled after its descriptor line failed", queues[i]));
         bench_note($sformatf("queue %0d disabled after its bad descriptor line; enabling it again", queues[i]));
@@ -847,7 +850,7 @@ module qde_tb;
     end
     u_link.rx_hold = 0;
     wait_done(20000.0);
-    if (model.frames_cut != 1) bench_error($sformatf("%0d frames ended with an abort beat after a failed line, not 1", model.frames_cut));
+    if (model.frames_cut != 2) bench_error($sformatf("%0d frames ended with an abort beat after a failed line, not 2", model.frames_cut));
     closing_checks();
   endtask
 
