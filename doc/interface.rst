@@ -512,10 +512,13 @@ the queue's ENABLE are both set and the fetch cursor is behind the producer
 cursor. Entries of one queue are dispatched, moved and completed in ring order.
 The order between queues is free, except that outbound frames are sent whole
 and one at a time. When you disable a queue, or clear CTRL.ENABLE, in the middle
-of an outbound frame, the engine finishes that frame before it stops. The
-engine reads a descriptor line for an entry only after the doorbell that posted
-the entry, and never moves data for an entry that was not posted when its
-line was read (it reads the line again for later entries).
+of an outbound frame, the engine finishes that frame before it stops, and it
+reads the frame's remaining descriptor lines to do so. A Q_CFG write that sets
+INBOUND in the middle of an outbound frame cuts the frame as a failed
+descriptor line does (see Errors and poison). The engine reads a descriptor
+line for an entry only after the doorbell that posted the entry, and never
+moves data for an entry that was not posted when its line was read (it reads
+the line again for later entries).
 
 Outbound. Every byte of a frame goes out exactly once, in ring order. An entry
 is accepted when the link beat that holds its last byte is sent. Its status is
@@ -580,7 +583,7 @@ OKAY. A write to a read-only register is ignored with OKAY.
      - CTRL
      - RW
      - core
-     - [0] ENABLE. The engine dispatches and reads descriptors only while it is set. Reset 0.
+     - [0] ENABLE. The engine dispatches and reads descriptors only while it is set, except to finish an outbound frame in progress. Reset 0.
    * - ``0x008``
      - STATUS
      - RO

@@ -246,6 +246,14 @@ it issues takes until the frame's EOF entry has been taken, then moves on,
 because outbound frames are never interleaved. For an inbound queue it only
 reads descriptor lines ahead, and takes happen when ``qde_in_drain`` asks.
 
+The queue whose frame is open holds the frame lock until its EOF entry is
+taken. That queue stays eligible for polls, takes and line reads while it or
+the engine is disabled, so a disable in the middle of a frame lets the frame
+finish. A failed descriptor line (a stop from the fetcher), or a Q_CFG write
+that sets INBOUND, turns the lock into an abort instead. The scheduler then
+sends an abort record in place of the next entry, and the rest of the frame
+stays posted.
+
 After a core reset the scheduler writes 0 to all 128 words, one per cycle,
 before it accepts any update.
 

@@ -275,6 +275,7 @@ module qde_scheduler
   // Poll eligibility, group winners and candidate
   logic [63:0] eligible;
   logic [63:0] eligible_take;
+  logic [63:0] lock_held;
   logic [63:0] pointer_mask;
   logic [7:0]  group_high;
   logic [7:0]  group_any;
@@ -371,6 +372,7 @@ module qde_scheduler
   logic        queue_busy;
   logic        queue_final;
   logic        queue_next_eof;
+  logic        merge_finishing;
   logic        lock_open;
   logic        merge_line_room;
   logic        merge_can;
@@ -399,6 +401,7 @@ module qde_scheduler
   logic [15:0] store_span;
   logic [2:0]  store_count;
   logic        store_posted;
+  logic        store_finishing;
   logic        store_refetch;
   logic        store_fetch_any;
   logic        fifo_push;
@@ -593,11 +596,13 @@ module qde_scheduler
     queue_next_eof <= line_next_eof[issue_queue];
   end
 
-  assign lock_open = lock_state == LOCK_FREE || (lock_state == LOCK_HELD && lock_owner == merge_queue);
+  assign merge_finishing = lock_state == LOCK_HELD && lock_owner == merge_queue;
+  assign lock_open = lock_state == LOCK_FREE || merge_finishing;
 
   // Leave room for a line read that the store stage may add this cycle
   assign merge_line_room = (line_used + 4'(store_valid && store_may_fetch)) < 4'(DESC_TAGS) && line_fifo_count <= 3'd1;
-  assign merge_can = queue_enabled && queue_pending && engine_enable;
+  // The queue that holds the frame lock goes on to its EOF entry after it or the engine is disabled.
+  assign merge_can = queue_pending && ((queue_enabled && engine_enable) || merge_finishing);
 
   // Decide the operation
   always_comb begin
@@ -655,7 +660,7 @@ module qde_scheduler
         merge_capture = !merge_word && command_field == FIELD_BASE_HI;
         merge_store = command_write;
         merge_drop = command_line_op;
-        merge_stopping = merge_word && command_write && command_field == FIELD_CFG && (!command_data[9] || command_data[8]);
+        merge_stopping = merge_word && command_write && command_field == FIELD_CFG && command_data[8];
       end
 
       default: begin
@@ -895,7 +900,8 @@ module qde_scheduler
 
   // Read the next line at once when a take leaves its line without the next posted entry
   assign store_posted = store_data[15:0] != store_data[31:16];
-  assign store_refetch = store_advance && store_final && store_posted && engine_enable && line_room && line_fifo_count <= 3'd3;
+  assign store_finishing = lock_state == LOCK_HELD && lock_owner == store_queue;
+  assign store_refetch = store_advance && store_final && store_posted && ((engine_enable && store_data[53]) || store_finishing) && line_room && line_fifo_count <= 3'd3;
   assign store_fetch_any = store_fetch || store_refetch;
 
   // Count line reads in flight
@@ -1239,14 +1245,20 @@ module qde_scheduler
   end
 
   // Find queues worth a poll
+  always_comb begin
+    for (int q = 0; q < 64; q++) begin
+      lock_held[q] = lock_state == LOCK_HELD && lock_owner == 6'(q);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       eligible <= 64'd0;
       eligible_take <= 64'd0;
     end else begin
       for (int q = 0; q < 64; q++) begin
-        eligible_take[q] <= !inbound[q] && line_ready[q] && (lock_state == LOCK_FREE || (lock_state == LOCK_HELD && lock_owner == 6'(q))) && out_room;
-        eligible[q] <= core_ready && engine_enable && pending[q] && enabled[q] && !line_busy[q] && !flight_mask[q] && ((!inbound[q] && line_ready[q] && (lock_state == LOCK_FREE || (lock_state == LOCK_HELD && lock_owner == 6'(q))) && out_room) || (!line_ready[q] && line_room));
+        eligible_take[q] <= !inbound[q] && line_ready[q] && (lock_state == LOCK_FREE || lock_held[q]) && out_room;
+        eligible[q] <= core_ready && pending[q] && ((engine_enable && enabled[q]) || lock_held[q]) && !line_busy[q] && !flight_mask[q] && ((!inbound[q] && line_ready[q] && (lock_state == LOCK_FREE || lock_held[q]) && out_room) || (!line_ready[q] && line_room));
       end
     end
   end

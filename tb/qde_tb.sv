@@ -1317,7 +1317,6 @@ module qde_tb;
   // Register map, responses and drops
   task automatic run_registers();
     int queues [$];
-    int disable_cases;
     logic [31:0] value;
     qde_tb_frame frame;
     set_latency(60.0);
@@ -1513,10 +1512,9 @@ module qde_tb;
     set_engine(1'b1);
     wait_done(5000.0);
 
-    // The frame in progress finishes when its queue (+disable_in_frame=1) or the engine (=2) is disabled
-    if (!$value$plusargs("disable_in_frame=%d", disable_cases)) disable_cases = 0;
-    if (disable_cases[0]) disable_in_frame(queues[4], 1'b0);
-    if (disable_cases[1]) disable_in_frame(queues[4], 1'b1);
+    // The frame in progress finishes when its queue or the engine is disabled
+    disable_in_frame(queues[4], 1'b0);
+    disable_in_frame(queues[4], 1'b1);
     closing_checks();
   endtask
 
