@@ -6,7 +6,7 @@
     {"port": "core_pll_clk", "period_ns": 1.0, "target_ns": 1.0},
     {"port": "link_pll_clk", "period_ns": 1.28, "target_ns": 1.28},
     {"port": "ahb_hclk", "period_ns": 4.0, "target_ns": 4.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [

@@ -884,8 +884,10 @@ Testbench runs
    * - reset_fab
      - fabric reset alone in mid-traffic, and the first access after it
    * - registers
-     - every register, reset values, RW1C, size and alignment errors, and
-       core registers while the core is not ready
+     - at-speed capture of each clock controller and two ``scan_clk`` pulses
+       in shift, every register, reset values, RW1C, size and alignment
+       errors, core registers while the core is not ready, and a queue and
+       then the engine disabled in the middle of an outbound frame
    * - collide
      - doorbells, takes and completions of one queue in the same cycles, a
        doorbell during a line read, and the counterexamples of the protocol

@@ -1295,10 +1295,8 @@ module qde_tb;
     capture(0, "core");
     if (hst_rsp_ready !== 1'b1) bench_error("hst_rsp_ready is low after the core capture with core_rst_n high");
 
-    // Shift clocks every domain from scan_clk, so two pulses move the fabric slave on from its ERROR cycle.
-    // It runs only with +scan_shift, because design.json gives scan_clk no period and the sign-off bench
-    // check then fails any run that toggles it.
-    if ($test$plusargs("scan_shift")) scan_shift();
+    // Shift clocks every domain from scan_clk, so two pulses move the fabric slave on from its ERROR cycle
+    scan_shift();
 
 
     // Leave test mode in reset
