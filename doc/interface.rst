@@ -816,10 +816,23 @@ Rates, latency and transit
 The rate of a direction is the percentage of link cycles that carry a beat,
 over a window that starts 1 us after the first request and lasts at least 4 us,
 with a transmit credit every cycle, the fabric ready every cycle and every
-transfer kept to the software rules. The engine sustains one beat per link
-cycle each way for entries of 256 bytes or more at any byte alignment, when the
-read latency is within the tolerance and at least five queues are active each
-way.
+transfer kept to the software rules. Outbound, the engine sustains one beat
+per link cycle for entries of 256 bytes or more at any byte alignment, when the
+read latency is within the tolerance and at least five queues are active.
+
+Inbound, the engine holds one descriptor line of four entries per queue and
+reads a queue's next line only after the last entry of its line has been
+taken. That read takes one read latency plus about 11 ns (about 170 ns at
+159 ns). A frame that arrives before its line has been read waits, and every
+frame behind it in the inbound staging waits too. Full inbound rate with
+256-byte entries therefore needs each frame that starts a queue's next line to
+arrive at least one such round trip after the frame that took the last entry
+of the line before, which with frames sent to the queues in turn takes about
+18 queues. Even then, status writes share the write channel with inbound data,
+which leaves about 91% while outbound runs at full rate. Both figures are
+estimates, and no testbench run shows full inbound rate. The workload and
+offset31 runs measure it with eight queues, as the specification lists under
+Measured rates.
 
 The transit time of an outgoing beat runs from the latest arrival among the
 incoming beats that hold its bytes or any earlier byte of its frame, to its
@@ -853,12 +866,17 @@ testbench measures each of them and reports its figure:
      - the read and write channels are short of beats (258 bytes at offset
        31 needs 11 beats in 10.32 ns, about 94%)
      - offset31
-   * - Fewer than five active queues a direction, an outbound frame that
-       crosses a 64-byte descriptor line, or an inbound queue that receives
-       more than four entries per descriptor round trip
+   * - Fewer than five active outbound queues, or an outbound frame that
+       crosses a 64-byte descriptor line
      - one line per queue covers four entries, and the next line takes one
        read latency plus about 11 ns
      - random
+   * - Inbound frames that need a queue's next line within one descriptor
+       round trip of the frame that took its last entry (256-byte frames to
+       fewer than about 18 queues in turn)
+     - the frame waits for the line read, and the inbound staging waits
+       behind it
+     - workload, offset31
    * - Entries below 256 bytes
      - no rate is required
      - small

@@ -557,7 +557,7 @@ bytes. From 325 bytes every offset fits.
 
 Descriptor lines. One line covers four entries, and its read takes the read
 latency plus about 11 ns. One queue alone therefore moves about 1 KB per 170 ns
-of 256-byte entries, and full rate needs at least five active queues each way
+of 256-byte entries, and outbound full rate needs at least five active queues
 (170 / 40.96 = 4.2). An outbound frame that crosses a line stops dispatch until
 the next line arrives, because frames are not interleaved. An inbound queue
 that receives more than four entries per descriptor round trip stalls the
