@@ -502,7 +502,8 @@ module qde_out_fill_tb;
           link_expect.push_back(beat);
         end
       end else begin
-        rows = total / 32;
+        // Every placed byte leaves before the abort beat, the padded last row too
+        rows = (total + 31) / 32;
         for (longint row = 0; row < rows; row++) begin
           link_beat_t beat;
           beat.row = frame_start / 32 + row;

@@ -1291,11 +1291,15 @@ module qde_scheduler_tb;
     line_latency_min = 8;
     line_latency_max = 30;
     wait_fetch(28, 1, 2000);
-    expect_equal(aborts[27], 1, "abort entry for the disabled queue");
+    expect_equal(aborts[27], 0, "abort entries for the disabled queue");
+    expect_equal(model_fetch[27], 6, "entries of the frame dispatched before the other queue's");
+
+    // The next frame of the disabled queue stays posted
+    post_entry(27, 6, 64'h27_0006, 256, 1'b1, 1'b0);
+    doorbell(27, 7);
     wait_quiet(2000);
-    expect_equal(model_fetch[27], 4, "no entry dispatched after the disable");
-    expected_entry.delete(entry_key(27, 4));
-    expected_entry.delete(entry_key(27, 5));
+    expect_equal(model_fetch[27], 6, "entries dispatched after the frame ended");
+    expected_entry.delete(entry_key(27, 6));
     set_enable(28, 1'b0);
     end_test("queue disabled in the middle of a frame");
   endtask
