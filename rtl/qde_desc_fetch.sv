@@ -274,8 +274,11 @@ module qde_desc_fetch
           line_final[q] <= finish_ok && {1'b0, line_slot[q]} + 3'd1 >= line_count[q];
           line_next_eof[q] <= finish_eof[line_slot[q]];
         end
-        if (place_end && place_live && place_queue == 6'(q)) begin
-          line_eof[q][2*place_beat +: 2] <= place_eof;
+        if (place_end && place_live && place_queue == 6'(q) && place_beat) begin
+          line_eof[q][3:2] <= place_eof;
+        end
+        if (place_end && place_live && place_queue == 6'(q) && !place_beat) begin
+          line_eof[q][1:0] <= place_eof;
         end
       end
     end

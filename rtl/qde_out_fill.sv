@@ -622,8 +622,10 @@ module qde_out_fill
     load_t       total;
     spilled = '0;
     for (int slot = 0; slot < SPILL_SLOTS; slot++) begin
-      if (spill_valid[slot]) begin
-        spilled[3*spill_macro[slot] +: 3] = spilled[3*spill_macro[slot] +: 3] + 3'd1;
+      for (int macro = 0; macro < 4; macro++) begin
+        if (spill_valid[slot] && spill_macro[slot] == 2'(macro)) begin
+          spilled[3*macro +: 3] = spilled[3*macro +: 3] + 3'd1;
+        end
       end
     end
     spilled = spill_step(spilled, checked_valid ? checked_writes : 8'd0);

@@ -103,15 +103,6 @@ scheme = "static"
 from = ["occ_sel*"]
 reason = "capture selects change only while scan_en is high, when every pulse counter is held re-armed"
 
-# Mutant exceptions
-[[mutants.keep]]
-module = "qde_desc_fetch"
-reason = "Yosys writes the per-queue write of line_eof[q][2*place_beat +: 2] as a select with a negative base, which Verilator 5.046 reads as base 0 (a[-2 +: 4] of 2'b11 gives 0011, not 11xx). The module as Yosys reads it then loses the EOF flags of every second line beat and fails the bench with no mutant on. The RTL is simulated as written instead."
-
-[[mutants.keep]]
-module = "qde_out_fill"
-reason = "Yosys writes the spill counter update spilled[3*spill_macro[slot] +: 3] as a select with a negative base, which Verilator 5.046 reads as base 0, so the module as Yosys reads it does not simulate as written. The RTL is simulated as written instead."
-
 # Coverage exclusions
 [[coverage.exclude]]
 module = "qde_in_drain"
