@@ -872,8 +872,9 @@ Testbench runs
        credit stalls, frames for queues without entries
    * - ecc
      - single and double errors and read errors at entry boundaries in both
-       directions, and in descriptor lines, with two outbound frames cut by a
-       failed second line, one inside a row and one on a row boundary
+       directions, and in descriptor lines, a single error at each of the 72
+       bit positions of a word in each direction, and two outbound frames cut
+       by a failed second line, one inside a row and one on a row boundary
    * - reset_core
      - core reset alone in mid-traffic, credits after it, and the first
        access after it
@@ -891,7 +892,17 @@ Testbench runs
    * - collide
      - doorbells, takes and completions of one queue in the same cycles, a
        doorbell during a line read, and the counterexamples of the protocol
-       models listed above
+       models listed above, then the frame ends below
    * - small
      - 1- to 16-byte entries and out-of-order returns, with the assertion that
-       every Gray register changes by at most one bit per cycle
+       every Gray register changes by at most one bit per cycle, then the
+       frame ends below
+
+The small and collide runs end with the frame ends: two rounds of outbound
+frames on every queue that the run has left free (56 queues in small and 62
+in collide, which together cover all 64). Their EOF entries fall at every slot
+of a descriptor line, and each queue's last frame of a round ends at slot 0,
+whose EOF flag comes with the line, or at slot 3, whose flag follows a take.
+A queue that keeps the frame lock past its EOF entry then stops the other
+queues, and one that lets the lock go early lets another queue's entry into
+its frame. Either fails the run.

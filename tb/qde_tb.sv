@@ -735,7 +735,38 @@ module qde_tb;
       ring(queues[i]);
     end
     wait_done(20000.0);
+    frame_ends();
     closing_checks();
+  endtask
+
+  // Send frames on every outbound queue that is free or starts a descriptor line, in two rounds.
+  // Their EOF entries fall at every slot of a line, and each round ends at a slot that only a take
+  // (slot 3) or a line read (slot 0) marks, so a queue that keeps the frame lock after its EOF entry
+  // stops the others, and one that lets it go early lets another queue's entry into its frame.
+  task automatic frame_ends();
+    int queues [$];
+    int rounds [2][$];
+    rounds[0] = '{3, 1, 2, 2, 1};
+    rounds[1] = '{2, 3, 2};
+    for (int q = 0; q < 64; q++) begin
+      if (!model.configured[q]) begin
+        add_queue(q, 1'b0, 4);
+        queues.push_back(q);
+      end else if (!host.inbound[q] && host.producer[q] % 4 == 0 && host.ring_size(q) >= 16) begin
+        queues.push_back(q);
+      end
+    end
+    bench_note($sformatf("frame ends at every line slot on %0d queues", queues.size()));
+    foreach (rounds[r]) begin
+      foreach (queues[i]) begin
+        foreach (rounds[r][f]) begin
+          for (int e = 0; e < rounds[r][f]; e++)
+            void'(host.post_outbound(queues[i], chance(50) ? 1 : 8, random_range(0, 63), e == rounds[r][f] - 1, 1'b0));
+        end
+      end
+      foreach (queues[i]) ring(queues[i]);
+      wait_done(20000.0);
+    end
   endtask
 
   // Error injection in both directions
@@ -797,11 +828,16 @@ module qde_tb;
       end
     end
 
+    // A single error at each of the 72 bit positions in every word lane of an outbound entry
+    first = host.post_outbound(queues[2], 2304, 0, 1'b1, 1'b0);
+    for (int w = 0; w < 288; w++) memory.add_single_fault(first.buffer + 8 * w);
+
     // Inbound frames that span entries, with abort beats inside and at the end of an entry
     u_link.rx_hold = 1;
     for (int i = 4; i < 7; i++) begin
       for (int e = 0; e < 8; e++) void'(host.post_inbound(queues[i], e == 3 ? 96 : 100, random_range(0, 63), 1'b1));
     end
+    void'(host.post_inbound(queues[5], 2400, random_range(0, 63), 1'b0));
     for (int i = 4; i < 7; i++) begin
 
       // Double error in the word that holds bytes of two entries
@@ -834,6 +870,12 @@ module qde_tb;
       frame.double_words[1][3] = 1'b1;
       u_link.send(frame);
     end
+
+    // A single error at each of the 72 bit positions in every word lane of a received frame
+    frame = host.inbound_frame(queues[5], 2304);
+    frame.sweep_single = 1;
+    foreach (frame.single_words[b]) frame.single_words[b] = 4'hF;
+    u_link.send(frame);
     for (int i = 0; i < 9; i++) ring(queues[i]);
 
     // Faulted lines clear their queue's ENABLE
@@ -910,6 +952,7 @@ module qde_tb;
     wait_done(10000.0);
     check_cursors(outbound_queue);
     check_cursors(inbound_queue);
+    frame_ends();
     closing_checks();
   endtask
 

@@ -22,6 +22,7 @@ class qde_tb_frame;
   bit may_discard;
   bit dropped;
   int drop_from;
+  bit sweep_single;
   logic [3:0] single_words [];
   logic [3:0] double_words [];
   realtime beat_time [];

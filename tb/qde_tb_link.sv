@@ -120,7 +120,7 @@ module qde_tb_link
         flip_bit(word, byte_check, random_range(0, 31));
         flip_bit(word, byte_check, random_range(32, 71));
       end else if (frame.single_words[beat][k]) begin
-        flip_bit(word, byte_check, random_range(0, 71));
+        flip_bit(word, byte_check, frame.sweep_single ? beat % 72 : random_range(0, 71));
       end
       data[64*k +: 64] = word;
       check[8*k +: 8] = byte_check;
