@@ -592,7 +592,8 @@ Measured rates
 
 The testbench measured these figures with ``tb/run.sh`` on the RTL of commit
 bbff387 (seed 1, a 1.0 ns core clock and a read latency of 159 ns). The
-previous column is commit 4bfa412.
+previous column is commit 4bfa412. The same runs on the RTL of commit 7f089ef
+give the same figures.
 
 .. list-table:: Measured rates and transit
    :header-rows: 1

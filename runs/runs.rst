@@ -34,8 +34,18 @@ global and detailed routing.
      - +12.8
      - not routed
      - 17,539
+   * - 7f089ef
+     - synthesis
+     - 142,075
+     - not run
+     - not run
+     - not run
+     - not routed
+     - 21,820
 
 The record of these runs is ``trial_placement.rst``. The layout picture is
 ``qde_place.png`` (placement density of 7e6ddde, macros outlined), and the
 report excerpts are the files named ``place_7e6ddde_*``. The bench rates and
-transit of the RTL after 7e6ddde are recorded in ``bench_rates.rst``.
+transit of the RTL after 7e6ddde are recorded in ``bench_rates.rst``, and the
+outbound fixes, the mutant check and the synthesis of 7f089ef in
+``cut_frames_and_disables.rst``.

@@ -13,7 +13,8 @@ synthesis and the project's own Tcl stages.
 ## Status
 
 The design is not signed off. This is the trial netlist: full RTL, testbench, constraints and the flow through
-placement. The bench figures come from `tb/run.sh` on the RTL of commit bbff387 (`runs/bench_rates.rst`). The
+placement. The bench figures come from `tb/run.sh` on the RTL of commit bbff387 (`runs/bench_rates.rst`), and the runs
+give the same figures on the RTL of commit 7f089ef (`runs/cut_frames_and_disables.rst`). The
 others come from commit 7e6ddde, from `make place` on a clean checkout and its reports
 (`runs/trial_placement.rst`), at eight threads as CI runs it. The RTL since then has not been placed. The picture above is that run's placement density with the macros outlined.
 
@@ -24,8 +25,10 @@ others come from commit 7e6ddde, from `make place` on a clean checkout and its r
 | Host read latency applied | at least 159 ns | 159 ns | workload run |
 | Outbound transit | at most 16 ns | 12.07 ns | transit run |
 | Inbound transit | at most 16 ns | 15.49 ns | transit run |
-| Bench runs | 12 pass | 12 pass | `tb/run.sh` at bbff387 |
-| Cells | about 50,000 (estimate), ceiling 100,000 | 142,204 synthesized at bbff387 (139,578 at 7e6ddde) | `make synth` |
+| Bench runs | 12 pass | 12 pass | `tb/run.sh` at 7f089ef |
+| Coverage, lines and branches | at least 90% | 98.68% and 97.97% | `signoff run --only coverage` at 7f089ef |
+| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | `signoff run --only mutants` at 7f089ef |
+| Cells | about 50,000 (estimate), ceiling 100,000 | 142,075 synthesized at 7f089ef (142,204 at bbff387, 139,578 at 7e6ddde) | `make synth` |
 | Utilization at the floorplan | 53% | 52.76% | floorplan check |
 | Outline, two wide by three tall | fixed at RTL freeze | 169.02 x 253.53 um (not frozen) | floorplan stage |
 | SLVT share | at most 28% of cells | 13.1% | synthesized netlist |
