@@ -3,12 +3,13 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place ci-flow model bench clean FORCE
+.PHONY: all synth floorplan place cts route final gds views signoff ci-flow model bench clean FORCE
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
 export QT_QPA_PLATFORM ?= offscreen
 export QDE_BUILD ?= build/qde
+PYTHON_EXE ?= python3
 NUM_CORES ?= 4
 
 # Sources
@@ -30,7 +31,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_RESULTS := $(QDE_BUILD)/orfs/results/asap7/qde/base
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 
-all: place
+all: gds
 
 # Record a stage's inputs by content. The file is rewritten only when the content changes, so a
 # stage reruns after a real edit and never after a checkout or a copy that only moves dates.
@@ -103,6 +104,83 @@ $(STAMPS)/place.sum: $(STAMPS)/global.sum FORCE
 
 $(QDE_BUILD)/08_place.odb: $(STAMPS)/place.sum | $(QDE_BUILD)/07_global.odb
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/08_place.log
+
+# Clock trees, with timing repair at both corners
+cts: $(QDE_BUILD)/09_1_cts.odb
+
+$(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
+	$(call record_inputs,$< flow/cts.tcl flow/qde_repair.sdc)
+
+$(QDE_BUILD)/09_1_cts.odb: $(STAMPS)/cts.sum | $(QDE_BUILD)/08_place.odb
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/09_1_cts.log
+
+# Global and detailed routing
+route: $(QDE_BUILD)/09_3_route.odb
+
+$(STAMPS)/groute.sum: $(STAMPS)/cts.sum FORCE
+	$(call record_inputs,$< flow/global_route.tcl)
+
+$(QDE_BUILD)/09_2_groute.odb: $(STAMPS)/groute.sum | $(QDE_BUILD)/09_1_cts.odb
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/09_2_groute.log
+
+$(STAMPS)/droute.sum: $(STAMPS)/groute.sum FORCE
+	$(call record_inputs,$< flow/detail_route.tcl)
+
+$(QDE_BUILD)/09_3_route.odb: $(STAMPS)/droute.sum | $(QDE_BUILD)/09_2_groute.odb
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/09_3_route.log
+
+# Fill, netlist, parasitics and the routed picture
+final: $(QDE_BUILD)/10_final.odb
+
+$(STAMPS)/final.sum: $(STAMPS)/droute.sum FORCE
+	$(call record_inputs,$< flow/finish.tcl flow/layout_image.tcl)
+
+$(QDE_BUILD)/10_final.odb: $(STAMPS)/final.sum | $(QDE_BUILD)/09_3_route.odb
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/10_final.log
+
+# Stream the GDS with the platform's layer map, keeping the cells as instances
+# The memories have no layout in the kit and stay empty cells.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_DIR := $(QDE_BUILD)/klayout
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(foreach master,fakeram7_128x64 fakeram_256x128 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(master).lef)
+CELL_GDS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+gds: $(QDE_BUILD)/10_final.gds
+
+$(QDE_BUILD)/10_final.gds: $(QDE_BUILD)/10_final.odb
+	mkdir -p $(KLAYOUT_DIR)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(KLAYOUT_DIR)/asap7.lyt \
+		--lef-files $(LEF_FILES) \
+		--reference-dir $(QDE_BUILD)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz \
+		-rd design_name=qde \
+		-rd in_def=$(QDE_BUILD)/10_final.def \
+		-rd in_files="$(CELL_GDS)" \
+		-rd seal_file="" \
+		-rd out_file=$@ \
+		-rd tech_file=$(KLAYOUT_DIR)/asap7.lyt \
+		-rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/10_gds.log
+
+# Hand-off views: GDS, abstract, timing models at both corners, netlist, parasitics and the mode SDC
+VIEWS := $(QDE_BUILD)/views
+
+views: $(VIEWS)/qde_SS.lib $(VIEWS)/qde_FF.lib $(QDE_BUILD)/10_final.gds
+	cp $(QDE_BUILD)/10_final.gds $(VIEWS)/qde.gds
+	cp $(QDE_BUILD)/10_final.v $(VIEWS)/qde.v
+	cp $(QDE_BUILD)/10_final.spef $(VIEWS)/qde.spef
+	cp constraints/*.sdc $(VIEWS)/
+
+$(VIEWS)/qde_%.lib: $(QDE_BUILD)/10_final.odb flow/views.tcl
+	QDE_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/10_views_$*.log
+
+# Sign-off of every group, then the project's own checks
+signoff: gds
+	signoff run signoff/qde.toml
 
 # Continuous integration: the flow through placement and its own checks
 ci-flow: place

@@ -8,4 +8,4 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Heat Maps/Placement Density" visible true
 gui::set_heatmap Placement ShowLegend 0
-save_image -width 400 $build/08_place.png
+save_image -width 400 $image

@@ -82,22 +82,8 @@ report_tns -digits 1 >> $report
 report_wns -digits 1 >> $report
 
 # Summarize each clock's worst slacks and the sum of its setup misses (TNS)
-# A path list lives only until the next search, so its slacks are read at once.
-set summary [open $build/reports/08_place_slack.txt w]
-foreach clock [all_clocks] {
-  set paths [find_timing_paths -path_delay max -to $clock -group_path_count 1]
-  if {![llength $paths]} continue
-  set setup [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
-  set total 0.0
-  foreach path [find_timing_paths -path_delay max -to $clock -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1] {
-    set total [expr {$total + [get_property $path slack]}]
-  }
-  set paths [find_timing_paths -path_delay min -to $clock -group_path_count 1]
-  set hold [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }] inf]
-  puts $summary [format "%-9s worst setup slack %8.1f ps, TNS %10.1f ps, worst hold slack %7.1f ps" [get_name $clock] $setup $total $hold]
-}
-close $summary
-puts [exec cat $build/reports/08_place_slack.txt]
+report_slack_summary $build/reports/08_place_slack.txt
 
 # Draw the placed layout
+set image $build/08_place.png
 gui::show "source flow/layout_image.tcl" false

@@ -41,4 +41,4 @@ set placement_density 0.62
 
 # Routing layers, with M8 and M9 left to the power grid
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M5-M7

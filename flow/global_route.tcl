@@ -1,0 +1,47 @@
+# Abakan-QDE global routing
+
+set corners {SS FF}
+source flow/common.tcl
+read_db $build/09_1_cts.odb
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_constraints flow/qde.sdc
+read_constraints flow/qde_repair.sdc
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+file mkdir $build/reports
+
+# Route with a quarter of each layer's tracks held back for the detailed router
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -congestion_report_file $build/reports/09_2_congestion.rpt -verbose
+
+# Repair slew, capacitance and fanout on the routed wires
+estimate_parasitics -global_routing
+report_slack_summary $build/reports/09_2_slack_before_repair.txt
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/09_2_congestion_design.rpt
+
+# Repair setup at the slow corner and hold at both, with the delay cells as at the clock tree
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/09_2_congestion_timing.rpt
+check_placement -verbose
+
+global_connect
+check_constrained
+write_db $build/09_2_groute.odb
+
+# Report the routed estimate
+estimate_parasitics -global_routing
+set report $build/reports/09_2_timing.rpt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $report
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
+report_clock_skew -digits 1 > $build/reports/09_2_skew.rpt
+report_slack_summary $build/reports/09_2_slack.txt
