@@ -6,10 +6,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $build/reports
 
 # Route, with the seed fixed so that a run repeats at the same thread count
-lassign [split $signal_layers -] bottom top
 detailed_route \
-  -bottom_routing_layer $bottom \
-  -top_routing_layer $top \
   -output_drc $build/reports/09_3_route_drc.rpt \
   -drc_report_iter_step 10 \
   -or_seed 42 \

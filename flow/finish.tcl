@@ -3,9 +3,13 @@
 source flow/common.tcl
 read_db $build/09_3_route.odb
 
-# Fill every gap in the rows
+# Fill every gap in the rows, each with fillers of its neighbours' threshold flavour
 # Decap cells are left out, since after routing they can break the spacing to signal wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fillers {}
+foreach flavour {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 write_db $build/10_final.odb
