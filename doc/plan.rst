@@ -623,7 +623,7 @@ of the design, while the latency tolerance would halve. No setting from 16 to
 Each macro has all its pins on one edge, so the read side of each staging
 column is reached over the pair. About 530 read signals cross the pair on M6,
 the only horizontal signal layer above the macros' M4 blockage, which has about
-2,100 tracks over the columns' 134 um. Signals route on M1 to M7. M8 and M9
+2,100 tracks over the columns' 134 um. Signals route on M2 to M7, and clocks on M5 to M7. M8 and M9
 carry power, with the M9 straps as the block's supply pins, and the grid
 reaches the macros' M4 rails by straps over them. The static IR drop stays
 within 3% per rail, counting 3 mW per register file and 4 mW per single-port
@@ -633,12 +633,48 @@ Clocking
 --------
 
 The PLL clock pins sit on the south edge beneath their controllers, which are
-placed near the centre of their domain's registers. Each core and link tree
+placed at the centre of their domain's registers. Each core and link tree
 keeps its skew at 80 ps or less and its insertion delay at 350 ps or less in
 func and capture, with its controller at the root inside that figure. A first
-estimate of a tree (controller, clock gate and four buffer levels) is 350 to
-400 ps, so clock wires go on M5 and above and the first clock tree run decides
+estimate of a tree (controller, clock gate and four buffer levels) was 350 to
+400 ps, so clock wires go on M5 to M7, and the first clock tree run decided
 whether the controllers move.
+
+The tree stage (``flow/cts.tcl``) builds one tree below each controller's
+output OR from SLVT buffers (BUFx12f and BUFx16f, BUFx24 at the root), with
+clusters of at most 16 flops within 30 um. The memories' clock pins are taken
+off their nets before the tree is built and then hung on the nearest leaf of
+their register tree. Left to itself, the tree builder gives the memories a
+tree of their own, clocked well ahead of the registers that exchange data with
+them. The core tree then has seven buffer levels below the controller and the
+link tree six.
+
+.. list-table:: First clock tree run (commit fbaf5cc, RTL of 4bfa412), placement wires, no derates
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Insertion at SS (ps)
+     - Skew at SS (ps)
+     - Insertion at FF (ps)
+     - Skew at FF (ps)
+   * - ``core_clk``
+     - 18,498
+     - 259
+     - 15
+     - 160
+     - 9
+   * - ``link_clk``
+     - 4,236
+     - 251
+     - 38
+     - 152
+     - 23
+
+Insertion is counted from the PLL clock pin to every flop and memory clock pin
+below the controller. Both trees stay inside their limits with about 90 ps to
+spare, so the controllers stay where they are. The figures after routing, with
+extracted wires, are in the run records.
 
 Port budgets, each way from the mean clock arrival, are 400 ps on the host
 port (the fabric stop abuts), 560 ps on the link port (its layer sits beyond

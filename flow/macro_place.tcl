@@ -32,11 +32,30 @@ foreach {name list count} [list "state table" $state_table 1 "prefetch buffer" $
   }
 }
 
-# Place a macro with its lower left corner on the site and row grid
+# Find the M4 track pitch and the offset of the tracks from the core's lower edge
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] track_origin track_count track_pitch
+
+# Place a macro with its lower left corner on the site and row grid, and its pins on M4 tracks
+# The memories' M4 obstruction covers their pins, so the router reaches a pin only straight
+# along its track. The macro is moved up by whole rows until its first M4 pin is centred on one.
 proc place_memory {instance x y orientation} {
-  global core site_width row_height
+  global core site_width row_height track_origin track_pitch
   set column [expr {int(ceil(double($x - [$core xMin]) / $site_width))}]
   set row [expr {int(ceil(double($y - [$core yMin]) / $row_height))}]
+  set pin_centre ""
+  foreach term [[$instance getMaster] getMTerms] {
+    foreach box [[lindex [$term getMPins] 0] getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M4" && [$term getSigType] eq "SIGNAL"} {
+        set pin_centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        break
+      }
+    }
+    if {$pin_centre ne ""} break
+  }
+  while {([$core yMin] + $row * $row_height + $pin_centre - $track_origin) % $track_pitch != 0} {
+    incr row
+  }
   $instance setOrient $orientation
   $instance setLocation [expr {[$core xMin] + $column * $site_width}] [expr {[$core yMin] + $row * $row_height}]
   $instance setPlacementStatus FIRM

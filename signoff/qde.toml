@@ -3,6 +3,9 @@
 include = "signoff/qde.limits.toml"
 design = "design.json"
 
+# The flat design has 140,000 cells, so every tool gets three times its usual time
+patience = 3
+
 [files]
 synth = "build/qde/01_synth.v"
 odb = "build/qde/10_final.odb"
