@@ -11,14 +11,22 @@ usage() {
 Usage: tests/occ/run.sh [options]
 
   --out DIR          output folder (default build/occ)
+  --database FILE    placed or final database: writes its netlist and simulates that,
+                     with top qde and the controllers' output OR cells probed
   --netlist FILE     gate-level netlist in place of the RTL (may repeat)
   --cells FILE       more cell or macro models (may repeat)
   --top NAME         the netlist's top, when the controllers are flattened into it
   --probe C=PATH     with --top: the net or pin of controller C (core, link, fabric)
-                     below the top, for example '\u_core_occ.u_output_or.u_cell .Y'
+                     below the top, for example '\u_occ_core.u_output_or.u_cell .Y'
   --broken KIND      run a broken copy of the RTL controller: three (three pulses),
                      test-enable (PLL gate opened by scan_en), no-latch (PLL gated by
                      a plain AND)
+
+Examples:
+  tests/occ/run.sh                                          the RTL controllers
+  tests/occ/run.sh --database build/qde/10_final.odb --out build/occ_final
+                                                            the final netlist, flat
+  tests/occ/run.sh --netlist build/qde/10_final.v --top qde  the same from its netlist
 EOF
   exit 2
 }
@@ -29,10 +37,12 @@ extra_cells=()
 top=""
 declare -A probe
 broken=""
+database=""
 
 while [ $# -gt 0 ]; do
   case $1 in
     --out) out=$2; shift 2 ;;
+    --database) database=$2; shift 2 ;;
     --netlist) netlists+=("$2"); shift 2 ;;
     --cells) extra_cells+=("$2"); shift 2 ;;
     --top) top=$2; shift 2 ;;
@@ -51,6 +61,28 @@ command -v iverilog >/dev/null || fail "iverilog not found"
 command -v vvp >/dev/null || fail "vvp not found"
 mkdir -p "$out"
 
+# Write the netlist of a database
+if [ -n "$database" ]; then
+  [ -f "$database" ] || fail "missing $database"
+  command -v openroad >/dev/null || fail "openroad not found"
+  echo "Writing the netlist of $database"
+  echo "read_db $database
+write_verilog $out/qde.v" >"$out/write_netlist.tcl"
+  QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads 1 "$out/write_netlist.tcl" >"$out/write_netlist.log" 2>&1 ||
+    { tail -5 "$out/write_netlist.log"; fail "writing the netlist"; }
+  netlists+=("$out/qde.v")
+  [ -n "$top" ] || top=qde
+fi
+
+# Probe the controllers' output cells of a flat qde by default
+if [ "$top" = "qde" ]; then
+  for controller in core link fab; do
+    name=$controller
+    [ $controller = fab ] && name=fabric
+    [ -n "${probe[$name]:-}" ] || probe[$name]="\\u_occ_$controller.u_output_or.u_cell .Y"
+  done
+fi
+
 # Choose the controller sources
 if [ ${#netlists[@]} -eq 0 ]; then
   design=(rtl/qde_occ.sv rtl/qde_sync.sv rtl/qde_clock_gate.sv rtl/qde_clock_or.sv)
@@ -58,10 +90,10 @@ if [ ${#netlists[@]} -eq 0 ]; then
   echo "Design: RTL with behavioural clock gate and OR models"
 else
   [ -n "$broken" ] && fail "--broken applies to the RTL only"
-  : "${FLOW_HOME:?FLOW_HOME is not set}"
   design=("${netlists[@]}")
-  cells=("$FLOW_HOME"/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
-  echo "Design: netlist ${netlists[*]} with the kit's cell models"
+  bash scripts/cell_models.sh "$out/work" || fail "cell models"
+  cells=("$out"/work/asap7_cells_{R,L,SL}.v models/*.v)
+  echo "Design: netlist ${netlists[*]} with the kit's cell models and the memory models"
 fi
 for file in "${design[@]}" "${cells[@]}" "${extra_cells[@]}"; do
   [ -f "$file" ] || fail "missing $file"
