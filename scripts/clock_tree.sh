@@ -36,7 +36,7 @@ for mode in func capture; do
     log=$out/${mode}_$corner.log
     echo "=== mode $mode, corner $corner"
     QDE_DATABASE=$database QDE_MODE=$mode QDE_CORNER=$corner QDE_SPEF=$spef \
-      openroad -no_init -exit -threads 3 scripts/clock_tree.tcl >"$log" 2>&1
+      openroad -no_init -exit -threads 2 scripts/clock_tree.tcl >"$log" 2>&1
     status=$?
     sed -n '/^clock /,$p' "$log" | grep -v '^CLOCK TREE'
     if [ $status -eq 0 ] && grep -q '^CLOCK TREE PASS' "$log"; then

@@ -108,9 +108,8 @@ echo "Compiled in $((SECONDS - start)) s"
 # Simulate
 echo "Simulating"
 start=$SECONDS
-timeout "$limit" vvp -n "$out/four_state.vvp" >"$out/four_state.log" 2>&1
-status=$?
-cat "$out/four_state.log"
+timeout "$limit" stdbuf -oL vvp -n "$out/four_state.vvp" 2>&1 | tee "$out/four_state.log"
+status=${PIPESTATUS[0]}
 echo "Simulated in $((SECONDS - start)) s"
 [ $status -eq 124 ] && fail "time-out after $limit s"
 [ $status -eq 0 ] || fail "simulator exit $status"

@@ -60,12 +60,12 @@ skew_of() {
 }
 echo "Checking the original"
 QDE_DATABASE=$database QDE_MODE=func QDE_CORNER=SS \
-  openroad -no_init -exit -threads 3 scripts/clock_tree.tcl >"$damaged/original.log" 2>&1 || true
+  openroad -no_init -exit -threads 2 scripts/clock_tree.tcl >"$damaged/original.log" 2>&1 || true
 sed -n '/^clock /,/^link_clk/p' "$damaged/original.log"
 echo "Checking the damaged copy"
 status=0
 QDE_DATABASE=$damaged/damaged.odb QDE_MODE=func QDE_CORNER=SS \
-  openroad -no_init -exit -threads 3 scripts/clock_tree.tcl >"$damaged/check.log" 2>&1 || status=$?
+  openroad -no_init -exit -threads 2 scripts/clock_tree.tcl >"$damaged/check.log" 2>&1 || status=$?
 sed -n '/^clock /,$p' "$damaged/check.log"
 
 # Judge: the check must fail on core_clk, name the delayed flop latest, and see at least 150 ps more skew
