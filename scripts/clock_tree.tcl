@@ -87,9 +87,10 @@ if {$spef ne ""} {
 set_propagated_clock [all_clocks]
 
 # Measure each tree from its PLL port to every flop and memory clock pin it reaches
-# The controller's own flops sit ahead of its output, on the PLL clock, so they are listed apart
-# and left out of the tree's figures.
-puts [format "%-9s %-13s %6s %10s %10s %8s  %s" clock port sinks "early(ps)" "late(ps)" "skew(ps)" verdict]
+# The controller's own flops sit ahead of its output, on the PLL clock, and share no data path
+# with the tree's leaves. They count toward the insertion delay but not toward the skew.
+puts [format "%-9s %-13s %6s %10s %10s %8s %10s %10s  %s" clock port leaves "early(ps)" "late(ps)" "skew(ps)" \
+  "own(ps)" "insert(ps)" verdict]
 foreach {clock port} $tree_clocks {
   if {[llength [get_clocks -quiet $clock]] != 1} {
     puts [format "%-9s %-13s  no such clock in $sdc" $clock $port]
@@ -110,6 +111,7 @@ foreach {clock port} $tree_clocks {
   set late ""
   set count 0
   set controller_count 0
+  set controller_arrivals {}
   set unknown {}
   set seen [dict create]
   foreach pin $candidates {
@@ -125,6 +127,7 @@ foreach {clock port} $tree_clocks {
     set delay [expr {$arrival - $origin}]
     if {[string match u_occ_* $name]} {
       incr controller_count
+      lappend controller_arrivals $delay
       continue
     }
     incr count
@@ -143,14 +146,17 @@ foreach {clock port} $tree_clocks {
     continue
   }
   set skew [expr {$late - $early}]
-  set holds [expr {$late <= $insertion_limit && $skew <= $skew_limit}]
+  set own [expr {$controller_count ? [tcl::mathfunc::max {*}$controller_arrivals] : 0.0}]
+  set insertion [expr {max($late, $own)}]
+  set holds [expr {$insertion <= $insertion_limit && $skew <= $skew_limit}]
   if {!$holds} {
     incr failed
   }
-  puts [format "%-9s %-13s %6d %10.1f %10.1f %8.1f  %s" $clock $port $count $early $late $skew [expr {$holds ? "ok" : "FAIL"}]]
-  puts "          earliest $early_pin"
-  puts "          latest   $late_pin"
-  puts "          $controller_count controller flops on the PLL clock left out"
+  puts [format "%-9s %-13s %6d %10.1f %10.1f %8.1f %10s %10.1f  %s" $clock $port $count $early $late $skew \
+    [expr {$controller_count ? [format %.1f $own] : "none"}] $insertion [expr {$holds ? "ok" : "FAIL"}]]
+  puts "          earliest leaf $early_pin"
+  puts "          latest leaf   $late_pin"
+  puts "          controller's own flops $controller_count, latest at [format %.1f $own] ps"
 }
 
 # Give the verdict

@@ -56,7 +56,7 @@ echo "Delayed the clock of $victim"
 
 # Run the check at SS in func mode on the original and on the damaged copy
 skew_of() {
-  awk '$1 == "core_clk" && NF == 7 { print $6 }' "$1"
+  awk '$1 == "core_clk" && NF == 9 { print $6 }' "$1"
 }
 echo "Checking the original"
 QDE_DATABASE=$database QDE_MODE=func QDE_CORNER=SS \
@@ -73,7 +73,7 @@ original=$(skew_of "$damaged/original.log")
 changed=$(skew_of "$damaged/check.log")
 echo "Core skew ${original:-none} ps before the damage, ${changed:-none} ps after"
 if [ "$status" -eq 0 ] || ! grep -q '^CLOCK TREE FAIL' "$damaged/check.log" ||
-  ! grep -q "^core_clk .* FAIL$" "$damaged/check.log" || ! grep -qF "latest   $victim/CLK" "$damaged/check.log" ||
+  ! grep -q "^core_clk .* FAIL$" "$damaged/check.log" || ! grep -qF "latest leaf   $victim/CLK" "$damaged/check.log" ||
   [ -z "$original" ] || [ -z "$changed" ] || ! awk -v a="$original" -v b="$changed" 'BEGIN { exit !(b >= a + 150) }'; then
   echo "FAIL: the clock tree check did not see a sixteen-buffer branch in the core tree (exit $status)"
   exit 1
