@@ -62,7 +62,7 @@ if [ -z "$netlist" ]; then
   mkdir -p "$out/rtl"
   cp "$rtl"/*.sv "$out/rtl/"
 
-  # Cast the one enum choice that Icarus rejects (an assignment it wants cast); the value is unchanged
+  # Cast the one enum choice that Icarus rejects. The value is unchanged.
   if grep -q 'state <= request_issue ? STATE_WAIT : STATE_ISSUE;' "$out/rtl/qde_regs.sv"; then
     sed -i "s/state <= request_issue ? STATE_WAIT : STATE_ISSUE;/state <= state_t'(request_issue ? STATE_WAIT : STATE_ISSUE);/" \
       "$out/rtl/qde_regs.sv"

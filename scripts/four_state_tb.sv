@@ -145,7 +145,7 @@ module four_state_tb;
     forever #(FABRIC_PERIOD / 2.0) ahb_hclk = !ahb_hclk;
   end
 
-  // Watch state of each domain: outputs count from the first release of its reset pin
+  // Watch each domain from the first release of its reset pin
   logic core_watched = 1'b0;
   logic link_watched = 1'b0;
   logic fabric_watched = 1'b0;

@@ -68,7 +68,7 @@ QDE_DATABASE=$damaged/damaged.odb QDE_MODE=func QDE_CORNER=SS \
   openroad -no_init -exit -threads 2 scripts/clock_tree.tcl >"$damaged/check.log" 2>&1 || status=$?
 sed -n '/^clock /,$p' "$damaged/check.log"
 
-# Judge: the check must fail on core_clk, name the delayed flop latest, and see at least 150 ps more skew
+# Require a core failure, the delayed flop as the latest leaf and at least 150 ps more skew
 original=$(skew_of "$damaged/original.log")
 changed=$(skew_of "$damaged/check.log")
 echo "Core skew ${original:-none} ps before the damage, ${changed:-none} ps after"

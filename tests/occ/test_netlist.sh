@@ -18,7 +18,7 @@ if [[ $design == *.odb ]]; then
   netlist=$damaged/qde.v
 fi
 
-# Give the core controller's PLL gate the test enable of the unreviewed design (scan_en on SE)
+# Tie the core PLL gate's test enable to scan_en, the fault of finding DR-10 in the design review
 echo "Damaging a copy of $netlist: the core PLL gate's SE on scan_en"
 perl -0777 -pe '
   s{(\\u_occ_core\.u_pll_gate\.u_cell\s*\([^;]*?)\.SE\(([^()]*)\)}{print STDERR "Moved SE from $2 to scan_en\n"; "$1.SE(scan_en)"}e;
