@@ -70,7 +70,10 @@ if {$mode eq "func"} {
   puts "Case analysis on test_mode lifted, so that the rising edge passes the PLL gates"
 }
 
-# Take wires from the SPEF, else estimate them from placement
+# Propagate the clocks first, because the wire estimate skips the nets of an ideal clock
+set_propagated_clock [all_clocks]
+
+# Take wires from the SPEF, else estimate them from placement, with clock wires on the lowest clock layer
 if {$spef ne ""} {
   if {![file exists $spef]} {
     stop "missing $spef"
@@ -81,10 +84,15 @@ if {$spef ne ""} {
   source $platform/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+  set clock_layer [lindex [split $clock_layers -] 0]
+  set_wire_rc -clock -layer $clock_layer
   estimate_parasitics -placement
-  puts "Parasitics estimated from placement"
+  puts "Parasitics estimated from placement, clock wires on $clock_layer"
 }
-set_propagated_clock [all_clocks]
+
+# Time the design once, because a pin's arrival read before any search finds no timing graph
+sta::with_output_to_variable worst { report_wns -digits 1 }
+puts "Timed: [string trim $worst]"
 
 # Measure each tree from its PLL port to every flop and memory clock pin it reaches
 # The controller's own flops sit ahead of its output, on the PLL clock, and share no data path

@@ -7,9 +7,9 @@ export QT_QPA_PLATFORM=offscreen
 : "${FLOW_HOME:=/opt/orfs/flow}"
 export FLOW_HOME
 
-# Any placed database serves. Before the tree is built one unbuffered net drives every flop, so the
-# undamaged design fails too and the test rests on the skew that the damage adds and on the
-# latest sink being the delayed flop.
+# Any placed database serves. The undamaged design may fail as well (before the tree is built one
+# unbuffered net drives every flop), so the test rests on the skew that the damage adds and on the
+# delayed flop being the latest leaf.
 database=${1:-build/qde/10_final.odb}
 damaged=build/test_clock_tree
 mkdir -p "$damaged"
