@@ -178,9 +178,19 @@ views: $(VIEWS)/qde_SS.lib $(VIEWS)/qde_FF.lib $(QDE_BUILD)/10_final.gds
 $(VIEWS)/qde_%.lib: $(QDE_BUILD)/10_final.odb flow/views.tcl
 	QDE_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/10_views_$*.log
 
-# Sign-off of every group, then the project's own checks
+# Sign-off of every group, with the project's own checks on the final database beside it, so that
+# every miss is seen in one run whatever the verdict
+SIGNOFF_CORES ?= $(NUM_CORES)
+
 signoff: gds
-	signoff run signoff/qde.toml
+	mkdir -p build/checks
+	bash scripts/project_checks.sh > build/checks/summary.log 2>&1 & checks=$$!; \
+	signoff run signoff/qde.toml -j $(SIGNOFF_CORES) --record; \
+	verdict=$$?; \
+	wait $$checks; \
+	passed=$$?; \
+	cat build/checks/summary.log; \
+	[ $$verdict -eq 0 ] && [ $$passed -eq 0 ]
 
 # Continuous integration: the flow through placement and its own checks
 ci-flow: place

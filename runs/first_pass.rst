@@ -1,0 +1,85 @@
+First full pass
+===============
+
+These runs take the RTL of commit 4bfa412 through the project's stages after
+placement: clock trees, global and detailed routing, fill and the GDS. Each is
+``make`` at ``NUM_CORES=8`` in one build folder, which restarts from the first
+stage whose inputs changed. Slack is at SS and FF with 5% OCV and the
+specification's uncertainty.
+
+Placement (commit fbaf5cc)
+--------------------------
+
+Synthesis gives 139,392 cells and 17,557 um2 of cell area. The die is
+168.48 by 252.72 um (core 164.16 by 248.40 um) at 52.9% utilization. After
+placement and repair, with ideal clocks:
+
+::
+
+   SS  core_clk  worst setup slack     45.0 ps, TNS        0.0 ps, worst hold slack    32.1 ps
+   SS  link_clk  worst setup slack     71.5 ps, TNS        0.0 ps, worst hold slack    12.8 ps
+   SS  fab_clk   worst setup slack    758.0 ps, TNS        0.0 ps, worst hold slack    41.0 ps
+
+Clock trees (commit fbaf5cc)
+----------------------------
+
+The first tree run was stopped during hold repair. It had found 13,287 hold
+misses, almost all on the scan enables, because the flow's constraints leave
+``scan_en`` free and time it from the tester pin edge against the whole
+insertion delay. Repair added buffers to a net of 23,000 loads at about one an
+iteration. In every sign-off mode ``scan_en`` and ``test_mode`` are held by case
+analysis, and the tester changes them only with the clocks stopped, so the
+repair stages now add a false hold path from both pins
+(``flow/qde_repair.sdc``). The scan inputs keep their hold check. Their hold at
+the tester pin spans the scan clock's own tree, the controller and the core
+tree (585 ps at SS on the longest chain head), so repair may use the kit's
+delay cells there, which the platform otherwise bars.
+
+The second run built trees of seven buffer levels (core, 18,498 sinks) and six
+(link, 4,236 sinks). Without derates and with placement wires, insertion from
+the PLL pin is 259 and 251 ps at SS, with 15 and 38 ps of skew. Repair added
+1,812 hold buffers and left:
+
+::
+
+   SS  core_clk  worst setup slack      9.2 ps, TNS        0.0 ps, worst hold slack    31.1 ps
+   SS  link_clk  worst setup slack     75.6 ps, TNS        0.0 ps, worst hold slack    23.1 ps
+   FF  core_clk  worst setup slack    274.4 ps, TNS        0.0 ps, worst hold slack    10.0 ps
+   FF  link_clk  worst setup slack    445.1 ps, TNS        0.0 ps, worst hold slack     9.2 ps
+
+Global routing (commit fbaf5cc)
+-------------------------------
+
+Global routing on M2 to M7, with a quarter of each layer held back, has no
+overflow (1,115,276 um of wire, M2 at 43% and M3 at 49% of their resources).
+With the routed wires, core setup fell to -65.4 ps (TNS -1,408.7 ps), and
+repair brought it back:
+
+::
+
+   SS  core_clk  worst setup slack      5.1 ps, TNS        0.0 ps, worst hold slack    31.4 ps
+   SS  link_clk  worst setup slack     52.7 ps, TNS        0.0 ps, worst hold slack    31.6 ps
+   FF  core_clk  worst setup slack    243.9 ps, TNS        0.0 ps, worst hold slack    10.0 ps
+   FF  link_clk  worst setup slack    422.3 ps, TNS        0.0 ps, worst hold slack     9.8 ps
+
+Detailed routing failed (commit 678370d)
+----------------------------------------
+
+The detailed router stopped after 39 minutes of its first pass, at 36 GB:
+
+::
+
+   [ERROR DRT-0255] Maze Route cannot find path of net u_fetch.prefetch_read_data\[46\]
+     in worker of routeBox ( 67830 95760 ) ( 71820 99750 ).
+   Failed to find a path between pin u_fetch.u_prefetch.u_macro/rd_out[20] and source aps:
+
+All fourteen failing route boxes lie along x = 67.8 um, the east edge of the
+mirrored state table and prefetch buffer. Both memories' M4 obstruction covers
+the whole macro, pins included, so a pin can be reached only straight along
+its M4 track, and both macros sat 0.03 um off the M4 track grid (pin centres
+at 119.706 um against tracks at 0.012 + 0.048 k um). The register files leave
+0.1 um of M4 free inside their pin edge, so their off-track pins routed.
+
+The macro stage now moves each memory up by whole rows until its first M4 pin
+is centred on a track (every 2.16 um, eight rows), and the flow was run again
+from that stage (commit f0d270d).
