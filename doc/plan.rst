@@ -84,9 +84,11 @@ Each functional clock enters through its own on-chip clock controller
 (``qde_occ``, three instances). The controller's output is the OR of two
 gated clocks: ``scan_clk`` gated by ``test_mode & scan_en``, and the PLL clock
 gated by ``!test_mode | pulse_enable``. Both gates are latch-based ICG cells
-(``ICGx1_ASAP7_75t_R`` behind ``qde_clock_gate``) with the test enable tied
+(``ICGx4_ASAP7_75t_SL`` behind ``qde_clock_gate``) with the test enable tied
 low, so no select switches under a live clock. The OR is one cell behind
-``qde_clock_or``.
+``qde_clock_or`` (``OR2x6_ASAP7_75t_SL``). Both are the strongest SLVT cells of
+their kind, because they sit at the root of each tree and their delay counts
+in the 350 ps of insertion.
 
 The controller's own flops have no reset and sit off the scan chains. Three of
 them synchronize ``scan_en`` to the PLL clock, and a small counter makes the

@@ -7,7 +7,7 @@ module qde_clock_gate (
   output logic gated_clk
 );
 
-  ICGx1_ASAP7_75t_R u_cell (
+  ICGx4_ASAP7_75t_SL u_cell (
     .GCLK (gated_clk),
     .ENA  (enable),
     .SE   (test_enable),

@@ -6,7 +6,7 @@ module qde_clock_or (
   output logic y
 );
 
-  OR2x2_ASAP7_75t_R u_cell (
+  OR2x6_ASAP7_75t_SL u_cell (
     .A (a),
     .B (b),
     .Y (y)

@@ -15,12 +15,12 @@ fi
 # command supplies its own from the Liberty files.
 cat > "$folder/cells.v" <<'EOF'
 `timescale 1ns / 1ps
-module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
+module ICGx4_ASAP7_75t_SL (output GCLK, input ENA, input SE, input CLK);
   reg enable_latch;
   always @(*) if (!CLK) enable_latch = ENA | SE;
   assign GCLK = CLK & enable_latch;
 endmodule
-module OR2x2_ASAP7_75t_R (output Y, input A, input B);
+module OR2x6_ASAP7_75t_SL (output Y, input A, input B);
   assign Y = A | B;
 endmodule
 EOF

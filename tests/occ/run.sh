@@ -86,7 +86,7 @@ fi
 # Choose the controller sources
 if [ ${#netlists[@]} -eq 0 ]; then
   design=(rtl/qde_occ.sv rtl/qde_sync.sv rtl/qde_clock_gate.sv rtl/qde_clock_or.sv)
-  cells=(tests/occ/ICGx1_ASAP7_75t_R.v tests/occ/OR2x2_ASAP7_75t_R.v)
+  cells=(tests/occ/ICGx4_ASAP7_75t_SL.v tests/occ/OR2x6_ASAP7_75t_SL.v)
   echo "Design: RTL with behavioural clock gate and OR models"
 else
   [ -n "$broken" ] && fail "--broken applies to the RTL only"

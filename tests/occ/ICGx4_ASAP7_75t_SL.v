@@ -2,7 +2,7 @@
 
 // The kit's own model is built on a UDP, which Verilator cannot read. This one keeps the
 // kit cell's pins and its latch, which is open while CLK is low.
-module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+module ICGx4_ASAP7_75t_SL (GCLK, ENA, SE, CLK);
   output GCLK;
   input  ENA;
   input  SE;

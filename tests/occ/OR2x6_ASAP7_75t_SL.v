@@ -1,6 +1,6 @@
 // OR gate model for the pulse simulation
 
-module OR2x2_ASAP7_75t_R (Y, A, B);
+module OR2x6_ASAP7_75t_SL (Y, A, B);
   output Y;
   input  A;
   input  B;
