@@ -29,15 +29,15 @@ foreach instance [$block getInsts] {
 puts "Memory clock pins set aside: [expr {[llength $memory_clocks] / 2}]"
 
 # Build one tree below each controller
-# SLVT buffers keep the insertion delay under the specification's 350 ps, and small clusters keep
-# the clock pin slew sharp.
+# SLVT buffers and clusters of up to 30 flops within 50 um keep the tree to six or seven levels,
+# for the specification's 350 ps of insertion, while the leaves stay sharp.
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis \
   -root_buf BUFx24_ASAP7_75t_SL \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
-  -sink_clustering_size 16 \
-  -sink_clustering_max_diameter 30 \
+  -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 50 \
   -balance_levels \
   -repair_clock_nets
 
