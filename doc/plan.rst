@@ -641,40 +641,41 @@ estimate of a tree (controller, clock gate and four buffer levels) was 350 to
 whether the controllers move.
 
 The tree stage (``flow/cts.tcl``) builds one tree below each controller's
-output OR from SLVT buffers (BUFx12f and BUFx16f, BUFx24 at the root), with
-clusters of at most 16 flops within 30 um. The memories' clock pins are taken
-off their nets before the tree is built and then hung on the nearest leaf of
-their register tree. Left to itself, the tree builder gives the memories a
-tree of their own, clocked well ahead of the registers that exchange data with
-them. The core tree then has seven buffer levels below the controller and the
-link tree six.
+output OR from SLVT buffers (BUFx12f and BUFx16f, BUFx24 at the root). The
+memories' clock pins are taken off their nets before the tree is built and
+then hung on the nearest leaf of their register tree. Left to itself, the tree
+builder gives the memories a tree of their own, clocked well ahead of the
+registers that exchange data with them.
 
 .. list-table:: First clock tree run (commit fbaf5cc, RTL of 4bfa412), placement wires, no derates
    :header-rows: 1
 
    * - Clock
-     - Sinks
      - Insertion at SS (ps)
      - Skew at SS (ps)
      - Insertion at FF (ps)
      - Skew at FF (ps)
    * - ``core_clk``
-     - 18,498
-     - 259
-     - 15
-     - 160
-     - 9
+     - 446.0
+     - 36.9
+     - 294.4
+     - 36.2
    * - ``link_clk``
-     - 4,236
-     - 251
-     - 38
-     - 152
-     - 23
+     - 504.6
+     - 81.4
+     - 321.1
+     - 71.2
 
 Insertion is counted from the PLL clock pin to every flop and memory clock pin
-below the controller. Both trees stay inside their limits with about 90 ps to
-spare, so the controllers stay where they are. The figures after routing, with
-extracted wires, are in the run records.
+of the domain, the controller's own flops included, and skew over the flops and
+memories below the controller (``scripts/clock_tree.sh``, func and capture
+alike). The first run misses 350 ps at SS in both trees and 80 ps of skew on
+``link_clk``. Of the core figure, 127 ps lie between the PLL pin and the
+controller's output (the port's driver, two root buffers, the clock gate and
+the OR) and about 213 ps in seven buffer levels below it. The tree leaves now
+take clusters of up to 30 flops within 50 um instead of 16 within 30 um, and
+the controllers use the strongest SLVT gate and OR cells. The figures after
+routing, with extracted wires, are in the run records.
 
 Port budgets, each way from the mean clock arrival, are 400 ps on the host
 port (the fabric stop abuts), 560 ps on the link port (its layer sits beyond
