@@ -670,8 +670,31 @@ entries, each with its descriptor address (3,493), the inbound drain (2,924),
 the fetcher's per-queue line state and line-read table (2,460), the inbound
 staging with its row side data (2,400), the tag tracker (2,347) and the
 outbound fill (2,201). At that size
-the floorplan stage makes the die 169.02 by 253.53 um (core 164.70 by 249.21
-um) for 52.7% utilization. The outline is not yet frozen.
+the floorplan stage made the die 169.02 by 253.53 um (core 164.70 by 249.21
+um) for 52.7% utilization.
+
+The outline is fixed at RTL freeze. The frozen RTL synthesizes to 142,075
+cells (23,369 flops) and 17,900 um2 of cell area, which with 4,013 um2 of
+macros gives, at 53% utilization and two by three:
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - die
+     - 170.10
+     - 255.15
+     - 43,401
+   * - core (2.16 um margin)
+     - 165.78
+     - 250.83
+     - 41,583
+
+The die is a whole number of 0.54 by 0.81 um steps, so utilization comes out
+at 52.7%. Later changes keep this outline.
 
 NUM_TAGS stays at 32. Only the tag tracker depends on it, and a synthesis of
 that unit at 16 tags is 1,746 cells smaller (8,197 against 9,943), about 1.3%

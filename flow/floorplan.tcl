@@ -38,8 +38,11 @@ puts [format "Cells %.1f um2, memories %.1f um2" $cell_area $memory_area]
 set core_area [expr {($cell_area + $memory_area) / $target_utilization}]
 set width [expr {(5.0 * $core_margin + sqrt($core_margin * $core_margin + 6.0 * $core_area)) / 3.0}]
 set steps [expr {int(ceil($width / $die_step_x))}]
-set die_width [expr {$steps * $die_step_x}]
-set die_height [expr {$steps * $die_step_y}]
+puts [format "At %.0f%% utilization the die would be %.2f x %.2f um" \
+  [expr {100.0 * $target_utilization}] [expr {$steps * $die_step_x}] [expr {$steps * $die_step_y}]]
+
+# Take the outline frozen at RTL freeze
+lassign $die_outline die_width die_height
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]

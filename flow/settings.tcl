@@ -18,6 +18,9 @@ set core_margin 2.16
 set die_step_x 0.54
 set die_step_y 0.81
 
+# Outline frozen at RTL freeze, from 53% utilization of the frozen RTL
+set die_outline {170.10 255.15}
+
 # Macro placement, as fractions of the core
 set memory_halo 1.08
 set control_column 0.30
