@@ -800,6 +800,56 @@ no chain crosses a domain. Functional clock gates are ICG cells whose test
 enable is tied to ``scan_en``. The stock ASAP7 platform configuration bars
 scan flops and ICG cells, so the flow allows them.
 
+Implementation flow
+-------------------
+
+Synthesis runs in OpenROAD-flow-scripts at the slow corner. Every later stage
+is a Tcl script in ``flow/`` that reads the database of the stage before it and
+writes its own in ``build/qde/``, and ``make`` reruns a stage only when the
+content of its inputs changes.
+
+.. list-table:: Stages
+   :header-rows: 1
+   :widths: 20 26 54
+
+   * - Stage
+     - Database
+     - What it does
+   * - floorplan
+     - ``02_floorplan.odb``
+     - the frozen outline, rows and tracks, tie cells
+   * - macros, pins
+     - ``03_macros.odb``, ``04_pins.odb``
+     - memories on the row grid with their pins on M4 tracks, ports by edge
+   * - power grid
+     - ``05_power.odb``
+     - taps, M1 and M2 rails, straps on M5 to M9, M5 straps over the memories
+   * - scan, placement
+     - ``06_scan.odb`` to ``08_place.odb``
+     - scan flops, timing-driven placement, controllers at their domain's
+       centre, PLL pins beneath them, chains stitched by place, repair of
+       slew and load
+   * - clock trees
+     - ``09_1_cts.odb``
+     - one tree below each controller, memory clocks on the register trees,
+       setup repair at SS and hold repair at SS and FF
+   * - routing
+     - ``09_2_groute.odb``, ``09_3_route.odb``
+     - global routing with a quarter of each layer held back, repair with the
+       routed wires, detailed routing on M2 to M7
+   * - final
+     - ``10_final.odb``, ``10_final.gds``
+     - fill, netlist, extracted parasitics, GDS with empty memory cells
+
+From the clock tree stage on, each stage reads both corners together and the
+port budgets follow the built tree. The stages that repair timing add one
+constraint of their own (``flow/qde_repair.sdc``): ``scan_en`` and
+``test_mode`` get no hold repair. The tester changes them only with the
+clocks stopped, and every sign-off mode holds them by case analysis. The scan
+inputs keep their hold check at the tester pin, which spans the whole
+insertion delay of the scan clock, so hold repair may use the kit's delay
+cells, which the platform otherwise bars.
+
 Protocol models
 ---------------
 

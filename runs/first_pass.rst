@@ -83,3 +83,66 @@ at 119.706 um against tracks at 0.012 + 0.048 k um). The register files leave
 The macro stage now moves each memory up by whole rows until its first M4 pin
 is centred on a track (every 2.16 um, eight rows), and the flow was run again
 from that stage (commit f0d270d).
+
+Second run (commits f0d270d and bfc456f)
+----------------------------------------
+
+The macro stage put every memory on a row that is a multiple of eight, so the
+memories moved up by up to 1.9 um. Placement then ended 41.6 ps short on
+``core_clk`` (TNS -784.0 ps), against 45.0 ps to spare in the first run.
+
+The tree stage of this run used clusters of up to 30 flops within 50 um, and
+the core tree came out with six buffer levels instead of seven. The clock tree
+check (``scripts/clock_tree.sh``, placement wires, no derates) on the tree
+before repair gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion at SS (ps)
+     - Skew at SS (ps)
+     - Insertion at FF (ps)
+     - Skew at FF (ps)
+   * - ``core_clk``, first run
+     - 446.0
+     - 36.9
+     - 294.4
+     - 36.2
+   * - ``core_clk``, second run
+     - 428.8
+     - 36.2
+     - 276.0
+     - 32.8
+   * - ``link_clk``, first run
+     - 504.6
+     - 81.4
+     - 321.1
+     - 71.2
+   * - ``link_clk``, second run
+     - 484.4
+     - 73.2
+     - 303.7
+     - 59.8
+
+The latest clock pins of both trees are memory pins, hung on a leaf up to 50 um
+away from their driver, and the controllers' own flops arrive at 407 and 429
+ps at SS, because the tree builder balances them against the trees below the
+controllers with chains of delay buffers. Both trees still miss 350 ps at SS.
+The frozen RTL builds each controller from the strongest SLVT gate and OR
+cells. From the cells' delays in the first run that should save about 35 ps a tree,
+which no run has measured yet. The memories still need their own
+buffer beside their clock pin, and the controller's own flops should not be
+balanced against the tree below it.
+
+Repair after the tree added 73 hold buffers, now mostly delay cells, and after
+global routing (no overflow, 1,106,332 um of wire) 376 more:
+
+::
+
+   SS  core_clk  worst setup slack      5.1 ps, TNS        0.0 ps, worst hold slack    29.9 ps
+   SS  link_clk  worst setup slack    117.5 ps, TNS        0.0 ps, worst hold slack    24.8 ps
+   SS  fab_clk   worst setup slack    749.2 ps, TNS        0.0 ps, worst hold slack    35.5 ps
+   FF  core_clk  worst setup slack    223.8 ps, TNS        0.0 ps, worst hold slack     3.1 ps
+   FF  link_clk  worst setup slack    496.6 ps, TNS        0.0 ps, worst hold slack     8.6 ps
+   FF  fab_clk   worst setup slack    876.6 ps, TNS        0.0 ps, worst hold slack    10.8 ps

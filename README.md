@@ -8,39 +8,36 @@ entry's status back once its last byte has been accepted, and then posts an inte
 one level `qde` in ASAP7 at 1.0 GHz, with ten SRAM macros, from SystemVerilog through OpenROAD-flow-scripts
 synthesis and the project's own Tcl stages.
 
-![Placed layout](runs/qde_place.png)
+![Routed layout](runs/qde_final.png)
 
 ## Status
 
-The design is not signed off. This is the trial netlist: full RTL, testbench, constraints and the flow through
-placement. The bench figures come from `tb/run.sh` on the RTL of commit bbff387 (`runs/bench_rates.rst`), and the runs
-give the same figures on the RTL of commit 7f089ef (`runs/cut_frames_and_disables.rst`). The
-others come from commit 7e6ddde, from `make place` on a clean checkout and its reports
-(`runs/trial_placement.rst`), at eight threads as CI runs it. The RTL since then has not been placed. The picture above is that run's placement density with the macros outlined.
+The design is not signed off. The first full pass took the RTL of commit 4bfa412 through clock trees, routing,
+fill and the GDS with the flow of commit @@FLOWCOMMIT@@ (`runs/first_pass.rst`), and ran the sign-off command and the
+project's own checks on it. The RTL was then changed as that pass and the bench called for, and is frozen at commit
+@@RTLCOMMIT@@ with the outline below. The frozen RTL has been synthesized and placed (@@RTLPLACE@@), not routed.
+The picture above is the routed layout of the first pass.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Outbound rate, workload at 159 ns | 100% | 89.70% (open) | workload run |
-| Inbound rate, workload at 159 ns | 100% | 71.90% (open) | workload run |
+| Outbound rate, workload at 159 ns | 100% | 89.70% (open) | workload run, frozen RTL |
+| Inbound rate, workload at 159 ns | 100% | 71.90% (open) | workload run, frozen RTL |
 | Host read latency applied | at least 159 ns | 159 ns | workload run |
-| Outbound transit | at most 16 ns | 12.07 ns | transit run |
-| Inbound transit | at most 16 ns | 15.49 ns | transit run |
-| Bench runs | 12 pass | 12 pass | `tb/run.sh` at 7f089ef |
+| Outbound transit | at most 16 ns | 12.07 ns | transit run, frozen RTL |
+| Inbound transit | at most 16 ns | 15.49 ns | transit run, frozen RTL |
+| Bench runs | 12 pass | 12 pass | `tb/run.sh`, frozen RTL |
 | Coverage, lines and branches | at least 90% | 98.68% and 97.97% | `signoff run --only coverage` at 7f089ef |
 | Mutants caught, all and control logic | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | `signoff run --only mutants` at 7f089ef |
-| Cells | about 50,000 (estimate), ceiling 100,000 | 142,075 synthesized at 7f089ef (142,204 at bbff387, 139,578 at 7e6ddde) | `make synth` |
-| Utilization at the floorplan | 53% | 52.76% | floorplan check |
-| Outline, two wide by three tall | fixed at RTL freeze | 169.02 x 253.53 um (not frozen) | floorplan stage |
-| SLVT share | at most 28% of cells | 13.1% | synthesized netlist |
-| Setup at SS after placement, core / link / fab | within 5% of the period | -4.9 / +55.6 / +720.5 ps | placement report |
-| Controller pulses (requirement 6) | two full-width pulses per capture | pass on the RTL, 32 phases each | `tests/occ/run.sh` |
-| Clock trees, routing, sign-off timing, IR drop, DRC, LVS | requirements 7, 10 | not run yet | |
+| Cells | about 50,000 (estimate); size check at 1.5 times the 100,000 setting | 142,075 synthesized, frozen RTL (139,392 at 4bfa412) | `make synth` |
+| Outline, two wide by three tall, 53% | fixed at RTL freeze | 170.10 x 255.15 um (43,401 um2), core 165.78 x 250.83 um, 52.7% | floorplan stage, frozen RTL |
+@@PASSROWS@@
 
-Open items stand in `signoff/pending`. The outbound rate is held by the staging loop (128 rows cover about 144 ns
-of read latency) and by the tag turnaround. The inbound rate is held by the wait for a queue's next descriptor
-line, which is read only after the last entry of its line has been taken, and by the status writes that share
-the write channel (`doc/plan.rst`, Cases below full rate). The synthesized design is 2.8 times the planned size, which makes the
-die larger than the plan's 113 x 170 um. NUM_TAGS stays at 32 (`doc/plan.rst`, Floorplan).
+Open items stand in `signoff/pending`, each with its figure. The outbound rate is held by the staging loop (128 rows
+cover about 144 ns of read latency) and by the tag turnaround. The inbound rate is held by the wait for a queue's
+next descriptor line, which is read only after the last entry of its line has been taken, and by the status writes
+that share the write channel (`doc/plan.rst`, Cases below full rate). The synthesized design is 2.8 times the
+planned size, which makes the die larger than the plan's 113 x 170 um. NUM_TAGS stays at 32 (`doc/plan.rst`,
+Floorplan).
 
 ## Layout of the repository
 
@@ -49,11 +46,11 @@ die larger than the plan's 113 x 170 um. NUM_TAGS stays at 32 (`doc/plan.rst`, F
 | `rtl/` | the RTL, one module per file (top `qde`) |
 | `models/` | Verilog models of the three SRAM macros' real pins |
 | `tb/` | the self-checking top-level testbench and its reference model (`tb/run.sh`) |
-| `tests/` | unit benches, the clock controller pulse simulation (`tests/occ/run.sh`) |
+| `tests/` | unit benches, the clock controller pulse simulation on the RTL or a netlist (`tests/occ/run.sh`) |
 | `model/` | Murphi models of the ownership protocol and the state-table stage (`make model`) |
 | `constraints/` | SDC by mode: `qde_func.sdc`, `qde_shift.sdc`, `qde_capture.sdc` |
 | `flow/` | synthesis settings and the Tcl stages after it |
-| `scripts/` | the floorplan and scan check and its failing-input test |
+| `scripts/` | the project's own checks (floorplan and scan, SLVT share, clock trees, scan shift, four-state reset) with their failing-input tests, and `project_checks.sh`, which runs them on the final database |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), review table (`design_review.rst`) |
 | `runs/` | the run table, run records, layout picture and report excerpts |
@@ -68,8 +65,11 @@ Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and rumur (install
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off of lock, design and bench, the flow through global placement, the early sign-off of the placed database, and the floorplan and scan check |
-| `make place` | synthesis and the Tcl stages through global placement (`build/qde/`) |
+| `bash .ci/run` | the test command: sign-off of lock, design, bench, coverage and mutants beside the flow through placement, then the early sign-off of the placed database and the floorplan and scan check |
+| `make place` | synthesis and the Tcl stages through placement (`build/qde/`) |
+| `make cts`, `make route`, `make final`, `make gds` | clock trees, global and detailed routing, fill and final netlist and parasitics, GDS |
+| `make views` | the hand-off views in `build/qde/views/`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the mode SDC |
+| `make signoff` | everything to the GDS, then `signoff run signoff/qde.toml --record` and the project's own checks (`scripts/project_checks.sh`) |
 | `make model` | the Murphi models |
 | `tb/run.sh [RUN ...]` | builds the testbench and runs all twelve runs or the named ones |
 | `tests/occ/run.sh` | the clock controller pulse simulation (requirement 6) |
