@@ -796,8 +796,8 @@ Scan
 ASAP7 scan flops have no asynchronous reset, so only the reset synchronizers
 keep asynchronous flops, and they stay off the chains with the controllers'
 own flops. Sixteen chains are split by domain in proportion to flop count, and
-no chain crosses a domain. Functional clock gates are ICG cells whose test
-enable is tied to ``scan_en``. The stock ASAP7 platform configuration bars
+no chain crosses a domain. The design has no functional clock gates, so the
+only ICG cells are the controllers' own, with their test enables tied low. The stock ASAP7 platform configuration bars
 scan flops and ICG cells, so the flow allows them.
 
 Implementation flow
