@@ -1312,6 +1312,19 @@ module qde_tb;
     bench_note($sformatf("shift: %0d and %0d changes of ahb_hreadyout and ahb_hresp in two scan_clk pulses",
                          capture_changes[2], capture_changes[3]));
     if (capture_changes[2] == 0) bench_error("the fabric domain took no scan_clk pulse in shift");
+
+    // Shift on until the link side has returned all 128 receive credits of its reset, so that
+    // lnk_rx_credit falls only if scan_clk reaches the link registers
+    foreach (capture_changes[i]) capture_changes[i] = 0;
+    capture_watch = 1;
+    repeat (140) begin
+      #5 scan_clk = 1'b1;
+      #5 scan_clk = 1'b0;
+    end
+    capture_watch = 0;
+    bench_note($sformatf("shift: %0d changes of lnk_rx_credit in 140 scan_clk pulses", capture_changes[1]));
+    if (lnk_rx_credit !== 1'b0 || capture_changes[1] == 0)
+      bench_error("the link domain did not return its reset credits under scan_clk in shift");
   endtask
 
   // At-speed capture with the reset synchronizers bypassed, one domain per pattern
