@@ -2,7 +2,8 @@ Abakan-QDE runs
 ===============
 
 One row per run of the flow. Slack is at SS with 5% OCV and the specification's
-uncertainty, with ideal clocks before the clock tree. Area is the synthesized
+uncertainty, with ideal clocks before the clock tree and propagated clocks after
+it; hold is the worst at SS or FF. Area is the synthesized
 standard-cell area. Overflow and DRC count stay empty until a run reaches
 global and detailed routing.
 
@@ -34,6 +35,30 @@ global and detailed routing.
      - +12.8
      - not routed
      - 17,539
+   * - fbaf5cc (RTL of 4bfa412)
+     - global routing
+     - 139,392
+     - +5.1 / +52.7 / +748.5
+     - 0.0
+     - +9.8 (FF)
+     - 0 overflow
+     - 17,557
+   * - 678370d (RTL of 4bfa412)
+     - detailed routing failed (DRT-0255 at the memory pins)
+     - 139,392
+     - as above
+     - 
+     - 
+     - 
+     - 17,557
+   * - bfc456f (RTL of 4bfa412)
+     - global routing
+     - 139,392
+     - +5.1 / +117.5 / +749.2
+     - 0.0
+     - +3.1 (FF)
+     - 0 overflow
+     - 17,557
    * - 7f089ef
      - synthesis
      - 142,075
@@ -41,11 +66,20 @@ global and detailed routing.
      - not run
      - not run
      - not routed
-     - 21,820
+     - 17,900
+   * - 3214464 (frozen RTL)
+     - placement (four threads)
+     - 142,075
+     - -24.7 / +102.4 / +744.4
+     - -560.3
+     - +12.8
+     - not routed
+     - 17,900
 
 The record of these runs is ``trial_placement.rst``. The layout picture is
 ``qde_place.png`` (placement density of 7e6ddde, macros outlined), and the
 report excerpts are the files named ``place_7e6ddde_*``. The bench rates and
 transit of the RTL after 7e6ddde are recorded in ``bench_rates.rst``, and the
 outbound fixes, the mutant check and the synthesis of 7f089ef in
-``cut_frames_and_disables.rst``.
+``cut_frames_and_disables.rst``. The clock tree and routing runs of the first
+full pass are recorded in ``first_pass.rst``.
