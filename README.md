@@ -26,11 +26,17 @@ The picture above is the routed layout of the first pass.
 | Outbound transit | at most 16 ns | 12.07 ns | transit run, frozen RTL |
 | Inbound transit | at most 16 ns | 15.49 ns | transit run, frozen RTL |
 | Bench runs | 12 pass | 12 pass | `tb/run.sh`, frozen RTL |
-| Coverage, lines and branches | at least 90% | 98.68% and 97.97% | `signoff run --only coverage` at 7f089ef |
-| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | `signoff run --only mutants` at 7f089ef |
+| Coverage, lines and branches | at least 90% | 98.68% and 97.97% | `signoff run --only lock,design,bench,coverage,mutants`, frozen RTL |
+| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | the same run |
 | Cells | about 50,000 (estimate); size check at 1.5 times the 100,000 setting | 142,075 synthesized, frozen RTL (139,392 at 4bfa412) | `make synth` |
 | Outline, two wide by three tall, 53% | fixed at RTL freeze | 170.10 x 255.15 um (43,401 um2), core 165.78 x 250.83 um, 52.7% | floorplan stage, frozen RTL |
-@@PASSROWS@@
+| SLVT share | at most 28% of cells | 7.95% after global routing (first run of the first pass) | `scripts/check_vt.tcl` |
+| Setup at SS and hold at SS and FF after global routing | closed | core +5.1 ps, link +117.5 ps, fab +749.2 ps; hold +3.1 ps at FF | global routing report, first pass |
+| Clock tree insertion and skew (requirement 7) | at most 350 and 80 ps | core 428.8 and 36.2 ps, link 484.4 and 73.2 ps at SS (open) | `scripts/clock_tree.sh`, first pass, placement wires |
+| Controller pulses (requirement 6) | two full-width pulses per capture, no runt | pass on the RTL and on the netlists of synthesis, placement and the clock tree stage (first run) | `tests/occ/run.sh` |
+| Scan shift through the 16 chains | every chain passes its pattern | pass on the placed and clock tree netlists (first run) | `scripts/scan_shift.sh` |
+| Four-state reset | no control output unknown after reset | pass on the RTL and on three netlists of the first run | `scripts/four_state.sh` |
+@@ROUTEROWS@@
 
 Open items stand in `signoff/pending`, each with its figure. The outbound rate is held by the staging loop (128 rows
 cover about 144 ns of read latency) and by the tag turnaround. The inbound rate is held by the wait for a queue's
