@@ -159,6 +159,8 @@ module qde_link_tx
     end
   end
 
+  logic row_sent;
+
   always_ff @(posedge clk) begin
     if (row_sent) begin
       item_partial[item_read] <= 1'b0;
@@ -200,7 +202,6 @@ module qde_link_tx
   logic [31:0] row_mask;
   logic        frame_started;
   logic [5:0]  frame_queue;
-  logic        row_sent;
   logic [7:0]  plan_row_next;
   logic [31:0] row_mask_next;
   logic        frame_started_next;
