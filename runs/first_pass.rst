@@ -146,3 +146,14 @@ global routing (no overflow, 1,106,332 um of wire) 376 more:
    FF  core_clk  worst setup slack    223.8 ps, TNS        0.0 ps, worst hold slack     3.1 ps
    FF  link_clk  worst setup slack    496.6 ps, TNS        0.0 ps, worst hold slack     8.6 ps
    FF  fab_clk   worst setup slack    876.6 ps, TNS        0.0 ps, worst hold slack    10.8 ps
+
+The worst core path after global routing (``first_pass_groute_core_path.txt``)
+runs from ``hst_wr_ready``, with its 400 ps port budget counted from the mean
+clock arrival, through a buffer tree of 56 loads to the held write data
+registers, 5.1 ps inside the period. The whole slack summary is in
+``first_pass_groute_slack.txt``.
+
+Detailed routing of the second run
+----------------------------------
+
+@@DRTSTATE@@

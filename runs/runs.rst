@@ -77,7 +77,8 @@ global and detailed routing.
      - 17,900
 
 The record of these runs is ``trial_placement.rst``. The layout picture is
-``qde_place.png`` (placement density of 7e6ddde, macros outlined), and the
+``qde_place.png`` (placement density of the second run of the first full pass, RTL of
+4bfa412, flow of bfc456f, macros outlined), and the
 report excerpts are the files named ``place_7e6ddde_*``. The bench rates and
 transit of the RTL after 7e6ddde are recorded in ``bench_rates.rst``, and the
 outbound fixes, the mutant check and the synthesis of 7f089ef in

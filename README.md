@@ -8,15 +8,21 @@ entry's status back once its last byte has been accepted, and then posts an inte
 one level `qde` in ASAP7 at 1.0 GHz, with ten SRAM macros, from SystemVerilog through OpenROAD-flow-scripts
 synthesis and the project's own Tcl stages.
 
-![Routed layout](runs/qde_final.png)
+![Placed layout of the first full pass](runs/qde_place.png)
 
 ## Status
 
-The design is not signed off. The first full pass took the RTL of commit 4bfa412 through clock trees, routing,
-fill and the GDS with the flow of commit @@FLOWCOMMIT@@ (`runs/first_pass.rst`), and ran the sign-off command and the
-project's own checks on it. The RTL was then changed as that pass and the bench called for, and is frozen at commit
-@@RTLCOMMIT@@ with the outline below. The frozen RTL has been synthesized and placed (@@RTLPLACE@@), not routed.
-The picture above is the routed layout of the first pass.
+The design is not signed off. The first full pass has taken the RTL of commit 4bfa412 through clock trees, global
+routing and detailed routing with the flow of commit bfc456f (`runs/first_pass.rst`). @@ROUTESTATE@@ The sign-off
+command has not yet been run on a routed database, so setup and hold at sign-off, IR drop, DRC, LVS, gate-level
+simulation and equivalence are not measured. `make signoff` has not yet run from a clean checkout.
+
+RTL freeze: the RTL is frozen at commit 75a0d89, after the changes that the first pass, the bench and the review of
+the specification called for (`runs/cut_frames_and_disables.rst`, `runs/bench_rates.rst`, `runs/first_pass.rst`).
+A later RTL change needs a reason from a report, a review or a failing test. The frozen outline is 170.10 x 255.15
+um (43,401 um2), from 53% utilization of the frozen RTL's synthesis (`doc/plan.rst`, Floorplan). The frozen RTL has
+been synthesized and placed (RTL of 3214464, which differs from the frozen RTL only in the place of one
+declaration), not routed.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
