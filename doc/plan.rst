@@ -782,8 +782,11 @@ alike). The first run misses 350 ps at SS in both trees and 80 ps of skew on
 controller's output (the port's driver, two root buffers, the clock gate and
 the OR) and about 213 ps in seven buffer levels below it. The tree leaves now
 take clusters of up to 30 flops within 50 um instead of 16 within 30 um, and
-the controllers use the strongest SLVT gate and OR cells. The figures after
-routing, with extracted wires, are in the run records.
+the controllers use the strongest SLVT gate and OR cells. The second tree run
+(``runs/first_pass.rst``), with the larger clusters but still the first
+controller cells, gives 428.8 ps on ``core_clk`` and 484.4 ps on ``link_clk``,
+still over the limit. No tree has been measured yet with
+extracted wires.
 
 Port budgets, each way from the mean clock arrival, are 400 ps on the host
 port (the fabric stop abuts), 560 ps on the link port (its layer sits beyond

@@ -156,4 +156,23 @@ registers, 5.1 ps inside the period. The whole slack summary is in
 Detailed routing of the second run
 ----------------------------------
 
-@@DRTSTATE@@
+The detailed router passed the memory pins this time. Pin access took 14
+minutes, and the first iteration 58 minutes at 38 GB (peak 39.9 GB), ending
+with 44,221 violations:
+
+::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    245      0     68      0     27      0      3      0
+   EOL                  0   2464      0    489      0    104      0      4      0      1      0      0
+   Metal Spacing       98   1002      0   2051      0     32      0     40      0      6      0      4
+   Recheck             24   8979      0   5773      0   1119      0    135      0     20      0      0
+   Short                0   3587    136    829     12     59     19     56      8     45      0      1
+   eolKeepOut           0  14619      0   1703      0    435      0     21      0      3      0      0
+
+Its second iteration was still running when the session ended, so this run
+has no routed database, GDS, extracted timing or sign-off. Nine tenths of the
+violations lie on M2 and M3, which global routing had filled to 42% and 49% of
+their tracks while M4 to M7 stayed below 18%. The next run holds back more of
+M2 and M3 in global routing, so that routes move up to M4 and M5, and judges
+the effect at global routing before it starts the detailed router.

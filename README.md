@@ -13,7 +13,11 @@ synthesis and the project's own Tcl stages.
 ## Status
 
 The design is not signed off. The first full pass has taken the RTL of commit 4bfa412 through clock trees, global
-routing and detailed routing with the flow of commit bfc456f (`runs/first_pass.rst`). @@ROUTESTATE@@ The sign-off
+routing and detailed routing with the flow of commit bfc456f (`runs/first_pass.rst`). Global routing has no overflow and, with
+estimated wires, meets setup at SS and hold at SS and FF in every clock. Detailed routing did not finish in this
+session: its first iteration ended with 44,221 violations, most of them end-of-line, spacing and short rules on M2
+and M3, the layers that global routing had filled most (42% and 49% of their tracks, against 17% and 16% on M4 and
+M5). So no routed database, GDS or hand-off views exist yet, and the picture above is the placement of that run. The sign-off
 command has not yet been run on a routed database, so setup and hold at sign-off, IR drop, DRC, LVS, gate-level
 simulation and equivalence are not measured. `make signoff` has not yet run from a clean checkout.
 
@@ -42,7 +46,9 @@ declaration), not routed.
 | Controller pulses (requirement 6) | two full-width pulses per capture, no runt | pass on the RTL and on the netlists of synthesis, placement and the clock tree stage (first run) | `tests/occ/run.sh` |
 | Scan shift through the 16 chains | every chain passes its pattern | pass on the placed and clock tree netlists (first run) | `scripts/scan_shift.sh` |
 | Four-state reset | no control output unknown after reset | pass on the RTL and on three netlists of the first run | `scripts/four_state.sh` |
-@@ROUTEROWS@@
+| Global routing overflow | none | 0, with M2 at 42% and M3 at 49% of their tracks | global routing, first pass |
+| Detailed routing violations | none | 44,221 after the first iteration, not finished (open) | detailed routing, first pass |
+| Sign-off timing with extracted wires, IR drop, DRC, LVS, gate simulation, equivalence | pass | not run | |
 
 Open items stand in `signoff/pending`, each with its figure. The outbound rate is held by the staging loop (128 rows
 cover about 144 ns of read latency) and by the tag turnaround. The inbound rate is held by the wait for a queue's
