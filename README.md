@@ -57,6 +57,20 @@ that share the write channel (`doc/plan.rst`, Cases below full rate). The synthe
 planned size, which makes the die larger than the plan's 113 x 170 um. NUM_TAGS stays at 32 (`doc/plan.rst`,
 Floorplan).
 
+Known weaknesses, found by the runs and checks so far:
+
+- The flow's sessions with both corners read the FF RVT XOR, XNOR and half-adder cells from a newer library
+  whose timing groups do not match the SS one (STA-1111), so the flow's own FF hold on those cells may be off.
+  Sign-off times each corner alone.
+- The clock tree check gives insertion without OCV derates and, until a routed database exists, with placement
+  wires. The pulse check is zero-delay and probes the controllers' outputs, not the tree leaves.
+- The four-state run drives no traffic, so only four register reads check buses under their valid.
+- No run sets INBOUND in the middle of an outbound frame, and no run shows the outbound full-rate condition
+  (five queues, latency within tolerance); every rate run is at 159 ns.
+- Coverage of the per-queue frame ends relies on seed 1 of the small and collide runs leaving every queue free.
+- The unit benches in `tests/unit/` have no committed run script.
+- After global routing the worst core path is the fanout of `hst_wr_ready` to the held write data (5.1 ps).
+
 ## Layout of the repository
 
 | Folder | Contents |
