@@ -170,7 +170,7 @@ with 44,221 violations:
    Short                0   3587    136    829     12     59     19     56      8     45      0      1
    eolKeepOut           0  14619      0   1703      0    435      0     21      0      3      0      0
 
-Its second iteration was still running when the session ended, so this run
+Its second iteration had not ended when the run was stopped, so this run
 has no routed database, GDS, extracted timing or sign-off. Nine tenths of the
 violations lie on M2 and M3, which global routing had filled to 42% and 49% of
 their tracks while M4 to M7 stayed below 18%. The next run holds back more of

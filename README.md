@@ -14,8 +14,8 @@ synthesis and the project's own Tcl stages.
 
 The design is not signed off. The first full pass has taken the RTL of commit 4bfa412 through clock trees, global
 routing and detailed routing with the flow of commit bfc456f (`runs/first_pass.rst`). Global routing has no overflow and, with
-estimated wires, meets setup at SS and hold at SS and FF in every clock. Detailed routing did not finish in this
-session: its first iteration ended with 44,221 violations, most of them end-of-line, spacing and short rules on M2
+estimated wires, meets setup at SS and hold at SS and FF in every clock. Detailed routing has not finished:
+its first iteration ended with 44,221 violations, most of them end-of-line, spacing and short rules on M2
 and M3, the layers that global routing had filled most (42% and 49% of their tracks, against 17% and 16% on M4 and
 M5). So no routed database, GDS or hand-off views exist yet, and the picture above is the placement of that run. The sign-off
 command has not yet been run on a routed database, so setup and hold at sign-off, IR drop, DRC, LVS, gate-level
