@@ -21,6 +21,12 @@ foreach corner $corners {
   }
 }
 
+# Legalize with the cells' padding, which the placer keeps only for the session
+proc legalize {} {
+  set_placement_padding -global -left $::cell_padding -right $::cell_padding
+  detailed_placement
+}
+
 # Read constraints, and stop on any object that they name and the design lacks
 proc read_constraints {file} {
   utl::teeStringBegin

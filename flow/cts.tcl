@@ -87,7 +87,7 @@ foreach {term net} $memory_clocks {
 }
 
 # Legalize the tree buffers
-detailed_placement
+legalize
 
 # Time the built tree, with the port budgets taken again from its mean arrivals
 set_propagated_clock [all_clocks]
@@ -108,7 +108,7 @@ report_slack_summary $build/reports/09_cts_slack_before_repair.txt
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
-detailed_placement
+legalize
 check_placement -verbose
 
 global_connect

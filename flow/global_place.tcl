@@ -20,6 +20,8 @@ foreach row [$block getRows] {
   set free [expr {$free + double([$box dx]) * [$box dy] / $dbu / $dbu}]
 }
 set moving 0.0
+set padded 0.0
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 foreach instance [$block getInsts] {
   set master [$instance getMaster]
   if {[$master isBlock]} continue
@@ -28,12 +30,14 @@ foreach instance [$block getInsts] {
     set free [expr {$free - $area}]
   } else {
     set moving [expr {$moving + $area}]
+    set padded [expr {$padded + $area + 2.0 * $cell_padding * $site_width * [$master getHeight] / $dbu / $dbu}]
   }
 }
-set density [expr {max($placement_density, $moving / $free + 0.04)}]
-puts [format "Cells fill %.1f%% of the free rows, target density %.2f" [expr {100.0 * $moving / $free}] $density]
+set density [expr {max($placement_density, $padded / $free + 0.04)}]
+puts [format "Cells fill %.1f%% of the free rows, %.1f%% with their padding, target density %.2f" \
+  [expr {100.0 * $moving / $free}] [expr {100.0 * $padded / $free}] $density]
 
 # Spread the cells, weighting the nets of the longest paths
-global_placement -timing_driven -density $density
+global_placement -timing_driven -density $density -pad_left $cell_padding -pad_right $cell_padding
 
 write_db $build/07_global.odb

@@ -12,8 +12,10 @@ set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $build/reports
 
-# Route with a quarter of each layer's tracks held back for the detailed router
-set_global_routing_layer_adjustment $signal_layers 0.25
+# Route with part of each layer's tracks held back for the detailed router
+foreach {layer share} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
 global_route -congestion_report_file $build/reports/09_2_congestion.rpt -verbose
 
 # Repair slew, capacitance and fanout on the routed wires
@@ -21,7 +23,7 @@ estimate_parasitics -global_routing
 report_slack_summary $build/reports/09_2_slack_before_repair.txt
 repair_design
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $build/reports/09_2_congestion_design.rpt
 
 # Repair setup at the slow corner and hold at both, with the delay cells as at the clock tree
@@ -30,7 +32,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $build/reports/09_2_congestion_timing.rpt
 check_placement -verbose
 

@@ -61,7 +61,7 @@ source flow/scan_stitch.tcl
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement
 repair_design
-detailed_placement
+legalize
 check_placement -verbose
 
 # Check that every supply pin and every endpoint is reached

@@ -40,8 +40,17 @@ set tap_distance 25
 set scan_chains 16
 
 # Placement
+# One free site each side of every cell gives the router room to reach the M1 pins from M2:
+# without it the first detailed routing of the first pass ended with 44,221 violations, nine
+# tenths of them end-of-line and spacing on M2 and M3 over the densest logic.
 set placement_density 0.62
+set cell_padding 1
 
 # Routing layers, with M8 and M9 left to the power grid
 set signal_layers M2-M7
 set clock_layers M5-M7
+
+# Share of each layer's tracks that global routing holds back for the detailed router
+# The first pass held back a quarter of every layer and put two thirds of the wire on M2 and
+# M3, where the pins are reached; holding back more there moves long wires up to M4 and M5.
+set layer_adjustments {M2 0.55 M3 0.45 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
