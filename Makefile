@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route final gds views signoff ci-flow model bench clean FORCE
+.PHONY: all synth floorplan place cts route final gds views signoff ci-flow model bench unit clean FORCE
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
@@ -205,6 +205,10 @@ model:
 # Testbench on the RTL, through sign-off
 bench:
 	signoff run signoff/qde.toml --only design,bench
+
+# Unit benches on the RTL
+unit:
+	bash tests/unit/run.sh
 
 clean:
 	rm -rf $(QDE_BUILD)
