@@ -52,6 +52,7 @@ if [ ! -f "$list" ]; then
 fi
 folder=$(dirname "$list")
 mkdir -p "$out"
+echo "unit: $(verilator --version) from $(command -v verilator)"
 
 declare -A pass_line seed_list variant_list verdict
 order=()
@@ -194,7 +195,7 @@ for bench in "${selected[@]}"; do
         reason="time-out after $run_limit s"
       elif [ $status -ne 0 ]; then
         reason="exit status $status"
-      elif grep -qE '^([A-Z]+ +)?FAIL\b|^%(Error|Fatal)|Assertion failed' "$log"; then
+      elif grep -qE '^([A-Z]+ +)?FAIL\b|^(\[[0-9]+\] )?%(Error|Fatal)|Assertion failed' "$log"; then
         reason="failure reported"
       elif ! grep -qxF "${pass_line[$bench]}" "$log"; then
         reason="no '${pass_line[$bench]}' line"
@@ -206,7 +207,7 @@ for bench in "${selected[@]}"; do
         bad_runs=$((bad_runs + 1))
         [ -n "$first_reason" ] || first_reason="$label, $reason"
         echo "unit:   $label FAIL ($reason) in $(seconds $(( $(now) - start ))) s, see $log"
-        grep -m5 -E 'FAIL|ERROR|^%(Error|Fatal)|Assertion failed' "$log" | sed 's/^/    /'
+        grep -m5 -E 'FAIL|ERROR|%(Error|Fatal)|Assertion failed' "$log" | sed 's/^/    /'
       fi
     done
   done
