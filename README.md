@@ -68,7 +68,10 @@ Known weaknesses, found by the runs and checks so far:
 - No run sets INBOUND in the middle of an outbound frame, and no run shows the outbound full-rate condition
   (five queues, latency within tolerance); every rate run is at 159 ns.
 - Coverage of the per-queue frame ends relies on seed 1 of the small and collide runs leaving every queue free.
-- The unit benches in `tests/unit/` have no committed run script.
+- The eight unit benches in `tests/unit/` run only in Verilator, which is two-state, because Icarus rejects
+  them. With Verilator 5.046, `make unit` (`tests/unit/run.sh`) passes all eight on the RTL of commit 4cd2625
+  in 40 runs with pinned seeds (AHB-Lite registers, completion, inbound drain, link receiver, outbound fill,
+  scheduler, staging and tag tracker).
 - After global routing the worst core path is the fanout of `hst_wr_ready` to the held write data (5.1 ps).
 
 ## Layout of the repository
