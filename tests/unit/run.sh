@@ -105,6 +105,7 @@ while IFS= read -r line || [ -n "$line" ]; do
   fi
   if [ -n "$unreadable" ]; then
     echo "unit: cannot read the plusargs of $name on line $number of $list"
+    unset "pass_line[$name]"
     record "$name" "FAIL (unreadable plusargs)"
     continue
   fi
@@ -115,7 +116,9 @@ done < "$list"
 selected=()
 if [ ${#names[@]} -gt 0 ]; then
   for name in "${names[@]}"; do
-    if [ -n "${pass_line[$name]:-}" ]; then
+    if [[ " ${selected[*]} " == *" $name "* || -n ${verdict[$name]:-} ]]; then
+      continue
+    elif [ -n "${pass_line[$name]:-}" ]; then
       selected+=("$name")
     else
       echo "unit: $name is not in $list"
