@@ -47,6 +47,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains and their output gates are stitched after placement"
 
+# Netlist structure
+[[allow]]
+what = "constant_output"
+names = ["hst_rd_addr[0]", "hst_rd_addr[1]", "hst_rd_addr[2]", "hst_rd_addr[3]", "hst_rd_addr[4]",
+         "hst_wr_addr[0]", "hst_wr_addr[1]", "hst_wr_addr[2]", "hst_wr_addr[3]", "hst_wr_addr[4]"]
+reason = "every host request starts on a 32-byte beat, so bits 4 to 0 of both request addresses are tied low"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the AHB-Lite slave takes NONSEQ and SEQ alike and answers IDLE and BUSY alike, so only bit 1 of the transfer type is read"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
