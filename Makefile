@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route final gds views signoff ci-flow model bench unit clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds views signoff ci-flow model bench unit clean FORCE
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
@@ -128,6 +128,16 @@ $(STAMPS)/droute.sum: $(STAMPS)/groute.sum FORCE
 
 $(QDE_BUILD)/09_3_route.odb: $(STAMPS)/droute.sum | $(QDE_BUILD)/09_2_groute.odb
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/09_3_route.log
+
+# Timing repair on the extracted wires of the routed design, outside the chain to the GDS until
+# it has served one run
+eco: $(QDE_BUILD)/09_4_eco.odb
+
+$(STAMPS)/eco.sum: $(STAMPS)/droute.sum FORCE
+	$(call record_inputs,$< flow/eco.tcl)
+
+$(QDE_BUILD)/09_4_eco.odb: $(STAMPS)/eco.sum | $(QDE_BUILD)/09_3_route.odb
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/09_4_eco.log
 
 # Fill, netlist, parasitics and the routed picture
 final: $(QDE_BUILD)/10_final.odb
