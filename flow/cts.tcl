@@ -29,14 +29,14 @@ foreach instance [$block getInsts] {
 puts "Memory clock pins set aside: [expr {[llength $memory_clocks] / 2}]"
 
 # Build one tree below each controller
-# SLVT buffers and clusters of up to 30 flops within 50 um keep the tree to six or seven levels,
-# for the specification's 350 ps of insertion, while the leaves stay sharp.
+# Clusters of up to 60 flops within 50 um keep the tree to five or six levels of SLVT buffers.
+# With 30 a cluster the tree had one level more, and core_clk's flops spread over 62 ps.
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis \
   -root_buf BUFx24_ASAP7_75t_SL \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
-  -sink_clustering_size 30 \
+  -sink_clustering_size 60 \
   -sink_clustering_max_diameter 50 \
   -balance_levels \
   -repair_clock_nets
@@ -68,7 +68,12 @@ proc tree_leaves {net} {
   return $leaves
 }
 
-# Hang each memory clock pin on the nearest leaf of its register tree
+# Give each memory clock pin a buffer of its own, fed from the net above the nearest leaf
+# A memory clock pin loads 25 fF, as much as 40 flops. Hung on a leaf, up to 50 um away and
+# sometimes four to a leaf, it came up to 67 ps after the median flop.
+set dbu [$block getDbUnitsPerMicron]
+set strong_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set number 0
 foreach {term net} $memory_clocks {
   lassign [$term getAvgXY] found x y
   set best ""
@@ -81,9 +86,85 @@ foreach {term net} $memory_clocks {
       set best $leaf
     }
   }
-  $term connect $best
-  puts [format "%s/%s on %s, %.1f um from its driver" [[$term getInst] getName] [[$term getMTerm] getName] \
-    [$best getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+  set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $strong_buffer memory_clock_buffer_$number]
+  set pin_net [odb::dbNet_create $block memory_clock_$number]
+  $pin_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $pin_net
+  $term connect $pin_net
+  $buffer setLocation [expr {$x - $dbu}] $y
+  $buffer setPlacementStatus PLACED
+  incr number
+  lassign [[$parent getFirstOutput] getAvgXY] found parent_x parent_y
+  puts [format "%s/%s driven from %s, %.1f um away" [[$term getInst] getName] [[$term getMTerm] getName] \
+    [$parent getName] [expr {(abs($parent_x - $x) + abs($parent_y - $y)) / double($dbu)}]]
+}
+
+# Replace the tree builder's cells between each PLL pin and its controller by two repeaters
+# The tree builder treats the clock gate as a macro and gives it a two-buffer tree of its own,
+# then delays the controller's six flops to match the leaves. The PLL pin, with the driving cell
+# of the constraints, then drove 26 fF over 122 um, and the gate saw the edge 126 ps after the pin.
+# The controller's flops only enable its clock gate and reach none of the leaves, so they can
+# stay early.
+foreach {port domain} {core_pll_clk core link_pll_clk link} {
+  set pin [$block findBTerm $port]
+  set pin_net [$pin getNet]
+
+  # Collect the tree cells below the pin, and the sinks that they drive
+  set pending [list $pin_net]
+  set tree_cells {}
+  set sinks {}
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach term [$current getITerms] {
+      if {![$term isInputSignal]} continue
+      set instance [$term getInst]
+      if {[regexp {^(clkbuf|delaybuf|clkload)} [$instance getName]]} {
+        lappend tree_cells $instance
+        set output [$instance findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } else {
+        lappend sinks $term
+      }
+    }
+  }
+
+  # Connect the sinks to the pin and remove the tree cells and their nets
+  foreach term $sinks {
+    $term disconnect
+    $term connect $pin_net
+  }
+  foreach instance $tree_cells {
+    set output [$instance findITerm Y]
+    set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+    odb::dbInst_destroy $instance
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "$port: [llength $tree_cells] tree cells removed ahead of [llength $sinks] controller sinks"
+
+  # Insert a repeater halfway to the clock gate, then one at the pin
+  lassign [$pin getFirstPinLocation] found pin_x pin_y
+  set pin_y [expr {max($pin_y, [[$block getCoreArea] yMin] + $dbu)}]
+  lassign [[$block findInst u_occ_$domain.u_pll_gate.u_cell] getLocation] gate_x gate_y
+  foreach {name fraction} {far 0.5 near 0.0} {
+    set repeater [odb::dbInst_create $block $strong_buffer ${domain}_pll_repeater_$name]
+    set net [odb::dbNet_create $block ${domain}_pll_$name]
+    $net setSigType CLOCK
+    foreach term [$pin_net getITerms] {
+      $term disconnect
+      $term connect $net
+    }
+    [$repeater findITerm A] connect $pin_net
+    [$repeater findITerm Y] connect $net
+    $repeater setLocation [expr {round($pin_x + $fraction * ($gate_x - $pin_x))}] \
+      [expr {round($pin_y + $fraction * ($gate_y - $pin_y))}]
+    $repeater setPlacementStatus PLACED
+  }
 }
 
 # Legalize the tree buffers
