@@ -15,7 +15,7 @@ gds = "build/qde/10_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/qde_func.sdc"]
-corners = ["SS", "FF"]
+corners = ["SS", "FF", "TT"]
 
 [[mode]]
 name = "shift"
