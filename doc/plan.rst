@@ -785,8 +785,20 @@ take clusters of up to 30 flops within 50 um instead of 16 within 30 um, and
 the controllers use the strongest SLVT gate and OR cells. The second tree run
 (``runs/first_pass.rst``), with the larger clusters but still the first
 controller cells, gives 428.8 ps on ``core_clk`` and 484.4 ps on ``link_clk``,
-still over the limit. No tree has been measured yet with
-extracted wires.
+still over the limit. The routed pass of the frozen RTL
+(``runs/frozen_pass.rst``), measured with extracted wires, gives 380.0 ps on
+``core_clk`` and 407.4 ps on ``link_clk`` at SS, with 48.5 and 77.9 ps of
+skew, and 269.2 and 292.8 ps at FF.
+
+To reach 350 ps the tree stage now drives each controller from its PLL pin
+through two repeaters of its own, in place of the tree builder's two root
+buffers, and leaves the controller's own flops unbalanced, since they feed only
+each other, the ports and the clock gate's enable. Each memory clock pin gets a
+buffer beside it, fed from the net above the nearest leaf, and leaves take
+clusters of up to 60 flops within 50 um. On the routed pass's placement, with
+placement wires, that gives 330.5 ps on ``core_clk`` and 333.9 ps on
+``link_clk`` at SS, with 39.8 and 47.7 ps of skew. No routed tree of this kind
+has been measured yet.
 
 Port budgets, each way from the mean clock arrival, are 400 ps on the host
 port (the fabric stop abuts), 560 ps on the link port (its layer sits beyond
@@ -829,8 +841,8 @@ content of its inputs changes.
      - taps, M1 and M2 rails, straps on M5 to M9, M5 straps over the memories
    * - scan, placement
      - ``06_scan.odb`` to ``08_place.odb``
-     - scan flops, timing-driven placement, controllers at their domain's
-       centre, PLL pins beneath them, chains stitched by place, repair of
+     - scan flops, timing-driven placement with one free site beside every
+       cell, controllers at their domain's centre, PLL pins beneath them, chains stitched by place, repair of
        slew and load
    * - clock trees
      - ``09_1_cts.odb``
@@ -838,8 +850,12 @@ content of its inputs changes.
        setup repair at SS and hold repair at SS and FF
    * - routing
      - ``09_2_groute.odb``, ``09_3_route.odb``
-     - global routing with a quarter of each layer held back, repair with the
-       routed wires, detailed routing on M2 to M7
+     - global routing with 55% of M2, 45% of M3 and 15% of M4 to M7 held
+       back, repair with the routed wires, detailed routing on M2 to M7
+   * - timing ECO
+     - ``09_4_eco.odb``
+     - repair on extracted wires, the changed nets routed again (not yet in
+       the chain to the GDS)
    * - final
      - ``10_final.odb``, ``10_final.gds``
      - fill, netlist, extracted parasitics, GDS with empty memory cells

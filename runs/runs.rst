@@ -75,6 +75,14 @@ global and detailed routing.
      - +12.8
      - not routed
      - 17,900
+   * - 4cd2625 (frozen RTL of 75a0d89)
+     - GDS and sign-off
+     - 142,127
+     - +4.0 / +37.1 / +582.7 at global routing; -11.9 (capture) and -73.9 (func, scan inputs) at sign-off
+     - 0.0 at global routing
+     - -2.2 (FF) at global routing, -2.1 at sign-off
+     - 0 overflow, 0 routing violations; 52,755 DRC deck violations
+     - 17,790
 
 The record of these runs is ``trial_placement.rst``. The layout picture is
 ``qde_place.png`` (placement density of the second run of the first full pass, RTL of
@@ -83,4 +91,6 @@ report excerpts are the files named ``place_7e6ddde_*``. The bench rates and
 transit of the RTL after 7e6ddde are recorded in ``bench_rates.rst``, and the
 outbound fixes, the mutant check and the synthesis of 7f089ef in
 ``cut_frames_and_disables.rst``. The clock tree and routing runs of the first
-full pass are recorded in ``first_pass.rst``.
+full pass are recorded in ``first_pass.rst``, and the routed pass of the frozen RTL, with
+its sign-off, in ``frozen_pass.rst`` (picture ``qde_routed.png``, worst paths
+``frozen_pass_worst_paths.txt``).
