@@ -136,9 +136,13 @@ Sign-off
 --------
 
 ``make signoff`` then ran the sign-off command (``-j 12``) beside the
-project's own checks on the final database. The worst path of each mode and
-corner is in ``frozen_pass_worst_paths.txt``. The results, with the misses
-that now stand in ``signoff/pending``:
+project's own checks on the final database. The run had not ended after 1 hour
+55 minutes, when it was stopped: grid, routing, drc, lvs, clocks, levels,
+goals, faults and record had not reported, so there is no verdict and no
+``signoff.csv``. The timing audits of the three modes at SS took about 40
+minutes each, and the routing check was working through its tiles. The worst
+path of each mode and corner is in ``frozen_pass_worst_paths.txt``. The checks
+that reported, with the misses that now stand in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +150,7 @@ that now stand in ``signoff/pending``:
    * - Check
      - Result
    * - lock, design, size, bench, coverage, mutants, equiv, placement, power,
-       ir, parasitics, electrical
+       ir, parasitics, electrical, macros, sdc, constrained, exceptions
      - pass
    * - slack
      - 35 of 42 items. Setup -73.9 ps in func at SS (``scan_in`` to the chain
@@ -165,7 +169,7 @@ that now stand in ``signoff/pending``:
    * - rtl
      - 6,164 of 22,427 registers and 136 of 1,381 memory inputs unproved
    * - drc
-     - 52,755 violations
+     - not reported; the deck's violation list holds 52,755 entries
    * - antenna
      - not applicable: the kit has no antenna rules
 
@@ -177,7 +181,8 @@ misses come from the shift constraints, which ask for zero hold at the scan
 clock's mean arrival on every functional output. The flow repairs with the
 flow constraints only, so it never sees them.
 
-The DRC violations were sorted by their x position. V2.M3.AUX.2 and
+The entries of the deck's violation list (``drc/violations.txt``) were sorted
+by their x position. V2.M3.AUX.2 and
 V4.M5.AUX.2 (18,556) lie 99% and more on the columns of the M5 power straps,
 and V6.M7.AUX.2 and V7.M8.AUX.2 (18,354) 86% on those of the M7 straps. No
 signal is routed on M8, so the power grid's via stacks break these rules. The
@@ -257,6 +262,7 @@ some memory buffers hang on nets up to 81 um away.
 Not done
 --------
 
+- A sign-off run to the end, with its verdict and ``signoff.csv``.
 - The ECO stage's route, and a sign-off run after it.
 - The shift constraints' output hold, the functional bound on the scan inputs,
   the power grid's via stacks and the gate simulation miss.

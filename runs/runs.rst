@@ -76,7 +76,7 @@ global and detailed routing.
      - not routed
      - 17,900
    * - 4cd2625 (frozen RTL of 75a0d89)
-     - GDS and sign-off
+     - GDS; sign-off run not finished
      - 142,127
      - +4.0 / +37.1 / +582.7 at global routing; -11.9 (capture) and -73.9 (func, scan inputs) at sign-off
      - 0.0 at global routing
