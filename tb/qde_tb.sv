@@ -1298,33 +1298,118 @@ module qde_tb;
     end
   endtask
 
-  // Give two scan_clk pulses at 100 MHz in shift
+  // Scan chain record of the shift, one pattern bit driven and one scan_out bit seen per pulse
+  localparam int SCAN_CHAINS = 16;
+  localparam int SCAN_COMPARED = 64;
+  localparam int SCAN_PULSES_MAX = 4096;
+  logic scan_driven [SCAN_CHAINS][SCAN_PULSES_MAX];
+  logic scan_seen [SCAN_CHAINS][SCAN_PULSES_MAX];
+  logic [31:0] scan_pattern [SCAN_CHAINS];
+  int scan_pulses;
+  bit scan_moved;
+
+  // Give one scan_clk pulse at 100 MHz with the next pattern bit on every scan_in
+  task automatic scan_pulse();
+    logic [15:0] previous;
+    for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+      scan_pattern[chain] ^= scan_pattern[chain] << 13;
+      scan_pattern[chain] ^= scan_pattern[chain] >> 17;
+      scan_pattern[chain] ^= scan_pattern[chain] << 5;
+      scan_in[chain] = scan_pattern[chain][0];
+      scan_driven[chain][scan_pulses] = scan_pattern[chain][0];
+    end
+    previous = scan_out;
+    #5 scan_clk = 1'b1;
+    #5 scan_clk = 1'b0;
+    if (scan_out !== previous) scan_moved = 1;
+    for (int chain = 0; chain < SCAN_CHAINS; chain++) scan_seen[chain][scan_pulses] = scan_out[chain];
+    scan_pulses++;
+  endtask
+
+  // Find the shortest length at which a chain repeats its pattern, plain or inverted, over the
+  // last SCAN_COMPARED pulses or more, or 0 if there is none
+  function automatic int scan_length(int chain);
+    logic inverted;
+    bit repeated;
+    for (int length = 1; length <= scan_pulses - SCAN_COMPARED + 1; length++) begin
+      inverted = scan_seen[chain][length - 1] ^ scan_driven[chain][0];
+      repeated = 1;
+      for (int pulse = length - 1; pulse < scan_pulses && repeated; pulse++)
+        repeated = scan_seen[chain][pulse] === (scan_driven[chain][pulse - length + 1] ^ inverted);
+      if (repeated) return length;
+    end
+    return 0;
+  endfunction
+
+  // Give scan_clk pulses at 100 MHz in shift and check that every domain took them
   task automatic scan_shift();
+    bit fabric_shifted;
+    int lengths [SCAN_CHAINS];
+    int found;
+    int flops;
+    string listed;
+    scan_pulses = 0;
+    scan_moved = 0;
+    foreach (scan_pattern[chain]) scan_pattern[chain] = 32'h9E37_79B9 * (chain + 1);
+
+    // Two pulses move the fabric slave on from its ERROR cycle where no chain is stitched
     u_ahb.drive_address(0);
     foreach (capture_changes[i]) capture_changes[i] = 0;
     capture_watch = 1;
-    repeat (2) begin
-      #5 scan_clk = 1'b1;
-      #5 scan_clk = 1'b0;
-    end
+    repeat (2) scan_pulse();
     capture_watch = 0;
     u_ahb.drive_idle();
     bench_note($sformatf("shift: %0d and %0d changes of ahb_hreadyout and ahb_hresp in two scan_clk pulses",
                          capture_changes[2], capture_changes[3]));
-    if (capture_changes[2] == 0) bench_error("the fabric domain took no scan_clk pulse in shift");
+    fabric_shifted = capture_changes[2] != 0;
 
     // Shift on until the link side has returned all 128 receive credits of its reset, so that
-    // lnk_rx_credit falls only if scan_clk reaches the link registers
+    // lnk_rx_credit falls once only if scan_clk reaches the link registers
     foreach (capture_changes[i]) capture_changes[i] = 0;
     capture_watch = 1;
-    repeat (140) begin
-      #5 scan_clk = 1'b1;
-      #5 scan_clk = 1'b0;
-    end
+    repeat (140) scan_pulse();
     capture_watch = 0;
     bench_note($sformatf("shift: %0d changes of lnk_rx_credit in 140 scan_clk pulses", capture_changes[1]));
-    if (lnk_rx_credit !== 1'b0 || capture_changes[1] == 0)
-      bench_error("the link domain did not return its reset credits under scan_clk in shift");
+
+    // Without chains scan_out stays constant and the functional outputs show the shift
+    if (!scan_moved) begin
+      bench_note("shift: scan_out constant, so the functional outputs are checked");
+      if (!fabric_shifted) bench_error("the fabric domain took no scan_clk pulse in shift");
+      if (lnk_rx_credit !== 1'b0 || capture_changes[1] != 1)
+        bench_error("the link domain did not return its reset credits under scan_clk in shift");
+      scan_in = '0;
+      return;
+    end
+
+    // With chains scan_en makes every flop take its SI, so the functional outputs only carry chain
+    // data. Every chain must instead pass its pattern through at one fixed length. The stitch keeps
+    // each chain inside one domain and gives every domain a chain.
+    bench_note("shift: scan_out moves, so each scan chain must pass its pattern through");
+    lengths = '{default: 0};
+    found = 0;
+    while (found < SCAN_CHAINS && scan_pulses + 32 <= SCAN_PULSES_MAX) begin
+      repeat (32) scan_pulse();
+      found = 0;
+      foreach (lengths[chain]) begin
+        if (lengths[chain] == 0) lengths[chain] = scan_length(chain);
+        if (lengths[chain] != 0) found++;
+      end
+    end
+
+    // Report the measured lengths
+    flops = 0;
+    listed = "";
+    foreach (lengths[chain]) begin
+      flops += lengths[chain];
+      listed = {listed, $sformatf(" %0d", lengths[chain])};
+    end
+    bench_note($sformatf("shift: chain lengths%s (%0d flops) after %0d scan_clk pulses", listed, flops, scan_pulses));
+    foreach (lengths[chain]) begin
+      if (lengths[chain] == 0)
+        bench_error($sformatf("scan chain %0d did not pass its pattern through to scan_out[%0d] in %0d scan_clk pulses",
+                              chain, chain, scan_pulses));
+    end
+    scan_in = '0;
   endtask
 
   // At-speed capture with the reset synchronizers bypassed, one domain per pattern
@@ -1352,9 +1437,7 @@ module qde_tb;
     capture(0, "core");
     if (hst_rsp_ready !== 1'b1) bench_error("hst_rsp_ready is low after the core capture with core_rst_n high");
 
-    // Shift clocks every domain from scan_clk, so two pulses move the fabric slave on from its ERROR cycle
     scan_shift();
-
 
     // Leave test mode in reset
     ahb_hresetn = 1'b0;
