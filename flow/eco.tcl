@@ -1,4 +1,10 @@
-# Abakan-QDE timing ECO
+# Abakan-QDE timing ECO on the routed database
+#
+# The repair only swaps cells between the threshold flavours (L, R and SL) of one function and
+# drive. The flavours' abstracts differ in the implant layers alone and share their footprint and
+# every metal shape, so the routed wires stay valid and no net is routed again. An incremental
+# detailed route of this block grew past 43 GB by a fifth of its first pass and was stopped by the
+# machine's 47 GB, so the stage does not route. It stops if the repair made any other change.
 
 set corners {SS FF}
 source flow/common.tcl
@@ -22,81 +28,200 @@ foreach corner $corners {
 }
 report_slack_summary $build/reports/09_4_slack_before.txt
 
-# Note every cell's master and place before the repair
+# Note every cell's master before the repair
 set before [dict create]
 foreach instance [$block getInsts] {
-  dict set before [$instance getName] [list [[$instance getMaster] getName] {*}[$instance getLocation]]
+  dict set before [$instance getName] [[$instance getMaster] getName]
 }
 
-# Repair setup at the slow corner and hold at both on the extracted wires
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+# The resizer keeps the global router's record of changed nets, which must exist before a cell
+# changes its master.
 global_route -start_incremental
-# Pin swaps, cloning and buffer removal would change nets without changing the cells that
-# drive them, so they are left out to keep the rerouted set exact.
-repair_timing -setup -setup_margin 2 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 4 -verbose
 
-# Legalize the new and resized cells only, holding the rest in place
-set held {}
-foreach instance [$block getInsts] {
-  set name [$instance getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$instance getMaster] getName]
-      && [$instance getPlacementStatus] eq "PLACED"} {
-    $instance setPlacementStatus LOCKED
-    lappend held $instance
+# Setup at SS: faster flavours on the failing paths, with a margin of 2 ps
+repair_timing -setup -setup_margin 2 -sequence vt_swap -skip_last_gasp -skip_pin_swap \
+  -skip_gate_cloning -skip_buffer_removal -skip_buffering -skip_size_down -verbose
+
+# Hold at FF: slower flavours on the failing paths. A hold repair by the resizer would add buffers
+# and so new nets; this loop only swaps flavours.
+#  - a cell on the data path, the capturing register excluded, goes one step slower (SL, L, R);
+#  - the buffer that drives the launching register's clock pin goes one step slower;
+#  - the buffer that drives the capturing register's clock pin goes one step faster.
+# A swap is kept only if the endpoint's hold slack grows, the total negative hold slack does not
+# shrink, the total negative setup slack does not shrink, and the worst setup slack stays at 2 ps
+# or at its value before the swap, whichever is lower. Otherwise the cell gets its master back.
+set hold_margin 2.0
+set setup_floor 2.0
+set slower {SL L L R}
+set faster {R L L SL}
+
+proc flavour_step {master steps} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem flavour] || ![dict exists $steps $flavour]} {
+    return ""
   }
-}
-legalize
-foreach instance $held {
-  $instance setPlacementStatus PLACED
+  set next $stem[dict get $steps $flavour]
+  if {[get_lib_cells -quiet */$next] eq ""} {
+    return ""
+  }
+  return $next
 }
 
-# Take the wires off every net of a new, resized or moved cell
-set touched {}
-set changed 0
-foreach instance [$block getInsts] {
-  set name [$instance getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$instance getMaster] getName] {*}[$instance getLocation]]} {
-    continue
+# Object names carry brackets, which a pattern would read as a character class
+proc exact {name} {
+  return [string map {[ \\[ ] \\] * \\* ? \\?} $name]
+}
+
+# A path point's cell by name, or "" for a port
+proc pin_cell {pin} {
+  if {[get_property $pin is_port]} {
+    return ""
   }
-  incr changed
-  foreach term [$instance getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  return [get_full_name [get_cells -of_objects $pin]]
+}
+
+# An endpoint by name: a register pin, or a port
+proc endpoint_object {name} {
+  set pin [get_pins -quiet [exact $name]]
+  if {$pin eq ""} {
+    set pin [get_ports [exact $name]]
+  }
+  return $pin
+}
+
+proc clock_driver {register} {
+  set pin [get_pins -quiet -of_objects $register -filter "name==CLK"]
+  if {$pin eq ""} {
+    return ""
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return ""
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {$driver eq ""} {
+    return ""
+  }
+  return [get_full_name [get_cells -of_objects $driver]]
+}
+
+proc try_swap {cell_name master endpoint_name} {
+  global setup_floor swaps
+  set cell [get_cells [exact $cell_name]]
+  set endpoint [endpoint_object $endpoint_name]
+  set old [get_property $cell ref_name]
+  set endpoint_slack [get_property $endpoint slack_min]
+  set hold_tns [total_negative_slack -min]
+  set setup_tns [total_negative_slack -max]
+  set setup_wns [worst_slack -max]
+  replace_cell $cell $master
+  set kept [expr {[get_property $endpoint slack_min] > $endpoint_slack + 0.1
+                  && [total_negative_slack -min] >= $hold_tns - 0.01
+                  && [total_negative_slack -max] >= $setup_tns - 0.01
+                  && [worst_slack -max] >= min($setup_wns, $setup_floor)}]
+  if {$kept} {
+    lappend swaps [list $cell_name $old $master \
+      [format %.1f $endpoint_slack] [format %.1f [get_property $endpoint slack_min]]]
+  } else {
+    replace_cell $cell $old
+  }
+  return $kept
+}
+
+set swaps {}
+set tried [dict create]
+for {set round 1} {$round <= 6} {incr round} {
+  # Nothing that times the design may run between finding the paths and reading them
+  set worst [worst_slack -min]
+  set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 500 \
+    -endpoint_path_count 1]
+  puts "Hold round $round: [llength $paths] endpoints under $hold_margin ps, worst [format %.1f $worst] ps"
+  if {![llength $paths]} {
+    break
+  }
+  # Take each path's endpoint and candidates by name first, since a swap invalidates the paths
+  set work {}
+  foreach path $paths {
+    set endpoint [get_property $path endpoint]
+    set capture [pin_cell $endpoint]
+    set candidates {}
+    set launch ""
+    foreach point [get_property $path points] {
+      set cell [pin_cell [get_property $point pin]]
+      if {$cell eq "" || $cell eq $capture || [lsearch -exact -index 0 $candidates $cell] >= 0} {
+        continue
+      }
+      if {$launch eq ""} {
+        set launch $cell
+      }
+      lappend candidates [list $cell $slower]
+    }
+    if {$launch ne "" && [set driver [clock_driver [get_cells [exact $launch]]]] ne ""} {
+      lappend candidates [list $driver $slower]
+    }
+    if {$capture ne "" && [set driver [clock_driver [get_cells [exact $capture]]]] ne ""} {
+      lappend candidates [list $driver $faster]
+    }
+    lappend work [list [get_full_name $endpoint] $candidates]
+  }
+  set progress 0
+  foreach item $work {
+    lassign $item endpoint candidates
+    foreach candidate $candidates {
+      if {[get_property [endpoint_object $endpoint] slack_min] >= $hold_margin} {
+        break
+      }
+      lassign $candidate cell steps
+      set master [flavour_step [get_property [get_cells [exact $cell]] ref_name] $steps]
+      set key "$cell $master"
+      if {$master eq "" || [dict exists $tried $key]} {
+        continue
+      }
+      dict set tried $key 1
+      incr progress [try_swap $cell $master $endpoint]
     }
   }
-}
-puts "Cells changed by the repair: $changed, nets to route again: [dict size $touched]"
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {!$progress} {
+    break
   }
 }
+puts "Hold swaps kept: [llength $swaps]"
 
-# Route the changed nets again
-if {$changed > 0} {
-  global_route -end_incremental -congestion_report_file $build/reports/09_4_congestion.rpt
-  detailed_route \
-    -output_drc $build/reports/09_4_route_drc.rpt \
-    -or_seed 42 \
-    -verbose 1
-} else {
-  global_route -end_incremental
+# Stop on any change other than a flavour swap
+set changed 0
+set report [open $build/reports/09_4_swaps.txt w]
+puts $report "# Cells whose master the ECO changed: instance, master before, master after"
+foreach instance [$block getInsts] {
+  set name [$instance getName]
+  set master [[$instance getMaster] getName]
+  if {![dict exists $before $name]} {
+    utl::error FLW 52 "the ECO added $name ($master)"
+  }
+  set old [dict get $before $name]
+  if {$old eq $master} {
+    continue
+  }
+  if {[regsub {_(L|R|SL)$} $old {}] ne [regsub {_(L|R|SL)$} $master {}]} {
+    utl::error FLW 53 "the ECO changed $name from $old to $master, which is not a flavour swap"
+  }
+  incr changed
+  puts $report "$name $old $master"
 }
-check_antennas -report_file $build/reports/09_4_antennas.rpt
+if {[llength [$block getInsts]] != [dict size $before]} {
+  utl::error FLW 54 "the ECO removed cells"
+}
+puts $report "# Hold swaps in the order kept: instance, before, after, endpoint hold slack before and after (ps)"
+foreach swap $swaps {
+  puts $report "# $swap"
+}
+close $report
+puts "Cells swapped to another flavour: $changed"
+
+global_route -end_incremental
 if {![design_is_routed]} {
   utl::error FLW 51 "some nets are not routed after the ECO"
 }
-global_connect
 check_placement -verbose
 write_db $build/09_4_eco.odb
 
-# Report the repaired timing on newly extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/09_4_eco.spef
-foreach corner $corners {
-  read_spef -corner $corner $build/09_4_eco.spef
-}
+# Report the repaired timing. The wires are unchanged, so the loaded extraction still holds.
 report_slack_summary $build/reports/09_4_slack.txt
