@@ -216,7 +216,8 @@ foreach swap $swaps {
 close $report
 puts "Cells swapped to another flavour: $changed"
 
-global_route -end_incremental
+# The global router's incremental mode stays open: ending it takes the wires off every net of a
+# swapped cell.
 if {![design_is_routed]} {
   utl::error FLW 51 "some nets are not routed after the ECO"
 }
