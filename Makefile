@@ -134,10 +134,11 @@ $(QDE_BUILD)/09_3_route.odb: $(STAMPS)/droute.sum | $(QDE_BUILD)/09_2_groute.odb
 eco: $(QDE_BUILD)/09_4_eco.odb
 
 $(STAMPS)/eco.sum: $(STAMPS)/droute.sum FORCE
-	$(call record_inputs,$< flow/eco.tcl)
+	$(call record_inputs,$< flow/eco.tcl flow/eco_apply.tcl)
 
 $(QDE_BUILD)/09_4_eco.odb: $(STAMPS)/eco.sum | $(QDE_BUILD)/09_3_route.odb
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/09_4_eco.log
+	$(OPENROAD) flow/eco_apply.tcl 2>&1 | tee $(LOGS)/09_4_eco_apply.log
 
 # Fill, netlist, parasitics and the routed picture
 final: $(QDE_BUILD)/10_final.odb

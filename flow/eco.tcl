@@ -5,6 +5,8 @@
 # every metal shape, so the routed wires stay valid and no net is routed again. An incremental
 # detailed route of this block grew past 43 GB by a fifth of its first pass and was stopped by the
 # machine's 47 GB, so the stage does not route. It stops if the repair made any other change.
+# This session decides the swaps and lists them in reports/09_4_swaps.txt; flow/eco_apply.tcl
+# applies them.
 
 set corners {SS FF}
 source flow/common.tcl
@@ -216,13 +218,9 @@ foreach swap $swaps {
 close $report
 puts "Cells swapped to another flavour: $changed"
 
-# The global router's incremental mode stays open: ending it takes the wires off every net of a
-# swapped cell.
-if {![design_is_routed]} {
-  utl::error FLW 51 "some nets are not routed after the ECO"
-}
-check_placement -verbose
-write_db $build/09_4_eco.odb
-
-# Report the repaired timing. The wires are unchanged, so the loaded extraction still holds.
+# Report the repaired timing. Only masters changed, so the loaded extraction still holds.
 report_slack_summary $build/reports/09_4_slack.txt
+
+# This session's database is not written: its resizer and global router take the wires off some
+# nets of the swapped cells. flow/eco_apply.tcl applies the listed swaps to the routed database in
+# a session of its own.
