@@ -5,8 +5,8 @@
 # every metal shape, so the routed wires stay valid and no net is routed again. An incremental
 # detailed route of this block grew past 43 GB by a fifth of its first pass and was stopped by the
 # machine's 47 GB, so the stage does not route. It stops if the repair made any other change.
-# This session decides the swaps and lists them in reports/09_4_swaps.txt; flow/eco_apply.tcl
-# applies them.
+# It swaps flavours for setup, then hold, then pins over their slew limit. This session decides
+# the swaps and lists them in reports/09_4_swaps.txt; flow/eco_apply.tcl applies them.
 
 set corners {SS FF}
 source flow/common.tcl
@@ -188,6 +188,75 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 puts "Hold swaps kept: [llength $swaps]"
 
+# Slew: the driver of each net with a pin over its slew limit at either corner goes one flavour
+# faster. A swap is kept only if the number of pins over their limit falls and neither slack total
+# nor the worst setup slack gets worse, as above.
+proc slew_violators {} {
+  sta::with_output_to_variable text { report_check_types -max_slew -violators }
+  set pins [dict create]
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
+      dict set pins $pin $slack
+    } elseif {[string match "*VIOLATED*" $line]} {
+      utl::error FLW 59 "a line of the slew report could not be read: $line"
+    }
+  }
+  return $pins
+}
+
+set slew_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+  set violators [slew_violators]
+  puts "Slew round $round: [dict size $violators] pins over their limit"
+  if {![dict size $violators]} {
+    break
+  }
+  set drivers {}
+  dict for {name slack} $violators {
+    set pin [endpoint_object $name]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set cell [pin_cell $driver]
+      if {$cell ne "" && [lsearch -exact $drivers $cell] < 0} {
+        lappend drivers $cell
+      }
+    }
+  }
+  set progress 0
+  foreach cell $drivers {
+    set object [get_cells [exact $cell]]
+    set old [get_property $object ref_name]
+    set master [flavour_step $old $faster]
+    if {$master eq "" || [dict exists $tried "$cell $master"]} {
+      continue
+    }
+    dict set tried "$cell $master" 1
+    set count [dict size [slew_violators]]
+    set hold_tns [total_negative_slack -min]
+    set setup_tns [total_negative_slack -max]
+    set setup_wns [worst_slack -max]
+    replace_cell $object $master
+    set after [dict size [slew_violators]]
+    if {$after < $count && [total_negative_slack -min] >= $hold_tns - 0.01
+        && [total_negative_slack -max] >= $setup_tns - 0.01
+        && [worst_slack -max] >= min($setup_wns, $setup_floor)} {
+      lappend swaps [list $cell $old $master "slew: $count pins over" "$after pins over"]
+      incr slew_swaps
+      incr progress
+    } else {
+      replace_cell $object $old
+    }
+  }
+  if {!$progress} {
+    break
+  }
+}
+puts "Slew swaps kept: $slew_swaps, pins left over their limit: [dict size [slew_violators]]"
+
 # Stop on any change other than a flavour swap
 set changed 0
 set report [open $build/reports/09_4_swaps.txt w]
@@ -211,7 +280,7 @@ foreach instance [$block getInsts] {
 if {[llength [$block getInsts]] != [dict size $before]} {
   utl::error FLW 54 "the ECO removed cells"
 }
-puts $report "# Hold swaps in the order kept: instance, before, after, endpoint hold slack before and after (ps)"
+puts $report "# Hold and slew swaps in the order kept: instance, before, after, and the endpoint hold slack (ps) or the pins over their slew limit, before and after"
 foreach swap $swaps {
   puts $report "# $swap"
 }

@@ -21,7 +21,10 @@ global_route -congestion_report_file $build/reports/09_2_congestion.rpt -verbose
 # Repair slew, capacitance and fanout on the routed wires
 estimate_parasitics -global_routing
 report_slack_summary $build/reports/09_2_slack_before_repair.txt
-repair_design
+# Extraction after detailed routing gave up to 1.4% more slew than this estimate (324 ps against
+# the 320 ps limit at FF, on a net of 51 loads in the second routed pass), so slew is held 10%
+# under its limit here.
+repair_design -slew_margin 10
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $build/reports/09_2_congestion_design.rpt
