@@ -143,7 +143,7 @@ to 3 GB.
 ECO stage
 ---------
 
-The ECO stage (``flow/eco.tcl``) extracted the routed design and found:
+The ECO stage extracted the routed design and found:
 
 ::
 
@@ -153,11 +153,132 @@ The ECO stage (``flow/eco.tcl``) extracted the routed design and found:
    FF  link_clk  worst setup slack    440.0 ps, TNS        0.0 ps, worst hold slack    -7.8 ps
 
 Setup on extracted wires is 32 ps worse than global routing's estimate, on the
-inbound drain's ``placed_data`` paths. The stage's repair and its detailed
-route were still running when this record was written.
+inbound drain's ``placed_data`` paths. The hold misses are scan shift paths,
+each a register's ``QN`` wired straight to the next register's ``SI``, where
+the capturing register's clock arrives up to 55 ps after the launching one's,
+and one input port, ``lnk_rx_ecc[5]``.
+
+The stage as first written (flow of commit 53dbfc3) resized 39 cells, added
+hold buffers and routed the 84 changed nets again with an incremental
+detailed route. That route grew to 43.4 GB by a fifth of its first pass and
+was stopped by the machine's 47 GB, in two starts (the first beside a sign-off
+rtl run). No ECO route of this block has completed.
+
+The stage now changes cells only between their threshold flavours (commit
+79e32d7). The flavours' abstracts differ in the implant layers alone, so
+every routed wire stays valid and nothing is routed again:
+
+- Setup: the resizer's flavour swap alone, with a margin of 2 ps.
+- Hold: each failing path's cells go one flavour slower, the capturing
+  register excluded, and the clock buffers of the launching and capturing
+  registers are tried one flavour slower and faster. A swap is kept only where
+  the endpoint's hold slack grows and neither slack total gets worse.
+- The deciding session lists the swaps (``reports/09_4_swaps.txt``) and
+  stops on any other change. With the resizer and the global router started,
+  its database loses the wires of some nets of the swapped cells, so a plain
+  session (``flow/eco_apply.tcl``) applies the list to the routed database
+  and checks that every net is still routed. ``scripts/test_eco_guard.sh``
+  shows both guards stopping on a drive-strength swap, an added or removed
+  cell and malformed lists; CI runs it on the placed database.
+
+It swapped 25 cells: 7 for setup (four ``AND2x2`` R to SL, a ``BUFx5``, a
+``BUFx2`` and the ``SDFHx4`` that launches the worst path, L to SL), and 18
+for hold (17 launching ``SDFHx1`` L to R, and the input buffer of
+``lnk_rx_ecc[5]`` L to R). No clock buffer swap was kept. On the loaded
+extraction it left:
+
+::
+
+   SS  core_clk  worst setup slack      7.3 ps, TNS        0.0 ps, worst hold slack    23.5 ps
+   SS  link_clk  worst setup slack     66.9 ps, TNS        0.0 ps, worst hold slack     8.3 ps
+   SS  fab_clk   worst setup slack    752.3 ps, TNS        0.0 ps, worst hold slack    34.4 ps
+   SS  scan_clk  worst setup slack     66.9 ps, TNS        0.0 ps, worst hold slack    13.8 ps
+   FF  core_clk  worst setup slack    235.4 ps, TNS        0.0 ps, worst hold slack    -7.0 ps
+   FF  link_clk  worst setup slack    440.0 ps, TNS        0.0 ps, worst hold slack    -3.9 ps
+   FF  fab_clk   worst setup slack    878.8 ps, TNS        0.0 ps, worst hold slack     9.5 ps
+   FF  scan_clk  worst setup slack    440.0 ps, TNS        0.0 ps, worst hold slack    -7.0 ps
+
+Two hold misses are left, which a flavour swap cannot mend: the scan path
+from ``u_host.hst_wr_data[226]`` to ``u_host.hst_wr_data[224]``'s ``SI``
+(-7.0 ps, already launched by an R register; an R capturing register has a
+longer hold time and made it -9.3 ps in a trial) and ``lnk_rx_ecc[5]`` to
+``u_link_rx.rx_ecc[5]`` (-3.9 ps). Each needs a delay cell, and so a routed
+net.
+
+Fill and GDS
+------------
+
+``make signoff NUM_CORES=8 SIGNOFF_CORES=12``, started on commit 79e32d7, ran
+the ECO stage (16 minutes), the final stage (fill, netlist, extraction; 3
+minutes) and the GDS (2 minutes), and then the sign-off run and the project's
+checks, on commit 72d9a5e, which adds only the guard's test. The build folder
+held the second pass's databases through detailed routing.
+
+Sign-off run
+------------
+
+``signoff run signoff/qde.toml -j 12 --record`` took 2 hours 46 minutes. Its
+verdict is SIGNOFF FAIL: 22 checks pass, 4 fail (gatesim, slack, clocks,
+electrical), 2 are open (rtl, goals) and 6 have nothing to judge. Its
+figures are in ``signoff.csv``, and its worst paths in
+``second_pass_worst_paths.txt``. The run read the pending list of its own
+commit, which still held the first routed pass's rows.
+
+- Setup passes in every mode at SS (worst +7.3 ps, on the inbound drain's
+  ``placed_data`` paths), and output hold in shift passes. The rows for the
+  first pass's setup and output hold misses now fail only as rows under which
+  nothing fails.
+- Hold at FF misses by 7.0 ps on one endpoint in func, shift and capture:
+  ``u_host.hst_wr_data[226]`` (``QN``) to ``u_host.hst_wr_data[224]``
+  (``SI``), the same figure as the ECO stage's own timing. The input port
+  ``lnk_rx_ecc[5]``, at -3.9 ps in the flow's timing, does not miss here.
+- Electrical: 23 pins over the 320 ps slew limit at FF, up to 324.4 ps, all
+  loads of one net of 51 pins driven by an ``INVx8`` (``_198872_``). It was
+  315 ps at SS.
+- Clocks: clock-pin slew at TT reaches 115.8 ps against 60 ps on 299 of 23,328
+  pins (worst ``u_entry_fifo.storage[25][13]``). The first routed pass had
+  140.2 ps on 60 pins. The tree stage upsizes buffers only by the slew of
+  estimated wires at SS, and after routing that no longer holds.
+- rtl: 4,283 of 23,712 register next states and 65 of 1,381 memory inputs are
+  not proved, with 328 RTL registers and 166 netlist registers without a
+  partner, because this synthesis does not keep the registers that it merges.
+  Main's synthesis passes this check at the floorplan (``rtl_proof.rst``).
+- gatesim passes all 24 runs on the final netlist, so the row for the first
+  pass's registers run fails only as a row under which nothing fails.
+- DRC passes, with 52,467 markers in 94 of 468 windows, all in 16 rules that
+  stock blocks break too. LVS (traced), routing, grid, IR drop, power,
+  placement, corners, crossings, equivalence, coverage and mutants pass.
+- Goals: outbound 89.70% and inbound 71.90% of full rate, as before.
+
+The project's checks ran on the same final database beside the sign-off run,
+and all seven pass: floorplan and scan (51 items), SLVT share 5.94% of 140,780
+cells, clock trees (core 321.3 ps of insertion and 40.1 ps of skew, link 302.7
+and 40.1 ps, at SS in func and capture), controller pulses (1,188 pulses),
+four-state reset on the RTL and the final netlist, and the scan shift through
+all 16 chains (longest 1,574 registers).
+
+Trials after the run
+--------------------
+
+- Slew by flavour swap: on the final database and its extraction, a slew step
+  added to the ECO swapped the ``INVx8`` to SL and left 6 pins over the limit,
+  since SL is the fastest flavour. Global routing's repair now keeps slew 10%
+  under the limit, and the ECO keeps the step (commit 437303c); neither has
+  yet run in a pass.
+- ECO route: a session on the ECO database let the resizer add hold buffers
+  (3, on the two remaining misses), held every other routed net (141,904) as
+  special wiring, with its guides cleared, and ran the detailed router
+  (``eco_route_trial.tcl``). It routed the 6 changed nets with no violation
+  in 3 minutes at a peak of 9.9 GB, against 43 GB for the incremental route.
+  The router first stopped in writing back access points, until every
+  instance's and master's access points were cleared ahead of it. Its
+  write-back then removed the wires of all held nets, so the trial does not
+  yet give a routed database: the held wires must be kept aside and restored
+  after the route. Its timing is not meaningful for that reason.
 
 Not yet run
 -----------
 
-The end of the ECO stage, fill, the GDS, the project's checks and a sign-off
-run of this pass had not been run when this record was written.
+The ECO route is not in the flow. The second pass's synthesis is not the
+one on main, so the next pass, with main's synthesis and RTL, is needed for
+the rtl check.
