@@ -91,6 +91,14 @@ global and detailed routing.
      - +6.0 (FF) at global routing, -14.7 on extracted wires
      - 0 overflow, 0 routing violations
      - 17,731
+   * - 79e32d7 (frozen RTL of 75a0d89; second pass with the flavour-swap ECO)
+     - GDS; sign-off FAIL (22 checks pass; slack, clocks, electrical, rtl and goals miss)
+     - 141,543
+     - +7.3 / +66.9 / +752.3 after the ECO; +7.3 at sign-off
+     - 0.0
+     - -7.0 (FF), 1 endpoint, after the ECO and at sign-off
+     - 0 overflow, 0 routing violations; 52,467 DRC markers, all in rules that stock blocks break
+     - 17,731
 
 The record of these runs is ``trial_placement.rst``. The layout picture is
 ``qde_place.png`` (placement density of the second run of the first full pass, RTL of
@@ -100,5 +108,7 @@ transit of the RTL after 7e6ddde are recorded in ``bench_rates.rst``, and the
 outbound fixes, the mutant check and the synthesis of 7f089ef in
 ``cut_frames_and_disables.rst``. The clock tree and routing runs of the first
 full pass are recorded in ``first_pass.rst``, and the routed pass of the frozen RTL, with
-its sign-off, in ``frozen_pass.rst`` (picture ``qde_routed.png``, worst paths
-``frozen_pass_worst_paths.txt``), and the second routed pass in ``second_pass.rst``.
+its sign-off, in ``frozen_pass.rst`` (worst paths ``frozen_pass_worst_paths.txt``), and
+the second routed pass, its ECO and sign-off in ``second_pass.rst`` (picture
+``qde_routed.png``, worst paths ``second_pass_worst_paths.txt``). The rtl proof of
+main's synthesis is in ``rtl_proof.rst``.

@@ -8,65 +8,62 @@ entry's status back once its last byte has been accepted, and then posts an inte
 one level `qde` in ASAP7 at 1.0 GHz, with ten SRAM macros, from SystemVerilog through OpenROAD-flow-scripts
 synthesis and the project's own Tcl stages.
 
-![Routed layout of the frozen RTL, wiring above M3](runs/qde_routed.png)
+![Routed layout of the second routed pass, wiring above M3](runs/qde_routed.png)
 
 ## Status
 
 The design is not signed off.
 
-The last complete sign-off run judged the first routed pass of the frozen RTL (commit 75a0d89, flow of commit
-4cd2625, built from an empty build folder with `make route NUM_CORES=8` and the final stages) with the
-configuration of commit d93f1e2 (`signoff run signoff/qde.toml -j 12 --record`, `runs/frozen_pass.rst`). Its
-verdict is SIGNOFF FAIL after 2 hours 47 minutes, and its figures are in `runs/signoff.csv`. Of 34 checks, 21 pass,
-among them routing, LVS, DRC's judged rules, grid, IR drop, power, electrical rules, equivalence, crossings,
-coverage and mutants. Six have nothing to judge. The misses of that run:
+The last complete sign-off run judged the second routed pass of the frozen RTL (`runs/second_pass.rst`): RTL of
+commit 75a0d89, flow of commit 79e32d7, configuration and bench of commit 72d9a5e, run with `make signoff
+NUM_CORES=8 SIGNOFF_CORES=12` from a build folder that held the pass's databases through detailed routing. Its
+verdict is SIGNOFF FAIL after 2 hours 46 minutes, and its figures are in `runs/signoff.csv`. Of 34 checks, 22 pass,
+among them routing, LVS (traced), DRC's judged rules, grid, IR drop, power, placement, corners, crossings,
+equivalence, coverage and mutants, and gatesim runs all 24 items clean on the final netlist. Setup passes in every
+mode at SS (worst +7.3 ps), and output hold in shift passes. The misses of that run:
 
-- Setup at SS misses by 73.9 ps in func, on the static scan inputs, whose path to the chain heads carries the
-  shift mode's hold delay cells, and by 11.9 ps in capture on a logic path in the fetch unit (22 endpoints). Hold at
-  FF misses by 2.1 ps (3 endpoints), and output hold of `ahb_hrdata` in shift by up to 36.5 ps.
-- Clock-pin slew at TT reaches 140.2 ps against 60 ps (60 of 23,369 pins), and the project's clock tree check
-  gives 380.0 ps of insertion on core_clk and 407.4 ps on link_clk at SS against 350 ps.
-- The final netlist fails the bench's registers run in gate simulation, through a fault of the bench that has
-  since been fixed (`runs/gate_registers.rst`).
-- The proof against the RTL leaves 6,164 registers unproved, because 1,640 RTL registers have no partner.
+- Hold at FF misses by 7.0 ps on one endpoint in each mode: the scan path from `u_host.hst_wr_data[226]` to the
+  `SI` pin of `u_host.hst_wr_data[224]`, whose clock arrives 55 ps after the launching register's
+  (`runs/second_pass_worst_paths.txt`). A flavour swap cannot mend it; it needs a delay cell, and so a routed net.
+- Slew at FF reaches 324.4 ps against 320 ps on 23 pins, the loads of one net driven by an `INVx8` (electrical).
+- Clock-pin slew at TT reaches 115.8 ps against 60 ps on 299 of 23,328 pins (clocks; 140.2 ps on 60 pins in the
+  first routed pass).
+- The proof against the RTL leaves 4,283 of 23,712 register next states and 65 of 1,381 memory inputs unproved,
+  because this pass's synthesis does not keep the registers that it merges. Main's synthesis passes the check at
+  the floorplan (`runs/rtl_proof.rst`).
 - The rate goals: outbound 89.70% and inbound 71.90% of full rate.
-- The drc and corners checks fail only on pending rows that no longer apply: the DRC markers all lie in rules
-  that stock blocks break, and TT is now timed.
+- gatesim, and slack's rows for the first pass's setup and output hold misses, fail only because the run read the
+  pending list of its own commit, whose rows no longer applied. The list on main now holds only the misses above.
 
-The second routed pass (`runs/second_pass.rst`) takes the frozen RTL through the flow of commit 53dbfc3 (merged
-into main at c87d6f0), with the fixes that the sign-off run called for: synthesis that maps register arrays to
-flops under their RTL names, the functional ports' hold repaired against the scan clock as the shift mode asks, the
-scan inputs bounded by two core periods in func, the clock tree stage with repeaters from each PLL pin, buffers for
-the memory clocks and upsizing of slow tree cells, and the timing ECO in the chain to the GDS. It ran with `make
-build/qde/09_2_groute.odb NUM_CORES=8` and then `make gds NUM_CORES=8`, from a build folder that held only a
-synthesized netlist of the same inputs. Synthesis gave 141,543 cells. After the clock trees and repair (3,219 hold
-buffers), setup at SS was +3.9 ps on core_clk and hold at FF +7.0 ps. Global routing had no overflow and, after
-repair, +5.8 ps of setup and +6.0 ps of hold. Detailed routing converged to no violations in 2 hours 35 minutes
-(896,687 um of wire). The ECO stage's own extraction of the routed design gave -26.3 ps of setup at SS on core_clk
-(TNS -46.1 ps) and -14.7 ps of hold at FF (-7.8 ps on link_clk); the stage was repairing them when this status was
-written. Fill, the GDS and a sign-off run of this pass had not been run when this status was written, so its misses
-are not yet judged.
+The project's checks on the same final database all pass: floorplan and scan, SLVT share, clock trees (core
+321.3 ps of insertion and 40.1 ps of skew, link 302.7 and 40.1 ps, at SS), controller pulses, four-state reset on
+the RTL and the final netlist, and the scan shift through all 16 chains.
+
+The ECO stage now swaps cells only between threshold flavours, which share every metal shape, so no net is routed
+again: its incremental detailed route of this block outgrew the machine's 47 GB twice. It swapped 25 cells and took
+setup at SS from -26.3 to +7.3 ps and hold at FF from -14.7 to -7.0 ps. A trial that holds every other net as
+special wiring routed the changed nets of three hold buffers clean in 3 minutes at 9.9 GB, but the router's
+write-back removed the held nets' wires, so it is not yet in the flow (`runs/second_pass.rst`).
 
 Main has moved on since the second pass was synthesized, and these changes have not yet been through the flow:
 
-- Synthesis keeps registers that it would otherwise merge (`flow/merged_registers.py`), since a merged register
-  left the others of its group without a partner in the proof. On the floorplan database that synthesis leaves 3
-  RTL registers without partner and 37 register next states unproved (4,253 before, 6,164 in the first routed
-  pass), with every output and memory input proved. The three are constant bits of registers without reset.
-  The synthesis has 142,978 cells (141,543 before).
-- The bench checks the scan shift on a netlist through the chains: each of the 16 chains must pass a pseudo-random
-  pattern from `scan_in` to `scan_out` at its own length, which the bench measures (`runs/gate_shift.rst`). The
-  sign-off gate simulation on the second pass's globally routed netlist passes all 24 items with it. The final
-  netlist has not yet been simulated with this bench.
-- Two registers no longer hold a bit that only ever loads a 1 (commit 11447be, see RTL freeze below).
+- Synthesis keeps registers that it would otherwise merge (`flow/merged_registers.py`), and commit 11447be stops
+  holding two constant bits. On that synthesis's floorplan database the rtl check passes: 22,980 of 24,071 next
+  states proved and the other 1,091 decided by 64 random runs of 20,000 cycles, with every output, clock, reset and
+  memory input proved (`runs/rtl_proof.rst`). The synthesis has 143,095 cells.
+- Global routing's repair keeps slew 10% under its limit, and the ECO stage swaps the driver of a net over its slew
+  limit to a faster flavour (23 pins over to 6 in a trial on the second pass).
 - The staging crossing entry names only the Gray pointers, because the binary counts are no longer merged with
-  them. The first routed pass's database, whose synthesis merged them, needs the older entry.
+  them. The routed passes' databases, whose synthesis merged them, need the older entry.
+
+The next pass, with main's synthesis and RTL, has reached global routing in a build folder of its own; it is not
+recorded here yet.
 
 RTL freeze: the RTL is frozen at commit 75a0d89, after the changes that the first pass, the bench and the review of
 the specification called for (`runs/cut_frames_and_disables.rst`, `runs/bench_rates.rst`, `runs/first_pass.rst`).
 A later RTL change needs a reason from a report, a review or a failing test. Commit 11447be is one: it stops
 holding a tag bit and a mask bit that only ever load a 1, which synthesis removes and the proof against the RTL
-then finds without a partner. Its effect on that proof has not yet been measured. The frozen outline is 170.10 x 255.15
+then finds without a partner; with it the proof passes at the floorplan (`runs/rtl_proof.rst`). The frozen outline is 170.10 x 255.15
 um (43,401 um2), from 53% utilization of the frozen RTL's synthesis (`doc/plan.rst`, Floorplan).
 
 | Target | Specification | Measured | Source |
@@ -76,22 +73,23 @@ um (43,401 um2), from 53% utilization of the frozen RTL's synthesis (`doc/plan.r
 | Host read latency applied | at least 159 ns | 159 ns | workload run |
 | Outbound transit | at most 16 ns | 12.07 ns | transit run, frozen RTL |
 | Inbound transit | at most 16 ns | 15.49 ns | transit run, frozen RTL |
-| Bench runs | 12 pass | 12 pass; 18 of 18 items of the bench check | `tb/run.sh` on the RTL of 11447be; sign-off run of the first routed pass |
+| Bench runs | 12 pass | 12 pass; 18 of 18 items of the bench check | `tb/run.sh` on the RTL of 11447be; sign-off run of the second routed pass |
 | Coverage, lines and branches | at least 90% | 98.68% and 97.97% | `signoff run --only lock,design,bench,coverage,mutants`, frozen RTL; the coverage check passes again on the RTL and bench of 11447be |
-| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | the same run; the mutants check passes again in the sign-off run of the first routed pass and on the RTL and bench of 11447be |
-| Cells | about 50,000 (estimate); size check at 1.5 times the 100,000 setting | 142,127 synthesized in the first routed pass, 141,543 in the second, 143,095 on main; size check passes | `make synth`, sign-off run of the first routed pass |
+| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | the same run; the mutants check passes again in the sign-off run of the second routed pass and on the RTL and bench of 11447be |
+| Cells | about 50,000 (estimate); size check at 1.5 times the 100,000 setting | 142,127 synthesized in the first routed pass, 141,543 in the second, 143,095 on main; size check passes | `make synth`, sign-off run of the second routed pass |
 | Outline, two wide by three tall, 53% | fixed at RTL freeze | 170.10 x 255.15 um (43,401 um2), core 165.78 x 250.83 um, 52.7% | floorplan stage, frozen RTL |
-| SLVT share | at most 28% of cells | 6.66% of 141,187 cells | `scripts/check_vt.tcl`, final database of the first routed pass |
-| Setup at SS, hold at FF, sign-off | no miss | setup -73.9 ps (func), -11.9 ps (capture); hold -2.1 ps; output hold in shift -36.5 ps (open) | sign-off run of the first routed pass |
-| Clock tree insertion and skew (requirement 7) | at most 350 and 80 ps | core 380.0 and 48.5 ps, link 407.4 and 77.9 ps at SS (open) | `scripts/clock_tree.sh`, first routed pass, extracted wires |
-| Controller pulses (requirement 6) | two full-width pulses per capture, no runt | pass on the final netlist | `tests/occ/run.sh`, first routed pass |
-| Scan shift through the 16 chains | every chain passes its pattern | pass on the final netlist | `scripts/scan_shift.sh`, first routed pass |
-| Four-state reset | no control output unknown after reset | pass on the RTL and the final netlist | `scripts/four_state.sh`, first routed pass |
+| SLVT share | at most 28% of cells | 5.94% of 140,780 cells | `scripts/check_vt.tcl`, final database of the second routed pass |
+| Setup at SS, hold at FF, sign-off | no miss | setup +7.3 ps; hold -7.0 ps at FF, 1 endpoint (open); output hold in shift passes | sign-off run of the second routed pass |
+| Clock tree insertion and skew (requirement 7) | at most 350 and 80 ps | core 321.3 and 40.1 ps, link 302.7 and 40.1 ps at SS | `scripts/clock_tree.sh`, second routed pass, extracted wires |
+| Controller pulses (requirement 6) | two full-width pulses per capture, no runt | pass on the final netlist (1,188 pulses) | `tests/occ/run.sh`, second routed pass |
+| Scan shift through the 16 chains | every chain passes its pattern | pass on the final netlist | `scripts/scan_shift.sh`, second routed pass; gatesim of the same netlist |
+| Four-state reset | no control output unknown after reset | pass on the RTL and the final netlist | `scripts/four_state.sh`, second routed pass |
 | Global routing overflow | none | 0, with M2 at 56.8% and M3 at 60.5% of the tracks left to it | global routing, second routed pass |
 | Detailed routing violations | none | 0 after 7 iterations, in each routed pass | detailed routing, first and second routed passes |
-| IR drop, power, placement, equivalence, electrical rules, parasitics, macros, constraints, exceptions, routing, LVS, grid | pass | pass | sign-off run of the first routed pass |
-| DRC | no class of error beyond a stock block's | 52,755 markers, all in rules that stock blocks break; the check judges none of them | sign-off run of the first routed pass |
-| Clock-pin slew at TT | at most 60 ps | 140.2 ps, 60 of 23,369 pins over (open) | sign-off run of the first routed pass |
+| IR drop, power, placement, equivalence, parasitics, macros, constraints, exceptions, corners, routing, LVS, grid, crossings | pass | pass | sign-off run of the second routed pass |
+| DRC | no class of error beyond a stock block's | 52,467 markers in 94 of 468 windows, all in 16 rules that stock blocks break; the check judges none of them | sign-off run of the second routed pass |
+| Clock-pin slew at TT | at most 60 ps | 115.8 ps, 299 of 23,328 pins over (open) | sign-off run of the second routed pass |
+| Signal slew at FF | at most 320 ps (Liberty) | 324.4 ps, 23 pins of one net over (open) | sign-off run of the second routed pass |
 
 Open items stand in `signoff/pending`, each with its figure. The outbound rate is held by the staging loop (128 rows
 cover about 144 ns of read latency) and by the tag turnaround. The inbound rate is held by the wait for a queue's
@@ -119,15 +117,18 @@ Known weaknesses, found by the runs and checks so far:
   so the claim that each domain took the scan clock rests on the stitch script's rule that no chain crosses one.
 - Synthesis finds the registers that it would merge from a trial synthesis of a flat copy without ABC or flop
   mapping, so a merge made only later in the flow would be missed.
-- The rtl check's undecided points (about 1,200 on main's synthesis, in the error-correction trees and byte
-  merges) rest on its random runs, not on a proof.
+- The rtl check's undecided points (1,091 next states on main's synthesis, among them `u_completion.cwr_ecc` and
+  `u_fetch.place_entry`) rest on its random runs, not on a proof.
 - The functional ports' budgets against the scan clock took the hold buffers of the tree stage from 1,377 to
   3,219 in the second pass.
 - The power grid's via stacks give most of the DRC deck's markers. They lie in rules that stock blocks break, so
   the grid was left as it is; a trial with wider M5 and M7 straps removed three of those rules' markers in test
   windows but doubled V5.M6.AUX.2 (`runs/second_pass.rst`).
-- The ECO stage's detailed route works through the whole design. It reached 20 GB at 4 threads in its first
-  iteration, so it cannot run beside another large job.
+- The ECO stage cannot add cells: an incremental detailed route of the whole design outgrew the machine, and the
+  trial with the other nets held as special wiring does not yet keep their wires. Hold misses that need a delay
+  cell therefore stay open.
+- The ECO's hold and slew swaps are kept by slack totals and counts from the flow's own timing, which matched
+  sign-off's worst hold (-7.0 ps) on the second pass but read -3.9 ps on an input port that sign-off passes.
 - The clock tree check gives insertion without OCV derates.
 - Detailed routing peaks at 42.5 GB at 8 threads on this 47 GB machine, so nothing large can run beside it.
 
@@ -142,7 +143,7 @@ Known weaknesses, found by the runs and checks so far:
 | `model/` | Murphi models of the ownership protocol and the state-table stage (`make model`) |
 | `constraints/` | SDC by mode: `qde_func.sdc`, `qde_shift.sdc`, `qde_capture.sdc` |
 | `flow/` | synthesis settings and the Tcl stages after it |
-| `scripts/` | the project's own checks (floorplan and scan, SLVT share, clock trees, scan shift, four-state reset) with their failing-input tests, and `project_checks.sh`, which runs them on the final database |
+| `scripts/` | the project's own checks (floorplan and scan, SLVT share, clock trees, scan shift, four-state reset) with their failing-input tests, the test of the ECO stage's guards (`test_eco_guard.sh`), and `project_checks.sh`, which runs them on the final database |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), review table (`design_review.rst`) |
 | `runs/` | the run table, run records, layout picture and report excerpts |
@@ -157,11 +158,11 @@ Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and rumur (install
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off of lock, design, bench, coverage and mutants beside the flow through placement, then the early sign-off of the placed database and the floorplan and scan check |
+| `bash .ci/run` | the test command: sign-off of lock, design, bench, coverage and mutants beside the flow through placement, then the early sign-off of the placed database, the floorplan and scan check and the ECO guard's test |
 | `make place` | synthesis and the Tcl stages through placement (`build/qde/`) |
 | `make cts`, `make route`, `make final`, `make gds` | clock trees, global and detailed routing, fill and final netlist and parasitics, GDS |
 | `make views` | the hand-off views in `build/qde/views/`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the mode SDC |
-| `make eco` | timing repair on the extracted wires of the routed database (`build/qde/09_4_eco.odb`), which the final stage reads |
+| `make eco` | timing and slew repair by threshold-flavour swaps on the extracted wires of the routed database (`build/qde/09_4_eco.odb`), which the final stage reads |
 | `make signoff` | everything to the GDS, then `signoff run signoff/qde.toml --record` and the project's own checks (`scripts/project_checks.sh`) |
 | `make model` | the Murphi models |
 | `tb/run.sh [RUN ...]` | builds the testbench and runs all twelve runs or the named ones |
