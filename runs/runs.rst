@@ -111,4 +111,5 @@ full pass are recorded in ``first_pass.rst``, and the routed pass of the frozen 
 its sign-off, in ``frozen_pass.rst`` (worst paths ``frozen_pass_worst_paths.txt``), and
 the second routed pass, its ECO and sign-off in ``second_pass.rst`` (picture
 ``qde_routed.png``, worst paths ``second_pass_worst_paths.txt``). The rtl proof of
-main's synthesis is in ``rtl_proof.rst``.
+main's synthesis is in ``rtl_proof.rst``, and the third pass, with that synthesis, in
+``third_pass.rst``.
