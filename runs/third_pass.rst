@@ -40,7 +40,7 @@ buffers, and left:
    FF  link_clk  worst setup slack    505.2 ps, TNS        0.0 ps, worst hold slack    10.3 ps
    FF  fab_clk   worst setup slack    859.5 ps, TNS        0.0 ps, worst hold slack    10.0 ps
 
-Detailed routing started with ``make build/qde/09_3_route.odb
-NUM_CORES=8`` on commit a17c117, whose inputs to every stage equal those
-above. It had not finished when this record was written, and the ECO, fill,
-GDS and sign-off of this pass have not been run.
+Detailed routing, which took 2 hours 35 minutes in the second pass, could not
+end before this record had to be written, so it was stopped after its first
+minutes. The detailed routing, ECO, fill, GDS and sign-off of this pass have
+not been run.

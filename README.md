@@ -57,7 +57,7 @@ Main has moved on since the second pass was synthesized, and these changes have 
   them. The routed passes' databases, whose synthesis merged them, need the older entry.
 
 The next pass, with main's synthesis and RTL, passed global routing with no overflow, +5.0 ps of setup at SS and
-+4.8 ps of hold at FF, and its detailed routing was running when this status was written (`runs/third_pass.rst`).
++4.8 ps of hold at FF; its detailed routing has not been run (`runs/third_pass.rst`).
 
 RTL freeze: the RTL is frozen at commit 75a0d89, after the changes that the first pass, the bench and the review of
 the specification called for (`runs/cut_frames_and_disables.rst`, `runs/bench_rates.rst`, `runs/first_pass.rst`).
