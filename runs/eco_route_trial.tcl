@@ -1,7 +1,8 @@
 # Trial of an ECO route with every other net held as special wiring (second routed pass).
-# Run by hand as: QDE_BUILD=build/qde openroad -no_init -exit -threads 4 runs/eco_route_trial.tcl
-# Its routing is clean, but the router's write-back removes the held nets' wires, which this trial
-# does not yet restore (runs/second_pass.rst, ECO route trial). It is not part of the flow.
+# Run by hand on the second pass's build as:
+#   QDE_BUILD=build/qde openroad -no_init -exit -threads 4 runs/eco_route_trial.tcl
+# It reads the ECO database, adds hold buffers, routes their nets and restores the held wires
+# (runs/second_pass.rst, Trials after the run). It is not part of the flow.
 set corners {SS FF}
 source flow/common.tcl
 read_db $build/09_4_eco.odb
@@ -46,6 +47,8 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
+  set keep [odb::dbWire_create $net 1]
+  $keep append $wire
   set swire [odb::dbSWire_create $net ROUTED]
   $itr begin $wire
   while {[$itr getNextPath $path]} {
@@ -89,11 +92,20 @@ foreach lib [[ord::get_db] getLibs] {
 puts "T [clock format [clock seconds]] cleared $cleared pin access sets"; flush stdout
 detailed_route -output_drc $build/eco_route_trial/drc.rpt -verbose 1
 puts "T [clock format [clock seconds]] routed"; flush stdout
+set restored 0
 foreach item $held_nets {
   lassign $item net swire
   odb::dbSWire_destroy $swire
   $net clearSpecial
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  set keep [$net getGlobalWire]
+  if {$keep eq "NULL"} { continue }
+  set wire [odb::dbWire_create $net]
+  $wire append $keep
+  odb::dbWire_destroy $keep
+  incr restored
 }
+puts "T [clock format [clock seconds]] restored $restored wires"; flush stdout
 puts "T [clock format [clock seconds]] routed? [design_is_routed]"; flush stdout
 write_db $build/eco_route_trial/eco_routed.odb
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

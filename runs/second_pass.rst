@@ -267,18 +267,21 @@ Trials after the run
   yet run in a pass.
 - ECO route: a session on the ECO database let the resizer add hold buffers
   (3, on the two remaining misses), held every other routed net (141,904) as
-  special wiring, with its guides cleared, and ran the detailed router
-  (``eco_route_trial.tcl``). It routed the 6 changed nets with no violation
-  in 3 minutes at a peak of 9.9 GB, against 43 GB for the incremental route.
-  The router first stopped in writing back access points, until every
-  instance's and master's access points were cleared ahead of it. Its
-  write-back then removed the wires of all held nets, so the trial does not
-  yet give a routed database: the held wires must be kept aside and restored
-  after the route. Its timing is not meaningful for that reason.
+  special wiring with its guides cleared, and ran the detailed router
+  (``eco_route_trial.tcl``). The router first stopped in writing back access
+  points, until every instance's and master's access points were cleared
+  ahead of it; its write-back then also removed the wires of all held nets,
+  so each held wire is now copied aside before the route and put back after
+  it. In that form the session took 13 minutes at a peak of 9.9 GB (43 GB for
+  the incremental route): the router routed the 6 changed nets with no
+  violation, every net was routed afterwards, and on a new extraction setup
+  at SS was +7.3 ps and hold at FF +2.2 ps on ``core_clk`` and +3.7 ps on
+  ``link_clk``. Its database has not been judged by sign-off, and the method
+  is not yet a flow stage.
 
 Not yet run
 -----------
 
-The ECO route is not in the flow. The second pass's synthesis is not the
+The ECO route is not yet a flow stage. The second pass's synthesis is not the
 one on main, so the next pass, with main's synthesis and RTL, is needed for
 the rtl check.

@@ -41,9 +41,11 @@ the RTL and the final netlist, and the scan shift through all 16 chains.
 
 The ECO stage now swaps cells only between threshold flavours, which share every metal shape, so no net is routed
 again: its incremental detailed route of this block outgrew the machine's 47 GB twice. It swapped 25 cells and took
-setup at SS from -26.3 to +7.3 ps and hold at FF from -14.7 to -7.0 ps. A trial that holds every other net as
-special wiring routed the changed nets of three hold buffers clean in 3 minutes at 9.9 GB, but the router's
-write-back removed the held nets' wires, so it is not yet in the flow (`runs/second_pass.rst`).
+setup at SS from -26.3 to +7.3 ps and hold at FF from -14.7 to -7.0 ps. A trial after the sign-off run added 3 hold
+buffers to the ECO database and routed their nets with every other net held as special wiring and its wires put
+back afterwards: no routing violation, 13 minutes at 9.9 GB, and on a new extraction +7.3 ps of setup and +2.2 ps
+of hold (`runs/second_pass.rst`). That database has not been judged by sign-off, and the method is not yet a flow
+stage.
 
 Main has moved on since the second pass was synthesized, and these changes have not yet been through the flow:
 
@@ -124,9 +126,9 @@ Known weaknesses, found by the runs and checks so far:
 - The power grid's via stacks give most of the DRC deck's markers. They lie in rules that stock blocks break, so
   the grid was left as it is; a trial with wider M5 and M7 straps removed three of those rules' markers in test
   windows but doubled V5.M6.AUX.2 (`runs/second_pass.rst`).
-- The ECO stage cannot add cells: an incremental detailed route of the whole design outgrew the machine, and the
-  trial with the other nets held as special wiring does not yet keep their wires. Hold misses that need a delay
-  cell therefore stay open.
+- The ECO stage cannot add cells: an incremental detailed route of the whole design outgrew the machine. The
+  route with the other nets held as special wiring works in a trial but is not yet a flow stage, so hold misses
+  that need a delay cell stay open in the flow.
 - The ECO's hold and slew swaps are kept by slack totals and counts from the flow's own timing, which matched
   sign-off's worst hold (-7.0 ps) on the second pass but read -3.9 ps on an input port that sign-off passes.
 - The clock tree check gives insertion without OCV derates.
