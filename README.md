@@ -127,8 +127,8 @@ Known weaknesses, found by the runs and checks so far:
   the grid was left as it is; a trial with wider M5 and M7 straps removed three of those rules' markers in test
   windows but doubled V5.M6.AUX.2 (`runs/second_pass.rst`).
 - The ECO stage cannot add cells: an incremental detailed route of the whole design outgrew the machine. The
-  route with the other nets held as special wiring works in a trial but is not yet a flow stage, so hold misses
-  that need a delay cell stay open in the flow.
+  ECO route stage (`flow/eco_route.tcl`) adds cells and routes their nets with every other net held as special
+  wiring. Its guards pass their test on a placed design, but the stage has not yet run on a routed pass.
 - The ECO's hold and slew swaps are kept by slack totals and counts from the flow's own timing, which matched
   sign-off's worst hold (-7.0 ps) on the second pass but read -3.9 ps on an input port that sign-off passes.
 - The clock tree check gives insertion without OCV derates.
@@ -145,7 +145,7 @@ Known weaknesses, found by the runs and checks so far:
 | `model/` | Murphi models of the ownership protocol and the state-table stage (`make model`) |
 | `constraints/` | SDC by mode: `qde_func.sdc`, `qde_shift.sdc`, `qde_capture.sdc` |
 | `flow/` | synthesis settings and the Tcl stages after it |
-| `scripts/` | the project's own checks (floorplan and scan, SLVT share, clock trees, scan shift, four-state reset) with their failing-input tests, the test of the ECO stage's guards (`test_eco_guard.sh`), and `project_checks.sh`, which runs them on the final database |
+| `scripts/` | the project's own checks (floorplan and scan, SLVT share, clock trees, scan shift, four-state reset) with their failing-input tests, the tests of the ECO stages' guards (`test_eco_guard.sh`, `test_eco_route_guard.sh`), and `project_checks.sh`, which runs them on the final database |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), review table (`design_review.rst`) |
 | `runs/` | the run table, run records, layout picture and report excerpts |
@@ -160,11 +160,12 @@ Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and rumur (install
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off of lock, design, bench, coverage and mutants beside the flow through placement, then the early sign-off of the placed database, the floorplan and scan check and the ECO guard's test |
+| `bash .ci/run` | the test command: sign-off of lock, design, bench, coverage and mutants beside the flow through placement, then the early sign-off of the placed database, the floorplan and scan check and the tests of the ECO stages' guards |
 | `make place` | synthesis and the Tcl stages through placement (`build/qde/`) |
 | `make cts`, `make route`, `make final`, `make gds` | clock trees, global and detailed routing, fill and final netlist and parasitics, GDS |
 | `make views` | the hand-off views in `build/qde/views/`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the mode SDC |
-| `make eco` | timing and slew repair by threshold-flavour swaps on the extracted wires of the routed database (`build/qde/09_4_eco.odb`), which the final stage reads |
+| `make eco` | timing and slew repair by threshold-flavour swaps on the extracted wires of the routed database (`build/qde/09_4_eco.odb`) |
+| `make ecoroute` | clock leaf splits where a clock pin's slew passes 54 ps at TT, then hold repair with buffers and delay cells, routed with every other net held in place (`build/qde/09_5_route.odb`), which the final stage reads |
 | `make signoff` | everything to the GDS, then `signoff run signoff/qde.toml --record` and the project's own checks (`scripts/project_checks.sh`) |
 | `make model` | the Murphi models |
 | `tb/run.sh [RUN ...]` | builds the testbench and runs all twelve runs or the named ones |
