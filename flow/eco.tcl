@@ -81,9 +81,16 @@ proc pin_cell {pin} {
   return [get_full_name [get_cells -of_objects $pin]]
 }
 
-# An endpoint by name: a register pin, or a port
+# An endpoint by name: a register pin, a memory's bus pin, or a port
+# A bus pin's brackets index its bit, so it is found by its plain name.
 proc endpoint_object {name} {
   set pin [get_pins -quiet [exact $name]]
+  if {$pin eq ""} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      set pin ""
+    }
+  }
   if {$pin eq ""} {
     set pin [get_ports [exact $name]]
   }
