@@ -14,15 +14,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 file mkdir $build/reports
 
-# Load placement estimates, then the ECO's extraction over them
-# The nets that this stage changes are then estimated again from placement, and every other net
-# keeps its extracted wire. The flavour swaps left every wire in place.
-estimate_parasitics -placement
-foreach corner $corners {
-  read_spef -corner $corner $build/09_4_routed.spef
-}
-report_slack_summary $build/reports/09_5_slack_before.txt
-
 # Note every cell's master and place
 set before [dict create]
 foreach instance [$block getInsts] {
@@ -109,6 +100,16 @@ while {[gets $list line] >= 0} {
 close $list
 global_connect
 puts "Clock leaf copies: $splits, loads moved to them: $moved"
+
+# Load placement estimates, then the ECO's extraction over them
+# The edits above come first, since the resizer refuses to start with nets changed after an
+# estimate (EST-0104). The new nets keep their placement estimate and every other net its
+# extracted wire; the split nets keep theirs too, with the branches to their moved loads.
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $build/09_4_routed.spef
+}
+report_slack_summary $build/reports/09_5_slack_before.txt
 
 # 2. Hold repair at both corners, with the delay cells free for it
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]

@@ -40,7 +40,50 @@ buffers, and left:
    FF  link_clk  worst setup slack    505.2 ps, TNS        0.0 ps, worst hold slack    10.3 ps
    FF  fab_clk   worst setup slack    859.5 ps, TNS        0.0 ps, worst hold slack    10.0 ps
 
-Detailed routing, which took 2 hours 35 minutes in the second pass, could not
-end before this record had to be written, so it was stopped after its first
-minutes. The detailed routing, ECO, fill, GDS and sign-off of this pass have
-not been run.
+Rebuilt from an empty build folder
+----------------------------------
+
+The build folder of the first start was lost with its machine. ``make route
+NUM_CORES=8`` on commit 347ecde rebuilt the pass from an empty folder, with
+eight threads from synthesis on. Every figure above came out the same:
+143,095 cells, -19.0 ps of setup after placement, and the same slack after the
+tree and after global routing, to the tenth of a picosecond. The stages before
+detailed routing took 38 minutes.
+
+Detailed routing
+----------------
+
+Detailed routing converged to no violations in 1 hour 4 minutes at eight
+threads, at a peak of 42.5 GB, with nothing else running on the machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations after it
+     - Minutes
+   * - 0
+     - 34,748
+     - 22.6
+   * - 1
+     - 3,155
+     - 24.5
+   * - 2
+     - 1,477
+     - 10.9
+   * - 3
+     - 43
+     - 3.9
+   * - 4 to 6 (guide and stubborn tiles)
+     - 10, 10, 0
+     - 1.6
+
+The routed design has 902,343 um of wire and 1,462,756 vias.
+
+ECO stage
+---------
+
+The ECO stage as it stood (commit 5f28498) stopped at its first hold round
+with STA-2200: the endpoint ``u_fetch.u_prefetch.u_macro/wd_in[29]`` is a bit
+of a memory's bus pin, which the stage looked up with its brackets escaped.
+Commit 270648f looks such a name up by its plain path.
