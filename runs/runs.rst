@@ -99,6 +99,14 @@ global and detailed routing.
      - -7.0 (FF), 1 endpoint, after the ECO and at sign-off
      - 0 overflow, 0 routing violations; 52,467 DRC markers, all in rules that stock blocks break
      - 17,731
+   * - aeb17e1 (RTL of 11447be; third pass, main's synthesis, ECO route)
+     - GDS; sign-off FAIL (20 checks pass; routing, drc, lvs, slack, clocks and goals miss; rtl and electrical fail only on stale pending rows)
+     - 143,085
+     - +2.0 at sign-off (SS, func and capture)
+     - 0.0
+     - -10.3 (FF), 10 endpoints in func, at sign-off
+     - 0 overflow; 0 violations after detailed routing, then 64 rule violations and 1 short after the ECO route
+     - 17,982
 
 The record of these runs is ``trial_placement.rst``. The layout picture is
 ``qde_place.png`` (placement density of the second run of the first full pass, RTL of
@@ -109,7 +117,8 @@ outbound fixes, the mutant check and the synthesis of 7f089ef in
 ``cut_frames_and_disables.rst``. The clock tree and routing runs of the first
 full pass are recorded in ``first_pass.rst``, and the routed pass of the frozen RTL, with
 its sign-off, in ``frozen_pass.rst`` (worst paths ``frozen_pass_worst_paths.txt``), and
-the second routed pass, its ECO and sign-off in ``second_pass.rst`` (picture
-``qde_routed.png``, worst paths ``second_pass_worst_paths.txt``). The rtl proof of
-main's synthesis is in ``rtl_proof.rst``, and the third pass, with that synthesis, in
-``third_pass.rst``.
+the second routed pass, its ECO and sign-off in ``second_pass.rst`` (worst paths
+``second_pass_worst_paths.txt``). The rtl proof of
+main's synthesis is in ``rtl_proof.rst``, and the third pass, with that synthesis, its
+ECO route and sign-off, in ``third_pass.rst`` (picture ``qde_routed.png``, worst paths
+``third_pass_worst_paths.txt``).

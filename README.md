@@ -8,64 +8,51 @@ entry's status back once its last byte has been accepted, and then posts an inte
 one level `qde` in ASAP7 at 1.0 GHz, with ten SRAM macros, from SystemVerilog through OpenROAD-flow-scripts
 synthesis and the project's own Tcl stages.
 
-![Routed layout of the second routed pass, wiring above M3](runs/qde_routed.png)
+![Routed layout of the third routed pass, wiring above M3](runs/qde_routed.png)
 
 ## Status
 
 The design is not signed off.
 
-The last complete sign-off run judged the second routed pass of the frozen RTL (`runs/second_pass.rst`): RTL of
-commit 75a0d89, flow of commit 79e32d7, configuration and bench of commit 72d9a5e, run with `make signoff
-NUM_CORES=8 SIGNOFF_CORES=12` from a build folder that held the pass's databases through detailed routing. Its
-verdict is SIGNOFF FAIL after 2 hours 46 minutes, and its figures are in `runs/signoff.csv`. Of 34 checks, 22 pass,
-among them routing, LVS (traced), DRC's judged rules, grid, IR drop, power, placement, corners, crossings,
-equivalence, coverage and mutants, and gatesim runs all 24 items clean on the final netlist. Setup passes in every
-mode at SS (worst +7.3 ps), and output hold in shift passes. The misses of that run:
+The last complete sign-off run judged the third routed pass (`runs/third_pass.rst`): RTL of commit 11447be through
+main's synthesis, flow of commit aeb17e1, run with `make gds NUM_CORES=8` and then `make signoff NUM_CORES=8
+SIGNOFF_CORES=12` on that commit, from a build folder rebuilt empty. Its verdict is SIGNOFF FAIL after 1 hour 49
+minutes, and its figures are in `runs/signoff.csv`. Of 34 checks, 20 pass, among them gatesim (24 runs on the final
+netlist), equivalence, structure, crossings, grid, IR drop, power, placement, macros, parasitics, corners and the
+timing constraint checks. The proof against the RTL now passes on the final database (711 of 73,260 compare points
+on random cycles), and setup (worst +2.0 ps at SS) and slew pass at every corner. The misses of that run:
 
-- Hold at FF misses by 7.0 ps on one endpoint in each mode: the scan path from `u_host.hst_wr_data[226]` to the
-  `SI` pin of `u_host.hst_wr_data[224]`, whose clock arrives 55 ps after the launching register's
-  (`runs/second_pass_worst_paths.txt`). A flavour swap cannot mend it; it needs a delay cell, and so a routed net.
-- Slew at FF reaches 324.4 ps against 320 ps on 23 pins, the loads of one net driven by an `INVx8` (electrical).
-- Clock-pin slew at TT reaches 115.8 ps against 60 ps on 299 of 23,328 pins (clocks; 140.2 ps on 60 pins in the
-  first routed pass).
-- The proof against the RTL leaves 4,283 of 23,712 register next states and 65 of 1,381 memory inputs unproved,
-  because this pass's synthesis does not keep the registers that it merges. Main's synthesis passes the check at
-  the floorplan (`runs/rtl_proof.rst`).
+- Hold at FF misses by 10.3 ps on 10 endpoints in func and capture and 12 in shift, and at TT by 0.2 ps on one: scan
+  paths from a register's `QN` to the next one's `SI`, worst `u_completion.out_desc[14][21]` to
+  `u_completion.out_desc[24][21]` (`runs/third_pass_worst_paths.txt`). The ECO route added a leaf copy to the trunk
+  net above the capturing leaf, routed that net again and had timed it on its placement estimate (+3.1 ps).
+- Clock-pin slew at TT reaches 88.8 ps against 60 ps on 21 of 23,494 pins (115.8 ps on 299 pins in the second pass).
+- One short on M2 between `_018777_` and the ECO route's new leaf net `clknet_leaf_68_core_clk_split1` (routing and
+  LVS), 63 more violations of the technology LEF's spacing rules, and 13 DRC markers of the M2 and M3
+  corner-to-corner spacing rules, none of which the detailed route or the second pass left. They most likely come
+  from the ECO route, which routes its nets with every other net held as special wiring; the nets involved are not
+  traced.
 - The rate goals: outbound 89.70% and inbound 71.90% of full rate.
-- gatesim, and slack's rows for the first pass's setup and output hold misses, fail only because the run read the
-  pending list of its own commit, whose rows no longer applied. The list on main now holds only the misses above.
+- rtl and electrical fail only on the second pass's rows in the pending list of commit aeb17e1, under which nothing
+  fails now. The list on main holds only the misses above.
 
-The project's checks on the same final database all pass: floorplan and scan, SLVT share, clock trees (core
-321.3 ps of insertion and 40.1 ps of skew, link 302.7 and 40.1 ps, at SS), controller pulses, four-state reset on
-the RTL and the final netlist, and the scan shift through all 16 chains.
+The project's checks on the same final database all pass: floorplan and scan, SLVT share (6.58% of 142,369 cells),
+clock trees, controller pulses, four-state reset on the RTL and the final netlist, and the scan shift through all 16
+chains.
 
-The ECO stage now swaps cells only between threshold flavours, which share every metal shape, so no net is routed
-again: its incremental detailed route of this block outgrew the machine's 47 GB twice. It swapped 25 cells and took
-setup at SS from -26.3 to +7.3 ps and hold at FF from -14.7 to -7.0 ps. A trial after the sign-off run added 3 hold
-buffers to the ECO database and routed their nets with every other net held as special wiring and its wires put
-back afterwards: no routing violation, 13 minutes at 9.9 GB, and on a new extraction +7.3 ps of setup and +2.2 ps
-of hold (`runs/second_pass.rst`). That database has not been judged by sign-off, and the method is not yet a flow
-stage.
-
-Main has moved on since the second pass was synthesized, and these changes have not yet been through the flow:
-
-- Synthesis keeps registers that it would otherwise merge (`flow/merged_registers.py`), and commit 11447be stops
-  holding two constant bits. On that synthesis's floorplan database the rtl check passes: 22,980 of 24,071 next
-  states proved and the other 1,091 decided by 64 random runs of 20,000 cycles, with every output, clock, reset and
-  memory input proved (`runs/rtl_proof.rst`). The synthesis has 143,095 cells.
-- Global routing's repair keeps slew 10% under its limit, and the ECO stage swaps the driver of a net over its slew
-  limit to a faster flavour (23 pins over to 6 in a trial on the second pass).
-- The staging crossing entry names only the Gray pointers, because the binary counts are no longer merged with
-  them. The routed passes' databases, whose synthesis merged them, need the older entry.
-
-The next pass, with main's synthesis and RTL, passed global routing with no overflow, +5.0 ps of setup at SS and
-+4.8 ps of hold at FF; its detailed routing has not been run (`runs/third_pass.rst`).
+The ECO stage swaps cells only between threshold flavours, which share every metal shape: on this pass it swapped
+73 cells and took setup at SS from -17.3 to +3.7 ps and hold at FF from -20.8 to -12.8 ps. The ECO route stage
+(`flow/eco_route.tcl`, first run on this pass) then split the 27 leaf clock nets whose pins passed 54 ps at TT (30
+driver copies, 584 loads moved), added 188 hold buffers and routed the 454 changed nets in 26 minutes at 33.3 GB.
+Its hold repair and its routing are the most likely sources of the hold and routing misses above
+(`runs/third_pass.rst`, Findings for the next pass).
 
 RTL freeze: the RTL is frozen at commit 75a0d89, after the changes that the first pass, the bench and the review of
 the specification called for (`runs/cut_frames_and_disables.rst`, `runs/bench_rates.rst`, `runs/first_pass.rst`).
 A later RTL change needs a reason from a report, a review or a failing test. Commit 11447be is one: it stops
 holding a tag bit and a mask bit that only ever load a 1, which synthesis removes and the proof against the RTL
-then finds without a partner; with it the proof passes at the floorplan (`runs/rtl_proof.rst`). The frozen outline is 170.10 x 255.15
+then finds without a partner; with it the proof passes at the floorplan (`runs/rtl_proof.rst`) and on the third
+routed pass's final database. The frozen outline is 170.10 x 255.15
 um (43,401 um2), from 53% utilization of the frozen RTL's synthesis (`doc/plan.rst`, Floorplan).
 
 | Target | Specification | Measured | Source |
@@ -75,23 +62,24 @@ um (43,401 um2), from 53% utilization of the frozen RTL's synthesis (`doc/plan.r
 | Host read latency applied | at least 159 ns | 159 ns | workload run |
 | Outbound transit | at most 16 ns | 12.07 ns | transit run, frozen RTL |
 | Inbound transit | at most 16 ns | 15.49 ns | transit run, frozen RTL |
-| Bench runs | 12 pass | 12 pass; 18 of 18 items of the bench check | `tb/run.sh` on the RTL of 11447be; sign-off run of the second routed pass |
+| Bench runs | 12 pass | 12 pass; 18 of 18 items of the bench check | `tb/run.sh` on the RTL of 11447be; sign-off run of the third routed pass |
 | Coverage, lines and branches | at least 90% | 98.68% and 97.97% | `signoff run --only lock,design,bench,coverage,mutants`, frozen RTL; the coverage check passes again on the RTL and bench of 11447be |
-| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | the same run; the mutants check passes again in the sign-off run of the second routed pass and on the RTL and bench of 11447be |
-| Cells | about 50,000 (estimate); size check at 1.5 times the 100,000 setting | 142,127 synthesized in the first routed pass, 141,543 in the second, 143,095 on main; size check passes | `make synth`, sign-off run of the second routed pass |
+| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | the same run; the mutants check passes again in the sign-off run of the third routed pass (RTL and bench of 11447be) |
+| Cells | about 50,000 (estimate); size check at 1.5 times the 100,000 setting | 142,127 synthesized in the first routed pass, 141,543 in the second, 143,095 in the third (main); size check passes | `make synth`, sign-off run of the third routed pass |
 | Outline, two wide by three tall, 53% | fixed at RTL freeze | 170.10 x 255.15 um (43,401 um2), core 165.78 x 250.83 um, 52.7% | floorplan stage, frozen RTL |
-| SLVT share | at most 28% of cells | 5.94% of 140,780 cells | `scripts/check_vt.tcl`, final database of the second routed pass |
-| Setup at SS, hold at FF, sign-off | no miss | setup +7.3 ps; hold -7.0 ps at FF, 1 endpoint (open); output hold in shift passes | sign-off run of the second routed pass |
-| Clock tree insertion and skew (requirement 7) | at most 350 and 80 ps | core 321.3 and 40.1 ps, link 302.7 and 40.1 ps at SS | `scripts/clock_tree.sh`, second routed pass, extracted wires |
-| Controller pulses (requirement 6) | two full-width pulses per capture, no runt | pass on the final netlist (1,188 pulses) | `tests/occ/run.sh`, second routed pass |
-| Scan shift through the 16 chains | every chain passes its pattern | pass on the final netlist | `scripts/scan_shift.sh`, second routed pass; gatesim of the same netlist |
-| Four-state reset | no control output unknown after reset | pass on the RTL and the final netlist | `scripts/four_state.sh`, second routed pass |
-| Global routing overflow | none | 0, with M2 at 56.8% and M3 at 60.5% of the tracks left to it | global routing, second routed pass |
-| Detailed routing violations | none | 0 after 7 iterations, in each routed pass | detailed routing, first and second routed passes |
-| IR drop, power, placement, equivalence, parasitics, macros, constraints, exceptions, corners, routing, LVS, grid, crossings | pass | pass | sign-off run of the second routed pass |
-| DRC | no class of error beyond a stock block's | 52,467 markers in 94 of 468 windows, all in 16 rules that stock blocks break; the check judges none of them | sign-off run of the second routed pass |
-| Clock-pin slew at TT | at most 60 ps | 115.8 ps, 299 of 23,328 pins over (open) | sign-off run of the second routed pass |
-| Signal slew at FF | at most 320 ps (Liberty) | 324.4 ps, 23 pins of one net over (open) | sign-off run of the second routed pass |
+| SLVT share | at most 28% of cells | 6.58% of 142,369 cells | `scripts/check_vt.tcl`, final database of the third routed pass |
+| Setup and hold at every corner, sign-off | no miss | setup +2.0 ps at SS; hold -10.3 ps at FF on 10 endpoints in func, -0.2 ps at TT on 1 (open) | sign-off run of the third routed pass |
+| Clock tree insertion and skew (requirement 7) | at most 350 and 80 ps | core 342.4 and 55.3 ps, link 302.4 and 47.6 ps at SS in func (core 321.3 and 40.1 ps in the second pass) | `scripts/clock_tree.sh`, third routed pass, extracted wires |
+| Controller pulses (requirement 6) | two full-width pulses per capture, no runt | pass on the final netlist (1,188 pulses) | `tests/occ/run.sh`, third routed pass |
+| Scan shift through the 16 chains | every chain passes its pattern | pass on the final netlist (longest chain 1,585 registers) | `scripts/scan_shift.sh`, third routed pass; gatesim of the same netlist |
+| Four-state reset | no control output unknown after reset | pass on the RTL and the final netlist | `scripts/four_state.sh`, third routed pass |
+| Global routing overflow | none | 0, with M2 at 57.2% and M3 at 60.5% of the tracks left to it | global routing, third routed pass |
+| Detailed routing violations | none | 0 after 7 iterations in each routed pass; the ECO route left 1 short (open) | detailed routing of the three routed passes; ECO route of the third |
+| IR drop, power, placement, equivalence, proof against the RTL, parasitics, macros, constraints, exceptions, corners, grid, crossings | pass | pass | sign-off run of the third routed pass |
+| Routing and LVS (traced) | no violation, no short | 1 short and 63 spacing violations of the technology LEF after the ECO route (open) | sign-off run of the third routed pass |
+| DRC | no class of error beyond a stock block's | 13 markers of M2.S.6 and M3.S.6, which stock blocks do not break (open); 51,890 more in 17 rules that stock blocks break, which the check does not judge | sign-off run of the third routed pass, 94 of 468 windows |
+| Clock-pin slew at TT | at most 60 ps | 88.8 ps, 21 of 23,494 pins over (open) | sign-off run of the third routed pass |
+| Signal slew | at most Liberty's limit | no pin over at any corner | sign-off run of the third routed pass |
 
 Open items stand in `signoff/pending`, each with its figure. The outbound rate is held by the staging loop (128 rows
 cover about 144 ns of read latency) and by the tag turnaround. The inbound rate is held by the wait for a queue's
@@ -128,7 +116,10 @@ Known weaknesses, found by the runs and checks so far:
   windows but doubled V5.M6.AUX.2 (`runs/second_pass.rst`).
 - The ECO stage cannot add cells: an incremental detailed route of the whole design outgrew the machine. The
   ECO route stage (`flow/eco_route.tcl`) adds cells and routes their nets with every other net held as special
-  wiring. Its guards pass their test on a placed design, but the stage has not yet run on a routed pass.
+  wiring. On the third pass it left a short against a held wire and, most likely, the spacing violations above,
+  and its hold repair times the nets that it changes on placement estimates.
+- The core tree's insertion at SS is 342.4 ps, 8 ps under the 350 ps of requirement 7 (321.3 ps in the second
+  pass); how much of the rise the leaf splits caused has not been measured.
 - The ECO's hold and slew swaps are kept by slack totals and counts from the flow's own timing, which matched
   sign-off's worst hold (-7.0 ps) on the second pass but read -3.9 ps on an input port that sign-off passes.
 - The clock tree check gives insertion without OCV derates.
