@@ -203,9 +203,15 @@ Findings for the next pass
   GB, but the router did not clear a short against a held wire, and the
   routing check found spacing violations that the detailed route had not
   left. A second route that lets go of a held net named in a violation was
-  written and its report reader passed the guard test, but its three starts beside the sign-off run
-  outgrew the machine's memory (two were stopped by it, one by hand before
-  it was), so it is not in the flow.
+  written and its report reader passed the guard test. Three starts beside
+  the sign-off run outgrew the machine's memory (two were stopped by it, one
+  by hand before it was). A fourth, after the run, reached the same short
+  after the first route and let go of ``_018777_``, but the incremental
+  global route, started by reconnecting one of its pins, wrote no global
+  route for that net, and the second detailed route's first iteration ended
+  with the same 6,067 um of new wire as the first route, which suggests that
+  the released net was not routed. That run was stopped there, and the
+  second route is not in the flow.
 - The hold repair of the ECO route times the nets that it changes on
   placement estimates. A leaf copy added to a trunk net reroutes that net and
   moves the arrival of every leaf under it, which the estimate missed by 13
