@@ -206,11 +206,11 @@ Findings for the next pass
   written and its report reader passed the guard test. Three starts beside
   the sign-off run outgrew the machine's memory (two were stopped by it, one
   by hand before it was). A fourth, after the run, reached the same short
-  after the first route and let go of ``_018777_``, but the incremental
-  global route, started by reconnecting one of its pins, wrote no global
-  route for that net, and the second detailed route's first iteration ended
-  with the same 6,067 um of new wire as the first route, which suggests that
-  the released net was not routed. That run was stopped there, and the
+  after the first route and let go of ``_018777_``, but the second detailed
+  route's first iteration ended with the same 6,067 um of new wire as the
+  first route. That suggests that the incremental global route, started by
+  reconnecting one of the net's pins, gave it no guides and that it was not
+  routed. That run was stopped there, and the
   second route is not in the flow.
 - The hold repair of the ECO route times the nets that it changes on
   placement estimates. A leaf copy added to a trunk net reroutes that net and
