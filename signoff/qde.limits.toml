@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling at twice the planned 50,000 cells
-cells = 100000
+# Ceiling at twice the planned size, which the first synthesis corrected from
+# about 50,000 to about 145,000 cells
+cells = 290000
 
 [limits]
 ir_drop_pct = 3
@@ -116,3 +117,9 @@ max = 16.0
 [[goal]]
 figure = "bench_inbound_transit_ns"
 max = 16.0
+
+# Outline fixed at RTL freeze: 170.10 x 255.15 um, two wide by three tall, from 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 43400.0
+max = 43402.0
