@@ -301,8 +301,16 @@ tag from 32 to 43. A 256-byte entry at any byte offset therefore takes two data
 tags.
 
 Read latency is counted in core cycles from the cycle in which a request is
-transferred to the cycle in which the first beat of its read is presented
-(``hst_rsp_valid`` high with its tag). The testbench sets it.
+accepted (``hst_rd_valid`` and ``hst_rd_ready`` high) to the cycle in which the
+last beat of its read is presented (``hst_rsp_valid`` and ``hst_rsp_last``
+high with its tag). The first beat of a read of B beats that returns without
+gaps is presented B - 1 cycles earlier. The latency is counted to the last
+beat because a tag is outside the engine until then, so it is the interval
+that the requirement's tolerance of tags x 128 bytes / 25 GB/s (163.84 ns at
+32 tags) bounds. The testbench sets it.
+
+The engine can request a tag again 3 cycles after the cycle in which the last
+beat of its read is transferred, when the request port is free.
 
 A write beat is transferred in a cycle in which ``hst_wr_valid`` and
 ``hst_wr_ready`` are both high. Writes are posted, have no response and are
@@ -856,11 +864,12 @@ testbench measures each of them and reports its figure:
    * - Case
      - Why
      - Run
-   * - 256-byte entries at a read latency of 159 ns
-     - 128 staging rows hold 163.84 ns of link traffic, and about 20 ns of
-       that goes to the loop around the staging, so full rate ends near
-       144 ns (about 91% at 159 ns, an estimate). 32 tags of 128 bytes alone
-       end full rate near 157 ns (about 99% at 159 ns).
+   * - 256-byte entries at a read latency above about 160.5 ns
+     - 32 tags of 128 bytes allow 163.84 ns from one request on a tag to the
+       next, and the engine keeps about 3.3 ns of that. The 144 outbound
+       staging rows hold 184.32 ns, of which about 16.4 ns goes to the loop
+       around the staging, so they hold full rate to about 168 ns. Both are
+       estimates.
      - workload (unaligned), aligned
    * - Entries of 258 to 324 bytes at their worst offsets
      - the read and write channels are short of beats (258 bytes at offset

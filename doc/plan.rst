@@ -160,8 +160,9 @@ one stage.
        write beats with enables
    * - ``qde_staging``
      - both
-     - 128 rows of 32 bytes a direction in four two-clock macros, Gray
-       pointers and a poison bit per 64-bit word (two instances)
+     - rows of 32 bytes in four two-clock macros, Gray pointers and a poison
+       bit per 64-bit word (two instances). The outbound instance adds 16 rows
+       in flops, for 144 rows, and the inbound instance has 128.
    * - ``qde_async_fifo``
      - both
      - record queues beside the staging: entry records to the link (20 bits,
@@ -405,7 +406,8 @@ the project keeps its own model of each in ``models/``.
      - ``fakeregfile_128x64``
      - 4
      - one 32-byte row across the four macros, word ``k`` in macro ``k``,
-       written by core, read by link
+       written by core, read by link. Rows 128 to 143 are flops beside the
+       macros.
      - core, link
    * - inbound staging
      - ``fakeregfile_128x64``
@@ -478,15 +480,16 @@ channel, 32 GB/s.
      - one 64-byte line per 20.48 ns over both directions, each held about
        169 ns at 159 ns of latency, so 169 / 20.48 = 8.3
    * - data tags
-     - 32 tags, about 157 ns
-     - latency tolerance = tags x bytes per tag / 25 GB/s = 32 x 128 / 25 =
-       163.84 ns. A tag also spends about 6.5 ns beyond the read latency (the
-       beats of a five-beat read and the return of the tag), so full rate
-       holds to about 157 ns (estimate).
+     - 32 tags, 4.84 ns of overhead, 3.3 ns used
+     - each tag may take 32 x 128 / 25 = 163.84 ns from one request to the
+       next. The read latency takes 159 ns of it, which leaves 4.84 ns from
+       the last beat to the next request on the tag. The design takes 3
+       cycles, plus about 0.3 on average for descriptor line requests.
    * - outbound staging
-     - 128 rows, about 144 ns
-     - 128 x 32 bytes / 25 GB/s = 163.84 ns, less about 20 ns of loop (see
-       below), estimate
+     - 144 rows for 137
+     - (159 + 16.4 ns of loop) x 25 GB/s / 32 bytes = 137 rows. The 16
+       rows in flops give 144, which hold 184.32 ns and cover latencies up to
+       about 168 ns (estimate)
    * - outbound transit
      - about 12.4 ns of 16
      - see below
@@ -494,17 +497,45 @@ channel, 32 GB/s.
      - about 14.8 ns of 16
      - see below
 
+Host read latency runs from the cycle a read request is accepted to the cycle
+its last beat is presented, because that is the time a data tag spends
+outside the block. At full rate a tag must come back for its next read every
+163.84 ns, the requirement's tolerance for 32 tags. The requirement's latency
+is under 160 ns and the workload applies 159 ns, so the block's own share of
+each tag's round trip is 163.84 - 159 = 4.84 ns, about four core cycles.
+
+A data tag is released for reuse in the cycle in which the tag tracker takes
+its last beat, and the tracker hands it to a waiting read in that same cycle.
+The last beat is presented at the pins in cycle T, passes the port flop into
+the tracker in T + 1, the read register holds the new request in T + 2, and
+the request flop presents it at the pins in T + 3. A tag therefore spends 3
+cycles in the block. A descriptor line request that wins the request port
+adds a cycle to one data request, and with one line per four entries each way
+that averages about 0.3 cycles a tag. The 3.3 ns is within the 4.84 ns
+budget, so the tags hold full rate up to about 160.5 ns.
+
 A staging row is reserved when its read is issued and freed when the link side
-reads it. The loop that it makes without the read latency is about 20 ns (an
-estimate): the request leaves in 2 ns, the last beat of a five-beat read comes
-4 ns after the first, the fill takes 5 ns to commit, the commit pointer
-crossing 2.6 ns, the link read 1.3 ns, the read pointer crossing back 3 ns, and
-a reservation waits on average 2.5 ns for a whole read of free rows. With 128
-rows, full rate therefore ends at about 163.84 - 20 = 144 ns, and at 159 ns
-the rate is about 163.84 / (159 + 20) = 91%. Sixteen more rows in flops would
-add 20.48 ns and move the end to about 163 ns. Whether they are added is open,
-and the workload run's figure decides it. With them, the data tags become the
-limit at about 99% at 159 ns.
+reads it. The loop that it makes without the read latency is about 16.4 ns (an
+estimate): the request leaves in 2 ns, the fill takes 5 ns to commit after
+the last beat, the commit pointer crossing 2.6 ns, the link read 1.3 ns, the
+read pointer crossing back 3 ns, and a reservation waits on average 2.5 ns
+for a whole read of free rows. The ring must hold (159 + 16.4) x 25 / 32 =
+137 rows, or 138 at 160 ns. The 128 rows of the four macros would hold
+full rate only up to 163.84 - 16.4 = 147 ns, so the outbound staging takes 16
+more rows in flops, 144 in all. These hold 184.32 ns of link traffic and
+cover latencies up to about 168 ns, which leaves 7 rows (about 9 ns) of
+margin at 159 ns.
+
+The flop rows are rows 128 to 143 of the ring. They are written on the core
+clock with the same row address, word enables and bit masks as the macros,
+each word with its poison flop, and the link side reads them through a
+multiplexer that is registered like the macro output. The commit and read
+pointers count two laps of the ring, so that a full ring differs from an
+empty one. Over 144 rows each pointer counts from 112 to 399 and wraps back to
+112, and crosses in its 9-bit reflected Gray code. Because 112 and 399 lie
+symmetric about the middle of the 512 codes, the wrap changes only the top
+bit, so every step changes exactly one bit. The inbound staging keeps its 128
+rows and 8-bit pointers.
 
 .. list-table:: Outbound transit, from the return beat's arrival to the link beat's departure
    :header-rows: 1
@@ -546,10 +577,13 @@ Cases below full rate
 Some cases cannot run at full rate with these ports and memories. The
 interface document lists them with the runs that measure them.
 
-Read latency. The outbound staging loop ends full rate near 144 ns and the
-data tags near 157 ns, both below the 159 ns at which the workload runs. The
-expected rate at 159 ns is about 91% with 128 rows. A shortfall is listed as a
-miss with its measured figure.
+Read latency. The data tags end full rate near 160.5 ns of read latency and
+the 144-row outbound staging near 168 ns, both counted to the last beat. The
+workload runs at 159 ns, where both are expected to hold full rate. Above
+about 160.5 ns the outbound rate falls to about 163.84 / (L + 3.3) for a
+latency of L ns. A read latency counted to the first beat instead adds the
+beats after the first (4 ns for a five-beat read) to the time a tag is away,
+which at 159 ns leaves the tags about 98% (an estimate).
 
 Entries of 258 to 324 bytes. An entry of L bytes at offset o needs
 ``ceil((o mod 32 + L) / 32)`` data beats, and the descriptor lines of both
