@@ -4,7 +4,55 @@
 
 module qde_staging_tb;
 
+  logic done_macro;
+  logic done_flops;
+  int   errors_macro;
+  int   errors_flops;
+
+  // Run both ring sizes side by side
+  qde_staging_run #(.ROWS(128), .NAME("128 rows")) u_macro_ring (
+    .done   (done_macro),
+    .errors (errors_macro)
+  );
+
+  qde_staging_run #(.ROWS(144), .NAME("144 rows")) u_flop_ring (
+    .done   (done_flops),
+    .errors (errors_flops)
+  );
+
+  initial begin
+    begin
+      int seed;
+      if ($value$plusargs("seed=%d", seed)) begin
+        void'($urandom(seed));
+        $display("seed %0d", seed);
+      end
+    end
+    wait (done_macro && done_flops);
+    if (errors_macro == 0 && errors_flops == 0) begin
+      $display("PASS qde_staging_tb");
+    end else begin
+      $display("FAIL qde_staging_tb: %0d errors", errors_macro + errors_flops);
+    end
+    $finish;
+  end
+
+endmodule
+
+module qde_staging_run #(
+  parameter int    ROWS = 128,
+  parameter string NAME = ""
+) (
+  output logic done,
+  output int   errors
+);
+
   localparam int META_WIDTH = 14;
+  localparam int ROW_BITS = $clog2(ROWS);
+  localparam int PTR_BITS = $clog2(2 * ROWS);
+  localparam int SPAN = 2 * ROWS;
+  localparam logic [PTR_BITS-1:0] POINTER_START = PTR_BITS'((1 << (PTR_BITS - 1)) - ROWS);
+  localparam logic [PTR_BITS-1:0] POINTER_LAST = PTR_BITS'((1 << (PTR_BITS - 1)) + ROWS - 1);
 
   // Clocks with periods changed between runs
   int   write_half = 500;
@@ -20,25 +68,25 @@ module qde_staging_tb;
 
   // Staging ports
   logic [3:0]            wr_en = '0;
-  logic [3:0][6:0]       wr_row = '0;
+  logic [3:0][ROW_BITS-1:0] wr_row = '0;
   logic [3:0][63:0]      wr_data = '0;
   logic [3:0][63:0]      wr_mask = '0;
   logic [3:0]            wr_poison = '0;
   logic                  wr_meta_en = 1'b0;
-  logic [6:0]            wr_meta_row = '0;
+  logic [ROW_BITS-1:0]   wr_meta_row = '0;
   logic [META_WIDTH-1:0] wr_meta = '0;
   logic                  wr_commit = 1'b0;
-  logic [7:0]            wr_read_ptr;
+  logic [PTR_BITS-1:0]   wr_read_ptr;
   logic                  rd_en = 1'b0;
-  logic [6:0]            rd_row = '0;
+  logic [ROW_BITS-1:0]   rd_row = '0;
   logic [255:0]          rd_data;
   logic [3:0]            rd_poison;
   logic [META_WIDTH-1:0] rd_meta;
   logic                  rd_release = 1'b0;
-  logic [7:0]            rd_commit_gray;
-  logic [7:0]            rd_commit_ptr;
+  logic [PTR_BITS-1:0]   rd_commit_gray;
+  logic [PTR_BITS-1:0]   rd_commit_ptr;
 
-  qde_staging #(.META_WIDTH(META_WIDTH)) u_stage (
+  qde_staging #(.META_WIDTH(META_WIDTH), .ROWS(ROWS)) u_stage (
     .wclk           (wclk),
     .wrst_n         (wrst_n),
     .wr_en          (wr_en),
@@ -64,17 +112,22 @@ module qde_staging_tb;
     .rd_commit_gray (rd_commit_gray)
   );
 
-  // Decode the synchronized commit pointer
-  function automatic logic [7:0] gray_to_binary(input logic [7:0] gray);
-    logic [7:0] binary;
-    binary[7] = gray[7];
-    for (int i = 6; i >= 0; i--) begin
+  // Decode the synchronized commit pointer, counted from 0
+  function automatic logic [PTR_BITS-1:0] gray_to_binary(input logic [PTR_BITS-1:0] gray);
+    logic [PTR_BITS-1:0] binary;
+    binary[PTR_BITS-1] = gray[PTR_BITS-1];
+    for (int i = PTR_BITS - 2; i >= 0; i--) begin
       binary[i] = binary[i + 1] ^ gray[i];
     end
     return binary;
   endfunction
 
-  assign rd_commit_ptr = gray_to_binary(rd_commit_gray);
+  assign rd_commit_ptr = gray_to_binary(rd_commit_gray) - POINTER_START;
+
+  // Distance between two pointer counts around both laps
+  function automatic longint distance(input logic [PTR_BITS-1:0] later, input logic [PTR_BITS-1:0] earlier);
+    return (longint'(later) - longint'(earlier) + SPAN) % SPAN;
+  endfunction
 
   // Record queues, one each way
   logic        forward_in_valid = 1'b0;
@@ -121,7 +174,6 @@ module qde_staging_tb;
   logic [3:0]            row_poison [longint];
   logic [META_WIDTH-1:0] row_meta [longint];
 
-  int     errors = 0;
   int     epoch = 0;
   bit     running = 1'b0;
   int     write_percent = 70;
@@ -133,11 +185,20 @@ module qde_staging_tb;
   longint full_seen = 0;
   longint records_forward = 0;
   longint records_back = 0;
+  longint flop_rows_read = 0;
+  longint flop_poison_read = 0;
+  longint commit_wraps = 0;
+  longint read_wraps = 0;
+
+  initial begin
+    errors = 0;
+    done = 1'b0;
+  end
 
   function automatic void fail(input string message);
     errors++;
     if (errors <= 20) begin
-      $display("ERROR at %0t: %s", $time, message);
+      $display("ERROR at %0t in %s: %s", $time, NAME, message);
     end
   endfunction
 
@@ -145,7 +206,7 @@ module qde_staging_tb;
   longint write_base = 0;
   longint commit_count = 0;
   longint released_seen = 0;
-  logic [7:0] read_ptr_last = '0;
+  logic [PTR_BITS-1:0] read_ptr_last = '0;
 
   initial begin
     forever begin
@@ -159,13 +220,16 @@ module qde_staging_tb;
       end
 
       // Follow the read pointer, which must never run ahead of the reads
-      released_seen += longint'(8'(wr_read_ptr - read_ptr_last));
+      if (int'(wr_read_ptr) >= SPAN) begin
+        fail($sformatf("read pointer count %0d is outside the ring", wr_read_ptr));
+      end
+      released_seen += distance(wr_read_ptr, read_ptr_last);
       read_ptr_last = wr_read_ptr;
       if (released_seen - write_base > read_count) begin
         fail("writer sees more rows released than were read");
       end
 
-      if (commit_count - (released_seen - write_base) < 128 && int'($urandom_range(99)) < write_percent) begin
+      if (commit_count - (released_seen - write_base) < ROWS && int'($urandom_range(99)) < write_percent) begin
         longint row;
         logic [255:0] data;
         logic [3:0] poison;
@@ -193,7 +257,7 @@ module qde_staging_tb;
             logic [63:0] split;
             split = {$urandom, $urandom};
             wr_en[word] <= 1'b1;
-            wr_row[word] <= 7'(commit_count % 128);
+            wr_row[word] <= ROW_BITS'(commit_count % ROWS);
             wr_data[word] <= (data[64*word +: 64] & ~split) | ({$urandom, $urandom} & split);
             wr_mask[word] <= ~split;
             wr_poison[word] <= 1'b0;
@@ -208,7 +272,7 @@ module qde_staging_tb;
             wr_poison[word] <= poison[word];
           end else begin
             wr_en[word] <= 1'b1;
-            wr_row[word] <= 7'(commit_count % 128);
+            wr_row[word] <= ROW_BITS'(commit_count % ROWS);
             wr_data[word] <= data[64*word +: 64];
             wr_mask[word] <= '1;
             wr_poison[word] <= poison[word];
@@ -225,7 +289,7 @@ module qde_staging_tb;
           continue;
         end
         wr_meta_en <= 1'b1;
-        wr_meta_row <= 7'(commit_count % 128);
+        wr_meta_row <= ROW_BITS'(commit_count % ROWS);
         wr_meta <= meta;
         @(posedge wclk);
         wr_meta_en <= 1'b0;
@@ -252,14 +316,14 @@ module qde_staging_tb;
         continue;
       end
       current_epoch = epoch;
-      if (longint'(8'(rd_commit_ptr - 8'(read_count % 256))) > commit_count - read_count) begin
+      if (distance(rd_commit_ptr, PTR_BITS'(read_count % SPAN)) > commit_count - read_count) begin
         fail("reader sees more rows committed than were written");
       end
-      if (rd_commit_ptr != 8'(read_count % 256) && int'($urandom_range(99)) < read_percent) begin
+      if (rd_commit_ptr != PTR_BITS'(read_count % SPAN) && int'($urandom_range(99)) < read_percent) begin
         longint row;
         row = write_base + read_count;
         rd_en <= 1'b1;
-        rd_row <= 7'(read_count % 128);
+        rd_row <= ROW_BITS'(read_count % ROWS);
         @(posedge rclk);
         rd_en <= 1'b0;
         @(posedge rclk);
@@ -268,6 +332,12 @@ module qde_staging_tb;
         end
         if (rd_data != row_data[row] || rd_poison != row_poison[row] || rd_meta != row_meta[row]) begin
           fail($sformatf("row %0d read back wrong", row));
+        end
+        if (read_count % ROWS >= 128) begin
+          flop_rows_read++;
+          if (row_poison[row] != 4'd0) begin
+            flop_poison_read++;
+          end
         end
         repeat ($urandom_range(2)) @(posedge rclk);
         if (epoch != current_epoch) begin
@@ -278,9 +348,41 @@ module qde_staging_tb;
         rows_read++;
       end else if ($urandom_range(3) == 0) begin
         rd_en <= 1'b1;
-        rd_row <= 7'((read_count + $urandom_range(3)) % 128);
+        rd_row <= ROW_BITS'((read_count + $urandom_range(3)) % ROWS);
       end
     end
+  end
+
+  // Check that each Gray pointer steps one bit at most, and count its wraps
+  logic [PTR_BITS-1:0] commit_gray_last;
+  logic [PTR_BITS-1:0] read_gray_last;
+
+  function automatic int bits_changed(input logic [PTR_BITS-1:0] previous, input logic [PTR_BITS-1:0] following);
+    return $countones(previous ^ following);
+  endfunction
+
+  always @(posedge wclk) begin
+    if (wrst_n) begin
+      if (bits_changed(commit_gray_last, u_stage.commit_gray) > 1) begin
+        fail($sformatf("commit pointer Gray code went from %0h to %0h", commit_gray_last, u_stage.commit_gray));
+      end
+      if (gray_to_binary(commit_gray_last) == POINTER_LAST && gray_to_binary(u_stage.commit_gray) == POINTER_START) begin
+        commit_wraps++;
+      end
+    end
+    commit_gray_last = u_stage.commit_gray;
+  end
+
+  always @(posedge rclk) begin
+    if (rrst_n) begin
+      if (bits_changed(read_gray_last, u_stage.read_gray) > 1) begin
+        fail($sformatf("read pointer Gray code went from %0h to %0h", read_gray_last, u_stage.read_gray));
+      end
+      if (gray_to_binary(read_gray_last) == POINTER_LAST && gray_to_binary(u_stage.read_gray) == POINTER_START) begin
+        read_wraps++;
+      end
+    end
+    read_gray_last = u_stage.read_gray;
   end
 
   // Record queue traffic, checked in order
@@ -372,8 +474,8 @@ module qde_staging_tb;
     released_seen = write_base;
     forward_expect.delete();
     back_expect.delete();
-    $display("clocks %0d ps and %0d ps: %0d rows written, %0d read, %0d and %0d records, queue full on %0d cycles, errors %0d",
-             write_period, read_period, rows_written - written_before, rows_read - read_before,
+    $display("%s, clocks %0d ps and %0d ps: %0d rows written, %0d read, %0d and %0d records, queue full on %0d cycles, errors %0d",
+             NAME, write_period, read_period, rows_written - written_before, rows_read - read_before,
              records_forward - forward_before, records_back - back_before, full_seen, errors);
     if (rows_read - read_before < 100 || records_forward - forward_before < 100 || records_back - back_before < 100) begin
       fail("too little traffic in a run");
@@ -382,13 +484,7 @@ module qde_staging_tb;
 
   initial begin
     released_seen = 0;
-    begin
-      int seed;
-      if ($value$plusargs("seed=%d", seed)) begin
-        void'($urandom(seed));
-        $display("seed %0d", seed);
-      end
-    end
+    #1;
     run_clocks(1000, 1280, 20000);
     run_clocks(1000, 1373, 20000);
     run_clocks(1280, 731, 20000);
@@ -400,12 +496,17 @@ module qde_staging_tb;
     pop_percent = 60;
     read_percent = 20;
     run_clocks(1000, 3917, 20000);
-    if (errors == 0) begin
-      $display("PASS qde_staging_tb");
-    end else begin
-      $display("FAIL qde_staging_tb: %0d errors", errors);
+
+    // Require wraps of both pointers, and poisoned rows read from the flop rows
+    $display("%s: %0d commit and %0d read pointer wraps, %0d flop rows read, %0d of them poisoned",
+             NAME, commit_wraps, read_wraps, flop_rows_read, flop_poison_read);
+    if (commit_wraps == 0 || read_wraps == 0) begin
+      fail("a pointer never wrapped");
     end
-    $finish;
+    if (ROWS > 128 && flop_poison_read == 0) begin
+      fail("no poisoned flop row was read");
+    end
+    done = 1'b1;
   end
 
 endmodule
