@@ -497,7 +497,7 @@ module qde (
   );
 
   // Tag tracker
-  logic [7:0] out_stage_read_ptr;
+  logic [OUT_POINTER_BITS-1:0] out_stage_read_ptr;
   logic rec_valid;
   logic rec_ready;
   logic [19:0] rec_data;
@@ -534,7 +534,7 @@ module qde (
   logic ret_discard;
   logic ret_first;
   logic ret_last;
-  logic [11:0] ret_pos;
+  logic [OUT_POS_BITS-1:0] ret_pos;
   logic [4:0] ret_lo;
   logic [4:0] ret_hi;
   logic ret_frame_end;
@@ -683,7 +683,7 @@ module qde (
 
   // Outbound fill and staging
   logic [3:0] out_wr_en;
-  logic [3:0][6:0] out_wr_row;
+  logic [3:0][OUT_ROW_BITS-1:0] out_wr_row;
   logic [3:0][63:0] out_wr_data;
   logic [3:0][63:0] out_wr_mask;
   logic [3:0] out_wr_poison;
@@ -718,14 +718,15 @@ module qde (
   );
 
   logic out_rd_en;
-  logic [6:0] out_rd_row;
+  logic [OUT_ROW_BITS-1:0] out_rd_row;
   logic [255:0] out_rd_data;
   logic [3:0] out_rd_poison;
   logic out_rd_release;
-  logic [7:0] out_rd_commit_gray;
+  logic [OUT_POINTER_BITS-1:0] out_rd_commit_gray;
 
   qde_staging #(
-    .META_WIDTH (1)
+    .META_WIDTH (1),
+    .ROWS       (OUT_STAGE_ROWS)
   ) u_out_stage (
     .wclk           (core_clk),
     .wrst_n         (cross_core_rst_n),
@@ -735,7 +736,7 @@ module qde (
     .wr_mask        (out_wr_mask),
     .wr_poison      (out_wr_poison),
     .wr_meta_en     (1'b0),
-    .wr_meta_row    (7'd0),
+    .wr_meta_row    ('0),
     .wr_meta        (1'b0),
     .wr_commit      (out_wr_commit),
     .wr_read_ptr    (out_stage_read_ptr),
@@ -746,7 +747,7 @@ module qde (
     .rd_data        (out_rd_data),
     .rd_poison      (out_rd_poison),
     .rd_meta_en     (1'b0),
-    .rd_meta_row    (7'd0),
+    .rd_meta_row    ('0),
     .rd_meta        (),
     .rd_release     (out_rd_release),
     .rd_commit_gray (out_rd_commit_gray)

@@ -16,11 +16,11 @@ module qde_link_tx
   output logic [1:0]   accept_status,
 
   output logic         rd_en,
-  output logic [6:0]   rd_row,
+  output logic [OUT_ROW_BITS-1:0] rd_row,
   input  logic [255:0] rd_data,
   input  logic [3:0]   rd_poison,
   output logic         rd_release,
-  input  logic [7:0]   rd_commit_gray,
+  input  logic [OUT_POINTER_BITS-1:0] rd_commit_gray,
 
   output logic         lnk_tx_valid,
   output logic [255:0] lnk_tx_data,
@@ -55,21 +55,51 @@ module qde_link_tx
     logic        frame_last;
   } sent_row_t;
 
+  // Staging pointer counts
+  // Send rows count in the staging's own pointer range, two laps of the ring centred in the codes, so
+  // that their Gray copies compare with the commit pointer directly.
+  localparam int POINTER_CENTRE = 1 << (OUT_POINTER_BITS - 1);
+  localparam logic [OUT_POINTER_BITS-1:0] POINTER_START = OUT_POINTER_BITS'(POINTER_CENTRE - OUT_STAGE_ROWS);
+  localparam logic [OUT_POINTER_BITS-1:0] POINTER_LAST = OUT_POINTER_BITS'(POINTER_CENTRE + OUT_STAGE_ROWS - 1);
+
+  typedef logic [OUT_POINTER_BITS-1:0] count_t;
+  typedef logic [OUT_ROW_BITS-1:0] row_t;
+
   // Convert a Gray pointer to binary
-  function automatic logic [7:0] from_gray(input logic [7:0] gray);
-    logic [7:0] binary;
-    binary[7] = gray[7];
-    for (int i = 6; i >= 0; i--) begin
+  function automatic count_t from_gray(input count_t gray);
+    count_t binary;
+    binary[OUT_POINTER_BITS-1] = gray[OUT_POINTER_BITS-1];
+    for (int i = OUT_POINTER_BITS - 2; i >= 0; i--) begin
       binary[i] = binary[i + 1] ^ gray[i];
     end
     return binary;
   endfunction
 
+  function automatic count_t to_gray(input count_t binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  // Move a send row count ahead by up to three rows
+  function automatic count_t count_ahead(input count_t count, input logic [1:0] rows);
+    if (count > POINTER_LAST - count_t'(rows)) begin
+      return count + count_t'(rows) - count_t'(2 * OUT_STAGE_ROWS);
+    end
+    return count + count_t'(rows);
+  endfunction
+
+  // Move a ring row ahead by up to three rows
+  function automatic row_t row_ahead_of(input row_t row, input logic [1:0] rows);
+    if (int'(row) + int'(rows) >= OUT_STAGE_ROWS) begin
+      return row + row_t'(rows) - row_t'(OUT_STAGE_ROWS);
+    end
+    return row + row_t'(rows);
+  endfunction
+
   // Tell whether a row is within the committed range
-  function automatic logic row_committed(input logic [7:0] commit_ptr, input logic [7:0] row);
-    logic [7:0] distance;
-    distance = commit_ptr - row;
-    return (distance != 8'd0) && (distance <= 8'd128);
+  function automatic logic row_committed(input count_t commit_ptr, input count_t row);
+    int distance;
+    distance = (int'(commit_ptr) - int'(row) + 2 * OUT_STAGE_ROWS) % (2 * OUT_STAGE_ROWS);
+    return (distance != 0) && (distance <= OUT_STAGE_ROWS);
   endfunction
 
   // Any poisoned word from first to last
@@ -343,14 +373,15 @@ module qde_link_tx
   // cycle before. Reads that met a write are dropped here.
   beat_plan_t   head_plan;
   logic         head_uses_row;
-  logic [7:0]   send_row;
-  logic [7:0]   send_gray;
-  logic [7:0]   following_gray;
-  logic [7:0]   flight_row;
+  count_t       send_row;
+  row_t         send_ring_row;
+  count_t       send_gray;
+  count_t       following_gray;
+  count_t       flight_row;
   logic         data_valid;
-  logic [7:0]   data_row;
+  count_t       data_row;
   logic         held_valid;
-  logic [7:0]   held_row;
+  count_t       held_row;
   logic [255:0] held_data;
   logic [3:0]   held_poison;
   logic         credit_some;
@@ -366,14 +397,16 @@ module qde_link_tx
   logic [5:0]   link_frame_queue;
 
   // Look at the next rows ahead of the send decision
-  logic [7:0] row_ahead [4];
+  count_t     row_ahead [4];
+  row_t       ring_row_ahead [4];
   logic [3:0] flight_at;
   logic [1:0] committed_at;
   logic [1:0] held_at;
 
   always_comb begin
     for (int ahead = 0; ahead < 4; ahead++) begin
-      row_ahead[ahead] = send_row + 8'(ahead);
+      row_ahead[ahead] = count_ahead(send_row, 2'(ahead));
+      ring_row_ahead[ahead] = row_ahead_of(send_ring_row, 2'(ahead));
       flight_at[ahead] = rd_en && flight_row == row_ahead[ahead];
     end
     for (int ahead = 0; ahead < 2; ahead++) begin
@@ -414,7 +447,8 @@ module qde_link_tx
   logic       following_sent;
   logic [1:0] due_ahead;
   logic [1:0] issue_ahead;
-  logic [7:0] issue_row;
+  count_t     issue_row;
+  row_t       issue_ring_row;
 
   assign following_uses_row = send ? plan_uses_row[plan_read + 2'd1] : head_uses_row;
   assign following_present = send ? (plan_count >= 3'd2) : (plan_count != 3'd0);
@@ -426,28 +460,31 @@ module qde_link_tx
   assign due_ahead = {1'b0, sent_push} + {1'b0, following_sent};
   assign issue_ahead = due_ahead + {1'b0, flight_at[due_ahead]};
   assign issue_row = row_ahead[issue_ahead];
+  assign issue_ring_row = ring_row_ahead[issue_ahead];
 
   always_ff @(posedge clk) begin
     if (!rst_n || core_flush) begin
-      send_row <= '0;
-      send_gray <= '0;
-      following_gray <= 8'd1;
+      send_row <= POINTER_START;
+      send_ring_row <= '0;
+      send_gray <= to_gray(POINTER_START);
+      following_gray <= to_gray(POINTER_START + count_t'(1));
       rd_en <= 1'b0;
       rd_row <= '0;
-      flight_row <= '0;
+      flight_row <= POINTER_START;
       data_valid <= 1'b0;
-      data_row <= '0;
+      data_row <= POINTER_START;
       held_valid <= 1'b0;
-      held_row <= '0;
+      held_row <= POINTER_START;
       rd_release <= 1'b0;
     end else begin
-      send_row <= sent_push ? row_ahead[1] : send_row;
       if (sent_push) begin
+        send_row <= row_ahead[1];
+        send_ring_row <= ring_row_ahead[1];
         send_gray <= following_gray;
-        following_gray <= row_ahead[2] ^ (row_ahead[2] >> 1);
+        following_gray <= to_gray(row_ahead[2]);
       end
       rd_en <= plan_count != 3'd0 || committed_at[0];
-      rd_row <= issue_row[6:0];
+      rd_row <= issue_ring_row;
       flight_row <= issue_row;
       data_valid <= rd_en;
       data_row <= flight_row;

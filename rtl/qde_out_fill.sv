@@ -18,13 +18,13 @@ module qde_out_fill
   input  logic             ret_discard,
   input  logic             ret_first,
   input  logic             ret_last,
-  input  logic [11:0]      ret_pos,
+  input  logic [OUT_POS_BITS-1:0] ret_pos,
   input  logic [4:0]       ret_lo,
   input  logic [4:0]       ret_hi,
   input  logic             ret_frame_end,
 
   output logic [3:0]       wr_en,
-  output logic [3:0][6:0]  wr_row,
+  output logic [3:0][OUT_ROW_BITS-1:0] wr_row,
   output logic [3:0][63:0] wr_data,
   output logic [3:0][63:0] wr_mask,
   output logic [3:0]       wr_poison,
@@ -36,6 +36,13 @@ module qde_out_fill
 );
 
   typedef logic [2:0] load_t;
+
+  // Staging ring, in rows of two banks by parity
+  localparam int BANK_ROWS = OUT_STAGE_ROWS / 2;
+  localparam int RING_BYTES = 32 * OUT_STAGE_ROWS;
+
+  typedef logic [OUT_ROW_BITS-1:0] row_t;
+  typedef logic [OUT_ROW_BITS-2:0] bank_index_t;
 
   // Count the macro writes of one beat
   // A word that the next beat of the read continues is not written by this beat. A five-word beat that
@@ -105,7 +112,8 @@ module qde_out_fill
   // Locate the payload of an arriving beat
   logic        accept;
   logic        take;
-  logic [11:0] in_start;
+  logic [OUT_POS_BITS:0] in_sum;
+  logic [OUT_POS_BITS-1:0] in_start;
   logic [5:0]  in_end;
   logic [2:0]  in_span;
   logic        in_continues;
@@ -113,7 +121,10 @@ module qde_out_fill
 
   assign accept = ret_valid && ret_ready;
   assign take = accept && !ret_discard && !link_flush;
-  assign in_start = ret_pos + {7'b0, ret_lo};
+  assign in_sum = {1'b0, ret_pos} + (OUT_POS_BITS + 1)'(ret_lo);
+
+  // Wrap a position that runs past the end of the ring
+  assign in_start = (int'(in_sum) >= RING_BYTES) ? OUT_POS_BITS'(int'(in_sum) - RING_BYTES) : in_sum[OUT_POS_BITS-1:0];
   assign in_end = ret_pos[5:0] + {1'b0, ret_hi};
   assign in_span = in_end[5:3] - in_start[5:3];
   assign in_continues = !ret_last && (in_end[2:0] != 3'd7);
@@ -135,9 +146,11 @@ module qde_out_fill
   // Find the bank rows of the beat
   // The even bank index and both bank selects, split in halves, are found a stage early, which keeps
   // the increment and most of the decode off the bank update path.
-  logic [5:0] in_even_index;
+  bank_index_t in_even_index;
+  bank_index_t in_odd_index;
 
-  assign in_even_index = in_start[11:6] + {5'b0, in_start[5]};
+  assign in_odd_index = in_start[OUT_POS_BITS-1:6];
+  assign in_even_index = (in_start[5] && int'(in_odd_index) == BANK_ROWS - 1) ? '0 : in_odd_index + bank_index_t'(in_start[5]);
 
   // Check and correct each word
   logic [255:0] corrected;
@@ -172,7 +185,7 @@ module qde_out_fill
   logic [3:0]   checked_poison;
   logic [4:0]   checked_tag;
   logic         checked_first;
-  logic [11:0]  checked_start;
+  logic [OUT_POS_BITS-1:0] checked_start;
   logic [5:0]   checked_end;
   logic [2:0]   checked_span;
   logic         checked_continues;
@@ -180,9 +193,9 @@ module qde_out_fill
   logic [7:0]   checked_writes;
   logic [5:0]   checked_head_bytes;
   logic [5:0]   checked_next_bytes;
-  logic [5:0]   checked_even_index;
-  logic [15:0]  checked_even_decode;
-  logic [15:0]  checked_odd_decode;
+  bank_index_t  checked_even_index;
+  logic [16:0]  checked_even_decode;
+  logic [16:0]  checked_odd_decode;
 
   always_ff @(posedge clk) begin
     if (!rst_n || link_flush) begin
@@ -208,9 +221,11 @@ module qde_out_fill
     checked_even_index <= in_even_index;
     for (int value = 0; value < 8; value++) begin
       checked_even_decode[value] <= in_even_index[2:0] == 3'(value);
-      checked_even_decode[8 + value] <= in_even_index[5:3] == 3'(value);
-      checked_odd_decode[value] <= in_start[8:6] == 3'(value);
-      checked_odd_decode[8 + value] <= in_start[11:9] == 3'(value);
+      checked_odd_decode[value] <= in_odd_index[2:0] == 3'(value);
+    end
+    for (int value = 0; value < 9; value++) begin
+      checked_even_decode[8 + value] <= in_even_index[6:3] == 4'(value);
+      checked_odd_decode[8 + value] <= in_odd_index[6:3] == 4'(value);
     end
   end
 
@@ -231,7 +246,7 @@ module qde_out_fill
   // Spilled tail words
   logic [SPILL_SLOTS-1:0] spill_valid;
   logic [1:0]             spill_macro [SPILL_SLOTS];
-  logic [6:0]             spill_row [SPILL_SLOTS];
+  row_t                   spill_row [SPILL_SLOTS];
   logic [63:0]            spill_data [SPILL_SLOTS];
   // Bytes 7 to 1 of each spilled mask. Byte 0 is always set and is not held, because synthesis
   // removes a flop that only ever loads a 1 and the proof against the RTL then finds the RTL flop
@@ -244,8 +259,8 @@ module qde_out_fill
   logic [2:0] span;
   logic       single;
   logic       continues;
-  logic [6:0] head_row;
-  logic [6:0] next_row;
+  row_t       head_row;
+  row_t       next_row;
   logic [7:0] low_mask;
   logic [7:0] high_mask;
   logic [7:0] head_own;
@@ -254,7 +269,7 @@ module qde_out_fill
   assign span = checked_span;
   assign single = span == 3'd0;
   assign continues = checked_continues;
-  assign head_row = checked_start[11:5];
+  assign head_row = checked_start[OUT_POS_BITS-1:5];
   assign low_mask = 8'hff << checked_start[2:0];
   assign high_mask = 8'hff >> (3'd7 - checked_end[2:0]);
   assign head_own = single ? (low_mask & high_mask) : low_mask;
@@ -318,25 +333,25 @@ module qde_out_fill
   // holds its settled byte count modulo 32 and the poison of its words written in part, both cleared
   // when the row completes, and a full flag that waits for the commit. A later piece of a word carries
   // the poison on, because each macro write replaces the word's poison flop.
-  logic [8:0]  even_state [64];
-  logic [8:0]  odd_state [64];
-  logic [5:0]  even_index;
-  logic [5:0]  odd_index;
-  logic [63:0] even_select;
-  logic [63:0] odd_select;
+  logic [8:0]  even_state [BANK_ROWS];
+  logic [8:0]  odd_state [BANK_ROWS];
+  bank_index_t even_index;
+  bank_index_t odd_index;
+  logic [BANK_ROWS-1:0] even_select;
+  logic [BANK_ROWS-1:0] odd_select;
   logic [8:0]  even_read;
   logic [8:0]  odd_read;
   logic [3:0]  head_sticky;
   logic [3:0]  next_sticky;
 
   assign even_index = checked_even_index;
-  assign odd_index = head_row[6:1];
+  assign odd_index = head_row[OUT_ROW_BITS-1:1];
   assign next_row = head_row[0] ? {even_index, 1'b0} : {odd_index, 1'b1};
 
   always_comb begin
     even_read = '0;
     odd_read = '0;
-    for (int index = 0; index < 64; index++) begin
+    for (int index = 0; index < BANK_ROWS; index++) begin
       even_select[index] = checked_even_decode[index % 8] && checked_even_decode[8 + index / 8];
       odd_select[index] = checked_odd_decode[index % 8] && checked_odd_decode[8 + index / 8];
       even_read = even_read | ({9{even_select[index]}} & even_state[index]);
@@ -408,12 +423,12 @@ module qde_out_fill
   // that the ready forecast stays exact.
   logic [SPILL_SLOTS-1:0] spill_drain;
   logic [1:0]             drain_macro;
-  logic [6:0]             drain_row;
+  row_t                   drain_row;
   logic [63:0]            drain_data;
   logic [7:0]             drain_mask;
   logic                   drain_poison;
   logic [3:0]             write_valid;
-  logic [6:0]             write_row [4];
+  row_t                   write_row [4];
   logic [63:0]            write_data [4];
   logic [7:0]             write_mask [4];
   logic [3:0]             write_poison;
@@ -563,7 +578,7 @@ module qde_out_fill
   assign odd_update = {odd_sum[4:0], odd_sum[5] ? 4'd0 : odd_read[3:0] | odd_mark} & {9{!flush_rows}};
 
   always_ff @(posedge clk) begin
-    for (int index = 0; index < 64; index++) begin
+    for (int index = 0; index < BANK_ROWS; index++) begin
       logic even_write;
       logic odd_write;
       even_write = checked_valid && even_select[index];
@@ -577,14 +592,14 @@ module qde_out_fill
   // Bytes are counted when their beat passes. A carried word always misses bytes of the next beat, but a
   // spilled word may end a frame, so a full row also waits for its spilled words. It commits a cycle
   // after that, so that the commit pointer moves one cycle after the row's last macro write.
-  logic [127:0] row_full;
-  logic [127:0] row_filled;
-  logic [6:0]   commit_row;
+  logic [OUT_STAGE_ROWS-1:0] row_full;
+  logic [OUT_STAGE_ROWS-1:0] row_filled;
+  row_t         commit_row;
   logic         commit_blocked;
   logic         commit_now;
 
   always_comb begin
-    for (int index = 0; index < 64; index++) begin
+    for (int index = 0; index < BANK_ROWS; index++) begin
       row_filled[2*index] = checked_valid && even_select[index] && even_sum[5];
       row_filled[2*index + 1] = checked_valid && odd_select[index] && odd_sum[5];
     end
@@ -604,12 +619,12 @@ module qde_out_fill
       commit_row <= '0;
       wr_commit <= 1'b0;
     end else begin
-      for (int row = 0; row < 128; row++) begin
-        row_full[row] <= (row_full[row] && !(commit_now && commit_row == 7'(row))) || row_filled[row];
+      for (int row = 0; row < OUT_STAGE_ROWS; row++) begin
+        row_full[row] <= (row_full[row] && !(commit_now && commit_row == row_t'(row))) || row_filled[row];
       end
       wr_commit <= commit_now;
       if (commit_now) begin
-        commit_row <= commit_row + 7'd1;
+        commit_row <= (int'(commit_row) == OUT_STAGE_ROWS - 1) ? '0 : commit_row + row_t'(1);
       end
     end
   end

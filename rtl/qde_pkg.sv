@@ -8,6 +8,10 @@ package qde_pkg;
   localparam int DESC_TAG_BASE = 32;
   localparam int NUM_QUEUES = 64;
   localparam int STAGE_ROWS = 128;
+  localparam int OUT_STAGE_ROWS = 144;
+  localparam int OUT_ROW_BITS = $clog2(OUT_STAGE_ROWS);
+  localparam int OUT_POINTER_BITS = $clog2(2 * OUT_STAGE_ROWS);
+  localparam int OUT_POS_BITS = OUT_ROW_BITS + 5;
   localparam int MAX_READ_BEATS = 5;
   localparam int INTERRUPT_SPACING = 64;
 

@@ -32,7 +32,7 @@ module qde_tag_tracker
   input  logic         oen_interrupt,
   input  logic         oen_abort,
 
-  input  logic [7:0]   stage_read_ptr,
+  input  logic [OUT_POINTER_BITS-1:0] stage_read_ptr,
 
   output logic         rec_valid,
   input  logic         rec_ready,
@@ -75,11 +75,39 @@ module qde_tag_tracker
   output logic         ret_discard,
   output logic         ret_first,
   output logic         ret_last,
-  output logic [11:0]  ret_pos,
+  output logic [OUT_POS_BITS-1:0] ret_pos,
   output logic [4:0]   ret_lo,
   output logic [4:0]   ret_hi,
   output logic         ret_frame_end
 );
+
+  // Staging ring
+  // The packed position counts bytes over two laps of the ring, so that the reservation can tell a full
+  // ring from an empty one. Annotated positions are within one lap, but may run past its end by up to a
+  // read, and the fill wraps them.
+  localparam int RING_BYTES = 32 * OUT_STAGE_ROWS;
+  localparam int RING_COUNT = 2 * OUT_STAGE_ROWS;
+
+  typedef logic [OUT_POINTER_BITS+4:0] pack_t;
+
+  // Advance a packed position by up to a read of bytes
+  function automatic pack_t pack_advance(input pack_t position, input logic [7:0] bytes);
+    logic [OUT_POINTER_BITS+5:0] sum;
+    sum = {1'b0, position} + (OUT_POINTER_BITS + 6)'(bytes);
+    if (sum >= (OUT_POINTER_BITS + 6)'(2 * RING_BYTES)) begin
+      sum = sum - (OUT_POINTER_BITS + 6)'(2 * RING_BYTES);
+    end
+    return pack_t'(sum);
+  endfunction
+
+  // Step a row count around both laps
+  function automatic logic [OUT_POINTER_BITS-1:0] count_step(input logic [OUT_POINTER_BITS-1:0] count,
+                                                            input logic step);
+    if (step) begin
+      return (int'(count) == RING_COUNT - 1) ? '0 : count + OUT_POINTER_BITS'(1);
+    end
+    return count;
+  endfunction
 
   // Lowest set bit of a vector
   function automatic logic [31:0] lowest_one(input logic [31:0] bits);
@@ -192,18 +220,18 @@ module qde_tag_tracker
   logic [4:0]   split_lo;
   logic [4:0]   split_lane_last;
   logic         split_eof;
-  logic [12:0]  pack_pos;
+  pack_t        pack_pos;
 
   // Next read stage state
   logic         next_valid;
   logic         next_pad;
   logic [63:5]  next_address;
   logic [2:0]   next_beats;
-  logic [11:0]  next_base;
+  logic [OUT_POS_BITS-1:0] next_base;
   logic [4:0]   next_lo;
   logic [4:0]   next_hi;
   logic         next_frame_end;
-  logic [7:0]   next_rows_end;
+  logic [OUT_POINTER_BITS-1:0] next_rows_end;
 
   // Issued read stage state
   logic         read_valid;
@@ -224,35 +252,50 @@ module qde_tag_tracker
   // Tag state
   logic [31:0]  tag_busy;
   logic [31:0]  tag_discard;
-  logic [11:0]  tag_base [NUM_TAGS];
+  logic [OUT_POS_BITS-1:0] tag_base [NUM_TAGS];
   logic [4:0]   tag_lo [NUM_TAGS];
   logic [4:0]   tag_hi [NUM_TAGS];
   logic         tag_frame_end [NUM_TAGS];
 
   // Pad request for an aborted frame
   logic         pad_valid;
-  logic [11:0]  pad_base;
+  logic [OUT_POS_BITS-1:0] pad_base;
   logic [4:0]   pad_lo;
 
   // Decide the read split
   logic [2:0]   split_beats;
   logic [4:0]   split_hi;
-  logic [12:0]  pos_after;
-  logic [7:0]   rows_after;
+  pack_t        pos_after;
+  logic [OUT_POINTER_BITS-1:0] rows_after;
+  logic [OUT_POINTER_BITS-1:0] rows_padded;
   logic         split_frame_end;
   logic         pad_needed;
+  logic [OUT_POS_BITS:0] pack_place;
+  logic [OUT_POS_BITS-1:0] pack_ring;
+  logic [OUT_POS_BITS-1:0] pack_base;
 
   assign split_beats = split_last_read ? split_left[2:0] : 3'd5;
   assign split_hi = split_last_read ? split_lane_last : 5'd31;
-  assign pos_after = pack_pos + {5'b0, split_bytes};
-  assign rows_after = pos_after[12:5] + {7'b0, pos_after[4:0] != 5'd0};
+  assign pos_after = pack_advance(pack_pos, split_bytes);
+  assign rows_after = count_step(pos_after[OUT_POINTER_BITS+4:5], pos_after[4:0] != 5'd0);
+  assign rows_padded = count_step(pack_pos[OUT_POINTER_BITS+4:5], pad_needed);
   assign split_frame_end = split_last_read && split_eof;
   assign pad_needed = pack_pos[4:0] != 5'd0;
 
+  // Place the read in the ring
+  // The base is the ring position of lane 0 of the first beat, so it lies below the packed position by
+  // the start lane and wraps below row 0 to the end of the ring.
+  assign pack_place = (int'(pack_pos) >= RING_BYTES) ? (OUT_POS_BITS + 1)'(int'(pack_pos) - RING_BYTES)
+                                                      : (OUT_POS_BITS + 1)'(pack_pos);
+  assign pack_ring = pack_place[OUT_POS_BITS-1:0];
+  assign pack_base = (pack_ring < OUT_POS_BITS'(split_lo))
+                   ? OUT_POS_BITS'(int'(pack_ring) + RING_BYTES - int'(split_lo))
+                   : pack_ring - OUT_POS_BITS'(split_lo);
+
   // Check staging rows against the read pointer
-  logic [7:0] read_ptr;
-  logic [7:0] rows_ahead;
-  logic       rows_fit;
+  logic [OUT_POINTER_BITS-1:0] read_ptr;
+  logic [OUT_POINTER_BITS:0]   rows_ahead;
+  logic                        rows_fit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -262,8 +305,10 @@ module qde_tag_tracker
     end
   end
 
-  assign rows_ahead = next_rows_end - read_ptr;
-  assign rows_fit = !rows_ahead[7] || (rows_ahead == 8'd128);
+  assign rows_ahead = (next_rows_end >= read_ptr)
+                    ? (OUT_POINTER_BITS + 1)'(next_rows_end - read_ptr)
+                    : (OUT_POINTER_BITS + 1)'(int'(next_rows_end) + RING_COUNT - int'(read_ptr));
+  assign rows_fit = int'(rows_ahead) <= OUT_STAGE_ROWS;
 
   // Return beat decode
   logic         rsp_accept;
@@ -439,7 +484,7 @@ module qde_tag_tracker
       pack_pos <= '0;
     end else if (split_step) begin
       if (split_abort) begin
-        pack_pos <= {pack_pos[12:5] + {7'b0, pad_needed}, 5'b0};
+        pack_pos <= {rows_padded, 5'b0};
       end else if (split_frame_end) begin
         pack_pos <= {rows_after, 5'b0};
       end else begin
@@ -464,7 +509,7 @@ module qde_tag_tracker
       next_beats <= split_beats - 3'd1;
       next_lo <= split_abort ? pack_pos[4:0] : split_lo;
       next_hi <= split_hi | {5{split_abort}};
-      next_base <= split_abort ? {pack_pos[11:5], 5'b0} : (pack_pos[11:0] - {7'b0, split_lo});
+      next_base <= split_abort ? {pack_ring[OUT_POS_BITS-1:5], 5'b0} : pack_base;
       next_frame_end <= split_frame_end || split_abort;
       next_rows_end <= rows_after;
     end
@@ -597,7 +642,7 @@ module qde_tag_tracker
     logic         discard;
     logic         first;
     logic         last;
-    logic [11:0]  pos;
+    logic [OUT_POS_BITS-1:0] pos;
     logic [4:0]   lo;
     logic [4:0]   hi;
     logic         frame_end;
@@ -623,7 +668,7 @@ module qde_tag_tracker
     incoming.tag = rsp_data_tag;
     incoming.first = !in_read;
     incoming.last = rsp_last;
-    incoming.pos = tag_base[rsp_data_tag] + {4'b0, beat_index, 5'b0};
+    incoming.pos = tag_base[rsp_data_tag] + OUT_POS_BITS'({beat_index, 5'b0});
     incoming.lo = in_read ? 5'd0 : tag_lo[rsp_data_tag];
     incoming.hi = rsp_last ? tag_hi[rsp_data_tag] : 5'd31;
     incoming.frame_end = tag_frame_end[rsp_data_tag];

@@ -36,29 +36,29 @@ module qde_out_fill_tb;
   logic         ret_discard = 1'b0;
   logic         ret_first = 1'b0;
   logic         ret_last = 1'b0;
-  logic [11:0]  ret_pos = '0;
+  logic [OUT_POS_BITS-1:0] ret_pos = '0;
   logic [4:0]   ret_lo = '0;
   logic [4:0]   ret_hi = '0;
   logic         ret_frame_end = 1'b0;
 
   logic [3:0]       wr_en;
-  logic [3:0][6:0]  wr_row;
+  logic [3:0][OUT_ROW_BITS-1:0] wr_row;
   logic [3:0][63:0] wr_data;
   logic [3:0][63:0] wr_mask;
   logic [3:0]       wr_poison;
   logic             wr_commit;
-  logic [7:0]       wr_read_ptr;
+  logic [OUT_POINTER_BITS-1:0] wr_read_ptr;
   logic             host_corrected;
   logic             host_uncorrectable;
   logic             host_read_error;
 
   // Staging read side
   logic         rd_en;
-  logic [6:0]   rd_row;
+  logic [OUT_ROW_BITS-1:0] rd_row;
   logic [255:0] rd_data;
   logic [3:0]   rd_poison;
   logic         rd_release;
-  logic [7:0]   rd_commit_gray;
+  logic [OUT_POINTER_BITS-1:0] rd_commit_gray;
   logic [0:0]   rd_meta;
 
   // Record queues
@@ -114,7 +114,7 @@ module qde_out_fill_tb;
     .host_read_error    (host_read_error)
   );
 
-  qde_staging #(.META_WIDTH(1)) u_stage (
+  qde_staging #(.META_WIDTH(1), .ROWS(OUT_STAGE_ROWS)) u_stage (
     .wclk           (core_clk),
     .wrst_n         (cross_core_rst_n),
     .wr_en          (wr_en),
@@ -123,7 +123,7 @@ module qde_out_fill_tb;
     .wr_mask        (wr_mask),
     .wr_poison      (wr_poison),
     .wr_meta_en     (1'b0),
-    .wr_meta_row    (7'd0),
+    .wr_meta_row    ('0),
     .wr_meta        (1'b0),
     .wr_commit      (wr_commit),
     .wr_read_ptr    (wr_read_ptr),
@@ -134,7 +134,7 @@ module qde_out_fill_tb;
     .rd_data        (rd_data),
     .rd_poison      (rd_poison),
     .rd_meta_en     (1'b0),
-    .rd_meta_row    (7'd0),
+    .rd_meta_row    ('0),
     .rd_meta        (rd_meta),
     .rd_release     (rd_release),
     .rd_commit_gray (rd_commit_gray)
@@ -265,6 +265,12 @@ module qde_out_fill_tb;
   longint core_cycle = 0;
   longint pack_next = 0;
   longint released_rows = 0;
+
+  // Outbound staging ring
+  localparam longint RING_BYTES = 32 * OUT_STAGE_ROWS;
+  localparam longint RING_COUNT = 2 * OUT_STAGE_ROWS;
+  longint flop_rows_committed = 0;
+  longint flop_poison_committed = 0;
   longint commit_row_abs = 0;
   int     errors = 0;
   int     reset_epoch = 0;
@@ -550,7 +556,7 @@ module qde_out_fill_tb;
         item = issue_queue[0];
         fits = 1'b1;
         if (item.has_read) begin
-          fits = tags_busy < 32 && (read_store[item.read].rows_end - released_rows) <= 128;
+          fits = tags_busy < 32 && (read_store[item.read].rows_end - released_rows) <= OUT_STAGE_ROWS;
         end
         if (fits) begin
           void'(issue_queue.pop_front());
@@ -584,13 +590,13 @@ module qde_out_fill_tb;
   end
 
   // Follow the read pointer seen by the writer
-  logic [7:0] read_ptr_seen = '0;
+  logic [OUT_POINTER_BITS-1:0] read_ptr_seen = '0;
 
   always @(posedge core_clk) begin
     if (!cross_core_rst_n) begin
       read_ptr_seen <= '0;
     end else begin
-      released_rows = released_rows + longint'(8'(wr_read_ptr - read_ptr_seen));
+      released_rows = released_rows + (longint'(wr_read_ptr) - longint'(read_ptr_seen) + RING_COUNT) % RING_COUNT;
       read_ptr_seen <= wr_read_ptr;
     end
   end
@@ -656,7 +662,7 @@ module qde_out_fill_tb;
           ret_tag <= 5'(flight.tag);
           ret_first <= beat == 0;
           ret_last <= beat == read.beats - 1;
-          ret_pos <= 12'(read.lane0 + 32 * beat);
+          ret_pos <= OUT_POS_BITS'((read.lane0 % RING_BYTES + RING_BYTES) % RING_BYTES + 32 * beat);
           ret_lo <= (beat == 0) ? 5'(read.lo) : 5'd0;
           ret_hi <= (beat == read.beats - 1) ? 5'(read.hi) : 5'd31;
           ret_frame_end <= read.frame_end;
@@ -719,16 +725,19 @@ module qde_out_fill_tb;
   // A write may carry part of a word under a byte mask. Every byte of a row is written at most once, and
   // a row commits only when each payload byte in it has been written. The poison of a write covers the
   // bytes of its word written so far, so the last write leaves the poison of the whole word.
-  logic [31:0] row_bytes [128];
+  logic [31:0] row_bytes [OUT_STAGE_ROWS];
 
   initial begin
-    for (int row = 0; row < 128; row++) begin
+    for (int row = 0; row < OUT_STAGE_ROWS; row++) begin
       row_bytes[row] = '0;
     end
   end
 
   // Read a committed word back from the staging
   function automatic logic [63:0] staged_word(input int word, input int row);
+    if (row >= 128) begin
+      return u_stage.g_flop_rows.flop_row[row - 128][64*word +: 64];
+    end
     case (word)
       0: return u_stage.g_macro[0].u_regfile.u_macro.mem[row];
       1: return u_stage.g_macro[1].u_regfile.u_macro.mem[row];
@@ -741,7 +750,10 @@ module qde_out_fill_tb;
     if (cross_core_rst_n && core_rst_n) begin
       if (wr_commit) begin
         int ring;
-        ring = int'(commit_row_abs % 128);
+        ring = int'(commit_row_abs % OUT_STAGE_ROWS);
+        if (ring >= 128) begin
+          flop_rows_committed++;
+        end
         for (int i = 0; i < 32; i++) begin
           if (packed_value.exists(commit_row_abs * 32 + longint'(i)) && !row_bytes[ring][i]) begin
             fail($sformatf("row %0d committed without byte %0d", commit_row_abs, i));
@@ -753,6 +765,9 @@ module qde_out_fill_tb;
           if (word_known(packed_word)) begin
             logic [63:0] stored;
             stored = staged_word(word, ring);
+            if (ring >= 128 && word_poison(packed_word)) begin
+              flop_poison_committed++;
+            end
             if (u_stage.poison[word][ring] != word_poison(packed_word)) begin
               fail($sformatf("row %0d word %0d committed with poison %0d expected %0d", commit_row_abs, word,
                              u_stage.poison[word][ring], word_poison(packed_word)));
@@ -778,7 +793,7 @@ module qde_out_fill_tb;
           bit     so_far;
           stat_writes[word]++;
           base = commit_row_abs;
-          row = base + longint'(7'(wr_row[word] - 7'(base % 128)));
+          row = base + (longint'(wr_row[word]) - base % OUT_STAGE_ROWS + OUT_STAGE_ROWS) % OUT_STAGE_ROWS;
           so_far = 1'b0;
           for (int i = 0; i < 8; i++) begin
             longint position;
@@ -1006,10 +1021,10 @@ module qde_out_fill_tb;
 
   // Restart the ring after a crossing reset
   task automatic restart_ring();
-    pack_next = ((pack_next + 4095) / 4096) * 4096;
+    pack_next = ((pack_next + RING_BYTES - 1) / RING_BYTES) * RING_BYTES;
     released_rows = pack_next / 32;
     commit_row_abs = pack_next / 32;
-    for (int row = 0; row < 128; row++) begin
+    for (int row = 0; row < OUT_STAGE_ROWS; row++) begin
       row_bytes[row] = '0;
     end
   endtask
@@ -1453,6 +1468,12 @@ module qde_out_fill_tb;
              stat_transit_first_max, stat_transit_max, stat_transit_sum / stat_transit_count, stat_transit_count);
     if (stat_transit_first_max > 11200 || stat_transit_max > 12000) begin
       fail("transit between the fill input and the link port above 11.2 ns (first beat) or 12 ns");
+    end
+
+    // Require traffic through the flop rows, poisoned words among it
+    $display("flop rows committed %0d, poisoned words in them %0d", flop_rows_committed, flop_poison_committed);
+    if (flop_rows_committed == 0 || flop_poison_committed == 0) begin
+      fail("no committed flop row, or no poisoned word in one");
     end
 
     if (errors == 0) begin

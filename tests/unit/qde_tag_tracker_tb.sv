@@ -81,7 +81,7 @@ module qde_tag_tracker_tb;
   logic         oen_eof;
   logic         oen_interrupt;
   logic         oen_abort;
-  logic [7:0]   stage_read_ptr;
+  logic [OUT_POINTER_BITS-1:0] stage_read_ptr;
   logic         rec_valid;
   logic         rec_ready;
   logic [19:0]  rec_data;
@@ -102,7 +102,7 @@ module qde_tag_tracker_tb;
   logic         ret_discard;
   logic         ret_first;
   logic         ret_last;
-  logic [11:0]  ret_pos;
+  logic [OUT_POS_BITS-1:0] ret_pos;
   logic [4:0]   ret_lo;
   logic [4:0]   ret_hi;
   logic         ret_frame_end;
@@ -329,7 +329,10 @@ module qde_tag_tracker_tb;
   int     row_need [longint];
   longint rows_released = 0;
   bit     written [longint];
-  logic [7:0] read_ptr_pipe [4];
+  logic [OUT_POINTER_BITS-1:0] read_ptr_pipe [4];
+
+  // Outbound staging ring
+  localparam longint RING_BYTES = 32 * OUT_STAGE_ROWS;
 
   // Counters for the report
   int reads_seen = 0;
@@ -341,6 +344,7 @@ module qde_tag_tracker_tb;
   int tags_used [64];
   longint tag_freed_at [64];
   longint min_reuse_gap = 1000;
+  longint most_rows_reserved = 0;
 
   // Reserve packed bytes in the staging model
   function automatic void reserve_bytes(input longint first, input longint count);
@@ -555,8 +559,11 @@ module qde_tag_tracker_tb;
               fail($sformatf("read split: got %0h/%0d, expected %0h/%0d", f.beat_address, f.beats, f.info.beat_address, f.info.beats));
             end
             rows_end = (f.info.pack_first + f.info.bytes + 31) / 32;
-            if (rows_end - rows_released > 128) begin
+            if (rows_end - rows_released > OUT_STAGE_ROWS) begin
               fail($sformatf("read reserves row %0d with %0d released", rows_end, rows_released));
+            end
+            if (rows_end - rows_released > most_rows_reserved) begin
+              most_rows_reserved = rows_end - rows_released;
             end
           end
           reads_seen++;
@@ -656,9 +663,9 @@ module qde_tag_tracker_tb;
     longint base;
     longint p;
     base = rows_released * 32;
-    p = base - (base % 4096) + longint'(ring);
+    p = base - (base % RING_BYTES) + longint'(ring);
     if (p < base) begin
-      p = p + 4096;
+      p = p + RING_BYTES;
     end
     return p;
   endfunction
@@ -692,7 +699,7 @@ module qde_tag_tracker_tb;
           if (pad_expect[0].epoch == epoch && !ret_discard) begin
             longint p;
             p = pad_expect[0].pack;
-            if (ret_lo == 5'(p % 32) && ret_pos == 12'((p / 32 * 32) % 4096)) begin
+            if (ret_lo == 5'(p % 32) && ret_pos == OUT_POS_BITS'((p / 32 * 32) % RING_BYTES)) begin
               is_pad = 1'b1;
               void'(pad_expect.pop_front());
               pads_seen++;
@@ -745,7 +752,7 @@ module qde_tag_tracker_tb;
                 longint host;
                 longint p;
                 host = b.beat_address * 32 + lane;
-                p = absolute_pos((int'(ret_pos) + lane) % 4096);
+                p = absolute_pos(int'((longint'(ret_pos) + lane) % RING_BYTES));
                 if (p != b.info.pack_first + (host - b.info.host_first)) begin
                   fail($sformatf("host byte %0h packed at %0d, expected %0d", host, p, b.info.pack_first + (host - b.info.host_first)));
                   break;
@@ -856,9 +863,9 @@ module qde_tag_tracker_tb;
   always @(posedge clk) begin
     if (!rst_n || link_flush) begin
       for (int i = 0; i < 4; i++) begin
-        read_ptr_pipe[i] <= 8'd0;
+        read_ptr_pipe[i] <= '0;
       end
-      stage_read_ptr <= 8'd0;
+      stage_read_ptr <= '0;
     end else begin
       longint closed_rows;
       closed_rows = model_pos / 32;
@@ -868,7 +875,7 @@ module qde_tag_tracker_tb;
           rows_released++;
         end
       end
-      read_ptr_pipe[0] <= 8'(rows_released);
+      read_ptr_pipe[0] <= OUT_POINTER_BITS'(rows_released % (2 * OUT_STAGE_ROWS));
       for (int i = 1; i < 4; i++) begin
         read_ptr_pipe[i] <= read_ptr_pipe[i - 1];
       end
@@ -985,7 +992,7 @@ module qde_tag_tracker_tb;
     oen_valid = 1'b0;
     lrq_valid = 1'b0;
     hst_rsp_valid = 1'b0;
-    stage_read_ptr = 8'd0;
+    stage_read_ptr = '0;
     repeat (5) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
@@ -1052,12 +1059,19 @@ module qde_tag_tracker_tb;
     $display("phase rows: staging full, then released");
     set_knobs(100, 0, 100, 100, 100, 5, 30, 100);
     release_hold = 1'b1;
+    most_rows_reserved = 0;
     for (int n = 0; n < 24; n++) begin
       entry_queue_tb.push_back(make_entry(3, 64'h0000_0005_0000_0000 + n * 8192 + n, 1000, n % 3 == 2));
     end
     repeat (600) @(posedge clk);
     if (read_expect.size() == 0) begin
       fail("reads did not stop at a full staging");
+    end
+
+    // Require the reservation to reach the last read's worth of rows of the ring
+    $display("  most rows reserved %0d of %0d", most_rows_reserved, OUT_STAGE_ROWS);
+    if (most_rows_reserved <= OUT_STAGE_ROWS - 6) begin
+      fail("reads stopped short of a full staging");
     end
     release_hold = 1'b0;
     wait_idle(100000);
