@@ -270,7 +270,6 @@ module qde_tag_tracker
   logic [OUT_POINTER_BITS-1:0] rows_padded;
   logic         split_frame_end;
   logic         pad_needed;
-  logic [OUT_POS_BITS:0] pack_place;
   logic [OUT_POS_BITS-1:0] pack_ring;
   logic [OUT_POS_BITS-1:0] pack_base;
 
@@ -285,9 +284,8 @@ module qde_tag_tracker
   // Place the read in the ring
   // The base is the ring position of lane 0 of the first beat, so it lies below the packed position by
   // the start lane and wraps below row 0 to the end of the ring.
-  assign pack_place = (int'(pack_pos) >= RING_BYTES) ? (OUT_POS_BITS + 1)'(int'(pack_pos) - RING_BYTES)
-                                                      : (OUT_POS_BITS + 1)'(pack_pos);
-  assign pack_ring = pack_place[OUT_POS_BITS-1:0];
+  assign pack_ring = (int'(pack_pos) >= RING_BYTES) ? OUT_POS_BITS'(int'(pack_pos) - RING_BYTES)
+                                                     : OUT_POS_BITS'(pack_pos);
   assign pack_base = (pack_ring < OUT_POS_BITS'(split_lo))
                    ? OUT_POS_BITS'(int'(pack_ring) + RING_BYTES - int'(split_lo))
                    : pack_ring - OUT_POS_BITS'(split_lo);

@@ -81,6 +81,11 @@ from = ["u_out_stage.poison*", "u_in_stage.poison*", "u_in_stage.meta*"]
 reason = "per-row poison and side data, read only from rows that the synchronized commit pointer has passed"
 
 [[crossing]]
+scheme = "qualified"
+from = ["u_out_stage.g_flop_rows.flop_row*"]
+reason = "outbound staging rows 128 to 143, held in flops and read only from rows that the synchronized commit pointer has passed"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_handshake.request_toggle*", "u_handshake.answer_toggle*"]
 reason = "request and answer toggles of the register access handshake"
