@@ -1223,6 +1223,59 @@ module qde_tag_tracker_tb;
     wait_idle(20000);
     check_all_written();
 
+    // Flush while a read waits for a tag, with returns still coming
+    $display("phase flush while a read waits for a tag");
+    set_knobs(100, 0, 100, 100, 100, 200, 260, 100);
+    begin
+      int waited;
+      waited = 0;
+      for (int n = 0; n < 24; n++) begin
+        entry_queue_tb.push_back(make_entry(17, 64'h0000_0009_c000_0000 + n * 8192 + 5, 256, n == 23));
+      end
+      while (waited < 2000 && !(dut.next_valid && !dut.next_pad && !dut.tag_available)) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited == 2000) begin
+        fail("no read waited for a tag");
+      end
+    end
+    @(negedge clk);
+    link_flush = 1'b1;
+    flush_start = cycle;
+    epoch++;
+    model_pos = 0;
+    model_dropping = model_frame_open;
+    rows_released = 0;
+    row_need.delete();
+    written.delete();
+    foreach (read_expect[i]) begin
+      read_stale.push_back(read_expect[i]);
+    end
+    read_expect.delete();
+
+    // Require that no read leaves the tracker while the discarded returns free their tags
+    begin
+      int issued;
+      issued = 0;
+      for (int n = 0; n < 300; n++) begin
+        @(posedge clk);
+        issued += int'(dut.read_load);
+      end
+      if (issued != 0) begin
+        fail($sformatf("%0d reads issued during the flush", issued));
+      end
+    end
+    @(negedge clk);
+    link_flush = 1'b0;
+    flush_end = cycle;
+    repeat (5) @(posedge clk);
+    read_stale.delete();
+    set_knobs(100, 0, 100, 100, 100, 10, 30, 100);
+    entry_queue_tb.push_back(make_entry(18, 64'h0000_0009_e000_0000 + 7, 300, 1'b1));
+    wait_idle(20000);
+    check_all_written();
+
     // Random traffic after the flushes
     $display("phase tail: random traffic");
     set_knobs(60, 30, 60, 60, 60, 1, 120, 50);
