@@ -871,6 +871,12 @@ testbench measures each of them and reports its figure:
        around the staging, so they hold full rate to about 168 ns. Both are
        estimates.
      - workload (unaligned), aligned
+   * - Entries of 290 to 380, 450 to 507 and 610 to 633 bytes at their
+       worst offsets
+     - an entry of B beats takes ``ceil(B/5)`` reads, so each tag carries
+       less than the 127 bytes that 32 tags need at 159 ns (325 bytes at
+       offset 0 take three reads and give about 85%, an estimate)
+     - no run yet
    * - Entries of 258 to 324 bytes at their worst offsets
      - the read and write channels are short of beats (258 bytes at offset
        31 needs 11 beats in 10.32 ns, about 94%)

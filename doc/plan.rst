@@ -431,10 +431,13 @@ around them flush as the interface document states under Resets.
 
 A flush marks every outstanding data tag discarded. A discarded return writes
 nothing, a tag is freed only at its last beat, and the outbound staging
-reservation restarts only after every discarded tag has returned. A frame cut
-by a link reset is remembered as one queue and flag, and its remaining entries
-up to EOF are taken and sent straight to the completion unit with RESET
-status.
+reservation restarts only after every discarded tag has returned. The flush
+also drops the reads that the tag tracker has split off an entry but not yet
+issued, and no read is issued while it lasts, so a tag freed by a discarded
+return is never handed to a read of an entry that completes with RESET. A
+frame cut by a link reset is remembered as one queue and flag, and its
+remaining entries up to EOF are taken and sent straight to the completion unit
+with RESET status.
 
 Budgets
 -------
@@ -585,6 +588,14 @@ latency of L ns. A read latency counted to the first beat instead adds the
 beats after the first (4 ns for a five-beat read) to the time a tag is away,
 which at 159 ns leaves the tags about 98% (an estimate).
 
+The tags hold full rate only where an entry gives each tag at least
+128 x 162.3 / 163.84 = 127 bytes, because a tag is away about 162.3 ns at
+159 ns. An entry of B beats takes ``ceil(B/5)`` reads, so entries from 290 to
+380 bytes (three reads), 450 to 507 bytes (four) and 610 to 633 bytes (five)
+fall short at their worst offsets. For example 325 bytes at offset 0 are 11
+beats in three reads, 108 bytes a tag, which gives about 85% at 159 ns. Sizes
+from 290 to 324 bytes are also short of host channel beats (see below).
+
 Entries of 258 to 324 bytes. An entry of L bytes at offset o needs
 ``ceil((o mod 32 + L) / 32)`` data beats, and the descriptor lines of both
 directions add one beat, all in L / 25 ns. This exceeds one beat per core
@@ -729,6 +740,17 @@ macros gives, at 53% utilization and two by three:
 
 The die is a whole number of 0.54 by 0.81 um steps, so utilization comes out
 at 52.7%. Later changes keep this outline.
+
+The sixteen outbound flop rows add 4,096 data flops and 64 poison flops on the
+core clock and a 257-flop read register on the link clock. ``make synth``
+(three threads) gives 169,753 cells, 28,145 flops and 25,166 um2 of cell area
+for commit 5397257, against 143,095 cells, 23,494 flops and 21,904 um2 for
+commit 313983e. The 3,262 um2 added raises the utilization of the frozen core
+by 7.8 points, and about 4,400 of the 4,651 added flops load the core clock
+tree. Whether the outline and the 350 ps insertion limit still hold has not
+been run through placement and clock tree synthesis. Fewer flop rows are the
+smaller change if they do not, since 137 rows are needed at 159 ns and 138 at
+160 ns.
 
 NUM_TAGS stays at 32. Only the tag tracker depends on it, and a synthesis of
 that unit at 16 tags is 1,746 cells smaller (8,197 against 9,943), about 1.3%
