@@ -794,9 +794,9 @@ Where requests meet
        the base or size of an enabled queue leaves the entries already read
        as they were read.
    * - Doorbell while the queue's descriptor line is being read
-     - the line keeps the producer cursor as it was when its read was issued,
-       so entries posted by the doorbell are dispatched after the line is read
-       again
+     - the read keeps the producer cursor as it was when it was issued, so
+       entries posted by the doorbell are dispatched after a later read has
+       brought them
    * - Two entries sharing a half line complete together
      - one combined status write or two in ring order, and either is allowed
    * - Several interrupt requests of one queue before its message is sent
@@ -820,15 +820,17 @@ transfer kept to the software rules. Outbound, the engine sustains one beat
 per link cycle for entries of 256 bytes or more at any byte alignment, when the
 read latency is within the tolerance and at least five queues are active.
 
-Inbound, the engine holds one descriptor line of four entries per queue and
-reads a queue's next line only after the last entry of its line has been
-taken. That read takes one read latency plus about 11 ns (about 170 ns at
-159 ns). A frame that arrives before its line has been read waits, and every
-frame behind it in the inbound staging waits too. Full inbound rate with
-256-byte entries therefore needs each frame that starts a queue's next line to
-arrive at least one such round trip after the frame that took the last entry
-of the line before, which with frames sent to the queues in turn takes about
-18 queues. Even then, status writes share the write channel with inbound data,
+Inbound, the engine holds four entries per queue and reads a queue's next
+descriptor line ahead, once two of the entries it holds are left. A line read
+takes one read latency plus about 11 ns (about 170 ns at 159 ns). A frame
+that arrives before its entry has been read waits, and every frame behind it
+in the inbound staging waits too. Full inbound rate with 256-byte entries
+therefore needs the three frames that follow a line read's issue on its queue
+to take at least one such round trip, which with frames sent to the queues in
+turn takes at least six queues. With nine queues or more, the last entries of
+a line return while their rows still hold the line before, and the engine
+reads the line a second time for them, which costs read bandwidth but no
+wait. Even then, status writes share the write channel with inbound data,
 which leaves about 91% while outbound runs at full rate. Both figures are
 estimates, and no testbench run shows full inbound rate. The workload and
 offset31 runs measure it with eight queues, as the specification lists under
@@ -872,8 +874,8 @@ testbench measures each of them and reports its figure:
        read latency plus about 11 ns
      - random
    * - Inbound frames that need a queue's next line within one descriptor
-       round trip of the frame that took its last entry (256-byte frames to
-       fewer than about 18 queues in turn)
+       round trip of that line read's issue (256-byte frames to fewer than
+       six queues in turn)
      - the frame waits for the line read, and the inbound staging waits
        behind it
      - workload, offset31

@@ -226,8 +226,8 @@ this stage, as producer not equal to fetch of the word being written.
 An inbound take is answered from flops, so that a frame waits as little as
 possible for its entry. In the cycle the request is accepted, the scheduler
 decides it from the queue's enable, direction and pending flags and the
-fetcher's line state (a valid line whose next slot lies below its snapshot),
-reserves that slot, and reads the prefetch row in the next cycle. The answer
+fetcher's usable bit of the row at the fetch cursor, reserves that row, and
+reads it in the next cycle. The answer
 comes three cycles after the request. The fetch cursor advance is booked and
 applied afterwards, in order, by the read-modify-write stage, which stays the
 only writer of word 1 and of the pending flags. While a booking of a queue
@@ -262,19 +262,64 @@ before it accepts any update.
 Descriptor fetcher
 ~~~~~~~~~~~~~~~~~~
 
-The prefetch buffer (``fakeram_256x128``) holds one line of four entries per
-queue. Row ``4q + slot`` holds ``{buffer address[63:0], length minus one[11:0],
-flags[1:0], line address bits 55:6}``. Per queue, flops hold the line state
-(EMPTY, FETCHING or VALID) and the producer cursor as it was when the line read
-was issued. Entries at or past that snapshot are not dispatched from the line,
-and the line is read again for them. Without the snapshot, a line read while
-only entry 0 was posted would later serve the stale entries 1 to 3.
+The prefetch buffer (``fakeram_256x128``) holds four rows per queue. Row
+``4q + r`` holds ``{buffer address[63:0], length minus one[11:0], flags[1:0],
+line address bits 55:6}`` of the queue's entry whose index is ``r`` modulo 4,
+so the four rows form a small ring that follows the fetch cursor. Per queue,
+flops hold a usable bit for each row, the slot of the fetch cursor, and the
+state of at most one line read in flight, with the producer cursor as it was
+when that read was issued. A take clears the usable bit of its row and steps
+the slot. The usable rows always run without a gap from the slot onwards, and
+a register write other than a doorbell clears them all.
 
 A line read takes a descriptor tag (32 to 43) and two beats. The return is
-checked and corrected, written to the buffer two rows per beat, and the line
-becomes VALID after its last beat. A line with an uncorrectable word or a
-read error is dropped, sets DESC_ERROR, and clears the queue's ENABLE through
-the read-modify-write stage.
+checked and corrected, and each of its four entries is written into its row
+only when all of these hold:
+
+- the entry lies below the producer cursor captured at the read's issue,
+- the entry lies at or past the fetch cursor,
+- its row is free, which means that the entry four places before it has been
+  taken, and
+- the row does not already hold the entry.
+
+An entry that fails one of these is not written, and a later read brings it.
+Without the snapshot, a line read while only entry 0 was posted would later
+serve the stale entries 1 to 3. The rows that one read has written become
+usable together after its last beat, so no entry of a bad line is ever
+dispatched. A line with an uncorrectable word or a read error in an entry
+that it writes is dropped, sets DESC_ERROR, and clears the queue's ENABLE
+through the read-modify-write stage. Errors in entries that the read does not
+write are ignored, because those entries are read again before they are used.
+
+When a queue reads its lines depends on its direction. An outbound queue reads
+the line of its fetch cursor once its last usable entry has been taken, as
+the frame lock and the EOF flags expect. An inbound queue reads ahead: the
+take that leaves exactly two usable entries issues the read of the line that
+holds the first entry past them, if that entry is posted. Usually this is the
+next line, issued once half the current line has been taken, and its first
+two entries land in the rows that the taken half has freed. Its last two
+entries land only if the current line's last two entries have been taken by
+the time they return. Otherwise they are left out, and the take that again
+leaves two usable entries reads the same line a second time for them. Both
+directions also read the line of the fetch cursor at the take of the last
+usable entry, when more is posted, and at a poll of a queue with no usable
+entry. A queue never has two line reads in flight.
+
+A few cases need care during a refill:
+
+- A doorbell that arrives while a line read is in flight changes nothing in
+  that read, which keeps its snapshot. The entries that the doorbell posted
+  are written by a later read.
+- A line read that fails leaves the rows of earlier reads usable, but the
+  stop clears ENABLE, so takes of the queue are answered ``take_none``. The
+  Q_CFG write that enables the queue again clears the rows, and the line of
+  the fetch cursor is read afresh.
+- A core reset clears every usable bit and every read state. A return of a
+  read issued before the reset finds its descriptor tag idle and is
+  discarded.
+- A link reset does not touch the descriptor path. A refill in flight
+  completes, and the inbound drain closes its entries as the interface
+  document states under Resets.
 
 Outbound path
 ~~~~~~~~~~~~~
@@ -453,7 +498,8 @@ channel, 32 GB/s.
      - 10 beats in 10.24 (97.7%)
      - 9 beats for an entry at an offset that is not a multiple of 32, and
        one 2-beat descriptor line per four entries in each direction (0.5 +
-       0.5)
+       0.5). An inbound line that is read twice (see Cases below full rate)
+       adds 0.5, which makes 10.5 beats (102.5%).
    * - host writes
      - 10.16 beats in 10.24 (99.2%)
      - 9 inbound data beats, one status beat per two entries in each
@@ -468,15 +514,18 @@ channel, 32 GB/s.
    * - state table port
      - about 9 cycles in 10.24
      - a take each way (2 + 2), a completion per two entries each way
-       (1 + 1), line issue reads (1), doorbells and register accesses (about
-       1), and forwarding stalls
+       (1 + 1), line issue reads (1, or 1.5 when inbound lines are read
+       twice), doorbells and register accesses (about 1), and forwarding
+       stalls
    * - prefetch buffer port
      - 4 cycles in 10.24
      - one row write and one row read per entry each way
    * - descriptor tags
-     - 12 for 8.3
+     - 12 for 8.3 (12.4 at most)
      - one 64-byte line per 20.48 ns over both directions, each held about
-       169 ns at 159 ns of latency, so 169 / 20.48 = 8.3
+       169 ns at 159 ns of latency, so 169 / 20.48 = 8.3. Inbound lines that
+       are read twice add 4.1, and the three turns of lead that an inbound
+       read has absorb the short wait for a tag that this can cause.
    * - data tags
      - 32 tags, about 157 ns
      - latency tolerance = tags x bytes per tag / 25 GB/s = 32 x 128 / 25 =
@@ -561,20 +610,25 @@ Descriptor lines. One line covers four entries, and its read takes the read
 latency plus about 11 ns. One queue alone therefore moves about 1 KB per 170 ns
 of 256-byte entries, and outbound full rate needs at least five active queues
 (170 / 40.96 = 4.2). An outbound frame that crosses a line stops dispatch until
-the next line arrives, because frames are not interleaved. An inbound queue
-that receives more than four entries per descriptor round trip stalls the
-inbound staging while the drain waits for its line.
+the next line arrives, because frames are not interleaved.
 
-The prefetch buffer holds one line per queue, so the next line of a queue is
-read only after the last entry of its line has been taken. Inbound, the sender
-sets the frame order, and the frame after a line crossing finds its line only
-if it arrives one descriptor round trip (about 170 ns at 159 ns of latency)
-after the frame that took the line's last entry. With Q inbound queues that
-receive 256-byte frames in turn, the gap is (Q - 1) x 10.24 ns, so the
-staging waits at every line crossing unless Q is at least 18. The workload's
-eight queues make the drain wait nine times in the 4 us rate window, 96 to
-100 core cycles each, which is 22% of the window. A second line per queue
-would remove the wait, but the buffer's size is fixed by the requirements.
+Inbound, the sender sets the frame order, and a queue's next line is read
+ahead, at the take that leaves two usable entries. With Q inbound queues that
+receive 256-byte frames in turn, a queue takes an entry every Q x 10.24 ns,
+and the first entry of the next line is taken three turns after its read is
+issued. Full rate therefore needs 3 x Q x 10.24 ns to cover the descriptor
+round trip of about 170 ns (at 159 ns of latency), which takes at least six
+queues (170 / 30.72 = 5.5). The line's last two entries land in place only
+if the current line's last entry, taken two turns after the issue, has gone
+before the read returns. That holds up to eight queues (2 x 8 x 10.24 =
+163.84 ns). From nine queues the line's last entry is left out, and from 17
+queues its third as well (17 x 10.24 is over 170 ns). The line is then read a
+second time with the same three turns of lead, so the rate holds while the
+read channel and the descriptor tags carry the second read (see Budgets). The
+workload's eight queues are enough and need no second reads, with the line
+returning about 6 ns after its last row is freed. A queue whose frames come
+faster than three per descriptor round trip still waits for its line, and the
+inbound staging waits behind it.
 
 Write channel. The arbiter alternates between inbound data and completion
 beats, so status writes rarely wait long enough for the other entry of their
@@ -614,7 +668,7 @@ give the same figures.
      - inbound rate
      - 66.82%
      - 71.90%
-     - at most 78% (line waits)
+     - about 91% (write channel estimate)
    * - aligned
      - outbound rate
      - 90.08%
@@ -906,6 +960,16 @@ completions of one or two entries entering as the port allows. It compares
 every written word with the same updates applied one at a time, and checks
 that pending equals producer not equal to fetch after each write, that fetch
 never passes producer, and that completion never passes fetch.
+
+The refill model (``model/refill.m``) follows the prefetch rows of one
+inbound queue with a ring of eight entries. Doorbells, takes, line reads
+issued by the refill rule, beats that return late and in any order against
+the takes, failed reads and register writes that clear the rows all
+interleave freely. Memory holds, for every ring slot, the lap in which the
+host last wrote it. The model checks that every take is handed the entry at
+the fetch cursor as it was posted, that no row is written while it holds an
+entry not yet taken, that a queue never has two reads in flight, and that a
+queue with a posted entry can always go on to take it.
 
 .. list-table:: Model runs (rumur, four threads)
    :header-rows: 1
