@@ -941,7 +941,8 @@ Protocol models
 
 Two Murphi models check the protocol at the smallest size at which requests
 collide. Run them with ``make model`` (``model/run_models.sh``), which builds
-each with rumur and gcc (``-O2 -mcx16``), runs it on four threads with
+each with rumur and gcc (``-O2 -mcx16``), runs it on four threads (or
+``MODEL_THREADS``) with
 deadlock detection on, and fails on any error or after five minutes.
 
 The message model (``model/messages.m``) has two queues of two entries, two
@@ -994,6 +995,11 @@ queue with a posted entry can always go on to take it.
      - pass
      - 41,856
      - under 1 s
+   * - refill
+     - as specified
+     - pass
+     - 148,066
+     - under 1 s
    * - rmw
      - no forwarding
      - fails, lost cursor update
@@ -1014,6 +1020,21 @@ queue with a posted entry can always go on to take it.
      - fails, deadlock
      - about 95,700
      - under 1 s
+   * - refill
+     - every returned entry written
+     - fails, row written while it holds an entry not yet taken
+     - about 2,600
+     - under 1 s
+   * - refill
+     - no producer snapshot
+     - fails, rows hold entries of the window
+     - about 370
+     - under 1 s
+   * - refill
+     - no read at a poll of an empty buffer
+     - fails, deadlock
+     - 18
+     - under 1 s
 
 The variants are made by the script from the models with one constant or
 guard changed, and each must fail with its own error, so you can see that the
@@ -1023,6 +1044,10 @@ lost. A take chosen from the pending flag alone, one cycle after another take
 of a queue with one posted entry, moves the fetch cursor past the producer.
 Without the snapshot, a line read issued while one entry was posted serves a
 second entry that was posted during the read, with the old descriptor.
+A refill that writes every returned entry overwrites an entry of the current
+line that is still to be taken, when the next line returns early. Without a
+read at the poll of an empty buffer, a queue whose read was thrown away by a
+register write is never read again.
 
 The models settled these points, which the specification above carries:
 
@@ -1038,8 +1063,16 @@ The models settled these points, which the specification above carries:
 - An inbound frame is dropped from the producer cursor the engine holds at the
   frame's start, so a frame that arrives before its doorbell takes effect is
   dropped.
+- A read-ahead line may return before the rows it would fill are free, so a
+  returned entry is written only into a free row, and the line is read again
+  for the entries left out.
+- The rows written by one read become usable together at its last beat, and
+  a read issued by a take may follow further takes of its queue, so the read
+  is named by the first missing entry rather than by the cursor.
 
-The models leave out the byte layout (an entry's data is its identity, one
+The refill model leaves out the scheduler's stage timing (a read is issued at
+any point after the take that asks for it), more than one queue, the
+outbound direction, and resets. The models leave out the byte layout (an entry's data is its identity, one
 beat per read and per frame, one entry per staging row), poison, resets, the
 64-cycle message spacing, the write arbiter's priorities (any order is
 allowed), the reuse of ring slots (one round, then a fresh start), and the
@@ -1055,6 +1088,11 @@ Each counterexample is a case in the collide run:
   producer cursor, checking that its buffer is never read or written, and
 - a doorbell for entry 1 while the line read for entry 0 is in flight, with
   the old contents of entry 1 pointing at a trap buffer.
+
+The refill counterexamples are cases of the fetcher's unit bench. It returns
+a read-ahead line before the rows it fills are free, throws a read away with
+a register write and then polls, and checks every entry handed out against
+the descriptor that was posted for it.
 
 Testbench runs
 --------------

@@ -6,7 +6,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 work="$root/build/spec/model"
 limit_seconds=300
-threads=4
+threads=${MODEL_THREADS:-4}
 mkdir -p "$work"
 
 for tool in rumur gcc timeout; do
@@ -61,11 +61,15 @@ check() {
 check messages messages.m pass ""
 check messages_outbound messages.m pass "s/^  SECOND_INBOUND: true;/  SECOND_INBOUND: false;/"
 check rmw rmw.m pass ""
+check refill refill.m pass ""
 
 # Broken variants, each of which the checks must catch
 check rmw_no_forward rmw.m "lost cursor update" "s/^  FORWARD: true;/  FORWARD: false;/"
 check rmw_no_take_check rmw.m "fetch passes producer" "s/^  TAKE_CHECK: true;/  TAKE_CHECK: false;/"
 check messages_no_snapshot messages.m "descriptor that was not posted" "s/^  SNAPSHOT: true;/  SNAPSHOT: false;/"
 check messages_no_round messages.m "deadlock" "s/^  quiet()$/  false \& quiet()/"
+check refill_no_row_check refill.m "row written while it holds an entry not yet taken" "s/^  ROW_CHECK: true;/  ROW_CHECK: false;/"
+check refill_no_snapshot refill.m "rows hold entries of the window" "s/^  SNAPSHOT: true;/  SNAPSHOT: false;/"
+check refill_no_poll refill.m "deadlock" "s/^  !trigger \& !read.busy/  false \& !trigger \& !read.busy/"
 
 echo "MODELS PASS"
