@@ -180,26 +180,27 @@ begin
   fetch := advance(fetch, 1);
   taken := taken + 1;
   left := usable_run();
-  if left = 2 then
+  if left <= 2 then
     trigger := true;
-    trigger_entry := advance(fetch, 2);
-  elsif left = 0 then
-    trigger := true;
-    trigger_entry := fetch;
+    trigger_entry := advance(fetch, left);
   endif;
 end;
 
 -- Issue the read that a take asked for, some cycles later, if the entry is posted
-rule "refill after a take"
-  trigger
-==>
-begin
-  if !read.busy & enabled & distance(producer, fetch) > distance(trigger_entry, fetch) then
-    issue(trigger_entry);
-  endif;
-  trigger := false;
-  undefine trigger_entry;
-end;
+-- A read may also be skipped, as when no descriptor tag is free.
+ruleset skip: boolean do
+  rule "refill after a take"
+    trigger
+  ==>
+  begin
+    if !skip & !read.busy & enabled
+       & distance(producer, fetch) > distance(trigger_entry, fetch) then
+      issue(trigger_entry);
+    endif;
+    trigger := false;
+    undefine trigger_entry;
+  end;
+endruleset;
 
 -- Poll a queue whose rows are all used up
 rule "poll"

@@ -351,6 +351,8 @@ module qde (
   logic line_command_drop;
   logic [1:0] line_command_slot;
   logic [2:0] line_command_count;
+  logic line_command_next;
+  logic line_command_ahead;
   logic fetch_request_valid;
   logic [5:0] fetch_request_queue;
   logic [63:6] fetch_request_base;
@@ -359,6 +361,8 @@ module qde (
   logic [63:0] line_busy;
   logic [63:0] line_final;
   logic [63:0] line_next_eof;
+  logic [63:0] line_left_two;
+  logic [63:0] line_left_one;
   logic line_done;
   logic entry_sent;
   logic stop_valid;
@@ -399,6 +403,8 @@ module qde (
     .line_command_drop   (line_command_drop),
     .line_command_slot   (line_command_slot),
     .line_command_count  (line_command_count),
+    .line_command_next   (line_command_next),
+    .line_command_ahead  (line_command_ahead),
     .fetch_request_valid (fetch_request_valid),
     .fetch_request_queue (fetch_request_queue),
     .fetch_request_base  (fetch_request_base),
@@ -407,6 +413,8 @@ module qde (
     .line_busy           (line_busy),
     .line_final          (line_final),
     .line_next_eof       (line_next_eof),
+    .line_left_two       (line_left_two),
+    .line_left_one       (line_left_one),
     .line_done           (line_done),
     .entry_sent          (entry_sent),
     .stop_valid          (stop_valid),
@@ -453,6 +461,8 @@ module qde (
     .line_command_drop    (line_command_drop),
     .line_command_slot    (line_command_slot),
     .line_command_count   (line_command_count),
+    .line_command_next    (line_command_next),
+    .line_command_ahead   (line_command_ahead),
     .fetch_request_valid  (fetch_request_valid),
     .fetch_request_queue  (fetch_request_queue),
     .fetch_request_base   (fetch_request_base),
@@ -461,6 +471,8 @@ module qde (
     .line_busy            (line_busy),
     .line_final           (line_final),
     .line_next_eof        (line_next_eof),
+    .line_left_two        (line_left_two),
+    .line_left_one        (line_left_one),
     .line_done            (line_done),
     .entry_sent           (entry_sent),
     .stop_valid           (stop_valid),

@@ -22,6 +22,8 @@ module qde_desc_fetch
   input  logic         line_command_drop,
   input  logic [1:0]   line_command_slot,
   input  logic [2:0]   line_command_count,
+  input  logic         line_command_next,
+  input  logic         line_command_ahead,
 
   // Line read addresses from the scheduler
   input  logic         fetch_request_valid,
@@ -34,6 +36,8 @@ module qde_desc_fetch
   output logic [63:0]  line_busy,
   output logic [63:0]  line_final,
   output logic [63:0]  line_next_eof,
+  output logic [63:0]  line_left_two,
+  output logic [63:0]  line_left_one,
   output logic         line_done,
   output logic         entry_sent,
 
@@ -81,12 +85,6 @@ module qde_desc_fetch
   output logic         desc_error
 );
 
-  // Line states
-  localparam logic [1:0] LINE_EMPTY = 2'd0;
-  localparam logic [1:0] LINE_FETCHING = 2'd1;
-  localparam logic [1:0] LINE_VALID = 2'd2;
-  localparam logic [1:0] LINE_DROP = 2'd3;
-
   // Outbound entry record of queue, index, descriptor address, buffer address, length, eof, interrupt and abort
   localparam int RECORD_WIDTH = 6 + 16 + 60 + 64 + 12 + 3;
 
@@ -111,18 +109,22 @@ module qde_desc_fetch
     return value ^ carry;
   endfunction
 
-  // Per-queue line state
-  logic [1:0]  line_state [64];
+  // Per-queue rows and line read
   logic [1:0]  line_slot [64];
-  logic [2:0]  line_count [64];
+  logic [3:0]  row_usable [64];
+  logic [3:0]  row_written [64];
   logic [3:0]  line_eof [64];
+  logic [63:0] read_busy;
+  logic [63:0] read_drop;
+  logic [63:0] read_next;
+  logic [2:0]  read_count [64];
 
   // Command and line end updates
   logic        command_meets_final;
+  logic        command_crossed;
 
   logic        finish;
   logic        finish_ok;
-  logic [3:0]  finish_eof;
 
   // Line address addition, split over two stages
   logic         address_valid;
@@ -164,7 +166,6 @@ module qde_desc_fetch
   logic         drt_fire;
   logic [65:0]  decoded [4];
   logic [3:0]   receive_match_index;
-  logic [1:0]   receive_used;
   logic         receive_fetching;
 
   // Place stage, two corrected entries written as two prefetch rows
@@ -180,6 +181,10 @@ module qde_desc_fetch
   logic         place_fetching;
   logic [3:0]   place_index;
   logic [55:6]  place_line;
+  logic [1:0]   place_row;
+  logic         place_ahead;
+  logic         place_keep;
+  logic         place_kept_low;
   logic [1:0]   place_used;
   logic         place_half;
   logic         place_live;
@@ -190,7 +195,6 @@ module qde_desc_fetch
   logic         place_step;
   logic         place_end;
   logic         place_final;
-  logic [1:0]   place_eof;
   logic [127:0] row_data;
 
   // Prefetch buffer port
@@ -223,84 +227,126 @@ module qde_desc_fetch
   // Finish a line when its second beat is placed
   assign finish = place_end && place_final;
   assign finish_ok = place_live && !line_bad;
-  assign finish_eof = {place_eof, line_eof[place_queue][1:0]};
 
-  // Write the line state
+  // Tell the scheduler about the rows at each fetch cursor
+  // A take that leaves two usable rows reads ahead, and one that leaves one tries again if that read could not be issued.
+  always_comb begin
+    for (int q = 0; q < 64; q++) begin
+      line_ready[q] = row_usable[q][line_slot[q]];
+      line_busy[q] = read_busy[q];
+      line_final[q] = row_usable[q][line_slot[q]] && !row_usable[q][line_slot[q] + 2'd1];
+      line_left_two[q] = row_usable[q][line_slot[q]] && row_usable[q][line_slot[q] + 2'd1] && row_usable[q][line_slot[q] + 2'd2] && !row_usable[q][line_slot[q] + 2'd3];
+      line_left_one[q] = row_usable[q][line_slot[q]] && row_usable[q][line_slot[q] + 2'd1] && !row_usable[q][line_slot[q] + 2'd2];
+      line_next_eof[q] = line_eof[q][line_slot[q]];
+    end
+  end
+
+  // Find whether takes since the scheduler's read decision have left the line it named
+  // The scheduler names a read-ahead line from its own fetch cursor, which can trail the fetcher's slot by a take or two, including one in this cycle.
+  assign command_crossed = line_slot[line_command_queue] + 2'(dispatch_take && dispatch_queue == line_command_queue) < line_command_slot;
+
+  // Write the rows and the line read state
   // Each queue applies its own command from its own flops, so no lookup of the commanded queue sits on this path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int q = 0; q < 64; q++) begin
-        line_state[q] <= LINE_EMPTY;
         line_slot[q] <= 2'd0;
-        line_count[q] <= 3'd0;
+        row_usable[q] <= 4'd0;
+        row_written[q] <= 4'd0;
         line_eof[q] <= 4'd0;
+        read_count[q] <= 3'd0;
       end
-      line_ready <= 64'd0;
-      line_busy <= 64'd0;
-      line_final <= 64'd0;
-      line_next_eof <= 64'd0;
+      read_busy <= 64'd0;
+      read_drop <= 64'd0;
+      read_next <= 64'd0;
     end else begin
       for (int q = 0; q < 64; q++) begin
-        if (line_command_valid && line_command_queue == 6'(q) && line_command_fetch) begin
-          line_state[q] <= LINE_FETCHING;
-          line_slot[q] <= line_command_slot;
-          line_count[q] <= line_command_count;
-          line_ready[q] <= 1'b0;
-          line_busy[q] <= 1'b1;
-          line_final[q] <= 1'b0;
-        end else if (line_command_valid && line_command_queue == 6'(q) && line_command_drop) begin
-          // A base or size change spoils the line, and a read in flight is thrown away on return.
-          if ((line_state[q] == LINE_FETCHING || line_state[q] == LINE_DROP) && !(finish && place_queue == 6'(q))) begin
-            line_state[q] <= LINE_DROP;
-            line_busy[q] <= 1'b1;
+        automatic logic       command_here = line_command_valid && line_command_queue == 6'(q);
+        automatic logic       take_here = (command_here && line_command_take) || (dispatch_take && dispatch_queue == 6'(q));
+        automatic logic       finish_here = finish && place_queue == 6'(q);
+        automatic logic [3:0] usable = row_usable[q];
+        automatic logic [3:0] written = row_written[q];
+        automatic logic [1:0] slot = line_slot[q];
+        automatic logic       next = read_next[q];
+
+        // Take the row at the cursor
+        if (take_here) begin
+          usable[slot] = 1'b0;
+          if (slot == 2'd3) begin
+            next = 1'b0;
+          end
+          slot = slot + 2'd1;
+        end
+
+        // Collect the rows of the read and release them at its end
+        if (place_row_write && place_queue == 6'(q)) begin
+          written[place_row] = 1'b1;
+          line_eof[q][place_row] <= place_entry[place_half][1];
+        end
+        if (finish_here) begin
+          if (finish_ok) begin
+            usable = usable | written;
+          end
+          written = 4'd0;
+          read_busy[q] <= 1'b0;
+          read_drop[q] <= 1'b0;
+        end
+
+        // Start a read, or drop the rows
+        if (command_here && line_command_fetch) begin
+          read_busy[q] <= 1'b1;
+          read_drop[q] <= 1'b0;
+          read_count[q] <= line_command_count;
+          written = 4'd0;
+          if (line_command_ahead) begin
+            next = line_command_next && !command_crossed;
           end else begin
-            line_state[q] <= LINE_EMPTY;
-            line_busy[q] <= 1'b0;
+            slot = line_command_slot;
+            next = 1'b0;
           end
-          line_ready[q] <= 1'b0;
-          line_final[q] <= 1'b0;
-        end else if ((line_command_valid && line_command_queue == 6'(q) && line_command_take) || (dispatch_take && dispatch_queue == 6'(q))) begin
-          line_slot[q] <= line_slot[q] + 2'd1;
-          if (line_slot[q] == 2'd3) begin
-            line_state[q] <= LINE_EMPTY;
+        end else if (command_here && line_command_drop) begin
+          // A base or size change spoils the rows, and a read in flight is thrown away on return.
+          usable = 4'd0;
+          written = 4'd0;
+          if (read_busy[q] && !finish_here) begin
+            read_drop[q] <= 1'b1;
+          end else begin
+            read_busy[q] <= 1'b0;
+            read_drop[q] <= 1'b0;
           end
-          line_ready[q] <= line_slot[q] != 2'd3 && {1'b0, line_slot[q]} + 3'd1 < line_count[q];
-          line_final[q] <= line_slot[q] != 2'd3 && {1'b0, line_slot[q]} + 3'd2 >= line_count[q];
-          line_next_eof[q] <= line_eof[q][line_slot[q] + 2'd1];
-        end else if (finish && place_queue == 6'(q)) begin
-          line_state[q] <= finish_ok ? LINE_VALID : LINE_EMPTY;
-          line_ready[q] <= finish_ok && {1'b0, line_slot[q]} < line_count[q];
-          line_busy[q] <= 1'b0;
-          line_final[q] <= finish_ok && {1'b0, line_slot[q]} + 3'd1 >= line_count[q];
-          line_next_eof[q] <= finish_eof[line_slot[q]];
         end
-        if (place_end && place_live && place_queue == 6'(q) && place_beat) begin
-          line_eof[q][3:2] <= place_eof;
-        end
-        if (place_end && place_live && place_queue == 6'(q) && !place_beat) begin
-          line_eof[q][1:0] <= place_eof;
-        end
+
+        row_usable[q] <= usable;
+        row_written[q] <= written;
+        line_slot[q] <= slot;
+        read_next[q] <= next;
       end
     end
   end
 
-  // Check line commands against line state
+  // Check line commands against the rows
   always_comb begin
     if (rst_n) begin
       if (line_command_valid && line_command_take) begin
-        assert (line_state[line_command_queue] == LINE_VALID) else $error("take from a line that is not valid");
+        assert (row_usable[line_command_queue][line_slot[line_command_queue]]) else $error("take from a row that is not usable");
       end
       if (line_command_valid && line_command_fetch && !line_command_take) begin
-        assert (line_state[line_command_queue] == LINE_EMPTY || line_state[line_command_queue] == LINE_VALID) else $error("second read of a line in flight");
+        assert (!read_busy[line_command_queue]) else $error("second read of a line in flight");
+      end
+      if (line_command_valid && line_command_fetch && line_command_ahead) begin
+        assert (line_command_next || !command_crossed) else $error("read of a line that the fetch cursor has left");
+      end
+      if (line_command_valid && line_command_fetch && !line_command_ahead) begin
+        assert ((row_usable[line_command_queue] & ~(line_command_take ? 4'b0001 << line_slot[line_command_queue] : 4'd0)) == 4'd0) else $error("read at the cursor while rows are usable");
       end
       if (line_command_valid && (line_command_take || line_command_fetch)) begin
         assert (!command_meets_final) else $error("line command meets the end of its own line read");
       end
       if (dispatch_read) begin
-        assert (line_state[dispatch_queue] == LINE_VALID && line_slot[dispatch_queue] == dispatch_index[1:0]) else $error("dispatch from a line that does not hold the entry");
+        assert (row_usable[dispatch_queue][dispatch_index[1:0]] && line_slot[dispatch_queue] == dispatch_index[1:0]) else $error("dispatch from a row that does not hold the entry");
       end
       if (dispatch_take) begin
-        assert (!(line_command_valid && line_command_queue == dispatch_queue) && !(finish && place_queue == dispatch_queue)) else $error("inbound take meets a line update of its queue");
+        assert (!(line_command_valid && !line_command_ahead && line_command_queue == dispatch_queue) && !(finish && place_queue == dispatch_queue && place_live)) else $error("inbound take meets a line update of its queue");
       end
     end
   end
@@ -472,16 +518,8 @@ module qde_desc_fetch
     end
   end
 
-  // Mark the entries of the beat that the line was read for
-  // Entries outside the posted range may hold stale memory, so their errors are ignored.
-  always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      receive_used[e] = {receive_beat, 1'(e)} >= line_slot[receive_queue] && {1'b0, receive_beat, 1'(e)} < line_count[receive_queue];
-    end
-  end
-
   // Note whether the line is still wanted, including a drop arriving now
-  assign receive_fetching = line_state[receive_queue] == LINE_FETCHING && !(line_command_valid && line_command_drop && line_command_queue == receive_queue);
+  assign receive_fetching = read_busy[receive_queue] && !read_drop[receive_queue] && !(line_command_valid && line_command_drop && line_command_queue == receive_queue);
 
   // Load the place stage
   always_ff @(posedge clk) begin
@@ -514,7 +552,6 @@ module qde_desc_fetch
       place_discard <= receive_discard;
       place_index <= receive_match_index;
       place_line <= table_address[receive_match_index][55:6];
-      place_used <= receive_used;
       for (int e = 0; e < 2; e++) begin
         place_entry[e] <= {decoded[2*e][63:0], decoded[2*e+1][11:0], decoded[2*e+1][16], decoded[2*e+1][17]};
         place_corrected[e] <= decoded[2*e][64] || decoded[2*e+1][64];
@@ -524,7 +561,21 @@ module qde_desc_fetch
     end
   end
 
-  // Judge the beat
+  // Decide whether the entry now placed may take its row
+  // An entry goes in only below the snapshot, at or past the fetch cursor, and into a row whose previous entry has been taken.
+  assign place_row = {place_beat, place_half};
+  assign place_ahead = read_next[place_queue] || place_row >= line_slot[place_queue];
+  assign place_keep = {1'b0, place_row} < read_count[place_queue] && place_ahead && !row_usable[place_queue][place_row] && !row_written[place_queue][place_row];
+
+  always_ff @(posedge clk) begin
+    if (place_step && !place_half) begin
+      place_kept_low <= place_keep;
+    end
+  end
+
+  // Judge the beat by the entries it writes
+  // Entries left out are read again before use, so their errors are ignored.
+  assign place_used = {place_keep, place_kept_low};
   assign place_live = !place_discard && place_fetching;
   assign place_final = place_beat;
   assign beat_bad = place_live && |(place_used & place_bad);
@@ -538,10 +589,9 @@ module qde_desc_fetch
   // An inbound take moves its line on when its row is read, because the next take is decided from the line state before the stage has moved the fetch cursor.
   assign dispatch_read = dispatch_valid && !dispatch_abort;
   assign dispatch_take = dispatch_read && dispatch_inbound;
-  assign place_row_write = place_valid && place_live && !dispatch_read && !stop_block;
+  assign place_row_write = place_valid && place_live && place_keep && !dispatch_read && !stop_block;
   assign place_step = place_valid && !stop_block && (!place_live || !dispatch_read);
   assign place_end = place_step && (place_half || !place_live);
-  assign place_eof = {place_entry[1][1], place_entry[0][1]};
   assign row_data = {place_entry[place_half], place_line};
 
   // Drive the prefetch buffer

@@ -48,6 +48,8 @@ module qde_scheduler
   output logic         line_command_drop,
   output logic [1:0]   line_command_slot,
   output logic [2:0]   line_command_count,
+  output logic         line_command_next,
+  output logic         line_command_ahead,
 
   // Line read addresses to the fetcher
   output logic         fetch_request_valid,
@@ -60,6 +62,8 @@ module qde_scheduler
   input  logic [63:0]  line_busy,
   input  logic [63:0]  line_final,
   input  logic [63:0]  line_next_eof,
+  input  logic [63:0]  line_left_two,
+  input  logic [63:0]  line_left_one,
   input  logic         line_done,
   input  logic         entry_sent,
 
@@ -159,6 +163,8 @@ module qde_scheduler
   logic        issue_last;
   logic        issue_final;
   logic [15:0] issue_index;
+  logic        issue_early;
+  logic [15:0] issue_early_entry;
 
   // Merge stage, where read data returns and the update is applied
   logic        merge_valid;
@@ -175,6 +181,8 @@ module qde_scheduler
   logic        merge_forward;
   logic        merge_final;
   logic [15:0] merge_index;
+  logic        merge_early;
+  logic [15:0] merge_early_entry;
 
   // Store stage, where the merged word is written back
   logic        store_valid;
@@ -187,6 +195,8 @@ module qde_scheduler
   logic        store_booked;
   logic        store_take_line;
   logic        store_final;
+  logic        store_early;
+  logic [15:0] store_early_entry;
   logic        store_fetch;
   logic        store_drop;
   logic        store_may_fetch;
@@ -251,6 +261,8 @@ module qde_scheduler
   logic [15:0] book_index [2];
   logic [1:0]  book_count [2];
   logic        book_final [2];
+  logic        book_early [2];
+  logic [15:0] book_early_entry [2];
   logic        book_head;
   logic        book_tail;
   logic        book_join;
@@ -371,6 +383,8 @@ module qde_scheduler
   logic        queue_ready;
   logic        queue_busy;
   logic        queue_final;
+  logic        queue_early;
+  logic        queue_left_two;
   logic        queue_next_eof;
   logic        merge_finishing;
   logic        lock_open;
@@ -382,6 +396,7 @@ module qde_scheduler
   logic        merge_booked;
   logic        merge_advance;
   logic        merge_final_take;
+  logic        merge_early_take;
   logic        merge_fetch;
   logic        merge_drop;
   logic        merge_none;
@@ -403,6 +418,13 @@ module qde_scheduler
   logic        store_posted;
   logic        store_finishing;
   logic        store_refetch;
+  logic        store_read_final;
+  logic        store_read_early;
+  logic        store_ahead;
+  logic [15:0] store_read_entry;
+  logic        take_early;
+  logic [15:0] take_early_entry;
+  logic        store_left_two;
   logic        store_fetch_any;
   logic        fifo_push;
 
@@ -498,6 +520,8 @@ module qde_scheduler
     issue_last <= !(command_need_low && command_need_high);
     issue_final <= book_join_leaving ? line_final[take_select] : book_final[book_head];
     issue_index <= book_index[book_head];
+    issue_early <= book_early[book_head] || (book_join_leaving && take_early);
+    issue_early_entry <= (book_join_leaving && take_early) ? take_early_entry : book_early_entry[book_head];
     if (pick_stop) begin
       issue_kind <= KIND_STOP;
       issue_queue <= stop_target;
@@ -568,6 +592,8 @@ module qde_scheduler
     merge_last <= issue_last;
     merge_final <= issue_final;
     merge_index <= issue_index;
+    merge_early <= issue_early;
+    merge_early_entry <= issue_early_entry;
   end
 
   // Forward the word in the store stage
@@ -593,6 +619,8 @@ module qde_scheduler
     queue_ready <= line_ready[issue_queue];
     queue_busy <= line_busy[issue_queue];
     queue_final <= line_final[issue_queue];
+    queue_early <= line_left_two[issue_queue] || line_left_one[issue_queue];
+    queue_left_two <= line_left_two[issue_queue];
     queue_next_eof <= line_next_eof[issue_queue];
   end
 
@@ -676,6 +704,7 @@ module qde_scheduler
 
   assign merge_advance = merge_took || merge_booked;
   assign merge_final_take = merge_booked ? merge_final : queue_final;
+  assign merge_early_take = merge_booked ? merge_early : queue_early;
 
   // Merge the update into the word
   always_comb begin
@@ -880,9 +909,12 @@ module qde_scheduler
     store_booked <= merge_booked;
     store_take_line <= merge_took && merge_kind == KIND_POLL;
     store_final <= merge_final_take;
+    store_early <= merge_advance && merge_early_take;
+    store_early_entry <= merge_early_entry;
+    store_left_two <= queue_left_two;
     store_fetch <= merge_fetch;
     store_drop <= merge_drop;
-    store_may_fetch <= merge_fetch || (merge_advance && merge_final_take);
+    store_may_fetch <= merge_fetch || (merge_advance && (merge_final_take || merge_early_take));
   end
 
   // Update the queue summaries
@@ -898,11 +930,17 @@ module qde_scheduler
     end
   end
 
-  // Read the next line at once when a take leaves its line without the next posted entry
+  // Read a line when a take leaves no usable entry and more is posted, or read ahead
+  // An inbound take that leaves one or two usable entries reads the line of the first entry past them. A booking names that entry itself, because its fetch cursor can trail the fetcher by later takes.
+  // A read-ahead that returns between a take and this stage can leave a usable row at the cursor, and then the take's own read is not needed.
   assign store_posted = store_data[15:0] != store_data[31:16];
   assign store_finishing = lock_state == LOCK_HELD && lock_owner == store_queue;
-  assign store_refetch = store_advance && store_final && store_posted && ((engine_enable && store_data[53]) || store_finishing) && line_room && line_fifo_count <= 3'd3;
+  assign store_read_entry = store_booked ? store_early_entry : 16'(store_data[31:16] + (store_left_two ? 16'd2 : 16'd1));
+  assign store_read_final = store_advance && store_final && store_posted;
+  assign store_read_early = store_early && store_data[52] && 16'(store_data[15:0] - store_data[31:16]) > 16'(store_read_entry - store_data[31:16]);
+  assign store_refetch = ((store_read_final && !line_ready[store_queue]) || store_read_early) && ((engine_enable && store_data[53]) || store_finishing) && line_room && line_fifo_count <= 3'd3 && !line_busy[store_queue] && !(line_command_valid && line_command_fetch && line_command_queue == store_queue);
   assign store_fetch_any = store_fetch || store_refetch;
+  assign store_ahead = store_refetch && store_read_early;
 
   // Count line reads in flight
   always_ff @(posedge clk) begin
@@ -920,8 +958,8 @@ module qde_scheduler
     end
   end
 
-  assign store_line = store_data[27:18] & line_mask;
-  assign store_span = store_data[15:0] - {store_data[31:18], 2'b00};
+  assign store_line = (store_ahead ? store_read_entry[11:2] : store_data[27:18]) & line_mask;
+  assign store_span = store_data[15:0] - (store_ahead ? {store_read_entry[15:2], 2'b00} : {store_data[31:18], 2'b00});
   assign store_count = (store_span[15:2] != 14'd0) ? 3'd4 : store_span[2:0];
 
   // Send the line command
@@ -941,6 +979,8 @@ module qde_scheduler
     line_command_drop <= store_drop;
     line_command_slot <= store_data[17:16];
     line_command_count <= store_count;
+    line_command_next <= store_ahead && store_read_entry[15:2] != store_data[31:18];
+    line_command_ahead <= store_ahead;
   end
 
   // Queue the word-0 read of each line read
@@ -1076,8 +1116,8 @@ module qde_scheduler
   assign take_select = intake_held ? intake_target : take_queue;
   assign take_deciding = intake_accept || (intake_held && !intake_issued);
 
-  // A line operation in flight may change the line, and any operation in the stage may change the summaries.
-  assign take_line_busy = (issue_valid && issue_line_op && issue_kind != KIND_BOOK && issue_queue == take_select) || (merge_valid && merge_line_op && merge_kind != KIND_BOOK && merge_queue == take_select) || (store_valid && store_line_op && (!store_booked || store_fetch_any) && store_queue == take_select) || (line_command_valid && line_command_queue == take_select);
+  // A line operation in flight may change the line, and any operation in the stage may change the summaries. A read-ahead changes no usable row, so takes of its queue go on past it.
+  assign take_line_busy = (issue_valid && issue_line_op && issue_kind != KIND_BOOK && issue_queue == take_select) || (merge_valid && merge_line_op && merge_kind != KIND_BOOK && merge_queue == take_select) || (store_valid && store_line_op && (!store_booked || (store_fetch_any && !store_ahead)) && store_queue == take_select) || (line_command_valid && !line_command_ahead && line_command_queue == take_select);
   assign take_queue_busy = (issue_valid && issue_queue == take_select) || (merge_valid && merge_queue == take_select) || (store_valid && store_queue == take_select) || book_mask[take_select];
 
   // Join a take to the newest booking of its queue, so a burst of takes costs one stage update. A booking that leaves for the stage in this cycle carries the joined take with it.
@@ -1137,11 +1177,17 @@ module qde_scheduler
     if (take_fast && book_join) begin
       book_count[!book_tail] <= book_count[!book_tail] + 2'd1;
       book_final[!book_tail] <= line_final[take_select];
+      if (take_early) begin
+        book_early[!book_tail] <= 1'b1;
+        book_early_entry[!book_tail] <= take_early_entry;
+      end
     end else if (take_fast) begin
       book_queue[book_tail] <= take_select;
       book_index[book_tail] <= note_take_index;
       book_count[book_tail] <= 2'd1;
       book_final[book_tail] <= line_final[take_select];
+      book_early[book_tail] <= take_early;
+      book_early_entry[book_tail] <= take_early_entry;
     end
   end
 
@@ -1161,6 +1207,8 @@ module qde_scheduler
   end
 
   assign note_found = |note_take;
+  assign take_early = line_left_two[take_select] || line_left_one[take_select];
+  assign take_early_entry = note_take_index + (line_left_two[take_select] ? 16'd3 : 16'd2);
 
   always_comb begin
     note_held = 1'b0;
@@ -1170,18 +1218,19 @@ module qde_scheduler
   end
 
   // Note each inbound line read
-  // A note follows the fetcher's slot: written when the line read is issued, stepped by each take from the line. A queue without a note takes through the stage.
+  // A note follows the fetch cursor: written when a line read is issued at the cursor, stepped by each take. A queue without a note takes through the stage.
+  // A read-ahead leaves the notes alone, since a take may already have moved past the cursor it stored.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       note_valid <= '0;
       note_victim <= 3'd0;
-    end else if (fifo_push && |note_store) begin
+    end else if (fifo_push && !store_ahead && |note_store) begin
       for (int n = 0; n < NOTES; n++) begin
         if (note_store[n] && !store_data[52]) begin
           note_valid[n] <= 1'b0;
         end
       end
-    end else if (fifo_push && store_data[52]) begin
+    end else if (fifo_push && !store_ahead && store_data[52]) begin
       note_valid[note_victim] <= 1'b1;
       note_victim <= note_victim + 3'd1;
     end
@@ -1189,12 +1238,12 @@ module qde_scheduler
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < NOTES; n++) begin
-      if (fifo_push && (note_store[n] || (!(|note_store) && store_data[52] && note_victim == 3'(n)))) begin
+      if (fifo_push && !store_ahead && (note_store[n] || (!(|note_store) && store_data[52] && note_victim == 3'(n)))) begin
         note_queue[n] <= store_queue;
         note_index[n] <= store_data[31:16];
         note_base_high[n] <= store_data[61:54];
       end else if ((take_fast && note_take[n]) || (merge_dispatch && note_merge[n])) begin
-        note_index[n][1:0] <= note_index[n][1:0] + 2'd1;
+        note_index[n] <= note_index[n] + 16'd1;
       end
     end
   end
@@ -1203,7 +1252,7 @@ module qde_scheduler
   always_comb begin
     if (rst_n) begin
       if (take_fast) begin
-        assert (!(merge_dispatch && merge_queue == take_select) && !(fifo_push && store_queue == take_select)) else $error("fast take meets a stage update of its queue");
+        assert (!(merge_dispatch && merge_queue == take_select) && !(fifo_push && !store_ahead && store_queue == take_select)) else $error("fast take meets a stage update of its queue");
       end
       if (merge_dispatch) begin
         assert (!(fifo_push && store_queue == merge_queue)) else $error("dispatch meets a line read of its queue");

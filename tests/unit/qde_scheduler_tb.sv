@@ -73,6 +73,8 @@ module qde_scheduler_tb;
   logic         line_command_drop;
   logic [1:0]   line_command_slot;
   logic [2:0]   line_command_count;
+  logic         line_command_next;
+  logic         line_command_ahead;
   logic         fetch_request_valid;
   logic [5:0]   fetch_request_queue;
   logic [63:6]  fetch_request_base;
@@ -81,6 +83,8 @@ module qde_scheduler_tb;
   logic [63:0]  line_busy;
   logic [63:0]  line_final;
   logic [63:0]  line_next_eof;
+  logic [63:0]  line_left_two;
+  logic [63:0]  line_left_one;
   logic         line_done;
   logic         entry_sent;
   logic         stop_valid;
@@ -121,6 +125,8 @@ module qde_scheduler_tb;
     .line_command_drop   (line_command_drop),
     .line_command_slot   (line_command_slot),
     .line_command_count  (line_command_count),
+    .line_command_next   (line_command_next),
+    .line_command_ahead  (line_command_ahead),
     .fetch_request_valid (fetch_request_valid),
     .fetch_request_queue (fetch_request_queue),
     .fetch_request_base  (fetch_request_base),
@@ -129,6 +135,8 @@ module qde_scheduler_tb;
     .line_busy           (line_busy),
     .line_final          (line_final),
     .line_next_eof       (line_next_eof),
+    .line_left_two       (line_left_two),
+    .line_left_one       (line_left_one),
     .line_done           (line_done),
     .entry_sent          (entry_sent),
     .stop_valid          (stop_valid),
@@ -152,6 +160,8 @@ module qde_scheduler_tb;
     .line_command_drop    (line_command_drop),
     .line_command_slot    (line_command_slot),
     .line_command_count   (line_command_count),
+    .line_command_next    (line_command_next),
+    .line_command_ahead   (line_command_ahead),
     .fetch_request_valid  (fetch_request_valid),
     .fetch_request_queue  (fetch_request_queue),
     .fetch_request_base   (fetch_request_base),
@@ -160,6 +170,8 @@ module qde_scheduler_tb;
     .line_busy            (line_busy),
     .line_final           (line_final),
     .line_next_eof        (line_next_eof),
+    .line_left_two        (line_left_two),
+    .line_left_one        (line_left_one),
     .line_done            (line_done),
     .entry_sent           (entry_sent),
     .stop_valid           (stop_valid),
@@ -1000,8 +1012,8 @@ module qde_scheduler_tb;
     doorbell(34, 8);
     doorbell(35, 8);
     wait_cycles(100);
-    expect_equal(u_fetch.line_state[34], 2, "queue 34 line prefetched");
-    expect_equal(u_fetch.line_state[35], 2, "queue 35 line prefetched");
+    expect_equal(u_fetch.row_usable[34] != 4'd0, 1, "queue 34 line prefetched");
+    expect_equal(u_fetch.row_usable[35] != 4'd0, 1, "queue 35 line prefetched");
 
     // Alternate between the queues, each take asked the cycle after the previous answer
     for (int i = 0; i < 4; i++) begin
@@ -1064,7 +1076,7 @@ module qde_scheduler_tb;
       wait_cycles(60);
     end
     for (int k = 0; k < 10; k++) begin
-      expect_equal(u_fetch.line_state[queues[k]], 2, $sformatf("queue %0d line prefetched", queues[k]));
+      expect_equal(u_fetch.row_usable[queues[k]] != 4'd0, 1, $sformatf("queue %0d line prefetched", queues[k]));
     end
 
     // The two queues noted first have lost their notes and take through the stage
@@ -1326,7 +1338,7 @@ module qde_scheduler_tb;
     end
     doorbell(25, 4);
     wait_cycles(100);
-    expect_equal(u_fetch.line_state[25], 2, "inbound line prefetched");
+    expect_equal(u_fetch.row_usable[25] != 4'd0, 1, "inbound line prefetched");
     set_enable(25, 1'b0);
     configure(25, 64'h0000_0125_0000_0000, 3, 1'b1, 1'b1);
     for (int i = 0; i < 4; i++) begin
@@ -1507,6 +1519,174 @@ module qde_scheduler_tb;
     end_test("sustained rate, eight queues each way");
   endtask
 
+  // Take inbound entries from queues in turn, one take every few cycles, and count the slow ones
+  task automatic take_paced(input int first_queue, input int queues, input int total, input int spacing, output int slow);
+    longint next;
+    slow = 0;
+    next = cycle;
+    for (int i = 0; i < total; i++) begin
+      for (int q = 0; q < queues; q++) begin
+        while (cycle < next) begin
+          @(posedge clk);
+        end
+        next = cycle + longint'(spacing);
+        take_and_check(first_queue + q, 1'b0);
+        if (last_take_latency != 3) begin
+          slow++;
+        end
+      end
+    end
+  endtask
+
+  task automatic test_refill();
+    int entries = 64;
+    int slow;
+    int reads_before;
+    int desc_before;
+    logic [31:0] value;
+    begin_test("inbound read-ahead of descriptor lines");
+    lrq_ready_percent = 100;
+
+    // Eight queues in turn at the link rate, lines back after 170 cycles
+    line_latency_min = 170;
+    line_latency_max = 170;
+    // Queues 11 to 17 carried outbound frames before, so their entries start at the producer cursor.
+    for (int q = 11; q < 19; q++) begin
+      automatic int start = model_producer[q];
+      configure(q, 64'h0000_0011_0000_0000 + 64'(q) * 64'h1_0000, 7, 1'b1, 1'b1);
+      for (int i = start; i < start + entries; i++) begin
+        post_entry(q, i, 64'h11_0000 + 64'(q * 4096 + i * 64), 256, 1'b0, 1'b0);
+      end
+      line_reads[q] = 0;
+      doorbell(q, start + entries);
+    end
+    wait_cycles(400);
+    take_paced(11, 8, entries, 10, slow);
+    $display("INFO  eight queues in turn every 10 cycles: %0d of %0d takes slower than 3 cycles, %0d line reads for %0d lines",
+             slow, 8 * entries, line_reads[11] + line_reads[12] + line_reads[13] + line_reads[14] + line_reads[15] + line_reads[16] + line_reads[17] + line_reads[18], 8 * entries / 4);
+    expect_equal(slow, 0, "takes that waited for a line, eight queues in turn");
+    for (int q = 11; q < 19; q++) begin
+      checks++;
+      if (line_reads[q] > entries / 4 + 1) begin
+        fail($sformatf("queue %0d: %0d line reads for %0d lines", q, line_reads[q], entries / 4));
+      end
+    end
+    wait_quiet(3000);
+    for (int q = 11; q < 19; q++) begin
+      check_table(q);
+      set_enable(q, 1'b0);
+    end
+
+    // Lines that return while their last rows still hold the line before are read again
+    line_latency_min = 8;
+    line_latency_max = 30;
+    configure(19, 64'h0000_0019_0000_0000, 6, 1'b1, 1'b1);
+    for (int i = 0; i < 32; i++) begin
+      post_entry(19, i, 64'h19_0000 + 64'(i * 64), 128 + i, 1'b0, 1'b0);
+    end
+    line_reads[19] = 0;
+    doorbell(19, 32);
+    wait_cycles(100);
+    take_paced(19, 1, 32, 60, slow);
+    $display("INFO  one queue every 60 cycles, lines back in 8 to 30: %0d slow takes, %0d line reads for 8 lines", slow, line_reads[19]);
+    expect_equal(slow, 0, "takes that waited for a line read again");
+    checks++;
+    if (line_reads[19] <= 8) begin
+      fail("no line was read a second time");
+    end
+    wait_quiet(2000);
+    check_table(19);
+    set_enable(19, 1'b0);
+
+    // Doorbell while a read-ahead is in flight, with stale memory past its snapshot
+    line_latency_min = 120;
+    line_latency_max = 120;
+    configure(29, 64'h0000_0029_0000_0000, 3, 1'b1, 1'b1);
+    for (int i = 0; i < 5; i++) begin
+      post_entry(29, i, 64'h29_0000 + 64'(i * 64), 256, 1'b0, 1'b0);
+    end
+    line_reads[29] = 0;
+    doorbell(29, 5);
+    wait_cycles(200);
+    take_and_check(29, 1'b0);
+    take_and_check(29, 1'b0);
+    while (line_reads[29] < 2) begin
+      @(posedge clk);
+    end
+    for (int i = 5; i < 8; i++) begin
+      post_entry(29, i, 64'h29_8000 + 64'(i * 64), 256, 1'b0, 1'b0);
+    end
+    doorbell(29, 8);
+    for (int i = 2; i < 8; i++) begin
+      take_and_check(29, 1'b0);
+    end
+    checks++;
+    if (line_reads[29] < 3) begin
+      fail("entries posted during a read-ahead were not read again");
+    end
+    wait_quiet(2000);
+    check_table(29);
+    set_enable(29, 1'b0);
+
+    // Register write while a read-ahead is in flight, then a new base
+    line_latency_min = 200;
+    line_latency_max = 200;
+    configure(31, 64'h0000_0031_0000_0000, 3, 1'b1, 1'b1);
+    for (int i = 0; i < 8; i++) begin
+      post_entry(31, i, 64'h31_0000 + 64'(i * 64), 256, 1'b0, 1'b0);
+    end
+    line_reads[31] = 0;
+    doorbell(31, 8);
+    wait_cycles(300);
+    take_and_check(31, 1'b0);
+    take_and_check(31, 1'b0);
+    while (line_reads[31] < 2) begin
+      @(posedge clk);
+    end
+    set_enable(31, 1'b0);
+    configure(31, 64'h0000_0131_0000_0000, 3, 1'b1, 1'b1);
+    for (int i = 2; i < 8; i++) begin
+      post_entry(31, i, 64'h131_0000 + 64'(i * 64), 512, 1'b0, 1'b0);
+    end
+    for (int i = 2; i < 8; i++) begin
+      take_and_check(31, 1'b0);
+    end
+    wait_quiet(2000);
+    check_table(31);
+    set_enable(31, 1'b0);
+
+    // Uncorrectable word in a read-ahead line stops the queue
+    line_latency_min = 100;
+    line_latency_max = 100;
+    configure(32, 64'h0000_0032_0000_0000, 3, 1'b1, 1'b1);
+    for (int i = 0; i < 8; i++) begin
+      post_entry(32, i, 64'h32_0000 + 64'(i * 64), 256, 1'b0, 1'b0);
+    end
+    word_fault[(entry_address(32, 5) >>> 3) + 1] = 2;
+    desc_before = desc_error_events;
+    doorbell(32, 8);
+    wait_cycles(200);
+    take_and_check(32, 1'b0);
+    take_and_check(32, 1'b0);
+    wait_cycles(300);
+    expect_equal(desc_error_events - desc_before, 1, "desc_error on a bad read-ahead line");
+    register_read(32, FIELD_CFG, value);
+    expect_equal(value[9], 0, "queue 32 ENABLE cleared");
+    model_enable[32] = 1'b0;
+    take_and_check(32, 1'b1);
+    expect_equal(model_fetch[32], 2, "no entry dispatched after the bad read-ahead line");
+    word_fault.delete((entry_address(32, 5) >>> 3) + 1);
+    for (int i = 2; i < 8; i++) begin
+      expected_entry.delete(entry_key(32, i));
+    end
+    wait_quiet(2000);
+
+    line_latency_min = 8;
+    line_latency_max = 30;
+    lrq_ready_percent = 80;
+    end_test("inbound read-ahead of descriptor lines");
+  endtask
+
   // Give up on a hang
   initial begin
     wait_cycles(2_000_000);
@@ -1544,6 +1724,7 @@ module qde_scheduler_tb;
     test_discard_and_drop();
     test_disable_mid_frame();
     test_engine_enable();
+    test_refill();
     test_rate();
     checks++;
     if (expected_entry.size() != 0) begin
