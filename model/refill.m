@@ -47,6 +47,7 @@ var
   trigger_entry: cursor_t;
   dropped_once: boolean;
   failed_once: boolean;
+  stop_due: boolean;
 
 function advance(cursor: cursor_t; amount: 0 .. CURSOR_RANGE): cursor_t;
 begin
@@ -146,6 +147,7 @@ begin
   undefine trigger_entry;
   dropped_once := false;
   failed_once := false;
+  stop_due := false;
 end;
 
 -- Post entries, each into a ring slot whose previous entry has been taken
@@ -193,7 +195,7 @@ ruleset skip: boolean do
     trigger
   ==>
   begin
-    if !skip & !read.busy & enabled
+    if !skip & !read.busy & !stop_due & enabled
        & distance(producer, fetch) > distance(trigger_entry, fetch) then
       issue(trigger_entry);
     endif;
@@ -204,7 +206,7 @@ endruleset;
 
 -- Poll a queue whose rows are all used up
 rule "poll"
-  !trigger & !read.busy & enabled & usable_run() = 0 & producer != fetch
+  !trigger & !read.busy & !stop_due & enabled & usable_run() = 0 & producer != fetch
 ==>
 begin
   issue(fetch);
@@ -257,7 +259,7 @@ ruleset b: beat_t; fail: boolean do
           endif;
         endfor;
         if read.bad & !read.dropped then
-          enabled := false;
+          stop_due := true;
         endif;
       endif;
       clear_read();
@@ -265,13 +267,23 @@ ruleset b: beat_t; fail: boolean do
   end;
 endruleset;
 
--- A register write clears the rows and throws away a read in flight
+-- Stop the queue once the usable entries before a failed read's entries are taken
+rule "stop"
+  stop_due & usable_run() = 0
+==>
+begin
+  stop_due := false;
+  enabled := false;
+end;
+
+-- A register write clears the rows, throws away a read in flight and cancels a waiting stop
 rule "register write"
   !dropped_once | !enabled
 ==>
 begin
   dropped_once := true;
   enabled := true;
+  stop_due := false;
   for r: row_t do
     rows[r].usable := false;
     rows[r].written := false;
@@ -283,7 +295,7 @@ end;
 
 -- Start a fresh round once every posted entry has been taken
 rule "next round"
-  posted = ROUND_ENTRIES & taken = ROUND_ENTRIES & !read.busy & !trigger
+  posted = ROUND_ENTRIES & taken = ROUND_ENTRIES & !read.busy & !trigger & !stop_due
 ==>
 begin
   posted := 0;
@@ -291,6 +303,9 @@ begin
   dropped_once := false;
   failed_once := false;
 end;
+
+invariant "a failed read stops the queue only at its first entry"
+  !enabled -> usable_run() = 0;
 
 invariant "rows hold entries of the window"
   forall r: row_t do

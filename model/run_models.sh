@@ -71,5 +71,6 @@ check messages_no_round messages.m "deadlock" "s/^  quiet()$/  false \& quiet()/
 check refill_no_row_check refill.m "row written while it holds an entry not yet taken" "s/^  ROW_CHECK: true;/  ROW_CHECK: false;/"
 check refill_no_snapshot refill.m "rows hold entries of the window" "s/^  SNAPSHOT: true;/  SNAPSHOT: false;/"
 check refill_no_poll refill.m "deadlock" "s/^  !trigger \& !read.busy/  false \& !trigger \& !read.busy/"
+check refill_stop_at_once refill.m "a failed read stops the queue only at its first entry" "s/^          stop_due := true;/          enabled := false;/"
 
 echo "MODELS PASS"

@@ -118,6 +118,11 @@ module qde_desc_fetch
   logic [63:0] read_drop;
   logic [63:0] read_next;
   logic [2:0]  read_count [64];
+  logic [63:0] stop_pending;
+  logic [63:0] stop_ripe;
+  logic        stop_found;
+  logic [5:0]  stop_pick;
+  logic        stop_load;
 
   // Command and line end updates
   logic        command_meets_final;
@@ -190,7 +195,6 @@ module qde_desc_fetch
   logic         place_live;
   logic         beat_bad;
   logic         line_bad;
-  logic         stop_block;
   logic         place_row_write;
   logic         place_step;
   logic         place_end;
@@ -233,7 +237,7 @@ module qde_desc_fetch
   always_comb begin
     for (int q = 0; q < 64; q++) begin
       line_ready[q] = row_usable[q][line_slot[q]];
-      line_busy[q] = read_busy[q];
+      line_busy[q] = read_busy[q] || stop_pending[q];
       line_final[q] = row_usable[q][line_slot[q]] && !row_usable[q][line_slot[q] + 2'd1];
       line_left_two[q] = row_usable[q][line_slot[q]] && row_usable[q][line_slot[q] + 2'd1] && row_usable[q][line_slot[q] + 2'd2] && !row_usable[q][line_slot[q] + 2'd3];
       line_left_one[q] = row_usable[q][line_slot[q]] && row_usable[q][line_slot[q] + 2'd1] && !row_usable[q][line_slot[q] + 2'd2];
@@ -259,6 +263,7 @@ module qde_desc_fetch
       read_busy <= 64'd0;
       read_drop <= 64'd0;
       read_next <= 64'd0;
+      stop_pending <= 64'd0;
     end else begin
       for (int q = 0; q < 64; q++) begin
         automatic logic       command_here = line_command_valid && line_command_queue == 6'(q);
@@ -292,6 +297,13 @@ module qde_desc_fetch
           read_drop[q] <= 1'b0;
         end
 
+        // Hold the stop of a failed read until the cursor reaches its first missing entry
+        if (finish_here && place_live && line_bad) begin
+          stop_pending[q] <= 1'b1;
+        end else if (stop_load && stop_pick == 6'(q)) begin
+          stop_pending[q] <= 1'b0;
+        end
+
         // Start a read, or drop the rows
         if (command_here && line_command_fetch) begin
           read_busy[q] <= 1'b1;
@@ -305,9 +317,10 @@ module qde_desc_fetch
             next = 1'b0;
           end
         end else if (command_here && line_command_drop) begin
-          // A base or size change spoils the rows, and a read in flight is thrown away on return.
+          // A base or size change spoils the rows and cancels a stop still waiting, and a read in flight is thrown away on return.
           usable = 4'd0;
           written = 4'd0;
+          stop_pending[q] <= 1'b0;
           if (read_busy[q] && !finish_here) begin
             read_drop[q] <= 1'b1;
           end else begin
@@ -581,16 +594,13 @@ module qde_desc_fetch
   assign beat_bad = place_live && |(place_used & place_bad);
   assign line_bad = beat_bad || table_error[place_index];
 
-  // Hold a failing line while the previous stop is unanswered
-  assign stop_block = place_final && place_live && line_bad && stop_valid;
-
   // Write the two rows when the buffer port is free
   // Dispatch reads win the port, so a row is never rewritten before the read of its dispatched entry.
   // An inbound take moves its line on when its row is read, because the next take is decided from the line state before the stage has moved the fetch cursor.
   assign dispatch_read = dispatch_valid && !dispatch_abort;
   assign dispatch_take = dispatch_read && dispatch_inbound;
-  assign place_row_write = place_valid && place_live && place_keep && !dispatch_read && !stop_block;
-  assign place_step = place_valid && !stop_block && (!place_live || !dispatch_read);
+  assign place_row_write = place_valid && place_live && place_keep && !dispatch_read;
+  assign place_step = place_valid && (!place_live || !dispatch_read);
   assign place_end = place_step && (place_half || !place_live);
   assign row_data = {place_entry[place_half], place_line};
 
@@ -624,14 +634,31 @@ module qde_desc_fetch
     end
   end
 
+  // Find a queue whose failed read has come due
+  // The usable rows before a failed read's first entry are still served, so the stop waits until the cursor's row is empty.
+  assign stop_ripe = stop_pending & ~line_ready;
+
+  always_comb begin
+    stop_found = 1'b0;
+    stop_pick = 6'd0;
+    for (int q = 63; q >= 0; q--) begin
+      if (stop_ripe[q]) begin
+        stop_found = 1'b1;
+        stop_pick = 6'(q);
+      end
+    end
+  end
+
+  assign stop_load = stop_found && (!stop_valid || stop_ready);
+
   // Ask the scheduler to stop a queue with a bad line
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stop_valid <= 1'b0;
       stop_queue <= 6'd0;
-    end else if (finish && place_live && line_bad) begin
+    end else if (stop_load) begin
       stop_valid <= 1'b1;
-      stop_queue <= place_queue;
+      stop_queue <= stop_pick;
     end else if (stop_ready) begin
       stop_valid <= 1'b0;
     end

@@ -1655,7 +1655,7 @@ module qde_scheduler_tb;
     check_table(31);
     set_enable(31, 1'b0);
 
-    // Uncorrectable word in a read-ahead line stops the queue
+    // Uncorrectable word in a read-ahead line stops the queue once the entries before it are taken
     line_latency_min = 100;
     line_latency_max = 100;
     configure(32, 64'h0000_0032_0000_0000, 3, 1'b1, 1'b1);
@@ -1671,15 +1671,50 @@ module qde_scheduler_tb;
     wait_cycles(300);
     expect_equal(desc_error_events - desc_before, 1, "desc_error on a bad read-ahead line");
     register_read(32, FIELD_CFG, value);
-    expect_equal(value[9], 0, "queue 32 ENABLE cleared");
+    expect_equal(value[9], 1, "queue 32 ENABLE kept while usable entries remain");
+    take_and_check(32, 1'b0);
+    take_and_check(32, 1'b0);
+    wait_cycles(50);
+    register_read(32, FIELD_CFG, value);
+    expect_equal(value[9], 0, "queue 32 ENABLE cleared at the bad line");
     model_enable[32] = 1'b0;
     take_and_check(32, 1'b1);
-    expect_equal(model_fetch[32], 2, "no entry dispatched after the bad read-ahead line");
+    expect_equal(model_fetch[32], 4, "no entry dispatched from the bad read-ahead line");
+    expect_equal(desc_error_events - desc_before, 1, "one desc_error for the bad read-ahead line");
     word_fault.delete((entry_address(32, 5) >>> 3) + 1);
-    for (int i = 2; i < 8; i++) begin
+    for (int i = 4; i < 8; i++) begin
       expected_entry.delete(entry_key(32, i));
     end
     wait_quiet(2000);
+
+    // Base write to an enabled inbound queue whose next entries are already read
+    line_latency_min = 8;
+    line_latency_max = 30;
+    configure(33, 64'h0000_0033_0000_0000, 3, 1'b1, 1'b1);
+    for (int i = 0; i < 8; i++) begin
+      post_entry(33, i, 64'h33_0000 + 64'(i * 64), 256, 1'b0, 1'b0);
+    end
+    line_reads[33] = 0;
+    doorbell(33, 8);
+    wait_cycles(100);
+    take_and_check(33, 1'b0);
+    wait_cycles(100);
+    model_base[33] = 64'h0000_0133_0000_0000;
+    register_write(33, FIELD_BASE_LO, 32'h0000_0000);
+    register_write(33, FIELD_BASE_HI, 32'h0000_0133);
+    for (int i = 1; i < 8; i++) begin
+      post_entry(33, i, 64'h133_0000 + 64'(i * 64), 512, 1'b0, 1'b0);
+    end
+    for (int i = 1; i < 8; i++) begin
+      take_and_check(33, 1'b0);
+    end
+    checks++;
+    if (line_reads[33] < 3) begin
+      fail("entries not read again from the new base");
+    end
+    wait_quiet(2000);
+    check_table(33);
+    set_enable(33, 1'b0);
 
     line_latency_min = 8;
     line_latency_max = 30;
