@@ -663,8 +663,13 @@ intact can still fail because its neighbour's word was poisoned. Your testbench
 predicts the failing set from the packed byte positions.
 
 A descriptor line that holds an uncorrectable word or came from a beat with
-``hst_rsp_err`` sets DESC_ERROR. The engine drops the line and clears the
-queue's ENABLE bit. An outbound frame in progress on that queue is cut after
+``hst_rsp_err`` sets DESC_ERROR when it returns. Only the entries that the
+read is used for count: entries past the producer cursor at the read's issue,
+entries already held, and entries whose prefetch row still holds an earlier
+entry are read again later, and an error in them is reported by the read that
+brings them. The engine drops the line and clears the queue's ENABLE bit once
+the fetch cursor reaches the first entry that the line should have brought,
+so an inbound queue still serves the entries it read before. An outbound frame in progress on that queue is cut after
 the entries read from earlier lines. Every byte of those entries is sent, each
 of them completes with its own status, and an abort beat follows. The beat
 before the abort beat has no eof, and its bytes past the last entry's end carry
@@ -790,9 +795,10 @@ Where requests meet
        read, and a completion cursor between its values at the start and end
        of the access
    * - Q_CFG or Q_BASE write while the scheduler uses the queue
-     - the write is applied in the same stage and keeps the cursors. Changing
-       the base or size of an enabled queue leaves the entries already read
-       as they were read.
+     - the write is applied in the same stage and keeps the cursors. It
+       clears the queue's prefetched entries, so every entry not yet
+       dispatched is read again with the new base and size. Doorbells and
+       writes to CTRL and INT_ADDR keep them.
    * - Doorbell while the queue's descriptor line is being read
      - the read keeps the producer cursor as it was when it was issued, so
        entries posted by the doorbell are dispatched after a later read has
@@ -879,6 +885,11 @@ testbench measures each of them and reports its figure:
      - the frame waits for the line read, and the inbound staging waits
        behind it
      - workload, offset31
+   * - Inbound frames to nine or more queues in turn while outbound runs
+       unaligned 256-byte entries at full rate
+     - each inbound line is read twice, so read returns need 10.5 beats per
+       10.24 ns and line reads 12.4 descriptor tags, against 12 (about 97%)
+     - not yet measured
    * - Entries below 256 bytes
      - no rate is required
      - small

@@ -269,8 +269,10 @@ so the four rows form a small ring that follows the fetch cursor. Per queue,
 flops hold a usable bit for each row, the slot of the fetch cursor, and the
 state of at most one line read in flight, with the producer cursor as it was
 when that read was issued. A take clears the usable bit of its row and steps
-the slot. The usable rows always run without a gap from the slot onwards, and
-a register write other than a doorbell clears them all.
+the slot. The usable rows always run without a gap from the slot onwards. A
+write to the queue's Q_BASE_LO, Q_BASE_HI or Q_CFG clears them all, so the
+entries not yet dispatched are read again under the new base and size.
+Doorbells and writes to CTRL and INT_ADDR leave the rows as they are.
 
 A line read takes a descriptor tag (32 to 43) and two beats. The return is
 checked and corrected, and each of its four entries is written into its row
@@ -287,33 +289,46 @@ Without the snapshot, a line read while only entry 0 was posted would later
 serve the stale entries 1 to 3. The rows that one read has written become
 usable together after its last beat, so no entry of a bad line is ever
 dispatched. A line with an uncorrectable word or a read error in an entry
-that it writes is dropped, sets DESC_ERROR, and clears the queue's ENABLE
-through the read-modify-write stage. Errors in entries that the read does not
-write are ignored, because those entries are read again before they are used.
+that it writes is dropped and sets DESC_ERROR when it returns. The queue's
+ENABLE is cleared through the read-modify-write stage once the fetch cursor
+reaches the first entry that the failed read should have brought, so the
+usable entries before it are still served. Until then the queue reads no
+other line. Errors in entries that the read does not write are ignored,
+because those entries are read again before they are used.
 
 When a queue reads its lines depends on its direction. An outbound queue reads
 the line of its fetch cursor once its last usable entry has been taken, as
-the frame lock and the EOF flags expect. An inbound queue reads ahead: the
-take that leaves exactly two usable entries issues the read of the line that
-holds the first entry past them, if that entry is posted. Usually this is the
-next line, issued once half the current line has been taken, and its first
-two entries land in the rows that the taken half has freed. Its last two
-entries land only if the current line's last two entries have been taken by
-the time they return. Otherwise they are left out, and the take that again
-leaves two usable entries reads the same line a second time for them. Both
-directions also read the line of the fetch cursor at the take of the last
-usable entry, when more is posted, and at a poll of a queue with no usable
-entry. A queue never has two line reads in flight.
+the frame lock and the EOF flags expect. An inbound queue reads ahead: a
+take that leaves two usable entries, or one, issues the read of the line
+that holds the first entry past them, if that entry is posted and the queue
+has no read in flight. Usually this is the next line, issued once half the
+current line has been taken, and its first two entries land in the rows that
+the taken half has freed. Its last two entries land only if the current
+line's last two entries have been taken by the time they return. Otherwise
+they are left out, and a later take that leaves two usable entries or one
+reads the same line a second time for them. Both directions also read the
+line of the fetch cursor at the take of the last usable entry, when more is
+posted, and at a poll of a queue with no usable entry. A queue never has two
+line reads in flight.
+
+The scheduler carries the read-ahead decision with the take's booking and
+issues the read when the booking passes the read-modify-write stage. The
+booking names the first missing entry itself, because later takes of the
+queue may already have moved the fetcher's slot. For the same reason, a
+read-ahead does not hold up takes of its queue, and it leaves the queue's
+note alone.
 
 A few cases need care during a refill:
 
 - A doorbell that arrives while a line read is in flight changes nothing in
   that read, which keeps its snapshot. The entries that the doorbell posted
   are written by a later read.
-- A line read that fails leaves the rows of earlier reads usable, but the
-  stop clears ENABLE, so takes of the queue are answered ``take_none``. The
+- A line read that fails leaves the rows of earlier reads usable, and they
+  are served. When the fetch cursor reaches the failed read's first entry,
+  the stop clears ENABLE and later takes are answered ``take_none``. The
   Q_CFG write that enables the queue again clears the rows, and the line of
-  the fetch cursor is read afresh.
+  the fetch cursor is read afresh. A register write that clears the rows
+  before the cursor gets there also cancels the stop.
 - A core reset clears every usable bit and every read state. A return of a
   read issued before the reset finds its descriptor tag idle and is
   discarded.
@@ -524,8 +539,10 @@ channel, 32 GB/s.
      - 12 for 8.3 (12.4 at most)
      - one 64-byte line per 20.48 ns over both directions, each held about
        169 ns at 159 ns of latency, so 169 / 20.48 = 8.3. Inbound lines that
-       are read twice add 4.1, and the three turns of lead that an inbound
-       read has absorb the short wait for a tag that this can cause.
+       are read twice add 4.1, which makes 12.4. Twelve tags then serve 97%
+       of the line reads, so both directions fall short (see Cases below
+       full rate). Two more tags (IDs 44 and 45, unused in ``hst_rd_tag``)
+       would cover it, but the tag tracker does not have them.
    * - data tags
      - 32 tags, about 157 ns
      - latency tolerance = tags x bytes per tag / 25 GB/s = 32 x 128 / 25 =
@@ -623,12 +640,25 @@ if the current line's last entry, taken two turns after the issue, has gone
 before the read returns. That holds up to eight queues (2 x 8 x 10.24 =
 163.84 ns). From nine queues the line's last entry is left out, and from 17
 queues its third as well (17 x 10.24 is over 170 ns). The line is then read a
-second time with the same three turns of lead, so the rate holds while the
-read channel and the descriptor tags carry the second read (see Budgets). The
+second time, issued by the take that leaves two usable entries or one. The
 workload's eight queues are enough and need no second reads, with the line
 returning about 6 ns after its last row is freed. A queue whose frames come
 faster than three per descriptor round trip still waits for its line, and the
 inbound staging waits behind it.
+
+Second reads. From nine inbound queues in turn every inbound line is read
+twice. With both directions at full rate the read returns then need 10.5
+beats per 10.24 ns (102.5%) and the line reads 12.4 descriptor tags, so the
+rates fall about 3% short (unaligned outbound entries at most about 97%).
+Reading only the half line whose rows are free would avoid the second read,
+and two more descriptor tags would cover the rest. Neither is built.
+
+A queue that takes its entries more than about 85 ns apart leaves out the
+last entry of each line and needs two reads per line, each issued by a take.
+The second read of a line then returns with the queue holding two usable
+entries, and the next take that leaves one issues the read of the following
+line with only one take of lead. The drain then waits for that line. This
+case has not been measured.
 
 Write channel. The arbiter alternates between inbound data and completion
 beats, so status writes rarely wait long enough for the other entry of their
