@@ -204,12 +204,13 @@ ruleset skip: boolean do
   end;
 endruleset;
 
--- Poll a queue whose rows are all used up
+-- Poll a queue that holds two usable entries or fewer and has more posted
 rule "poll"
-  !trigger & !read.busy & !stop_due & enabled & usable_run() = 0 & producer != fetch
+  !trigger & !read.busy & !stop_due & enabled & usable_run() <= 2
+  & distance(producer, fetch) > usable_run()
 ==>
 begin
-  issue(fetch);
+  issue(advance(fetch, usable_run()));
 end;
 
 -- The fabric reads each beat from memory at any time before it returns

@@ -146,6 +146,7 @@ module qde_scheduler
 
   // Queue summaries, written by the store stage
   logic [63:0] pending;
+  logic [63:0] posted_ahead;
   logic [63:0] enabled;
   logic [63:0] inbound;
 
@@ -385,6 +386,7 @@ module qde_scheduler
   logic        queue_final;
   logic        queue_early;
   logic        queue_left_two;
+  logic        queue_left_one;
   logic        queue_next_eof;
   logic        merge_finishing;
   logic        lock_open;
@@ -398,6 +400,7 @@ module qde_scheduler
   logic        merge_final_take;
   logic        merge_early_take;
   logic        merge_fetch;
+  logic        merge_poll_ahead;
   logic        merge_drop;
   logic        merge_none;
   logic        merge_wait;
@@ -425,6 +428,8 @@ module qde_scheduler
   logic        take_early;
   logic [15:0] take_early_entry;
   logic        store_left_two;
+  logic        store_poll_ahead;
+  logic        store_run_two;
   logic        store_fetch_any;
   logic        fifo_push;
 
@@ -621,6 +626,7 @@ module qde_scheduler
     queue_final <= line_final[issue_queue];
     queue_early <= line_left_two[issue_queue] || line_left_one[issue_queue];
     queue_left_two <= line_left_two[issue_queue];
+    queue_left_one <= line_left_one[issue_queue];
     queue_next_eof <= line_next_eof[issue_queue];
   end
 
@@ -637,6 +643,7 @@ module qde_scheduler
     merge_took = 1'b0;
     merge_booked = 1'b0;
     merge_fetch = 1'b0;
+    merge_poll_ahead = 1'b0;
     merge_none = 1'b0;
     merge_wait = 1'b0;
     merge_stopping = 1'b0;
@@ -653,6 +660,9 @@ module qde_scheduler
           merge_took = 1'b1;
         end else if (merge_can && !queue_ready && !queue_busy && merge_line_room) begin
           merge_fetch = 1'b1;
+        end else if (merge_can && queue_inbound && (queue_final || queue_left_one) && !queue_busy && merge_line_room) begin
+          merge_fetch = 1'b1;
+          merge_poll_ahead = 1'b1;
         end
       end
 
@@ -912,6 +922,8 @@ module qde_scheduler
     store_early <= merge_advance && merge_early_take;
     store_early_entry <= merge_early_entry;
     store_left_two <= queue_left_two;
+    store_poll_ahead <= merge_poll_ahead;
+    store_run_two <= queue_left_one;
     store_fetch <= merge_fetch;
     store_drop <= merge_drop;
     store_may_fetch <= merge_fetch || (merge_advance && (merge_final_take || merge_early_take));
@@ -921,10 +933,12 @@ module qde_scheduler
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= 64'd0;
+      posted_ahead <= 64'd0;
       enabled <= 64'd0;
       inbound <= 64'd0;
     end else if (store_valid && store_word) begin
       pending[store_queue] <= store_posted;
+      posted_ahead[store_queue] <= 16'(store_data[15:0] - store_data[31:16]) > 16'd2;
       enabled[store_queue] <= store_data[53];
       inbound[store_queue] <= store_data[52];
     end
@@ -935,12 +949,13 @@ module qde_scheduler
   // A read-ahead that returns between a take and this stage can leave a usable row at the cursor, and then the take's own read is not needed.
   assign store_posted = store_data[15:0] != store_data[31:16];
   assign store_finishing = lock_state == LOCK_HELD && lock_owner == store_queue;
-  assign store_read_entry = store_booked ? store_early_entry : 16'(store_data[31:16] + (store_left_two ? 16'd2 : 16'd1));
+  assign store_read_entry = store_poll_ahead ? 16'(store_data[31:16] + (store_run_two ? 16'd2 : 16'd1))
+                          : store_booked ? store_early_entry : 16'(store_data[31:16] + (store_left_two ? 16'd2 : 16'd1));
   assign store_read_final = store_advance && store_final && store_posted;
   assign store_read_early = store_early && store_data[52] && 16'(store_data[15:0] - store_data[31:16]) > 16'(store_read_entry - store_data[31:16]);
   assign store_refetch = ((store_read_final && !line_ready[store_queue]) || store_read_early) && ((engine_enable && store_data[53]) || store_finishing) && line_room && line_fifo_count <= 3'd3 && !line_busy[store_queue] && !(line_command_valid && line_command_fetch && line_command_queue == store_queue);
   assign store_fetch_any = store_fetch || store_refetch;
-  assign store_ahead = store_refetch && store_read_early;
+  assign store_ahead = (store_refetch && store_read_early) || (store_fetch && store_poll_ahead);
 
   // Count line reads in flight
   always_ff @(posedge clk) begin
@@ -1307,7 +1322,7 @@ module qde_scheduler
     end else begin
       for (int q = 0; q < 64; q++) begin
         eligible_take[q] <= !inbound[q] && line_ready[q] && (lock_state == LOCK_FREE || lock_held[q]) && out_room;
-        eligible[q] <= core_ready && pending[q] && ((engine_enable && enabled[q]) || lock_held[q]) && !line_busy[q] && !flight_mask[q] && ((!inbound[q] && line_ready[q] && (lock_state == LOCK_FREE || lock_held[q]) && out_room) || (!line_ready[q] && line_room));
+        eligible[q] <= core_ready && pending[q] && ((engine_enable && enabled[q]) || lock_held[q]) && !line_busy[q] && !flight_mask[q] && ((!inbound[q] && line_ready[q] && (lock_state == LOCK_FREE || lock_held[q]) && out_room) || (!line_ready[q] && line_room) || (inbound[q] && (line_final[q] || line_left_one[q]) && posted_ahead[q] && line_room));
       end
     end
   end

@@ -1541,9 +1541,6 @@ module qde_scheduler_tb;
   task automatic test_refill();
     int entries = 64;
     int slow;
-    int reads_before;
-    int desc_before;
-    logic [31:0] value;
     begin_test("inbound read-ahead of descriptor lines");
     lrq_ready_percent = 100;
 
@@ -1597,6 +1594,38 @@ module qde_scheduler_tb;
     wait_quiet(2000);
     check_table(19);
     set_enable(19, 1'b0);
+
+    // A doorbell while the queue holds two entries reads ahead before the next take
+    line_latency_min = 170;
+    line_latency_max = 170;
+    configure(8, 64'h0000_0008_0000_0000, 6, 1'b1, 1'b1);
+    for (int i = 0; i < 10; i++) begin
+      post_entry(8, i, 64'h8_0000 + 64'(i * 64), 256, 1'b0, 1'b0);
+    end
+    doorbell(8, 2);
+    wait_cycles(300);
+    doorbell(8, 10);
+    wait_cycles(300);
+    take_paced(8, 1, 4, 30, slow);
+    expect_equal(slow, 0, "takes after a doorbell to a queue holding two entries");
+    for (int i = 4; i < 10; i++) begin
+      take_and_check(8, 1'b0);
+    end
+    wait_quiet(2000);
+    check_table(8);
+    set_enable(8, 1'b0);
+
+    line_latency_min = 8;
+    line_latency_max = 30;
+    lrq_ready_percent = 80;
+    end_test("inbound read-ahead of descriptor lines");
+  endtask
+
+  task automatic test_refill_cases();
+    int desc_before;
+    logic [31:0] value;
+    begin_test("doorbells, register writes and errors during a read-ahead");
+    lrq_ready_percent = 100;
 
     // Doorbell while a read-ahead is in flight, with stale memory past its snapshot
     line_latency_min = 120;
@@ -1719,7 +1748,7 @@ module qde_scheduler_tb;
     line_latency_min = 8;
     line_latency_max = 30;
     lrq_ready_percent = 80;
-    end_test("inbound read-ahead of descriptor lines");
+    end_test("doorbells, register writes and errors during a read-ahead");
   endtask
 
   // Give up on a hang
@@ -1760,6 +1789,7 @@ module qde_scheduler_tb;
     test_disable_mid_frame();
     test_engine_enable();
     test_refill();
+    test_refill_cases();
     test_rate();
     checks++;
     if (expected_entry.size() != 0) begin
