@@ -306,10 +306,14 @@ current line has been taken, and its first two entries land in the rows that
 the taken half has freed. Its last two entries land only if the current
 line's last two entries have been taken by the time they return. Otherwise
 they are left out, and a later take that leaves two usable entries or one
-reads the same line a second time for them. Both directions also read the
-line of the fetch cursor at the take of the last usable entry, when more is
-posted, and at a poll of a queue with no usable entry. A queue never has two
-line reads in flight.
+reads the same line a second time for them. A poll also reads ahead for an
+inbound queue that holds two usable entries or fewer, has no read in flight
+and has at least three entries posted past its fetch cursor, so a queue left
+short by a return or a doorbell does not wait for its next take. A flag per
+queue, written with the pending flag, records the three posted entries. Both
+directions also read the line of the fetch cursor at the take of the last
+usable entry, when more is posted, and at a poll of a queue with no usable
+entry. A queue never has two line reads in flight.
 
 The scheduler carries the read-ahead decision with the take's booking and
 issues the read when the booking passes the read-modify-write stage. The
@@ -654,11 +658,12 @@ Reading only the half line whose rows are free would avoid the second read,
 and two more descriptor tags would cover the rest. Neither is built.
 
 A queue that takes its entries more than about 85 ns apart leaves out the
-last entry of each line and needs two reads per line, each issued by a take.
-The second read of a line then returns with the queue holding two usable
-entries, and the next take that leaves one issues the read of the following
-line with only one take of lead. The drain then waits for that line. This
-case has not been measured.
+last entry of each line and needs two reads per line. The second read of a
+line returns with the queue holding two usable entries, and the poll, or at
+the latest the take that leaves one, reads the following line with two takes
+of lead. That lead covers the round trip whenever the line's last entry was
+left out, because both compare the same two takes with one round trip. No
+top-level run has a queue this slow.
 
 Write channel. The arbiter alternates between inbound data and completion
 beats, so status writes rarely wait long enough for the other entry of their
@@ -677,9 +682,8 @@ Measured rates
 ~~~~~~~~~~~~~~
 
 The testbench measured these figures with ``tb/run.sh`` on the RTL of commit
-bbff387 (seed 1, a 1.0 ns core clock and a read latency of 159 ns). The
-previous column is commit 4bfa412. The same runs on the RTL of commit 7f089ef
-give the same figures.
+2990e28 (seed 1, a 1.0 ns core clock and a read latency of 159 ns). The
+previous column is commit bbff387, whose RTL the read-ahead changed.
 
 .. list-table:: Measured rates and transit
    :header-rows: 1
@@ -691,47 +695,49 @@ give the same figures.
      - Expected
    * - workload
      - outbound rate
-     - 88.99%
      - 89.70%
+     - 89.54%
      - about 91% (staging loop estimate)
    * - workload
      - inbound rate
-     - 66.82%
      - 71.90%
+     - 92.74%
      - about 91% (write channel estimate)
    * - aligned
      - outbound rate
-     - 90.08%
      - 90.59%
+     - 90.56%
      - about 91% (staging loop estimate)
    * - offset31
      - outbound rate
-     - 89.25%
      - 89.70%
+     - 88.90%
      - about 91% (staging loop estimate)
    * - offset31
      - inbound rate
-     - 73.09%
      - 76.61%
+     - 94.21%
      - about 94% (channel estimate)
    * - transit
      - outbound transit
-     - 13.35 ns
+     - 12.07 ns
      - 12.07 ns
      - 16 ns at most
    * - transit
      - inbound transit
-     - 17.81 ns
+     - 15.49 ns
      - 15.49 ns
      - 16 ns at most
 
 Both transit figures are within the limit. The outbound rates are close to
-the staging loop estimate. The workload's inbound rate is held mainly by the
-descriptor line waits and the write channel described under Cases below full
-rate. A trace of the drain's state over the workload's 4 us window, taken
-from a copy of the RTL with print statements added, counts 56% of the core
-cycles placing rows, 23% waiting for an entry (22% in the nine line waits)
-and 21% held by the write channel.
+the staging loop estimate. The workload's inbound rate is now held by the
+write channel alone. A trace of the drain's state over the workload's 4 us
+window, taken from a copy of the RTL with print statements added, counts 72%
+of the core cycles placing rows, none waiting for an entry and 28% held by
+the write channel. The same trace on the previous RTL counts 56%, 23% and
+21%. The workload reads each descriptor line once (1,600 reads in both). The
+offset31 run reads 69 lines a second time (1,669 reads against 1,600), and its
+outbound rate is 0.8 points lower.
 
 Floorplan
 ---------
