@@ -1002,11 +1002,14 @@ The refill model (``model/refill.m``) follows the prefetch rows of one
 inbound queue with a ring of eight entries. Doorbells, takes, line reads
 issued by the refill rule, beats that return late and in any order against
 the takes, failed reads and register writes that clear the rows all
-interleave freely. Memory holds, for every ring slot, the lap in which the
-host last wrote it. The model checks that every take is handed the entry at
-the fetch cursor as it was posted, that no row is written while it holds an
-entry not yet taken, that a queue never has two reads in flight, and that a
-queue with a posted entry can always go on to take it.
+interleave freely. A take that leaves two usable entries or fewer asks for
+a read, which is issued or skipped (as when no descriptor tag is free) at any
+later point, and a poll reads for a queue that holds two usable entries or
+fewer. Memory holds, for every ring slot, the lap in which the host last
+wrote it. The model checks that every take is handed the entry at the fetch
+cursor as it was posted, that no row is written while it holds an entry not
+yet taken, that a failed read stops the queue only when no usable entry is
+left, and that a queue with a posted entry can always go on to take it.
 
 .. list-table:: Model runs (rumur, four threads)
    :header-rows: 1
@@ -1034,8 +1037,8 @@ queue with a posted entry can always go on to take it.
    * - refill
      - as specified
      - pass
-     - 148,066
-     - under 1 s
+     - 237,633
+     - about 1 s
    * - rmw
      - no forwarding
      - fails, lost cursor update
@@ -1059,17 +1062,22 @@ queue with a posted entry can always go on to take it.
    * - refill
      - every returned entry written
      - fails, row written while it holds an entry not yet taken
-     - about 2,600
+     - about 5,900
      - under 1 s
    * - refill
      - no producer snapshot
      - fails, rows hold entries of the window
-     - about 370
+     - about 300
      - under 1 s
    * - refill
-     - no read at a poll of an empty buffer
+     - no read at a poll
      - fails, deadlock
      - 18
+     - under 1 s
+   * - refill
+     - failed read stops the queue at once
+     - fails, a failed read stops the queue only at its first entry
+     - about 900
      - under 1 s
 
 The variants are made by the script from the models with one constant or
@@ -1082,8 +1090,9 @@ Without the snapshot, a line read issued while one entry was posted serves a
 second entry that was posted during the read, with the old descriptor.
 A refill that writes every returned entry overwrites an entry of the current
 line that is still to be taken, when the next line returns early. Without a
-read at the poll of an empty buffer, a queue whose read was thrown away by a
-register write is never read again.
+read at a poll, a queue whose read was thrown away by a register write is
+never read again. A failed read that stops its queue at once leaves usable
+entries that are never served.
 
 The models settled these points, which the specification above carries:
 
