@@ -318,9 +318,10 @@ entry. A queue never has two line reads in flight.
 The scheduler carries the read-ahead decision with the take's booking and
 issues the read when the booking passes the read-modify-write stage. The
 booking names the first missing entry itself, because later takes of the
-queue may already have moved the fetcher's slot. For the same reason, a
-read-ahead does not hold up takes of its queue, and it leaves the queue's
-note alone.
+queue may already have moved the fetcher's slot. A read-ahead changes no
+usable row, so takes of its queue go on while it passes the stage. It leaves
+the queue's note alone, because a take may already have stepped the note
+past the cursor that the booking stored.
 
 A few cases need care during a refill:
 
