@@ -76,6 +76,33 @@ a doorbell and a register write during a read-ahead, a failed read-ahead and
 a base write to an enabled inbound queue. ``make model`` passes with the
 refill model, and its four broken variants fail with their own errors.
 
-Not checked: synthesis, timing and area of the changed fetcher and
-scheduler, the netlist benches, and a run with more than eight inbound
+``signoff run signoff/qde.toml --only design,bench,coverage`` passes on the
+later RTL, with all twelve bench runs. The nine top-level runs of the task
+also pass with seeds 2 and 3 (workload inbound 92.61% and 92.77%), and
+random, collide, small, ecc, reset_core and reset_link with seeds 4 to 11.
+
+A generic mapping of single units (Yosys ``synth -flatten``, no Liberty,
+macros as black boxes) gives the size of the change:
+
+.. list-table:: Generic cells of the changed units
+   :header-rows: 1
+
+   * - Unit
+     - Cells, bbff387
+     - Cells, 2990e28
+     - Flops, bbff387
+     - Flops, 2990e28
+   * - ``qde_desc_fetch``
+     - 14,758
+     - 16,798
+     - 3,047
+     - 3,424
+   * - ``qde_scheduler``
+     - 10,554
+     - 12,556
+     - 1,362
+     - 1,519
+
+Not checked: ``make synth`` and timing of the changed fetcher and scheduler,
+the mutants, the netlist benches, and a run with more than eight inbound
 queues in turn.
