@@ -671,8 +671,13 @@ intact can still fail because its neighbour's word was poisoned. Your testbench
 predicts the failing set from the packed byte positions.
 
 A descriptor line that holds an uncorrectable word or came from a beat with
-``hst_rsp_err`` sets DESC_ERROR. The engine drops the line and clears the
-queue's ENABLE bit. An outbound frame in progress on that queue is cut after
+``hst_rsp_err`` sets DESC_ERROR when it returns. Only the entries that the
+read is used for count: entries past the producer cursor at the read's issue,
+entries already held, and entries whose prefetch row still holds an earlier
+entry are read again later, and an error in them is reported by the read that
+brings them. The engine drops the line and clears the queue's ENABLE bit once
+the fetch cursor reaches the first entry that the line should have brought,
+so an inbound queue still serves the entries it read before. An outbound frame in progress on that queue is cut after
 the entries read from earlier lines. Every byte of those entries is sent, each
 of them completes with its own status, and an abort beat follows. The beat
 before the abort beat has no eof, and its bytes past the last entry's end carry
@@ -798,13 +803,14 @@ Where requests meet
        read, and a completion cursor between its values at the start and end
        of the access
    * - Q_CFG or Q_BASE write while the scheduler uses the queue
-     - the write is applied in the same stage and keeps the cursors. Changing
-       the base or size of an enabled queue leaves the entries already read
-       as they were read.
+     - the write is applied in the same stage and keeps the cursors. It
+       clears the queue's prefetched entries, so every entry not yet
+       dispatched is read again with the new base and size. Doorbells and
+       writes to CTRL and INT_ADDR keep them.
    * - Doorbell while the queue's descriptor line is being read
-     - the line keeps the producer cursor as it was when its read was issued,
-       so entries posted by the doorbell are dispatched after the line is read
-       again
+     - the read keeps the producer cursor as it was when it was issued, so
+       entries posted by the doorbell are dispatched after a later read has
+       brought them
    * - Two entries sharing a half line complete together
      - one combined status write or two in ring order, and either is allowed
    * - Several interrupt requests of one queue before its message is sent
@@ -828,15 +834,17 @@ transfer kept to the software rules. Outbound, the engine sustains one beat
 per link cycle for entries of 256 bytes or more at any byte alignment, when the
 read latency is within the tolerance and at least five queues are active.
 
-Inbound, the engine holds one descriptor line of four entries per queue and
-reads a queue's next line only after the last entry of its line has been
-taken. That read takes one read latency plus about 11 ns (about 170 ns at
-159 ns). A frame that arrives before its line has been read waits, and every
-frame behind it in the inbound staging waits too. Full inbound rate with
-256-byte entries therefore needs each frame that starts a queue's next line to
-arrive at least one such round trip after the frame that took the last entry
-of the line before, which with frames sent to the queues in turn takes about
-18 queues. Even then, status writes share the write channel with inbound data,
+Inbound, the engine holds four entries per queue and reads a queue's next
+descriptor line ahead, once two of the entries it holds are left. A line read
+takes one read latency plus about 11 ns (about 170 ns at 159 ns). A frame
+that arrives before its entry has been read waits, and every frame behind it
+in the inbound staging waits too. Full inbound rate with 256-byte entries
+therefore needs the three frames that follow a line read's issue on its queue
+to take at least one such round trip, which with frames sent to the queues in
+turn takes at least six queues. With nine queues or more, the last entries of
+a line return while their rows still hold the line before, and the engine
+reads the line a second time for them, which costs read bandwidth but no
+wait. Even then, status writes share the write channel with inbound data,
 which leaves about 91% while outbound runs at full rate. Both figures are
 estimates, and no testbench run shows full inbound rate. The workload and
 offset31 runs measure it with eight queues, as the specification lists under
@@ -887,11 +895,16 @@ testbench measures each of them and reports its figure:
        read latency plus about 11 ns
      - random
    * - Inbound frames that need a queue's next line within one descriptor
-       round trip of the frame that took its last entry (256-byte frames to
-       fewer than about 18 queues in turn)
+       round trip of that line read's issue (256-byte frames to fewer than
+       six queues in turn)
      - the frame waits for the line read, and the inbound staging waits
        behind it
      - workload, offset31
+   * - Inbound frames to nine or more queues in turn while outbound runs
+       unaligned 256-byte entries at full rate
+     - each inbound line is read twice, so read returns need 10.5 beats per
+       10.24 ns and line reads 12.4 descriptor tags, against 12 (about 97%)
+     - not yet measured
    * - Entries below 256 bytes
      - no rate is required
      - small

@@ -227,8 +227,8 @@ this stage, as producer not equal to fetch of the word being written.
 An inbound take is answered from flops, so that a frame waits as little as
 possible for its entry. In the cycle the request is accepted, the scheduler
 decides it from the queue's enable, direction and pending flags and the
-fetcher's line state (a valid line whose next slot lies below its snapshot),
-reserves that slot, and reads the prefetch row in the next cycle. The answer
+fetcher's usable bit of the row at the fetch cursor, reserves that row, and
+reads it in the next cycle. The answer
 comes three cycles after the request. The fetch cursor advance is booked and
 applied afterwards, in order, by the read-modify-write stage, which stays the
 only writer of word 1 and of the pending flags. While a booking of a queue
@@ -263,19 +263,84 @@ before it accepts any update.
 Descriptor fetcher
 ~~~~~~~~~~~~~~~~~~
 
-The prefetch buffer (``fakeram_256x128``) holds one line of four entries per
-queue. Row ``4q + slot`` holds ``{buffer address[63:0], length minus one[11:0],
-flags[1:0], line address bits 55:6}``. Per queue, flops hold the line state
-(EMPTY, FETCHING or VALID) and the producer cursor as it was when the line read
-was issued. Entries at or past that snapshot are not dispatched from the line,
-and the line is read again for them. Without the snapshot, a line read while
-only entry 0 was posted would later serve the stale entries 1 to 3.
+The prefetch buffer (``fakeram_256x128``) holds four rows per queue. Row
+``4q + r`` holds ``{buffer address[63:0], length minus one[11:0], flags[1:0],
+line address bits 55:6}`` of the queue's entry whose index is ``r`` modulo 4,
+so the four rows form a small ring that follows the fetch cursor. Per queue,
+flops hold a usable bit for each row, the slot of the fetch cursor, and the
+state of at most one line read in flight, with the producer cursor as it was
+when that read was issued. A take clears the usable bit of its row and steps
+the slot. The usable rows always run without a gap from the slot onwards. A
+write to the queue's Q_BASE_LO, Q_BASE_HI or Q_CFG clears them all, so the
+entries not yet dispatched are read again under the new base and size.
+Doorbells and writes to CTRL and INT_ADDR leave the rows as they are.
 
 A line read takes a descriptor tag (32 to 43) and two beats. The return is
-checked and corrected, written to the buffer two rows per beat, and the line
-becomes VALID after its last beat. A line with an uncorrectable word or a
-read error is dropped, sets DESC_ERROR, and clears the queue's ENABLE through
-the read-modify-write stage.
+checked and corrected, and each of its four entries is written into its row
+only when all of these hold:
+
+- the entry lies below the producer cursor captured at the read's issue,
+- the entry lies at or past the fetch cursor,
+- its row is free, which means that the entry four places before it has been
+  taken, and
+- the row does not already hold the entry.
+
+An entry that fails one of these is not written, and a later read brings it.
+Without the snapshot, a line read while only entry 0 was posted would later
+serve the stale entries 1 to 3. The rows that one read has written become
+usable together after its last beat, so no entry of a bad line is ever
+dispatched. A line with an uncorrectable word or a read error in an entry
+that it writes is dropped and sets DESC_ERROR when it returns. The queue's
+ENABLE is cleared through the read-modify-write stage once the fetch cursor
+reaches the first entry that the failed read should have brought, so the
+usable entries before it are still served. Until then the queue reads no
+other line. Errors in entries that the read does not write are ignored,
+because those entries are read again before they are used.
+
+When a queue reads its lines depends on its direction. An outbound queue reads
+the line of its fetch cursor once its last usable entry has been taken, as
+the frame lock and the EOF flags expect. An inbound queue reads ahead: a
+take that leaves two usable entries, or one, issues the read of the line
+that holds the first entry past them, if that entry is posted and the queue
+has no read in flight. Usually this is the next line, issued once half the
+current line has been taken, and its first two entries land in the rows that
+the taken half has freed. Its last two entries land only if the current
+line's last two entries have been taken by the time they return. Otherwise
+they are left out, and a later take that leaves two usable entries or one
+reads the same line a second time for them. A poll also reads ahead for an
+inbound queue that holds two usable entries or fewer, has no read in flight
+and has at least three entries posted past its fetch cursor, so a queue left
+short by a return or a doorbell does not wait for its next take. A flag per
+queue, written with the pending flag, records the three posted entries. Both
+directions also read the line of the fetch cursor at the take of the last
+usable entry, when more is posted, and at a poll of a queue with no usable
+entry. A queue never has two line reads in flight.
+
+The scheduler carries the read-ahead decision with the take's booking and
+issues the read when the booking passes the read-modify-write stage. The
+booking names the first missing entry itself, because later takes of the
+queue may already have moved the fetcher's slot. A read-ahead changes no
+usable row, so takes of its queue go on while it passes the stage. It leaves
+the queue's note alone, because a take may already have stepped the note
+past the cursor that the booking stored.
+
+A few cases need care during a refill:
+
+- A doorbell that arrives while a line read is in flight changes nothing in
+  that read, which keeps its snapshot. The entries that the doorbell posted
+  are written by a later read.
+- A line read that fails leaves the rows of earlier reads usable, and they
+  are served. When the fetch cursor reaches the failed read's first entry,
+  the stop clears ENABLE and later takes are answered ``take_none``. The
+  Q_CFG write that enables the queue again clears the rows, and the line of
+  the fetch cursor is read afresh. A register write that clears the rows
+  before the cursor gets there also cancels the stop.
+- A core reset clears every usable bit and every read state. A return of a
+  read issued before the reset finds its descriptor tag idle and is
+  discarded.
+- A link reset does not touch the descriptor path. A refill in flight
+  completes, and the inbound drain closes its entries as the interface
+  document states under Resets.
 
 Outbound path
 ~~~~~~~~~~~~~
@@ -458,7 +523,8 @@ channel, 32 GB/s.
      - 10 beats in 10.24 (97.7%)
      - 9 beats for an entry at an offset that is not a multiple of 32, and
        one 2-beat descriptor line per four entries in each direction (0.5 +
-       0.5)
+       0.5). An inbound line that is read twice (see Cases below full rate)
+       adds 0.5, which makes 10.5 beats (102.5%).
    * - host writes
      - 10.16 beats in 10.24 (99.2%)
      - 9 inbound data beats, one status beat per two entries in each
@@ -473,15 +539,20 @@ channel, 32 GB/s.
    * - state table port
      - about 9 cycles in 10.24
      - a take each way (2 + 2), a completion per two entries each way
-       (1 + 1), line issue reads (1), doorbells and register accesses (about
-       1), and forwarding stalls
+       (1 + 1), line issue reads (1, or 1.5 when inbound lines are read
+       twice), doorbells and register accesses (about 1), and forwarding
+       stalls
    * - prefetch buffer port
      - 4 cycles in 10.24
      - one row write and one row read per entry each way
    * - descriptor tags
-     - 12 for 8.3
+     - 12 for 8.3 (12.4 at most)
      - one 64-byte line per 20.48 ns over both directions, each held about
-       169 ns at 159 ns of latency, so 169 / 20.48 = 8.3
+       169 ns at 159 ns of latency, so 169 / 20.48 = 8.3. Inbound lines that
+       are read twice add 4.1, which makes 12.4. Twelve tags then serve 97%
+       of the line reads, so both directions fall short (see Cases below
+       full rate). Two more tags (IDs 44 and 45, unused in ``hst_rd_tag``)
+       would cover it, but the tag tracker does not have them.
    * - data tags
      - 32 tags, 4.84 ns of overhead, 3.3 ns used
      - each tag may take 32 x 128 / 25 = 163.84 ns from one request to the
@@ -606,20 +677,39 @@ Descriptor lines. One line covers four entries, and its read takes the read
 latency plus about 11 ns. One queue alone therefore moves about 1 KB per 170 ns
 of 256-byte entries, and outbound full rate needs at least five active queues
 (170 / 40.96 = 4.2). An outbound frame that crosses a line stops dispatch until
-the next line arrives, because frames are not interleaved. An inbound queue
-that receives more than four entries per descriptor round trip stalls the
-inbound staging while the drain waits for its line.
+the next line arrives, because frames are not interleaved.
 
-The prefetch buffer holds one line per queue, so the next line of a queue is
-read only after the last entry of its line has been taken. Inbound, the sender
-sets the frame order, and the frame after a line crossing finds its line only
-if it arrives one descriptor round trip (about 170 ns at 159 ns of latency)
-after the frame that took the line's last entry. With Q inbound queues that
-receive 256-byte frames in turn, the gap is (Q - 1) x 10.24 ns, so the
-staging waits at every line crossing unless Q is at least 18. The workload's
-eight queues make the drain wait nine times in the 4 us rate window, 96 to
-100 core cycles each, which is 22% of the window. A second line per queue
-would remove the wait, but the buffer's size is fixed by the requirements.
+Inbound, the sender sets the frame order, and a queue's next line is read
+ahead, at the take that leaves two usable entries. With Q inbound queues that
+receive 256-byte frames in turn, a queue takes an entry every Q x 10.24 ns,
+and the first entry of the next line is taken three turns after its read is
+issued. Full rate therefore needs 3 x Q x 10.24 ns to cover the descriptor
+round trip of about 170 ns (at 159 ns of latency), which takes at least six
+queues (170 / 30.72 = 5.5). The line's last two entries land in place only
+if the current line's last entry, taken two turns after the issue, has gone
+before the read returns. That holds up to eight queues (2 x 8 x 10.24 =
+163.84 ns). From nine queues the line's last entry is left out, and from 17
+queues its third as well (17 x 10.24 is over 170 ns). The line is then read a
+second time, issued by the take that leaves two usable entries or one. The
+workload's eight queues are enough and need no second reads, with the line
+returning about 6 ns after its last row is freed. A queue whose frames come
+faster than three per descriptor round trip still waits for its line, and the
+inbound staging waits behind it.
+
+Second reads. From nine inbound queues in turn every inbound line is read
+twice. With both directions at full rate the read returns then need 10.5
+beats per 10.24 ns (102.5%) and the line reads 12.4 descriptor tags, so the
+rates fall about 3% short (unaligned outbound entries at most about 97%).
+Reading only the half line whose rows are free would avoid the second read,
+and two more descriptor tags would cover the rest. Neither is built.
+
+A queue that takes its entries more than about 85 ns apart leaves out the
+last entry of each line and needs two reads per line. The second read of a
+line returns with the queue holding two usable entries, and the poll, or at
+the latest the take that leaves one, reads the following line with two takes
+of lead. That lead covers the round trip whenever the line's last entry was
+left out, because both compare the same two takes with one round trip. No
+top-level run has a queue this slow.
 
 Write channel. The arbiter alternates between inbound data and completion
 beats, so status writes rarely wait long enough for the other entry of their
@@ -638,9 +728,8 @@ Measured rates
 ~~~~~~~~~~~~~~
 
 The testbench measured these figures with ``tb/run.sh`` on the RTL of commit
-bbff387 (seed 1, a 1.0 ns core clock and a read latency of 159 ns). The
-previous column is commit 4bfa412. The same runs on the RTL of commit 7f089ef
-give the same figures.
+2990e28 (seed 1, a 1.0 ns core clock and a read latency of 159 ns). The
+previous column is commit bbff387, whose RTL the read-ahead changed.
 
 .. list-table:: Measured rates and transit
    :header-rows: 1
@@ -652,47 +741,49 @@ give the same figures.
      - Expected
    * - workload
      - outbound rate
-     - 88.99%
      - 89.70%
+     - 89.54%
      - about 91% (staging loop estimate)
    * - workload
      - inbound rate
-     - 66.82%
      - 71.90%
-     - at most 78% (line waits)
+     - 92.74%
+     - about 91% (write channel estimate)
    * - aligned
      - outbound rate
-     - 90.08%
      - 90.59%
+     - 90.56%
      - about 91% (staging loop estimate)
    * - offset31
      - outbound rate
-     - 89.25%
      - 89.70%
+     - 88.90%
      - about 91% (staging loop estimate)
    * - offset31
      - inbound rate
-     - 73.09%
      - 76.61%
+     - 94.21%
      - about 94% (channel estimate)
    * - transit
      - outbound transit
-     - 13.35 ns
+     - 12.07 ns
      - 12.07 ns
      - 16 ns at most
    * - transit
      - inbound transit
-     - 17.81 ns
+     - 15.49 ns
      - 15.49 ns
      - 16 ns at most
 
 Both transit figures are within the limit. The outbound rates are close to
-the staging loop estimate. The workload's inbound rate is held mainly by the
-descriptor line waits and the write channel described under Cases below full
-rate. A trace of the drain's state over the workload's 4 us window, taken
-from a copy of the RTL with print statements added, counts 56% of the core
-cycles placing rows, 23% waiting for an entry (22% in the nine line waits)
-and 21% held by the write channel.
+the staging loop estimate. The workload's inbound rate is now held by the
+write channel alone. A trace of the drain's state over the workload's 4 us
+window, taken from a copy of the RTL with print statements added, counts 72%
+of the core cycles placing rows, none waiting for an entry and 28% held by
+the write channel. The same trace on the previous RTL counts 56%, 23% and
+21%. The workload reads each descriptor line once (1,600 reads in both). The
+offset31 run reads 69 lines a second time (1,669 reads against 1,600), and its
+outbound rate is 0.8 points lower.
 
 Floorplan
 ---------
@@ -943,7 +1034,8 @@ Protocol models
 
 Two Murphi models check the protocol at the smallest size at which requests
 collide. Run them with ``make model`` (``model/run_models.sh``), which builds
-each with rumur and gcc (``-O2 -mcx16``), runs it on four threads with
+each with rumur and gcc (``-O2 -mcx16``), runs it on four threads (or
+``MODEL_THREADS``) with
 deadlock detection on, and fails on any error or after five minutes.
 
 The message model (``model/messages.m``) has two queues of two entries, two
@@ -962,6 +1054,19 @@ completions of one or two entries entering as the port allows. It compares
 every written word with the same updates applied one at a time, and checks
 that pending equals producer not equal to fetch after each write, that fetch
 never passes producer, and that completion never passes fetch.
+
+The refill model (``model/refill.m``) follows the prefetch rows of one
+inbound queue with a ring of eight entries. Doorbells, takes, line reads
+issued by the refill rule, beats that return late and in any order against
+the takes, failed reads and register writes that clear the rows all
+interleave freely. A take that leaves two usable entries or fewer asks for
+a read, which is issued or skipped (as when no descriptor tag is free) at any
+later point, and a poll reads for a queue that holds two usable entries or
+fewer. Memory holds, for every ring slot, the lap in which the host last
+wrote it. The model checks that every take is handed the entry at the fetch
+cursor as it was posted, that no row is written while it holds an entry not
+yet taken, that a failed read stops the queue only when no usable entry is
+left, and that a queue with a posted entry can always go on to take it.
 
 .. list-table:: Model runs (rumur, four threads)
    :header-rows: 1
@@ -986,6 +1091,11 @@ never passes producer, and that completion never passes fetch.
      - pass
      - 41,856
      - under 1 s
+   * - refill
+     - as specified
+     - pass
+     - 237,633
+     - about 1 s
    * - rmw
      - no forwarding
      - fails, lost cursor update
@@ -1006,6 +1116,26 @@ never passes producer, and that completion never passes fetch.
      - fails, deadlock
      - about 95,700
      - under 1 s
+   * - refill
+     - every returned entry written
+     - fails, row written while it holds an entry not yet taken
+     - about 5,900
+     - under 1 s
+   * - refill
+     - no producer snapshot
+     - fails, rows hold entries of the window
+     - about 300
+     - under 1 s
+   * - refill
+     - no read at a poll
+     - fails, deadlock
+     - 18
+     - under 1 s
+   * - refill
+     - failed read stops the queue at once
+     - fails, a failed read stops the queue only at its first entry
+     - about 900
+     - under 1 s
 
 The variants are made by the script from the models with one constant or
 guard changed, and each must fail with its own error, so you can see that the
@@ -1015,6 +1145,11 @@ lost. A take chosen from the pending flag alone, one cycle after another take
 of a queue with one posted entry, moves the fetch cursor past the producer.
 Without the snapshot, a line read issued while one entry was posted serves a
 second entry that was posted during the read, with the old descriptor.
+A refill that writes every returned entry overwrites an entry of the current
+line that is still to be taken, when the next line returns early. Without a
+read at a poll, a queue whose read was thrown away by a register write is
+never read again. A failed read that stops its queue at once leaves usable
+entries that are never served.
 
 The models settled these points, which the specification above carries:
 
@@ -1030,8 +1165,16 @@ The models settled these points, which the specification above carries:
 - An inbound frame is dropped from the producer cursor the engine holds at the
   frame's start, so a frame that arrives before its doorbell takes effect is
   dropped.
+- A read-ahead line may return before the rows it would fill are free, so a
+  returned entry is written only into a free row, and the line is read again
+  for the entries left out.
+- The rows written by one read become usable together at its last beat, and
+  a read issued by a take may follow further takes of its queue, so the read
+  is named by the first missing entry rather than by the cursor.
 
-The models leave out the byte layout (an entry's data is its identity, one
+The refill model leaves out the scheduler's stage timing (a read is issued at
+any point after the take that asks for it), more than one queue, the
+outbound direction, and resets. The models leave out the byte layout (an entry's data is its identity, one
 beat per read and per frame, one entry per staging row), poison, resets, the
 64-cycle message spacing, the write arbiter's priorities (any order is
 allowed), the reuse of ring slots (one round, then a fresh start), and the
@@ -1047,6 +1190,11 @@ Each counterexample is a case in the collide run:
   producer cursor, checking that its buffer is never read or written, and
 - a doorbell for entry 1 while the line read for entry 0 is in flight, with
   the old contents of entry 1 pointing at a trap buffer.
+
+The refill counterexamples are cases of the fetcher's unit bench. It returns
+a read-ahead line before the rows it fills are free, throws a read away with
+a register write and then polls, and checks every entry handed out against
+the descriptor that was posted for it.
 
 Testbench runs
 --------------
