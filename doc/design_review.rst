@@ -44,8 +44,9 @@ for none), and the testbench run or check that covers it.
      - Interrupt messages were missing from the host write budget. One
        message per entry each way needs 117% of the write channel.
      - serious
-     - Requests of one queue fold into its unsent message, and at most one
-       message is sent per 64 ns, 99.2% in all.
+     - Requests of one queue fold into its unsent message, at most one
+       message is sent per 128 ns, and the first status word of a half line
+       is held for its partner, 98.4% in all.
      - workload
    * - DR-5
      - Entries of 258 to 324 bytes at their worst offsets need more than

@@ -476,7 +476,13 @@ A status word is written with one write beat to the 32-byte aligned beat that
 holds it, with enables on its four bytes (``hst_wr_strb`` of ``32'h0000F000``
 or ``32'hF0000000``). The two entries that share a 32-byte half line may be
 written by one beat with enables on both status words (``32'hF000F000``), and
-only when both are complete. When both complete close together, whether they
+only when both are complete. To combine them, the engine holds the status word
+of the first entry of a half line (descriptor address bit 4 clear) for up to
+128 core cycles while it waits for the second entry to complete, so that
+word can be written up to 128 cycles later than it would be alone. It writes the
+held word alone when the wait ends, when the queue's next entry completes and
+is not its partner, or when it has no room to hold it. Entries of other queues
+are written meanwhile. When both entries complete close together, whether they
 are combined is free.
 
 When more than one status applies to an entry, the first of RESET,
@@ -554,7 +560,7 @@ inbound by the fabric.
 Interrupts. An entry with INT set raises a request for its queue once its
 status write has been transferred. Each queue has at most one unsent message,
 and every request of that queue before the message is sent folds into it. The
-engine presents a message no earlier than 64 core cycles after it presented the
+engine presents a message no earlier than 128 core cycles after it presented the
 previous one, and the order between queues is free. Your testbench should
 check that every request is followed by a message of its queue, and that every
 message follows at least one request since the previous message of that queue.
@@ -801,6 +807,10 @@ Where requests meet
      - one combined status write or two in ring order, and either is allowed
    * - Several interrupt requests of one queue before its message is sent
      - one message
+   * - An inbound buffer beat and a status or message beat ready for the write
+       channel in the same cycle
+     - The buffer beat goes first. A status or message beat that has waited
+       for eight cycles goes next, ahead of further buffer beats.
    * - A poisoned staging word holding bytes of two entries
      - both entries complete with DATA_ERROR
    * - Inbound frame for a queue with no posted entry
@@ -828,11 +838,15 @@ frame behind it in the inbound staging waits too. Full inbound rate with
 256-byte entries therefore needs each frame that starts a queue's next line to
 arrive at least one such round trip after the frame that took the last entry
 of the line before, which with frames sent to the queues in turn takes about
-18 queues. Even then, status writes share the write channel with inbound data,
-which leaves about 91% while outbound runs at full rate. Both figures are
-estimates, and no testbench run shows full inbound rate. The workload and
-offset31 runs measure it with eight queues, as the specification lists under
-Measured rates.
+18 queues. The status words and messages share the write channel with inbound
+data, and they fit beside full rate in both directions only while the two
+status words of a half line go out in one beat. With frames sent to more than
+about twelve queues in turn, the two entries of a half line complete more than
+128 core cycles apart and their words go out alone. At 18 queues each way the
+channel then needs 11.08 beats per 10.24 ns, which leaves about 92%. These
+figures are estimates, and no testbench run shows full inbound rate. The
+workload and offset31 runs measure it with eight queues, as the specification
+lists under Measured rates.
 
 The transit time of an outgoing beat runs from the latest arrival among the
 incoming beats that hold its bytes or any earlier byte of its frame, to its

@@ -362,17 +362,41 @@ Completion unit
 
 The completion unit keeps the outbound entries in dispatch order, pairs each
 with its acceptance record, and receives inbound entry records from the drain.
-It writes status words in ring order per queue, combines the two entries of a
-half line when both are complete by the time the write is granted, and only
-then advances the completion cursor through the read-modify-write stage.
+It writes status words in ring order per queue and advances the completion
+cursor through the read-modify-write stage once the write has been accepted.
 Interrupt requests set one flag per queue. The message sender serves the flags
-round robin, one message per 64 cycles at most, once the status write that
-raised the flag has been accepted.
+round robin, one message per 128 cycles at most, once the status write that
+raised the flag has been accepted. A due message goes first, then a held
+word that must be written (see below), and the outbound and inbound status
+writes alternate.
 
-The write arbiter in ``qde_host_port`` alternates between inbound data beats
-and the completion unit's beats while both wait. The completion unit sends a
-due message ahead of status writes and alternates between outbound and inbound
-status writes.
+The two entries of a 32-byte half line share one write beat whenever both are
+complete. The second entry usually completes some frames after the first,
+because queues are served in turn, so the first entry's status word is set
+aside in a table of 16 held words, at most one per queue and shared by both
+directions. Setting a word aside takes no write beat, and the entries of
+other queues go on past it. When the next entry of that queue completes and
+is the held word's partner, one beat carries both words. A held word is
+written alone when it has been held for 128 core cycles, or when the next
+entry of its queue completes and is not its partner. A first entry that finds
+the table full is written alone at once.
+
+The bound of 128 cycles keeps a queue's last posted entry from waiting long
+for a partner that is not coming. It equals the message spacing, so a held
+word delays its interrupt by at most one message interval, and it covers a
+partner that completes up to twelve 256-byte frames later at full rate
+(12 x 10.24 = 123 ns). The workload's partners complete about eight frames
+apart. A held word is always complete, so a combined write never carries the
+status of an entry whose last beat has not been accepted, and its message
+still follows the write.
+
+The write arbiter in ``qde_host_port`` gives inbound data beats the channel
+ahead of the completion unit's beats, because a data beat that waits holds
+the drain, while a status word or message only waits. A completion beat that
+has waited for eight cycles goes next. This stops a status word from
+starving under a continuous stream of data beats, and it still leaves the
+completion unit one beat in nine, which is more than the 1.08 beats per
+10.24 ns that it needs at full rate (see Budgets).
 
 Memories
 --------
@@ -455,12 +479,15 @@ channel, 32 GB/s.
        one 2-beat descriptor line per four entries in each direction (0.5 +
        0.5)
    * - host writes
-     - 10.16 beats in 10.24 (99.2%)
+     - 10.08 beats in 10.24 (98.4%)
      - 9 inbound data beats, one status beat per two entries in each
-       direction (0.5 + 0.5), and one message per 64 ns (0.16). Without
-       combined status writes it would be 109%, so combining is needed at
-       full rate. It happens only when both entries of a half line are
-       complete when the write is granted (see Cases below full rate).
+       direction (0.5 + 0.5), and one message per 128 ns (0.08). Without
+       combined status writes it would be 108%, so the status words of a
+       half line are held until both entries are complete. The 0.16 beats
+       left over let about one status word in six each way go out alone.
+       The message spacing is chosen for that margin. At 64 ns the messages
+       would take 0.16 of the 0.24 beats that data and combined status
+       leave, and only one word in twelve could go alone.
    * - staging write port
      - 8.3 words in 10.24 per macro (81%)
      - each 64-bit word is written once, 32 words per entry over four macros
@@ -576,15 +603,16 @@ eight queues make the drain wait nine times in the 4 us rate window, 96 to
 100 core cycles each, which is 22% of the window. A second line per queue
 would remove the wait, but the buffer's size is fixed by the requirements.
 
-Write channel. The arbiter alternates between inbound data and completion
-beats, so status writes rarely wait long enough for the other entry of their
-half line. In the workload the two entries of a half line of an inbound queue
-complete eight frames apart, and nearly every status word goes out alone
-(7,117 write beats carry about 5,740 data beats, 137 messages and 1,280 status
-words). The channel then needs about 9 + 1 + 1 + 0.16 beats per 10.24 ns with
-both directions at full rate, which holds the inbound rate near 91% by
-itself. In the workload the drain loses about 1.7 core cycles per frame to
-status and message beats.
+Write channel. With both directions at full rate the channel needs 10.08 of
+its 10.24 beats per entry, and only while the status words of a half line
+combine. A status word goes out alone when its partner completes more than
+128 cycles after it, which happens when more than about twelve queues each
+way are served in turn, or when more than 16 queues hold a word at once.
+Each such word costs half a beat, and past about one word in six each way
+the channel is short and the drain waits for it. Because data beats go first,
+the drain loses a cycle to a status word or message only when that beat has
+waited eight cycles, so below that point the completion unit's beats fill the
+cycles in which the drain has nothing to write.
 
 NUM_TAGS is 32. Each tag below 32 lowers the latency tolerance by 1/32
 (5.12 ns).
@@ -977,9 +1005,9 @@ The models settled these points, which the specification above carries:
 
 The models leave out the byte layout (an entry's data is its identity, one
 beat per read and per frame, one entry per staging row), poison, resets, the
-64-cycle message spacing, the write arbiter's priorities (any order is
-allowed), the reuse of ring slots (one round, then a fresh start), and the
-clock crossings except as pointer copies that step by one. The testbench
+message spacing, the held status words and the write arbiter's priorities
+(any order is allowed), the reuse of ring slots (one round, then a fresh
+start), and the clock crossings except as pointer copies that step by one. The testbench
 covers these.
 
 Each counterexample is a case in the collide run:
