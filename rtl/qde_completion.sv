@@ -49,9 +49,10 @@ module qde_completion
   localparam int OUT_DEPTH = 32;
   localparam int IN_DEPTH = 4;
   localparam int TRACK_DEPTH = 4;
+  localparam int HELD_SLOTS = 16;
 
-  // Wait this long for the other entry of a half-line before writing one alone
-  localparam int PAIR_WAIT = 16;
+  // Hold a first-half status word at most this long for its partner
+  localparam int HOLD_LIMIT = 128;
 
   // Status word of one entry
   function automatic logic [31:0] status_word(input logic [12:0] bytes, input logic [1:0] status, input logic eof);
@@ -207,10 +208,7 @@ module qde_completion
   logic        out_second_done;
   logic        out_first_half;
   logic        out_merge;
-  logic        out_hold;
   logic        out_go;
-  logic [4:0]  out_timer;
-  logic        out_timer_done;
 
   assign out_second = out_head + 5'd1;
   assign out_second_one_hot = {out_head_one_hot[30:0], out_head_one_hot[31]};
@@ -220,9 +218,6 @@ module qde_completion
   assign out_second_done = out_second_present && ((out_second_one_hot & out_waiting) == 32'd0);
   assign out_first_half = (out_head_one_hot & out_upper_half) == 32'd0;
   assign out_merge = out_first_half && out_second_pair && out_second_done;
-  assign out_hold = out_first_half && (!out_second_present || (out_second_pair && !out_second_done));
-  assign out_timer_done = out_timer == 5'(PAIR_WAIT);
-  assign out_go = out_first_done && (out_merge || !out_hold || out_timer_done);
 
   // Inbound record storage
   logic [5:0]   in_queue [IN_DEPTH];
@@ -297,10 +292,7 @@ module qde_completion
   logic        in_second_done;
   logic        in_first_half;
   logic        in_merge;
-  logic        in_hold;
   logic        in_go;
-  logic [4:0]  in_timer;
-  logic        in_timer_done;
 
   assign in_second = in_head + 2'd1;
   assign in_first_done = (in_count != 3'd0) && (in_done_count != 4'd0);
@@ -309,9 +301,74 @@ module qde_completion
   assign in_second_done = in_second_present && (in_done_count >= 4'd2);
   assign in_first_half = !in_desc[in_head][4];
   assign in_merge = in_first_half && in_second_pair && in_second_done;
-  assign in_hold = in_first_half && (!in_second_present || (in_second_pair && !in_second_done));
-  assign in_timer_done = in_timer == 5'(PAIR_WAIT);
-  assign in_go = in_first_done && (in_merge || !in_hold || in_timer_done);
+
+  // Held first-half status words
+  // A held word is complete, so it may share a beat with its partner whenever that one completes.
+  logic [HELD_SLOTS-1:0] held_valid;
+  logic [5:0]            held_queue [HELD_SLOTS];
+  logic [63:5]           held_address [HELD_SLOTS];
+  logic [12:0]           held_bytes [HELD_SLOTS];
+  logic [1:0]            held_status [HELD_SLOTS];
+  logic [HELD_SLOTS-1:0] held_eof;
+  logic [HELD_SLOTS-1:0] held_interrupt;
+  logic [6:0]            held_age [HELD_SLOTS];
+  logic [HELD_SLOTS-1:0] held_expired;
+  logic [HELD_SLOTS-1:0] held_free;
+  logic                  held_room;
+
+  // Match both heads against the held words
+  logic [5:0]            out_head_queue;
+  logic [63:5]           out_head_address;
+  logic [5:0]            in_head_queue;
+  logic [63:5]           in_head_address;
+  logic [HELD_SLOTS-1:0] out_held_hit;
+  logic [HELD_SLOTS-1:0] out_held_partner;
+  logic [HELD_SLOTS-1:0] in_held_hit;
+  logic [HELD_SLOTS-1:0] in_held_partner;
+
+  assign out_head_queue = out_queue[out_head];
+  assign out_head_address = out_desc[out_head];
+  assign in_head_queue = in_queue[in_head];
+  assign in_head_address = in_desc[in_head][63:5];
+
+  always_comb begin
+    for (int s = 0; s < HELD_SLOTS; s++) begin
+      out_held_hit[s] = held_valid[s] && (held_queue[s] == out_head_queue);
+      out_held_partner[s] = out_held_hit[s] && !out_first_half && (held_address[s] == out_head_address);
+      in_held_hit[s] = held_valid[s] && (held_queue[s] == in_head_queue);
+      in_held_partner[s] = in_held_hit[s] && !in_first_half && (held_address[s] == in_head_address);
+      held_expired[s] = held_valid[s] && (held_age[s] == 7'(HOLD_LIMIT - 1));
+    end
+  end
+
+  // Decide what each head does
+  // A head of a queue with a held word that is not its partner waits, and the held word goes
+  // out alone first, because status words of a queue are written in ring order.
+  logic                  out_join;
+  logic                  out_blocked;
+  logic                  out_park;
+  logic                  in_join;
+  logic                  in_blocked;
+  logic                  in_park;
+  logic [HELD_SLOTS-1:0] held_force;
+  logic [HELD_SLOTS-1:0] held_due;
+  logic [HELD_SLOTS-1:0] held_pick;
+
+  assign out_join = out_held_partner != '0;
+  assign out_blocked = (out_held_hit != '0) && !out_join;
+  assign out_park = out_first_half && !out_merge && held_room;
+  assign out_go = out_first_done && !out_blocked;
+  assign in_join = in_held_partner != '0;
+  assign in_blocked = (in_held_hit != '0) && !in_join;
+  assign in_park = in_first_half && !in_merge && held_room;
+  assign in_go = in_first_done && !in_blocked;
+
+  assign held_force = (out_first_done ? (out_held_hit & ~out_held_partner) : '0)
+                    | (in_first_done ? (in_held_hit & ~in_held_partner) : '0);
+  assign held_due = held_expired | held_force;
+  assign held_pick = held_due & ~(held_due - 1'b1);
+  assign held_room = held_valid != '1;
+  assign held_free = ~held_valid & (held_valid + 1'b1);
 
   // Interrupt requests and message pacing
   logic [63:0] pending;
@@ -319,12 +376,12 @@ module qde_completion
   logic [5:0]  message_pointer;
   logic        message_candidate_valid;
   logic [5:0]  message_candidate;
-  logic [6:0]  message_timer;
+  logic [7:0]  message_timer;
   logic        message_in_flight;
   logic [5:0]  message_flight_queue;
   logic        message_go;
 
-  assign message_go = message_candidate_valid && pending[message_candidate] && (message_timer == 7'd0) && !message_in_flight;
+  assign message_go = message_candidate_valid && pending[message_candidate] && (message_timer == 8'd0) && !message_in_flight;
 
   // Pick the next write
   logic        pick_valid;
@@ -341,31 +398,92 @@ module qde_completion
   logic        pick_open;
   logic        prefer_inbound;
   logic        take_message;
+  logic        take_held;
   logic        take_out;
   logic        take_in;
+  logic        take_entry;
+  logic        out_turn;
+  logic        in_turn;
+  logic        out_writes;
+  logic        in_writes;
   logic [2:0]  track_count;
 
   assign pick_open = !pick_valid || pick_move;
   assign take_message = pick_open && message_go;
-  assign take_out = pick_open && !message_go && out_go && (!in_go || !prefer_inbound);
-  assign take_in = pick_open && !message_go && in_go && (!out_go || prefer_inbound);
+  assign take_held = pick_open && !message_go && (held_due != '0);
+  assign take_entry = pick_open && !message_go && (held_due == '0);
+  assign out_turn = out_go && (!in_go || !prefer_inbound);
+  assign in_turn = in_go && (!out_go || prefer_inbound);
+  assign take_out = out_turn && (out_park || take_entry);
+  assign take_in = in_turn && (in_park || take_entry);
+  assign out_writes = take_out && !out_park;
+  assign in_writes = take_in && !in_park;
   assign out_pop = take_out ? (out_merge ? 2'd2 : 2'd1) : 2'd0;
   assign in_pop = take_in ? (in_merge ? 2'd2 : 2'd1) : 2'd0;
 
-  // Time the wait for the other half-line entry
+  // Set a word aside, or release it by a write
+  // Setting a word aside needs no write beat, so it goes on while the pick register waits for the port.
+  logic [HELD_SLOTS-1:0] held_fill;
+  logic [HELD_SLOTS-1:0] held_clear;
+
+  assign held_fill = ((take_out && out_park) || (take_in && in_park)) ? held_free : '0;
+  assign held_clear = take_held ? held_pick : (take_out ? out_held_partner : (take_in ? in_held_partner : '0));
+
   always_ff @(posedge clk) begin
-    if (!rst_n || take_out) begin
-      out_timer <= '0;
-    end else if (out_first_done && out_hold && !out_timer_done) begin
-      out_timer <= out_timer + 5'd1;
+    if (!rst_n) begin
+      held_valid <= '0;
+    end else begin
+      held_valid <= (held_valid | held_fill) & ~held_clear;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || take_in) begin
-      in_timer <= '0;
-    end else if (in_first_done && in_hold && !in_timer_done) begin
-      in_timer <= in_timer + 5'd1;
+    for (int s = 0; s < HELD_SLOTS; s++) begin
+      if (held_fill[s]) begin
+        held_age[s] <= '0;
+        if (take_out) begin
+          held_queue[s] <= out_head_queue;
+          held_address[s] <= out_head_address;
+          held_bytes[s] <= 13'(out_length[out_head]) + 13'd1;
+          held_status[s] <= out_status[out_head];
+          held_eof[s] <= 1'b0;
+          held_interrupt[s] <= out_interrupt[out_head];
+        end else begin
+          held_queue[s] <= in_head_queue;
+          held_address[s] <= in_head_address;
+          held_bytes[s] <= in_bytes[in_head];
+          held_status[s] <= in_status[in_head];
+          held_eof[s] <= in_eof[in_head];
+          held_interrupt[s] <= in_interrupt[in_head];
+        end
+      end else if (held_valid[s] && !held_expired[s]) begin
+        held_age[s] <= held_age[s] + 7'd1;
+      end
+    end
+  end
+
+  // Read the held word that leaves
+  // The slot is chosen without waiting for the pick decision, which keeps the word mux off that path.
+  logic [HELD_SLOTS-1:0] held_leave;
+  logic [5:0]            leave_queue;
+  logic [63:5]           leave_address;
+  logic [31:0]           leave_word;
+  logic                  leave_interrupt;
+
+  assign held_leave = (held_due != '0) ? held_pick : (out_turn ? out_held_partner : in_held_partner);
+
+  always_comb begin
+    leave_queue = '0;
+    leave_address = '0;
+    leave_word = '0;
+    leave_interrupt = 1'b0;
+    for (int s = 0; s < HELD_SLOTS; s++) begin
+      if (held_leave[s]) begin
+        leave_queue = leave_queue | held_queue[s];
+        leave_address = leave_address | held_address[s];
+        leave_word = leave_word | status_word(held_bytes[s], held_status[s], held_eof[s]);
+        leave_interrupt = leave_interrupt | held_interrupt[s];
+      end
     end
   end
 
@@ -384,8 +502,10 @@ module qde_completion
     if (!rst_n) begin
       pick_valid <= 1'b0;
       prefer_inbound <= 1'b0;
-    end else if (pick_open) begin
-      pick_valid <= take_message || take_out || take_in;
+    end else begin
+      if (pick_open) begin
+        pick_valid <= take_message || take_held || out_writes || in_writes;
+      end
       if (take_out) begin
         prefer_inbound <= 1'b1;
       end else if (take_in) begin
@@ -405,26 +525,36 @@ module qde_completion
       pick_queue <= message_candidate;
       pick_count <= 2'd0;
       pick_interrupt <= 1'b0;
-    end else if (take_out) begin
+    end else if (take_held) begin
       pick_message <= 1'b0;
-      pick_address <= out_desc[out_head];
-      pick_lo_valid <= out_first_half;
-      pick_lo_word <= out_first_half ? out_first_word : 32'd0;
+      pick_address <= leave_address;
+      pick_lo_valid <= 1'b1;
+      pick_lo_word <= leave_word;
+      pick_hi_valid <= 1'b0;
+      pick_hi_word <= '0;
+      pick_queue <= leave_queue;
+      pick_count <= 2'd1;
+      pick_interrupt <= leave_interrupt;
+    end else if (out_writes) begin
+      pick_message <= 1'b0;
+      pick_address <= out_head_address;
+      pick_lo_valid <= out_first_half || out_join;
+      pick_lo_word <= out_join ? leave_word : (out_first_half ? out_first_word : 32'd0);
       pick_hi_valid <= !out_first_half || out_merge;
       pick_hi_word <= out_merge ? out_second_word : (out_first_half ? 32'd0 : out_first_word);
-      pick_queue <= out_queue[out_head];
-      pick_count <= out_pop;
-      pick_interrupt <= out_interrupt[out_head] || (out_merge && out_interrupt[out_second]);
-    end else if (take_in) begin
+      pick_queue <= out_head_queue;
+      pick_count <= out_join ? 2'd2 : out_pop;
+      pick_interrupt <= out_interrupt[out_head] || (out_merge && out_interrupt[out_second]) || (out_join && leave_interrupt);
+    end else if (in_writes) begin
       pick_message <= 1'b0;
-      pick_address <= in_desc[in_head][63:5];
-      pick_lo_valid <= in_first_half;
-      pick_lo_word <= in_first_half ? in_first_word : 32'd0;
+      pick_address <= in_head_address;
+      pick_lo_valid <= in_first_half || in_join;
+      pick_lo_word <= in_join ? leave_word : (in_first_half ? in_first_word : 32'd0);
       pick_hi_valid <= !in_first_half || in_merge;
       pick_hi_word <= in_merge ? in_second_word : (in_first_half ? 32'd0 : in_first_word);
-      pick_queue <= in_queue[in_head];
-      pick_count <= in_pop;
-      pick_interrupt <= in_interrupt[in_head] || (in_merge && in_interrupt[in_second]);
+      pick_queue <= in_head_queue;
+      pick_count <= in_join ? 2'd2 : in_pop;
+      pick_interrupt <= in_interrupt[in_head] || (in_merge && in_interrupt[in_second]) || (in_join && leave_interrupt);
     end
   end
 
@@ -553,9 +683,9 @@ module qde_completion
       message_flight_queue <= '0;
     end else begin
       if (track_pop && track_message[track_head]) begin
-        message_timer <= 7'(INTERRUPT_SPACING);
-      end else if (message_timer != 7'd0) begin
-        message_timer <= message_timer - 7'd1;
+        message_timer <= 8'(INTERRUPT_SPACING);
+      end else if (message_timer != 8'd0) begin
+        message_timer <= message_timer - 8'd1;
       end
       if (take_message) begin
         message_in_flight <= 1'b1;
@@ -573,6 +703,8 @@ module qde_completion
         else $error("reset entry behind entries still waiting for the link");
       assert (!(inw_done_accepted && in_done_count == 4'd15))
         else $error("accepted last beat count overflow");
+      assert ($countones(out_held_hit) <= 1 && $countones(in_held_hit) <= 1)
+        else $error("two held status words of one queue");
     end
   end
 

@@ -281,7 +281,8 @@ module qde_host_port (
   logic [31:0]  status_skid_strb;
   logic [255:0] status_skid_data;
   logic [31:0]  status_skid_ecc;
-  logic         write_prefer_status;
+  logic [3:0]   status_wait;
+  logic         status_due;
 
   // Write port flops
   logic         wr_valid_q;
@@ -312,10 +313,22 @@ module qde_host_port (
   // Arbitrate write beats
   // A silent beat closes an entry without a transfer. It takes its turn in the port register, so its
   // acceptance is reported after every earlier beat, but it is never shown to the fabric.
+  // Data beats go first because a waiting data beat holds the drain. A completion beat that has
+  // waited eight cycles goes next, which keeps one beat in nine for status words and messages.
   assign wr_accept = wr_valid_q && (hst_wr_ready || wr_silent_q);
   assign wr_open = !wr_valid_q || hst_wr_ready || wr_silent_q;
-  assign take_inbound = wr_open && inbound_candidate && (!status_candidate || !write_prefer_status);
-  assign take_status = wr_open && status_candidate && (!inbound_candidate || write_prefer_status);
+  assign status_due = status_wait == 4'd8;
+  assign take_inbound = wr_open && inbound_candidate && !(status_candidate && status_due);
+  assign take_status = wr_open && status_candidate && (!inbound_candidate || status_due);
+
+  // Count the cycles a completion beat waits
+  always_ff @(posedge clk) begin
+    if (!rst_n || take_status || !status_candidate) begin
+      status_wait <= '0;
+    end else if (!status_due) begin
+      status_wait <= status_wait + 4'd1;
+    end
+  end
 
   // Advance the write port
   always_ff @(posedge clk) begin
@@ -327,7 +340,6 @@ module qde_host_port (
       wr_from_status_q <= 1'b0;
       wr_done_q <= 1'b0;
       wr_silent_q <= 1'b0;
-      write_prefer_status <= 1'b0;
     end else if (wr_open) begin
       wr_valid_q <= take_inbound || take_status;
       wr_shown_q <= (take_inbound && !(inbound_skid_valid ? inbound_skid_silent : inw_silent)) || take_status;
@@ -337,13 +349,11 @@ module qde_host_port (
         wr_strb_q <= inbound_skid_valid ? inbound_skid_strb : inw_strb;
         wr_from_status_q <= 1'b0;
         wr_done_q <= inbound_skid_valid ? inbound_skid_done : inw_done;
-        write_prefer_status <= 1'b1;
       end else if (take_status) begin
         wr_addr_q <= status_skid_valid ? status_skid_addr : cwr_addr;
         wr_strb_q <= status_skid_valid ? status_skid_strb : cwr_strb;
         wr_from_status_q <= 1'b1;
         wr_done_q <= 1'b0;
-        write_prefer_status <= 1'b0;
       end
     end
   end

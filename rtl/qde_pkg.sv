@@ -9,7 +9,7 @@ package qde_pkg;
   localparam int NUM_QUEUES = 64;
   localparam int STAGE_ROWS = 128;
   localparam int MAX_READ_BEATS = 5;
-  localparam int INTERRUPT_SPACING = 64;
+  localparam int INTERRUPT_SPACING = 128;
 
   // Entry status codes
   localparam logic [1:0] STATUS_OK = 2'd0;

@@ -194,6 +194,10 @@ module qde_completion_tb;
     end
   endtask
 
+  // Bound on holding a first-half status word, and message spacing
+  localparam int HOLD_CYCLES = 128;
+  localparam int MESSAGE_SPACING = 128;
+
   // Knobs set by each phase
   int wr_ready_pct = 100;
   int cup_ready_pct = 100;
@@ -202,6 +206,7 @@ module qde_completion_tb;
   int obq_gap_pct = 0;
   int inw_gap_pct = 0;
   int icp_delay_max = 3;
+  int inbound_beats_max = 3;
 
   // Entry known to the bench
   typedef struct {
@@ -366,7 +371,8 @@ module qde_completion_tb;
           icp_due.push_back(cycle + longint'($urandom_range(icp_delay_max)));
         end
       end
-      if (inw_send.size() != 0 && $urandom_range(99) >= inw_gap_pct) begin
+      // Hold back a last beat while the record of the one before waits, as the drain does
+      if (inw_send.size() != 0 && $urandom_range(99) >= inw_gap_pct && !(inw_send[0].done && icp_send.size() != 0)) begin
         inw_valid <= 1'b1;
         inw_addr <= 59'(inw_send[0].addr >> 5);
         inw_strb <= inw_send[0].strb;
@@ -496,7 +502,7 @@ module qde_completion_tb;
           if (cycle - last_message < min_message_gap) begin
             min_message_gap = cycle - last_message;
           end
-          if (cycle - last_message < 64) begin
+          if (cycle - last_message < MESSAGE_SPACING) begin
             fail($sformatf("messages %0d cycles apart", cycle - last_message));
           end
           last_message = cycle;
@@ -565,6 +571,36 @@ module qde_completion_tb;
     wr_waiting_beat <= {hst_wr_addr, hst_wr_strb, hst_wr_data, hst_wr_ecc};
   end
 
+  // Check the write arbiter's priorities
+  // A completion beat goes ahead of a waiting data beat only after eight cycles of waiting, and then it
+  // goes next.
+  int status_waited = 0;
+  int status_passed_by = 0;
+  int status_passed_max = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (u_host.take_status && u_host.inbound_candidate && status_waited < 8) begin
+        fail($sformatf("completion beat taken ahead of a data beat after %0d cycles of waiting", status_waited));
+      end
+      if (u_host.take_inbound && u_host.status_candidate && status_waited >= 8) begin
+        fail("data beat taken ahead of a completion beat that had waited eight cycles");
+      end
+      if (u_host.take_status || !u_host.status_candidate) begin
+        status_waited <= 0;
+        status_passed_by <= 0;
+      end else begin
+        status_waited <= status_waited + 1;
+        if (u_host.take_inbound) begin
+          status_passed_by <= status_passed_by + 1;
+          if (status_passed_by + 1 > status_passed_max) begin
+            status_passed_max <= status_passed_by + 1;
+          end
+        end
+      end
+    end
+  end
+
   // Reset checks on the outputs
   always @(posedge clk) begin
     if (!rst_n && cycle > 2) begin
@@ -602,7 +638,7 @@ module qde_completion_tb;
       bit silent;
       status = $urandom_range(3);
       id = new_entry(1'b1, queue, $urandom_range(4096, 0), status, $urandom_range(1), interrupt_all || ($urandom_range(4) == 0));
-      beats = $urandom_range(3, 1);
+      beats = $urandom_range(inbound_beats_max, 1);
       // Some entries end with a silent beat, as an entry cut by an abort does
       silent = status == 3 && $urandom_range(1) == 1;
       for (int k = 0; k < beats; k++) begin
@@ -693,10 +729,85 @@ module qde_completion_tb;
         @(posedge clk);
       end
       $display("  written alone after %0d cycles", cycle - start);
-      if (cycle - start > 60) begin
-        fail("lone entry waited too long");
+      if (cycle - start < HOLD_CYCLES || cycle - start > HOLD_CYCLES + 40) begin
+        fail($sformatf("lone entry written after %0d cycles, not held for about %0d", cycle - start, HOLD_CYCLES));
       end
       outbound(3, 1, 1'b0);
+      wait_idle(5000);
+      check_all_done();
+    end
+
+    // First halves held while other queues complete
+    $display("phase apart: partners complete behind other queues");
+    begin
+      int merged_before;
+      merged_before = merged_writes;
+      obq_gap_pct = 60;
+      inw_gap_pct = 60;
+      for (int n = 0; n < 8; n++) begin
+        for (int q = 4; q < 10; q++) begin
+          outbound(q, 1, 1'b0);
+          inbound(q + 12, 1, 1'b0);
+        end
+      end
+      wait_idle(20000);
+      check_all_done();
+      obq_gap_pct = 0;
+      inw_gap_pct = 0;
+      $display("  merged %0d of 48 pairs", merged_writes - merged_before);
+      if (merged_writes - merged_before != 48) begin
+        fail("pairs that completed apart were not merged");
+      end
+    end
+
+    // More first halves than the table holds
+    $display("phase full: twenty first halves at once");
+    begin
+      int merged_before;
+      int writes_before;
+      merged_before = merged_writes;
+      writes_before = status_writes;
+      acc_hold = 1'b1;
+      acc_delay_max = 2;
+      for (int q = 24; q < 44; q++) begin
+        outbound(q, 1, 1'b0);
+      end
+      for (int q = 24; q < 44; q++) begin
+        outbound(q, 1, 1'b0);
+      end
+      repeat (60) @(posedge clk);
+      acc_hold = 1'b0;
+      wait_idle(20000);
+      check_all_done();
+      acc_delay_max = 10;
+      $display("  status writes %0d, merged %0d", status_writes - writes_before, merged_writes - merged_before);
+      if (merged_writes - merged_before != 16 || status_writes - writes_before != 24) begin
+        fail("a full table did not give sixteen merged and eight lone writes");
+      end
+    end
+
+    // A held word whose next entry lies in another line
+    $display("phase moved: next entry of a held queue is not its partner");
+    begin
+      int id;
+      longint start;
+      longint moved;
+      outbound(61, 1, 1'b0);
+      start = cycle;
+      repeat (40) @(posedge clk);
+      outbound(61, 1, 1'b0);
+      id = obq_send[obq_send.size() - 1];
+      void'(entry_by_desc[entries[id].desc].pop_back());
+      moved = entries[id].desc + 64'd2048;
+      entries[id].desc = moved;
+      entry_by_desc[moved].push_back(id);
+      while (!entries[id].done) begin
+        @(posedge clk);
+      end
+      $display("  both written after %0d cycles", cycle - start);
+      if (cycle - start > 100) begin
+        fail("held word waited for its bound although its queue moved on");
+      end
       wait_idle(5000);
       check_all_done();
     end
@@ -717,6 +828,24 @@ module qde_completion_tb;
       $display("  requests %0d, messages %0d, shortest gap %0d", requests - requests_before, messages - messages_before, min_message_gap);
       if (messages - messages_before >= requests - requests_before || messages == messages_before) begin
         fail("interrupt requests were not folded");
+      end
+    end
+
+    // Data beats ahead of status words
+    $display("phase channel: a stream of data beats beside status words");
+    begin
+      status_passed_max = 0;
+      inbound_beats_max = 16;
+      for (int n = 0; n < 40; n++) begin
+        inbound(62, 1, 1'b0);
+        outbound(63, 1, 1'b0);
+      end
+      wait_idle(20000);
+      check_all_done();
+      inbound_beats_max = 3;
+      $display("  most data beats ahead of one completion beat %0d", status_passed_max);
+      if (status_passed_max != 8) begin
+        fail("completion beats never waited out their eight cycles behind data");
       end
     end
 
