@@ -621,9 +621,9 @@ Measured rates
 ~~~~~~~~~~~~~~
 
 The testbench measured these figures with ``tb/run.sh`` on the RTL of commit
-bbff387 (seed 1, a 1.0 ns core clock and a read latency of 159 ns). The
-previous column is commit 4bfa412. The same runs on the RTL of commit 7f089ef
-give the same figures.
+0a0bcc6 (seed 1, a 1.0 ns core clock and a read latency of 159 ns). The
+previous column is commit bbff387, whose figures the RTL of commit 7f089ef
+also gives.
 
 .. list-table:: Measured rates and transit
    :header-rows: 1
@@ -635,47 +635,73 @@ give the same figures.
      - Expected
    * - workload
      - outbound rate
-     - 88.99%
      - 89.70%
+     - 89.09%
      - about 91% (staging loop estimate)
    * - workload
      - inbound rate
-     - 66.82%
      - 71.90%
+     - 76.22%
      - at most 78% (line waits)
    * - aligned
      - outbound rate
-     - 90.08%
      - 90.59%
+     - 90.50%
      - about 91% (staging loop estimate)
    * - offset31
      - outbound rate
-     - 89.25%
      - 89.70%
+     - 89.66%
      - about 91% (staging loop estimate)
    * - offset31
      - inbound rate
-     - 73.09%
      - 76.61%
+     - 82.21%
      - about 94% (channel estimate)
    * - transit
      - outbound transit
-     - 13.35 ns
+     - 12.07 ns
      - 12.07 ns
      - 16 ns at most
    * - transit
      - inbound transit
-     - 17.81 ns
+     - 15.49 ns
      - 15.49 ns
      - 16 ns at most
 
 Both transit figures are within the limit. The outbound rates are close to
 the staging loop estimate. The workload's inbound rate is held mainly by the
-descriptor line waits and the write channel described under Cases below full
-rate. A trace of the drain's state over the workload's 4 us window, taken
-from a copy of the RTL with print statements added, counts 56% of the core
+descriptor line waits described under Cases below full rate. At commit
+bbff387 a trace of the drain's state over the workload's 4 us window, taken
+from a copy of the RTL with print statements added, counted 56% of the core
 cycles placing rows, 23% waiting for an entry (22% in the nine line waits)
-and 21% held by the write channel.
+and 21% held by the write channel. That trace has not been repeated since
+the status words were held for their partners.
+
+.. list-table:: Write beats of the workload run
+   :header-rows: 1
+
+   * - Beats
+     - bbff387
+     - 0a0bcc6
+   * - inbound data
+     - 5,737
+     - 5,737
+   * - status, alone
+     - 1,206
+     - 48
+   * - status, two words combined
+     - 37
+     - 616
+   * - interrupt messages
+     - 137
+     - 72
+   * - all write beats
+     - 7,117
+     - 6,473
+
+The bench reports the total. The split was counted by a monitor bound to the
+host port's write register in a build outside the repository.
 
 Floorplan
 ---------
