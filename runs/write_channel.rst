@@ -114,5 +114,6 @@ What remains of the inbound shortfall is mainly the descriptor line waits.
 The drain trace that measured them was not repeated on 0a0bcc6. Synthesis of
 the whole design, placement and timing of the new RTL were not run, so the
 depth of the head comparison against the held words, which feeds the pick
-decision in the same cycle, is not known. The four-state reset simulation was
-not run either.
+decision in the same cycle, is not known. The four-state reset simulation
+(``scripts/four_state.sh`` on the RTL of 0a0bcc6) passes, with 10,097 control
+output samples checked.
