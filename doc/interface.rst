@@ -479,7 +479,7 @@ written by one beat with enables on both status words (``32'hF000F000``), and
 only when both are complete. To combine them, the engine holds the status word
 of the first entry of a half line (descriptor address bit 4 clear) for up to
 128 core cycles while it waits for the second entry to complete, so that
-word can be written up to 128 cycles later than it would be alone. It writes the
+word can be written that much later than it would be alone. It writes the
 held word alone when the wait ends, when the queue's next entry completes and
 is not its partner, or when it has no room to hold it. Entries of other queues
 are written meanwhile. When both entries complete close together, whether they
