@@ -13,7 +13,7 @@ package qde_pkg;
   localparam int OUT_POINTER_BITS = $clog2(2 * OUT_STAGE_ROWS);
   localparam int OUT_POS_BITS = OUT_ROW_BITS + 5;
   localparam int MAX_READ_BEATS = 5;
-  localparam int INTERRUPT_SPACING = 64;
+  localparam int INTERRUPT_SPACING = 128;
 
   // Entry status codes
   localparam logic [1:0] STATUS_OK = 2'd0;
