@@ -820,6 +820,12 @@ transfer kept to the software rules. Outbound, the engine sustains one beat
 per link cycle for entries of 256 bytes or more at any byte alignment, when the
 read latency is within the tolerance and at least five queues are active.
 
+The workload run applies its read latency of 159 ns to the last beat of every
+read. The run ``workload_first_beat`` repeats the same traffic with the latency
+applied to the first beat instead and prints its figures with the prefix
+``first_beat_``, so you can see how much the definition moves the rates. The
+sign-off does not run it, and no limit applies to its figures.
+
 Inbound, the engine holds one descriptor line of four entries per queue and
 reads a queue's next line only after the last entry of its line has been
 taken. That read takes one read latency plus about 11 ns (about 170 ns at

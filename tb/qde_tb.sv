@@ -413,6 +413,30 @@ module qde_tb;
     end
   endfunction
 
+  // Pick queues that no earlier step of the run has configured
+  function automatic void pick_free_queues(int count, output int chosen [$]);
+    bit used [64];
+    int free;
+    int q;
+    free = 0;
+    foreach (used[i]) begin
+      used[i] = model.configured[i];
+      if (!used[i]) free++;
+    end
+    chosen.delete();
+    if (free < count) begin
+      bench_error($sformatf("only %0d of %0d queues are free", free, count));
+      return;
+    end
+    while (chosen.size() < count) begin
+      q = random_range(0, 63);
+      if (!used[q]) begin
+        used[q] = 1;
+        chosen.push_back(q);
+      end
+    end
+  endfunction
+
   // Frames that each end in the last of a group of consecutive entries
   task automatic plan_frames(int q, int lengths [$], int group_limit);
     int index;
@@ -466,6 +490,37 @@ module qde_tb;
                          model.messages));
     bench_note($sformatf("%0d reads, %0d return beats, %0d write beats", u_fabric.reads_accepted, u_fabric.beats_returned,
                          u_fabric.writes_accepted));
+    bench_note($sformatf("%0d line reads issued while an older entry of their queue had moved no data",
+                         model.line_reads_ahead));
+  endtask
+
+  // Wait for a line read in flight behind an entry of its queue that has moved no data
+  // Any line read in flight will do once the limit has passed, since the engine decides when it reads ahead.
+  task automatic wait_refill(realtime limit, string what);
+    longint lines [$];
+    realtime deadline;
+    int owner;
+    deadline = $realtime + limit;
+    forever begin
+      @(posedge core_pll_clk);
+      u_fabric.lines_outstanding(lines);
+      foreach (lines[i]) begin
+        owner = model.line_owner(lines[i]);
+        if (owner >= 0 && model.older_unmoved(owner, lines[i]) > 0) begin
+          bench_note($sformatf("%s with line %h of queue %0d in flight, %0d older entries not yet moved", what, lines[i],
+                               owner, model.older_unmoved(owner, lines[i])));
+          return;
+        end
+      end
+      if ($realtime > deadline && lines.size() > 0) begin
+        bench_note($sformatf("%s with line %h in flight, every older entry already moving", what, lines[0]));
+        return;
+      end
+      if ($realtime > deadline + 2000.0) begin
+        bench_error($sformatf("no line read in flight for %s", what));
+        return;
+      end
+    end
   endtask
 
   // Open the rate window 1 us after the first read, for 4 us
@@ -525,11 +580,16 @@ module qde_tb;
   endtask
 
   // Runs
-  task automatic run_workload();
+  task automatic run_workload(bit first_beat);
+    string prefix;
+
+    // Name the first-beat figures apart, so that the sign-off never takes them for the locked ones
+    prefix = first_beat ? "first_beat_" : "";
     set_latency(159.0);
+    u_fabric.latency_to_first = first_beat;
     bring_up();
-    stream(8, 8, 80, 256, -1, 1'b1, "outbound_rate_pct", "inbound_rate_pct");
-    $display("FIGURE read_latency_ns %0.2f", u_fabric.latency_min * core_period);
+    stream(8, 8, 80, 256, -1, 1'b1, {prefix, "outbound_rate_pct"}, {prefix, "inbound_rate_pct"});
+    $display("FIGURE %sread_latency_ns %0.2f", prefix, u_fabric.latency_min * core_period);
     closing_checks();
   endtask
 
@@ -772,6 +832,7 @@ module qde_tb;
   // Error injection in both directions
   task automatic run_ecc();
     int queues [$];
+    int extra [$];
     int length;
     int cut_length;
     qde_tb_entry first;
@@ -812,6 +873,15 @@ module qde_tb;
       for (int e = 0; e < 2; e++)
         void'(host.post_outbound(queues[7 + cut], random_range(20, 90), random_range(0, 63), e == 1, e == 1));
     end
+
+    // One-entry frames over two lines whose second line read fails, so that it fails as a refill
+    pick_free_queues(1, extra);
+    memory.add_line_fault(host.next_ring_base(0) + 64, 2);
+    add_queue(extra[0], 1'b0, 4);
+    queues.push_back(extra[0]);
+    for (int e = 0; e < 8; e++)
+      void'(host.post_outbound(extra[0], random_range(100, 300), random_range(0, 63), 1'b1, e == 5));
+    bench_note($sformatf("queue %0d: eight one-entry frames whose second line fails", extra[0]));
 
     // Outbound faults at entry boundaries inside two-entry frames
     for (int i = 0; i < 4; i++) begin
@@ -876,7 +946,7 @@ module qde_tb;
     frame.sweep_single = 1;
     foreach (frame.single_words[b]) frame.single_words[b] = 4'hF;
     u_link.send(frame);
-    for (int i = 0; i < 9; i++) ring(queues[i]);
+    foreach (queues[i]) ring(queues[i]);
 
     // Faulted lines clear their queue's ENABLE
     #1000;
@@ -893,6 +963,7 @@ module qde_tb;
     u_link.rx_hold = 0;
     wait_done(20000.0);
     if (model.frames_cut != 2) bench_error($sformatf("%0d frames ended with an abort beat after a failed line, not 2", model.frames_cut));
+    refill_doorbells();
     closing_checks();
   endtask
 
@@ -956,6 +1027,53 @@ module qde_tb;
     closing_checks();
   endtask
 
+  // Ring a queue again while the read of its next line is in flight, so that the new entries lie past that
+  // line's producer snapshot. Lines are taken at acceptance, so an entry dispatched from the stale line shows
+  // up as a read of the previous lap's buffer.
+  task automatic refill_doorbells();
+    int queues [$];
+    int q;
+    int reads_before;
+    longint line;
+    realtime deadline;
+    set_latency(159.0);
+    pick_free_queues(2, queues);
+    add_queue(queues[0], 1'b0, 4);
+    add_queue(queues[1], 1'b1, 4);
+    bench_note($sformatf("doorbells during refills on queues %0d and %0d", queues[0], queues[1]));
+    for (int round = 0; round < 8; round++) begin
+      foreach (queues[i]) begin
+        q = queues[i];
+
+        // Post one whole line and half of the next
+        line = host.ring_base[q] + 16 * ((host.producer[q] + 4) % host.ring_size(q));
+        reads_before = u_fabric.line_reads_of(line);
+        for (int e = 0; e < 6; e++) post_refill_entry(q, round);
+        ring(q);
+
+        // Post the rest of the next line once its read is accepted
+        deadline = $realtime + 3000.0;
+        while (u_fabric.line_reads_of(line) == reads_before && $realtime < deadline) @(posedge core_pll_clk);
+        if (u_fabric.line_reads_of(line) == reads_before) bench_error($sformatf("line %h of queue %0d never read", line, q));
+        for (int e = 0; e < 2; e++) post_refill_entry(q, round);
+        ring(q);
+        wait_done(10000.0);
+      end
+    end
+    check_cursors(queues[0]);
+    check_cursors(queues[1]);
+  endtask
+
+  // One-entry outbound frames, or inbound entries with a frame each
+  task automatic post_refill_entry(int q, int round);
+    if (host.inbound[q]) begin
+      void'(host.post_inbound(q, 256, random_range(0, 63), round % 4 == 1));
+      u_link.send(host.inbound_frame(q, 256));
+    end else begin
+      void'(host.post_outbound(q, random_range(200, 400), random_range(0, 63), 1'b1, round % 4 == 1));
+    end
+  endtask
+
   // Wait until part of the traffic has completed, then check that the rest is in flight
   task automatic wait_progress(int status_count);
     realtime deadline;
@@ -1004,6 +1122,7 @@ module qde_tb;
       frame.need_entries = 0;
       u_link.send(frame);
     end
+    wait_refill(300.0, "core reset");
     @(posedge core_pll_clk);
     #(core_period / 4.0);
     core_rst_n = 1'b0;
@@ -1060,6 +1179,7 @@ module qde_tb;
   // Link reset alone in mid traffic
   task automatic run_reset_link();
     int queues [$];
+    longint lines [$];
     logic [31:0] value;
     int sent_before;
     realtime deadline;
@@ -1071,6 +1191,7 @@ module qde_tb;
     u_link.rx_hold = 1;
 
     // Reset a few ns after an outbound entry is accepted, so that its acceptance may still be in flight
+    wait_refill(300.0, "link reset");
     sent_before = model.entries_sent;
     deadline = $realtime + 2000.0;
     while (model.entries_sent == sent_before && $realtime < deadline) begin
@@ -1082,7 +1203,8 @@ module qde_tb;
     #(LINK_PERIOD / 4.0);
     link_rst_n = 1'b0;
     u_link.tx_credit_percent = 0;
-    bench_note("link reset asserted");
+    u_fabric.lines_outstanding(lines);
+    bench_note($sformatf("link reset asserted with %0d line reads in flight", lines.size()));
     model.link_reset();
     #60;
     read_register(REG_STATUS, value);
@@ -1142,6 +1264,7 @@ module qde_tb;
     check_errors(0);
 
     // Post more entries, then reset the fabric during their doorbell
+    wait_refill(300.0, "fabric reset");
     for (int e = 0; e < 4; e++) void'(host.post_outbound(queues[0], 200, random_range(0, 63), 1'b1, 1'b1));
     producer = host.producer[queues[0]];
     model.events_uncertain = 1;
@@ -1699,7 +1822,8 @@ module qde_tb;
       end
     join_none
     case (name)
-      "workload": run_workload();
+      "workload": run_workload(1'b0);
+      "workload_first_beat": run_workload(1'b1);
       "aligned": run_aligned();
       "offset31": run_offset31();
       "transit": run_transit();

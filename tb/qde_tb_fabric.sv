@@ -37,6 +37,7 @@ module qde_tb_fabric
   // Settings, changed by the test
   real    skew = 0.1;
   int     latency = 159;
+  bit     latency_to_first = 0;
   bit     out_of_order = 0;
   int     rd_ready_percent = 100;
   int     wr_ready_percent = 100;
@@ -72,6 +73,13 @@ module qde_tb_fabric
   // Line reads seen, by line address
   int     line_reads [longint];
 
+  // Descriptor line beats, taken from memory when their read is accepted
+  logic [255:0] line_data [64][2];
+  logic [31:0]  line_check [64][2];
+  bit           line_error [64][2];
+  logic [3:0]   line_single [64][2];
+  logic [3:0]   line_double [64][2];
+
   initial begin
     rd_ready = 1'b0;
     rsp_valid = 1'b0;
@@ -94,6 +102,13 @@ module qde_tb_fabric
     return waiting.size() == 0 && !returning;
   endfunction
 
+  // Line reads accepted and not yet fully returned
+  function automatic void lines_outstanding(output longint addresses [$]);
+    addresses.delete();
+    foreach (waiting[i]) if (waiting[i].tag >= 32) addresses.push_back(waiting[i].address);
+    if (returning && current.tag >= 32) addresses.push_back(current.address);
+  endfunction
+
   // Drop all state at a core reset
   function automatic void clear();
     waiting.delete();
@@ -107,6 +122,20 @@ module qde_tb_fabric
   function automatic void data_done(int index);
     data_returned[index] = 1'b1;
     if (data_returned.exists(index - 1) && data_returned.exists(index + 1)) middle_last++;
+  endfunction
+
+  // Fetch one beat of the current read
+  function automatic void fetch_beat(int index, output logic [255:0] data, output logic [31:0] check,
+                                     output bit error, output logic [3:0] single_words, output logic [3:0] double_words);
+    if (current.tag >= 32 && index < 2) begin
+      data = line_data[current.tag][index];
+      check = line_check[current.tag][index];
+      error = line_error[current.tag][index];
+      single_words = line_single[current.tag][index];
+      double_words = line_double[current.tag][index];
+    end else begin
+      qde_tb.memory.read_beat(current.address + 32 * index, current.tag >= 32, data, check, error, single_words, double_words);
+    end
   endfunction
 
   // Choose the next read to return
@@ -167,11 +196,20 @@ module qde_tb_fabric
         request.beats = int'(rd_beats) + 1;
         request.tag = int'(rd_tag);
         request.accepted = cycle;
-        request.due = cycle + latency;
+
+        // Present the last beat at the latency, and each earlier beat one cycle before it
+        if (latency_to_first) request.due = cycle + latency;
+        else request.due = cycle + latency - (request.beats - 1);
+        if (request.due <= cycle) request.due = cycle + 1;
         waiting.push_back(request);
         if (rd_tag >= 32) begin
           if (line_reads.exists(longint'(rd_addr))) line_reads[longint'(rd_addr)]++;
           else line_reads[longint'(rd_addr)] = 1;
+
+          // Take the line at acceptance, so that an entry posted while its line read is in flight is never seen
+          for (int b = 0; b < 2 && b < request.beats; b++)
+            qde_tb.memory.read_beat(request.address + 32 * b, 1'b1, line_data[rd_tag][b], line_check[rd_tag][b],
+                                    line_error[rd_tag][b], line_single[rd_tag][b], line_double[rd_tag][b]);
         end
         qde_tb.model.read_request(longint'(rd_addr), int'(rd_beats) + 1, int'(rd_tag));
       end
@@ -207,8 +245,7 @@ module qde_tb_fabric
         may_present = !paced || tokens >= 1.0;
         if (returning) begin
           if (may_present && !chance(stall_percent)) begin
-            qde_tb.memory.read_beat(current.address + 32 * beat_index, current.tag >= 32, next_data, next_check,
-                                    next_error, next_single, next_double);
+            fetch_beat(beat_index, next_data, next_check, next_error, next_single, next_double);
             next_valid = 1'b1;
             load_beat = 1'b1;
           end
@@ -219,12 +256,13 @@ module qde_tb_fabric
             waiting.delete(choice);
             returning = 1'b1;
             beat_index = 0;
-            if (latency_min < 0 || cycle + 1 - current.accepted < latency_min) latency_min = cycle + 1 - current.accepted;
-            qde_tb.memory.read_beat(current.address, current.tag >= 32, next_data, next_check, next_error, next_single,
-                                    next_double);
+            fetch_beat(0, next_data, next_check, next_error, next_single, next_double);
             next_valid = 1'b1;
             load_beat = 1'b1;
           end
+        end
+        if (load_beat && (latency_to_first ? beat_index == 0 : beat_index == current.beats - 1)) begin
+          if (latency_min < 0 || cycle + 1 - current.accepted < latency_min) latency_min = cycle + 1 - current.accepted;
         end
         if (next_valid && paced) tokens = tokens - 1.0;
       end

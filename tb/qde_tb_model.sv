@@ -74,6 +74,7 @@ class qde_tb_model;
   int          window_entries;
   int          window_resets;
   int          empty_writes;
+  int          line_reads_ahead;
   realtime     outbound_transit;
   realtime     inbound_transit;
 
@@ -108,6 +109,7 @@ class qde_tb_model;
     window_entries = 0;
     window_resets = 0;
     empty_writes = 0;
+    line_reads_ahead = 0;
     outbound_transit = 0;
     inbound_transit = 0;
     for (int q = 0; q < 64; q++) begin
@@ -321,6 +323,40 @@ class qde_tb_model;
       if ((s % ring_size(owner)) >= first_slot && (s % ring_size(owner)) < first_slot + 4) wanted = 1;
     end
     if (!wanted) bench_error($sformatf("descriptor line %h of queue %0d read with no rung entry in it", address, owner));
+    if (older_unmoved(owner, address) > 0) line_reads_ahead++;
+  endfunction
+
+  // Queue whose ring holds a line, or -1
+  function int line_owner(longint address);
+    int owner;
+    owner = -1;
+    for (int q = 0; q < 64; q++) begin
+      if (configured[q] && address >= ring_base[q] && address < ring_base[q] + 16 * ring_size(q)) owner = q;
+    end
+    return owner;
+  endfunction
+
+  // Rung entries ahead of a line in ring order that have moved no data yet
+  function int older_unmoved(int q, longint line_address);
+    int first;
+    int count;
+    first = -1;
+    foreach (open_entries[q][i]) begin
+      qde_tb_entry entry;
+      entry = open_entries[q][i];
+      if (entry.number < rung_started[q] && (entry.descriptor & ~longint'(63)) == line_address &&
+          (first < 0 || entry.number < first))
+        first = entry.number;
+    end
+    count = 0;
+    if (first < 0) return 0;
+    foreach (open_entries[q][i]) begin
+      qde_tb_entry entry;
+      entry = open_entries[q][i];
+      if (entry.number >= first) continue;
+      if (entry.inbound ? (entry.placed == 0 && entry.written == 0) : entry.read_beat == 0) count++;
+    end
+    return count;
   endfunction
 
   // An outbound frame of the queue has had its first entry read, so the engine must finish it

@@ -5,10 +5,12 @@ cd "$(dirname "$0")/.."
 
 folder=${QDE_TB_FOLDER:-build/tb}
 mkdir -p "$folder"
-# Take the named runs, or all twelve, and PLUSARGS (for example +seed=7) for every run
+# Take the named runs, or all of them, and PLUSARGS (for example +seed=7) for every run
+# The sign-off does not run workload_first_beat, which repeats the workload with the latency counted to the first beat
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload aligned offset31 transit random small ecc collide reset_core reset_link reset_fab registers)
+  runs=(workload workload_first_beat aligned offset31 transit random small ecc collide reset_core reset_link reset_fab
+        registers)
 fi
 
 # Behavioural models of the two kit cells inside the clock controllers; the sign-off
@@ -28,7 +30,7 @@ EOF
 echo "run.sh: building the bench in $folder/obj"
 start=$(date +%s)
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
-  --timescale 1ns/1ps --x-initial unique --x-assign unique -j 4 \
+  --timescale 1ns/1ps --x-initial unique --x-assign unique -j 3 \
   -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
   --top-module qde_tb --Mdir "$folder/obj" -o bench \
   rtl/qde_pkg.sv rtl/qde.sv rtl/qde_[!p]*.sv rtl/qde_p[!k]*.sv "$folder/cells.v" models/*.v tb/*.sv \
