@@ -963,8 +963,43 @@ module qde_tb;
     u_link.rx_hold = 0;
     wait_done(20000.0);
     if (model.frames_cut != 2) bench_error($sformatf("%0d frames ended with an abort beat after a failed line, not 2", model.frames_cut));
+    failed_inbound_refill();
     refill_doorbells();
     closing_checks();
+  endtask
+
+  // An inbound queue whose second line fails while frames still come for the entries of its first line.
+  // Those four entries were read clean, so each of their frames must be placed, not dropped.
+  task automatic failed_inbound_refill();
+    int chosen [$];
+    int q;
+    logic [31:0] value;
+    realtime deadline;
+    pick_free_queues(1, chosen);
+    q = chosen[0];
+    memory.add_line_fault(host.next_ring_base(0) + 64, 2);
+    add_queue(q, 1'b1, 4);
+    for (int e = 0; e < 8; e++) void'(host.post_inbound(q, 256, random_range(0, 63), 1'b0));
+    bench_note($sformatf("queue %0d: second line fails while frames 90 ns apart fill the first", q));
+    ring(q);
+
+    // Send the first line's frames at about the drain's rate with eight queues in turn
+    for (int e = 0; e < 4; e++) begin
+      u_link.send(host.inbound_frame(q, 256));
+      #90;
+    end
+
+    // Wait for the failed line to clear ENABLE, then send the rest
+    deadline = $realtime + 2000.0;
+    value = 32'h200;
+    while (value[9] && $realtime < deadline) read_register(host.queue_register(q, Q_CFG), value);
+    if (value[9]) bench_error($sformatf("queue %0d still enabled after its second line failed", q));
+    deadline = $realtime + 2000.0;
+    while (model.completed[q] < 4 && $realtime < deadline) #20;
+    if (model.completed[q] < 4) bench_error($sformatf("queue %0d completed %0d of the first line's entries", q, model.completed[q]));
+    set_queue_enable(q, 1'b1);
+    for (int e = 0; e < 4; e++) u_link.send(host.inbound_frame(q, 256));
+    wait_done(5000.0);
   endtask
 
   // Doorbells, dispatches and completions meeting on one queue
