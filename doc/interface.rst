@@ -844,6 +844,12 @@ transfer kept to the software rules. Outbound, the engine sustains one beat
 per link cycle for entries of 256 bytes or more at any byte alignment, when the
 read latency is within the tolerance and at least five queues are active.
 
+The workload run applies its read latency of 159 ns to the last beat of every
+read. The run ``workload_first_beat`` repeats the same traffic with the latency
+applied to the first beat instead and prints its figures with the prefix
+``first_beat_``, so you can see how much the definition moves the rates. The
+sign-off does not run it, and no limit applies to its figures.
+
 Inbound, the engine holds four entries per queue and reads a queue's next
 descriptor line ahead, once two of the entries it holds are left. A line read
 takes one read latency plus about 11 ns (about 170 ns at 159 ns). A frame
@@ -859,7 +865,8 @@ data, and they fit beside full rate in both directions only while the two
 status words of a half line go out in one beat. With frames sent to more than
 about twelve queues in turn, the two entries of a half line complete more than
 128 core cycles apart and their words go out alone. At 18 queues each way the
-channel then needs 11.08 beats per 10.24 ns, which leaves about 92%. These figures are
+channel then needs 11.08 beats per 10.24 ns, which leaves about 92%. These
+figures are
 estimates, and no testbench run shows full inbound rate. The workload and
 offset31 runs measure it with eight queues, as the specification lists under
 Measured rates.
