@@ -117,3 +117,20 @@ depth of the head comparison against the held words, which feeds the pick
 decision in the same cycle, is not known. The four-state reset simulation
 (``scripts/four_state.sh`` on the RTL of 0a0bcc6) passes, with 10,097 control
 output samples checked.
+
+``signoff run signoff/qde.toml --only design,bench,coverage`` passes on the
+RTL of 0a0bcc6. The mutant check (``--only mutants``) catches 25 of the 30
+mutants of its first draw, one short of its bar, where the RTL of 313983e
+gives 26. The new survivor is ``in_done_count >= 4'd2`` stuck at 1 in the
+completion unit, which the random run caught before. A complete first-half
+inbound record is now set aside at once, so its partner's record rarely
+stands behind it, and the early status word that the mutant allows still
+follows its entry's last beat through the in-order write register. The miss
+is listed as pending, and no run that catches it has been found. With that
+row the same check ends OPEN.
+
+::
+
+   FAIL  mutants      1 of 2 items passed, 603 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+           note: survivor 6 (all): rtl/qde_completion.sv:301: 'in_done_count >= 4'd2' stuck at 1, in the logic of u_completion.in_second_done
