@@ -795,8 +795,30 @@ module qde_tb;
       ring(queues[i]);
     end
     wait_done(20000.0);
+    status_pairs('{queues[8], queues[9]});
     frame_ends();
     closing_checks();
+  endtask
+
+  // Inbound entries in pairs while the write channel stalls, so that the second entry of a half line is
+  // often complete on the engine's side well before its last beat is accepted
+  task automatic status_pairs(int queues [$]);
+    int length;
+    bench_note($sformatf("inbound pairs with write stalls on queues %0d and %0d", queues[0], queues[1]));
+    u_fabric.wr_ready_percent = 40;
+    for (int round = 0; round < 16; round++) begin
+      foreach (queues[i]) begin
+        for (int e = 0; e < 2; e++) begin
+          length = random_range(33, 100);
+          void'(host.post_inbound(queues[i], length, random_range(0, 63), 1'b0));
+          u_link.send(host.inbound_frame(queues[i], length - random_range(0, 20)));
+        end
+      end
+      foreach (queues[i]) ring(queues[i]);
+      if (round % 4 == 3) wait_done(5000.0);
+    end
+    wait_done(5000.0);
+    u_fabric.wr_ready_percent = 100;
   endtask
 
   // Send frames on every outbound queue that is free or starts a descriptor line, in two rounds.
