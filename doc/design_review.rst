@@ -6,6 +6,12 @@ alone, by working concrete cases through it. Each row below is a fault shown
 by a failing case, the fix that the specification now carries (or the reason
 for none), and the testbench run or check that covers it.
 
+Rows DR-19 to DR-26 come from the same kind of review of a later change to the
+architecture: read latency counted to the last beat with 144 outbound staging
+rows, the inbound read-ahead into freed prefetch rows, and held status words
+with data-first write arbitration. For these rows the fix column gives the
+change that the specification still needs.
+
 .. list-table:: Findings
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -165,3 +171,131 @@ for none), and the testbench run or check that covers it.
        The workload run measures 89% outbound with 128 rows, so the extra
        rows and an earlier tag release are needed and are open.
      - workload, aligned
+   * - DR-19
+     - The data tag budget holds only where an entry gives each tag about
+       127 bytes or more, because at 159 ns a tag is away for 162.3 ns. A
+       325-byte entry at offset 0 is 11 beats and so three reads of at most
+       five beats, 108 bytes a tag. The tags then hold full rate only up to
+       about 135 ns and give about 85% at 159 ns (481 bytes at offset 0 take
+       four reads and give about 95%). Entries of 300 to 380, 450 to 507 and
+       610 to 633 bytes fall short at some offset where the host channels
+       still have room, and none of them is listed below full rate.
+     - serious
+     - None with reads of at most five beats, since 11 to 15 beats always
+       take three reads. Reads of up to eight beats would remove it if the
+       fabric accepts them (``hst_rd_beats`` is wide enough). Otherwise the
+       specification lists these sizes below full rate with their tolerance.
+     - a run of 325-byte entries at offset 0 that reports its rate
+   * - DR-20
+     - A link reset comes in mid-workload. The flush marks the reads in flight
+       discarded, but nothing drops a read that has been split off a
+       dispatched entry and still waits in the tag tracker. At 159 ns each
+       tag is away 162.3 ns of every 163.84 ns, so such a read nearly always
+       exists. The first discarded return frees a tag, the tracker hands it
+       to that read in the same cycle, and the read is issued undiscarded for
+       an entry that completes with RESET. Its return is then written into
+       the staging after the flush, with no entry record behind it.
+     - serious
+     - A flush also empties the tracker's reads that are not yet issued, and
+       a tag freed by a discarded return goes to no read until the staging
+       reservation restarts.
+     - reset_link with the reset timed while a read waits for a tag,
+       checking that no read of a RESET entry follows the flush and that the
+       first frame after the reset holds only its own bytes
+   * - DR-21
+     - The sixteen flop rows add 4,096 data flops and 64 poison flops, at
+       least 1,500 um2 as SDFHx1 cells and about 2,000 um2 with a hold
+       multiplexer per bit, before the read multiplexer. The specification
+       gives neither the area nor its effect. In the frozen outline (41,583
+       um2 of core, 17,982 um2 of cells in the third routed pass) the
+       utilization rises from about 53% to between 56.5% and 58%, and the core
+       clock tree, at 342.4 of 350 ps, gains about 4,100 sinks.
+     - minor
+     - The Floorplan section gives the added area, utilization and clock
+       sinks, and a placement and clock tree run of the changed RTL shows
+       whether the outline still holds. If it does not, fewer flop rows are
+       the smaller change, since 137 rows are needed at 159 ns and 138 at
+       160 ns.
+     - synthesis, placed floorplan check and clock tree report of the
+       changed RTL
+   * - DR-22
+     - Read latency is now counted to the last beat, but every recorded rate
+       (89.70% outbound at 159 ns) was measured with 159 ns to the first
+       beat. A bench that keeps that model gives a five-beat read 4 ns more,
+       so the tags alone hold the outbound rate near 98 to 99% even with 144
+       rows, and the old and new figures cannot be compared.
+     - minor
+     - The bench's fabric model counts to the last beat as the interface
+       document now states, the workload reports the applied latency to both
+       the first and the last beat, and the earlier figures are marked as
+       counted to the first beat.
+     - workload, aligned
+   * - DR-23
+     - Only the take that leaves exactly two usable entries issues the
+       read-ahead. With eight inbound queues and the drain at 91% of the link
+       rate (the write channel limit that the specification expects), a
+       queue takes an entry every 90 ns. The read of line 1, issued at the
+       take of entry 1, returns at about 260 ns, before entry 3 is taken at
+       270 ns, so entry 7 is left out. The second read returns at about 530
+       ns and brings the queue to two usable entries without a take, so no
+       take leaves two. Line 2 is read only at the take of entry 7 (630 ns),
+       and entry 8 waits 80 ns with every frame behind it. Stepping the
+       stated rules gives about 82% instead of 91%, and 90% with nine queues
+       at full rate. It happens whenever a queue takes entries more than
+       85 ns apart.
+     - serious
+     - Issue the read-ahead whenever a queue has no read in flight and at
+       most two usable entries, checked after every take and every return.
+       Stepped the same way, this keeps the drain at its own rate from 6 to
+       18 queues, but reads each line 1.5 to 2 times from eight or nine
+       queues on (see DR-24).
+     - workload, a run with nine and twelve inbound queues in turn, and the
+       fetcher's unit bench with a second read that returns after the take
+       that left two usable entries
+   * - DR-24
+     - The specification states that second reads of a line cost read
+       bandwidth but no rate. With 18 inbound queues in turn at full rate
+       every inbound line is read twice, and the read returns then need 9 +
+       0.5 + 0.5 + 0.5 = 10.5 beats per 10.24 ns (102.5%, as the Budgets
+       table shows), so unaligned outbound entries run at 97.3% at most. The
+       line reads need 12.4 descriptor tags, and twelve tags held 169 ns
+       serve at most 97% of them. A steady shortfall grows without end, so
+       the lead of an inbound read cannot absorb it.
+     - serious
+     - Either list the case below full rate with its outbound figure, or
+       avoid second reads, for example by reading only the half lines whose
+       rows are already free, which keeps the read returns at 97.7%. In both
+       cases the descriptor tags must cover 12.4, so two more tags are
+       needed (IDs 44 and 45 are free in ``hst_rd_tag``).
+     - a run with 18 inbound queues in turn and unaligned outbound entries,
+       reporting both rates
+   * - DR-25
+     - An inbound queue has an uncorrectable word in entry 5 of line 1. The
+       read-ahead of line 1, issued at the take of entry 1, fails about
+       170 ns later and clears ENABLE. With takes 90 ns apart, entry
+       3 is taken at about 180 ns and is answered ``take_none``, so its frame
+       is dropped with RX_DROPPED although entry 3 was posted and read clean.
+       Before the change line 1 was read only after entry 3 was taken.
+       Whether entry 3 is served now rests on a 10 ns race that a testbench
+       cannot predict from the interface document. An error in an entry that
+       the read does not write is also ignored, while the interface document
+       still says that such a line sets DESC_ERROR.
+     - serious
+     - The stop takes effect when the fetch cursor reaches the first entry
+       that the failed read should have brought, so the usable entries
+       before it are still served. The interface document states when an
+       error in an entry that a read left out is reported.
+     - ecc, with a failed read-ahead on an inbound queue whose two usable
+       entries still have frames to come, and the fetcher's unit bench
+   * - DR-26
+     - Every register write other than a doorbell now clears a queue's
+       usable rows, so after a Q_BASE write to an enabled inbound queue its
+       next entries are read again from the new base. The interface document
+       still states that such a write leaves the entries already read as
+       they were read. The specification also does not say whether writes to
+       CTRL and INT_ADDR clear the rows of every queue.
+     - minor
+     - The interface document gives the outcome that the specification now
+       has, and the specification names the writes that clear the rows.
+     - collide, with a Q_BASE write to an enabled inbound queue whose next
+       entries are already read
