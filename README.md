@@ -151,7 +151,7 @@ Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and rumur (install
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off of lock, design, bench, coverage and mutants beside the flow through placement, then the early sign-off of the placed database, the floorplan and scan check and the tests of the ECO stages' guards |
+| `bash .ci/run` | the test command: synthesis beside the sign-off of lock, design, bench, coverage and mutants and the unit benches, then placement on every core, then the early sign-off of the placed database beside the floorplan and scan check, and the tests of the ECO stages' guards |
 | `make place` | synthesis and the Tcl stages through placement (`build/qde/`) |
 | `make cts`, `make route`, `make final`, `make gds` | clock trees, global and detailed routing, fill and final netlist and parasitics, GDS |
 | `make views` | the hand-off views in `build/qde/views/`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the mode SDC |
@@ -161,5 +161,6 @@ Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and rumur (install
 | `make model` | the Murphi models |
 | `tb/run.sh [RUN ...]` | builds the testbench and runs all twelve runs or the named ones |
 | `tests/occ/run.sh` | the clock controller pulse simulation (requirement 6) |
+| `scripts/exceptions.sh` | counts the endpoints under each timing exception in every mode on `build/qde/10_final.odb` and writes `doc/exceptions.rst` |
 
 `build/` is not part of the repository. Every result is rebuilt from the committed files.
