@@ -805,6 +805,93 @@ port (the fabric stop abuts), 560 ps on the link port (its layer sits beyond
 lane deskew), 1.8 ns on AHB-Lite, and 4 ns on scan from the pin edge. Every
 port has a flop next to its pin.
 
+Timing exceptions
+-----------------
+
+The three mode constraint files (``constraints/qde_func.sdc``,
+``qde_shift.sdc`` and ``qde_capture.sdc``) hold 37 exception lines between
+them, each with its reason in the comment above it. None is a multicycle path.
+They are of seven kinds.
+
+.. list-table:: Kinds of exception
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Kind
+     - Modes
+     - Why it holds
+   * - ``test_mode``, ``scan_en`` and ``scan_clk`` held by case analysis
+     - all
+     - They set the mode. The tester changes them only while the clocks are
+       stopped, and in mission mode the board ties ``test_mode`` and
+       ``scan_clk`` low.
+   * - PLL clocks stopped at the PLL gates
+     - shift
+     - The PLL gate's enable is then ``pulse_enable``, a register that the
+       pulse counter clears while the synchronized ``scan_en`` is high. The
+       controller pulse simulation (``tests/occ/run.sh``, on the RTL and on
+       the final netlist) asserts it: in its shift window each controller
+       output must give exactly one pulse of the scan clock's width for every
+       scan clock cycle, so a PLL pulse there fails the run.
+   * - Scan clock stopped at the scan gates
+     - capture
+     - The scan gate's enable is ``test_mode & scan_en``, which case analysis
+       holds at 0 in capture. OpenSTA does not carry that constant through
+       the gate's latch, so the stop is written out.
+   * - Crossings between two functional clocks, bounded by the faster
+       clock's period, with hold false
+     - func, capture
+     - Every such signal enters a two-flop synchronizer or is held stable
+       until a synchronized pointer or toggle has moved, as the crossing list
+       of the sign-off configuration gives.
+   * - Reset pins, bounded by their domain's period, with hold false
+     - all
+     - The pins are asynchronous and have no input delay. In test mode they
+       bypass the synchronizers and reach every register with a synchronous
+       reset, which is why they cover 10,426 endpoints in shift and capture.
+   * - ``occ_sel`` and ``scan_in`` in func, bounded by one and two core
+       periods, with hold false
+     - func
+     - Both are static in mission mode and have no input delay.
+   * - Tester inputs into the PLL clocks, bounded by one scan clock period,
+       with hold false
+     - shift, capture
+     - ``occ_sel`` is read by the pulse counters only after ``scan_en``
+       falls, and the scan inputs reach only scan data pins, which capture
+       does not select. The tester holds both for a scan clock period.
+
+A clock stop takes registers away from one clock in one mode only. In shift
+the registers behind a PLL gate are timed on ``scan_clk``, and in the other
+two modes on their PLL clock.
+
+The table below is written by ``scripts/exceptions.sh``, which you run on a
+placed or final database. It reads each mode's constraints in an OpenROAD
+session of its own at SS and counts, for every path exception, the endpoints
+of the paths between its points. For a clock stop it counts the register and
+memory clock pins below the gate. Case analysis is marked as setting the mode
+and is not counted. The column "Same clock" counts the endpoints whose
+launching clock also clocks the capturing register or memory. In func mode,
+``test_mode`` holds every PLL gate's enable at 1, and OpenSTA then passes no
+rising edge through the ICG cell, so the script lifts that case analysis for
+the lines between clocks. Their counts then equal those of capture mode.
+
+The figures below come from the final database of the third pass (``make
+gds`` on commit aeb17e1). Path exceptions cover 476 endpoints in func, 20,870
+in shift and 21,284 in capture, 42,630 in all, which is the excepted endpoint
+count of that pass's sign-off run. Every path exception has 0 endpoints in the
+"Same clock" column, so no path that starts and ends on one clock is excepted.
+Each one runs between two functional clocks, from the scan clock into a PLL
+clock, or from a port that has no clock at all.
+
+Note that a hold false path from a reset pin or from a func tester input
+removes no hold check, because a port without an input delay has none. Sign-off
+asks for the pair on every asynchronous input, so these lines stay. On the
+crossings the hold false paths remove 191 hold checks in func and 191 in
+capture, and from the scan clock into the PLL clocks 9 in shift and 25 in
+capture.
+
+.. include:: exceptions.rst
+
 Scan
 ----
 
