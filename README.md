@@ -138,7 +138,7 @@ Known weaknesses, found by the runs and checks so far:
 | `flow/` | synthesis settings and the Tcl stages after it |
 | `scripts/` | the project's own checks (floorplan and scan, SLVT share, clock trees, scan shift, four-state reset) with their failing-input tests, the tests of the ECO stages' guards (`test_eco_guard.sh`, `test_eco_route_guard.sh`), and `project_checks.sh`, which runs them on the final database |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification (`plan.rst`), interface (`interface.rst`), review table (`design_review.rst`) |
+| `doc/` | specification (`plan.rst`, with the exception table `exceptions.rst` that `scripts/exceptions.sh` writes), interface (`interface.rst`), review table (`design_review.rst`) |
 | `runs/` | the run table, run records, layout picture and report excerpts |
 
 ## Tools
