@@ -121,4 +121,5 @@ the second routed pass, its ECO and sign-off in ``second_pass.rst`` (worst paths
 ``second_pass_worst_paths.txt``). The rtl proof of
 main's synthesis is in ``rtl_proof.rst``, and the third pass, with that synthesis, its
 ECO route and sign-off, in ``third_pass.rst`` (picture ``qde_routed.png``, worst paths
-``third_pass_worst_paths.txt``).
+``third_pass_worst_paths.txt``). The time of the CI run and where it goes are in
+``ci_time.rst``.
