@@ -32,7 +32,7 @@ foreach master $memory_masters {
 read_db $database
 puts "Database $database, mode $mode"
 
-# Read the mode's constraints as sign-off does, and stop on any object that they miss
+# Read the mode's constraints from the project's root, and stop on any object that they miss
 utl::teeStringBegin
 read_sdc $sdc
 set messages [utl::teeStringEnd]
