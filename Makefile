@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route eco ecoroute final gds views signoff ci-flow model bench unit clean FORCE
+.PHONY: all synth floorplan place cts route eco ecoroute final gds views views-check signoff ci-flow model bench unit clean FORCE
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
@@ -187,17 +187,43 @@ $(QDE_BUILD)/10_final.gds: $(QDE_BUILD)/10_final.odb
 		-rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/10_gds.log
 
-# Hand-off views: GDS, abstract, timing models at both corners, netlist, parasitics and the mode SDC
+# Hand-off views, built from whatever final database the build folder holds
+# The views never start the flow: a new routed pass is taken in by running make final and
+# make gds first, and the views then rebuild because the database's content changed.
 VIEWS := $(QDE_BUILD)/views
+VIEW_SESSIONS := func_SS func_FF func_TT shift_SS shift_FF capture_SS capture_FF
+FINAL_FILES := $(foreach kind,odb v spef gds def,$(QDE_BUILD)/10_final.$(kind))
 
-views: $(VIEWS)/qde_SS.lib $(VIEWS)/qde_FF.lib $(QDE_BUILD)/10_final.gds
+views: $(VIEWS)/check.done
+
+views-check: $(VIEWS)/check.done
+
+$(STAMPS)/views.sum: FORCE
+	@test ! $(QDE_BUILD)/10_final.def -nt $(QDE_BUILD)/10_final.gds || \
+		{ echo "$(QDE_BUILD)/10_final.gds is older than the final DEF; run make gds first"; exit 1; }
+	$(call record_inputs,$(FINAL_FILES) flow/views.tcl flow/views_calibrate.py flow/common.tcl flow/settings.tcl $(CONSTRAINTS),$(VIEW_SESSIONS))
+
+# One OpenROAD session at a time, each a mode at one corner, and then the calibration of its
+# clock-to-output tables into a latest and an earliest model
+# The kit has one extraction rule set, so every corner's SPEF is the same extraction.
+$(VIEWS)/views.done: $(STAMPS)/views.sum
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/check $(LOGS)
+	for session in $(VIEW_SESSIONS); do \
+		QDE_MODE=$${session%_*} QDE_CORNER=$${session#*_} $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/10_views_$$session.log; \
+		$(PYTHON_EXE) flow/views_calibrate.py $(VIEWS)/check/qde_$$session.model.lib $(VIEWS)/check/qde_$$session.outputs \
+			$(VIEWS)/qde_$$session.lib $(VIEWS)/qde_$${session}_min.lib; \
+	done
 	cp $(QDE_BUILD)/10_final.gds $(VIEWS)/qde.gds
 	cp $(QDE_BUILD)/10_final.v $(VIEWS)/qde.v
-	cp $(QDE_BUILD)/10_final.spef $(VIEWS)/qde.spef
-	cp constraints/*.sdc $(VIEWS)/
+	cp $(QDE_BUILD)/10_final.spef $(VIEWS)/qde_SS.spef
+	ln -f $(VIEWS)/qde_SS.spef $(VIEWS)/qde_FF.spef
+	ln -f $(VIEWS)/qde_SS.spef $(VIEWS)/qde_TT.spef
+	touch $@
 
-$(VIEWS)/qde_%.lib: $(QDE_BUILD)/10_final.odb flow/views.tcl
-	QDE_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/10_views_$*.log
+$(VIEWS)/check.done: $(VIEWS)/views.done scripts/check_views.sh scripts/check_views.tcl scripts/check_gds_lef.py
+	QDE_VIEWS=$(VIEWS) bash scripts/check_views.sh $(VIEW_SESSIONS) 2>&1 | tee $(LOGS)/10_views_check.log
+	touch $@
 
 # Sign-off of every group, with the project's own checks on the final database beside it, so that
 # every miss is seen in one run whatever the verdict

@@ -1,0 +1,129 @@
+# Clock-to-output calibration of a timing model
+
+# The timer counts an output pin's own capacitance in the load that it drives, and the model
+# gives each output the wire capacitance of its flat net there. Each table is therefore shifted
+# to the flat arrival at the stated load plus that capacitance, which is the load that a top
+# with the stated load presents.
+
+import argparse
+import re
+import sys
+
+
+def read_arrivals(path):
+    arrivals = {}
+    with open(path) as source:
+        for line in source:
+            if line.startswith("#") or not line.strip():
+                continue
+            port, load, *times = line.split()
+            arrivals[port] = (float(load), [None if time == "-" else float(time) for time in times])
+    return arrivals
+
+
+def interpolate(loads, values, load):
+    if load <= loads[0]:
+        first, second = 0, 1
+    elif load >= loads[-1]:
+        first, second = len(loads) - 2, len(loads) - 1
+    else:
+        second = next(index for index, value in enumerate(loads) if value >= load)
+        first = second - 1
+    share = (load - loads[first]) / (loads[second] - loads[first])
+    return values[first] + share * (values[second] - values[first])
+
+
+def numbers(text):
+    return [float(value) for value in re.findall(r"-?[\d.]+(?:e-?\d+)?", text)]
+
+
+def calibrate(lines, arrivals, earliest, library):
+    """Shift each clocked output's delay tables so that they give the flat arrival at its load."""
+    out = []
+    pin = None
+    pin_capacitance = 0.0
+    clocked = False
+    table = None
+    index_line = None
+    shifted = set()
+    for line in lines:
+        found = re.match(r'\s*library \((\S+)\)', line)
+        if found:
+            line = line.replace(found.group(1), library)
+        found = re.match(r'\s*pin\("([^"]+)"\)', line)
+        if found:
+            pin = found.group(1)
+            pin_capacitance = 0.0
+            clocked = False
+        found = re.match(r"\s*capacitance : ([-\d.e]+);", line)
+        if found and pin is not None:
+            pin_capacitance = float(found.group(1))
+        if re.search(r"timing_type : (rising|falling)_edge;", line):
+            clocked = True
+        found = re.match(r"\s*(cell_rise|cell_fall)\(", line)
+        if found and clocked and pin in arrivals:
+            table = found.group(1)
+        if table and "index_1" in line:
+            index_line = numbers(line.split("(", 1)[1])
+        if table and "values(" in line:
+            load, times = arrivals[pin]
+            edge = 0 if table == "cell_rise" else 1
+            target = times[edge + (2 if earliest else 0)]
+            if target is None:
+                sys.exit(f"no flat arrival for the {table} of {pin}")
+            values = numbers(line.split("(", 1)[1])
+            if index_line is None or len(values) != len(index_line):
+                sys.exit(f"cannot read the {table} table of {pin}")
+            offset = target - interpolate(index_line, values, load + pin_capacitance)
+            indent = line[:len(line) - len(line.lstrip())]
+            line = indent + 'values("' + ",".join(f"{value + offset:.5f}" for value in values) + '");\n'
+            shifted.add((pin, table))
+            table = None
+            index_line = None
+        if line.strip() == "}" and table is None and clocked and re.match(r"^      }$", line.rstrip("\n")):
+            clocked = False
+        out.append(line)
+    return out, shifted
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("model")
+    parser.add_argument("arrivals")
+    parser.add_argument("latest")
+    parser.add_argument("earliest")
+    arguments = parser.parse_args()
+
+    with open(arguments.model) as source:
+        lines = source.readlines()
+    arrivals = read_arrivals(arguments.arrivals)
+    name = re.search(r"library \((\S+)\)", "".join(lines[:5])).group(1)
+
+    # Keep only outputs with one clocked arc and every flat arrival
+    arcs = {}
+    pin = None
+    for line in lines:
+        found = re.match(r'\s*pin\("([^"]+)"\)', line)
+        if found:
+            pin = found.group(1)
+        if re.search(r"timing_type : (rising|falling)_edge;", line):
+            arcs[pin] = arcs.get(pin, 0) + 1
+    kept = {port: value for port, value in arrivals.items()
+            if arcs.get(port) == 1 and None not in value[1]}
+    skipped = sorted(port for port in arcs if port not in kept)
+
+    for earliest, path, library in ((False, arguments.latest, name), (True, arguments.earliest, name + "_min")):
+        out, shifted = calibrate(lines, kept, earliest, library)
+        ports = {port for port, _ in shifted}
+        if ports != set(kept) & set(arcs):
+            missing = sorted((set(kept) & set(arcs)) - ports)
+            sys.exit(f"tables of {missing[:5]} were not found in {arguments.model}")
+        with open(path, "w") as target:
+            target.writelines(out)
+        print(f"Wrote {path}: {len(ports)} outputs calibrated to their {'earliest' if earliest else 'latest'} flat arrival")
+    if skipped:
+        print(f"Left {len(skipped)} outputs as modelled, without one clocked arc and every flat arrival: {' '.join(skipped[:8])}")
+
+
+if __name__ == "__main__":
+    main()
