@@ -1,0 +1,197 @@
+# Timing model against flat timing
+
+# The bar is 5 ps, under the 8 ps hold uncertainty of every clock: a model that stays within it
+# moves no port check of the top by more than the margin that the clocks already keep.
+set bar 5.0
+
+set views $::env(QDE_VIEWS)
+set mode $::env(QDE_MODE)
+set corner $::env(QDE_CORNER)
+set library [expr {[info exists ::env(QDE_LIBERTY)] ? $::env(QDE_LIBERTY) : "$views/qde_${mode}_$corner.lib"}]
+set earliest_library [expr {[info exists ::env(QDE_LIBERTY_MIN)] ? $::env(QDE_LIBERTY_MIN) : "$views/qde_${mode}_${corner}_min.lib"}]
+set lef [expr {[info exists ::env(QDE_LEF)] ? $::env(QDE_LEF) : "$views/qde.lef"}]
+set flat $views/check/qde_${mode}_$corner.flat
+set work $views/check
+
+proc fail {message} {
+  puts "VIEWS FAIL ($message)"
+  exit 1
+}
+
+foreach file [list $library $earliest_library $lef $flat $views/qde.v $work/qde_${mode}_$corner.sdc] {
+  if {![file exists $file]} {
+    fail "missing $file"
+  }
+}
+
+# Write a top that holds one block, its ports wired straight through
+set netlist [open $views/qde.v]
+set header {}
+while {[gets $netlist line] >= 0} {
+  if {[regexp {^\s*(wire|[A-Za-z_]+_ASAP7_|endmodule)} $line]} break
+  append header "$line\n"
+}
+close $netlist
+set ports [regexp -all -inline -line {^\s*(?:input|output)\s+(?:\[\d+:\d+\]\s+)?(\w+);} $header]
+set names [lmap {line name} $ports { set name }]
+if {[llength $names] == 0} {
+  fail "no ports in the header of $views/qde.v"
+}
+set top $work/qde_top.v
+set out [open $top w]
+puts $out "module qde_top ([join $names {, }]);"
+foreach {line name} $ports {
+  puts $out [string trim $line]
+}
+puts $out "  qde u_qde ([join [lmap name $names { string cat ".$name" "($name)" }] {, }]);"
+puts $out "endmodule"
+close $out
+puts "Wrote $top with [llength $names] ports"
+
+# Read the abstract and the models, the earliest one for hold
+read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+read_lef $lef
+read_liberty -max $library
+read_liberty -min $earliest_library
+read_verilog $top
+link_design qde_top
+
+# Match the abstract's pins with the model's ports
+set master [[ord::get_db] findMaster qde]
+if {$master eq "NULL"} {
+  fail "no macro qde in $lef"
+}
+set lef_pins {}
+foreach term [$master getMTerms] {
+  if {[$term getSigType] ni {POWER GROUND}} {
+    lappend lef_pins [$term getName]
+  }
+}
+set source [open $library]
+set liberty_pins {}
+foreach {match name} [regexp -all -inline {pin\("([^"]+)"\)} [read $source]] {
+  if {$name ni {VDD VSS}} {
+    lappend liberty_pins $name
+  }
+}
+close $source
+set missing_in_model {}
+foreach pin $lef_pins {
+  if {$pin ni $liberty_pins} {
+    lappend missing_in_model $pin
+  }
+}
+set missing_in_lef {}
+foreach pin $liberty_pins {
+  if {$pin ni $lef_pins} {
+    lappend missing_in_lef $pin
+  }
+}
+puts "Abstract pins [llength $lef_pins], model ports [llength $liberty_pins]"
+if {[llength $missing_in_model] || [llength $missing_in_lef]} {
+  fail "pins differ: [lrange $missing_in_model 0 4] not in the model, [lrange $missing_in_lef 0 4] not in the abstract"
+}
+
+# Read the constraints of the flat comparison, without the block's inner objects
+set source [open $work/qde_${mode}_$corner.sdc]
+set commands [split [string map [list "\\\n" ""] [read $source]] "\n"]
+close $source
+set kept 0
+foreach command $commands {
+  if {[regexp {get_pins|get_cells|get_nets} $command] || [string trim $command] eq ""} continue
+  if {[string index [string trim $command] 0] eq "#"} continue
+  eval $command
+  incr kept
+}
+puts "Read $kept constraints of the flat comparison"
+
+# Time each port through the model
+proc port_slack {port side} {
+  set slack [get_property [get_ports $port] slack_$side]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    return "-"
+  }
+  return [format %.2f $slack]
+}
+
+proc port_group {port} {
+  switch -glob -- $port {
+    hst_* { return hst }
+    lnk_* { return lnk }
+    ahb_* { return ahb }
+    scan_* { return scan }
+    test_mode - occ_sel* { return test }
+    default { return other }
+  }
+}
+
+set source [open $flat]
+set rows {}
+while {[gets $source line] >= 0} {
+  if {[string index $line 0] eq "#"} continue
+  lappend rows $line
+}
+close $source
+if {![llength $rows]} {
+  fail "no ports in $flat"
+}
+
+set name [expr {[info exists ::env(QDE_REPORT)] ? $::env(QDE_REPORT) : "agreement_${mode}_$corner"}]
+set report [open $work/$name.txt w]
+puts $report "# port, flat setup and hold, model setup and hold, differences (ps); $mode at $corner"
+set worst {}
+set derate_share {}
+set unmatched 0
+foreach row $rows {
+  lassign $row port setup_derated hold_derated flat_setup flat_hold
+  set model_setup [port_slack $port max]
+  set model_hold [port_slack $port min]
+  set group [port_group $port]
+  set differences {}
+  foreach flat_value [list $flat_setup $flat_hold] model_value [list $model_setup $model_hold] {
+    if {$flat_value eq "-" && $model_value eq "-"} {
+      lappend differences "-"
+    } elseif {$flat_value eq "-" || $model_value eq "-"} {
+      lappend differences "unmatched"
+      incr unmatched
+    } else {
+      set difference [expr {abs($model_value - $flat_value)}]
+      lappend differences [format %.2f $difference]
+      if {![dict exists $worst $group] || $difference > [lindex [dict get $worst $group] 0]} {
+        dict set worst $group [list $difference $port]
+      }
+    }
+  }
+  foreach derated [list $setup_derated $hold_derated] plain [list $flat_setup $flat_hold] {
+    if {$derated ne "-" && $plain ne "-"} {
+      set share [expr {$plain - $derated}]
+      if {![dict exists $derate_share $group] || $share > [dict get $derate_share $group]} {
+        dict set derate_share $group $share
+      }
+    }
+  }
+  puts $report "$port $flat_setup $flat_hold $model_setup $model_hold [join $differences]"
+}
+close $report
+
+# Judge each group
+set failed 0
+puts [format "%-6s %-10s %-34s %s" group "worst (ps)" "at port" "derates take (ps)"]
+foreach group {hst lnk ahb scan test other} {
+  if {![dict exists $worst $group]} continue
+  lassign [dict get $worst $group] difference port
+  set share [expr {[dict exists $derate_share $group] ? [format %.1f [dict get $derate_share $group]] : "-"}]
+  set verdict ok
+  if {$difference > $bar} {
+    set verdict FAIL
+    incr failed
+  }
+  puts [format "%-6s %10.2f %-34s %8s  %s" $group $difference $port $share $verdict]
+}
+if {$unmatched} {
+  fail "$unmatched checks timed on one side only"
+}
+if {$failed} {
+  fail "$failed groups differ by more than $bar ps in $mode at $corner"
+}
+puts "VIEWS PASS ($mode at $corner, every group within $bar ps)"
