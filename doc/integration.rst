@@ -1,0 +1,576 @@
+Abakan-QDE integration
+======================
+
+Abakan-QDE is the queued descriptor I/O engine of one channel link. The
+processor carries eight of them, one for each channel link, and you place each
+as a hard block named ``qde``. The block is 170.10 um wide and 255.15 um tall
+in ASAP7, holds about 142,000 standard cells and ten SRAM macros, and runs its
+core at 1.0 GHz. Its signals are routed on M2 to M7, and M8 and M9 carry its
+power grid. What is seen at its ports and registers is given in the
+Abakan-QDE interface document, which this guide does not repeat.
+
+The figures below come from the third routed pass (RTL of commit 11447be
+through the flow of commit aeb17e1), whose final database was signed off with
+``make signoff NUM_CORES=8 SIGNOFF_CORES=12`` (the sign-off run of the third
+routed pass). Its verdict is SIGNOFF FAIL, and the misses that you inherit
+are listed at the end of this guide.
+
+Placing the block
+-----------------
+
+Each edge of the block serves one neighbour:
+
+.. list-table:: Edges
+   :header-rows: 1
+
+   * - Edge
+     - Neighbour
+     - Pin layer
+   * - west
+     - the host memory fabric, whose fabric stop must abut this edge
+     - M4
+   * - east
+     - the channel link layer
+     - M4
+   * - north
+     - the AHB-Lite fabric
+     - M5
+   * - south
+     - clocks, resets, scan and the clock controller selects
+     - M5
+
+Place the block unmirrored, so that these edges keep their sides. The host
+port budget of 400 ps holds only because the fabric stop abuts the west edge,
+so the host port must not be routed over any distance. The link port has
+560 ps because the link layer sits beyond lane deskew.
+
+The block obstructs M1 to M7 over its whole outline. Above it you can route
+on M8 and M9 between its supply straps, which are pins of the abstract.
+
+Pins
+----
+
+Every pin is a minimum-width shape on the block's edge. The tables below list
+each port with its layer and the span of its bits along the edge, measured
+from the lower left corner of the block. They are written from the final
+database by ``scripts/pin_table.tcl``.
+
+.. include:: integration_pins.rst
+
+Power
+-----
+
+The supply pins are the block's own straps: eight vertical M9 straps of each
+rail and, below them, twelve horizontal M8 straps of each rail, all 1.6 um wide
+at a pitch of 21.6 um. Their positions are in the last table above. Your grid
+connects to the M9 straps from above.
+
+The static IR drop limit of the requirements is 3% per rail, and the drops of
+the block and of your grid add. The sign-off run of the third routed pass
+measured the block's own drop with ideal supplies at its M9 pins, at the
+131.4 mW that the workload run draws at TT. Each register file macro is
+counted at 3 mW and each single-port macro at 4 mW, their power at full rate.
+
+.. list-table:: IR drop of the block
+   :header-rows: 1
+
+   * - Rail
+     - Block's drop
+     - Worst point
+     - Left for your grid
+   * - ``VDD``
+     - 2.48% (17.4 mV)
+     - an inbound staging register file, (109.2, 112.0) um
+     - 0.52% (3.6 mV)
+   * - ``VSS``
+     - 2.01% (14.1 mV)
+     - an outbound staging register file, (100.8, 111.6) um
+     - 0.99% (6.9 mV)
+
+Your grid must therefore hold the drop from the bumps to the block's M9 pins
+within 3.6 mV on ``VDD`` and 6.9 mV on ``VSS`` for each of the eight blocks.
+Note that eight blocks draw about 1.05 W together at this activity.
+
+Clocks
+------
+
+Each functional clock enters on its own pin and passes through the block's
+own clock controller, which sits at the root of its tree. Drive each pin
+straight from its source and balance your tree to the block's insertion
+delay, which the timing models give as their clock tree path arcs.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Pin
+     - Clock
+     - Frequency
+     - Source
+     - Mean register arrival, SS / FF / TT (ps)
+   * - ``core_pll_clk``
+     - ``core_clk``
+     - 1.0 GHz
+     - core PLL
+     - 298.9 / 214.4 / 242.2
+   * - ``link_pll_clk``
+     - ``link_clk``
+     - 781.25 MHz
+     - link PLL
+     - 267.1 / 187.9 / 214.3
+   * - ``ahb_hclk``
+     - ``fab_clk``
+     - 250 MHz
+     - SoC fabric
+     - 196.2 / 132.2 / 153.3
+   * - ``scan_clk``
+     - ``scan_clk``
+     - 100 MHz, shift only
+     - tester pin
+     - 371.5 / 262.2 in shift
+
+The three functional clocks are asynchronous to each other and to the scan
+clock, and every crossing inside the block is synchronized. The arrivals are
+the mean over each clock's registers in the sign-off run of the third routed
+pass. Setup uncertainty is 3% of each period and hold uncertainty 8 ps.
+
+Resets
+------
+
+Each domain has its own active-low reset pin, asserted asynchronously and
+released through a two-flop synchronizer in its own clock. A domain leaves
+reset two rising edges of its clock after its pin rises.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Pin
+     - Domain
+     - Also resets outside the block
+     - Ports while in reset
+   * - ``core_rst_n``
+     - core
+     - the fabric stop
+     - ``hst_rd_valid``, ``hst_wr_valid`` and ``hst_rsp_ready`` low
+   * - ``link_rst_n``
+     - link
+     - the link layer
+     - ``lnk_tx_valid`` and ``lnk_rx_credit`` low
+   * - ``ahb_hresetn``
+     - fabric
+     - nothing
+     - ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY
+
+You can assert and release each reset alone, at any time and in any order.
+The staging between the core and link domains empties on both sides while
+either of them is in reset, and each domain's logic then flushes as the
+interface document states under Resets. After ``core_rst_n`` rises the core
+clears its queue table, which takes at most 140 core cycles, so software must
+wait for STATUS.CORE_READY before it uses a core register. Drive the fabric
+stop's reset from ``core_rst_n`` and the link layer's reset from
+``link_rst_n``, because the engine forgets its reads in flight and its
+credits on the assumption that the other side of each port is reset with it.
+
+Test
+----
+
+In test mode the reset synchronizers are bypassed and the chains and
+controllers take over the clocks. Change ``test_mode`` only while every
+domain is in reset.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks that run
+   * - func
+     - 0
+     - 0
+     - ``core_clk``, ``link_clk`` and ``fab_clk``
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk`` through every controller
+   * - capture
+     - 1
+     - 0
+     - one PLL clock, two pulses at full frequency
+
+Sixteen chains run from ``scan_in`` to ``scan_out``, split by domain, and no
+chain crosses a domain. The longest holds 1,585 registers in the third routed
+pass. The scan flops have only an inverted output, so a chain can return its
+pattern inverted. The controllers' own flops and the reset synchronizers are
+off the chains.
+
+A capture pattern runs as follows:
+
+1. Shift the pattern in with ``test_mode`` and ``scan_en`` high and
+   ``scan_clk`` pulsing at up to 100 MHz. The PLLs may keep running, because
+   each controller holds its PLL gate shut while ``scan_en`` is high.
+2. Set exactly one bit of ``occ_sel`` (bit 0 core, bit 1 link, bit 2
+   fabric), so that one domain captures.
+3. With ``scan_clk`` low, lower ``scan_en``. Keep it low, and ``scan_clk`` low,
+   for at least eight cycles of the selected PLL clock (8 ns for the core,
+   10.24 ns for the link and 32 ns for the fabric controller). The selected
+   controller synchronizes the fall and gives exactly two pulses of its PLL
+   clock, launch and capture, and the others stay low.
+4. Raise ``scan_en`` and shift the result out.
+
+The pulse simulation on the final netlist of the third routed pass checks
+this sequence for each controller, with the ``scan_en`` fall swept over 32
+phases of the PLL period. Its report (Clock controller pulses, in the run
+records) shows exactly two full-width pulses in every capture and no runt.
+
+Port budgets
+------------
+
+Each functional port has a flop next to its pin, and its budget counts from
+the mean arrival of its clock at the block's registers (in shift, of
+``scan_clk``). The scan and test pins count from the ``scan_clk`` pin edge.
+Each budget is the time that your side may take, each way.
+
+.. list-table:: Budgets by mode
+   :header-rows: 1
+
+   * - Ports
+     - func
+     - shift
+     - capture
+   * - ``hst_*``
+     - 400 ps on ``core_clk``
+     - 4 ns on ``scan_clk``
+     - 400 ps on ``core_clk``
+   * - ``lnk_*``
+     - 560 ps on ``link_clk``
+     - 4 ns on ``scan_clk``
+     - 560 ps on ``link_clk``
+   * - ``ahb_*``
+     - 1.8 ns on ``fab_clk``
+     - 4 ns on ``scan_clk``
+     - 1.8 ns on ``fab_clk``
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - ``scan_en`` held at 0, ``scan_in`` static
+     - 4 ns on ``scan_clk``
+     - 4 ns on ``scan_clk``
+   * - ``test_mode``, ``occ_sel``
+     - static
+     - 4 ns on ``scan_clk``
+     - 4 ns on ``scan_clk``
+   * - ``core_rst_n``, ``link_rst_n``, ``ahb_hresetn``
+     - asynchronous, released within one period of the domain's clock
+     - as func
+     - as func
+
+Every ``-min`` budget is 0, so hold is checked against the same clock edge.
+The hold of ``scan_en`` and ``test_mode`` is not checked, because the tester
+changes them only with the clocks stopped. The mode SDC in the views gives
+these budgets with the reference register that each clock's mean arrival
+chose.
+
+Views
+-----
+
+``make views`` builds every view in ``build/qde/views/`` from the final
+database that the build folder holds, and then checks them. It never starts
+the flow, so take in a new routed pass with ``make final`` and ``make gds``
+first. One OpenROAD session writes each mode at one corner, because with
+several corners loaded the fast model takes the slow clock-to-output.
+
+.. list-table:: Views
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``qde.gds``
+     - the layout, with the standard cells as instances. The SRAM macros
+       have no layout in the kit and stay empty cells.
+   * - ``qde.lef``
+     - the abstract: signal pins on their edges and layers, the M8 and M9
+       supply straps as pins, and obstructions on M1 to M7
+   * - ``qde_MODE_CORNER.lib``
+     - the latest timing model of a mode at a corner, for setup: func at
+       SS, FF and TT, shift and capture at SS and FF
+   * - ``qde_MODE_CORNER_min.lib``
+     - the earliest timing model, for hold, read with ``read_liberty -min``
+   * - ``qde.v``
+     - the final netlist, without fill and tap cells
+   * - ``qde_SS.spef``, ``qde_FF.spef``, ``qde_TT.spef``
+     - the extracted wires. The kit has one set of extraction rules, so the
+       three are one extraction.
+   * - ``qde_func.sdc``, ``qde_shift.sdc``, ``qde_capture.sdc``
+     - the constraints of each mode as the block was signed off, with every
+       reference register named
+
+The timing models are written by ``write_timing_model`` from the extracted
+final database, with the mode's constraints but without the ports' driving
+cell, which it would add to every arc. Each input carries its setup and hold
+margin to its clock pin, with the block's clock insertion inside. Each output
+carries its clock-to-output delay as a table over its load.
+
+Note the following about the models:
+
+- ``write_timing_model`` keeps one clock-to-output arc for each output, at
+  the latest delay. The stage therefore shifts each output's tables so that
+  they give the flat arrival at the stated load (4 fF on the host port and
+  6 fF elsewhere), the latest in ``qde_MODE_CORNER.lib`` and the earliest in
+  ``qde_MODE_CORNER_min.lib``. Away from the stated load the tables keep the
+  slope of the driving cell.
+- The models carry no on-chip variation. The flat timing of the block takes
+  5% on cells and wires, and the models leave it out, so you must add the
+  margin in the table below to your port checks.
+- The clock controllers' clock gates hold their enable at a constant 1 in
+  func and shift, where OpenSTA passes no edge through them. The stage sets
+  the enables to don't care so that the registers behind them are clocked.
+  If you time the flat netlist in OpenSTA with a mode SDC, you must do the
+  same (``set_logic_dc`` on the ``ENA`` pin of the six ``ICGx4_ASAP7_75t_SL``
+  cells), or most registers are left untimed.
+- ``VDD`` and ``VSS`` appear in the models as plain input pins without
+  timing arcs, not as supply pins.
+
+How the views were checked
+--------------------------
+
+``make views`` runs ``scripts/check_views.sh``, which makes two checks and
+fails if either fails.
+
+The timing check reads the abstract and each model (latest and earliest)
+with a top that holds one block, whose ports come from the netlist. It times
+every port through the model and compares each port's setup and hold slack
+with the flat timing of the final database at the same corner, with the same
+clocks and with every port at zero delay from its clock. The bar is 5 ps,
+under the 8 ps hold uncertainty of every clock.
+
+The GDS check reads the GDS in KLayout and compares its die area and extent
+with the abstract's outline, and every label with its pin: each pin must have
+a label of its name on its layer, inside the pin's shape, and a shape of the
+same size on that layer, and each label must name a pin.
+
+``scripts/test_check_views.sh`` shows that each check fails on a damaged
+view: a pin shifted by 1 um in the abstract, a label removed from the GDS, a
+setup margin moved by 20 ps in a model, and a pin dropped from the abstract.
+
+``make views NUM_CORES=3`` on the final database of the third routed pass
+(flow of commit f771cbf) gave the results below. In func the scan and test
+pins are held by case analysis or static, so they carry no port check there.
+
+.. list-table:: Largest difference from flat timing (ps)
+   :header-rows: 1
+
+   * - Mode and corner
+     - ``hst_*``
+     - ``lnk_*``
+     - ``ahb_*``
+     - scan
+     - test
+     - Result
+   * - func, SS
+     - 0.01
+     - 0.01
+     - 0.01
+     - none
+     - none
+     - pass
+   * - func, FF
+     - 0.01
+     - 0.01
+     - 0.01
+     - none
+     - none
+     - pass
+   * - func, TT
+     - 0.01
+     - 0.01
+     - 0.01
+     - none
+     - none
+     - pass
+   * - shift, SS
+     - 0.01
+     - 0.01
+     - 0.01
+     - 0.01
+     - 182.97 (``occ_sel[2]``)
+     - fail
+   * - shift, FF
+     - 0.01
+     - 0.01
+     - 0.01
+     - 0.01
+     - 125.11 (``occ_sel[2]``)
+     - fail
+   * - capture, SS
+     - 0.01
+     - 0.01
+     - 0.01
+     - 292.42 (``scan_in[9]``)
+     - 182.97 (``occ_sel[2]``)
+     - fail
+   * - capture, FF
+     - 0.01
+     - 0.01
+     - 0.01
+     - 216.72 (``scan_in[9]``)
+     - 125.11 (``occ_sel[2]``)
+     - fail
+
+The outputs agree to 0.01 ps because their tables were calibrated at the
+stated load, so at that load the check confirms the calibration rather than
+the model. The inputs were not calibrated, and their margins agree with flat
+timing as written. Before calibration the outputs differed by up to 40.21 ps
+in func at SS (``lnk_tx_data[148]``, hold), 23.36 ps at FF and 29.27 ps at TT.
+
+The failures in shift and capture are ``occ_sel``, and ``scan_in`` in capture.
+Their only bound at sign-off is a 10 ns maximum delay from ``scan_clk`` to the
+PLL clocks that ignores clock latency. A model cannot carry such a bound,
+because its margin already counts the block's clock insertion, so through the
+model the same bound reads more slack than flat timing by that insertion. In
+flat timing these paths keep more than 9.1 ns of slack. At your top, time
+these pins against the block's PLL clock pins without ignoring latency, or
+take the figures above off the bound. While this miss stands, the check and
+so ``make views`` end with a failure, after every view has been written.
+
+The models leave out on-chip variation. Take at least this much margin on
+each port check that passes through them, which is the most that the 5%
+derates took from any port's slack in flat timing:
+
+.. list-table:: On-chip variation left out of the models (ps)
+   :header-rows: 1
+
+   * - Mode and corner
+     - ``hst_*``
+     - ``lnk_*``
+     - ``ahb_*``
+     - scan
+     - test
+   * - func, SS
+     - 36.4
+     - 25.6
+     - 23.9
+     - none
+     - none
+   * - func, FF
+     - 25.0
+     - 15.4
+     - 13.4
+     - none
+     - none
+   * - func, TT
+     - 28.5
+     - 19.0
+     - 17.1
+     - none
+     - none
+   * - shift, SS
+     - 39.3
+     - 28.9
+     - 27.8
+     - 66.2
+     - 16.9
+   * - shift, FF
+     - 27.3
+     - 17.9
+     - 16.6
+     - 34.8
+     - 9.8
+   * - capture, SS
+     - 36.4
+     - 25.6
+     - 23.9
+     - 49.1
+     - 16.9
+   * - capture, FF
+     - 25.0
+     - 15.4
+     - 13.4
+     - 22.1
+     - 9.8
+
+Each mode SDC of the views was also read back on the final database at SS
+with ``scripts/check_view_sdc.tcl`` (for example ``QDE_BUILD=build/qde
+QDE_MODE=func QDE_CORNER=SS openroad -no_init -exit
+scripts/check_view_sdc.tcl``), outside ``make views``. Each gave the worst
+slack of the sign-off run of the third routed pass to the hundredth of a
+picosecond:
+
+.. list-table:: Mode SDC read back at SS
+   :header-rows: 1
+
+   * - Mode
+     - Worst setup slack (ps)
+     - Worst hold slack (ps)
+     - Sign-off run, setup and hold (ps)
+   * - func
+     - 2.05
+     - 9.84
+     - 2.05 and 9.84
+   * - shift
+     - 147.39
+     - 9.84
+     - 147.39 and 9.84
+   * - capture
+     - 2.05
+     - 9.84
+     - 2.05 and 9.84
+
+The GDS check passed: the die area is (0, 0) to (170.1, 255.15) um as in the
+abstract, and all 1,499 pins (1,497 signal pins, ``VDD`` and ``VSS``) have
+their labels and shapes. ``scripts/test_check_views.sh`` caught all four
+damaged views.
+
+Listed misses
+-------------
+
+The sign-off run of the third routed pass left these misses, which stand in
+the block's pending list. Each affects you as the last column states.
+
+.. list-table:: Misses
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Miss
+     - Figure
+     - What it means for you
+   * - Outbound rate
+     - 89.70% of full rate at 159 ns of read latency
+     - The engine sends a beat in about nine of ten link cycles at this
+       latency. Full rate needs the read latency under about 144 ns.
+   * - Inbound rate
+     - 71.90% of full rate with eight inbound queues in turn
+     - The engine returns credits more slowly, so the link layer holds
+       beats back. Nothing is lost.
+   * - Hold at FF
+     - -10.3 ps on 10 endpoints in func and capture and 12 in shift
+     - The misses are between scan flops (a register's ``QN`` to the next
+       one's ``SI``), so at the fast corner a chain can lose a bit while it
+       shifts. The scan input is not selected in func and capture, so those
+       modes do not depend on these paths.
+   * - Hold at TT
+     - -0.2 ps on 1 endpoint in func
+     - the same path as the hold miss at FF
+   * - Clock-pin slew at TT
+     - 88.8 ps against 60 ps on 21 of 23,494 pins
+     - The models carry the delays of these pins as routed. The slow edges
+       add variation that the 5% derate may not cover.
+   * - Short in LVS and routing
+     - one short on M2 (``_018777_`` to ``clknet_leaf_68_core_clk_split1``)
+     - The GDS is not fit for tape-out. You can integrate its views, but
+       the block must come back from a clean routed pass.
+   * - Routing rules
+     - 64 violations of the technology LEF's rules (the short, 56 corner
+       spacings on M2 to M4 and 7 end-of-line)
+     - as for the short
+   * - DRC
+     - 13 markers of M2.S.6 and M3.S.6
+     - as for the short
+   * - Timing models in shift and capture
+     - ``occ_sel`` reads up to 182.97 ps, and ``scan_in`` in capture up to
+       292.42 ps, more slack through the model than flat timing under the
+       10 ns bound of the mode SDC
+     - Time these pins without ignoring clock latency, as described under
+       How the views were checked.
+
+The rates and the transit are reported with their runs in Rates, read
+latency and transit, in the run records. Both transit figures of the
+transit run on the RTL of commit 11447be (12.07 ns outbound and 15.49 ns
+inbound) are within the 16 ns of the channel protocol.
