@@ -88,8 +88,15 @@ foreach pin $liberty_pins {
   }
 }
 puts "Abstract pins [llength $lef_pins], model ports [llength $liberty_pins]"
-if {[llength $missing_in_model] || [llength $missing_in_lef]} {
-  fail "pins differ: [lrange $missing_in_model 0 4] not in the model, [lrange $missing_in_lef 0 4] not in the abstract"
+set differences {}
+if {[llength $missing_in_model]} {
+  lappend differences "[lrange $missing_in_model 0 4] not in the model"
+}
+if {[llength $missing_in_lef]} {
+  lappend differences "[lrange $missing_in_lef 0 4] not in the abstract"
+}
+if {[llength $differences]} {
+  fail "pins differ: [join $differences {, }]"
 }
 
 # Read the constraints of the flat comparison, without the block's inner objects
