@@ -351,8 +351,9 @@ view: a pin shifted by 1 um in the abstract, a label removed from the GDS, a
 setup margin moved by 20 ps in a model, and a pin dropped from the abstract.
 
 ``make views NUM_CORES=3`` on the final database of the third routed pass
-(flow of commit f771cbf) gave the results below. In func the scan and test
-pins are held by case analysis or static, so they carry no port check there.
+(views stage of commit 59c2a7e, checks of commit c12afe1) gave the results
+below. In func the scan and test pins are held by case analysis or static,
+so they carry no port check there.
 
 .. list-table:: Largest difference from flat timing (ps)
    :header-rows: 1
