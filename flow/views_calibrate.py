@@ -1,10 +1,5 @@
 # Clock-to-output calibration of a timing model
 
-# The timer counts an output pin's own capacitance in the load that it drives, and the model
-# gives each output the wire capacitance of its flat net there. Each table is therefore shifted
-# to the flat arrival at the stated load plus that capacitance, which is the load that a top
-# with the stated load presents.
-
 import argparse
 import re
 import sys
@@ -74,6 +69,9 @@ def calibrate(lines, arrivals, earliest, library):
             values = numbers(line.split("(", 1)[1])
             if index_line is None or len(values) != len(index_line):
                 sys.exit(f"cannot read the {table} table of {pin}")
+            # Shift the table to the flat arrival at the stated load plus the pin's own
+            # capacitance, which the model sets to its flat net's load and the timer adds to the
+            # load that the pin drives.
             offset = target - interpolate(index_line, values, load + pin_capacitance)
             indent = line[:len(line) - len(line.lstrip())]
             line = indent + 'values("' + ",".join(f"{value + offset:.5f}" for value in values) + '");\n'
