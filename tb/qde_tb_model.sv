@@ -733,7 +733,7 @@ class qde_tb_model;
     messages++;
     if (interrupt_requests[q] == 0) bench_error($sformatf("interrupt message for queue %0d with no request since its last", q));
     interrupt_requests[q] = 0;
-    if (presented - last_message < 64)
+    if (presented - last_message < 128)
       bench_error($sformatf("interrupt message %0d core cycles after the previous one", presented - last_message));
     last_message = presented;
   endfunction
