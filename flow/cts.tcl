@@ -29,15 +29,17 @@ foreach instance [$block getInsts] {
 puts "Memory clock pins set aside: [expr {[llength $memory_clocks] / 2}]"
 
 # Build one tree below each controller
-# Clusters of up to 60 flops within 50 um keep the tree to five or six levels of SLVT buffers.
-# With 30 a cluster the tree had one level more, and core_clk's flops spread over 62 ps.
+# Leaves of 60 flops over 50 um reached 112 ps of clock-pin slew at TT on the routed wires of the
+# third pass, and two sibling leaves of that size differed by 27 ps of delay. Leaves of at most
+# 30 flops within 30 um, each driven by a BUFx16f, halve the load and quarter the wire's own delay.
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis \
   -root_buf BUFx24_ASAP7_75t_SL \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
-  -sink_clustering_size 60 \
-  -sink_clustering_max_diameter 50 \
+  -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 30 \
+  -sink_clustering_buffer BUFx16f_ASAP7_75t_SL \
   -balance_levels \
   -repair_clock_nets
 
@@ -166,6 +168,11 @@ foreach {port domain} {core_pll_clk core link_pll_clk link} {
     $repeater setPlacementStatus PLACED
   }
 }
+
+# Reorder the scan chains by clock leaf
+# Chains stitched by location joined flops on different leaves, and those joins missed hold at
+# FF by up to 10 ps at sign-off. The reorder changes only the scan nets, so the tree stands.
+source flow/scan_order.tcl
 
 # Legalize the tree buffers
 legalize
