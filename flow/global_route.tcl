@@ -1,6 +1,6 @@
 # Abakan-QDE global routing
 
-set corners {SS FF}
+set corners {SS FF TT}
 source flow/common.tcl
 read_db $build/09_1_cts.odb
 set_dont_use $dont_use_cells
@@ -30,10 +30,13 @@ legalize
 global_route -end_incremental -congestion_report_file $build/reports/09_2_congestion_design.rpt
 
 # Repair setup at the slow corner and hold at both, with the delay cells as at the clock tree
+# The margins are the shift from this estimate to the routed extraction in the third pass, plus
+# a little: core setup at SS fell from +5.0 to -17.3 ps (22.3 ps) and hold at FF from +4.8 to
+# -20.8 ps (25.6 ps). With 25 and 30 ps the routed design should need only flavour swaps.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -setup -setup_margin 25 -verbose
+repair_timing -hold -hold_margin 30 -verbose
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $build/reports/09_2_congestion_timing.rpt
@@ -50,3 +53,6 @@ report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
 report_clock_skew -digits 1 > $build/reports/09_2_skew.rpt
 report_slack_summary $build/reports/09_2_slack.txt
+
+# Check every clock pin's slew at TT on the routed estimate
+source flow/clock_slew.tcl
