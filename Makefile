@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route eco ecoroute final gds views signoff ci-flow model bench unit clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds views signoff ci-flow model bench unit clean FORCE
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
@@ -140,23 +140,13 @@ $(QDE_BUILD)/09_4_eco.odb: $(STAMPS)/eco.sum | $(QDE_BUILD)/09_3_route.odb
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/09_4_eco.log
 	$(OPENROAD) flow/eco_apply.tcl 2>&1 | tee $(LOGS)/09_4_eco_apply.log
 
-# Clock leaf splits and hold buffers, routed with every other wire held in place
-ecoroute: $(QDE_BUILD)/09_5_route.odb
-
-$(STAMPS)/ecoroute.sum: $(STAMPS)/eco.sum FORCE
-	$(call record_inputs,$< flow/clock_split.tcl flow/eco_route.tcl)
-
-$(QDE_BUILD)/09_5_route.odb: $(STAMPS)/ecoroute.sum | $(QDE_BUILD)/09_4_eco.odb
-	$(OPENROAD) flow/clock_split.tcl 2>&1 | tee $(LOGS)/09_5_clock_split.log
-	$(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/09_5_route.log
-
 # Fill, netlist, parasitics and the routed picture
 final: $(QDE_BUILD)/10_final.odb
 
-$(STAMPS)/final.sum: $(STAMPS)/ecoroute.sum FORCE
+$(STAMPS)/final.sum: $(STAMPS)/eco.sum FORCE
 	$(call record_inputs,$< flow/finish.tcl flow/layout_image.tcl)
 
-$(QDE_BUILD)/10_final.odb: $(STAMPS)/final.sum | $(QDE_BUILD)/09_5_route.odb
+$(QDE_BUILD)/10_final.odb: $(STAMPS)/final.sum | $(QDE_BUILD)/09_4_eco.odb
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/10_final.log
 
 # Stream the GDS with the platform's layer map, keeping the cells as instances

@@ -857,12 +857,6 @@ content of its inputs changes.
      - ``09_4_eco.odb``
      - setup, hold and slew repair on extracted wires by threshold-flavour
        swaps only, which leave every wire in place
-   * - ECO route
-     - ``09_5_route.odb``
-     - leaf clock nets with a clock pin over 54 ps at TT parted between
-       their driver and one or two copies of it; hold repair with buffers
-       and delay cells; the changed nets routed while every other net is
-       held as special wiring, whose wires are then put back
    * - final
      - ``10_final.odb``, ``10_final.gds``
      - fill, netlist, extracted parasitics, GDS with empty memory cells

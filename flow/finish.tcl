@@ -1,7 +1,7 @@
 # Abakan-QDE fill and final views
 
 source flow/common.tcl
-read_db $build/09_5_route.odb
+read_db $build/09_4_eco.odb
 
 # Fill every gap in the rows, each with fillers of its neighbours' threshold flavour
 # Decap cells are left out, since after routing they can break the spacing to signal wires.

@@ -114,10 +114,10 @@ Known weaknesses, found by the runs and checks so far:
 - The power grid's via stacks give most of the DRC deck's markers. They lie in rules that stock blocks break, so
   the grid was left as it is; a trial with wider M5 and M7 straps removed three of those rules' markers in test
   windows but doubled V5.M6.AUX.2 (`runs/second_pass.rst`).
-- The ECO stage cannot add cells: an incremental detailed route of the whole design outgrew the machine. The
-  ECO route stage (`flow/eco_route.tcl`) adds cells and routes their nets with every other net held as special
-  wiring. On the third pass it left a short against a held wire and, most likely, the spacing violations above,
-  and its hold repair times the nets that it changes on placement estimates.
+- The ECO stage cannot add cells: an incremental detailed route of the whole design outgrew the machine. The ECO
+  route stage, which added cells and routed their nets with every other net held as special wiring, left a short and
+  most likely the spacing violations above on the third pass, and is no longer part of the flow. The final stage
+  reads the ECO stage's database, so a routed design that needs new cells goes back to global routing.
 - The core tree's insertion at SS is 342.4 ps, 8 ps under the 350 ps of requirement 7 (321.3 ps in the second
   pass); how much of the rise the leaf splits caused has not been measured.
 - The ECO's hold and slew swaps are kept by slack totals and counts from the flow's own timing, which matched
@@ -136,7 +136,7 @@ Known weaknesses, found by the runs and checks so far:
 | `model/` | Murphi models of the ownership protocol and the state-table stage (`make model`) |
 | `constraints/` | SDC by mode: `qde_func.sdc`, `qde_shift.sdc`, `qde_capture.sdc` |
 | `flow/` | synthesis settings and the Tcl stages after it |
-| `scripts/` | the project's own checks (floorplan and scan, SLVT share, clock trees, scan shift, four-state reset) with their failing-input tests, the tests of the ECO stages' guards (`test_eco_guard.sh`, `test_eco_route_guard.sh`), and `project_checks.sh`, which runs them on the final database |
+| `scripts/` | the project's own checks (floorplan and scan, SLVT share, clock trees, scan shift, four-state reset) with their failing-input tests, the test of the ECO stage's guard (`test_eco_guard.sh`), and `project_checks.sh`, which runs them on the final database |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), review table (`design_review.rst`) |
 | `runs/` | the run table, run records, layout picture and report excerpts |
@@ -151,12 +151,11 @@ Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and rumur (install
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off of lock, design, bench, coverage and mutants beside the flow through placement, then the early sign-off of the placed database, the floorplan and scan check and the tests of the ECO stages' guards |
+| `bash .ci/run` | the test command: sign-off of lock, design, bench, coverage and mutants beside the flow through placement, then the early sign-off of the placed database, the floorplan and scan check and the test of the ECO stage's guard |
 | `make place` | synthesis and the Tcl stages through placement (`build/qde/`) |
 | `make cts`, `make route`, `make final`, `make gds` | clock trees, global and detailed routing, fill and final netlist and parasitics, GDS |
 | `make views` | the hand-off views in `build/qde/views/`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the mode SDC |
-| `make eco` | timing and slew repair by threshold-flavour swaps on the extracted wires of the routed database (`build/qde/09_4_eco.odb`) |
-| `make ecoroute` | clock leaf splits where a clock pin's slew passes 54 ps at TT, then hold repair with buffers and delay cells, routed with every other net held in place (`build/qde/09_5_route.odb`), which the final stage reads |
+| `make eco` | timing and slew repair by threshold-flavour swaps on the extracted wires of the routed database (`build/qde/09_4_eco.odb`), which the final stage reads |
 | `make signoff` | everything to the GDS, then `signoff run signoff/qde.toml --record` and the project's own checks (`scripts/project_checks.sh`) |
 | `make model` | the Murphi models |
 | `tb/run.sh [RUN ...]` | builds the testbench and runs all twelve runs or the named ones |
