@@ -15,13 +15,16 @@ if {![llength $clock_pins]} {
 }
 
 # Read each pin's latest slew at TT
-# The pin property slew_max is the worst over every corner loaded, so the slews of the TT corner
-# alone are read from report_slews.
+# The pin property slew_max is the worst over every corner loaded, so the slews are read from
+# the timing graph for the TT corner alone.
+set scene [sta::find_scene TT]
 set slews {}
 foreach pin $clock_pins {
-  sta::with_output_to_variable line { report_slews -scenes TT $pin }
-  if {![regexp {\^ *[-0-9.]+:([-0-9.]+) +v *[-0-9.]+:([-0-9.]+)} $line -> rise fall]} {
-    utl::error FLW 81 "a slew line could not be read: [string trim $line]"
+  set vertex [lindex [$pin vertices] 0]
+  set rise [$vertex slew_scenes_string rise $scene max 0 3]
+  set fall [$vertex slew_scenes_string fall $scene max 0 3]
+  if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+    utl::error FLW 81 "no slew at TT on [get_full_name $pin]: '$rise' '$fall'"
   }
   lappend slews [list [get_full_name $pin] [expr {max($rise, $fall)}] $pin]
 }
