@@ -800,6 +800,16 @@ placement wires, that gives 330.5 ps on ``core_clk`` and 333.9 ps on
 ``link_clk`` at SS, with 39.8 and 47.7 ps of skew. No routed tree of this kind
 has been measured yet.
 
+On the third routed pass those leaves reached 112 ps of clock-pin slew at TT on
+the extracted wires, against the 60 ps limit, and two sibling leaves differed
+by 27 ps of delay. Leaves now take at most 30 flops within 30 um, each driven
+by a BUFx16f. Global routing checks every flop and memory clock pin at TT on
+its routed estimate and stops the flow above 54 ps. That estimate does not see
+every detour of detailed routing: on the third pass the extracted slew was a
+median 0.92 times the estimate, 1.48 times at the 99th percentile, and one
+compact leaf (``clknet_leaf_5_core_clk``, 62 flops) read 39.4 ps at global
+routing and 111.7 ps routed.
+
 Port budgets, each way from the mean clock arrival, are 400 ps on the host
 port (the fabric stop abuts), 560 ps on the link port (its layer sits beyond
 lane deskew), 1.8 ns on AHB-Lite, and 4 ns on scan from the pin edge. Every
@@ -811,7 +821,10 @@ Scan
 ASAP7 scan flops have no asynchronous reset, so only the reset synchronizers
 keep asynchronous flops, and they stay off the chains with the controllers'
 own flops. Sixteen chains are split by domain in proportion to flop count, and
-no chain crosses a domain. The design has no functional clock gates, so the
+no chain crosses a domain. After the clock tree the chains are
+stitched again leaf by leaf, with the leaves below one buffer next to each
+other, so that a scan path joins two flops of one leaf or of sibling leaves
+and sees little of the tree's skew. The design has no functional clock gates, so the
 only ICG cells are the controllers' own, with their test enables tied low. The stock ASAP7 platform configuration bars
 scan flops and ICG cells, so the flow allows them.
 
@@ -846,13 +859,16 @@ content of its inputs changes.
        slew and load
    * - clock trees
      - ``09_1_cts.odb``
-     - one tree below each controller, memory clocks on the register trees,
-       tree cells upsized where a clock pin's slew passes 65 ps at SS, setup
-       repair at SS and hold repair at SS and FF
+     - one tree below each controller with leaves of at most 30 flops
+       within 30 um on BUFx16f, memory clocks on the register trees, tree
+       cells upsized where a clock pin's slew passes 65 ps at SS, chains
+       stitched again leaf by leaf, setup repair at SS and hold repair at SS
+       and FF
    * - routing
      - ``09_2_groute.odb``, ``09_3_route.odb``
      - global routing with 55% of M2, 45% of M3 and 15% of M4 to M7 held
-       back, repair with the routed wires, detailed routing on M2 to M7
+       back, repair with the routed wires, a check of every clock pin's slew
+       at TT, detailed routing on M2 to M7
    * - timing ECO
      - ``09_4_eco.odb``
      - setup, hold and slew repair on extracted wires by threshold-flavour
@@ -862,7 +878,18 @@ content of its inputs changes.
      - fill, netlist, extracted parasitics, GDS with empty memory cells
 
 From the clock tree stage on, each stage reads both corners together and the
-port budgets follow the built tree. The stages that repair timing add one
+port budgets follow the built tree. Global routing also reads TT, for its
+clock slew check.
+
+Global routing repairs setup with 25 ps of margin and hold with 15 ps. On the
+third routed pass, from the end of global routing to the extraction of the
+routed wires, core setup at SS fell by 22.3 ps at its worst endpoint and hold
+at FF by 25.6 ps. Endpoint by endpoint, hold fell by a median 1.5 ps, by 10 ps
+at the 99th percentile, and by more than 15 ps at 114 of 48,210 endpoints, 50
+of them below the one leaf whose routed wire was three times slower than its
+estimate. A hold margin of 30 ps would send about 21,000 endpoints to hold
+repair, so the margin covers the common shift, and the clock slew check and
+the smaller leaves address the rest. The stages that repair timing add one
 constraint of their own (``flow/qde_repair.sdc``): ``scan_en`` and
 ``test_mode`` get no hold repair. The tester changes them only with the
 clocks stopped, and every sign-off mode holds them by case analysis. The scan

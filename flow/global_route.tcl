@@ -30,13 +30,15 @@ legalize
 global_route -end_incremental -congestion_report_file $build/reports/09_2_congestion_design.rpt
 
 # Repair setup at the slow corner and hold at both, with the delay cells as at the clock tree
-# The margins are the shift from this estimate to the routed extraction in the third pass, plus
-# a little: core setup at SS fell from +5.0 to -17.3 ps (22.3 ps) and hold at FF from +4.8 to
-# -20.8 ps (25.6 ps). With 25 and 30 ps the routed design should need only flavour swaps.
+# The margins come from the third pass, from this estimate to the routed extraction. Core setup
+# at SS fell by 22.3 ps at its worst endpoint, so setup takes 25 ps. Hold at FF fell by 25.6 ps
+# at its worst, but by a median 1.5 ps and by over 15 ps at only 114 of 48,210 endpoints, 50 of
+# them below one leaf whose routed wire was three times slower than its estimate. A 30 ps margin
+# sent 23,975 endpoints to hold repair, at about 160 buffers a minute, so hold takes 15 ps.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 25 -verbose
-repair_timing -hold -hold_margin 30 -verbose
+repair_timing -hold -hold_margin 15 -verbose
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $build/reports/09_2_congestion_timing.rpt
