@@ -30,15 +30,16 @@ puts "Memory clock pins set aside: [expr {[llength $memory_clocks] / 2}]"
 
 # Build one tree below each controller
 # Leaves of 60 flops over 50 um reached 112 ps of clock-pin slew at TT on the routed wires of the
-# third pass, and two sibling leaves of that size differed by 27 ps of delay. Leaves of at most
-# 30 flops within 30 um, each driven by a BUFx16f, halve the load and quarter the wire's own delay.
+# third pass, and two sibling leaves of that size differed by 27 ps of delay. Leaves of 40 flops
+# within 35 um on BUFx16f kept the core tree's insertion at 332 ps on placement wires; leaves of
+# 30 within 30 um gave 354 ps.
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis \
   -root_buf BUFx24_ASAP7_75t_SL \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
-  -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 30 \
+  -sink_clustering_size 40 \
+  -sink_clustering_max_diameter 35 \
   -sink_clustering_buffer BUFx16f_ASAP7_75t_SL \
   -balance_levels \
   -repair_clock_nets
@@ -183,7 +184,7 @@ set ::clock_tree_built 1
 read_constraints flow/qde.sdc
 read_constraints flow/qde_repair.sdc
 
-# Upsize the tree cells that drive slow clock pins
+# Upsize or split the tree cells that drive slow clock pins
 # Sign-off holds every clock pin to 60 ps of slew at TT. On the first pass's tree, with estimated
 # wires, TT slews were 0.77 of SS ones where the cell sets the slew and up to 0.95 where a long
 # wire does, so 65 ps at SS leaves room for the extracted wires.
@@ -201,18 +202,59 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   set resized 0
+  set split 0
   foreach name [dict keys $drivers] {
     set instance [$block findInst $name]
     set step [lsearch -exact $ladder [[$instance getMaster] getName]]
-    if {$step < 0 || $step == [llength $ladder] - 1} {
-      puts "Clock driver $name ([[$instance getMaster] getName]) has no larger size"
+    if {$step < 0} {
+      puts "Clock driver $name ([[$instance getMaster] getName]) is no tree buffer and stays"
       continue
     }
-    $instance swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]]
-    incr resized
+    if {$step < [llength $ladder] - 1} {
+      $instance swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]]
+      incr resized
+      continue
+    }
+
+    # Give a driver at the largest size a twin for the far half of its sinks, split across
+    # the longer side of their box
+    # fab_clk's tree has no leaf clusters, and one BUFx24 there drove its registers at 58 ps
+    # at TT on the routed estimate.
+    set net [[$instance findITerm Y] getNet]
+    set sinks {}
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        lassign [$term getAvgXY] found x y
+        lappend sinks [list $term $x $y]
+      }
+    }
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set moved [lrange $sinks [expr {[llength $sinks] / 2}] end]
+    set twin [odb::dbInst_create $block [$instance getMaster] ${name}_twin]
+    set twin_net [odb::dbNet_create $block [$net getName]_twin]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$instance findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $moved {
+      lassign $sink term x y
+      $term disconnect
+      $term connect $twin_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $twin setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $twin setPlacementStatus PLACED
+    puts "Clock driver $name ([[$instance getMaster] getName]) split, [llength $moved] of [llength $sinks] sinks to ${name}_twin"
+    incr split
   }
-  puts "Round $round: $slow clock pins over $slew_limit ps at SS, $resized drivers upsized"
-  if {$resized == 0} break
+  puts "Round $round: $slow clock pins over $slew_limit ps at SS, $resized drivers upsized, $split split"
+  if {$resized + $split == 0} break
   legalize
 }
 write_db $build/09_0_tree.odb
