@@ -107,6 +107,22 @@ global and detailed routing.
      - -10.3 (FF), 10 endpoints in func, at sign-off
      - 0 overflow; 0 violations after detailed routing, then 64 rule violations and 1 short after the ECO route
      - 17,982
+   * - 9bbbfce tree, d6f1454 global routing (RTL of 11447be; leaves of 30 within 30 um)
+     - global routing, stopped by the clock slew check (6 pins over 60 ps, 11 over 54 ps at TT)
+     - 143,095
+     - +18.7 / +119.3 / +710.3 at global routing
+     - 0.0
+     - +14.1 (FF)
+     - 0 overflow; not routed
+     - 17,982
+   * - d6f1454 with leaves of 40 within 35 um (RTL of 11447be)
+     - global routing, stopped by the clock slew check (none over 60 ps, 5 over 54 ps at TT)
+     - 143,095
+     - +24.8 / +132.2 / +707.2 at global routing
+     - 0.0
+     - +14.3 (FF)
+     - 0 overflow; not routed
+     - 17,982
 
 The record of these runs is ``trial_placement.rst``. The layout picture is
 ``qde_place.png`` (placement density of the second run of the first full pass, RTL of
@@ -121,4 +137,6 @@ the second routed pass, its ECO and sign-off in ``second_pass.rst`` (worst paths
 ``second_pass_worst_paths.txt``). The rtl proof of
 main's synthesis is in ``rtl_proof.rst``, and the third pass, with that synthesis, its
 ECO route and sign-off, in ``third_pass.rst`` (picture ``qde_routed.png``, worst paths
-``third_pass_worst_paths.txt``).
+``third_pass_worst_paths.txt``). The trials of the clock
+leaves, the scan order by leaf and the margins of global routing are in
+``flow_trials.rst``.
