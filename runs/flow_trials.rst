@@ -58,8 +58,12 @@ found 23,975 endpoints under it and added buffers at about 160 a minute, so
 both were stopped. Endpoint by endpoint, timed at FF on the third pass's
 global routing and on its extraction, hold fell by a median 1.5 ps, 10.1 ps at
 the 99th percentile and 21.6 ps at the 99.9th. Only 114 of 48,210 endpoints
-fell by more than 15 ps, 50 of them below ``clknet_leaf_5_core_clk``. Hold now
-takes 15 ps.
+fell by more than 15 ps: 50 of them below ``clknet_leaf_5_core_clk``, and 15
+and 7 below ``clknet_leaf_68_core_clk`` and ``clknet_leaf_182_core_clk``, the
+two leaves whose routed slew next most exceeded their estimate (75.0 ps against
+43.9 ps and 75.1 ps against 46.9 ps). The large hold shifts therefore come from
+slow routed leaves, which the leaf sizes address, and not from the data wires.
+Hold now takes 15 ps.
 
 Results
 -------

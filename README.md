@@ -42,10 +42,15 @@ chains.
 
 The ECO stage swaps cells only between threshold flavours, which share every metal shape: on this pass it swapped
 73 cells and took setup at SS from -17.3 to +3.7 ps and hold at FF from -20.8 to -12.8 ps. The ECO route stage
-(`flow/eco_route.tcl`, first run on this pass) then split the 27 leaf clock nets whose pins passed 54 ps at TT (30
+(first run on this pass) then split the 27 leaf clock nets whose pins passed 54 ps at TT (30
 driver copies, 584 loads moved), added 188 hold buffers and routed the 454 changed nets in 26 minutes at 33.3 GB.
 Its hold repair and its routing are the most likely sources of the hold and routing misses above
 (`runs/third_pass.rst`, Findings for the next pass).
+
+Since that run the flow builds clock leaves of at most 40 flops within 35 um, stitches the scan chains again leaf
+by leaf after the tree, checks every clock pin's slew at TT at global routing, repairs there with 25 ps of setup
+margin and 15 ps of hold margin, and has no ECO route (`runs/flow_trials.rst`). These changes have been run through
+global routing only.
 
 RTL freeze: the RTL is frozen at commit 75a0d89, after the changes that the first pass, the bench and the review of
 the specification called for (`runs/cut_frames_and_disables.rst`, `runs/bench_rates.rst`, `runs/first_pass.rst`).
