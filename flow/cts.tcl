@@ -151,11 +151,14 @@ foreach {port domain} {core_pll_clk core link_pll_clk link} {
   puts "$port: [llength $tree_cells] tree cells removed ahead of [llength $sinks] controller sinks"
 
   # Insert a repeater halfway to the clock gate, then one at the pin
+  # The repeaters are BUFx24: with BUFx16f the controller's own registers on the far net read
+  # 50 to 61 ps of clock-pin slew at TT on the routed estimate, by how that net was routed.
+  set repeater_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
   lassign [$pin getFirstPinLocation] found pin_x pin_y
   set pin_y [expr {max($pin_y, [[$block getCoreArea] yMin] + $dbu)}]
   lassign [[$block findInst u_occ_$domain.u_pll_gate.u_cell] getLocation] gate_x gate_y
   foreach {name fraction} {far 0.5 near 0.0} {
-    set repeater [odb::dbInst_create $block $strong_buffer ${domain}_pll_repeater_$name]
+    set repeater [odb::dbInst_create $block $repeater_master ${domain}_pll_repeater_$name]
     set net [odb::dbNet_create $block ${domain}_pll_$name]
     $net setSigType CLOCK
     foreach term [$pin_net getITerms] {
