@@ -68,12 +68,12 @@ Hold now takes 15 ps.
 Results
 -------
 
-Trial A took leaves of 30 flops within 30 um (tree stage of commit 9bbbfce),
-and trial B leaves of 40 within 35 um (the same flow with those two numbers
-changed, in a scratch copy of the worktree). They ran the tree stage with
-``NUM_CORES=3`` side by side and global routing with ``NUM_CORES=2``. Trial C,
-commit 1cfb317, which adds the twin for a driver at the largest size to B, had
-not finished global routing when this record was written. Insertion and skew are
+Three trees were built. Trial A took leaves of 30 flops within 30 um (tree
+stage of commit 9bbbfce), trial B leaves of 40 within 35 um (the same flow with
+those two numbers changed, in a scratch copy of the worktree), and trial C is
+commit 1cfb317, which adds the twin for a driver at the largest size to B. A
+and B ran the tree stage with ``NUM_CORES=3`` side by side and global routing
+with ``NUM_CORES=2``; C ran both with ``NUM_CORES=6``. Insertion and skew are
 from ``scripts/clock_tree.sh`` on each tree stage's database, with wires
 estimated from placement, in func mode (capture gives the same figures). The
 third pass's column is its own tree stage's database measured the same way,
@@ -115,57 +115,86 @@ In A the controller's own registers on ``core_pll_far`` also passed the bar,
 up to 60.9 ps. The tree stage of C split that fab_clk driver (4 of its 7 sinks
 to a twin), after which no clock pin was over 65 ps at SS on placement wires.
 
+In trial C no fab_clk pin passed 48 ps, but the controller's own registers on
+``core_pll_far``, which the tree builder leaves alone, reached 61.4 ps, and the
+check stopped the stage again:
+
+::
+
+   Clock-pin slew at TT on 23522 pins: worst 61.4 ps, 6 over 60 ps, 6 over 54 ps
+       61.4 ps  u_occ_core.u_scan_en_sync.sync_out$_DFF_P_/CLK               core_pll_far
+       52.0 ps  u_entry_fifo.read_binary[3]$_SDFF_PN0_/CLK                   clknet_leaf_104_link_clk
+
+The same registers read 50.2 ps in B and 60.9 ps in A. Their repeaters are
+built and placed the same way in all three trials, so the difference comes
+from how global routing laid out that net. Commit 6cc0c52 makes both PLL repeaters BUFx24. Core hold
+at FF ended at +9.5 ps in C, under its 15 ps margin. Which endpoints the
+repair left there has not been looked at. C's trees were not measured with
+``scripts/clock_tree.sh``, since the threads were given to the run of
+6cc0c52.
+
 .. list-table:: Third pass and trials, tree stage and global routing
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 34 22 22 22 22
 
    * - Figure
      - Third pass
      - A (30, 30 um)
      - B (40, 35 um)
+     - C (1cfb317)
    * - Core leaves, largest
      - 317, 60 flops
      - 638, 30 flops
      - 479, 40 flops
+     - 479
    * - core_clk insertion and skew at SS (ps)
      - 340.0, 50.1
      - 354.0, 47.5
      - 332.0, 26.6
+     - not measured
    * - link_clk insertion and skew at SS (ps)
      - 318.4, 45.5
      - 325.2, 39.9
      - 321.6, 49.1
+     - not measured
    * - core_clk and link_clk insertion at FF (ps)
      - 251.0, 228.8
      - 263.2, 232.4
      - 237.7, 233.7
+     - not measured
    * - Hold buffers, tree stage and global routing
      - 1,425 and 409
      - 207 and 567
      - 79 and 1,282
+     - 79 and 1,297
    * - Global routing wire, overflow
      - 1,183,097 um, 0
      - 1,171,313 um, 0
      - 1,168,091 um, 0
+     - 1,168,268 um, 0
    * - Setup at SS after repair, core / link / fab (ps)
      - +5.0 / +120.1 / +703.8
      - +18.7 / +119.3 / +710.3
      - +24.8 / +132.2 / +707.2
+     - +24.5 / +131.5 / +707.2
    * - Hold at FF after repair, core / link / fab (ps)
      - +4.8 / +10.3 / +10.0
      - +14.1 / +14.4 / +15.0
      - +14.3 / +15.0 / +15.0
+     - +9.5 / +15.0 / +15.0
    * - Clock-pin slew at TT: worst, pins over 60 and 54 ps
      - 80.5 ps, 328, 624
      - 60.9 ps, 6, 11
      - 58.0 ps, 0, 5
+     - 61.4 ps, 6, 6
    * - Cells and utilization after global routing
      - 142,161, 58%
      - not kept
      - not kept
+     - not kept
 
 The global routing stage deletes its database when it fails, so the cell
-count and utilization of A and B were not measured.
+count and utilization of A, B and C were not measured.
 
 Not run or not checked
 ----------------------

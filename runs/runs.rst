@@ -123,6 +123,14 @@ global and detailed routing.
      - +14.3 (FF)
      - 0 overflow; not routed
      - 17,982
+   * - 1cfb317 (RTL of 11447be; leaves of 40 within 35 um, fab_clk driver split)
+     - global routing, stopped by the clock slew check (6 pins over 60 ps at TT, all on core_pll_far)
+     - 143,095
+     - +24.5 / +131.5 / +707.2 at global routing
+     - 0.0
+     - +9.5 (FF)
+     - 0 overflow; not routed
+     - 17,982
 
 The record of these runs is ``trial_placement.rst``. The layout picture is
 ``qde_place.png`` (placement density of the second run of the first full pass, RTL of
