@@ -791,7 +791,7 @@ still over the limit. The routed pass of the frozen RTL
 skew, and 269.2 and 292.8 ps at FF.
 
 To reach 350 ps the tree stage now drives each controller from its PLL pin
-through two repeaters of its own, in place of the tree builder's two root
+through two BUFx24 repeaters of its own, in place of the tree builder's two root
 buffers, and leaves the controller's own flops unbalanced, since they feed only
 each other, the ports and the clock gate's enable. Each memory clock pin gets a
 buffer beside it, fed from the net above the nearest leaf, and leaves take
@@ -802,8 +802,11 @@ has been measured yet.
 
 On the third routed pass those leaves reached 112 ps of clock-pin slew at TT on
 the extracted wires, against the 60 ps limit, and two sibling leaves differed
-by 27 ps of delay. Leaves now take at most 30 flops within 30 um, each driven
-by a BUFx16f. Global routing checks every flop and memory clock pin at TT on
+by 27 ps of delay. Leaves now take at most 40 flops within 35 um, each driven
+by a BUFx16f, which gives 332.0 ps of insertion on ``core_clk`` at SS with
+placement wires (leaves of 30 within 30 um gave 354.0 ps). A tree driver over
+65 ps at SS that has no larger size gets a twin for the far half of its sinks.
+Global routing checks every flop and memory clock pin at TT on
 its routed estimate and stops the flow above 54 ps. That estimate does not see
 every detour of detailed routing: on the third pass the extracted slew was a
 median 0.92 times the estimate, 1.48 times at the 99th percentile, and one
@@ -859,9 +862,9 @@ content of its inputs changes.
        slew and load
    * - clock trees
      - ``09_1_cts.odb``
-     - one tree below each controller with leaves of at most 30 flops
-       within 30 um on BUFx16f, memory clocks on the register trees, tree
-       cells upsized where a clock pin's slew passes 65 ps at SS, chains
+     - one tree below each controller with leaves of at most 40 flops
+       within 35 um on BUFx16f, memory clocks on the register trees, tree
+       cells upsized or split where a clock pin's slew passes 65 ps at SS, chains
        stitched again leaf by leaf, setup repair at SS and hold repair at SS
        and FF
    * - routing
