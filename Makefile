@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route eco ecoroute final gds views views-check signoff ci-flow model bench unit clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds views views-check signoff ci-flow model bench unit clean FORCE
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
@@ -110,7 +110,7 @@ $(QDE_BUILD)/08_place.odb: $(STAMPS)/place.sum | $(QDE_BUILD)/07_global.odb
 cts: $(QDE_BUILD)/09_1_cts.odb
 
 $(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
-	$(call record_inputs,$< flow/cts.tcl flow/qde_repair.sdc)
+	$(call record_inputs,$< flow/cts.tcl flow/scan_order.tcl flow/qde_repair.sdc)
 
 $(QDE_BUILD)/09_1_cts.odb: $(STAMPS)/cts.sum | $(QDE_BUILD)/08_place.odb
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/09_1_cts.log
@@ -119,7 +119,7 @@ $(QDE_BUILD)/09_1_cts.odb: $(STAMPS)/cts.sum | $(QDE_BUILD)/08_place.odb
 route: $(QDE_BUILD)/09_3_route.odb
 
 $(STAMPS)/groute.sum: $(STAMPS)/cts.sum FORCE
-	$(call record_inputs,$< flow/global_route.tcl)
+	$(call record_inputs,$< flow/global_route.tcl flow/clock_slew.tcl)
 
 $(QDE_BUILD)/09_2_groute.odb: $(STAMPS)/groute.sum | $(QDE_BUILD)/09_1_cts.odb
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/09_2_groute.log
@@ -140,23 +140,13 @@ $(QDE_BUILD)/09_4_eco.odb: $(STAMPS)/eco.sum | $(QDE_BUILD)/09_3_route.odb
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/09_4_eco.log
 	$(OPENROAD) flow/eco_apply.tcl 2>&1 | tee $(LOGS)/09_4_eco_apply.log
 
-# Clock leaf splits and hold buffers, routed with every other wire held in place
-ecoroute: $(QDE_BUILD)/09_5_route.odb
-
-$(STAMPS)/ecoroute.sum: $(STAMPS)/eco.sum FORCE
-	$(call record_inputs,$< flow/clock_split.tcl flow/eco_route.tcl)
-
-$(QDE_BUILD)/09_5_route.odb: $(STAMPS)/ecoroute.sum | $(QDE_BUILD)/09_4_eco.odb
-	$(OPENROAD) flow/clock_split.tcl 2>&1 | tee $(LOGS)/09_5_clock_split.log
-	$(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/09_5_route.log
-
 # Fill, netlist, parasitics and the routed picture
 final: $(QDE_BUILD)/10_final.odb
 
-$(STAMPS)/final.sum: $(STAMPS)/ecoroute.sum FORCE
+$(STAMPS)/final.sum: $(STAMPS)/eco.sum FORCE
 	$(call record_inputs,$< flow/finish.tcl flow/layout_image.tcl)
 
-$(QDE_BUILD)/10_final.odb: $(STAMPS)/final.sum | $(QDE_BUILD)/09_5_route.odb
+$(QDE_BUILD)/10_final.odb: $(STAMPS)/final.sum | $(QDE_BUILD)/09_4_eco.odb
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/10_final.log
 
 # Stream the GDS with the platform's layer map, keeping the cells as instances

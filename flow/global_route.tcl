@@ -1,6 +1,6 @@
 # Abakan-QDE global routing
 
-set corners {SS FF}
+set corners {SS FF TT}
 source flow/common.tcl
 read_db $build/09_1_cts.odb
 set_dont_use $dont_use_cells
@@ -30,10 +30,15 @@ legalize
 global_route -end_incremental -congestion_report_file $build/reports/09_2_congestion_design.rpt
 
 # Repair setup at the slow corner and hold at both, with the delay cells as at the clock tree
+# The margins come from the third pass, from this estimate to the routed extraction. Core setup
+# at SS fell by 22.3 ps at its worst endpoint, so setup takes 25 ps. Hold at FF fell by 25.6 ps
+# at its worst, but by a median 1.5 ps and by over 15 ps at only 114 of 48,210 endpoints, 50 of
+# them below one leaf whose routed wire was three times slower than its estimate. A 30 ps margin
+# sent 23,975 endpoints to hold repair, at about 160 buffers a minute, so hold takes 15 ps.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -setup -setup_margin 25 -verbose
+repair_timing -hold -hold_margin 15 -verbose
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $build/reports/09_2_congestion_timing.rpt
@@ -50,3 +55,6 @@ report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
 report_clock_skew -digits 1 > $build/reports/09_2_skew.rpt
 report_slack_summary $build/reports/09_2_slack.txt
+
+# Check every clock pin's slew at TT on the routed estimate
+source flow/clock_slew.tcl
