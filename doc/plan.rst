@@ -680,11 +680,23 @@ interface document lists them with the runs that measure them.
 
 Read latency. The data tags end full rate near 160.5 ns of read latency and
 the 144-row outbound staging near 168 ns, both counted to the last beat. The
-workload runs at 159 ns, where both are expected to hold full rate. Above
-about 160.5 ns the outbound rate falls to about 163.84 / (L + 3.3) for a
-latency of L ns. A read latency counted to the first beat instead adds the
-beats after the first (4 ns for a five-beat read) to the time a tag is away,
-which at 159 ns leaves the tags about 98% (an estimate).
+workload applies 159 ns, where both would hold full rate if every read
+returned at exactly that latency. Above about 160.5 ns the outbound rate falls
+to about 163.84 / (L + 3.3) for a latency of L ns. A read latency counted to
+the first beat instead adds the beats after the first (4 ns for a five-beat
+read) to the time a tag is away, which at 159 ns leaves the tags about 98% (an
+estimate).
+
+Return port. The host port takes one return beat per core cycle, and at full
+rate both directions need about ten beats in every 10.24 ns (see Budgets). A read whose
+beats fall due while another read is returning waits for the port, and that
+wait adds to the time its tag is away. In the workload, at 159 ns applied and
+with the port busy in 94.5% of the cycles, the data reads waited 6.9 ns on
+average, so L in the formula above is in effect 165.9 ns. Each tag then comes
+back every 169.7 ns and the outbound rate is held at about 96.5%, although
+every read carries 128 bytes. Full rate with 256-byte entries needs the
+applied latency and this wait together to stay under about 160.5 ns. With
+153 ns applied, the wait was 5.8 ns and the rate 99.5%.
 
 The tags hold full rate only where an entry gives each tag at least
 128 x 162.3 / 163.84 = 127 bytes, because a tag is away about 162.3 ns at
@@ -698,7 +710,10 @@ Entries of 258 to 324 bytes. An entry of L bytes at offset o needs
 ``ceil((o mod 32 + L) / 32)`` data beats, and the descriptor lines of both
 directions add one beat, all in L / 25 ns. This exceeds one beat per core
 cycle from 258 bytes at offset 31 (11 beats in 10.32 ns, about 94%) up to 324
-bytes. From 325 bytes every offset fits.
+bytes. From 325 bytes every offset fits. The shortfall arises only where
+entries share a frame. An entry that is a frame of its own takes
+``ceil(L / 32)`` link beats, 11.52 ns for 258 bytes, which leaves the port
+enough cycles for its 11 beats.
 
 Descriptor lines. One line covers four entries, and its read takes the read
 latency plus about 11 ns. One queue alone therefore moves about 1 KB per 170 ns
@@ -755,9 +770,13 @@ NUM_TAGS is 32. Each tag below 32 lowers the latency tolerance by 1/32
 Measured rates
 ~~~~~~~~~~~~~~
 
-The testbench measured these figures with ``tb/run.sh`` on the RTL of commit
-2990e28 (seed 1, a 1.0 ns core clock and a read latency of 159 ns). The
-previous column is commit bbff387, whose RTL the read-ahead changed.
+The testbench measured these figures with ``QDE_TB_FOLDER=build/tb bash
+tb/run.sh workload workload_first_beat aligned offset31 transit`` on the RTL
+of commit 912819f (seed 1, a 1.0 ns core clock and 159 ns of read latency).
+The previous column is the RTL of commit 313983e, from before the 144-row
+staging, the inbound read-ahead and the held status words, run with the bench
+of 9c07e75. Latency is counted to the last beat, and the rows marked first
+beat come from ``workload_first_beat``, which counts it to the first beat.
 
 .. list-table:: Measured rates and transit
    :header-rows: 1
@@ -769,33 +788,43 @@ previous column is commit bbff387, whose RTL the read-ahead changed.
      - Expected
    * - workload
      - outbound rate
+     - 91.26%
+     - 96.54%
+     - 100% at 159 ns (tags and staging)
+   * - workload, first beat
+     - outbound rate
      - 89.70%
-     - 89.54%
-     - about 91% (staging loop estimate)
+     - 95.97%
+     - about 98% (tags, estimate)
    * - workload
      - inbound rate
+     - 70.78%
+     - 100.00%
+     - 100%
+   * - workload, first beat
+     - inbound rate
      - 71.90%
-     - 92.74%
-     - about 91% (write channel estimate)
+     - 100.00%
+     - 100%
    * - aligned
      - outbound rate
-     - 90.59%
-     - 90.56%
-     - about 91% (staging loop estimate)
+     - 92.45%
+     - 100.00%
+     - 100%
    * - offset31
      - outbound rate
-     - 89.70%
-     - 88.90%
-     - about 91% (staging loop estimate)
+     - 91.14%
+     - 98.11%
+     - about 94% (channel estimate)
    * - offset31
      - inbound rate
-     - 76.61%
-     - 94.21%
+     - 75.49%
+     - 100.00%
      - about 94% (channel estimate)
    * - transit
      - outbound transit
-     - 12.07 ns
-     - 12.07 ns
+     - 12.11 ns
+     - 12.11 ns
      - 16 ns at most
    * - transit
      - inbound transit
@@ -803,15 +832,21 @@ previous column is commit bbff387, whose RTL the read-ahead changed.
      - 15.49 ns
      - 16 ns at most
 
-Both transit figures are within the limit. The outbound rates are close to
-the staging loop estimate. The workload's inbound rate is now held by the
-write channel alone. A trace of the drain's state over the workload's 4 us
-window, taken from a copy of the RTL with print statements added, counts 72%
-of the core cycles placing rows, none waiting for an entry and 28% held by
-the write channel. The same trace on the previous RTL counts 56%, 23% and
-21%. The workload reads each descriptor line once (1,600 reads in both). The
-offset31 run reads 69 lines a second time (1,669 reads against 1,600), and its
-outbound rate is 0.8 points lower.
+Both transit figures are within the limit, and the inbound rate is full in
+both runs that measure it. The workload's outbound rate is held by the time
+each data tag takes to come back, not by the entry sizes, since every read
+carries 128 bytes. The data reads take 165.9 ns on average from request to
+last beat, because they wait 6.9 ns for the return port on top of the 159 ns,
+and the block adds 3.8 ns before the tag's next request. A tag thus comes
+back every 169.7 ns against the 163.84 ns that full rate allows, which gives
+32 x 128 / 169.7 / 25 = 96.6% (see Return port under Cases below full rate).
+The block's 3.8 ns are within its 4.84 ns budget. The offset31 run does
+better than the channel estimate because each of its entries is a frame of
+its own, which the link sends in nine beats, and its outbound side waits for
+staging rows, not tags. The inbound drain no longer waits for entries (16
+core cycles of the workload's 4 us window, against 968 at 313983e) and is held
+by the write channel in 802 cycles, against 821. The run record of the rate
+redesign gives the cycle accounts of both directions at both commits.
 
 .. list-table:: Write beats of the workload run
    :header-rows: 1

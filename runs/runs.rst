@@ -149,4 +149,5 @@ ECO route and sign-off, in ``third_pass.rst`` (picture ``qde_routed.png``, worst
 priorities are recorded in ``write_channel.rst``. The time of the CI run and where it goes are in
 ``ci_time.rst``. The trials of the clock
 leaves, the scan order by leaf and the margins of global routing are in
-``flow_trials.rst``.
+``flow_trials.rst``. The rates of the redesign at 912819f against 313983e, with the
+cycle accounts of the outbound fill and the inbound drain, are in ``rate_redesign.rst``.
