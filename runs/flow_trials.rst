@@ -127,11 +127,14 @@ check stopped the stage again:
 
 The same registers read 50.2 ps in B and 60.9 ps in A. Their repeaters are
 built and placed the same way in all three trials, so the difference comes
-from how global routing laid out that net. Commit 6cc0c52 makes both PLL repeaters BUFx24. Core hold
-at FF ended at +9.5 ps in C, under its 15 ps margin. Which endpoints the
-repair left there has not been looked at. C's trees were not measured with
-``scripts/clock_tree.sh``, since the threads were given to the run of
-6cc0c52.
+from how global routing laid out that net. Commit 6cc0c52 makes both PLL
+repeaters BUFx24. Its run (trial D, ``NUM_CORES=6``) had finished the tree
+stage, with the same fab_clk split and 79 hold buffers, but not global routing
+when this record was written, so whether the stage now passes its check is not
+known. Core hold at FF ended at +9.5 ps in C, under its 15 ps margin. Which
+endpoints the repair left there has not been looked at. C's trees were not
+measured with ``scripts/clock_tree.sh``, since the threads were given to
+trial D.
 
 .. list-table:: Third pass and trials, tree stage and global routing
    :header-rows: 1
