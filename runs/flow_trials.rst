@@ -128,76 +128,107 @@ check stopped the stage again:
 The same registers read 50.2 ps in B and 60.9 ps in A. Their repeaters are
 built and placed the same way in all three trials, so the difference comes
 from how global routing laid out that net. Commit 6cc0c52 makes both PLL
-repeaters BUFx24. Its run (trial D, ``NUM_CORES=6``) had finished the tree
-stage, with the same fab_clk split and 79 hold buffers, but not global routing
-when this record was written, so whether the stage now passes its check is not
-known. Core hold at FF ended at +9.5 ps in C, under its 15 ps margin. Which
-endpoints the repair left there has not been looked at. C's trees were not
-measured with ``scripts/clock_tree.sh``, since the threads were given to
-trial D.
+repeaters BUFx24. Core hold at FF ended at +9.5 ps in C, under its 15 ps
+margin. Which endpoints the repair left there has not been looked at. C's trees
+were not measured with ``scripts/clock_tree.sh``, since the threads were given
+to trial D.
+
+Trial D, commit 6cc0c52 with ``NUM_CORES=6``, passes global routing with the
+check. No clock pin is over 54 ps at TT, the controller's registers have left
+the list of the 20 slowest pins, and the worst pin is on a link_clk leaf:
+
+::
+
+   Clock-pin slew at TT on 23522 pins: worst 52.0 ps, 0 over 60 ps, 0 over 54 ps
+       52.0 ps  u_entry_fifo.read_binary[3]$_SDFF_PN0_/CLK                   clknet_leaf_104_link_clk
+
+   SS  core_clk  worst setup slack     24.5 ps, TNS        0.0 ps, worst hold slack    39.4 ps
+   SS  link_clk  worst setup slack    132.5 ps, TNS        0.0 ps, worst hold slack    36.5 ps
+   FF  core_clk  worst setup slack    206.0 ps, TNS        0.0 ps, worst hold slack    14.3 ps
+   FF  link_clk  worst setup slack    505.7 ps, TNS        0.0 ps, worst hold slack    14.5 ps
+   FF  fab_clk   worst setup slack    860.6 ps, TNS        0.0 ps, worst hold slack    15.0 ps
+
+The BUFx24 repeaters load each PLL port's driving cell more, so every arrival
+of the core tree moves about 7 ps later than in B: 339.4 ps of insertion on
+``core_clk`` at SS on D's global routing database with placement wires, 26.6 ps
+of skew (``scripts/clock_tree.sh``, func and capture alike). The third pass
+read 340.0 ps the same way at its tree stage and 342.4 ps on its extracted
+wires, so the margin to 350 ps stays small.
 
 .. list-table:: Third pass and trials, tree stage and global routing
    :header-rows: 1
-   :widths: 34 22 22 22 22
+   :widths: 30 18 18 18 18 18
 
    * - Figure
      - Third pass
      - A (30, 30 um)
      - B (40, 35 um)
      - C (1cfb317)
+     - D (6cc0c52)
    * - Core leaves, largest
      - 317, 60 flops
      - 638, 30 flops
      - 479, 40 flops
+     - 479
      - 479
    * - core_clk insertion and skew at SS (ps)
      - 340.0, 50.1
      - 354.0, 47.5
      - 332.0, 26.6
      - not measured
+     - 339.4, 26.6
    * - link_clk insertion and skew at SS (ps)
      - 318.4, 45.5
      - 325.2, 39.9
      - 321.6, 49.1
      - not measured
+     - 327.7, 49.1
    * - core_clk and link_clk insertion at FF (ps)
      - 251.0, 228.8
      - 263.2, 232.4
      - 237.7, 233.7
      - not measured
+     - 243.3, 238.1
    * - Hold buffers, tree stage and global routing
      - 1,425 and 409
      - 207 and 567
      - 79 and 1,282
      - 79 and 1,297
+     - 79 and 1,263
    * - Global routing wire, overflow
      - 1,183,097 um, 0
      - 1,171,313 um, 0
      - 1,168,091 um, 0
      - 1,168,268 um, 0
+     - 1,168,060 um, 0
    * - Setup at SS after repair, core / link / fab (ps)
      - +5.0 / +120.1 / +703.8
      - +18.7 / +119.3 / +710.3
      - +24.8 / +132.2 / +707.2
      - +24.5 / +131.5 / +707.2
+     - +24.5 / +132.5 / +707.2
    * - Hold at FF after repair, core / link / fab (ps)
      - +4.8 / +10.3 / +10.0
      - +14.1 / +14.4 / +15.0
      - +14.3 / +15.0 / +15.0
      - +9.5 / +15.0 / +15.0
+     - +14.3 / +14.5 / +15.0
    * - Clock-pin slew at TT: worst, pins over 60 and 54 ps
      - 80.5 ps, 328, 624
      - 60.9 ps, 6, 11
      - 58.0 ps, 0, 5
      - 61.4 ps, 6, 6
+     - 52.0 ps, 0, 0
    * - Cells and utilization after global routing
      - 142,161, 58%
      - not kept
      - not kept
      - not kept
+     - 141,584, 58%
 
 The global routing stage deletes its database when it fails, so the cell
-count and utilization of A, B and C were not measured.
+count and utilization of A, B and C were not measured. Trial D's tree figures
+are from its global routing database, with wires estimated from placement.
 
 Not run or not checked
 ----------------------

@@ -131,6 +131,14 @@ global and detailed routing.
      - +9.5 (FF)
      - 0 overflow; not routed
      - 17,982
+   * - 6cc0c52 (RTL of 11447be; BUFx24 PLL repeaters)
+     - global routing, clock slew check passes (worst 52.0 ps at TT); 141,584 cells, 58% utilization
+     - 143,095
+     - +24.5 / +132.5 / +707.2 at global routing
+     - 0.0
+     - +14.3 (FF)
+     - 0 overflow; not routed
+     - 17,982
 
 The record of these runs is ``trial_placement.rst``. The layout picture is
 ``qde_place.png`` (placement density of the second run of the first full pass, RTL of
