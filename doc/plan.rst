@@ -803,8 +803,9 @@ has been measured yet.
 On the third routed pass those leaves reached 112 ps of clock-pin slew at TT on
 the extracted wires, against the 60 ps limit, and two sibling leaves differed
 by 27 ps of delay. Leaves now take at most 40 flops within 35 um, each driven
-by a BUFx16f, which gives 332.0 ps of insertion on ``core_clk`` at SS with
-placement wires (leaves of 30 within 30 um gave 354.0 ps). A tree driver over
+by a BUFx16f, which gave 332.0 ps of insertion on ``core_clk`` at SS with
+placement wires (leaves of 30 within 30 um gave 354.0 ps), and 339.4 ps once
+the PLL repeaters were made BUFx24. A tree driver over
 65 ps at SS that has no larger size gets a twin for the far half of its sinks.
 Global routing checks every flop and memory clock pin at TT on
 its routed estimate and stops the flow above 54 ps. That estimate does not see
