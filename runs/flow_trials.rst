@@ -153,7 +153,12 @@ of the core tree moves about 7 ps later than in B: 339.4 ps of insertion on
 ``core_clk`` at SS on D's global routing database with placement wires, 26.6 ps
 of skew (``scripts/clock_tree.sh``, func and capture alike). The third pass
 read 340.0 ps the same way at its tree stage and 342.4 ps on its extracted
-wires, so the margin to 350 ps stays small.
+wires, so the margin to 350 ps stays small. On D's global routing database,
+``scripts/check_floorplan.tcl`` passes every chain item (16 chains traced, one
+domain each, every scan flop chained, chains in proportion). Four of its
+placement items (controllers' and PLL pins' places) fail there, as they do on
+the third pass's tree database, and were not judged, since they are written for
+the placed database.
 
 .. list-table:: Third pass and trials, tree stage and global routing
    :header-rows: 1
