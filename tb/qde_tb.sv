@@ -490,6 +490,8 @@ module qde_tb;
                          model.messages));
     bench_note($sformatf("%0d reads, %0d return beats, %0d write beats", u_fabric.reads_accepted, u_fabric.beats_returned,
                          u_fabric.writes_accepted));
+    bench_note($sformatf("read latency %0.2f to %0.2f ns, mean %0.2f ns", u_fabric.latency_min * core_period,
+                         u_fabric.latency_max * core_period, u_fabric.latency_mean() * core_period));
     bench_note($sformatf("%0d line reads issued while an older entry of their queue had moved no data",
                          model.line_reads_ahead));
   endtask
@@ -590,6 +592,9 @@ module qde_tb;
     bring_up();
     stream(8, 8, 80, 256, -1, 1'b1, {prefix, "outbound_rate_pct"}, {prefix, "inbound_rate_pct"});
     $display("FIGURE %sread_latency_ns %0.2f", prefix, u_fabric.latency_min * core_period);
+    $display("FIGURE %sread_latency_max_ns %0.2f", prefix, u_fabric.latency_max * core_period);
+    $display("FIGURE %sread_latency_mean_ns %0.2f", prefix, u_fabric.latency_mean() * core_period);
+    if (first_beat) $display("FIGURE first_beat_last_beat_latency_mean_ns %0.2f", u_fabric.last_beat_mean() * core_period);
     closing_checks();
   endtask
 

@@ -56,6 +56,10 @@ module qde_tb_fabric
   real    tokens = 0.0;
   longint cycle = 0;
   longint latency_min = -1;
+  longint latency_max = -1;
+  longint latency_sum = 0;
+  longint last_beat_sum = 0;
+  int     reads_timed = 0;
   int     reads_accepted = 0;
   int     beats_returned = 0;
 
@@ -117,6 +121,26 @@ module qde_tb_fabric
     write_pending = 1'b0;
     foreach (tag_busy[i]) tag_busy[i] = 1'b0;
     data_returned.delete();
+  endfunction
+
+  // Record the latency of a beat presented in the next cycle
+  function automatic void time_beat(int index);
+    longint latency_seen;
+    latency_seen = cycle + 1 - current.accepted;
+    if (index == current.beats - 1) last_beat_sum += latency_seen;
+    if (latency_to_first ? index != 0 : index != current.beats - 1) return;
+    if (latency_min < 0 || latency_seen < latency_min) latency_min = latency_seen;
+    if (latency_seen > latency_max) latency_max = latency_seen;
+    latency_sum += latency_seen;
+    reads_timed++;
+  endfunction
+
+  function automatic real latency_mean();
+    return reads_timed > 0 ? real'(latency_sum) / reads_timed : 0.0;
+  endfunction
+
+  function automatic real last_beat_mean();
+    return reads_timed > 0 ? real'(last_beat_sum) / reads_timed : 0.0;
   endfunction
 
   function automatic void data_done(int index);
@@ -261,9 +285,7 @@ module qde_tb_fabric
             load_beat = 1'b1;
           end
         end
-        if (load_beat && (latency_to_first ? beat_index == 0 : beat_index == current.beats - 1)) begin
-          if (latency_min < 0 || cycle + 1 - current.accepted < latency_min) latency_min = cycle + 1 - current.accepted;
-        end
+        if (load_beat) time_beat(beat_index);
         if (next_valid && paced) tokens = tokens - 1.0;
       end
       next_rd_ready = chance(rd_ready_percent);
