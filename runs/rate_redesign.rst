@@ -246,6 +246,29 @@ the window's start to 13 at its end, so it drains a backlog left from the
 start of the run about 57 rows (1.8%) faster than the link fills it. At
 313983e the same count stays between 101 and 112 rows, with the staging full.
 
+Fabric model at the exact latency
+---------------------------------
+
+A copy of the bench's fabric model that pins every read's last beat at 159 ns
+after acceptance, and books the return port back from those deadlines, was
+tried on branch work-fabric (commit 924e52f). It cannot serve this interface.
+Beats of different reads never interleave on the return port, and the engine
+often issues reads on consecutive cycles (205 of the workload's 1,600 reads
+follow the previous one by one cycle), so a read fits only if it was accepted
+at least as many cycles after the one before as that read has beats. On the
+workload's own trace, no order of whole reads keeps more than 1,292 of the
+1,600 deadlines (1,290 of 1,440 in aligned, 1,296 of 1,612 in offset31). That
+model is therefore not used. The workload keeps the fabric model above and
+prints the largest and mean latency to the last beat beside the smallest
+(commit 6f8592b on the same branch, merged): 159.00, 185.00 and 165.10 ns,
+with the rates unchanged at 96.54% and 100.00%.
+
+The outbound goal therefore stays open with its cause. The engine is within
+its own per-tag budget (3.78 ns against 4.84 ns), and the shortfall is the
+fabric model's return port, which is busy 94.5% of the window and makes reads
+wait 6.9 ns on average. With every read at 159 ns to its last beat, Little's
+law gives 32 x 128 / (159 + 3.78) = 25.2 GB/s, above the link rate.
+
 Not measured
 ------------
 
