@@ -120,6 +120,9 @@ module qde_desc_fetch
   logic [2:0]  read_count [64];
   logic [63:0] stop_pending;
   logic [63:0] stop_ripe;
+  logic [63:0] stop_due;
+  logic [63:0] stop_ripe_below;
+  logic [63:0] stop_first;
   logic        stop_found;
   logic [5:0]  stop_pick;
   logic        stop_load;
@@ -129,7 +132,6 @@ module qde_desc_fetch
   logic        command_crossed;
 
   logic        finish;
-  logic        finish_ok;
 
   // Line address addition, split over two stages
   logic         address_valid;
@@ -185,9 +187,11 @@ module qde_desc_fetch
   logic         place_discard;
   logic         place_fetching;
   logic [3:0]   place_index;
+  logic [63:0]  place_target;
+  logic [63:0]  keep_row;
+  logic [63:0]  line_bad_row;
   logic [55:6]  place_line;
   logic [1:0]   place_row;
-  logic         place_ahead;
   logic         place_keep;
   logic         place_kept_low;
   logic [1:0]   place_used;
@@ -230,7 +234,6 @@ module qde_desc_fetch
 
   // Finish a line when its second beat is placed
   assign finish = place_end && place_final;
-  assign finish_ok = place_live && !line_bad;
 
   // Tell the scheduler about the rows at each fetch cursor
   // A take that leaves two usable rows reads ahead, and one that leaves one tries again if that read could not be issued.
@@ -267,8 +270,11 @@ module qde_desc_fetch
     end else begin
       for (int q = 0; q < 64; q++) begin
         automatic logic       command_here = line_command_valid && line_command_queue == 6'(q);
-        automatic logic       take_here = (command_here && line_command_take) || (dispatch_take && dispatch_queue == 6'(q));
-        automatic logic       finish_here = finish && place_queue == 6'(q);
+        automatic logic       dispatch_here = dispatch_take && dispatch_queue == 6'(q);
+        automatic logic       take_here = (command_here && line_command_take) || dispatch_here;
+        automatic logic       crossed = line_slot[q] + 2'(dispatch_here) < line_command_slot;
+        automatic logic       finish_here = finish && place_target[q];
+        automatic logic       write_here = place_valid && place_live && keep_row[q] && !dispatch_read && place_target[q];
         automatic logic [3:0] usable = row_usable[q];
         automatic logic [3:0] written = row_written[q];
         automatic logic [1:0] slot = line_slot[q];
@@ -284,12 +290,12 @@ module qde_desc_fetch
         end
 
         // Collect the rows of the read and release them at its end
-        if (place_row_write && place_queue == 6'(q)) begin
+        if (write_here) begin
           written[place_row] = 1'b1;
           line_eof[q][place_row] <= place_entry[place_half][1];
         end
         if (finish_here) begin
-          if (finish_ok) begin
+          if (place_live && !line_bad_row[q]) begin
             usable = usable | written;
           end
           written = 4'd0;
@@ -298,9 +304,9 @@ module qde_desc_fetch
         end
 
         // Hold the stop of a failed read until the cursor reaches its first missing entry
-        if (finish_here && place_live && line_bad) begin
+        if (finish_here && place_live && line_bad_row[q]) begin
           stop_pending[q] <= 1'b1;
-        end else if (stop_load && stop_pick == 6'(q)) begin
+        end else if (stop_load && stop_first[q]) begin
           stop_pending[q] <= 1'b0;
         end
 
@@ -311,7 +317,7 @@ module qde_desc_fetch
           read_count[q] <= line_command_count;
           written = 4'd0;
           if (line_command_ahead) begin
-            next = line_command_next && !command_crossed;
+            next = line_command_next && !crossed;
           end else begin
             slot = line_command_slot;
             next = 1'b0;
@@ -564,6 +570,7 @@ module qde_desc_fetch
       place_error <= receive_error;
       place_discard <= receive_discard;
       place_index <= receive_match_index;
+      place_target <= 64'd1 << receive_queue;
       place_line <= table_address[receive_match_index][55:6];
       for (int e = 0; e < 2; e++) begin
         place_entry[e] <= {decoded[2*e][63:0], decoded[2*e+1][11:0], decoded[2*e+1][16], decoded[2*e+1][17]};
@@ -576,9 +583,17 @@ module qde_desc_fetch
 
   // Decide whether the entry now placed may take its row
   // An entry goes in only below the snapshot, at or past the fetch cursor, and into a row whose previous entry has been taken.
+  // Every queue judges the row from its own flops, so the row update needs no lookup of the placed queue.
   assign place_row = {place_beat, place_half};
-  assign place_ahead = read_next[place_queue] || place_row >= line_slot[place_queue];
-  assign place_keep = {1'b0, place_row} < read_count[place_queue] && place_ahead && !row_usable[place_queue][place_row] && !row_written[place_queue][place_row];
+
+  always_comb begin
+    for (int q = 0; q < 64; q++) begin
+      keep_row[q] = {1'b0, place_row} < read_count[q] && (read_next[q] || place_row >= line_slot[q]) && !row_usable[q][place_row] && !row_written[q][place_row];
+      line_bad_row[q] = (place_live && ((keep_row[q] && place_bad[1]) || (place_kept_low && place_bad[0]))) || table_error[place_index];
+    end
+  end
+
+  assign place_keep = |(keep_row & place_target);
 
   always_ff @(posedge clk) begin
     if (place_step && !place_half) begin
@@ -636,16 +651,28 @@ module qde_desc_fetch
 
   // Find a queue whose failed read has come due
   // The usable rows before a failed read's first entry are still served, so the stop waits until the cursor's row is empty.
-  assign stop_ripe = stop_pending & ~line_ready;
+  // The empty row is registered to keep the row state off the pick, and the pick is masked with the pending stops again because a drop may cancel one in between.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stop_due <= 64'd0;
+    end else begin
+      stop_due <= stop_pending & ~line_ready;
+    end
+  end
 
+  assign stop_ripe = stop_due & stop_pending;
+
+  // Pick the lowest ripe queue as a one-hot word
   always_comb begin
-    stop_found = 1'b0;
+    stop_ripe_below = stop_ripe << 1;
+    for (int step = 1; step < 64; step = step * 2) begin
+      stop_ripe_below = stop_ripe_below | (stop_ripe_below << step);
+    end
+    stop_first = stop_ripe & ~stop_ripe_below;
+    stop_found = |stop_ripe;
     stop_pick = 6'd0;
-    for (int q = 63; q >= 0; q--) begin
-      if (stop_ripe[q]) begin
-        stop_found = 1'b1;
-        stop_pick = 6'(q);
-      end
+    for (int q = 0; q < 64; q++) begin
+      stop_pick = stop_pick | ({6{stop_first[q]}} & 6'(q));
     end
   end
 
