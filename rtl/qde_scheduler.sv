@@ -128,6 +128,11 @@ module qde_scheduler
     return {value[15:2] ^ carry, low[1:0]};
   endfunction
 
+  // Entries from a line start to the producer cursor, at most four
+  function automatic logic [2:0] line_entries(input logic [15:0] span);
+    return (span[15:2] != 14'd0) ? 3'd4 : span[2:0];
+  endfunction
+
   // Keep SIZE_LOG2 inside 2..12
   function automatic logic [3:0] clamp_size(input logic [3:0] value);
     logic [3:0] result;
@@ -166,6 +171,7 @@ module qde_scheduler
   logic [15:0] issue_index;
   logic        issue_early;
   logic [15:0] issue_early_entry;
+  logic        issue_early_three;
 
   // Merge stage, where read data returns and the update is applied
   logic        merge_valid;
@@ -184,6 +190,7 @@ module qde_scheduler
   logic [15:0] merge_index;
   logic        merge_early;
   logic [15:0] merge_early_entry;
+  logic        merge_early_three;
 
   // Store stage, where the merged word is written back
   logic        store_valid;
@@ -198,6 +205,9 @@ module qde_scheduler
   logic        store_final;
   logic        store_early;
   logic [15:0] store_early_entry;
+  logic [15:0] store_span_before;
+  logic [15:0] store_span_booked;
+  logic [15:0] store_early_distance;
   logic        store_fetch;
   logic        store_drop;
   logic        store_may_fetch;
@@ -264,6 +274,7 @@ module qde_scheduler
   logic        book_final [2];
   logic        book_early [2];
   logic [15:0] book_early_entry [2];
+  logic        book_early_three [2];
   logic        book_head;
   logic        book_tail;
   logic        book_join;
@@ -377,6 +388,8 @@ module qde_scheduler
   logic        old_enable;
   logic [7:0]  old_base_high;
   logic [15:0] next_fetch;
+  logic [15:0] booked_fetch;
+  logic [15:0] early_target;
   logic [1:0]  fetch_step;
   logic        queue_pending;
   logic        queue_enabled;
@@ -416,7 +429,8 @@ module qde_scheduler
   // Store stage nets
   logic [9:0]  line_mask;
   logic [9:0]  store_line;
-  logic [15:0] store_span;
+  logic [15:0] store_span_ahead;
+  logic [15:0] store_span_cursor;
   logic [2:0]  store_count;
   logic        store_posted;
   logic        store_finishing;
@@ -426,7 +440,7 @@ module qde_scheduler
   logic        store_ahead;
   logic [15:0] store_read_entry;
   logic        take_early;
-  logic [15:0] take_early_entry;
+  logic        take_early_three;
   logic        store_left_two;
   logic        store_poll_ahead;
   logic        store_run_two;
@@ -526,7 +540,8 @@ module qde_scheduler
     issue_final <= book_join_leaving ? line_final[take_select] : book_final[book_head];
     issue_index <= book_index[book_head];
     issue_early <= book_early[book_head] || (book_join_leaving && take_early);
-    issue_early_entry <= (book_join_leaving && take_early) ? take_early_entry : book_early_entry[book_head];
+    issue_early_entry <= (book_join_leaving && take_early) ? note_take_index : book_early_entry[book_head];
+    issue_early_three <= (book_join_leaving && take_early) ? take_early_three : book_early_three[book_head];
     if (pick_stop) begin
       issue_kind <= KIND_STOP;
       issue_queue <= stop_target;
@@ -599,6 +614,7 @@ module qde_scheduler
     merge_index <= issue_index;
     merge_early <= issue_early;
     merge_early_entry <= issue_early_entry;
+    merge_early_three <= issue_early_three;
   end
 
   // Forward the word in the store stage
@@ -614,6 +630,11 @@ module qde_scheduler
   assign old_base_high = merge_old[61:54];
   assign fetch_step = (merge_kind == KIND_BOOK) ? merge_count : 2'd1;
   assign next_fetch = cursor_add(old_fetch, fetch_step);
+
+  // Find the read-ahead entry and the cursor after a booking
+  // A booking's cursor is taken from its own index, which the check below holds equal to the word read, so the read-ahead test needs no sum of the read data.
+  assign early_target = merge_early_entry + (merge_early_three ? 16'd3 : 16'd2);
+  assign booked_fetch = merge_index + 16'(merge_count);
 
   // Sample the queue's summaries and line as the table is read
   // Decisions use these flops, not the word read, to keep the table read data off the control paths. Line operations on one queue are spaced so that the samples are current.
@@ -920,7 +941,10 @@ module qde_scheduler
     store_take_line <= merge_took && merge_kind == KIND_POLL;
     store_final <= merge_final_take;
     store_early <= merge_advance && merge_early_take;
-    store_early_entry <= merge_early_entry;
+    store_early_entry <= early_target;
+    store_span_before <= old_producer - old_fetch;
+    store_span_booked <= old_producer - booked_fetch;
+    store_early_distance <= early_target - booked_fetch;
     store_left_two <= queue_left_two;
     store_poll_ahead <= merge_poll_ahead;
     store_run_two <= queue_left_one;
@@ -952,9 +976,19 @@ module qde_scheduler
   assign store_read_entry = store_poll_ahead ? 16'(store_data[31:16] + (store_run_two ? 16'd2 : 16'd1))
                           : store_booked ? store_early_entry : 16'(store_data[31:16] + (store_left_two ? 16'd2 : 16'd1));
   assign store_read_final = store_advance && store_final && store_posted;
-  assign store_read_early = store_early && store_data[52] && 16'(store_data[15:0] - store_data[31:16]) > 16'(store_read_entry - store_data[31:16]);
+  // A stage take has stepped the cursor by one, so the entries posted past it are one fewer than the span before the take.
+  assign store_read_early = store_early && store_data[52] && (store_booked ? store_span_booked > store_early_distance : (store_span_before == 16'd0 || store_span_before > (store_left_two ? 16'd3 : 16'd2)));
   assign store_refetch = ((store_read_final && !line_ready[store_queue]) || store_read_early) && ((engine_enable && store_data[53]) || store_finishing) && line_room && line_fifo_count <= 3'd3 && !line_busy[store_queue] && !(line_command_valid && line_command_fetch && line_command_queue == store_queue);
   assign store_fetch_any = store_fetch || store_refetch;
+
+  // Check the read-ahead test against the cursors written back
+  always_comb begin
+    if (rst_n) begin
+      if (store_valid && store_early) begin
+        assert (store_read_early == (store_data[52] && 16'(store_data[15:0] - store_data[31:16]) > 16'(store_read_entry - store_data[31:16]))) else $error("read-ahead test differs from the stored cursors");
+      end
+    end
+  end
   assign store_ahead = (store_refetch && store_read_early) || (store_fetch && store_poll_ahead);
 
   // Count line reads in flight
@@ -974,8 +1008,9 @@ module qde_scheduler
   end
 
   assign store_line = (store_ahead ? store_read_entry[11:2] : store_data[27:18]) & line_mask;
-  assign store_span = store_data[15:0] - (store_ahead ? {store_read_entry[15:2], 2'b00} : {store_data[31:18], 2'b00});
-  assign store_count = (store_span[15:2] != 14'd0) ? 3'd4 : store_span[2:0];
+  assign store_span_ahead = store_data[15:0] - {store_read_entry[15:2], 2'b00};
+  assign store_span_cursor = store_data[15:0] - {store_data[31:18], 2'b00};
+  assign store_count = store_ahead ? line_entries(store_span_ahead) : line_entries(store_span_cursor);
 
   // Send the line command
   // The fetcher moves an inbound line on at the dispatch itself, so only outbound takes are sent here.
@@ -1194,7 +1229,8 @@ module qde_scheduler
       book_final[!book_tail] <= line_final[take_select];
       if (take_early) begin
         book_early[!book_tail] <= 1'b1;
-        book_early_entry[!book_tail] <= take_early_entry;
+        book_early_entry[!book_tail] <= note_take_index;
+        book_early_three[!book_tail] <= take_early_three;
       end
     end else if (take_fast) begin
       book_queue[book_tail] <= take_select;
@@ -1202,7 +1238,8 @@ module qde_scheduler
       book_count[book_tail] <= 2'd1;
       book_final[book_tail] <= line_final[take_select];
       book_early[book_tail] <= take_early;
-      book_early_entry[book_tail] <= take_early_entry;
+      book_early_entry[book_tail] <= note_take_index;
+      book_early_three[book_tail] <= take_early_three;
     end
   end
 
@@ -1223,7 +1260,7 @@ module qde_scheduler
 
   assign note_found = |note_take;
   assign take_early = line_left_two[take_select] || line_left_one[take_select];
-  assign take_early_entry = note_take_index + (line_left_two[take_select] ? 16'd3 : 16'd2);
+  assign take_early_three = line_left_two[take_select];
 
   always_comb begin
     note_held = 1'b0;
