@@ -235,25 +235,14 @@ module qde_desc_fetch
   // Finish a line when its second beat is placed
   assign finish = place_end && place_final;
 
-  // Tell the scheduler about the rows at each fetch cursor
-  // A take that leaves two usable rows reads ahead, and one that leaves one tries again if that read could not be issued.
-  always_comb begin
-    for (int q = 0; q < 64; q++) begin
-      line_ready[q] = row_usable[q][line_slot[q]];
-      line_busy[q] = read_busy[q] || stop_pending[q];
-      line_final[q] = row_usable[q][line_slot[q]] && !row_usable[q][line_slot[q] + 2'd1];
-      line_left_two[q] = row_usable[q][line_slot[q]] && row_usable[q][line_slot[q] + 2'd1] && row_usable[q][line_slot[q] + 2'd2] && !row_usable[q][line_slot[q] + 2'd3];
-      line_left_one[q] = row_usable[q][line_slot[q]] && row_usable[q][line_slot[q] + 2'd1] && !row_usable[q][line_slot[q] + 2'd2];
-      line_next_eof[q] = line_eof[q][line_slot[q]];
-    end
-  end
-
   // Find whether takes since the scheduler's read decision have left the line it named
   // The scheduler names a read-ahead line from its own fetch cursor, which can trail the fetcher's slot by a take or two, including one in this cycle.
   assign command_crossed = line_slot[line_command_queue] + 2'(dispatch_take && dispatch_queue == line_command_queue) < line_command_slot;
 
-  // Write the rows and the line read state
+  // Write the rows and the line read state, and tell the scheduler about the rows at each fetch cursor
   // Each queue applies its own command from its own flops, so no lookup of the commanded queue sits on this path.
+  // The line state to the scheduler is registered from the next rows and slot, so it matches the row flops in every cycle and the scheduler's lookups start at a flop.
+  // A take that leaves two usable rows reads ahead, and one that leaves one tries again if that read could not be issued.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int q = 0; q < 64; q++) begin
@@ -267,6 +256,12 @@ module qde_desc_fetch
       read_drop <= 64'd0;
       read_next <= 64'd0;
       stop_pending <= 64'd0;
+      line_ready <= 64'd0;
+      line_busy <= 64'd0;
+      line_final <= 64'd0;
+      line_left_two <= 64'd0;
+      line_left_one <= 64'd0;
+      line_next_eof <= 64'd0;
     end else begin
       for (int q = 0; q < 64; q++) begin
         automatic logic       command_here = line_command_valid && line_command_queue == 6'(q);
@@ -279,6 +274,9 @@ module qde_desc_fetch
         automatic logic [3:0] written = row_written[q];
         automatic logic [1:0] slot = line_slot[q];
         automatic logic       next = read_next[q];
+        automatic logic [3:0] eof = line_eof[q];
+        automatic logic       busy = read_busy[q];
+        automatic logic       stop = stop_pending[q];
 
         // Take the row at the cursor
         if (take_here) begin
@@ -292,27 +290,27 @@ module qde_desc_fetch
         // Collect the rows of the read and release them at its end
         if (write_here) begin
           written[place_row] = 1'b1;
-          line_eof[q][place_row] <= place_entry[place_half][1];
+          eof[place_row] = place_entry[place_half][1];
         end
         if (finish_here) begin
           if (place_live && !line_bad_row[q]) begin
             usable = usable | written;
           end
           written = 4'd0;
-          read_busy[q] <= 1'b0;
+          busy = 1'b0;
           read_drop[q] <= 1'b0;
         end
 
         // Hold the stop of a failed read until the cursor reaches its first missing entry
         if (finish_here && place_live && line_bad_row[q]) begin
-          stop_pending[q] <= 1'b1;
+          stop = 1'b1;
         end else if (stop_load && stop_first[q]) begin
-          stop_pending[q] <= 1'b0;
+          stop = 1'b0;
         end
 
         // Start a read, or drop the rows
         if (command_here && line_command_fetch) begin
-          read_busy[q] <= 1'b1;
+          busy = 1'b1;
           read_drop[q] <= 1'b0;
           read_count[q] <= line_command_count;
           written = 4'd0;
@@ -326,11 +324,11 @@ module qde_desc_fetch
           // A base or size change spoils the rows and cancels a stop still waiting, and a read in flight is thrown away on return.
           usable = 4'd0;
           written = 4'd0;
-          stop_pending[q] <= 1'b0;
+          stop = 1'b0;
           if (read_busy[q] && !finish_here) begin
             read_drop[q] <= 1'b1;
           end else begin
-            read_busy[q] <= 1'b0;
+            busy = 1'b0;
             read_drop[q] <= 1'b0;
           end
         end
@@ -339,6 +337,17 @@ module qde_desc_fetch
         row_written[q] <= written;
         line_slot[q] <= slot;
         read_next[q] <= next;
+        line_eof[q] <= eof;
+        read_busy[q] <= busy;
+        stop_pending[q] <= stop;
+
+        // Line state at the next cursor
+        line_ready[q] <= usable[slot];
+        line_busy[q] <= busy || stop;
+        line_final[q] <= usable[slot] && !usable[slot + 2'd1];
+        line_left_two[q] <= usable[slot] && usable[slot + 2'd1] && usable[slot + 2'd2] && !usable[slot + 2'd3];
+        line_left_one[q] <= usable[slot] && usable[slot + 2'd1] && !usable[slot + 2'd2];
+        line_next_eof[q] <= eof[slot];
       end
     end
   end
@@ -346,6 +355,10 @@ module qde_desc_fetch
   // Check line commands against the rows
   always_comb begin
     if (rst_n) begin
+      for (int q = 0; q < 64; q++) begin
+        assert (line_ready[q] == row_usable[q][line_slot[q]] && line_busy[q] == (read_busy[q] || stop_pending[q]) && line_next_eof[q] == line_eof[q][line_slot[q]]) else $error("line state differs from the rows");
+        assert (line_final[q] == (row_usable[q][line_slot[q]] && !row_usable[q][line_slot[q] + 2'd1])) else $error("line state differs from the rows");
+      end
       if (line_command_valid && line_command_take) begin
         assert (row_usable[line_command_queue][line_slot[line_command_queue]]) else $error("take from a row that is not usable");
       end
