@@ -258,6 +258,7 @@ module qde_scheduler
   logic [63:0] take_usable;
   logic [63:0] take_empty;
   logic [5:0]  take_select;
+  logic        take_select_usable;
   logic        take_deciding;
   logic        take_line_busy;
   logic        take_queue_busy;
@@ -1164,6 +1165,9 @@ module qde_scheduler
   // Only an arriving take is answered none from the flops. A held one gets its none from the stage, so the pick logic does not wait on the arriving queue number.
   assign intake_accept = take_valid && take_ready;
   assign take_select = intake_held ? intake_target : take_queue;
+
+  // Look up the held and the arriving queue apart and choose afterwards, so the arriving queue number meets no select first
+  assign take_select_usable = intake_held ? take_usable[intake_target] : take_usable[take_queue];
   assign take_deciding = intake_accept || (intake_held && !intake_issued);
 
   // A line operation in flight may change the line, and any operation in the stage may change the summaries. A read-ahead changes no usable row, so takes of its queue go on past it.
@@ -1173,7 +1177,7 @@ module qde_scheduler
   // Join a take to the newest booking of its queue, so a burst of takes costs one stage update. A booking that leaves for the stage in this cycle carries the joined take with it.
   assign book_join = book_valid[!book_tail] && book_queue[!book_tail] == take_select && book_count[!book_tail] != 2'd3;
   assign book_join_leaving = take_fast && book_join && pick_book && book_head == !book_tail;
-  assign take_fast = take_deciding && engine_enable && take_usable[take_select] && note_found && !take_line_busy && (book_join || !book_valid[book_tail]);
+  assign take_fast = take_deciding && engine_enable && take_select_usable && note_found && !take_line_busy && (book_join || !book_valid[book_tail]);
   assign take_fast_none = intake_accept && take_empty[take_select] && !take_queue_busy;
   assign take_answered = take_fast || take_fast_none;
 
@@ -1249,7 +1253,7 @@ module qde_scheduler
     note_take_base_high = 8'd0;
     note_merge_index = 16'd0;
     for (int n = 0; n < NOTES; n++) begin
-      note_take[n] = note_valid[n] && note_queue[n] == take_select;
+      note_take[n] = note_valid[n] && (intake_held ? note_queue[n] == intake_target : note_queue[n] == take_queue);
       note_store[n] = note_valid[n] && note_queue[n] == store_queue;
       note_merge[n] = note_valid[n] && note_queue[n] == merge_queue;
       note_take_index = note_take_index | ({16{note_take[n]}} & note_index[n]);
