@@ -981,6 +981,7 @@ module qde_scheduler
   assign store_read_early = store_early && store_data[52] && (store_booked ? store_span_booked > store_early_distance : (store_span_before == 16'd0 || store_span_before > (store_left_two ? 16'd3 : 16'd2)));
   assign store_refetch = ((store_read_final && !line_ready[store_queue]) || store_read_early) && ((engine_enable && store_data[53]) || store_finishing) && line_room && line_fifo_count <= 3'd3 && !line_busy[store_queue] && !(line_command_valid && line_command_fetch && line_command_queue == store_queue);
   assign store_fetch_any = store_fetch || store_refetch;
+  assign store_ahead = (store_refetch && store_read_early) || (store_fetch && store_poll_ahead);
 
   // Check the read-ahead test against the cursors written back
   always_comb begin
@@ -990,7 +991,6 @@ module qde_scheduler
       end
     end
   end
-  assign store_ahead = (store_refetch && store_read_early) || (store_fetch && store_poll_ahead);
 
   // Count line reads in flight
   always_ff @(posedge clk) begin
