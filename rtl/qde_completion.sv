@@ -83,7 +83,7 @@ module qde_completion
   logic [5:0]   out_queue [OUT_DEPTH];
   logic [63:5]  out_desc [OUT_DEPTH];
   logic [31:0]  out_upper_half;
-  logic [11:0]  out_length [OUT_DEPTH];
+  logic [12:0]  out_bytes [OUT_DEPTH];
   logic [1:0]   out_status [OUT_DEPTH];
   logic [31:0]  out_interrupt;
   logic [31:0]  out_pair;
@@ -117,7 +117,7 @@ module qde_completion
       out_queue[out_tail] <= obq_queue;
       out_desc[out_tail] <= obq_desc_address[63:5];
       out_upper_half[out_tail] <= obq_desc_address[4];
-      out_length[out_tail] <= obq_length_minus_one;
+      out_bytes[out_tail] <= 13'(obq_length_minus_one) + 13'd1;
       out_interrupt[out_tail] <= obq_interrupt;
       out_pair[out_tail] <= out_push_pair;
     end
@@ -317,14 +317,22 @@ module qde_completion
   logic                  held_room;
 
   // Match both heads against the held words
+  // The match is registered, so it is stale for one cycle after a head or the table changes.
+  // Neither head acts in that cycle.
   logic [5:0]            out_head_queue;
   logic [63:5]           out_head_address;
   logic [5:0]            in_head_queue;
   logic [63:5]           in_head_address;
+  logic [HELD_SLOTS-1:0] out_hit_next;
+  logic [HELD_SLOTS-1:0] out_partner_next;
+  logic [HELD_SLOTS-1:0] in_hit_next;
+  logic [HELD_SLOTS-1:0] in_partner_next;
   logic [HELD_SLOTS-1:0] out_held_hit;
   logic [HELD_SLOTS-1:0] out_held_partner;
   logic [HELD_SLOTS-1:0] in_held_hit;
   logic [HELD_SLOTS-1:0] in_held_partner;
+  logic                  match_fresh;
+  logic                  match_change;
 
   assign out_head_queue = out_queue[out_head];
   assign out_head_address = out_desc[out_head];
@@ -333,11 +341,26 @@ module qde_completion
 
   always_comb begin
     for (int s = 0; s < HELD_SLOTS; s++) begin
-      out_held_hit[s] = held_valid[s] && (held_queue[s] == out_head_queue);
-      out_held_partner[s] = out_held_hit[s] && !out_first_half && (held_address[s] == out_head_address);
-      in_held_hit[s] = held_valid[s] && (held_queue[s] == in_head_queue);
-      in_held_partner[s] = in_held_hit[s] && !in_first_half && (held_address[s] == in_head_address);
+      out_hit_next[s] = held_valid[s] && (held_queue[s] == out_head_queue);
+      out_partner_next[s] = out_hit_next[s] && !out_first_half && (held_address[s] == out_head_address);
+      in_hit_next[s] = held_valid[s] && (held_queue[s] == in_head_queue);
+      in_partner_next[s] = in_hit_next[s] && !in_first_half && (held_address[s] == in_head_address);
       held_expired[s] = held_valid[s] && (held_age[s] == 7'(HOLD_LIMIT - 1));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_held_hit <= out_hit_next;
+    out_held_partner <= out_partner_next;
+    in_held_hit <= in_hit_next;
+    in_held_partner <= in_partner_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      match_fresh <= 1'b0;
+    end else begin
+      match_fresh <= !match_change;
     end
   end
 
@@ -357,14 +380,14 @@ module qde_completion
   assign out_join = out_held_partner != '0;
   assign out_blocked = (out_held_hit != '0) && !out_join;
   assign out_park = out_first_half && !out_merge && held_room;
-  assign out_go = out_first_done && !out_blocked;
+  assign out_go = match_fresh && out_first_done && !out_blocked;
   assign in_join = in_held_partner != '0;
   assign in_blocked = (in_held_hit != '0) && !in_join;
   assign in_park = in_first_half && !in_merge && held_room;
-  assign in_go = in_first_done && !in_blocked;
+  assign in_go = match_fresh && in_first_done && !in_blocked;
 
-  assign held_force = (out_first_done ? (out_held_hit & ~out_held_partner) : '0)
-                    | (in_first_done ? (in_held_hit & ~in_held_partner) : '0);
+  assign held_force = ((match_fresh && out_first_done) ? (out_held_hit & ~out_held_partner) : '0)
+                    | ((match_fresh && in_first_done) ? (in_held_hit & ~in_held_partner) : '0);
   assign held_due = held_expired | held_force;
   assign held_pick = held_due & ~(held_due - 1'b1);
   assign held_room = held_valid != '1;
@@ -428,6 +451,7 @@ module qde_completion
 
   assign held_fill = ((take_out && out_park) || (take_in && in_park)) ? held_free : '0;
   assign held_clear = take_held ? held_pick : (take_out ? out_held_partner : (take_in ? in_held_partner : '0));
+  assign match_change = take_out || take_in || take_held || (out_push && out_count == 6'd0) || (in_push && in_count == 3'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -444,7 +468,7 @@ module qde_completion
         if (take_out) begin
           held_queue[s] <= out_head_queue;
           held_address[s] <= out_head_address;
-          held_bytes[s] <= 13'(out_length[out_head]) + 13'd1;
+          held_bytes[s] <= out_bytes[out_head];
           held_status[s] <= out_status[out_head];
           held_eof[s] <= 1'b0;
           held_interrupt[s] <= out_interrupt[out_head];
@@ -493,8 +517,8 @@ module qde_completion
   logic [31:0] in_first_word;
   logic [31:0] in_second_word;
 
-  assign out_first_word = status_word(13'(out_length[out_head]) + 13'd1, out_status[out_head], 1'b0);
-  assign out_second_word = status_word(13'(out_length[out_second]) + 13'd1, out_status[out_second], 1'b0);
+  assign out_first_word = status_word(out_bytes[out_head], out_status[out_head], 1'b0);
+  assign out_second_word = status_word(out_bytes[out_second], out_status[out_second], 1'b0);
   assign in_first_word = status_word(in_bytes[in_head], in_status[in_head], in_eof[in_head]);
   assign in_second_word = status_word(in_bytes[in_second], in_status[in_second], in_eof[in_second]);
 
