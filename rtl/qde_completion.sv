@@ -317,8 +317,8 @@ module qde_completion
   logic                  held_room;
 
   // Match both heads against the held words
-  // The match is registered, so it is stale for one cycle after a head or the table changes.
-  // Neither head acts in that cycle.
+  // The match is registered, so it is stale for one cycle after its head or the table changes.
+  // A head does not act in that cycle.
   logic [5:0]            out_head_queue;
   logic [63:5]           out_head_address;
   logic [5:0]            in_head_queue;
@@ -331,8 +331,11 @@ module qde_completion
   logic [HELD_SLOTS-1:0] out_held_partner;
   logic [HELD_SLOTS-1:0] in_held_hit;
   logic [HELD_SLOTS-1:0] in_held_partner;
-  logic                  match_fresh;
-  logic                  match_change;
+  logic                  out_match_fresh;
+  logic                  in_match_fresh;
+  logic                  table_change;
+  logic                  out_head_change;
+  logic                  in_head_change;
 
   assign out_head_queue = out_queue[out_head];
   assign out_head_address = out_desc[out_head];
@@ -358,9 +361,11 @@ module qde_completion
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      match_fresh <= 1'b0;
+      out_match_fresh <= 1'b0;
+      in_match_fresh <= 1'b0;
     end else begin
-      match_fresh <= !match_change;
+      out_match_fresh <= !table_change && !out_head_change;
+      in_match_fresh <= !table_change && !in_head_change;
     end
   end
 
@@ -380,14 +385,14 @@ module qde_completion
   assign out_join = out_held_partner != '0;
   assign out_blocked = (out_held_hit != '0) && !out_join;
   assign out_park = out_first_half && !out_merge && held_room;
-  assign out_go = match_fresh && out_first_done && !out_blocked;
+  assign out_go = out_match_fresh && out_first_done && !out_blocked;
   assign in_join = in_held_partner != '0;
   assign in_blocked = (in_held_hit != '0) && !in_join;
   assign in_park = in_first_half && !in_merge && held_room;
-  assign in_go = match_fresh && in_first_done && !in_blocked;
+  assign in_go = in_match_fresh && in_first_done && !in_blocked;
 
-  assign held_force = ((match_fresh && out_first_done) ? (out_held_hit & ~out_held_partner) : '0)
-                    | ((match_fresh && in_first_done) ? (in_held_hit & ~in_held_partner) : '0);
+  assign held_force = ((out_match_fresh && out_first_done) ? (out_held_hit & ~out_held_partner) : '0)
+                    | ((in_match_fresh && in_first_done) ? (in_held_hit & ~in_held_partner) : '0);
   assign held_due = held_expired | held_force;
   assign held_pick = held_due & ~(held_due - 1'b1);
   assign held_room = held_valid != '1;
@@ -451,7 +456,9 @@ module qde_completion
 
   assign held_fill = ((take_out && out_park) || (take_in && in_park)) ? held_free : '0;
   assign held_clear = take_held ? held_pick : (take_out ? out_held_partner : (take_in ? in_held_partner : '0));
-  assign match_change = take_out || take_in || take_held || (out_push && out_count == 6'd0) || (in_push && in_count == 3'd0);
+  assign table_change = take_held || (take_out && (out_park || out_join)) || (take_in && (in_park || in_join));
+  assign out_head_change = take_out || (out_push && out_count == 6'd0);
+  assign in_head_change = take_in || (in_push && in_count == 3'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
