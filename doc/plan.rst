@@ -456,14 +456,14 @@ apart. A held word is always complete, so a combined write never carries the
 status of an entry whose last beat has not been accepted, and its message
 still follows the write.
 
-Both heads are compared with the held words one cycle ahead, and the result
-is kept in flops, so that the 32 comparators stay off the path that decides a
-write. The result is stale in the cycle after a head moves, a record enters an
-empty queue or a held word is set aside or released, and neither head acts in
-that cycle. A head can therefore act at most every other cycle. That is well
-above the two entries per 10.24 ns that both directions bring at full rate,
-and a status write leaves at most one cycle later than it would without the
-stage.
+Both heads are compared with the held words one cycle ahead, and the result is
+kept in flops, so that the 32 comparators stay off the path that decides a
+write. A head's result is stale in the cycle after that head moves, a record
+enters its empty queue or a held word is set aside or released, and the head
+does not act in that cycle. A head can therefore act at most every other
+cycle, while the other head may act in between. That is well above the two
+entries per 10.24 ns that both directions bring at full rate, and a status
+write leaves at most one cycle later than it would without the stage.
 
 The write arbiter in ``qde_host_port`` gives inbound data beats the channel
 ahead of the completion unit's beats, because a data beat that waits holds
