@@ -458,12 +458,16 @@ still follows the write.
 
 Both heads are compared with the held words one cycle ahead, and the result is
 kept in flops, so that the 32 comparators stay off the path that decides a
+write. The outbound head's queue, address and byte count are also copied into
+flops, which keeps the read of the 32-entry queue off the compare and off the
 write. A head's result is stale in the cycle after that head moves, a record
 enters its empty queue or a held word is set aside or released, and the head
-does not act in that cycle. A head can therefore act at most every other
-cycle, while the other head may act in between. That is well above the two
-entries per 10.24 ns that both directions bring at full rate, and a status
-write leaves at most one cycle later than it would without the stage.
+does not act in that cycle. The outbound copy adds one more such cycle after
+its head moves. The inbound head can therefore act at most every other cycle
+and the outbound head at most every third cycle, and either head may act while
+the other waits. That is well above the two entries per 10.24 ns that both
+directions bring at full rate, and a status write leaves at most two cycles
+later than it would without these stages.
 
 The write arbiter in ``qde_host_port`` gives inbound data beats the channel
 ahead of the completion unit's beats, because a data beat that waits holds

@@ -317,10 +317,11 @@ module qde_completion
   logic                  held_room;
 
   // Match both heads against the held words
-  // The match is registered, so it is stale for one cycle after its head or the table changes.
-  // A head does not act in that cycle.
+  // The match is registered, so it is stale for at least one cycle after its head or the table
+  // changes. A head acts only on a fresh match.
   logic [5:0]            out_head_queue;
   logic [63:5]           out_head_address;
+  logic [12:0]           out_head_bytes;
   logic [5:0]            in_head_queue;
   logic [63:5]           in_head_address;
   logic [HELD_SLOTS-1:0] out_hit_next;
@@ -331,14 +332,22 @@ module qde_completion
   logic [HELD_SLOTS-1:0] out_held_partner;
   logic [HELD_SLOTS-1:0] in_held_hit;
   logic [HELD_SLOTS-1:0] in_held_partner;
+  logic                  out_copy_fresh;
   logic                  out_match_fresh;
   logic                  in_match_fresh;
   logic                  table_change;
   logic                  out_head_change;
   logic                  in_head_change;
 
-  assign out_head_queue = out_queue[out_head];
-  assign out_head_address = out_desc[out_head];
+  // Copy the outbound head fields
+  // The copy lags the head pointer by one cycle, so the outbound match waits one more cycle
+  // after the head moves. This keeps the 32-entry read off the match and the write paths.
+  always_ff @(posedge clk) begin
+    out_head_queue <= out_queue[out_head];
+    out_head_address <= out_desc[out_head];
+    out_head_bytes <= out_bytes[out_head];
+  end
+
   assign in_head_queue = in_queue[in_head];
   assign in_head_address = in_desc[in_head][63:5];
 
@@ -361,10 +370,12 @@ module qde_completion
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      out_copy_fresh <= 1'b0;
       out_match_fresh <= 1'b0;
       in_match_fresh <= 1'b0;
     end else begin
-      out_match_fresh <= !table_change && !out_head_change;
+      out_copy_fresh <= !out_head_change;
+      out_match_fresh <= out_copy_fresh && !table_change && !out_head_change;
       in_match_fresh <= !table_change && !in_head_change;
     end
   end
@@ -475,7 +486,7 @@ module qde_completion
         if (take_out) begin
           held_queue[s] <= out_head_queue;
           held_address[s] <= out_head_address;
-          held_bytes[s] <= out_bytes[out_head];
+          held_bytes[s] <= out_head_bytes;
           held_status[s] <= out_status[out_head];
           held_eof[s] <= 1'b0;
           held_interrupt[s] <= out_interrupt[out_head];
@@ -524,7 +535,7 @@ module qde_completion
   logic [31:0] in_first_word;
   logic [31:0] in_second_word;
 
-  assign out_first_word = status_word(out_bytes[out_head], out_status[out_head], 1'b0);
+  assign out_first_word = status_word(out_head_bytes, out_status[out_head], 1'b0);
   assign out_second_word = status_word(out_bytes[out_second], out_status[out_second], 1'b0);
   assign in_first_word = status_word(in_bytes[in_head], in_status[in_head], in_eof[in_head]);
   assign in_second_word = status_word(in_bytes[in_second], in_status[in_second], in_eof[in_second]);
