@@ -389,6 +389,7 @@ module qde_completion
   logic                  in_join;
   logic                  in_blocked;
   logic                  in_park;
+  logic [HELD_SLOTS-1:0] held_force_next;
   logic [HELD_SLOTS-1:0] held_force;
   logic [HELD_SLOTS-1:0] held_due;
   logic [HELD_SLOTS-1:0] held_pick;
@@ -402,12 +403,23 @@ module qde_completion
   assign in_park = in_first_half && !in_merge && held_room;
   assign in_go = in_match_fresh && in_first_done && !in_blocked;
 
-  assign held_force = ((out_match_fresh && out_first_done) ? (out_held_hit & ~out_held_partner) : '0)
-                    | ((in_match_fresh && in_first_done) ? (in_held_hit & ~in_held_partner) : '0);
-  assign held_due = held_expired | held_force;
+  assign held_force_next = ((out_match_fresh && out_first_done) ? (out_held_hit & ~out_held_partner) : '0)
+                         | ((in_match_fresh && in_first_done) ? (in_held_hit & ~in_held_partner) : '0);
+  assign held_due = held_expired | (held_force & held_valid);
   assign held_pick = held_due & ~(held_due - 1'b1);
   assign held_room = held_valid != '1;
   assign held_free = ~held_valid & (held_valid + 1'b1);
+
+  // Force a held word out a cycle after its blocked head completes
+  // The flop keeps the completion check off the held word mux. A slot released meanwhile is
+  // masked by its valid bit, and its head stays blocked until the word has left.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_force <= '0;
+    end else begin
+      held_force <= held_force_next;
+    end
+  end
 
   // Interrupt requests and message pacing
   logic [63:0] pending;
