@@ -1,34 +1,7 @@
 # Abakan-QDE clock-pin slew at TT
 
-# Collect the flops' and memories' clock pins
-set clock_pins [sta::all_registers -clock_pins]
-foreach instance [[ord::get_db_block] getInsts] {
-  if {[[$instance getMaster] getName] ni $memory_masters} continue
-  foreach term [$instance getITerms] {
-    if {[[$term getMTerm] getName] in {clk wclk rclk}} {
-      lappend clock_pins [sta::find_pin [$instance getName]/[[$term getMTerm] getName]]
-    }
-  }
-}
-if {![llength $clock_pins]} {
-  utl::error FLW 80 "no clock pins found to check"
-}
-
-# Read each pin's latest slew at TT
-# The pin property slew_max is the worst over every corner loaded, so the slews are read from
-# the timing graph for the TT corner alone.
-set scene [sta::find_scene TT]
-set slews {}
-foreach pin $clock_pins {
-  set vertex [lindex [$pin vertices] 0]
-  set rise [$vertex slew_scenes_string rise $scene max 0 3]
-  set fall [$vertex slew_scenes_string fall $scene max 0 3]
-  if {![string is double -strict $rise] || ![string is double -strict $fall]} {
-    utl::error FLW 81 "no slew at TT on [get_full_name $pin]: '$rise' '$fall'"
-  }
-  lappend slews [list [get_full_name $pin] [expr {max($rise, $fall)}] $pin]
-}
-set slews [lsort -real -decreasing -index 1 $slews]
+# Read every clock pin's slew at TT
+set slews [clock_pin_slews TT]
 
 # Count the pins over the limit and over the bar, and list the worst
 # Sign-off holds every clock pin to 60 ps at TT. The stage bar is 10% under it, as for signal

@@ -1,0 +1,116 @@
+# Abakan-QDE clock drivers on the routed estimate
+
+# Collect the flops' and memories' clock pins
+proc clock_pins {} {
+  global memory_masters
+  set pins [sta::all_registers -clock_pins]
+  foreach instance [[ord::get_db_block] getInsts] {
+    if {[[$instance getMaster] getName] ni $memory_masters} continue
+    foreach term [$instance getITerms] {
+      if {[[$term getMTerm] getName] in {clk wclk rclk}} {
+        lappend pins [sta::find_pin [$instance getName]/[[$term getMTerm] getName]]
+      }
+    }
+  }
+  if {![llength $pins]} {
+    utl::error FLW 80 "no clock pins found to check"
+  }
+  return $pins
+}
+
+# Read each clock pin's latest slew at one corner, slowest first
+# The pin property slew_max is the worst over every corner loaded, so the slews are read from
+# the timing graph for that corner alone.
+proc clock_pin_slews {corner} {
+  set scene [sta::find_scene $corner]
+  set slews {}
+  foreach pin [clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set rise [$vertex slew_scenes_string rise $scene max 0 3]
+    set fall [$vertex slew_scenes_string fall $scene max 0 3]
+    if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+      utl::error FLW 81 "no slew at $corner on [get_full_name $pin]: '$rise' '$fall'"
+    }
+    lappend slews [list [get_full_name $pin] [expr {max($rise, $fall)}] $pin]
+  }
+  return [lsort -real -decreasing -index 1 $slews]
+}
+
+# Upsize the tree cell that drives a slow clock net, or give it a twin at the largest size
+# The twin takes the far half of the sinks, split across the longer side of their box.
+proc resize_clock_driver {name} {
+  set block [ord::get_db_block]
+  set ladder {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+  set instance [$block findInst $name]
+  set step [lsearch -exact $ladder [[$instance getMaster] getName]]
+  if {$step < 0} {
+    puts "Clock driver $name ([[$instance getMaster] getName]) is no tree buffer and stays"
+    return none
+  }
+  if {$step < [llength $ladder] - 1} {
+    $instance swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]]
+    puts "Clock driver $name upsized to [lindex $ladder [expr {$step + 1}]]"
+    return upsized
+  }
+  set net [[$instance findITerm Y] getNet]
+  set sinks {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      lassign [$term getAvgXY] found x y
+      lappend sinks [list $term $x $y]
+    }
+  }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set moved [lrange $sinks [expr {[llength $sinks] / 2}] end]
+  set twin [odb::dbInst_create $block [$instance getMaster] ${name}_twin]
+  set twin_net [odb::dbNet_create $block [$net getName]_twin]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$instance findITerm A] getNet]
+  [$twin findITerm Y] connect $twin_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $moved {
+    lassign $sink term x y
+    $term disconnect
+    $term connect $twin_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $twin setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $twin setPlacementStatus PLACED
+  puts "Clock driver $name split, [llength $moved] of [llength $sinks] sinks to ${name}_twin"
+  return split
+}
+
+# Resize the drivers of every clock pin over a slew target at a corner on the routed estimate
+# Each round routes the changed nets again, so the next round reads their new wires.
+proc repair_clock_slew {corner target rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -global_routing
+    set drivers [dict create]
+    set slow 0
+    foreach entry [clock_pin_slews $corner] {
+      lassign $entry name slew pin
+      if {$slew <= $target} break
+      incr slow
+      foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set drivers [get_name [get_cells -of_objects $driver]] 1
+      }
+    }
+    set changed 0
+    foreach name [dict keys $drivers] {
+      if {[resize_clock_driver $name] ne "none"} {
+        incr changed
+      }
+    }
+    puts "Clock slew round $round: $slow pins over $target ps at $corner, $changed drivers changed"
+    if {$changed == 0} break
+    global_route -start_incremental
+    legalize
+    global_route -end_incremental
+  }
+}
