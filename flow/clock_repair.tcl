@@ -101,6 +101,11 @@ proc repair_clock_slew {corner target rounds} {
         dict set drivers [get_name [get_cells -of_objects $driver]] 1
       }
     }
+    if {![dict size $drivers]} break
+
+    # Open the incremental route before the edits, since the router must see a new net created
+    # global_route crashed in legalization (signal 11 in addDirtyNet) on a twin made before it.
+    global_route -start_incremental
     set changed 0
     foreach name [dict keys $drivers] {
       if {[resize_clock_driver $name] ne "none"} {
@@ -108,9 +113,8 @@ proc repair_clock_slew {corner target rounds} {
       }
     }
     puts "Clock slew round $round: $slow pins over $target ps at $corner, $changed drivers changed"
-    if {$changed == 0} break
-    global_route -start_incremental
     legalize
     global_route -end_incremental
+    if {$changed == 0} break
   }
 }
