@@ -110,7 +110,7 @@ $(QDE_BUILD)/08_place.odb: $(STAMPS)/place.sum | $(QDE_BUILD)/07_global.odb
 cts: $(QDE_BUILD)/09_1_cts.odb
 
 $(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
-	$(call record_inputs,$< flow/cts.tcl flow/scan_order.tcl flow/qde_repair.sdc)
+	$(call record_inputs,$< flow/cts.tcl flow/clock_repair.tcl flow/scan_order.tcl flow/qde_repair.sdc)
 
 $(QDE_BUILD)/09_1_cts.odb: $(STAMPS)/cts.sum | $(QDE_BUILD)/08_place.odb
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/09_1_cts.log

@@ -37,8 +37,9 @@ proc clock_pin_slews {corner} {
 }
 
 # Upsize the tree cell that drives a slow clock net, or give it a twin at the largest size
-# The twin takes the far half of the sinks, split across the longer side of their box.
-proc resize_clock_driver {name} {
+# The twin takes the far half of the sinks, split across the longer side of their box. With
+# split set, the driver gets its twin whatever its size.
+proc resize_clock_driver {name {split 0}} {
   set block [ord::get_db_block]
   set ladder {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
   set instance [$block findInst $name]
@@ -47,7 +48,7 @@ proc resize_clock_driver {name} {
     puts "Clock driver $name ([[$instance getMaster] getName]) is no tree buffer and stays"
     return none
   }
-  if {$step < [llength $ladder] - 1} {
+  if {!$split && $step < [llength $ladder] - 1} {
     $instance swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]]
     puts "Clock driver $name upsized to [lindex $ladder [expr {$step + 1}]]"
     return upsized
@@ -86,8 +87,28 @@ proc resize_clock_driver {name} {
   return split
 }
 
-# Resize the drivers of every clock pin over a slew target at a corner on the routed estimate
-# Each round routes the changed nets again, so the next round reads their new wires.
+# Measure the longer side of the box of a clock net's sinks, in um
+proc sink_span {net} {
+  set xs {}
+  set ys {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      lassign [$term getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    return 0.0
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+
+# Upsize the drivers of every clock pin over a slew target at a corner on the routed estimate
+# Only upsizing is done here. A twin made on the routed estimate left the parasitics estimator
+# inconsistent (EST-0104) in the next round, so leaves are split in the tree stage.
 proc repair_clock_slew {corner target rounds} {
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -global_routing
@@ -101,18 +122,20 @@ proc repair_clock_slew {corner target rounds} {
         dict set drivers [get_name [get_cells -of_objects $driver]] 1
       }
     }
-    if {![dict size $drivers]} break
-
-    # Open the incremental route before the edits, since the router must see a new net created
-    # global_route crashed in legalization (signal 11 in addDirtyNet) on a twin made before it.
-    global_route -start_incremental
+    set ladder {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
     set changed 0
+    global_route -start_incremental
     foreach name [dict keys $drivers] {
-      if {[resize_clock_driver $name] ne "none"} {
-        incr changed
+      set instance [[ord::get_db_block] findInst $name]
+      set step [lsearch -exact $ladder [[$instance getMaster] getName]]
+      if {$step < 0 || $step == [llength $ladder] - 1} {
+        puts "Clock driver $name ([[$instance getMaster] getName]) has no larger size"
+        continue
       }
+      $instance swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]]
+      incr changed
     }
-    puts "Clock slew round $round: $slow pins over $target ps at $corner, $changed drivers changed"
+    puts "Clock slew round $round: $slow pins over $target ps at $corner, $changed drivers upsized"
     legalize
     global_route -end_incremental
     if {$changed == 0} break

@@ -173,11 +173,6 @@ foreach {port domain} {core_pll_clk core link_pll_clk link} {
   }
 }
 
-# Reorder the scan chains by clock leaf
-# Chains stitched by location joined flops on different leaves, and those joins missed hold at
-# FF by up to 10 ps at sign-off. The reorder changes only the scan nets, so the tree stands.
-source flow/scan_order.tcl
-
 # Legalize the tree buffers
 legalize
 
@@ -187,12 +182,15 @@ set ::clock_tree_built 1
 read_constraints flow/qde.sdc
 read_constraints flow/qde_repair.sdc
 
-# Upsize or split the tree cells that drive slow clock pins
+# Upsize or split the tree cells that drive slow clock pins, and split leaves that spread wide
 # Sign-off holds every clock pin to 60 ps of slew at TT. On the first pass's tree, with estimated
 # wires, TT slews were 0.77 of SS ones where the cell sets the slew and up to 0.95 where a long
-# wire does, so 65 ps at SS leaves room for the extracted wires.
+# wire does, so 65 ps at SS leaves room for the extracted wires. The tree builder also made
+# leaves of 41 sinks spread 52 um along the east edge, which passed here but read 65.9 ps at TT
+# on the routed estimate, so a leaf whose sinks span more than 40 um gets a twin.
+source flow/clock_repair.tcl
 set slew_limit 65
-set ladder {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set span_limit 40.0
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   set drivers [dict create]
@@ -201,65 +199,33 @@ for {set round 1} {$round <= 3} {incr round} {
     if {[get_property $pin slew_max] <= $slew_limit} continue
     incr slow
     foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      dict set drivers [get_name [get_cells -of_objects $driver]] 1
+      dict set drivers [get_name [get_cells -of_objects $driver]] 0
     }
+  }
+  set wide 0
+  foreach net [$block getNets] {
+    if {![string match clknet_leaf_* [$net getName]]} continue
+    if {[sink_span $net] <= $span_limit} continue
+    dict set drivers [[[$net getFirstOutput] getInst] getName] 1
+    incr wide
   }
   set resized 0
   set split 0
-  foreach name [dict keys $drivers] {
-    set instance [$block findInst $name]
-    set step [lsearch -exact $ladder [[$instance getMaster] getName]]
-    if {$step < 0} {
-      puts "Clock driver $name ([[$instance getMaster] getName]) is no tree buffer and stays"
-      continue
+  dict for {name forced} $drivers {
+    switch [resize_clock_driver $name $forced] {
+      upsized { incr resized }
+      split { incr split }
     }
-    if {$step < [llength $ladder] - 1} {
-      $instance swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]]
-      incr resized
-      continue
-    }
-
-    # Give a driver at the largest size a twin for the far half of its sinks, split across
-    # the longer side of their box
-    # fab_clk's tree has no leaf clusters, and one BUFx24 there drove its registers at 58 ps
-    # at TT on the routed estimate.
-    set net [[$instance findITerm Y] getNet]
-    set sinks {}
-    foreach term [$net getITerms] {
-      if {[$term isInputSignal]} {
-        lassign [$term getAvgXY] found x y
-        lappend sinks [list $term $x $y]
-      }
-    }
-    set xs [lmap sink $sinks { lindex $sink 1 }]
-    set ys [lmap sink $sinks { lindex $sink 2 }]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sinks [lsort -integer -index $axis $sinks]
-    set moved [lrange $sinks [expr {[llength $sinks] / 2}] end]
-    set twin [odb::dbInst_create $block [$instance getMaster] ${name}_twin]
-    set twin_net [odb::dbNet_create $block [$net getName]_twin]
-    $twin_net setSigType CLOCK
-    [$twin findITerm A] connect [[$instance findITerm A] getNet]
-    [$twin findITerm Y] connect $twin_net
-    set sum_x 0
-    set sum_y 0
-    foreach sink $moved {
-      lassign $sink term x y
-      $term disconnect
-      $term connect $twin_net
-      incr sum_x $x
-      incr sum_y $y
-    }
-    $twin setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
-    $twin setPlacementStatus PLACED
-    puts "Clock driver $name ([[$instance getMaster] getName]) split, [llength $moved] of [llength $sinks] sinks to ${name}_twin"
-    incr split
   }
-  puts "Round $round: $slow clock pins over $slew_limit ps at SS, $resized drivers upsized, $split split"
+  puts "Round $round: $slow clock pins over $slew_limit ps at SS, $wide leaves over $span_limit um, $resized drivers upsized, $split split"
   if {$resized + $split == 0} break
   legalize
 }
+# Reorder the scan chains by clock leaf, once the leaves are final
+# Chains stitched by location joined flops on different leaves, and those joins missed hold at
+# FF by up to 10 ps at sign-off. The reorder changes only the scan nets, so the tree stands.
+source flow/scan_order.tcl
+legalize
 write_db $build/09_0_tree.odb
 estimate_parasitics -placement
 file mkdir $build/reports
