@@ -107,9 +107,11 @@ proc sink_span {net} {
 }
 
 # Upsize the drivers of every clock pin over a slew target at a corner on the routed estimate
-# Only upsizing is done here. A twin made on the routed estimate left the parasitics estimator
-# inconsistent (EST-0104) in the next round, so leaves are split in the tree stage.
+# Only upsizing is done here, and before the incremental route is opened. A twin made on the
+# routed estimate, or a swap made inside the incremental route, left the parasitics estimator
+# inconsistent (EST-0104), so leaves are split in the tree stage.
 proc repair_clock_slew {corner target rounds} {
+  set ladder {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -global_routing
     set drivers [dict create]
@@ -118,13 +120,15 @@ proc repair_clock_slew {corner target rounds} {
       lassign $entry name slew pin
       if {$slew <= $target} break
       incr slow
-      foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set net [get_nets -of_objects $pin]
+      if {$slow <= 5} {
+        puts [format "  %.1f ps  %s  %s" $slew $name [get_full_name $net]]
+      }
+      foreach driver [get_pins -of_objects $net -filter "direction == output"] {
         dict set drivers [get_name [get_cells -of_objects $driver]] 1
       }
     }
-    set ladder {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
     set changed 0
-    global_route -start_incremental
     foreach name [dict keys $drivers] {
       set instance [[ord::get_db_block] findInst $name]
       set step [lsearch -exact $ladder [[$instance getMaster] getName]]
@@ -136,8 +140,9 @@ proc repair_clock_slew {corner target rounds} {
       incr changed
     }
     puts "Clock slew round $round: $slow pins over $target ps at $corner, $changed drivers upsized"
+    if {$changed == 0} break
+    global_route -start_incremental
     legalize
     global_route -end_incremental
-    if {$changed == 0} break
   }
 }
