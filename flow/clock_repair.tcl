@@ -1,4 +1,4 @@
-# Abakan-QDE clock drivers on the routed estimate
+# Abakan-QDE clock drivers
 
 # Collect the flops' and memories' clock pins
 proc clock_pins {} {
@@ -61,6 +61,10 @@ proc resize_clock_driver {name {split 0}} {
       lappend sinks [list $term $x $y]
     }
   }
+  if {[llength $sinks] < 2} {
+    puts "Clock driver $name drives one sink and stays"
+    return none
+  }
   set xs [lmap sink $sinks { lindex $sink 1 }]
   set ys [lmap sink $sinks { lindex $sink 2 }]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
@@ -104,45 +108,4 @@ proc sink_span {net} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-}
-
-# Upsize the drivers of every clock pin over a slew target at a corner on the routed estimate
-# Only upsizing is done here, and before the incremental route is opened. A twin made on the
-# routed estimate, or a swap made inside the incremental route, left the parasitics estimator
-# inconsistent (EST-0104), so leaves are split in the tree stage.
-proc repair_clock_slew {corner target rounds} {
-  set ladder {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-  for {set round 1} {$round <= $rounds} {incr round} {
-    estimate_parasitics -global_routing
-    set drivers [dict create]
-    set slow 0
-    foreach entry [clock_pin_slews $corner] {
-      lassign $entry name slew pin
-      if {$slew <= $target} break
-      incr slow
-      set net [get_nets -of_objects $pin]
-      if {$slow <= 5} {
-        puts [format "  %.1f ps  %s  %s" $slew $name [get_full_name $net]]
-      }
-      foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-        dict set drivers [get_name [get_cells -of_objects $driver]] 1
-      }
-    }
-    set changed 0
-    foreach name [dict keys $drivers] {
-      set instance [[ord::get_db_block] findInst $name]
-      set step [lsearch -exact $ladder [[$instance getMaster] getName]]
-      if {$step < 0 || $step == [llength $ladder] - 1} {
-        puts "Clock driver $name ([[$instance getMaster] getName]) has no larger size"
-        continue
-      }
-      $instance swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]]
-      incr changed
-    }
-    puts "Clock slew round $round: $slow pins over $target ps at $corner, $changed drivers upsized"
-    if {$changed == 0} break
-    global_route -start_incremental
-    legalize
-    global_route -end_incremental
-  }
 }

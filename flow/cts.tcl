@@ -183,13 +183,13 @@ read_constraints flow/qde.sdc
 read_constraints flow/qde_repair.sdc
 
 # Upsize or split the tree cells that drive slow clock pins, and split leaves that spread wide
-# Sign-off holds every clock pin to 60 ps of slew at TT. On the first pass's tree, with estimated
-# wires, TT slews were 0.77 of SS ones where the cell sets the slew and up to 0.95 where a long
-# wire does, so 65 ps at SS leaves room for the extracted wires. The tree builder also made
-# leaves of 41 sinks spread 52 um along the east edge, which passed here but read 65.9 ps at TT
-# on the routed estimate, so a leaf whose sinks span more than 40 um gets a twin.
+# Sign-off holds every clock pin to 60 ps of slew at TT, and global routing stops above 54 ps.
+# On the fourth pass the east link leaves read up to 1.8 times their slew here at TT on the
+# routed estimate (36.9 ps at SS here, 65.9 ps there on clknet_leaf_70_link_clk), so every
+# pin is held to 35 ps at SS. A leaf whose sinks span more than 40 um gets a twin at once, as a
+# 41-sink leaf 52 um long along the east edge did.
 source flow/clock_repair.tcl
-set slew_limit 65
+set slew_limit 35
 set span_limit 40.0
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement

@@ -29,13 +29,6 @@ global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $build/reports/09_2_congestion_design.rpt
 
-# Resize the drivers of slow clock pins on the routed estimate
-# A leaf whose sinks spread along one edge read 65.9 ps at TT here although the tree stage's
-# placement estimate passed it, so the drivers are sized again on these wires, 4 ps under the
-# check's bar below.
-source flow/clock_repair.tcl
-repair_clock_slew TT 50 3
-
 # Repair setup at the slow corner and hold at both, with the delay cells as at the clock tree
 # The margins come from the third pass, from this estimate to the routed extraction. Core setup
 # at SS fell by 22.3 ps at its worst endpoint, so setup takes 25 ps. Hold at FF fell by 25.6 ps
@@ -64,4 +57,5 @@ report_clock_skew -digits 1 > $build/reports/09_2_skew.rpt
 report_slack_summary $build/reports/09_2_slack.txt
 
 # Check every clock pin's slew at TT on the routed estimate
+source flow/clock_repair.tcl
 source flow/clock_slew.tcl
