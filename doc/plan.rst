@@ -784,8 +784,9 @@ Measured rates
 ~~~~~~~~~~~~~~
 
 The testbench measured these figures with ``QDE_TB_FOLDER=build/tb bash
-tb/run.sh workload workload_first_beat aligned offset31 transit`` on the RTL
-of commit 912819f (seed 1, a 1.0 ns core clock and 159 ns of read latency).
+tb/run.sh`` on the RTL of commit 0781aa4, with the pipelined fetcher,
+scheduler and completion unit (seed 1, a 1.0 ns core clock and 159 ns of read
+latency). All 13 runs pass.
 The previous column is the RTL of commit 313983e, from before the 144-row
 staging, the inbound read-ahead and the held status words, run with the bench
 of 9c07e75. Latency is counted to the last beat, and the rows marked first
@@ -802,12 +803,12 @@ beat come from ``workload_first_beat``, which counts it to the first beat.
    * - workload
      - outbound rate
      - 91.26%
-     - 96.54%
+     - 97.06%
      - 100% at 159 ns (tags and staging)
    * - workload, first beat
      - outbound rate
      - 89.70%
-     - 95.97%
+     - 95.84%
      - about 98% (tags, estimate)
    * - workload
      - inbound rate
@@ -827,7 +828,7 @@ beat come from ``workload_first_beat``, which counts it to the first beat.
    * - offset31
      - outbound rate
      - 91.14%
-     - 98.11%
+     - 98.46%
      - about 94% (channel estimate)
    * - offset31
      - inbound rate
@@ -848,7 +849,10 @@ beat come from ``workload_first_beat``, which counts it to the first beat.
 Both transit figures are within the limit, and the inbound rate is full in
 both runs that measure it. The workload's outbound rate is held by the time
 each data tag takes to come back, not by the entry sizes, since every read
-carries 128 bytes. The data reads take 165.9 ns on average from request to
+carries 128 bytes. The workload now prints the largest and mean latency to
+the last beat, 185.00 and 164.47 ns at 0781aa4. The accounts below come from
+monitors on the RTL of 912819f, whose workload gave 96.54% outbound. There the
+data reads took 165.9 ns on average from request to
 last beat, because they wait 6.9 ns for the return port on top of the 159 ns,
 and the block adds 3.8 ns before the tag's next request. A tag thus comes
 back every 169.7 ns against the 163.84 ns that full rate allows, which gives
