@@ -527,12 +527,15 @@ module qde_tb;
   realtime window_start = 0;
   realtime window_end = 0;
 
-  task automatic open_window();
-    while (u_fabric.reads_accepted == 0) #10;
+  task automatic open_window(int reads_before);
+    while (u_fabric.reads_accepted == reads_before) #10;
     window_start = $realtime + 1000.0;
     window_end = window_start + 4000.0;
     u_link.window_start = window_start;
     u_link.window_end = window_end;
+    u_link.window_cycles = 0;
+    u_link.window_tx = 0;
+    u_link.window_rx = 0;
     bench_note($sformatf("rate window %0.0f to %0.0f ns", window_start, window_end));
   endtask
 
@@ -554,7 +557,9 @@ module qde_tb;
     int queues [$];
     int outbound [$];
     int inbound [$];
-    pick_queues(outbound_queues + inbound_queues, queues);
+    int reads_before;
+    reads_before = u_fabric.reads_accepted;
+    pick_free_queues(outbound_queues + inbound_queues, queues);
     for (int i = 0; i < outbound_queues; i++) outbound.push_back(queues[i]);
     for (int i = outbound_queues; i < queues.size(); i++) inbound.push_back(queues[i]);
     foreach (inbound[i]) add_queue(inbound[i], 1'b1, 7);
@@ -574,7 +579,7 @@ module qde_tb;
     end
     foreach (inbound[i]) ring(inbound[i]);
     foreach (outbound[i]) ring(outbound[i]);
-    open_window();
+    open_window(reads_before);
     close_window(outbound_name, inbound_name);
     wait_done(20000.0);
   endtask
@@ -604,6 +609,31 @@ module qde_tb;
     set_latency(159.0);
     bring_up();
     stream(8, 8, 80, 258, 31, 1'b1, "offset31_outbound_rate_pct", "offset31_inbound_rate_pct");
+    closing_checks();
+  endtask
+
+  // Entries of 325 bytes at offset 0, 11 beats each and so three reads
+  task automatic run_size325();
+    set_latency(159.0);
+    bring_up();
+    stream(8, 0, 80, 325, 0, 1'b1, "size325_outbound_rate_pct", "");
+    closing_checks();
+  endtask
+
+  // Inbound frames to nine and then twelve queues in turn, beside the workload's outbound traffic
+  task automatic run_queues9_12();
+    set_latency(159.0);
+    bring_up();
+    stream(8, 9, 80, 256, -1, 1'b1, "", "queues9_inbound_rate_pct");
+    stream(8, 12, 80, 256, -1, 1'b1, "", "queues12_inbound_rate_pct");
+    closing_checks();
+  endtask
+
+  // Inbound frames to 18 queues in turn, so that their lines are read twice, beside unaligned outbound entries
+  task automatic run_queues18();
+    set_latency(159.0);
+    bring_up();
+    stream(8, 18, 80, 256, -1, 1'b1, "queues18_outbound_rate_pct", "queues18_inbound_rate_pct");
     closing_checks();
   endtask
 
@@ -1883,6 +1913,9 @@ module qde_tb;
       "workload_first_beat": run_workload(1'b1);
       "aligned": run_aligned();
       "offset31": run_offset31();
+      "size325": run_size325();
+      "queues9_12": run_queues9_12();
+      "queues18": run_queues18();
       "transit": run_transit();
       "random": run_random();
       "small": run_small();
