@@ -1110,8 +1110,52 @@ module qde_tb;
     wait_done(10000.0);
     check_cursors(outbound_queue);
     check_cursors(inbound_queue);
+    move_inbound_ring(inbound_queue);
     frame_ends();
     closing_checks();
+  endtask
+
+  // Move the ring of an enabled inbound queue after its next entries have been read. The Q_BASE_LO write
+  // clears those entries, so each must be read again from the new ring, whose entries name other buffers.
+  task automatic move_inbound_ring(int q);
+    longint old_line;
+    longint base;
+    int reads_before;
+    int count;
+    realtime deadline;
+    qde_tb_entry entry;
+    old_line = host.ring_base[q];
+    reads_before = u_fabric.line_reads_of(old_line);
+    count = host.space(q);
+    for (int e = 0; e < count; e++) void'(host.post_inbound(q, 40, random_range(0, 63), e == count - 1));
+    ring(q);
+
+    // Wait for the line read and its return
+    deadline = $realtime + 2000.0;
+    while (u_fabric.line_reads_of(old_line) == reads_before && $realtime < deadline) @(posedge core_pll_clk);
+    if (u_fabric.line_reads_of(old_line) == reads_before) begin
+      bench_error($sformatf("line %h of queue %0d never read", old_line, q));
+      return;
+    end
+    #(2.0 * latency_cycles * core_period + 50.0);
+
+    // Write the entries into fresh memory with new buffers, then point Q_BASE_LO at it
+    base = host.move_ring(q);
+    model.ring_base[q] = base;
+    foreach (model.open_entries[q][i]) begin
+      entry = model.open_entries[q][i];
+      entry.buffer = host.allocate(entry.length, random_range(0, 63));
+      entry.descriptor = base + 16 * (entry.number % host.ring_size(q));
+      host.write_descriptor_at(q, entry.number, entry.buffer, entry.length, 1'b0, entry.interrupt);
+    end
+    write_register(host.queue_register(q, Q_BASE_LO), base[31:0]);
+    bench_note($sformatf("queue %0d: ring moved from %h to %h with %0d entries read", q, old_line, base, count));
+
+    // Send a frame per entry and check that the new ring was read
+    for (int e = 0; e < count; e++) u_link.send(host.inbound_frame(q, random_range(1, 40)));
+    wait_done(5000.0);
+    if (u_fabric.line_reads_of(base) == 0) bench_error($sformatf("moved ring of queue %0d never read at %h", q, base));
+    check_cursors(q);
   endtask
 
   // Ring a queue again while the read of its next line is in flight, so that the new entries lie past that

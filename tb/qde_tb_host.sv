@@ -67,6 +67,15 @@ class qde_tb_host;
     return base;
   endfunction
 
+  // Move a queue's ring to fresh memory, keeping its size and cursors
+  function longint move_ring(int q);
+    longint base;
+    base = next_ring_base(0);
+    next_ring = base + 16 * ring_size(q) + 64;
+    ring_base[q] = base;
+    return base;
+  endfunction
+
   function logic [31:0] config_value(int q, bit enable);
     return 32'(size_log2[q]) | (32'(inbound[q]) << 8) | (32'(enable) << 9);
   endfunction
@@ -90,10 +99,14 @@ class qde_tb_host;
 
   // Write one descriptor entry, with noise in the ignored bits
   function void write_descriptor(int q, longint buffer, int length, bit eof, bit interrupt);
+    write_descriptor_at(q, producer[q], buffer, length, eof, interrupt);
+  endfunction
+
+  function void write_descriptor_at(int q, int number, longint buffer, int length, bit eof, bit interrupt);
     longint entry_address;
     logic [15:0] length_field;
     logic [7:0] flags;
-    entry_address = ring_base[q] + 16 * (producer[q] % ring_size(q));
+    entry_address = ring_base[q] + 16 * (number % ring_size(q));
     length_field = 16'(length - 1);
     length_field[15:12] = 4'($urandom);
     flags = {6'b0, interrupt, eof};
