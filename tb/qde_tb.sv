@@ -1307,35 +1307,54 @@ module qde_tb;
     closing_checks();
   endtask
 
+  // Outbound one-entry frames of 256 bytes on more queues, so that every data tag stays out
+  task automatic tag_traffic(int count, int entries);
+    int queues [$];
+    pick_free_queues(count, queues);
+    foreach (queues[i]) begin
+      add_queue(queues[i], 1'b0, 6);
+      for (int e = 0; e < entries; e++) void'(host.post_outbound(queues[i], 256, random_range(0, 63), 1'b1, 1'b0));
+    end
+    foreach (queues[i]) ring(queues[i]);
+  endtask
+
   // Link reset alone in mid traffic
   task automatic run_reset_link();
     int queues [$];
     longint lines [$];
     logic [31:0] value;
     int sent_before;
+    int tags;
     realtime deadline;
     set_latency(159.0);
     bring_up();
     pick_queues(4, queues);
     reset_traffic(queues, 24);
+    tag_traffic(6, 48);
     wait_progress(30);
     u_link.rx_hold = 1;
 
-    // Reset a few ns after an outbound entry is accepted, so that its acceptance may still be in flight
+    // Reset a few ns after an outbound entry is accepted while all 32 data tags are out, so that its
+    // acceptance may still be in flight and a read split off a dispatched entry waits for a tag
     wait_refill(300.0, "link reset");
-    sent_before = model.entries_sent;
-    deadline = $realtime + 2000.0;
-    while (model.entries_sent == sent_before && $realtime < deadline) begin
+    deadline = $realtime + 3000.0;
+    tags = 0;
+    while (tags < 32 && $realtime < deadline) begin
+      sent_before = model.entries_sent;
       @(posedge link_pll_clk);
       #0.2;
+      if (model.entries_sent == sent_before || u_fabric.data_tags_out() < 32) continue;
+      #(random_range(0, 50) * 0.1);
+      @(posedge link_pll_clk);
+      #(LINK_PERIOD / 4.0);
+      tags = u_fabric.data_tags_out();
     end
-    #(random_range(0, 50) * 0.1);
-    @(posedge link_pll_clk);
-    #(LINK_PERIOD / 4.0);
+    if (tags < 32) bench_error("no outbound entry was accepted while all 32 data tags were out");
     link_rst_n = 1'b0;
     u_link.tx_credit_percent = 0;
     u_fabric.lines_outstanding(lines);
-    bench_note($sformatf("link reset asserted with %0d line reads in flight", lines.size()));
+    bench_note($sformatf("link reset asserted with %0d data tags out and %0d line reads in flight", tags, lines.size()));
+    model.flush_grace = 2.0 * core_period;
     model.link_reset();
     #60;
     read_register(REG_STATUS, value);
@@ -1370,6 +1389,9 @@ module qde_tb;
     bench_note($sformatf("%0d outbound entries sent in the 20 ns before the reset, %0d of them completed with RESET",
                          model.window_entries, model.window_resets));
     bench_note($sformatf("%0d inbound entries closed by a write beat with no byte enabled", model.empty_writes));
+    if (model.first_after_reset) bench_error("no frame was sent on lnk_tx after the link reset");
+    bench_note($sformatf("%0d data reads issued past the link flush, %0d of them for an entry that completed with RESET",
+                         model.reads_after_reset, model.reset_entries_read));
     closing_checks();
   endtask
 

@@ -22,6 +22,7 @@ class qde_tb_entry;
   bit sent;
   realtime sent_at;
   bit reset_allowed;
+  bit read_after_reset;
 
   // Inbound placement
   int placed;
@@ -51,6 +52,7 @@ class qde_tb_entry;
     sent = 0;
     sent_at = -1.0;
     reset_allowed = 0;
+    read_after_reset = 0;
     placed = 0;
     written = 0;
     empty_closes = 0;

@@ -102,6 +102,13 @@ module qde_tb_fabric
     return waiting.size() == 0 && !returning;
   endfunction
 
+  function automatic int data_tags_out();
+    int count;
+    count = 0;
+    for (int t = 0; t < 32; t++) count += tag_busy[t];
+    return count;
+  endfunction
+
   // Line reads accepted and not yet fully returned
   function automatic void lines_outstanding(output longint addresses [$]);
     addresses.delete();

@@ -63,6 +63,11 @@ class qde_tb_model;
   realtime     stale_until;
   bit          link_uncertain;
   bit          check_arrival;
+  realtime     link_reset_at;
+  realtime     flush_grace;
+  bit          first_after_reset;
+  bit          first_frame_open;
+  int          first_frame_errors;
 
   // Counts and figures
   int          frames_received;
@@ -74,6 +79,8 @@ class qde_tb_model;
   int          window_entries;
   int          window_resets;
   int          empty_writes;
+  int          reads_after_reset;
+  int          reset_entries_read;
   int          line_reads_ahead;
   realtime     outbound_transit;
   realtime     inbound_transit;
@@ -100,6 +107,11 @@ class qde_tb_model;
     stale_until = -1.0;
     link_uncertain = 0;
     check_arrival = 1;
+    link_reset_at = -1.0;
+    flush_grace = 2.0;
+    first_after_reset = 0;
+    first_frame_open = 0;
+    first_frame_errors = 0;
     frames_received = 0;
     frames_cut = 0;
     status_writes = 0;
@@ -109,6 +121,8 @@ class qde_tb_model;
     window_entries = 0;
     window_resets = 0;
     empty_writes = 0;
+    reads_after_reset = 0;
+    reset_entries_read = 0;
     line_reads_ahead = 0;
     outbound_transit = 0;
     inbound_transit = 0;
@@ -294,6 +308,13 @@ class qde_tb_model;
     if (entry.number >= rung_started[entry.queue])
       bench_error($sformatf("data read for queue %0d entry %0d before its doorbell", entry.queue, entry.number));
     tag_entry[tag] = entry;
+
+    // Count a read accepted within flush_grace of the link reset pin as issued before the flush, since the
+    // engine's issue register may already hold it when the pin falls
+    if (link_reset_at >= 0 && $realtime > link_reset_at + flush_grace) begin
+      entry.read_after_reset = 1;
+      reads_after_reset++;
+    end
     entry.read_beat += beats;
     if (entry.read_beat < entry.beats) read_wait[address + 32 * beats].push_back(entry);
   endfunction
@@ -449,8 +470,28 @@ class qde_tb_model;
     end
   endfunction
 
-  // Outbound beats seen on lnk_tx
+  // Outbound beats seen on lnk_tx, with the first frame after a link reset watched on its own
   function void tx_beat(int q, bit sof, bit eof, int bytes, bit err, logic [255:0] data, logic [31:0] check);
+    int errors_before;
+    if (sof && first_after_reset) begin
+      first_after_reset = 0;
+      first_frame_open = 1;
+      first_frame_errors = 0;
+    end
+    errors_before = error_count;
+    check_tx_beat(q, sof, eof, bytes, err, data, check);
+    if (!first_frame_open) return;
+    first_frame_errors += error_count - errors_before;
+    if (eof) begin
+      first_frame_open = 0;
+      if (first_frame_errors != 0)
+        bench_error($sformatf("first lnk_tx frame after the link reset (queue %0d) holds bytes that are not its own", q));
+      else
+        bench_note($sformatf("first lnk_tx frame after the link reset (queue %0d) holds only its own bytes", q));
+    end
+  endfunction
+
+  function void check_tx_beat(int q, bit sof, bit eof, int bytes, bit err, logic [255:0] data, logic [31:0] check);
     int start;
     int count;
     int first;
@@ -779,6 +820,11 @@ class qde_tb_model;
         expected = reset_value;
         window_resets++;
       end
+      if (value == reset_value && entry.read_after_reset) begin
+        reset_entries_read++;
+        bench_error($sformatf("queue %0d entry %0d completed with RESET after a read of it was issued past the link flush",
+                              q, entry.number));
+      end
       if (!entry.frame.resolved_reset && !entry.sent && !(entry.frame.uncertain && value == reset_value))
         bench_error($sformatf("queue %0d entry %0d: status %h written before its last byte was sent on lnk_tx", q,
                               entry.number, value));
@@ -958,6 +1004,8 @@ class qde_tb_model;
   // Mark the work in flight at a link reset as uncertain, to be resolved by what the engine does next
   function void link_reset();
     link_uncertain = 1;
+    link_reset_at = $realtime;
+    first_after_reset = 1;
     if (tx_frame != null) begin
       resolve_reset(tx_frame);
       tx_frame = null;
