@@ -186,7 +186,8 @@ change that the specification still needs.
        take three reads. Reads of up to eight beats would remove it if the
        fabric accepts them (``hst_rd_beats`` is wide enough). Otherwise the
        specification lists these sizes below full rate with their tolerance.
-     - a run of 325-byte entries at offset 0 that reports its rate
+     - size325, which reports the outbound rate of 325-byte entries at
+       offset 0 as ``size325_outbound_rate_pct``
    * - DR-20
      - A link reset comes in mid-workload. The flush marks the reads in flight
        discarded, but nothing drops a read that has been split off a
@@ -200,9 +201,10 @@ change that the specification still needs.
      - A flush also empties the tracker's reads that are not yet issued, and
        a tag freed by a discarded return goes to no read until the staging
        reservation restarts.
-     - reset_link with the reset timed while a read waits for a tag,
-       checking that no read of a RESET entry follows the flush and that the
-       first frame after the reset holds only its own bytes
+     - reset_link, with the reset timed while all 32 data tags are out, so
+       that a read nearly always waits for a tag. It checks that no read of
+       an entry that completes with RESET follows the flush and that the
+       first frame after the reset holds only its own bytes.
    * - DR-21
      - The sixteen flop rows add 4,096 data flops and 64 poison flops, at
        least 1,500 um2 as SDFHx1 cells and about 2,000 um2 with a hold
@@ -250,9 +252,9 @@ change that the specification still needs.
        Stepped the same way, this keeps the drain at its own rate from 6 to
        18 queues, but reads each line 1.5 to 2 times from eight or nine
        queues on (see DR-24).
-     - workload, a run with nine and twelve inbound queues in turn, and the
-       fetcher's unit bench with a second read that returns after the take
-       that left two usable entries
+     - workload, queues9_12 (nine and then twelve inbound queues in turn),
+       and the fetcher's unit bench with a second read that returns after
+       the take that left two usable entries
    * - DR-24
      - The specification states that second reads of a line cost read
        bandwidth but no rate. With 18 inbound queues in turn at full rate
@@ -268,8 +270,8 @@ change that the specification still needs.
        rows are already free, which keeps the read returns at 97.7%. In both
        cases the descriptor tags must cover 12.4, so two more tags are
        needed (IDs 44 and 45 are free in ``hst_rd_tag``).
-     - a run with 18 inbound queues in turn and unaligned outbound entries,
-       reporting both rates
+     - queues18 (18 inbound queues in turn and unaligned outbound entries),
+       which reports both rates
    * - DR-25
      - An inbound queue has an uncorrectable word in entry 5 of line 1. The
        read-ahead of line 1, issued at the take of entry 1, fails about
@@ -298,5 +300,5 @@ change that the specification still needs.
      - minor
      - The interface document gives the outcome that the specification now
        has, and the specification names the writes that clear the rows.
-     - collide, with a Q_BASE write to an enabled inbound queue whose next
-       entries are already read
+     - collide, with a Q_BASE_LO write that moves the ring of an enabled
+       inbound queue whose next entries are already read

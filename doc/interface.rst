@@ -905,7 +905,7 @@ testbench measures each of them and reports its figure:
      - an entry of B beats takes ``ceil(B/5)`` reads, so each tag carries
        less than the 127 bytes that 32 tags need at 159 ns (325 bytes at
        offset 0 take three reads and give about 85%, an estimate)
-     - no run yet
+     - size325
    * - Entries of 258 to 324 bytes at their worst offsets
      - the read and write channels are short of beats (258 bytes at offset
        31 needs 11 beats in 10.32 ns, about 94%)
@@ -925,7 +925,7 @@ testbench measures each of them and reports its figure:
        unaligned 256-byte entries at full rate
      - each inbound line is read twice, so read returns need 10.5 beats per
        10.24 ns and line reads 12.4 descriptor tags, against 12 (about 97%)
-     - not yet measured
+     - queues9_12, queues18
    * - Entries below 256 bytes
      - no rate is required
      - small

@@ -1377,6 +1377,15 @@ Testbench runs
      - as workload with every buffer 32-byte aligned, reporting its own rate
    * - offset31
      - 258-byte entries at offset 31, reporting the rate
+   * - size325
+     - 325-byte entries at offset 0 on eight outbound queues, three reads each,
+       reporting the outbound rate
+   * - queues9_12
+     - the workload's outbound traffic beside inbound frames sent in turn to
+       nine queues and then to twelve others, reporting the inbound rate of each
+   * - queues18
+     - as queues9_12 with 18 inbound queues, so that every inbound line is read
+       twice, reporting both rates
    * - transit
      - light traffic in each direction, reporting both transit figures
    * - random
@@ -1393,8 +1402,10 @@ Testbench runs
        access after it
    * - reset_link
      - link reset alone in mid-traffic a few ns after an outbound entry is
-       accepted, RESET statuses, an inbound entry closed before its first byte,
-       and the first credit after it
+       accepted while all 32 data tags are out, RESET statuses, no read of an
+       entry that completes with RESET after the flush, the first frame after
+       the reset, an inbound entry closed before its first byte, and the first
+       credit after it
    * - reset_fab
      - fabric reset alone in mid-traffic, and the first access after it
    * - registers
@@ -1404,12 +1415,24 @@ Testbench runs
        then the engine disabled in the middle of an outbound frame
    * - collide
      - doorbells, takes and completions of one queue in the same cycles, a
-       doorbell during a line read, and the counterexamples of the protocol
-       models listed above, then the frame ends below
+       doorbell during a line read, the counterexamples of the protocol
+       models listed above, and a Q_BASE_LO write that moves an enabled
+       inbound queue's ring after its next entries have been read, then the
+       frame ends below
    * - small
      - 1- to 16-byte entries and out-of-order returns, with the assertion that
        every Gray register changes by at most one bit per cycle, then the
        frame ends below
+
+The sign-off's bench check takes at most twelve runs, so size325, queues9_12
+and queues18 run only from ``tb/run.sh``. Each prints its rates under its own
+name (``size325_outbound_rate_pct``, for example), and no limit applies to
+them.
+
+In reset_link a read that the fabric accepts within two core cycles of the
+fall of ``link_rst_n`` counts as issued before the flush, because the issue
+register may already hold it. Any later read of an entry that completes with
+RESET fails the run.
 
 The small and collide runs end with the frame ends: two rounds of outbound
 frames on every queue that the run has left free (56 queues in small and 62
