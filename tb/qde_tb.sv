@@ -1110,18 +1110,26 @@ module qde_tb;
     wait_done(10000.0);
     check_cursors(outbound_queue);
     check_cursors(inbound_queue);
-    move_inbound_ring(inbound_queue);
+    move_inbound_ring(inbound_queue, 1'b0);
+
+    // Lengthen the read latency, so that the ring moves long before the line read returns
+    set_latency(159.0);
+    move_inbound_ring(inbound_queue, 1'b1);
+    set_latency(40.0);
     frame_ends();
     closing_checks();
   endtask
 
-  // Move the ring of an enabled inbound queue after its next entries have been read. The Q_BASE_LO write
-  // clears those entries, so each must be read again from the new ring, whose entries name other buffers.
-  task automatic move_inbound_ring(int q);
+  // Move the ring of an enabled inbound queue after its next entries have been read, or while their line
+  // read is in flight. The Q_BASE_LO write clears those entries and throws the read away, so each entry must
+  // be read again from the new ring, whose entries name other buffers.
+  task automatic move_inbound_ring(int q, bit in_flight);
     longint old_line;
     longint base;
+    longint lines [$];
     int reads_before;
     int count;
+    string read_state;
     realtime deadline;
     qde_tb_entry entry;
     old_line = host.ring_base[q];
@@ -1130,14 +1138,14 @@ module qde_tb;
     for (int e = 0; e < count; e++) void'(host.post_inbound(q, 40, random_range(0, 63), e == count - 1));
     ring(q);
 
-    // Wait for the line read and its return
+    // Wait for the line read, and for its return unless the move must meet it in flight
     deadline = $realtime + 2000.0;
     while (u_fabric.line_reads_of(old_line) == reads_before && $realtime < deadline) @(posedge core_pll_clk);
     if (u_fabric.line_reads_of(old_line) == reads_before) begin
       bench_error($sformatf("line %h of queue %0d never read", old_line, q));
       return;
     end
-    #(2.0 * latency_cycles * core_period + 50.0);
+    if (!in_flight) #(2.0 * latency_cycles * core_period + 50.0);
 
     // Write the entries into fresh memory with new buffers, then point Q_BASE_LO at it
     base = host.move_ring(q);
@@ -1149,7 +1157,13 @@ module qde_tb;
       host.write_descriptor_at(q, entry.number, entry.buffer, entry.length, 1'b0, entry.interrupt);
     end
     write_register(host.queue_register(q, Q_BASE_LO), base[31:0]);
-    bench_note($sformatf("queue %0d: ring moved from %h to %h with %0d entries read", q, old_line, base, count));
+    u_fabric.lines_outstanding(lines);
+    read_state = "returned";
+    foreach (lines[i]) if (lines[i] == old_line) read_state = "in flight";
+    if (in_flight && read_state == "returned")
+      bench_error($sformatf("line %h of queue %0d returned before its ring moved", old_line, q));
+    bench_note($sformatf("queue %0d: ring moved from %h to %h with the read of its %0d entries %s", q, old_line, base,
+                         count, read_state));
 
     // Send a frame per entry and check that the new ring was read
     for (int e = 0; e < count; e++) u_link.send(host.inbound_frame(q, random_range(1, 40)));
