@@ -1416,9 +1416,9 @@ Testbench runs
    * - collide
      - doorbells, takes and completions of one queue in the same cycles, a
        doorbell during a line read, the counterexamples of the protocol
-       models listed above, and a Q_BASE_LO write that moves an enabled
-       inbound queue's ring after its next entries have been read, then the
-       frame ends below
+       models listed above, and Q_BASE_LO writes that move an enabled
+       inbound queue's ring once after its next entries have been read and
+       once while their line read is in flight, then the frame ends below
    * - small
      - 1- to 16-byte entries and out-of-order returns, with the assertion that
        every Gray register changes by at most one bit per cycle, then the
