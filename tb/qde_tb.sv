@@ -1117,6 +1117,8 @@ module qde_tb;
     move_inbound_ring(inbound_queue, 1'b1);
     set_latency(40.0);
     frame_ends();
+    set_latency(159.0);
+    move_every_ring();
     closing_checks();
   endtask
 
@@ -1124,23 +1126,37 @@ module qde_tb;
   // read is in flight. The Q_BASE_LO write clears those entries and throws the read away, so each entry must
   // be read again from the new ring, whose entries name other buffers.
   task automatic move_inbound_ring(int q, bit in_flight);
+    int count;
+    longint line;
+    move_ring_entries(q, in_flight, count, line);
+    for (int e = 0; e < count; e++) u_link.send(host.inbound_frame(q, random_range(1, 40)));
+    wait_done(5000.0);
+    if (u_fabric.line_reads_of(line) == 0) bench_error($sformatf("moved ring of queue %0d never read at %h", q, line));
+    check_cursors(q);
+  endtask
+
+  // Post entries up to the end of the line at the producer cursor, then move the ring under them
+  task automatic move_ring_entries(int q, bit in_flight, output int count, output longint new_line);
     longint old_line;
     longint base;
     longint lines [$];
+    int slot;
     int reads_before;
-    int count;
     string read_state;
     realtime deadline;
     qde_tb_entry entry;
-    old_line = host.ring_base[q];
+    slot = host.producer[q] % host.ring_size(q);
+    old_line = host.ring_base[q] + 16 * (slot & ~3);
     reads_before = u_fabric.line_reads_of(old_line);
-    count = host.space(q);
+    count = 4 - slot % 4;
+    if (count > host.space(q)) count = host.space(q);
     for (int e = 0; e < count; e++) void'(host.post_inbound(q, 40, random_range(0, 63), e == count - 1));
     ring(q);
 
     // Wait for the line read, and for its return unless the move must meet it in flight
     deadline = $realtime + 2000.0;
     while (u_fabric.line_reads_of(old_line) == reads_before && $realtime < deadline) @(posedge core_pll_clk);
+    new_line = old_line;
     if (u_fabric.line_reads_of(old_line) == reads_before) begin
       bench_error($sformatf("line %h of queue %0d never read", old_line, q));
       return;
@@ -1149,6 +1165,7 @@ module qde_tb;
 
     // Write the entries into fresh memory with new buffers, then point Q_BASE_LO at it
     base = host.move_ring(q);
+    new_line = base + 16 * (slot & ~3);
     model.ring_base[q] = base;
     foreach (model.open_entries[q][i]) begin
       entry = model.open_entries[q][i];
@@ -1162,14 +1179,29 @@ module qde_tb;
     foreach (lines[i]) if (lines[i] == old_line) read_state = "in flight";
     if (in_flight && read_state == "returned")
       bench_error($sformatf("line %h of queue %0d returned before its ring moved", old_line, q));
-    bench_note($sformatf("queue %0d: ring moved from %h to %h with the read of its %0d entries %s", q, old_line, base,
-                         count, read_state));
+    bench_note($sformatf("queue %0d: ring moved from %h to %h with the read of its %0d entries %s", q, old_line,
+                         new_line, count, read_state));
+  endtask
 
-    // Send a frame per entry and check that the new ring was read
-    for (int e = 0; e < count; e++) u_link.send(host.inbound_frame(q, random_range(1, 40)));
-    wait_done(5000.0);
-    if (u_fabric.line_reads_of(base) == 0) bench_error($sformatf("moved ring of queue %0d never read at %h", q, base));
-    check_cursors(q);
+  // Turn every queue inbound and move its ring while its line read is in flight, so that the drop of a
+  // read in flight is used on every queue
+  task automatic move_every_ring();
+    int counts [64];
+    longint lines [64];
+    bench_note("every queue inbound, each ring moved while its line read is in flight");
+    for (int q = 0; q < 64; q++) begin
+      host.inbound[q] = 1;
+      model.inbound[q] = 1;
+      set_queue_enable(q, 1'b1);
+      move_ring_entries(q, 1'b1, counts[q], lines[q]);
+    end
+    for (int q = 0; q < 64; q++) begin
+      for (int e = 0; e < counts[q]; e++) u_link.send(host.inbound_frame(q, random_range(1, 40)));
+    end
+    wait_done(20000.0);
+    for (int q = 0; q < 64; q++) begin
+      if (u_fabric.line_reads_of(lines[q]) == 0) bench_error($sformatf("moved ring of queue %0d never read at %h", q, lines[q]));
+    end
   endtask
 
   // Ring a queue again while the read of its next line is in flight, so that the new entries lie past that

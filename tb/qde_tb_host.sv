@@ -67,11 +67,11 @@ class qde_tb_host;
     return base;
   endfunction
 
-  // Move a queue's ring to fresh memory, keeping its size and cursors
+  // Move a queue's ring to fresh memory below the same Q_BASE_HI, keeping its size and cursors
   function longint move_ring(int q);
     longint base;
-    base = next_ring_base(0);
-    next_ring = base + 16 * ring_size(q) + 64;
+    base = next_ring_base(ring_base[q] >>> 32);
+    next_ring = ((next_ring + 63) & ~longint'(63)) + 16 * ring_size(q) + 64;
     ring_base[q] = base;
     return base;
   endfunction
