@@ -301,5 +301,5 @@ change that the specification still needs.
      - The interface document gives the outcome that the specification now
        has, and the specification names the writes that clear the rows.
      - collide, with a Q_BASE_LO write that moves the ring of an enabled
-       inbound queue whose next entries are already read, and another while
-       their line read is in flight
+       inbound queue whose next entries are already read, and moves of every
+       queue's ring while its line read is in flight

@@ -1418,7 +1418,9 @@ Testbench runs
        doorbell during a line read, the counterexamples of the protocol
        models listed above, and Q_BASE_LO writes that move an enabled
        inbound queue's ring once after its next entries have been read and
-       once while their line read is in flight, then the frame ends below
+       once while their line read is in flight, then the frame ends below.
+       Last, every queue is turned inbound and its ring is moved while its
+       line read is in flight.
    * - small
      - 1- to 16-byte entries and out-of-order returns, with the assertion that
        every Gray register changes by at most one bit per cycle, then the
@@ -1434,11 +1436,12 @@ fall of ``link_rst_n`` counts as issued before the flush, because the issue
 register may already hold it. Any later read of an entry that completes with
 RESET fails the run.
 
-The small and collide runs end with the frame ends: two rounds of outbound
-frames on every queue that the run has left free (56 queues in small and 62
-in collide, which together cover all 64). Their EOF entries fall at every slot
-of a descriptor line, and each queue's last frame of a round ends at slot 0,
-whose EOF flag comes with the line, or at slot 3, whose flag follows a take.
+The small run ends with the frame ends, and the collide run has them before
+its last step. They are two rounds of outbound frames on every queue that the
+run has left free (56 queues in small and 62 in collide, which together cover
+all 64). Their EOF entries fall at every slot of a descriptor line, and each
+queue's last frame of a round ends at slot 0, whose EOF flag comes with the
+line, or at slot 3, whose flag follows a take.
 A queue that keeps the frame lock past its EOF entry then stops the other
 queues, and one that lets the lock go early lets another queue's entry into
 its frame. Either fails the run.
