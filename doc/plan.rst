@@ -1430,6 +1430,15 @@ Testbench runs
      - as workload with every buffer 32-byte aligned, reporting its own rate
    * - offset31
      - 258-byte entries at offset 31, reporting the rate
+   * - size325
+     - 325-byte entries at offset 0 on eight outbound queues, three reads each,
+       reporting the outbound rate
+   * - queues9_12
+     - the workload's outbound traffic beside inbound frames sent in turn to
+       nine queues and then to twelve others, reporting the inbound rate of each
+   * - queues18
+     - as queues9_12 with 18 inbound queues, so that every inbound line is read
+       twice, reporting both rates
    * - transit
      - light traffic in each direction, reporting both transit figures
    * - random
@@ -1446,8 +1455,10 @@ Testbench runs
        access after it
    * - reset_link
      - link reset alone in mid-traffic a few ns after an outbound entry is
-       accepted, RESET statuses, an inbound entry closed before its first byte,
-       and the first credit after it
+       accepted while all 32 data tags are out, RESET statuses, no read of an
+       entry that completes with RESET after the flush, the first frame after
+       the reset, an inbound entry closed before its first byte, and the first
+       credit after it
    * - reset_fab
      - fabric reset alone in mid-traffic, and the first access after it
    * - registers
@@ -1457,18 +1468,33 @@ Testbench runs
        then the engine disabled in the middle of an outbound frame
    * - collide
      - doorbells, takes and completions of one queue in the same cycles, a
-       doorbell during a line read, and the counterexamples of the protocol
-       models listed above, then the frame ends below
+       doorbell during a line read, the counterexamples of the protocol
+       models listed above, and Q_BASE_LO writes that move an enabled
+       inbound queue's ring once after its next entries have been read and
+       once while their line read is in flight, then the frame ends below.
+       Last, every queue is turned inbound and its ring is moved while its
+       line read is in flight.
    * - small
      - 1- to 16-byte entries and out-of-order returns, with the assertion that
        every Gray register changes by at most one bit per cycle, then the
        frame ends below
 
-The small and collide runs end with the frame ends: two rounds of outbound
-frames on every queue that the run has left free (56 queues in small and 62
-in collide, which together cover all 64). Their EOF entries fall at every slot
-of a descriptor line, and each queue's last frame of a round ends at slot 0,
-whose EOF flag comes with the line, or at slot 3, whose flag follows a take.
+The sign-off's bench check takes at most twelve runs, so size325, queues9_12
+and queues18 run only from ``tb/run.sh``. Each prints its rates under its own
+name (``size325_outbound_rate_pct``, for example), and no limit applies to
+them.
+
+In reset_link a read that the fabric accepts within two core cycles of the
+fall of ``link_rst_n`` counts as issued before the flush, because the issue
+register may already hold it. Any later read of an entry that completes with
+RESET fails the run.
+
+The small run ends with the frame ends, and the collide run has them before
+its last step. They are two rounds of outbound frames on every queue that the
+run has left free (56 queues in small and 62 in collide, which together cover
+all 64). Their EOF entries fall at every slot of a descriptor line, and each
+queue's last frame of a round ends at slot 0, whose EOF flag comes with the
+line, or at slot 3, whose flag follows a take.
 A queue that keeps the frame lock past its EOF entry then stops the other
 queues, and one that lets the lock go early lets another queue's entry into
 its frame. Either fails the run.

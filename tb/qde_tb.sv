@@ -529,12 +529,15 @@ module qde_tb;
   realtime window_start = 0;
   realtime window_end = 0;
 
-  task automatic open_window();
-    while (u_fabric.reads_accepted == 0) #10;
+  task automatic open_window(int reads_before);
+    while (u_fabric.reads_accepted == reads_before) #10;
     window_start = $realtime + 1000.0;
     window_end = window_start + 4000.0;
     u_link.window_start = window_start;
     u_link.window_end = window_end;
+    u_link.window_cycles = 0;
+    u_link.window_tx = 0;
+    u_link.window_rx = 0;
     bench_note($sformatf("rate window %0.0f to %0.0f ns", window_start, window_end));
   endtask
 
@@ -556,7 +559,9 @@ module qde_tb;
     int queues [$];
     int outbound [$];
     int inbound [$];
-    pick_queues(outbound_queues + inbound_queues, queues);
+    int reads_before;
+    reads_before = u_fabric.reads_accepted;
+    pick_free_queues(outbound_queues + inbound_queues, queues);
     for (int i = 0; i < outbound_queues; i++) outbound.push_back(queues[i]);
     for (int i = outbound_queues; i < queues.size(); i++) inbound.push_back(queues[i]);
     foreach (inbound[i]) add_queue(inbound[i], 1'b1, 7);
@@ -576,7 +581,7 @@ module qde_tb;
     end
     foreach (inbound[i]) ring(inbound[i]);
     foreach (outbound[i]) ring(outbound[i]);
-    open_window();
+    open_window(reads_before);
     close_window(outbound_name, inbound_name);
     wait_done(20000.0);
   endtask
@@ -609,6 +614,31 @@ module qde_tb;
     set_latency(159.0);
     bring_up();
     stream(8, 8, 80, 258, 31, 1'b1, "offset31_outbound_rate_pct", "offset31_inbound_rate_pct");
+    closing_checks();
+  endtask
+
+  // Entries of 325 bytes at offset 0, 11 beats each and so three reads
+  task automatic run_size325();
+    set_latency(159.0);
+    bring_up();
+    stream(8, 0, 80, 325, 0, 1'b1, "size325_outbound_rate_pct", "");
+    closing_checks();
+  endtask
+
+  // Inbound frames to nine and then twelve queues in turn, beside the workload's outbound traffic
+  task automatic run_queues9_12();
+    set_latency(159.0);
+    bring_up();
+    stream(8, 9, 80, 256, -1, 1'b1, "", "queues9_inbound_rate_pct");
+    stream(8, 12, 80, 256, -1, 1'b1, "", "queues12_inbound_rate_pct");
+    closing_checks();
+  endtask
+
+  // Inbound frames to 18 queues in turn, so that their lines are read twice, beside unaligned outbound entries
+  task automatic run_queues18();
+    set_latency(159.0);
+    bring_up();
+    stream(8, 18, 80, 256, -1, 1'b1, "queues18_outbound_rate_pct", "queues18_inbound_rate_pct");
     closing_checks();
   endtask
 
@@ -1085,8 +1115,98 @@ module qde_tb;
     wait_done(10000.0);
     check_cursors(outbound_queue);
     check_cursors(inbound_queue);
+    move_inbound_ring(inbound_queue, 1'b0);
+
+    // Lengthen the read latency, so that the ring moves long before the line read returns
+    set_latency(159.0);
+    move_inbound_ring(inbound_queue, 1'b1);
+    set_latency(40.0);
     frame_ends();
+    set_latency(159.0);
+    move_every_ring();
     closing_checks();
+  endtask
+
+  // Move the ring of an enabled inbound queue after its next entries have been read, or while their line
+  // read is in flight. The Q_BASE_LO write clears those entries and throws the read away, so each entry must
+  // be read again from the new ring, whose entries name other buffers.
+  task automatic move_inbound_ring(int q, bit in_flight);
+    int count;
+    longint line;
+    move_ring_entries(q, in_flight, count, line);
+    for (int e = 0; e < count; e++) u_link.send(host.inbound_frame(q, random_range(1, 40)));
+    wait_done(5000.0);
+    if (u_fabric.line_reads_of(line) == 0) bench_error($sformatf("moved ring of queue %0d never read at %h", q, line));
+    check_cursors(q);
+  endtask
+
+  // Post entries up to the end of the line at the producer cursor, then move the ring under them
+  task automatic move_ring_entries(int q, bit in_flight, output int count, output longint new_line);
+    longint old_line;
+    longint base;
+    longint lines [$];
+    int slot;
+    int reads_before;
+    string read_state;
+    realtime deadline;
+    qde_tb_entry entry;
+    slot = host.producer[q] % host.ring_size(q);
+    old_line = host.ring_base[q] + 16 * (slot & ~3);
+    reads_before = u_fabric.line_reads_of(old_line);
+    count = 4 - slot % 4;
+    if (count > host.space(q)) count = host.space(q);
+    for (int e = 0; e < count; e++) void'(host.post_inbound(q, 40, random_range(0, 63), e == count - 1));
+    ring(q);
+
+    // Wait for the line read, and for its return unless the move must meet it in flight
+    deadline = $realtime + 2000.0;
+    while (u_fabric.line_reads_of(old_line) == reads_before && $realtime < deadline) @(posedge core_pll_clk);
+    new_line = old_line;
+    if (u_fabric.line_reads_of(old_line) == reads_before) begin
+      bench_error($sformatf("line %h of queue %0d never read", old_line, q));
+      return;
+    end
+    if (!in_flight) #(2.0 * latency_cycles * core_period + 50.0);
+
+    // Write the entries into fresh memory with new buffers, then point Q_BASE_LO at it
+    base = host.move_ring(q);
+    new_line = base + 16 * (slot & ~3);
+    model.ring_base[q] = base;
+    foreach (model.open_entries[q][i]) begin
+      entry = model.open_entries[q][i];
+      entry.buffer = host.allocate(entry.length, random_range(0, 63));
+      entry.descriptor = base + 16 * (entry.number % host.ring_size(q));
+      host.write_descriptor_at(q, entry.number, entry.buffer, entry.length, 1'b0, entry.interrupt);
+    end
+    write_register(host.queue_register(q, Q_BASE_LO), base[31:0]);
+    u_fabric.lines_outstanding(lines);
+    read_state = "returned";
+    foreach (lines[i]) if (lines[i] == old_line) read_state = "in flight";
+    if (in_flight && read_state == "returned")
+      bench_error($sformatf("line %h of queue %0d returned before its ring moved", old_line, q));
+    bench_note($sformatf("queue %0d: ring moved from %h to %h with the read of its %0d entries %s", q, old_line,
+                         new_line, count, read_state));
+  endtask
+
+  // Turn every queue inbound and move its ring while its line read is in flight, so that the drop of a
+  // read in flight is used on every queue
+  task automatic move_every_ring();
+    int counts [64];
+    longint lines [64];
+    bench_note("every queue inbound, each ring moved while its line read is in flight");
+    for (int q = 0; q < 64; q++) begin
+      host.inbound[q] = 1;
+      model.inbound[q] = 1;
+      set_queue_enable(q, 1'b1);
+      move_ring_entries(q, 1'b1, counts[q], lines[q]);
+    end
+    for (int q = 0; q < 64; q++) begin
+      for (int e = 0; e < counts[q]; e++) u_link.send(host.inbound_frame(q, random_range(1, 40)));
+    end
+    wait_done(20000.0);
+    for (int q = 0; q < 64; q++) begin
+      if (u_fabric.line_reads_of(lines[q]) == 0) bench_error($sformatf("moved ring of queue %0d never read at %h", q, lines[q]));
+    end
   endtask
 
   // Ring a queue again while the read of its next line is in flight, so that the new entries lie past that
@@ -1238,35 +1358,54 @@ module qde_tb;
     closing_checks();
   endtask
 
+  // Outbound one-entry frames of 256 bytes on more queues, so that every data tag stays out
+  task automatic tag_traffic(int count, int entries);
+    int queues [$];
+    pick_free_queues(count, queues);
+    foreach (queues[i]) begin
+      add_queue(queues[i], 1'b0, 6);
+      for (int e = 0; e < entries; e++) void'(host.post_outbound(queues[i], 256, random_range(0, 63), 1'b1, 1'b0));
+    end
+    foreach (queues[i]) ring(queues[i]);
+  endtask
+
   // Link reset alone in mid traffic
   task automatic run_reset_link();
     int queues [$];
     longint lines [$];
     logic [31:0] value;
     int sent_before;
+    int tags;
     realtime deadline;
     set_latency(159.0);
     bring_up();
     pick_queues(4, queues);
     reset_traffic(queues, 24);
+    tag_traffic(6, 48);
     wait_progress(30);
     u_link.rx_hold = 1;
 
-    // Reset a few ns after an outbound entry is accepted, so that its acceptance may still be in flight
+    // Reset a few ns after an outbound entry is accepted while all 32 data tags are out, so that its
+    // acceptance may still be in flight and a read split off a dispatched entry waits for a tag
     wait_refill(300.0, "link reset");
-    sent_before = model.entries_sent;
-    deadline = $realtime + 2000.0;
-    while (model.entries_sent == sent_before && $realtime < deadline) begin
+    deadline = $realtime + 3000.0;
+    tags = 0;
+    while (tags < 32 && $realtime < deadline) begin
+      sent_before = model.entries_sent;
       @(posedge link_pll_clk);
       #0.2;
+      if (model.entries_sent == sent_before || u_fabric.data_tags_out() < 32) continue;
+      #(random_range(0, 50) * 0.1);
+      @(posedge link_pll_clk);
+      #(LINK_PERIOD / 4.0);
+      tags = u_fabric.data_tags_out();
     end
-    #(random_range(0, 50) * 0.1);
-    @(posedge link_pll_clk);
-    #(LINK_PERIOD / 4.0);
+    if (tags < 32) bench_error("no outbound entry was accepted while all 32 data tags were out");
     link_rst_n = 1'b0;
     u_link.tx_credit_percent = 0;
     u_fabric.lines_outstanding(lines);
-    bench_note($sformatf("link reset asserted with %0d line reads in flight", lines.size()));
+    bench_note($sformatf("link reset asserted with %0d data tags out and %0d line reads in flight", tags, lines.size()));
+    model.flush_grace = 2.0 * core_period;
     model.link_reset();
     #60;
     read_register(REG_STATUS, value);
@@ -1301,6 +1440,9 @@ module qde_tb;
     bench_note($sformatf("%0d outbound entries sent in the 20 ns before the reset, %0d of them completed with RESET",
                          model.window_entries, model.window_resets));
     bench_note($sformatf("%0d inbound entries closed by a write beat with no byte enabled", model.empty_writes));
+    if (model.first_after_reset) bench_error("no frame was sent on lnk_tx after the link reset");
+    bench_note($sformatf("%0d data reads issued past the link flush, %0d of them for an entry that completed with RESET",
+                         model.reads_after_reset, model.reset_entries_read));
     closing_checks();
   endtask
 
@@ -1888,6 +2030,9 @@ module qde_tb;
       "workload_first_beat": run_workload(1'b1);
       "aligned": run_aligned();
       "offset31": run_offset31();
+      "size325": run_size325();
+      "queues9_12": run_queues9_12();
+      "queues18": run_queues18();
       "transit": run_transit();
       "random": run_random();
       "small": run_small();
