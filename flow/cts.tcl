@@ -205,8 +205,9 @@ for {set round 1} {$round <= 3} {incr round} {
   set wide 0
   foreach net [$block getNets] {
     if {![string match clknet_leaf_* [$net getName]]} continue
-    if {[sink_span $net] <= $span_limit} continue
-    dict set drivers [[[$net getFirstOutput] getInst] getName] 1
+    set output [$net getFirstOutput]
+    if {$output eq "NULL" || [sink_span $net] <= $span_limit} continue
+    dict set drivers [[$output getInst] getName] 1
     incr wide
   }
   set resized 0
