@@ -14,43 +14,35 @@ synthesis and the project's own Tcl stages.
 
 The design is not signed off.
 
-The last complete sign-off run judged the third routed pass (`runs/third_pass.rst`): RTL of commit 11447be through
-main's synthesis, flow of commit aeb17e1, run with `make gds NUM_CORES=8` and then `make signoff NUM_CORES=8
-SIGNOFF_CORES=12` on that commit, from a build folder rebuilt empty. Its verdict is SIGNOFF FAIL after 1 hour 49
-minutes, and its figures are in `runs/signoff.csv`. Of 34 checks, 20 pass, among them gatesim (24 runs on the final
-netlist), equivalence, structure, crossings, grid, IR drop, power, placement, macros, parasitics, corners and the
-timing constraint checks. The proof against the RTL now passes on the final database (711 of 73,260 compare points
-on random cycles), and setup (worst +2.0 ps at SS) and slew pass at every corner. The misses of that run:
+The last complete sign-off run judged the third routed pass (`runs/third_pass.rst`): RTL of commit 11447be, flow
+of commit aeb17e1, `make gds NUM_CORES=8` and then `make signoff NUM_CORES=8 SIGNOFF_CORES=12` on that commit, from
+an empty build folder. Its verdict was SIGNOFF FAIL after 1 hour 49 minutes, with 20 of 34 checks passing
+(`runs/signoff.csv`). Its misses were hold at FF (-10.3 ps on scan links between leaves), clock-pin slew at TT
+(88.8 ps against 60 ps), one short with 63 spacing violations and 13 DRC markers left by the ECO route, and the
+rate goals (89.70% and 71.90%). No routed pass has been made since, so every routed and sign-off figure below is
+still that run's.
 
-- Hold at FF misses by 10.3 ps on 10 endpoints in func and capture and 12 in shift, and at TT by 0.2 ps on one: scan
-  paths from a register's `QN` to the next one's `SI`, worst `u_completion.out_desc[14][21]` to
-  `u_completion.out_desc[24][21]` (`runs/third_pass_worst_paths.txt`). The ECO route added a leaf copy to the trunk
-  net above the capturing leaf, routed that net again and had timed it on its placement estimate (+3.1 ps).
-- Clock-pin slew at TT reaches 88.8 ps against 60 ps on 21 of 23,494 pins (115.8 ps on 299 pins in the second pass).
-- One short on M2 between `_018777_` and the ECO route's new leaf net `clknet_leaf_68_core_clk_split1` (routing and
-  LVS), 63 more violations of the technology LEF's spacing rules, and 13 DRC markers of the M2 and M3
-  corner-to-corner spacing rules, none of which the detailed route or the second pass left. They most likely come
-  from the ECO route, which routes its nets with every other net held as special wiring; the nets involved are not
-  traced.
-- The rate goals: outbound 89.70% and inbound 71.90% of full rate.
-- rtl and electrical fail only on the second pass's rows in the pending list of commit aeb17e1, under which nothing
-  fails now. The list on main holds only the misses above.
+Since that run the RTL and the flow have changed, each for a cause that the third pass or the bench showed.
 
-The project's checks on the same final database all pass: floorplan and scan, SLVT share (6.58% of 142,369 cells),
-clock trees, controller pulses, four-state reset on the RTL and the final netlist, and the scan shift through all 16
-chains.
-
-The ECO stage swaps cells only between threshold flavours, which share every metal shape: on this pass it swapped
-73 cells and took setup at SS from -17.3 to +3.7 ps and hold at FF from -20.8 to -12.8 ps. The ECO route stage
-(first run on this pass) then split the 27 leaf clock nets whose pins passed 54 ps at TT (30
-driver copies, 584 loads moved), added 188 hold buffers and routed the 454 changed nets in 26 minutes at 33.3 GB.
-Its hold repair and its routing are the most likely sources of the hold and routing misses above
-(`runs/third_pass.rst`, Findings for the next pass).
-
-Since that run the flow builds clock leaves of at most 40 flops within 35 um, stitches the scan chains again leaf
-by leaf after the tree, checks every clock pin's slew at TT at global routing, repairs there with 25 ps of setup
-margin and 15 ps of hold margin, and has no ECO route (`runs/flow_trials.rst`). These changes have been run through
-global routing only.
+- Rates. The read latency is now counted from the accepted request to the last beat, which by Little's law is the
+  interval that the requirement's tolerance of tags x 128 B / 25 GB/s bounds (`doc/plan.rst`, Budgets). The
+  outbound staging has 144 rows, sixteen of them in flops. A queue's next descriptor line is read ahead into the
+  prefetch rows that its taken entries free. The first status word of a half line waits up to 128 cycles for its
+  partner, and inbound data beats take the write channel first. The review of that change found eight faults,
+  each fixed or listed with its covering run (`doc/design_review.rst`, DR-19 to DR-26). On the RTL of commit
+  0781aa4 the workload gives 97.06% outbound and 100.00% inbound (91.26% and 70.78% before the change with the
+  same bench), and every one of the 16 bench runs passes (`runs/rate_redesign.rst`). The outbound goal stays
+  open: the bench's fabric returns one read at a time, so reads reach their last beat 164.5 ns after acceptance
+  on average against the 159 ns applied, while the block's own turnaround is within its per-tag budget.
+- Timing of the redesign. The whole redesign at commit 912819f missed core setup at placement by 360 ps in the
+  read-ahead and the held status words. The fetcher, scheduler and completion unit were pipelined, and the RTL of
+  0781aa4 (186,092 cells) places with core setup at -10.6 ps, repaired in the tree stage (`runs/fourth_pass.rst`).
+  The cells now fill 66.9% of the free rows of the frozen outline, 80.4% with their padding.
+- Flow. Clock leaves take at most 40 flops within 35 um, the tree stage holds every clock pin to 35 ps at SS on
+  its placement estimate and splits leaves that spread over 40 um, the scan chains are stitched again leaf by leaf
+  after the tree, global routing repairs with 25 ps of setup margin and 15 ps of hold margin and then stops on any
+  clock pin over 54 ps at TT, and the ECO route is gone (`runs/flow_trials.rst`, `runs/fourth_pass.rst`).
+  GROUTE_SUMMARY
 
 RTL freeze: the RTL is frozen at commit 75a0d89, after the changes that the first pass, the bench and the review of
 the specification called for (`runs/cut_frames_and_disables.rst`, `runs/bench_rates.rst`, `runs/first_pass.rst`).
@@ -62,16 +54,16 @@ um (43,401 um2), from 53% utilization of the frozen RTL's synthesis (`doc/plan.r
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Outbound rate, workload at 159 ns | 100% | 89.70% (open) | workload run, frozen RTL |
-| Inbound rate, workload at 159 ns | 100% | 71.90% (open) | workload run, frozen RTL |
-| Host read latency applied | at least 159 ns | 159 ns | workload run |
-| Outbound transit | at most 16 ns | 12.07 ns | transit run, frozen RTL |
-| Inbound transit | at most 16 ns | 15.49 ns | transit run, frozen RTL |
-| Bench runs | 12 pass | 12 pass; 18 of 18 items of the bench check | `tb/run.sh` on the RTL of 11447be; sign-off run of the third routed pass |
-| Coverage, lines and branches | at least 90% | 98.68% and 97.97% | `signoff run --only lock,design,bench,coverage,mutants`, frozen RTL; the coverage check passes again on the RTL and bench of 11447be |
-| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | the same run; the mutants check passes again in the sign-off run of the third routed pass (RTL and bench of 11447be) |
-| Cells | about 50,000 (estimate); size check at 1.5 times the 100,000 setting | 142,127 synthesized in the first routed pass, 141,543 in the second, 143,095 in the third (main); size check passes | `make synth`, sign-off run of the third routed pass |
-| Outline, two wide by three tall, 53% | fixed at RTL freeze | 170.10 x 255.15 um (43,401 um2), core 165.78 x 250.83 um, 52.7% | floorplan stage, frozen RTL |
+| Outbound rate, workload at 159 ns | 100% | 97.06% (open) | workload run, RTL of 0781aa4 |
+| Inbound rate, workload at 159 ns | 100% | 100.00% | workload run, RTL of 0781aa4 |
+| Host read latency applied, request to last beat | at least 159 ns | 159 ns at the least, 164.47 ns on average, 185 ns at the most | workload run, RTL of 0781aa4 |
+| Outbound transit | at most 16 ns | 12.11 ns | transit run, RTL of 0781aa4 |
+| Inbound transit | at most 16 ns | 15.49 ns | transit run, RTL of 0781aa4 |
+| Bench runs | every run passes | 16 of 16; 18 of 18 items of the bench check | `tb/run.sh` and `signoff run --only lock,design,bench,coverage,mutants`, RTL and bench of commit FINALCOMMIT |
+| Coverage, lines and branches | at least 90% | 98.52% and 97.73% | the same run |
+| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 25 of 30 (open), 19 of 20 | the same run |
+| Cells | about 145,000 (corrected plan); size check at 290,000 | 186,092 synthesized at 0781aa4 (143,095 in the third routed pass) | `make synth` |
+| Outline, two wide by three tall, 53% | 170.10 x 255.15 um (43,401 um2), fixed at RTL freeze | the same; cells fill 66.9% of the free rows at 0781aa4 (51.2% in the third pass) | floorplan and global placement stages |
 | SLVT share | at most 28% of cells | 6.58% of 142,369 cells | `scripts/check_vt.tcl`, final database of the third routed pass |
 | Setup and hold at every corner, sign-off | no miss | setup +2.0 ps at SS; hold -10.3 ps at FF on 10 endpoints in func, -0.2 ps at TT on 1 (open) | sign-off run of the third routed pass |
 | Clock tree insertion and skew (requirement 7) | at most 350 and 80 ps | core 342.4 and 55.3 ps, link 302.4 and 47.6 ps at SS in func (core 321.3 and 40.1 ps in the second pass) | `scripts/clock_tree.sh`, third routed pass, extracted wires |
@@ -86,14 +78,27 @@ um (43,401 um2), from 53% utilization of the frozen RTL's synthesis (`doc/plan.r
 | Clock-pin slew at TT | at most 60 ps | 88.8 ps, 21 of 23,494 pins over (open) | sign-off run of the third routed pass |
 | Signal slew | at most Liberty's limit | no pin over at any corner | sign-off run of the third routed pass |
 
-Open items stand in `signoff/pending`, each with its figure. The outbound rate is held by the staging loop (128 rows
-cover about 144 ns of read latency) and by the tag turnaround. The inbound rate is held by the wait for a queue's
-next descriptor line, which is read only after the last entry of its line has been taken, and by the status writes
-that share the write channel (`doc/plan.rst`, Cases below full rate). The synthesized design is 2.8 times the
-planned size, which makes the die larger than the plan's 113 x 170 um. NUM_TAGS stays at 32 (`doc/plan.rst`,
-Floorplan).
+Open items stand in `signoff/pending`, each with its figure. The outbound rate is held by the fabric model's one
+return port, on which reads wait 5 to 7 ns beyond the 159 ns applied (`doc/plan.rst`, Cases below full rate,
+Return port). The synthesized design is 3.7 times the planned 50,000 cells, which makes the die larger than the
+plan's 113 x 170 um. NUM_TAGS stays at 32 (`doc/plan.rst`, Floorplan).
 
 Known weaknesses, found by the runs and checks so far:
+
+- The redesigned RTL of 0781aa4 has been placed and taken through global routing only (`runs/fourth_pass.rst`);
+  its routed timing, the routed clock slew and hold after the new leaves, and the 350 ps insertion limit with
+  about 8,000 more flops on the trees are not yet known.
+- The mutants check catches 25 of 30 on the RTL of 0781aa4, one short of its bar. The survivors in the scheduler's
+  note merge and the completion unit's second-half count have no catching run yet.
+- The bench cannot apply exactly 159 ns to every read: the interface never interleaves the beats of two reads,
+  and the engine issues reads on consecutive cycles, so no order of whole reads keeps more than 1,292 of the
+  workload's 1,600 deadlines (`runs/rate_redesign.rst`). The workload prints the smallest, mean and largest
+  latency to the last beat.
+- The queues18 run gives 84.96% outbound and 91.10% inbound, below the specification's estimate of about 97% for
+  18 queues; its cause has not been traced.
+- The clock driver sizing lives in the tree stage because global routing cannot resize clock drivers: a twin
+  made there crashed the router, and any swap there left the parasitics estimator inconsistent (EST-0104). The
+  tree stage's placement estimate read the east link leaves at about half their routed slew.
 
 - The flow's sessions with both corners read the FF RVT XOR, XNOR and half-adder cells from a newer library
   whose timing groups do not match the SS one (STA-1111), so the flow's own FF hold on those cells may be off.
