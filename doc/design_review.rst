@@ -9,8 +9,8 @@ for none), and the testbench run or check that covers it.
 Rows DR-19 to DR-26 come from the same kind of review of a later change to the
 architecture: read latency counted to the last beat with 144 outbound staging
 rows, the inbound read-ahead into freed prefetch rows, and held status words
-with data-first write arbitration. For these rows the fix column gives the
-change that the specification still needs.
+with data-first write arbitration. The specification and the RTL carry the fixes
+given here, and the figures quoted are those of the RTL of commit 0781aa4.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -182,10 +182,9 @@ change that the specification still needs.
        610 to 633 bytes fall short at some offset where the host channels
        still have room, and none of them is listed below full rate.
      - serious
-     - None with reads of at most five beats, since 11 to 15 beats always
-       take three reads. Reads of up to eight beats would remove it if the
-       fabric accepts them (``hst_rd_beats`` is wide enough). Otherwise the
-       specification lists these sizes below full rate with their tolerance.
+     - None, since a tag carries a read of at most 128 bytes and 11 to 15
+       beats always take three reads. The specification lists these sizes
+       below full rate with their tolerance. size325 measures 92.29%.
      - size325, which reports the outbound rate of 325-byte entries at
        offset 0 as ``size325_outbound_rate_pct``
    * - DR-20
@@ -198,9 +197,9 @@ change that the specification still needs.
        an entry that completes with RESET. Its return is then written into
        the staging after the flush, with no entry record behind it.
      - serious
-     - A flush also empties the tracker's reads that are not yet issued, and
-       a tag freed by a discarded return goes to no read until the staging
-       reservation restarts.
+     - A link flush clears the tracker's split and next-read stages and
+       blocks issue until the staging reservation restarts, so a tag freed by
+       a discarded return goes to no read. The specification now states it.
      - reset_link, with the reset timed while all 32 data tags are out, so
        that a read nearly always waits for a tag. It checks that no read of
        an entry that completes with RESET follows the flush and that the
@@ -214,11 +213,11 @@ change that the specification still needs.
        utilization rises from about 53% to between 56.5% and 58%, and the core
        clock tree, at 342.4 of 350 ps, gains about 4,100 sinks.
      - minor
-     - The Floorplan section gives the added area, utilization and clock
-       sinks, and a placement and clock tree run of the changed RTL shows
-       whether the outline still holds. If it does not, fewer flop rows are
-       the smaller change, since 137 rows are needed at 159 ns and 138 at
-       160 ns.
+     - The Floorplan section gives the added area and clock sinks. The RTL
+       of 0781aa4 places in the frozen outline with the cells filling 66.9%
+       of the free rows, and its trees are judged at global routing. Fewer
+       flop rows stay the smaller change if the outline fails, since 137
+       rows are needed at 159 ns.
      - synthesis, placed floorplan check and clock tree report of the
        changed RTL
    * - DR-22
@@ -247,11 +246,10 @@ change that the specification still needs.
        at full rate. It happens whenever a queue takes entries more than
        85 ns apart.
      - serious
-     - Issue the read-ahead whenever a queue has no read in flight and at
-       most two usable entries, checked after every take and every return.
-       Stepped the same way, this keeps the drain at its own rate from 6 to
-       18 queues, but reads each line 1.5 to 2 times from eight or nine
-       queues on (see DR-24).
+     - A take that leaves one or two usable entries issues the read-ahead,
+       and so does a poll of an inbound queue that holds two or fewer with
+       at least three posted past its cursor. queues9_12 measures 98.56% at
+       nine queues and 97.02% at twelve.
      - workload, queues9_12 (nine and then twelve inbound queues in turn),
        and the fetcher's unit bench with a second read that returns after
        the take that left two usable entries
@@ -265,11 +263,11 @@ change that the specification still needs.
        serve at most 97% of them. A steady shortfall grows without end, so
        the lead of an inbound read cannot absorb it.
      - serious
-     - Either list the case below full rate with its outbound figure, or
-       avoid second reads, for example by reading only the half lines whose
-       rows are already free, which keeps the read returns at 97.7%. In both
-       cases the descriptor tags must cover 12.4, so two more tags are
-       needed (IDs 44 and 45 are free in ``hst_rd_tag``).
+     - Listed below full rate (Cases below full rate, Second reads). Reading
+       only the free half lines and two more descriptor tags would remove
+       it and are not built. queues18 measures 84.96% outbound and 91.10%
+       inbound, below the specification's estimate, for a cause not yet
+       traced.
      - queues18 (18 inbound queues in turn and unaligned outbound entries),
        which reports both rates
    * - DR-25
@@ -298,8 +296,8 @@ change that the specification still needs.
        they were read. The specification also does not say whether writes to
        CTRL and INT_ADDR clear the rows of every queue.
      - minor
-     - The interface document gives the outcome that the specification now
-       has, and the specification names the writes that clear the rows.
+     - The specification names Q_BASE and Q_CFG as the writes that clear a
+       queue's rows, and the interface document gives the outcome.
      - collide, with a Q_BASE_LO write that moves the ring of an enabled
        inbound queue whose next entries are already read, and moves of every
        queue's ring while its line read is in flight
