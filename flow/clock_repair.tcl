@@ -43,6 +43,10 @@ proc resize_clock_driver {name {split 0}} {
   set block [ord::get_db_block]
   set ladder {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
   set instance [$block findInst $name]
+  if {$instance eq "NULL"} {
+    puts "Clock driver $name is not in the database and stays"
+    return none
+  }
   set step [lsearch -exact $ladder [[$instance getMaster] getName]]
   if {$step < 0} {
     puts "Clock driver $name ([[$instance getMaster] getName]) is no tree buffer and stays"
@@ -53,7 +57,13 @@ proc resize_clock_driver {name {split 0}} {
     puts "Clock driver $name upsized to [lindex $ladder [expr {$step + 1}]]"
     return upsized
   }
-  set net [[$instance findITerm Y] getNet]
+  set output [$instance findITerm Y]
+  set input [$instance findITerm A]
+  if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} {
+    puts "Clock driver $name has no connected buffer pins and stays"
+    return none
+  }
+  set net [$output getNet]
   set sinks {}
   foreach term [$net getITerms] {
     if {[$term isInputSignal]} {
@@ -74,7 +84,7 @@ proc resize_clock_driver {name {split 0}} {
   set twin [odb::dbInst_create $block [$instance getMaster] ${name}_twin]
   set twin_net [odb::dbNet_create $block [$net getName]_twin]
   $twin_net setSigType CLOCK
-  [$twin findITerm A] connect [[$instance findITerm A] getNet]
+  [$twin findITerm A] connect [$input getNet]
   [$twin findITerm Y] connect $twin_net
   set sum_x 0
   set sum_y 0

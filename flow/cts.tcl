@@ -213,7 +213,11 @@ for {set round 1} {$round <= 3} {incr round} {
   set resized 0
   set split 0
   dict for {name forced} $drivers {
-    switch [resize_clock_driver $name $forced] {
+    if {[catch {resize_clock_driver $name $forced} result]} {
+      utl::warn FLW 83 "clock driver $name not resized: $::errorInfo"
+      continue
+    }
+    switch $result {
       upsized { incr resized }
       split { incr split }
     }
