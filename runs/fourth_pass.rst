@@ -84,8 +84,91 @@ tree stage, where odb edits and the placement estimate have always worked:
 every driver of a pin over 35 ps at SS is upsized, then split, and leaves over
 40 um are split at once.
 
+The pipelined RTL through global routing
+----------------------------------------
+
+The RTL of commit 0781aa4 synthesized to 186,092 cells (27,372 um2 with the
+macros) and placed with core setup at -10.6 ps (TNS -19.2 ps) at SS, worst in
+``u_out_fill`` (``checked_start[3]`` to ``wr_data[92]``), with the cells
+filling 66.9% of the free rows and 80.4% with their padding. The flow was that
+of commit f3a318b and its two repairs below, run with ``make
+build/qde/09_2_groute.odb NUM_CORES=8`` on branch work-final.
+
+The tree stage's first start stopped on ``invalid command name "NULL"`` in its
+second round of driver sizing. A guard for a leaf net without a driver did not
+cure it, and the third start caught each failure and reported it by name
+(FLW-0083), which showed the cause given below. Round 1
+found 341 clock pins over 35 ps at SS and 6 leaves over 40 um, and upsized 9
+drivers and split 9. Round 2 found 101 pins, upsized 3 and split 6, and round
+3 left 41 pins over 35 ps with nothing more to change. Seven drivers could not
+be split a second time, because the twin's name was taken by the first twin
+(FLW-0083, ``$twin_net setSigType`` on a null net). After the tree stage's
+repair, core setup was -1.0 ps at SS and hold +10.0 ps at FF.
+
+``scripts/clock_tree.sh`` on the tree stage's database, with placement wires,
+fails requirement 7 at SS in func and capture:
+
+::
+
+   clock     port          leaves  early(ps)   late(ps) skew(ps)    own(ps) insert(ps)  verdict
+   core_clk  core_pll_clk   26195      330.6      360.3     29.7       93.7      360.3  FAIL
+   link_clk  link_pll_clk    4558      321.2      388.4     67.2      104.8      388.4  FAIL
+
+The core tree carries 26,195 sinks against 19,027 on the RTL of 11447be (332.0
+ps there with the same leaf settings), and the link tree's latest leaves are
+the read register of the sixteen flop rows (``u_out_stage.g_flop_rows.
+flop_data``), which sits with the flop rows away from the link side. The
+controllers' own registers come 93.7 and 104.8 ps after the PLL pins, against
+about 70 ps on the earlier RTL, since the driver sizing split the PLL
+repeaters. The insertion limit is therefore the first item for the next pass,
+ahead of detailed routing: the placement of the flop rows and their read
+register against the link tree, the repeaters' split, and the tree's depth
+over the added sinks.
+
+Global routing then repaired the design with no overflow, and its clock slew
+check passed, so the tree stage's sizing cured the slow leaves of the outbound
+change's run:
+
+::
+
+   Clock-pin slew at TT on 30966 pins: worst 45.8 ps, 0 over 60 ps, 0 over 54 ps
+
+.. list-table:: Global routing, RTL of 0781aa4 against the third pass
+   :header-rows: 1
+
+   * - Figure
+     - Third pass
+     - RTL of 0781aa4
+   * - Setup at SS, core / link / fab (ps)
+     - +5.0 / +120.1 / +703.8
+     - +24.0 / +73.7 / +687.4
+   * - Hold at FF, core / link / fab (ps)
+     - +4.8 / +10.3 / +10.0
+     - +8.8 / +14.2 / +15.0
+   * - Hold buffers, tree stage / global routing
+     - 1,425 / 409
+     - 121 / 1,355
+   * - Clock-pin slew at TT, worst
+     - 80.5 ps
+     - 45.8 ps
+   * - Overflow
+     - 0
+     - 0
+   * - M2 and M3 usage
+     - 57.2% and 60.5%
+     - 67.1% and 67.4%
+   * - Wire
+     - 1,168,060 um (trial D)
+     - 1,485,371 um
+
+Core hold at FF stayed at +8.8 ps, under the 15 ps margin that the repair was
+given. The endpoints left there were not examined. M2 and M3 now carry about a
+tenth more of their tracks than in any routed pass, so detailed routing is
+expected to take longer than the third pass's 64 minutes.
+
 Not run
 -------
 
 Detailed routing, the ECO stage, the GDS, sign-off and the project's checks were
-not run in this pass.
+not run in this pass. The pipelined RTL was not routed because its trees miss
+the insertion limit at the tree stage.

@@ -123,6 +123,30 @@ global and detailed routing.
      - +14.3 (FF)
      - 0 overflow; not routed
      - 17,982
+   * - 912819f (RTL of the whole rate redesign)
+     - clock tree, stopped: core setup missed by 359.9 ps at placement
+     - 183,608
+     - -359.9 / +3.8 / +746.7 at placement
+     - -672,424.3
+     - +12.9 (SS) at placement
+     - not routed
+     - 23,056
+   * - 2d8185c to 3a4e5c8 (RTL of fc3ba6c, the 144-row staging alone)
+     - global routing, stopped by the clock slew check (46 pins over 54 ps at TT, worst 65.9 ps), then by EST-0104 in the driver repair
+     - 169,753
+     - +7.6 / +122.2 / +717.8 at placement; +25.8 / +99.8 / +708.1 at global routing
+     - 0.0
+     - +14.0 (FF) at global routing
+     - 0 overflow; not routed
+     - 21,244
+   * - f3a318b and two repairs (RTL of 0781aa4, pipelined redesign)
+     - global routing, clock slew check passes (worst 45.8 ps at TT); trees over 350 ps of insertion at SS (core 360.3, link 388.4 ps)
+     - 186,092
+     - -10.6 / +61.7 / +699.2 at placement; +24.0 / +73.7 / +687.4 at global routing
+     - 0.0
+     - +8.8 (FF) at global routing
+     - 0 overflow; not routed
+     - 23,450
    * - 1cfb317 (RTL of 11447be; leaves of 40 within 35 um, fab_clk driver split)
      - global routing, stopped by the clock slew check (6 pins over 60 ps at TT, all on core_pll_far)
      - 143,095
@@ -158,4 +182,6 @@ priorities are recorded in ``write_channel.rst``. The time of the CI run and whe
 ``ci_time.rst``. The trials of the clock
 leaves, the scan order by leaf and the margins of global routing are in
 ``flow_trials.rst``. The rates of the redesign at 912819f against 313983e, with the
-cycle accounts of the outbound fill and the inbound drain, are in ``rate_redesign.rst``.
+cycle accounts of the outbound fill and the inbound drain, are in ``rate_redesign.rst``. The fourth
+pass, which stopped before detailed routing on the redesign's placement timing and on the clock slew check,
+is in ``fourth_pass.rst``.

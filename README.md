@@ -42,7 +42,10 @@ Since that run the RTL and the flow have changed, each for a cause that the thir
   its placement estimate and splits leaves that spread over 40 um, the scan chains are stitched again leaf by leaf
   after the tree, global routing repairs with 25 ps of setup margin and 15 ps of hold margin and then stops on any
   clock pin over 54 ps at TT, and the ECO route is gone (`runs/flow_trials.rst`, `runs/fourth_pass.rst`).
-  GROUTE_SUMMARY
+  On the RTL of 0781aa4 global routing ends with core setup at +24.0 ps at SS, hold at +8.8 ps at FF, no
+  overflow and every clock pin at 45.8 ps or less at TT. The trees miss requirement 7 at the tree stage, with
+  insertion of 360.3 ps (core) and 388.4 ps (link) against 350 ps at SS on placement wires, so this RTL has not
+  been routed (`runs/fourth_pass.rst`).
 
 RTL freeze: the RTL is frozen at commit 75a0d89, after the changes that the first pass, the bench and the review of
 the specification called for (`runs/cut_frames_and_disables.rst`, `runs/bench_rates.rst`, `runs/first_pass.rst`).
