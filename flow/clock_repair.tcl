@@ -81,8 +81,13 @@ proc resize_clock_driver {name {split 0}} {
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
   set sinks [lsort -integer -index $axis $sinks]
   set moved [lrange $sinks [expr {[llength $sinks] / 2}] end]
-  set twin [odb::dbInst_create $block [$instance getMaster] ${name}_twin]
-  set twin_net [odb::dbNet_create $block [$net getName]_twin]
+  # Number a second twin of one driver, since the first one holds the plain name
+  set suffix twin
+  for {set number 2} {[$block findInst ${name}_$suffix] ne "NULL"} {incr number} {
+    set suffix twin$number
+  }
+  set twin [odb::dbInst_create $block [$instance getMaster] ${name}_$suffix]
+  set twin_net [odb::dbNet_create $block [$net getName]_$suffix]
   $twin_net setSigType CLOCK
   [$twin findITerm A] connect [$input getNet]
   [$twin findITerm Y] connect $twin_net
@@ -97,7 +102,7 @@ proc resize_clock_driver {name {split 0}} {
   }
   $twin setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
   $twin setPlacementStatus PLACED
-  puts "Clock driver $name split, [llength $moved] of [llength $sinks] sinks to ${name}_twin"
+  puts "Clock driver $name split, [llength $moved] of [llength $sinks] sinks to ${name}_$suffix"
   return split
 }
 
