@@ -831,6 +831,7 @@ module qde_tb;
     end
     wait_done(20000.0);
     status_pairs('{queues[8], queues[9]});
+    short_pairs(queues[8:15]);
     frame_ends();
     closing_checks();
   endtask
@@ -854,6 +855,32 @@ module qde_tb;
     end
     wait_done(5000.0);
     u_fabric.wr_ready_percent = 100;
+  endtask
+
+  // Inbound pairs of one beat each on eight queues while write-ready drops for up to 16 cycles at a time.
+  // Buffer beats then wait in the engine beside status words, and a status word that has waited eight
+  // cycles goes ahead of further buffer beats, yet each entry's status must still follow its own last beat.
+  task automatic short_pairs(int queues [$]);
+    int length;
+    int offset;
+    bench_note($sformatf("inbound pairs of one beat on %0d queues with write stalls of up to 16 cycles", queues.size()));
+    u_fabric.wr_ready_percent = 50;
+    u_fabric.wr_stall_longest = 16;
+    for (int round = 0; round < 16; round++) begin
+      foreach (queues[i]) begin
+        for (int e = 0; e < 2; e++) begin
+          length = random_range(1, 16);
+          offset = random_range(0, 32 - length) + (chance(50) ? 32 : 0);
+          void'(host.post_inbound(queues[i], length, offset, chance(10)));
+          u_link.send(host.inbound_frame(queues[i], random_range(1, length)));
+        end
+      end
+      foreach (queues[i]) ring(queues[i]);
+      if (round % 4 == 3) wait_done(5000.0);
+    end
+    wait_done(5000.0);
+    u_fabric.wr_ready_percent = 100;
+    u_fabric.wr_stall_longest = 1;
   endtask
 
   // Send frames on every outbound queue that is free or starts a descriptor line, in two rounds.

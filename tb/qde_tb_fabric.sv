@@ -41,6 +41,7 @@ module qde_tb_fabric
   bit     out_of_order = 0;
   int     rd_ready_percent = 100;
   int     wr_ready_percent = 100;
+  int     wr_stall_longest = 1;
   int     gap_percent = 0;
   int     stall_percent = 0;
   bit     paced = 0;
@@ -71,6 +72,7 @@ module qde_tb_fabric
 
   // Write state
   bit     write_pending = 0;
+  int     wr_stall_left = 0;
   longint write_presented = 0;
   int     writes_accepted = 0;
 
@@ -126,6 +128,7 @@ module qde_tb_fabric
     returning = 1'b0;
     beat_index = 0;
     write_pending = 1'b0;
+    wr_stall_left = 0;
     foreach (tag_busy[i]) tag_busy[i] = 1'b0;
     data_returned.delete();
   endfunction
@@ -296,7 +299,15 @@ module qde_tb_fabric
         if (next_valid && paced) tokens = tokens - 1.0;
       end
       next_rd_ready = chance(rd_ready_percent);
-      next_wr_ready = chance(wr_ready_percent);
+
+      // Hold write-ready low for one to wr_stall_longest cycles once it drops
+      if (wr_stall_left > 0) begin
+        next_wr_ready = 1'b0;
+        wr_stall_left--;
+      end else begin
+        next_wr_ready = chance(wr_ready_percent);
+        if (!next_wr_ready) wr_stall_left = random_range(1, wr_stall_longest) - 1;
+      end
     end
 
     // Drive outputs after the edge
