@@ -1148,10 +1148,63 @@ module qde_tb;
     set_latency(159.0);
     move_inbound_ring(inbound_queue, 1'b1);
     set_latency(40.0);
+    direction_turns();
     frame_ends();
     set_latency(159.0);
     move_every_ring();
     closing_checks();
+  endtask
+
+  // Turn half of eight idle inbound queues outbound, then run both directions at once. The kept queues
+  // take from flops while the turned queues dispatch through the stage, and neither may move the other's
+  // fetch cursor. The eight queues read their first lines in a fixed order, and the two rounds turn
+  // opposite halves of that order.
+  task automatic direction_turns();
+    int queues [$];
+    int turned [$];
+    int kept [$];
+    for (int round = 0; round < 2; round++) begin
+      pick_free_queues(8, queues);
+      bench_note($sformatf("direction turns, round %0d: eight inbound queues take one line each", round));
+      foreach (queues[i]) begin
+        add_queue(queues[i], 1'b1, 4);
+        for (int e = 0; e < 4; e++) begin
+          void'(host.post_inbound(queues[i], 40, random_range(0, 63), 1'b0));
+          u_link.send(host.inbound_frame(queues[i], random_range(1, 40)));
+        end
+        ring(queues[i]);
+        #200;
+      end
+      wait_done(5000.0);
+
+      // Turn four neighbours outbound, keeping their cursors
+      turned.delete();
+      kept.delete();
+      foreach (queues[i]) begin
+        if (i / 4 == round) turned.push_back(queues[i]);
+        else kept.push_back(queues[i]);
+      end
+      foreach (turned[i]) begin
+        host.inbound[turned[i]] = 0;
+        model.inbound[turned[i]] = 0;
+        set_queue_enable(turned[i], 1'b1);
+      end
+      bench_note($sformatf("direction turns, round %0d: queues %0d %0d %0d %0d outbound, %0d %0d %0d %0d still inbound", round,
+                           turned[0], turned[1], turned[2], turned[3], kept[0], kept[1], kept[2], kept[3]));
+
+      // Send both directions at once
+      for (int e = 0; e < 8; e++) begin
+        foreach (turned[i]) void'(host.post_outbound(turned[i], random_range(1, 64), random_range(0, 63), 1'b1, 1'b0));
+        foreach (kept[i]) begin
+          void'(host.post_inbound(kept[i], 40, random_range(0, 63), 1'b0));
+          u_link.send(host.inbound_frame(kept[i], random_range(1, 40)));
+        end
+      end
+      foreach (kept[i]) ring(kept[i]);
+      foreach (turned[i]) ring(turned[i]);
+      wait_done(10000.0);
+      foreach (queues[i]) check_cursors(queues[i]);
+    end
   endtask
 
   // Move the ring of an enabled inbound queue after its next entries have been read, or while their line
