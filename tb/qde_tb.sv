@@ -1158,7 +1158,8 @@ module qde_tb;
   // Turn half of eight idle inbound queues outbound, then run both directions at once. The kept queues
   // take from flops while the turned queues dispatch through the stage, and neither may move the other's
   // fetch cursor. The eight queues read their first lines in a fixed order, and the two rounds turn
-  // opposite halves of that order.
+  // opposite halves of that order. Each ring lies above 2^56 at its own Q_BASE_HI, so an entry dispatched
+  // with another queue's upper base bits completes at the wrong address.
   task automatic direction_turns();
     int queues [$];
     int turned [$];
@@ -1167,7 +1168,7 @@ module qde_tb;
       pick_free_queues(8, queues);
       bench_note($sformatf("direction turns, round %0d: eight inbound queues take one line each", round));
       foreach (queues[i]) begin
-        add_queue(queues[i], 1'b1, 4);
+        add_queue(queues[i], 1'b1, 4, longint'(random_range(1, 255)) << 24);
         for (int e = 0; e < 4; e++) begin
           void'(host.post_inbound(queues[i], 40, random_range(0, 63), 1'b0));
           u_link.send(host.inbound_frame(queues[i], random_range(1, 40)));
