@@ -159,3 +159,4 @@ priorities are recorded in ``write_channel.rst``. The time of the CI run and whe
 leaves, the scan order by leaf and the margins of global routing are in
 ``flow_trials.rst``. The rates of the redesign at 912819f against 313983e, with the
 cycle accounts of the outbound fill and the inbound drain, are in ``rate_redesign.rst``.
+The bench traffic that catches two former mutant survivors is recorded in ``mutant_survivors.rst``.
