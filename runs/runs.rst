@@ -185,3 +185,4 @@ leaves, the scan order by leaf and the margins of global routing are in
 cycle accounts of the outbound fill and the inbound drain, are in ``rate_redesign.rst``. The fourth
 pass, which stopped before detailed routing on the redesign's placement timing and on the clock slew check,
 is in ``fourth_pass.rst``.
+The bench traffic that catches two former mutant survivors is recorded in ``mutant_survivors.rst``.
