@@ -62,9 +62,9 @@ um (43,401 um2), from 53% utilization of the frozen RTL's synthesis (`doc/plan.r
 | Host read latency applied, request to last beat | at least 159 ns | 159 ns at the least, 164.47 ns on average, 185 ns at the most | workload run, RTL of 0781aa4 |
 | Outbound transit | at most 16 ns | 12.11 ns | transit run, RTL of 0781aa4 |
 | Inbound transit | at most 16 ns | 15.49 ns | transit run, RTL of 0781aa4 |
-| Bench runs | every run passes | 16 of 16; 18 of 18 items of the bench check | `tb/run.sh` and `signoff run --only lock,design,bench,coverage,mutants`, RTL and bench of commit FINALCOMMIT |
-| Coverage, lines and branches | at least 90% | 98.52% and 97.73% | the same run |
-| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 25 of 30 (open), 19 of 20 | the same run |
+| Bench runs | every run passes | 16 of 16; 18 of 18 items of the bench check | `tb/run.sh` and `signoff run --only lock,design,bench,coverage,mutants` on the RTL of 0781aa4 with the bench of 9f677be |
+| Coverage, lines and branches | at least 90% | 98.58% and 98.04% | the same run on the bench of 9f677be |
+| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | the same run on the bench of 9f677be (`runs/mutant_survivors.rst`) |
 | Cells | about 145,000 (corrected plan); size check at 290,000 | 186,092 synthesized at 0781aa4 (143,095 in the third routed pass) | `make synth` |
 | Outline, two wide by three tall, 53% | 170.10 x 255.15 um (43,401 um2), fixed at RTL freeze | the same; cells fill 66.9% of the free rows at 0781aa4 (51.2% in the third pass) | floorplan and global placement stages |
 | SLVT share | at most 28% of cells | 6.58% of 142,369 cells | `scripts/check_vt.tcl`, final database of the third routed pass |
@@ -91,8 +91,8 @@ Known weaknesses, found by the runs and checks so far:
 - The redesigned RTL of 0781aa4 has been placed and taken through global routing only (`runs/fourth_pass.rst`);
   its routed timing, the routed clock slew and hold after the new leaves, and the 350 ps insertion limit with
   about 8,000 more flops on the trees are not yet known.
-- The mutants check catches 25 of 30 on the RTL of 0781aa4, one short of its bar. The survivors in the scheduler's
-  note merge and the completion unit's second-half count have no catching run yet.
+- The runs that catch the scheduler's note-merge and the completion unit's second-half mutants depend on timing
+  and order, and were tried at seeds 1 and 2 only; the sign-off runs seed 1.
 - The bench cannot apply exactly 159 ns to every read: the interface never interleaves the beats of two reads,
   and the engine issues reads on consecutive cycles, so no order of whole reads keeps more than 1,292 of the
   workload's 1,600 deadlines (`runs/rate_redesign.rst`). The workload prints the smallest, mean and largest
