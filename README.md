@@ -88,6 +88,11 @@ plan's 113 x 170 um. NUM_TAGS stays at 32 (`doc/plan.rst`, Floorplan).
 
 Known weaknesses, found by the runs and checks so far:
 
+- The hand-off views and the integration notes were built from the third routed pass's final database. Their
+  check against flat timing passes in func at SS, FF and TT (0.01 ps at most), but fails in shift and capture on
+  `occ_sel` (183.0 ps at SS) and in capture on `scan_in` (292.4 ps at SS): those pins are bounded by a 10 ns
+  maximum delay that `write_timing_model` reduces by the clock insertion. The paths keep more than 9.1 ns of flat
+  slack. The output arcs are calibrated to flat timing, so only the input margins are an independent comparison.
 - The redesigned RTL of 0781aa4 has been placed and taken through global routing only (`runs/fourth_pass.rst`);
   its routed timing, the routed clock slew and hold after the new leaves, and the 350 ps insertion limit with
   about 8,000 more flops on the trees are not yet known.
@@ -151,7 +156,7 @@ Known weaknesses, found by the runs and checks so far:
 | `flow/` | synthesis settings and the Tcl stages after it |
 | `scripts/` | the project's own checks (floorplan and scan, SLVT share, clock trees, scan shift, four-state reset) with their failing-input tests, the test of the ECO stage's guard (`test_eco_guard.sh`), and `project_checks.sh`, which runs them on the final database |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification (`plan.rst`, with the exception table `exceptions.rst` that `scripts/exceptions.sh` writes), interface (`interface.rst`), review table (`design_review.rst`) |
+| `doc/` | specification (`plan.rst`, with the exception table `exceptions.rst` that `scripts/exceptions.sh` writes), interface (`interface.rst`), review table (`design_review.rst`), integration notes (`integration.rst`, with the pin table `integration_pins.rst`) |
 | `runs/` | the run table, run records, layout picture and report excerpts |
 
 ## Tools
@@ -167,12 +172,13 @@ Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and rumur (install
 | `bash .ci/run` | the test command: synthesis beside the sign-off of lock, design, bench, coverage and mutants and the unit benches, then placement, then the early sign-off of the placed database beside the floorplan and scan check, and the test of the ECO stage's guard |
 | `make place` | synthesis and the Tcl stages through placement (`build/qde/`) |
 | `make cts`, `make route`, `make final`, `make gds` | clock trees, global and detailed routing, fill and final netlist and parasitics, GDS |
-| `make views` | the hand-off views in `build/qde/views/`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the mode SDC |
+| `make views` | the hand-off views in `build/qde/views/`: GDS, abstract LEF, Liberty per mode at SS and FF (and TT in func), netlist, SPEF per corner and the mode SDC, then their check against flat timing and of the GDS against the LEF (`scripts/check_views.sh`) |
 | `make eco` | timing and slew repair by threshold-flavour swaps on the extracted wires of the routed database (`build/qde/09_4_eco.odb`), which the final stage reads |
 | `make signoff` | everything to the GDS, then `signoff run signoff/qde.toml --record` and the project's own checks (`scripts/project_checks.sh`) |
 | `make model` | the Murphi models |
-| `tb/run.sh [RUN ...]` | builds the testbench and runs all twelve runs or the named ones |
-| `tests/occ/run.sh` | the clock controller pulse simulation (requirement 6) |
+| `tb/run.sh [RUN ...]` | builds the testbench and runs all sixteen runs or the named ones |
+| `tests/occ/run.sh` | the clock controller pulse simulation (requirement 6); `tests/occ/pulse_report.py` writes `runs/pulse_report.rst` from the final netlist |
+| `scripts/latency_report.py` | writes `runs/latency_report.rst` from the workload and transit logs |
 | `scripts/exceptions.sh` | counts the endpoints under each timing exception in every mode on `build/qde/10_final.odb` and writes `doc/exceptions.rst` |
 
 `build/` is not part of the repository. Every result is rebuilt from the committed files.
