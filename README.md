@@ -45,14 +45,20 @@ Since that run the RTL and the flow have changed, each for a cause that the thir
   On the RTL of 0781aa4 global routing ends with core setup at +24.0 ps at SS, hold at +8.8 ps at FF, no
   overflow and every clock pin at 45.8 ps or less at TT. The trees miss requirement 7 at the tree stage, with
   insertion of 360.3 ps (core) and 388.4 ps (link) against 350 ps at SS on placement wires, so this RTL has not
-  been routed (`runs/fourth_pass.rst`).
+  been routed (`runs/fourth_pass.rst`). The numbering of a driver's second twin (commit 33381c4) came after
+  that run and has not been run.
+- Hand-off. `make views` writes the GDS, abstract LEF, Liberty per mode and corner, netlist, SPEF and mode SDC,
+  and checks them against flat timing and the GDS against the LEF (`doc/integration.rst`). The integration notes,
+  the pulse report (`runs/pulse_report.rst`, 32 of 32 captures with two full pulses on each controller) and the
+  views were made from the third routed pass's final database; the latency report (`runs/latency_report.rst`)
+  comes from the bench of the merged runs on the RTL of 0781aa4.
 
 RTL freeze: the RTL is frozen at commit 75a0d89, after the changes that the first pass, the bench and the review of
 the specification called for (`runs/cut_frames_and_disables.rst`, `runs/bench_rates.rst`, `runs/first_pass.rst`).
 A later RTL change needs a reason from a report, a review or a failing test. Commit 11447be is one: it stops
 holding a tag bit and a mask bit that only ever load a 1, which synthesis removes and the proof against the RTL
 then finds without a partner; with it the proof passes at the floorplan (`runs/rtl_proof.rst`) and on the third
-routed pass's final database. The frozen outline is 170.10 x 255.15
+routed pass's final database. The rate redesign above is another, for the rate goals that the workload missed. The frozen outline is 170.10 x 255.15
 um (43,401 um2), from 53% utilization of the frozen RTL's synthesis (`doc/plan.rst`, Floorplan).
 
 | Target | Specification | Measured | Source |
