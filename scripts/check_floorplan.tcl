@@ -51,8 +51,15 @@ foreach instance [$block getInsts] {
 }
 set core [$block getCoreArea]
 set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
-judge utilization [expr {abs($utilization - $wanted_utilization) <= 1.0}] \
-  [format "%.2f%% at the floorplan, target %.0f%% within one point" $utilization $wanted_utilization]
+
+# Hold the die to the outline frozen at RTL freeze, which came from 53% utilization
+# RTL changed after the freeze raises the utilization, never the die.
+set floorplan_die [$block getDieArea]
+lassign $die_outline frozen_width frozen_height
+judge "frozen outline" [expr {[$floorplan_die dx] == round($frozen_width * $dbu) && [$floorplan_die dy] == round($frozen_height * $dbu)}] \
+  [format "die %.2f x %.2f um, frozen at %.2f x %.2f um; %.2f%% utilization at the floorplan (%.0f%% at RTL freeze)" \
+  [expr {[$floorplan_die dx] / double($dbu)}] [expr {[$floorplan_die dy] / double($dbu)}] $frozen_width $frozen_height \
+  $utilization $wanted_utilization]
 set floorplan_core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 
 # Open the placed design
