@@ -71,25 +71,29 @@ proc tree_leaves {net} {
   return $leaves
 }
 
-# Give each memory clock pin a buffer of its own, fed from the net above the nearest leaf
+# Give each memory clock pin a buffer of its own, fed from the leaves' parent net nearest to it
 # A memory clock pin loads 25 fF, as much as 40 flops. Hung on a leaf, up to 50 um away and
-# sometimes four to a leaf, it came up to 67 ps after the median flop.
+# sometimes four to a leaf, it came up to 67 ps after the median flop. Fed from the parent of
+# the nearest leaf, whose driver stood up to 60 um off, its buffer saw 183 ps of input slew.
 set dbu [$block getDbUnitsPerMicron]
 set strong_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set number 0
 foreach {term net} $memory_clocks {
   lassign [$term getAvgXY] found x y
-  set best ""
-  set distance inf
+  set parents [dict create]
   foreach leaf [tree_leaves $net] {
-    lassign [[$leaf getFirstOutput] getAvgXY] found leaf_x leaf_y
-    set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    dict set parents [[[[$leaf getFirstOutput] getInst] findITerm A] getNet] 1
+  }
+  set parent ""
+  set distance inf
+  foreach candidate [dict keys $parents] {
+    lassign [[$candidate getFirstOutput] getAvgXY] found parent_x parent_y
+    set d [expr {abs($parent_x - $x) + abs($parent_y - $y)}]
     if {$d < $distance} {
       set distance $d
-      set best $leaf
+      set parent $candidate
     }
   }
-  set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
   set buffer [odb::dbInst_create $block $strong_buffer memory_clock_buffer_$number]
   set pin_net [odb::dbNet_create $block memory_clock_$number]
   $pin_net setSigType CLOCK
@@ -173,6 +177,27 @@ foreach {port domain} {core_pll_clk core link_pll_clk link} {
   }
 }
 
+# Let each controller's output gate drive the first tree level
+# The gate is an OR2x6 beside the root buffer, and it drives the two to four buffers of the
+# first level as well as the root buffer does, so the root's 23 ps come off every leaf.
+foreach domain {core link fab} {
+  set root [$block findInst clkbuf_0_${domain}_clk]
+  if {$root eq "NULL"} {
+    utl::error FLW 84 "no root buffer clkbuf_0_${domain}_clk in the $domain tree"
+  }
+  set root_net [[$root findITerm A] getNet]
+  set level_net [[$root findITerm Y] getNet]
+  foreach term [$level_net getITerms] {
+    if {[$term isInputSignal]} {
+      $term disconnect
+      $term connect $root_net
+    }
+  }
+  odb::dbInst_destroy $root
+  odb::dbNet_destroy $level_net
+  puts "$domain tree: root buffer removed, [expr {[llength [$root_net getITerms]] - 1}] sinks on [$root_net getName]"
+}
+
 # Legalize the tree buffers
 legalize
 
@@ -187,7 +212,10 @@ read_constraints flow/qde_repair.sdc
 # On the fourth pass the east link leaves read up to 1.8 times their slew here at TT on the
 # routed estimate (36.9 ps at SS here, 65.9 ps there on clknet_leaf_70_link_clk), so every
 # pin is held to 35 ps at SS. A leaf whose sinks span more than 40 um gets a twin at once, as a
-# 41-sink leaf 52 um long along the east edge did.
+# 41-sink leaf 52 um long along the east edge did. The PLL repeaters stay as placed: a twin of
+# the far one, hung on the near net 117 um from its driver, made each gate's edge 14 ps later.
+# A leaf buffer's input is held to the same slew: one east link leaf, 51 um from its parent,
+# saw 96 ps there and came 30 ps after its siblings.
 source flow/clock_repair.tcl
 set slew_limit 35
 set span_limit 40.0
@@ -198,6 +226,16 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach pin [sta::all_registers -clock_pins] {
     if {[get_property $pin slew_max] <= $slew_limit} continue
     incr slow
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_name [get_cells -of_objects $driver]] 0
+    }
+  }
+  set slow_leaves 0
+  foreach instance [$block getInsts] {
+    if {![regexp {^(clkbuf_leaf_|memory_clock_buffer_)} [$instance getName]]} continue
+    set pin [sta::find_pin [$instance getName]/A]
+    if {[get_property $pin slew_max] <= $slew_limit} continue
+    incr slow_leaves
     foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
       dict set drivers [get_name [get_cells -of_objects $driver]] 0
     }
@@ -213,6 +251,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set resized 0
   set split 0
   dict for {name forced} $drivers {
+    if {[string match *_pll_repeater_* $name]} continue
     if {[catch {resize_clock_driver $name $forced} result]} {
       utl::warn FLW 83 "clock driver $name not resized: $::errorInfo"
       continue
@@ -222,7 +261,8 @@ for {set round 1} {$round <= 3} {incr round} {
       split { incr split }
     }
   }
-  puts "Round $round: $slow clock pins over $slew_limit ps at SS, $wide leaves over $span_limit um, $resized drivers upsized, $split split"
+  puts "Round $round: $slow clock pins and $slow_leaves leaf inputs over $slew_limit ps at SS,\
+    $wide leaves over $span_limit um, $resized drivers upsized, $split split"
   if {$resized + $split == 0} break
   legalize
 }
