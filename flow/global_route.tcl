@@ -42,6 +42,15 @@ repair_timing -hold -hold_margin 15 -verbose
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $build/reports/09_2_congestion_timing.rpt
+
+# Repair hold once more on the rerouted wires
+# Legalizing the first round's 1,355 hold buffers moved their neighbours, and hold at FF fell
+# from the 15 ps reached to 8.8 ps on the RTL of 0781aa4.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 15 -verbose
+global_route -start_incremental
+legalize
+global_route -end_incremental -congestion_report_file $build/reports/09_2_congestion_hold.rpt
 check_placement -verbose
 
 global_connect
