@@ -37,9 +37,9 @@ proc clock_pin_slews {corner} {
 }
 
 # Upsize the tree cell that drives a slow clock net, or give it a twin at the largest size
-# The twin takes the far half of the sinks, split across the longer side of their box. With
-# split set, the driver gets its twin whatever its size.
-proc resize_clock_driver {name {split 0}} {
+# The twin takes the far half of the sinks, split across the longer side of their box. Mode
+# split gives the driver its twin whatever its size, and mode upsize never gives it one.
+proc resize_clock_driver {name {mode resize}} {
   set block [ord::get_db_block]
   set ladder {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
   set instance [$block findInst $name]
@@ -52,10 +52,13 @@ proc resize_clock_driver {name {split 0}} {
     puts "Clock driver $name ([[$instance getMaster] getName]) is no tree buffer and stays"
     return none
   }
-  if {!$split && $step < [llength $ladder] - 1} {
+  if {$mode ne "split" && $step < [llength $ladder] - 1} {
     $instance swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]]
     puts "Clock driver $name upsized to [lindex $ladder [expr {$step + 1}]]"
     return upsized
+  }
+  if {$mode eq "upsize"} {
+    return none
   }
   set output [$instance findITerm Y]
   set input [$instance findITerm A]

@@ -216,18 +216,36 @@ read_constraints flow/qde_repair.sdc
 # the far one, hung on the near net 117 um from its driver, made each gate's edge 14 ps later.
 # A leaf buffer's input is held to the same slew: one east link leaf, 51 um from its parent,
 # saw 96 ps there and came 30 ps after its siblings.
+# A driver of pins over 28 ps is upsized without a twin. A compact leaf of 40 flops read 28.5 ps
+# here on a BUFx16f and 54.4 ps at TT on the routed estimate, and 36.2 ps there on a BUFx24.
 source flow/clock_repair.tcl
 set slew_limit 35
+set upsize_limit 28
 set span_limit 40.0
+
+proc mark_driver {pin mode} {
+  upvar drivers drivers
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set name [get_name [get_cells -of_objects $driver]]
+    if {![dict exists $drivers $name] || [dict get $drivers $name] eq "upsize"} {
+      dict set drivers $name $mode
+    }
+  }
+}
+
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   set drivers [dict create]
   set slow 0
+  set warm 0
   foreach pin [sta::all_registers -clock_pins] {
-    if {[get_property $pin slew_max] <= $slew_limit} continue
-    incr slow
-    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      dict set drivers [get_name [get_cells -of_objects $driver]] 0
+    set slew [get_property $pin slew_max]
+    if {$slew > $slew_limit} {
+      incr slow
+      mark_driver $pin resize
+    } elseif {$slew > $upsize_limit} {
+      incr warm
+      mark_driver $pin upsize
     }
   }
   set slow_leaves 0
@@ -236,23 +254,21 @@ for {set round 1} {$round <= 3} {incr round} {
     set pin [sta::find_pin [$instance getName]/A]
     if {[get_property $pin slew_max] <= $slew_limit} continue
     incr slow_leaves
-    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      dict set drivers [get_name [get_cells -of_objects $driver]] 0
-    }
+    mark_driver $pin resize
   }
   set wide 0
   foreach net [$block getNets] {
     if {![string match clknet_leaf_* [$net getName]]} continue
     set output [$net getFirstOutput]
     if {$output eq "NULL" || [sink_span $net] <= $span_limit} continue
-    dict set drivers [[$output getInst] getName] 1
+    dict set drivers [[$output getInst] getName] split
     incr wide
   }
   set resized 0
   set split 0
-  dict for {name forced} $drivers {
+  dict for {name mode} $drivers {
     if {[string match *_pll_repeater_* $name]} continue
-    if {[catch {resize_clock_driver $name $forced} result]} {
+    if {[catch {resize_clock_driver $name $mode} result]} {
       utl::warn FLW 83 "clock driver $name not resized: $::errorInfo"
       continue
     }
@@ -261,11 +277,12 @@ for {set round 1} {$round <= 3} {incr round} {
       split { incr split }
     }
   }
-  puts "Round $round: $slow clock pins and $slow_leaves leaf inputs over $slew_limit ps at SS,\
-    $wide leaves over $span_limit um, $resized drivers upsized, $split split"
+  puts "Round $round: $slow clock pins over $slew_limit ps and $warm over $upsize_limit ps at SS,\
+    $slow_leaves leaf inputs over $slew_limit ps, $wide leaves over $span_limit um, $resized drivers upsized, $split split"
   if {$resized + $split == 0} break
   legalize
 }
+
 # Reorder the scan chains by clock leaf, once the leaves are final
 # Chains stitched by location joined flops on different leaves, and those joins missed hold at
 # FF by up to 10 ps at sign-off. The reorder changes only the scan nets, so the tree stands.

@@ -38,16 +38,17 @@ global_route -end_incremental -congestion_report_file $build/reports/09_2_conges
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 25 -verbose
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -hold -hold_margin 15 -setup_margin 25 -verbose
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $build/reports/09_2_congestion_timing.rpt
 
 # Repair hold once more on the rerouted wires
 # Legalizing the first round's 1,355 hold buffers moved their neighbours, and hold at FF fell
-# from the 15 ps reached to 8.8 ps on the RTL of 0781aa4.
+# from the 15 ps reached to 8.8 ps on the RTL of 0781aa4. Both rounds keep the setup margin,
+# since without it the hold buffers took core setup at SS from 25.0 to 7.0 ps.
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -hold -hold_margin 15 -setup_margin 25 -verbose
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $build/reports/09_2_congestion_hold.rpt
