@@ -193,15 +193,16 @@ $(STAMPS)/views.sum: FORCE
 		{ echo "$(QDE_BUILD)/10_final.gds is older than the final DEF; run make gds first"; exit 1; }
 	$(call record_inputs,$(FINAL_FILES) flow/views.tcl flow/views_calibrate.py flow/common.tcl flow/settings.tcl $(CONSTRAINTS),$(VIEW_SESSIONS))
 
-# One OpenROAD session at a time, each a mode at one corner, and then the calibration of its
-# clock-to-output tables into a latest and an earliest model
+# One OpenROAD session at a time, each a mode at one corner, and then the calibration of its input
+# bounds and clock-to-output tables into a latest and an earliest model
 # The kit has one extraction rule set, so every corner's SPEF is the same extraction.
 $(VIEWS)/views.done: $(STAMPS)/views.sum
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/check $(LOGS)
 	for session in $(VIEW_SESSIONS); do \
 		QDE_MODE=$${session%_*} QDE_CORNER=$${session#*_} $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/10_views_$$session.log; \
-		$(PYTHON_EXE) flow/views_calibrate.py $(VIEWS)/check/qde_$$session.model.lib $(VIEWS)/check/qde_$$session.outputs \
+		$(PYTHON_EXE) flow/views_calibrate.py $(VIEWS)/check/qde_$$session.model.lib \
+			$(VIEWS)/check/qde_$$session.outputs $(VIEWS)/check/qde_$$session.inputs \
 			$(VIEWS)/qde_$$session.lib $(VIEWS)/qde_$${session}_min.lib; \
 	done
 	cp $(QDE_BUILD)/10_final.gds $(VIEWS)/qde.gds

@@ -91,7 +91,8 @@ set_propagated_clock [all_clocks]
 puts "Held [llength $held_drivers] driver and [llength $held_delays] delay commands of $mode"
 
 # Write the timing model
-# Its clock-to-output tables are calibrated afterwards against the flat arrivals found below.
+# Its clock-to-output tables, and the setup arcs of bounds that ignore clock latency, are
+# calibrated afterwards against the flat timing found below.
 file mkdir $views/check
 set model $views/check/qde_${mode}_$corners.model.lib
 write_timing_model -library_name qde_${mode}_$corners -cell_name qde $model
@@ -165,6 +166,24 @@ foreach delay $held_delays {
 }
 set timed [lsort -unique $timed]
 
+# Give every other input a zero delay without a clock
+# The resets, and the scan and test pins in func, are bounded only by maximum delays from the
+# port, which are timed from an arrival at the port.
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports {*}[object_names [get_property $clock sources]]
+}
+set unclocked {}
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {$name ni $clock_ports && $name ni $timed} {
+    set_input_delay 0 $port
+    lappend unclocked $name
+  }
+}
+set timed [lsort [concat $timed $unclocked]]
+puts "Gave [llength $unclocked] inputs a zero delay without a clock"
+
 set slacks {}
 foreach derated {yes no} {
   if {$derated eq "no"} {
@@ -178,6 +197,40 @@ foreach derated {yes no} {
     dict lappend slacks $port [port_slack $port max] [port_slack $port min]
   }
 }
+
+# Find each input's worst bound that ignores clock latency
+# write_timing_model takes the capturing register's clock arrival off every setup arc. A
+# maximum delay with -ignore_clock_latency does not count that arrival, so through the model
+# the bound would read it as extra slack. The worst data arrival plus setup time under such a
+# bound is kept for each input edge and clock edge, and the calibration raises the arcs to it.
+set bounds [open $views/check/qde_${mode}_$corners.inputs w]
+puts $bounds "# port input_edge clock_pin clock_edge arrival_plus_setup (ps, under maximum delays that ignore clock latency)"
+set bounded 0
+foreach port $timed {
+  if {[get_property [get_ports $port] direction] ne "input"} continue
+  foreach edge {rise fall} {
+    set worst {}
+    set ends [find_timing_paths -${edge}_from [get_ports $port] -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
+    foreach end $ends {
+      if {![$end is_path_delay] || [$end target_clk_edge] eq "NULL"} continue
+      set clock_edge [$end target_clk_edge]
+      set key [list [get_name [$clock_edge clock]] [expr {[$clock_edge transition] eq "^" ? "rise" : "fall"}]]
+      set value [expr {[$end data_arrival_time] + [$end margin]}]
+      if {![dict exists $worst $key] || $value > [dict get $worst $key]} {
+        dict set worst $key $value
+      }
+    }
+    dict for {key value} $worst {
+      lassign $key clock clock_edge
+      foreach pin [get_property [get_clocks $clock] sources] {
+        puts $bounds "$port $edge [get_full_name $pin] $clock_edge [sta::format_time $value 5]"
+        incr bounded
+      }
+    }
+  }
+}
+close $bounds
+puts "Found $bounded input bounds that ignore clock latency"
 
 # Find each output's flat arrival at its stated load, latest and earliest
 set arrivals [open $views/check/qde_${mode}_$corners.outputs w]
@@ -201,6 +254,17 @@ close $arrivals
 
 set check_sdc $views/check/qde_${mode}_$corners.sdc
 write_sdc -no_timestamp $check_sdc
+
+# Stop on a maximum delay that counts clock latency, since the input bounds above are taken as
+# ignoring it
+set source [open $check_sdc]
+set commands [split [string map [list "\\\n" ""] [read $source]] "\n"]
+close $source
+foreach command $commands {
+  if {[string match "set_max_delay *" $command] && ![string match "*-ignore_clock_latency*" $command]} {
+    utl::error FLW 90 "the model's input bounds leave out clock latency, which this bound counts: $command"
+  }
+}
 set table [open $views/check/qde_${mode}_$corners.flat w]
 puts $table "# port setup_derated hold_derated setup hold (ps), flat timing of $build/10_final.odb"
 dict for {port values} $slacks {

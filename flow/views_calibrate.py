@@ -16,6 +16,17 @@ def read_arrivals(path):
     return arrivals
 
 
+def read_bounds(path):
+    bounds = {}
+    with open(path) as source:
+        for line in source:
+            if line.startswith("#") or not line.strip():
+                continue
+            port, edge, clock_pin, clock_edge, value = line.split()
+            bounds[(port, clock_pin, clock_edge, edge)] = float(value)
+    return bounds
+
+
 def interpolate(loads, values, load):
     if load <= loads[0]:
         first, second = 0, 1
@@ -30,6 +41,50 @@ def interpolate(loads, values, load):
 
 def numbers(text):
     return [float(value) for value in re.findall(r"-?[\d.]+(?:e-?\d+)?", text)]
+
+
+def raise_bounds(lines, bounds):
+    """Raise each input's setup values to its worst data arrival plus setup time under a bound
+    that ignores clock latency."""
+    out = []
+    pin = None
+    related = None
+    setup_edge = None
+    key = None
+    raised = {}
+    for line in lines:
+        found = re.match(r'\s*pin\("([^"]+)"\)', line)
+        if found:
+            pin = found.group(1)
+        if re.match(r"\s*timing\(\)", line):
+            related = None
+            setup_edge = None
+        found = re.match(r'\s*related_pin : "([^"]+)";', line)
+        if found:
+            related = found.group(1)
+        found = re.search(r"timing_type : (\w+);", line)
+        if found:
+            kind = re.fullmatch(r"setup_(rising|falling)", found.group(1))
+            setup_edge = None if kind is None else ("rise" if kind.group(1) == "rising" else "fall")
+        found = re.match(r"\s*(rise|fall)_constraint\(", line)
+        if found and setup_edge:
+            key = (pin, related, setup_edge, found.group(1))
+            if key not in bounds:
+                key = None
+        if key and "values(" in line:
+            values = numbers(line.split("(", 1)[1])
+            if len(values) != 1:
+                sys.exit(f"the setup value of {key[0]} to {key[1]} is not a scalar")
+            value = max(values[0], bounds[key])
+            indent = line[:len(line) - len(line.lstrip())]
+            line = indent + f'values("{value:.5f}");\n'
+            raised[key] = value - values[0]
+            key = None
+        out.append(line)
+    missing = sorted(set(bounds) - set(raised))
+    if missing:
+        sys.exit(f"no setup arcs for the input bounds {missing[:5]}")
+    return out, raised
 
 
 def calibrate(lines, arrivals, earliest, library):
@@ -88,6 +143,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("model")
     parser.add_argument("arrivals")
+    parser.add_argument("bounds")
     parser.add_argument("latest")
     parser.add_argument("earliest")
     arguments = parser.parse_args()
@@ -95,6 +151,13 @@ def main():
     with open(arguments.model) as source:
         lines = source.readlines()
     arrivals = read_arrivals(arguments.arrivals)
+
+    # Raise the setup arcs of bounds that ignore clock latency
+    lines, raised = raise_bounds(lines, read_bounds(arguments.bounds))
+    if raised:
+        key, worst = max(raised.items(), key=lambda item: item[1])
+        print(f"Raised {len(raised)} setup values of {len({key[0] for key in raised})} inputs to their bounds "
+              f"that ignore clock latency, at most by {worst:.2f} ps ({key[0]} to {key[1]})")
     name = re.search(r"library \((\S+)\)", "".join(lines[:5])).group(1)
 
     # Keep only outputs with one clocked arc and every flat arrival

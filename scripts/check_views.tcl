@@ -123,6 +123,7 @@ proc port_slack {port side} {
 
 proc port_group {port} {
   switch -glob -- $port {
+    core_rst_n - link_rst_n - ahb_hresetn { return reset }
     hst_* { return hst }
     lnk_* { return lnk }
     ahb_* { return ahb }
@@ -184,7 +185,7 @@ close $report
 # Judge each group
 set failed 0
 puts [format "%-6s %-10s %-34s %s" group "worst (ps)" "at port" "derates take (ps)"]
-foreach group {hst lnk ahb scan test other} {
+foreach group {hst lnk ahb scan test reset other} {
   if {![dict exists $worst $group]} continue
   lassign [dict get $worst $group] difference port
   set share [expr {[dict exists $derate_share $group] ? [format %.1f [dict get $derate_share $group]] : "-"}]
