@@ -160,6 +160,25 @@ proc port_slack {port side} {
   return [format %.2f $slack]
 }
 
+# Time a port without a clock only at the registers and outputs that it reaches
+# Flat timing also ends a bound from a port at any gate input whose output case analysis holds
+# (occ_sel in func stops at gates that test_mode closes). Nothing is captured there, and no
+# model arc can carry it, so those ends are left to the plain slack kept beside.
+proc capture_slack {port side} {
+  set worst ""
+  foreach end [find_timing_paths -from [get_ports $port] -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
+    if {[$end target_clk_edge] eq "NULL" && ![$end is_output_delay]} continue
+    set slack [$end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    return "-"
+  }
+  return [sta::format_time $worst 2]
+}
+
 set timed {}
 foreach delay $held_delays {
   lappend timed {*}[lindex $delay 3]
@@ -194,8 +213,15 @@ foreach derated {yes no} {
     }
   }
   foreach port $timed {
-    dict lappend slacks $port [port_slack $port max] [port_slack $port min]
+    if {$port in $unclocked} {
+      dict lappend slacks $port [capture_slack $port max] [capture_slack $port min]
+    } else {
+      dict lappend slacks $port [port_slack $port max] [port_slack $port min]
+    }
   }
+}
+foreach port $unclocked {
+  dict lappend slacks $port unclocked [port_slack $port max]
 }
 
 # Find each input's worst bound that ignores clock latency
@@ -206,8 +232,16 @@ foreach derated {yes no} {
 set bounds [open $views/check/qde_${mode}_$corners.inputs w]
 puts $bounds "# port input_edge clock_pin clock_edge arrival_plus_setup (ps, under maximum delays that ignore clock latency)"
 set bounded 0
-foreach port $timed {
-  if {[get_property [get_ports $port] direction] ne "input"} continue
+
+# List the inputs that start such bounds, then find each one's worst bound alone
+# An input that is never the worst path at any of its endpoints would be missed here, and the
+# views check would then show its difference.
+set inputs [get_ports -filter "direction == input"]
+set starts {}
+foreach end [find_timing_paths -from $inputs -path_delay max -path_group {{path delay}} -group_path_count 10000000 -endpoint_path_count 1] {
+  dict set starts [get_full_name [get_property $end startpoint]] 1
+}
+foreach port [lsort [dict keys $starts]] {
   foreach edge {rise fall} {
     set worst {}
     set ends [find_timing_paths -${edge}_from [get_ports $port] -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
@@ -266,7 +300,7 @@ foreach command $commands {
   }
 }
 set table [open $views/check/qde_${mode}_$corners.flat w]
-puts $table "# port setup_derated hold_derated setup hold (ps), flat timing of $build/10_final.odb"
+puts $table "# port setup_derated hold_derated setup hold \[unclocked plain_setup\] (ps), flat timing of $build/10_final.odb"
 dict for {port values} $slacks {
   puts $table "$port [join $values]"
 }

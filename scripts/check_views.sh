@@ -34,7 +34,8 @@ for session in "${sessions[@]}"; do
   echo "Uncalibrated model of $session, for comparison only"
   QDE_MODE=${session%_*} QDE_CORNER=${session#*_} QDE_LIBERTY=$model QDE_LIBERTY_MIN=$model QDE_REPORT=uncalibrated_$session \
     openroad -no_init -exit -threads 1 scripts/check_views.tcl > "$views/check/uncalibrated_$session.log" 2>&1
-  sed -n '/^group /,/^VIEWS /p' "$views/check/uncalibrated_$session.log" | sed 's/FAIL$/over the bar/; s/^VIEWS FAIL/not judged/; s/^VIEWS PASS/not judged/'
+  sed -n '/^group /,/^VIEWS /p' "$views/check/uncalibrated_$session.log" | grep -v '^not judged:' \
+    | sed 's/FAIL$/over the bar/; s/^VIEWS FAIL/not judged/; s/^VIEWS PASS/not judged/'
 done
 
 # Compare the GDS with the abstract

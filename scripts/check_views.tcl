@@ -121,6 +121,25 @@ proc port_slack {port side} {
   return [format %.2f $slack]
 }
 
+# Time a port without a clock only at the registers and outputs that it reaches, as the flat
+# table does
+# Flat timing also ends a bound from such a port at gate inputs that case analysis holds, where
+# nothing is captured. A model has no arc for them, so their plain slacks are only listed.
+proc capture_slack {port side} {
+  set worst ""
+  foreach end [find_timing_paths -from [get_ports $port] -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
+    if {[$end target_clk_edge] eq "NULL" && ![$end is_output_delay]} continue
+    set slack [$end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    return "-"
+  }
+  return [sta::format_time $worst 2]
+}
+
 proc port_group {port} {
   switch -glob -- $port {
     core_rst_n - link_rst_n - ahb_hresetn { return reset }
@@ -150,10 +169,21 @@ puts $report "# port, flat setup and hold, model setup and hold, differences (ps
 set worst {}
 set derate_share {}
 set unmatched 0
+set held_gates {}
 foreach row $rows {
-  lassign $row port setup_derated hold_derated flat_setup flat_hold
-  set model_setup [port_slack $port max]
-  set model_hold [port_slack $port min]
+  lassign $row port setup_derated hold_derated flat_setup flat_hold start flat_plain
+  if {$start eq "unclocked"} {
+    set model_setup [capture_slack $port max]
+    set model_hold [capture_slack $port min]
+    set model_plain [port_slack $port max]
+    if {$flat_plain ne $model_plain && !([string is double -strict $flat_plain] && [string is double -strict $model_plain]
+        && abs($flat_plain - $model_plain) <= 0.05)} {
+      lappend held_gates [list $port $flat_plain $model_plain]
+    }
+  } else {
+    set model_setup [port_slack $port max]
+    set model_hold [port_slack $port min]
+  }
   set group [port_group $port]
   set differences {}
   foreach flat_value [list $flat_setup $flat_hold] model_value [list $model_setup $model_hold] {
@@ -195,6 +225,10 @@ foreach group {hst lnk ahb scan test reset other} {
     incr failed
   }
   puts [format "%-6s %10.2f %-34s %8s  %s" $group $difference $port $share $verdict]
+}
+foreach row $held_gates {
+  lassign $row port flat_value model_value
+  puts "not judged: $port with its ends at held gates, setup slack $flat_value ps flat and $model_value ps through the model"
 }
 if {$unmatched} {
   fail "$unmatched checks timed on one side only"
