@@ -316,6 +316,17 @@ Note the following about the models:
   6 fF elsewhere), the latest in ``qde_MODE_CORNER.lib`` and the earliest in
   ``qde_MODE_CORNER_min.lib``. Away from the stated load the tables keep the
   slope of the driving cell.
+- ``write_timing_model`` takes the capturing register's clock arrival off
+  each input's setup margin, which suits a check that counts that arrival.
+  The bounds of ``occ_sel``, of ``scan_in`` in capture and func, and of the
+  three resets are maximum delays that ignore clock latency, so with the
+  margins as written your top would read the arrival as extra slack (182.97
+  ps on ``occ_sel[2]`` in shift at SS, the fabric clock's arrival at its
+  controller's pulse counter). The stage therefore raises each such setup
+  margin to the flat data arrival plus setup time of the worst path under
+  the bound. Time these pins with the maximum delays of the mode SDC, which
+  ignore latency, and they give the flat slack of the block. A check that
+  counts latency instead is pessimistic by the register's clock arrival.
 - The models carry no on-chip variation. The flat timing of the block takes
   5% on cells and wires, and the models leave it out, so you must add the
   margin in the table below to your port checks.
@@ -338,8 +349,14 @@ The timing check reads the abstract and each model (latest and earliest)
 with a top that holds one block, whose ports come from the netlist. It times
 every port through the model and compares each port's setup and hold slack
 with the flat timing of the final database at the same corner, with the same
-clocks and with every port at zero delay from its clock. The bar is 5 ps,
-under the 8 ps hold uncertainty of every clock.
+clocks and with every port at zero delay from its clock. An input that has no
+clock in the mode (the resets, and the scan and test pins in func) gets a zero
+delay without a clock, so that its maximum delays are compared too. Such an
+input is timed on both sides only at the registers and outputs that it
+reaches, because flat timing also ends its bound at gate inputs whose output
+case analysis holds, where nothing is captured. The check lists those slacks
+without judging them. The bar is 5 ps, under the 8 ps hold uncertainty of
+every clock.
 
 The GDS check reads the GDS in KLayout and compares its die area and extent
 with the abstract's outline, and every label with its pin: each pin must have
@@ -348,12 +365,14 @@ same size on that layer, and each label must name a pin.
 
 ``scripts/test_check_views.sh`` shows that each check fails on a damaged
 view: a pin shifted by 1 um in the abstract, a label removed from the GDS, a
-setup margin moved by 20 ps in a model, and a pin dropped from the abstract.
+setup margin moved by 20 ps in a model, 20 ps taken off the setup margins of
+``occ_sel[2]`` in the shift model at SS, the margins that
+``write_timing_model`` gave ``scan_in[9]`` put back into the capture model at
+SS, and a pin dropped from the abstract.
 
-``make views NUM_CORES=3`` on the final database of the third routed pass
-(views stage of commit 59c2a7e, checks of commit c12afe1) gave the results
-below. In func the scan and test pins are held by case analysis or static,
-so they carry no port check there.
+``make views NUM_CORES=2`` on the final database of the third routed pass
+(views stage and checks of commit e173841) gave the results below, and every
+check passed.
 
 .. list-table:: Largest difference from flat timing (ps)
    :header-rows: 1
@@ -364,72 +383,126 @@ so they carry no port check there.
      - ``ahb_*``
      - scan
      - test
+     - resets
      - Result
    * - func, SS
      - 0.01
      - 0.01
      - 0.01
+     - 0.00
      - none
-     - none
+     - 0.00
      - pass
    * - func, FF
      - 0.01
      - 0.01
      - 0.01
+     - 0.00
      - none
-     - none
+     - 0.00
      - pass
    * - func, TT
      - 0.01
      - 0.01
      - 0.01
+     - 0.00
      - none
-     - none
+     - 0.00
      - pass
    * - shift, SS
      - 0.01
      - 0.01
      - 0.01
      - 0.01
-     - 182.97 (``occ_sel[2]``)
-     - fail
+     - 0.00
+     - 0.00
+     - pass
    * - shift, FF
      - 0.01
      - 0.01
      - 0.01
      - 0.01
-     - 125.11 (``occ_sel[2]``)
-     - fail
+     - 0.00
+     - 0.00
+     - pass
    * - capture, SS
      - 0.01
      - 0.01
      - 0.01
-     - 292.42 (``scan_in[9]``)
-     - 182.97 (``occ_sel[2]``)
-     - fail
+     - 0.01
+     - 0.00
+     - 0.00
+     - pass
    * - capture, FF
      - 0.01
      - 0.01
      - 0.01
-     - 216.72 (``scan_in[9]``)
-     - 125.11 (``occ_sel[2]``)
-     - fail
+     - 0.01
+     - 0.00
+     - 0.00
+     - pass
 
 The outputs agree to 0.01 ps because their tables were calibrated at the
 stated load, so at that load the check confirms the calibration rather than
-the model. The inputs were not calibrated, and their margins agree with flat
-timing as written. Before calibration the outputs differed by up to 40.21 ps
-in func at SS (``lnk_tx_data[148]``, hold), 23.36 ps at FF and 29.27 ps at TT.
+the model. Before calibration the outputs differed by up to 40.21 ps in func
+at SS (``lnk_tx_data[148]``, hold), 23.36 ps at FF and 29.27 ps at TT. The
+functional inputs were not calibrated, and their margins agree with flat
+timing as written. In func ``occ_sel``, ``scan_en`` and ``test_mode`` reach no
+register, because ``test_mode`` is held at 0, so they have no port check.
 
-The failures in shift and capture are ``occ_sel``, and ``scan_in`` in capture.
-Their only bound at sign-off is a 10 ns maximum delay from ``scan_clk`` to the
-PLL clocks that ignores clock latency. A model cannot carry such a bound,
-because its margin already counts the block's clock insertion, so through the
-model the same bound reads more slack than flat timing by that insertion. In
-flat timing these paths keep more than 9.1 ns of slack. At your top, time
-these pins against the block's PLL clock pins without ignoring latency, or
-take the figures above off the bound. While this miss stands, the check and
-so ``make views`` end with a failure, after every view has been written.
+The setup margins raised for bounds that ignore clock latency (see the notes
+on the models) agree by the same token, since they were set from flat timing.
+Before the raise these inputs read more slack through the model than flat
+timing by the clock arrival at the register that bounds them:
+
+.. list-table:: Difference before the raise (ps)
+   :header-rows: 1
+
+   * - Mode and corner
+     - ``scan_in``
+     - ``occ_sel``
+     - resets
+   * - func, SS
+     - 292.41 (``scan_in[9]``)
+     - none
+     - 261.05 (``core_rst_n``)
+   * - func, FF
+     - 216.72 (``scan_in[9]``)
+     - none
+     - 186.51 (``core_rst_n``)
+   * - func, TT
+     - 241.31 (``scan_in[9]``)
+     - none
+     - 211.61 (``link_rst_n``)
+   * - shift, SS
+     - none
+     - 182.97 (``occ_sel[2]``)
+     - 340.32 (``core_rst_n``)
+   * - shift, FF
+     - none
+     - 125.11 (``occ_sel[2]``)
+     - 243.62 (``core_rst_n``)
+   * - capture, SS
+     - 292.42 (``scan_in[9]``)
+     - 182.97 (``occ_sel[2]``)
+     - 276.64 (``core_rst_n``)
+   * - capture, FF
+     - 216.72 (``scan_in[9]``)
+     - 125.11 (``occ_sel[2]``)
+     - 193.03 (``core_rst_n``)
+
+In shift ``scan_in`` is captured by the scan clock, whose ordinary check the
+model carries as written. The flat timing of ``occ_sel[2]`` in shift at SS
+ends at the fabric controller's ``pulse_count[1]``, which the fabric clock
+reaches 182.97 ps after its pin.
+
+In func the bounds of ``occ_sel`` (1 ns) and ``ahb_hresetn`` (4 ns) also end
+at gate inputs whose outputs ``test_mode`` holds, up to 26.15 ps from the pins
+at SS, so no register sees the pins through them. The models have no arc for
+these ends, and through a model your top reads the two bounds with up to
+26.15 ps (``occ_sel[1]``) and 24.15 ps (``ahb_hresetn``) more slack than flat
+timing. Nothing depends on those figures, and the check lists them without
+judging them.
 
 The models leave out on-chip variation. Take at least this much margin on
 each port check that passes through them, which is the most that the 5%
@@ -444,48 +517,56 @@ derates took from any port's slack in flat timing:
      - ``ahb_*``
      - scan
      - test
+     - resets
    * - func, SS
      - 36.4
      - 25.6
      - 23.9
+     - 49.1
      - none
-     - none
+     - 7.2
    * - func, FF
      - 25.0
      - 15.4
      - 13.4
+     - 22.1
      - none
-     - none
+     - 3.8
    * - func, TT
      - 28.5
      - 19.0
      - 17.1
+     - 31.5
      - none
-     - none
+     - 5.0
    * - shift, SS
      - 39.3
      - 28.9
      - 27.8
      - 66.2
      - 16.9
+     - 38.8
    * - shift, FF
      - 27.3
      - 17.9
      - 16.6
      - 34.8
      - 9.8
+     - 23.1
    * - capture, SS
      - 36.4
      - 25.6
      - 23.9
      - 49.1
      - 16.9
+     - 38.8
    * - capture, FF
      - 25.0
      - 15.4
      - 13.4
      - 22.1
      - 9.8
+     - 23.1
 
 Each mode SDC of the views was also read back on the final database at SS
 with ``scripts/check_view_sdc.tcl`` (for example ``QDE_BUILD=build/qde
@@ -516,7 +597,7 @@ picosecond:
 
 The GDS check passed: the die area is (0, 0) to (170.1, 255.15) um as in the
 abstract, and all 1,499 pins (1,497 signal pins, ``VDD`` and ``VSS``) have
-their labels and shapes. ``scripts/test_check_views.sh`` caught all four
+their labels and shapes. ``scripts/test_check_views.sh`` caught all six
 damaged views.
 
 Listed misses
@@ -564,12 +645,6 @@ the block's pending list. Each affects you as the last column states.
    * - DRC
      - 13 markers of M2.S.6 and M3.S.6
      - as for the short
-   * - Timing models in shift and capture
-     - ``occ_sel`` reads up to 182.97 ps, and ``scan_in`` in capture up to
-       292.42 ps, more slack through the model than flat timing under the
-       10 ns bound of the mode SDC
-     - Time these pins without ignoring clock latency, as described under
-       How the views were checked.
 
 The rates and the transit are reported with their runs in Rates, read
 latency and transit, in the run records. Both transit figures of the
