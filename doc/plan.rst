@@ -1046,7 +1046,7 @@ To reach 350 ps the tree stage now drives each controller from its PLL pin
 through two BUFx24 repeaters of its own, in place of the tree builder's two root
 buffers, and leaves the controller's own flops unbalanced, since they feed only
 each other, the ports and the clock gate's enable. Each memory clock pin gets a
-buffer beside it, fed from the net above the nearest leaf, and leaves take
+buffer beside it, fed from the net above a nearby leaf, and leaves take
 clusters of up to 60 flops within 50 um. On the routed pass's placement, with
 placement wires, that gives 330.5 ps on ``core_clk`` and 333.9 ps on
 ``link_clk`` at SS, with 39.8 and 47.7 ps of skew. No routed tree of this kind
@@ -1065,6 +1065,25 @@ every detour of detailed routing: on the third pass the extracted slew was a
 median 0.92 times the estimate, 1.48 times at the 99th percentile, and one
 compact leaf (``clknet_leaf_5_core_clk``, 62 flops) read 39.4 ps at global
 routing and 111.7 ps routed.
+
+The pipelined RTL of commit 0781aa4 puts 26,195 sinks on ``core_clk`` and 4,558
+on ``link_clk``, and with the tree stage as above its trees reached 360.3 and
+388.4 ps at SS on placement wires. Three causes were found on that run's
+clock paths. The driver sizing had given each far PLL repeater a twin 117 um
+from the near repeater that drove it, which made each clock gate see its edge
+14 ps later. Memory clock buffers and one east link leaf hung on parent nets
+whose drivers stood up to 60 um away, with 96 to 183 ps of slew at their
+inputs. The root buffer below each controller's OR added 23 ps to every leaf.
+The PLL repeaters are therefore left out of the driver sizing, each memory
+clock buffer hangs on the leaves' parent net whose driver is nearest, a leaf
+buffer's input is held to 35 ps at SS like a clock pin, and the OR, an OR2x6
+beside the old root, drives the first tree level itself. On the same placement
+the trees then read 327.3 ps (core) and 324.9 ps (link) at SS, with 24.7 and
+34.6 ps of skew. A compact core leaf of 40 flops then stopped global routing at
+54.4 ps on its BUFx16f, though it read 28.5 ps at SS here, so the drivers of
+pins over 28 ps are also upsized, without a twin. The trees then read 329.8 and
+327.4 ps, with 27.0 and 37.2 ps of skew, and the worst clock pin on a trial
+global route reads 47.6 ps at TT (``runs/release_pass.rst``).
 
 Port budgets, each way from the mean clock arrival, are 400 ps on the host
 port (the fabric stop abuts), 560 ps on the link port (its layer sits beyond
