@@ -4,7 +4,7 @@ Abakan-QDE integration
 Abakan-QDE is the queued descriptor I/O engine of one channel link. The
 processor carries eight of them, one for each channel link, and you place each
 as a hard block named ``qde``. The block is 170.10 um wide and 255.15 um tall
-in ASAP7, holds about 142,000 standard cells and ten SRAM macros, and runs its
+in ASAP7, holds about 182,000 standard cells and ten SRAM macros, and runs its
 core at 1.0 GHz. Its signals are routed on M2 to M7, and M8 and M9 carry its
 power grid. What is seen at its ports and registers is given in the
 Abakan-QDE interface document, which this guide does not repeat.
@@ -111,26 +111,26 @@ delay, which the timing models give as their clock tree path arcs.
      - ``core_clk``
      - 1.0 GHz
      - core PLL
-     - 298.9 / 214.4 / 242.2
+     - 297.2 / 208.0 / 237.8
    * - ``link_pll_clk``
      - ``link_clk``
      - 781.25 MHz
      - link PLL
-     - 267.1 / 187.9 / 214.3
+     - 279.6 / 194.5 / 223.2
    * - ``ahb_hclk``
      - ``fab_clk``
      - 250 MHz
      - SoC fabric
-     - 196.2 / 132.2 / 153.3
+     - 185.0 / 120.2 / 141.9
    * - ``scan_clk``
      - ``scan_clk``
      - 100 MHz, shift only
      - tester pin
-     - 371.5 / 262.2 in shift
+     - 366.8 / 253.9 in shift
 
 The three functional clocks are asynchronous to each other and to the scan
 clock, and every crossing inside the block is synchronized. The arrivals are
-the mean over each clock's registers in the sign-off run of the third routed
+the mean over each clock's registers in the sign-off run of the release
 pass. Setup uncertainty is 3% of each period and hold uncertainty 8 ps.
 
 Resets
@@ -198,7 +198,7 @@ domain is in reset.
      - one PLL clock, two pulses at full frequency
 
 Sixteen chains run from ``scan_in`` to ``scan_out``, split by domain, and no
-chain crosses a domain. The longest holds 1,585 registers in the third routed
+chain crosses a domain. The longest holds 2,273 registers in the release
 pass. The scan flops have only an inverted output, so a chain can return its
 pattern inverted. The controllers' own flops and the reset synchronizers are
 off the chains.
@@ -217,7 +217,7 @@ A capture pattern runs as follows:
    clock, launch and capture, and the others stay low.
 4. Raise ``scan_en`` and shift the result out.
 
-The pulse simulation on the final netlist of the third routed pass checks
+The pulse simulation on the final netlist of the release pass checks
 this sequence for each controller, with the ``scan_en`` fall swept over 32
 phases of the PLL period. Its report (Clock controller pulses, in the run
 records) shows exactly two full-width pulses in every capture and no runt.
