@@ -320,7 +320,7 @@ Note the following about the models:
   each input's setup margin, which suits a check that counts that arrival.
   The bounds of ``occ_sel``, of ``scan_in`` in capture and func, and of the
   three resets are maximum delays that ignore clock latency, so with the
-  margins as written your top would read the arrival as extra slack (182.97
+  margins as written your top would read the arrival as extra slack (183.56
   ps on ``occ_sel[2]`` in shift at SS, the fabric clock's arrival at its
   controller's pulse counter). The stage therefore raises each such setup
   margin to the flat data arrival plus setup time of the worst path under
@@ -363,16 +363,16 @@ with the abstract's outline, and every label with its pin: each pin must have
 a label of its name on its layer, inside the pin's shape, and a shape of the
 same size on that layer, and each label must name a pin.
 
-``scripts/test_check_views.sh`` shows that each check fails on a damaged
-view: a pin shifted by 1 um in the abstract, a label removed from the GDS, a
+``scripts/test_check_views.sh`` expects the checks to fail on six damaged
+views: a pin shifted by 1 um in the abstract, a label removed from the GDS, a
 setup margin moved by 20 ps in a model, 20 ps taken off the setup margins of
 ``occ_sel[2]`` in the shift model at SS, the margins that
 ``write_timing_model`` gave ``scan_in[9]`` put back into the capture model at
 SS, and a pin dropped from the abstract.
 
-``make views NUM_CORES=2`` on the final database of the third routed pass
-(views stage and checks of commit e173841) gave the results below, and every
-check passed.
+``make views NUM_CORES=2`` on the final database of the release pass (views
+stage and checks of commit 116c30c) gave the results below, and every check
+passed.
 
 .. list-table:: Largest difference from flat timing (ps)
    :header-rows: 1
@@ -421,7 +421,7 @@ check passed.
      - 0.01
      - 0.01
      - 0.01
-     - 0.01
+     - 0.00
      - 0.00
      - 0.00
      - pass
@@ -444,8 +444,8 @@ check passed.
 
 The outputs agree to 0.01 ps because their tables were calibrated at the
 stated load, so at that load the check confirms the calibration rather than
-the model. Before calibration the outputs differed by up to 40.21 ps in func
-at SS (``lnk_tx_data[148]``, hold), 23.36 ps at FF and 29.27 ps at TT. The
+the model. Before calibration the outputs differed by up to 35.64 ps in func
+at SS (``ahb_hresp``, hold), 20.66 ps at FF and 25.69 ps at TT. The
 functional inputs were not calibrated, and their margins agree with flat
 timing as written. In func ``occ_sel``, ``scan_en`` and ``test_mode`` reach no
 register, because ``test_mode`` is held at 0, so they have no port check.
@@ -463,44 +463,44 @@ timing by the clock arrival at the register that bounds them:
      - ``occ_sel``
      - resets
    * - func, SS
-     - 292.41 (``scan_in[9]``)
+     - 285.94 (``scan_in[3]``)
      - none
-     - 261.05 (``core_rst_n``)
+     - 268.98 (``link_rst_n``)
    * - func, FF
-     - 216.72 (``scan_in[9]``)
+     - 205.37 (``scan_in[1]``)
      - none
-     - 186.51 (``core_rst_n``)
+     - 191.55 (``link_rst_n``)
    * - func, TT
-     - 241.31 (``scan_in[9]``)
+     - 231.44 (``scan_in[1]``)
      - none
-     - 211.61 (``link_rst_n``)
+     - 217.49 (``link_rst_n``)
    * - shift, SS
      - none
-     - 182.97 (``occ_sel[2]``)
-     - 340.32 (``core_rst_n``)
+     - 183.56 (``occ_sel[2]``)
+     - 309.04 (``core_rst_n``)
    * - shift, FF
      - none
-     - 125.11 (``occ_sel[2]``)
-     - 243.62 (``core_rst_n``)
+     - 125.59 (``occ_sel[2]``)
+     - 222.78 (``core_rst_n``)
    * - capture, SS
-     - 292.42 (``scan_in[9]``)
-     - 182.97 (``occ_sel[2]``)
-     - 276.64 (``core_rst_n``)
+     - 285.94 (``scan_in[3]``)
+     - 183.56 (``occ_sel[2]``)
+     - 267.99 (``core_rst_n``)
    * - capture, FF
-     - 216.72 (``scan_in[9]``)
-     - 125.11 (``occ_sel[2]``)
-     - 193.03 (``core_rst_n``)
+     - 205.37 (``scan_in[1]``)
+     - 125.59 (``occ_sel[2]``)
+     - 190.50 (``core_rst_n``)
 
 In shift ``scan_in`` is captured by the scan clock, whose ordinary check the
 model carries as written. The flat timing of ``occ_sel[2]`` in shift at SS
 ends at the fabric controller's ``pulse_count[1]``, which the fabric clock
-reaches 182.97 ps after its pin.
+reaches 183.56 ps after its pin.
 
 In func the bounds of ``occ_sel`` (1 ns) and ``ahb_hresetn`` (4 ns) also end
-at gate inputs whose outputs ``test_mode`` holds, up to 26.15 ps from the pins
+at gate inputs whose outputs ``test_mode`` holds, up to 23.75 ps from the pins
 at SS, so no register sees the pins through them. The models have no arc for
 these ends, and through a model your top reads the two bounds with up to
-26.15 ps (``occ_sel[1]``) and 24.15 ps (``ahb_hresetn``) more slack than flat
+23.75 ps (``occ_sel[2]``) and 22.50 ps (``ahb_hresetn``) more slack than flat
 timing. Nothing depends on those figures, and the check lists them without
 judging them.
 
@@ -519,60 +519,60 @@ derates took from any port's slack in flat timing:
      - test
      - resets
    * - func, SS
-     - 36.4
-     - 25.6
-     - 23.9
-     - 49.1
+     - 36.6
+     - 26.5
+     - 21.7
+     - 49.8
      - none
-     - 7.2
+     - 10.2
    * - func, FF
-     - 25.0
+     - 23.7
      - 15.4
-     - 13.4
-     - 22.1
-     - none
-     - 3.8
-   * - func, TT
-     - 28.5
-     - 19.0
-     - 17.1
-     - 31.5
+     - 12.5
+     - 22.4
      - none
      - 5.0
+   * - func, TT
+     - 28.2
+     - 19.3
+     - 15.7
+     - 32.0
+     - none
+     - 6.9
    * - shift, SS
-     - 39.3
-     - 28.9
-     - 27.8
-     - 66.2
-     - 16.9
-     - 38.8
+     - 39.4
+     - 28.6
+     - 25.5
+     - 66.4
+     - 16.1
+     - 41.5
    * - shift, FF
-     - 27.3
-     - 17.9
-     - 16.6
-     - 34.8
-     - 9.8
-     - 23.1
+     - 25.9
+     - 17.0
+     - 15.5
+     - 34.5
+     - 9.4
+     - 24.5
    * - capture, SS
-     - 36.4
-     - 25.6
-     - 23.9
-     - 49.1
-     - 16.9
-     - 38.8
+     - 36.6
+     - 26.5
+     - 21.7
+     - 49.8
+     - 16.1
+     - 41.5
    * - capture, FF
-     - 25.0
+     - 23.7
      - 15.4
-     - 13.4
-     - 22.1
-     - 9.8
-     - 23.1
+     - 12.5
+     - 22.4
+     - 9.4
+     - 24.5
 
 Each mode SDC of the views was also read back on the final database at SS
 with ``scripts/check_view_sdc.tcl`` (for example ``QDE_BUILD=build/qde
 QDE_MODE=func QDE_CORNER=SS openroad -no_init -exit
 scripts/check_view_sdc.tcl``), outside ``make views``. Each gave the worst
-slack of the sign-off run of the third routed pass to the hundredth of a
+slack of the sign-off run of the release pass to the hundredth of a
 picosecond:
 
 .. list-table:: Mode SDC read back at SS
@@ -583,22 +583,27 @@ picosecond:
      - Worst hold slack (ps)
      - Sign-off run, setup and hold (ps)
    * - func
-     - 2.05
-     - 9.84
-     - 2.05 and 9.84
+     - 2.06
+     - 29.86
+     - 2.06 and 29.86
    * - shift
-     - 147.39
-     - 9.84
-     - 147.39 and 9.84
+     - 118.80
+     - 29.86
+     - 118.80 and 29.86
    * - capture
-     - 2.05
-     - 9.84
-     - 2.05 and 9.84
+     - 2.06
+     - 29.86
+     - 2.06 and 29.86
 
 The GDS check passed: the die area is (0, 0) to (170.1, 255.15) um as in the
 abstract, and all 1,499 pins (1,497 signal pins, ``VDD`` and ``VSS``) have
-their labels and shapes. ``scripts/test_check_views.sh`` caught all six
-damaged views.
+their labels and shapes. ``scripts/test_check_views.sh``, run on copies of
+these views, caught five of the six damaged views. It missed the setup margin
+moved by 20 ps, because the move takes the rising setup arc of
+``hst_rd_ready`` in the func model at SS from 148.11 to 168.11 ps, and its
+falling arc of 172.84 ps still sets the port's setup slack. The timing check
+compares only the worst slack of each port, so a model error that leaves a
+port's worst edge unchanged is not seen.
 
 Listed misses
 -------------
