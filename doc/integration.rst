@@ -66,9 +66,9 @@ at a pitch of 21.6 um. Their positions are in the last table above. Your grid
 connects to the M9 straps from above.
 
 The static IR drop limit of the requirements is 3% per rail, and the drops of
-the block and of your grid add. The sign-off run of the third routed pass
-measured the block's own drop with ideal supplies at its M9 pins, at the
-131.4 mW that the workload run draws at TT. Each register file macro is
+the block and of your grid add. The sign-off run of the release pass measured
+the block's own drop with ideal supplies at its M9 pins, at the 151.0 mW that
+the workload run draws at TT. Each register file macro is
 counted at 3 mW and each single-port macro at 4 mW, their power at full rate.
 
 .. list-table:: IR drop of the block
@@ -79,17 +79,17 @@ counted at 3 mW and each single-port macro at 4 mW, their power at full rate.
      - Worst point
      - Left for your grid
    * - ``VDD``
-     - 2.48% (17.4 mV)
+     - 2.51% (17.6 mV)
      - an inbound staging register file, (109.2, 112.0) um
-     - 0.52% (3.6 mV)
+     - 0.49% (3.4 mV)
    * - ``VSS``
-     - 2.01% (14.1 mV)
+     - 2.02% (14.2 mV)
      - an outbound staging register file, (100.8, 111.6) um
-     - 0.99% (6.9 mV)
+     - 0.98% (6.8 mV)
 
 Your grid must therefore hold the drop from the bumps to the block's M9 pins
-within 3.6 mV on ``VDD`` and 6.9 mV on ``VSS`` for each of the eight blocks.
-Note that eight blocks draw about 1.05 W together at this activity.
+within 3.4 mV on ``VDD`` and 6.8 mV on ``VSS`` for each of the eight blocks.
+Note that eight blocks draw about 1.21 W together at this activity.
 
 Clocks
 ------
