@@ -9,11 +9,12 @@ core at 1.0 GHz. Its signals are routed on M2 to M7, and M8 and M9 carry its
 power grid. What is seen at its ports and registers is given in the
 Abakan-QDE interface document, which this guide does not repeat.
 
-The figures below come from the third routed pass (RTL of commit 11447be
-through the flow of commit aeb17e1), whose final database was signed off with
-``make signoff NUM_CORES=8 SIGNOFF_CORES=12`` (the sign-off run of the third
-routed pass). Its verdict is SIGNOFF FAIL, and the misses that you inherit
-are listed at the end of this guide.
+The figures below come from the release pass (RTL of commit 0781aa4 through
+the flow of commit e086121), whose final database was signed off with ``make
+signoff NUM_CORES=8 SIGNOFF_CORES=12`` (the sign-off run of the release pass).
+Its verdict is not yet known, because the run had not finished when this guide
+was written. Its electrical check has failed, so the block is not signed off,
+and the misses that you inherit are listed at the end of this guide.
 
 Placing the block
 -----------------
@@ -608,8 +609,11 @@ port's worst edge unchanged is not seen.
 Listed misses
 -------------
 
-The sign-off run of the third routed pass left these misses, which stand in
-the block's pending list. Each affects you as the last column states.
+The sign-off run of the release pass left the misses below. Only the outbound
+rate stands in the block's pending list. Each affects you as the last column
+states. The run's clock, routing, exception and goal checks had not finished
+when this guide was written, so their figures are not yet measured and are not
+listed.
 
 .. list-table:: Misses
    :header-rows: 1
@@ -619,39 +623,27 @@ the block's pending list. Each affects you as the last column states.
      - Figure
      - What it means for you
    * - Outbound rate
-     - 89.70% of full rate at 159 ns of read latency
-     - The engine sends a beat in about nine of ten link cycles at this
-       latency. Full rate needs the read latency under about 144 ns.
-   * - Inbound rate
-     - 71.90% of full rate with eight inbound queues in turn
-     - The engine returns credits more slowly, so the link layer holds
-       beats back. Nothing is lost.
-   * - Hold at FF
-     - -10.3 ps on 10 endpoints in func and capture and 12 in shift
-     - The misses are between scan flops (a register's ``QN`` to the next
-       one's ``SI``), so at the fast corner a chain can lose a bit while it
-       shifts. The scan input is not selected in func and capture, so those
-       modes do not depend on these paths.
-   * - Hold at TT
-     - -0.2 ps on 1 endpoint in func
-     - the same path as the hold miss at FF
-   * - Clock-pin slew at TT
-     - 88.8 ps against 60 ps on 21 of 23,494 pins
-     - The models carry the delays of these pins as routed. The slow edges
-       add variation that the 5% derate may not cover.
-   * - Short in LVS and routing
-     - one short on M2 (``_018777_`` to ``clknet_leaf_68_core_clk_split1``)
-     - The GDS is not fit for tape-out. You can integrate its views, but
-       the block must come back from a clean routed pass.
-   * - Routing rules
-     - 64 violations of the technology LEF's rules (the short, 56 corner
-       spacings on M2 to M4 and 7 end-of-line)
-     - as for the short
-   * - DRC
-     - 13 markers of M2.S.6 and M3.S.6
-     - as for the short
+     - 97.06% of full rate at 159 ns of read latency
+     - The engine sends a beat in about 97 of 100 link cycles at this latency.
+       The host port takes one return beat per core cycle, and a read whose
+       beats fall due while another read returns waits for it, so in the
+       workload the last beats came 164.5 ns after acceptance on average
+       against the 159 ns applied. Full rate needs the last beat of each read
+       within about 160.5 ns of its acceptance, that wait included.
+   * - Data-pin slew
+     - 47 pins over the limit of 320 ps at SS and FF and 46 at TT, the worst
+       at 369.8 ps (FF)
+     - All are gate inputs on one net inside the inbound drain, a BUFx10 that
+       drives 100 gate inputs from ``u_in_drain.rd_meta_row[1]``. Setup and
+       hold were met at every corner with these slews, but the block is not
+       signed off until that net is within the limit.
+   * - Four-state check of the RTL
+     - not run: Icarus does not compile the ``automatic`` declarations in the
+       row loop of the descriptor fetch
+     - The same check on the final netlist passed, so no control output of the
+       block is unknown after the resets.
 
-The rates and the transit are reported with their runs in Rates, read
-latency and transit, in the run records. Both transit figures of the
-transit run on the RTL of commit 11447be (12.07 ns outbound and 15.49 ns
-inbound) are within the 16 ns of the channel protocol.
+The rates and the transit are reported with their runs in Rates, read latency
+and transit, in the run records. Both transit figures of the sign-off run of
+the release pass (12.11 ns outbound and 15.49 ns inbound) are within the 16 ns
+of the channel protocol.
