@@ -9,12 +9,13 @@ core at 1.0 GHz. Its signals are routed on M2 to M7, and M8 and M9 carry its
 power grid. What is seen at its ports and registers is given in the
 Abakan-QDE interface document, which this guide does not repeat.
 
-The figures below come from the release pass (RTL of commit 0781aa4 through
-the flow of commit e086121), whose final database was signed off with ``make
-signoff NUM_CORES=8 SIGNOFF_CORES=12`` (the sign-off run of the release pass).
-Its verdict is not yet known, because the run had not finished when this guide
-was written. Its electrical check has failed, so the block is not signed off,
-and the misses that you inherit are listed at the end of this guide.
+The figures below come from the release pass: one ``make signoff NUM_CORES=8
+SIGNOFF_CORES=12`` from an empty build folder at commit 116c30c (RTL of
+commit 0781aa4). Its verdict is SIGNOFF FAIL: the electrical check fails on
+one net's slew, and the outbound rate goal is open. The block is therefore not
+signed off, and the misses that you inherit are listed at the end of this
+guide. Where a figure below comes from an earlier start of the same flow at
+the same commits, whose build folder was lost, the text says so.
 
 Placing the block
 -----------------
@@ -371,9 +372,12 @@ setup margin moved by 20 ps in a model, 20 ps taken off the setup margins of
 ``write_timing_model`` gave ``scan_in[9]`` put back into the capture model at
 SS, and a pin dropped from the abstract.
 
-``make views NUM_CORES=2`` on the final database of the release pass (views
-stage and checks of commit 116c30c) gave the results below, and every check
-passed.
+``make views NUM_CORES=2`` on the final database of the earlier start of the
+release pass (views stage and checks of commit 116c30c) gave the results
+below, and every check passed. On the final database of the release pass
+itself, ``make views NUM_CORES=4`` passed all eight checks again, with every
+port group within 0.01 ps of flat timing; its uncalibrated outputs differed by
+up to 35.48 ps on ``ahb_hresp`` in func at SS.
 
 .. list-table:: Largest difference from flat timing (ps)
    :header-rows: 1
@@ -609,11 +613,8 @@ port's worst edge unchanged is not seen.
 Listed misses
 -------------
 
-The sign-off run of the release pass left the misses below. Only the outbound
-rate stands in the block's pending list. Each affects you as the last column
-states. The run's clock, routing, exception and goal checks had not finished
-when this guide was written, so their figures are not yet measured and are not
-listed.
+The sign-off run of the release pass left the misses below, and each stands
+in the block's pending list. Each affects you as the last column states.
 
 .. list-table:: Misses
    :header-rows: 1
@@ -631,17 +632,18 @@ listed.
        against the 159 ns applied. Full rate needs the last beat of each read
        within about 160.5 ns of its acceptance, that wait included.
    * - Data-pin slew
-     - 47 pins over the limit of 320 ps at SS and FF and 46 at TT, the worst
-       at 369.8 ps (FF)
-     - All are gate inputs on one net inside the inbound drain, a BUFx10 that
-       drives 100 gate inputs from ``u_in_drain.rd_meta_row[1]``. Setup and
-       hold were met at every corner with these slews, but the block is not
-       signed off until that net is within the limit.
-   * - Four-state check of the RTL
-     - not run: Icarus does not compile the ``automatic`` declarations in the
-       row loop of the descriptor fetch
-     - The same check on the final netlist passed, so no control output of the
-       block is unknown after the resets.
+     - 56 pins over the limit of 320 ps at SS and TT and 57 at FF, the worst
+       at 368.1 ps (SS) and 386.8 ps (FF)
+     - All are gate inputs on one net inside the inbound drain, net22909, on
+       which one BUFx10 drives 100 gate inputs. Setup and hold were met at
+       every corner with these slews, but the block is not signed off until
+       that net is within the limit.
+
+Inside ``make signoff`` the four-state check of the RTL did not compile,
+since Icarus rejects the initialized automatic variables in the row loop of
+the descriptor fetch. The check now rewrites them for Icarus in its copy of
+the RTL and passes on the same RTL when run alone; the same check on the
+final netlist passed inside the run.
 
 The rates and the transit are reported with their runs in Rates, read latency
 and transit, in the run records. Both transit figures of the sign-off run of

@@ -1083,7 +1083,7 @@ the trees then read 327.3 ps (core) and 324.9 ps (link) at SS, with 24.7 and
 54.4 ps on its BUFx16f, though it read 28.5 ps at SS here, so the drivers of
 pins over 28 ps are also upsized, without a twin. The trees then read 329.8 and
 327.4 ps, with 27.0 and 37.2 ps of skew, and the worst clock pin on a trial
-global route reads 47.6 ps at TT (``runs/release_pass.rst``).
+global route reads 47.6 ps at TT (the record of the release pass).
 
 Port budgets, each way from the mean clock arrival, are 400 ps on the host
 port (the fabric stop abuts), 560 ps on the link port (its layer sits beyond
@@ -1160,10 +1160,9 @@ launching clock also clocks the capturing register or memory. In func mode,
 rising edge through the ICG cell, so the script lifts that case analysis for
 the lines between clocks. Their counts then equal those of capture mode.
 
-The figures below come from the final database of the third pass (``make
-gds`` on commit aeb17e1). Path exceptions cover 476 endpoints in func, 20,870
-in shift and 21,284 in capture, 42,630 in all, which is the excepted endpoint
-count of that pass's sign-off run. Every path exception has 0 endpoints in the
+The figures below come from the final database of the release pass
+(the record of the release pass). Path exceptions cover 992 endpoints in func,
+23,594 in shift and 24,524 in capture, 49,110 in all, the figure that sign-off records as excepted endpoints. Every path exception has 0 endpoints in the
 "Same clock" column, so no path that starts and ends on one clock is excepted.
 Each one runs between two functional clocks, from the scan clock into a PLL
 clock, or from a port that has no clock at all.

@@ -1,5 +1,5 @@
-Release pass: the pipelined RTL routed and signed off
-=====================================================
+Release pass: the pipelined RTL routed and judged by sign-off
+===============================================================
 
 This pass takes the RTL of commit 0781aa4 (186,092 cells at synthesis) from an
 empty build folder to the GDS and judges it with ``make signoff``. The fourth
@@ -9,15 +9,19 @@ missed the 350 ps insertion limit of requirement 7.
 How the run was made
 --------------------
 
-A clean clone of main at 41a3d7c with an empty build folder ran ``make place
-NUM_CORES=8``. Synthesis gave the same netlist, byte for byte, as the fourth
-pass, and placement the same database. The clone was then moved to 75f0760 and
-``make signoff NUM_CORES=8 SIGNOFF_CORES=12`` started; global routing's clock
-slew check stopped it (below). The clone was moved to e086121 and ``make
-signoff NUM_CORES=8 SIGNOFF_CORES=12`` run again. Every stage records its
-inputs by content, and synthesis, floorplan and placement have the same inputs
-at all three commits, so the second ``make signoff`` reran the flow from the
-tree stage.
+A clean clone of main at 116c30c with an empty build folder ran ``make signoff
+NUM_CORES=8 SIGNOFF_CORES=12`` once, from synthesis to the sign-off verdict:
+synthesis started at 09:49, the GDS was written at 12:22, and the sign-off run
+ended at 13:50. Detailed routing ran at eight threads with 24 GB of swap beside
+the machine's 47 GB of memory.
+
+An earlier start of the same flow had been cut off during its sign-off run,
+when its machine was shut down, and its build folder was lost. Up to global
+routing, that start and this run gave the same figures; detailed routing
+differed slightly between them (its first iteration left 52,393 violations
+there and 52,806 here), and the figures below are all of this run. The
+commits that the changes below came in are named where they are described;
+the run itself is of 116c30c.
 
 Clock trees
 -----------
@@ -125,3 +129,125 @@ setup margin.
 Core setup still fell after repair, to +2.7 ps on a completion unit path
 (``message_candidate[0]`` to ``held_queue[10][4]``) whose cells are mostly L
 and R flavours, so the routed ECO's flavour swaps have room on it.
+
+Detailed routing and the ECO
+----------------------------
+
+Detailed routing converged in seven iterations (52,806, 5,462, 3,599, 89, 6,
+6 and 0 violations) in 1 hour 18 minutes at eight threads, with a peak of 47.8
+GB. The routed wire is 1,126,322 um with 1,984,728 vias, and the router's
+antenna check found no violation.
+
+On the extracted wires the ECO stage swapped three cells between flavours:
+
+::
+
+   SS  core_clk  worst setup slack      3.0 ps, TNS        0.0 ps, worst hold slack    29.6 ps
+   SS  link_clk  worst setup slack    116.5 ps, TNS        0.0 ps, worst hold slack    34.1 ps
+   FF  core_clk  worst setup slack    248.0 ps, TNS        0.0 ps, worst hold slack     3.3 ps
+   FF  link_clk  worst setup slack    481.7 ps, TNS        0.0 ps, worst hold slack     7.4 ps
+
+   _219036_                        OA21x2 R -> SL    setup
+   u_link_tx.lnk_tx_data[75]       SDFHx1 L -> R     hold -0.9 -> 7.4 ps
+   place22910                      BUFx10 L -> SL    slew: 59 -> 57 pins over
+
+From global routing to the extraction, core setup at SS rose by 0.3 ps (2.7 to
+3.0 ps) and link setup by 41.3 ps, while hold at FF fell by 11.7 ps on the
+core clock and 7.6 ps on the link clock (15.0 to 3.3 and 7.4 ps), the one
+endpoint below zero mended by a swap. The third pass had lost 22.3 ps of core
+setup and 25.6 ps of hold over the same step, with the ECO route's rerouted
+leaves among them.
+
+The routed extraction also found 59 pins over the 320 ps slew limit, all on
+one net (below), which the stage's flavour swaps could not bring under it.
+
+Sign-off
+--------
+
+``signoff run signoff/qde.toml -j 12 --record`` took 88 minutes. Its verdict
+is SIGNOFF FAIL: 26 checks passed, ``electrical`` failed, and ``goals`` is
+open on the listed outbound rate. Frozen, antenna, rebuilt, levels, faults and
+record had nothing to judge. ``runs/signoff.csv`` holds its figures, and
+``release_pass_worst_paths.txt`` the worst setup path at SS and hold path at FF
+of each mode, written by ``scripts/worst_paths.py`` from its timing reports.
+
+::
+
+   PASS  slack        49 of 49 items passed
+   PASS  clocks       21 of 21 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  electrical   8 of 15 items passed
+         fail slew/func/SS: 56 pins over; worst _207494_/B 0.3681 ns (at most 0.32)
+         fail slew/func/FF: 57 pins over; worst _207494_/B 0.3868 ns (at most 0.32)
+         fail slew/func/TT: 56 pins over; worst _207494_/B 0.3699 ns (at most 0.32)
+         (and the same in shift and capture at SS and FF)
+   OPEN  goals        6 of 7 items passed
+         fail bench_outbound_rate_pct: 97.06 (at least 100)
+   SIGNOFF FAIL qde (not signed off): 26 passed; failed: electrical; open: goals
+
+.. list-table:: Worst slack at sign-off (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Hold at FF
+   * - func
+     - +3.0
+     - +3.3
+   * - shift
+     - +116.5
+     - +3.3
+   * - capture
+     - +3.0
+     - +3.3
+
+The worst setup path runs from ``u_in_drain.slot_head[1]`` through a BUFx5
+and a BUFx10 of 94 loads into a chain of mostly R-flavour gates to
+``u_in_drain.placed_data[161]``.
+
+**The slew miss.** Every pin over the limit is a gate input on net22909, on
+which the placement stage's repair left one BUFx10 (``place22910``) for 100
+gate inputs and a BUFx2 in an 8 x 37 um box. Global routing's repair, which
+holds slew 10% under the limit on its own estimate, did not split the net; the
+routed extraction read 59 pins over; and the ECO stage, which only swaps
+flavours because an incremental detailed route of this block exceeds the
+machine's memory, took the driver to SL and left 57 over. Sign-off's
+extraction, with via resistance, reads 368.1 ps at SS. The miss is listed in
+``signoff/pending`` with these figures. The fix belongs in the flow's repairs
+before detailed routing (a fanout limit, so that no net keeps 100 loads), and
+needs another routed pass, which this session did not run.
+
+Project checks
+--------------
+
+``scripts/project_checks.sh`` ran beside the sign-off run on the same final
+database:
+
+::
+
+   PASS  floorplan: Floorplan check: 51 passed, 0 failed
+   PASS  slvt: VT PASS (SLVT 5.54% of 182235 cells, limit 28%)
+   PASS  clock_tree: CLOCK TREE PASS
+   PASS  pulses
+   FAIL  four_state_rtl: FOUR-STATE FAIL: compile
+   PASS  four_state_netlist
+   PASS  scan_shift
+
+The RTL four-state run did not compile: Icarus does not take the automatic
+variables with initializers in a loop body of ``qde_desc_fetch.sv``, which the
+rate redesign added. ``scripts/four_state.sh`` now makes them static
+declarations followed by blocking assignments in a copy of the RTL for Icarus;
+after that change the RTL run passes (10,097 control samples, no output
+unknown after reset), and its test on a damaged copy still fails as it must.
+That run was made after the sign-off run, on the same RTL, and not inside
+``make signoff``.
+
+The trees on the final database, from the clock-tree check (SS, capture):
+
+::
+
+   clock     leaves  early(ps)   late(ps) skew(ps)  insert(ps)
+   core_clk   26195      289.7      324.9     35.1       324.9
+   link_clk    4558      271.5      309.2     37.7       309.2

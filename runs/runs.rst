@@ -147,6 +147,30 @@ global and detailed routing.
      - +8.8 (FF) at global routing
      - 0 overflow; not routed
      - 23,450
+   * - 75f0760 (RTL of 0781aa4; release pass, first start)
+     - global routing; clock slew check stopped it (54.4 ps at TT on one compact leaf); trees 327.3 and 324.9 ps of insertion at SS at the tree stage
+     - 186,092
+     - +7.0 / +73.6 / +683.1 at global routing
+     - 0.0
+     - +14.7 (FF) at global routing
+     - 0 overflow; not routed
+     - 23,450
+   * - e086121 (RTL of 0781aa4; release pass, second start)
+     - sign-off run cut off when the machine was shut down; build folder lost; routed, GDS (figures as in the next row up to global routing)
+     - 186,092
+     - +2.7 / +75.2 / +683.0 at global routing; +2.1 / +118.8 / +685.2 extracted
+     - 0.0
+     - +15.0 (FF) at global routing; +3.8 (FF) extracted
+     - 0 overflow; 0 DRT violations
+     - 23,450
+   * - 116c30c (RTL of 0781aa4; release pass, one ``make signoff`` from an empty build folder)
+     - sign-off FAIL: electrical (56 pins over the 320 ps slew limit at SS, one net); goals open on the outbound rate; 26 checks pass; routed, GDS
+     - 186,092
+     - +2.7 / +75.2 / +683.0 at global routing; +3.0 / +116.5 / +685.7 extracted; +3.0 (func, capture) and +116.5 (shift) at sign-off
+     - 0.0
+     - +15.0 (FF) at global routing; +3.3 (FF) extracted; +3.3 (FF) at sign-off
+     - 0 overflow; 0 DRT violations
+     - 23,450
    * - 1cfb317 (RTL of 11447be; leaves of 40 within 35 um, fab_clk driver split)
      - global routing, stopped by the clock slew check (6 pins over 60 ps at TT, all on core_pll_far)
      - 143,095
@@ -186,3 +210,5 @@ cycle accounts of the outbound fill and the inbound drain, are in ``rate_redesig
 pass, which stopped before detailed routing on the redesign's placement timing and on the clock slew check,
 is in ``fourth_pass.rst``.
 The bench traffic that catches two former mutant survivors is recorded in ``mutant_survivors.rst``.
+The release pass, with its tree changes, its routing and sign-off, is in ``release_pass.rst`` (picture
+``qde_routed.png``, worst paths ``release_pass_worst_paths.txt``).

@@ -68,6 +68,41 @@ if [ -z "$netlist" ]; then
       "$out/rtl/qde_regs.sv"
     echo "Cast the enum choice in qde_regs.sv for Icarus"
   fi
+  # Icarus rejects automatic variables with an initializer in a loop body. Each run of such
+  # lines becomes the same declarations, static, followed by one blocking assignment for each
+  # in the same order at the same place, so every variable is still set afresh on every pass of
+  # the loop before it is read.
+  for file in "$out"/rtl/*.sv; do
+    grep -q '^\s*automatic logic\b.*=' "$file" || continue
+    awk '
+      function flush() {
+        for (i = 1; i <= n; i++) print declarations[i]
+        for (i = 1; i <= n; i++) print assignments[i]
+        n = 0
+      }
+      match($0, /^[ \t]*automatic logic([ \t]*\[[^]]*\])?[ \t]+[A-Za-z_][A-Za-z0-9_]*[ \t]*=[ \t]*/) {
+        line = $0
+        sub(/^[ \t]*automatic /, "", line)
+        indent = $0
+        sub(/[^ \t].*$/, "", indent)
+        split(line, halves, "=")
+        head = halves[1]
+        value = substr(line, length(head) + 2)
+        sub(/^[ \t]+/, "", value)
+        sub(/[ \t]+$/, "", head)
+        name = head
+        sub(/^.*[ \t\]]/, "", name)
+        n++
+        declarations[n] = indent head ";"
+        assignments[n] = indent name " = " value
+        next
+      }
+      { flush(); print }
+      END { flush() }
+    ' "$file" > "$file.icarus" || fail "rewriting automatic variables in $file"
+    mv "$file.icarus" "$file"
+    echo "Made the initialized automatic variables of $(basename "$file") static for Icarus"
+  done
   design=("$out/rtl/qde_pkg.sv")
   for file in "$out"/rtl/*.sv; do
     [ "$file" = "$out/rtl/qde_pkg.sv" ] || design+=("$file")

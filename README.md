@@ -8,100 +8,103 @@ entry's status back once its last byte has been accepted, and then posts an inte
 one level `qde` in ASAP7 at 1.0 GHz, with ten SRAM macros, from SystemVerilog through OpenROAD-flow-scripts
 synthesis and the project's own Tcl stages.
 
-![Routed layout of the third routed pass, wiring above M3](runs/qde_routed.png)
+![Routed layout of the release pass, wiring above M3](runs/qde_routed.png)
 
 ## Status
 
-The design is not signed off.
+Release 1.0 (tag `v1.0`) is **not signed off**. Its sign-off verdict is SIGNOFF FAIL: the `electrical` check fails on
+one net's slew, and the `goals` check is open on the listed outbound rate. Every other check of the `signoff`
+command passes, setup and hold among them.
 
-The last complete sign-off run judged the third routed pass (`runs/third_pass.rst`): RTL of commit 11447be, flow
-of commit aeb17e1, `make gds NUM_CORES=8` and then `make signoff NUM_CORES=8 SIGNOFF_CORES=12` on that commit, from
-an empty build folder. Its verdict was SIGNOFF FAIL after 1 hour 49 minutes, with 20 of 34 checks passing
-(`runs/signoff.csv`). Its misses were hold at FF (-10.3 ps on scan links between leaves), clock-pin slew at TT
-(88.8 ps against 60 ps), one short with 63 spacing violations and 13 DRC markers left by the ECO route, and the
-rate goals (89.70% and 71.90%). No routed pass has been made since, so every routed and sign-off figure below is
-still that run's.
+The figures below come from the release pass (`runs/release_pass.rst`): one `make signoff NUM_CORES=8
+SIGNOFF_CORES=12` in a clean clone of main at commit 116c30c (RTL of commit 0781aa4), from an empty build folder,
+which took 2 hours 33 minutes to the GDS and 88 minutes of sign-off (`runs/signoff.csv`, worst paths in
+`runs/release_pass_worst_paths.txt`). The commits after 116c30c change only records, documents, the pending list
+and the RTL four-state check's copy of the RTL for Icarus; the RTL, constraints and flow of release 1.0 are those
+of the run.
 
-Since that run the RTL and the flow have changed, each for a cause that the third pass or the bench showed.
+What is open:
 
-- Rates. The read latency is now counted from the accepted request to the last beat, which by Little's law is the
+- **Signal slew** (`electrical`): 56 data pins over the 320 ps limit at SS (57 at FF), worst 368.1 ps at SS and
+  386.8 ps at FF, all on net22909, where the placement stage's repair left one BUFx10 for 100 gate inputs. Global
+  routing's repair read it under its target, and the ECO stage, which only swaps flavours, could not mend it. The
+  fix (a fanout limit in the flow's repairs) needs another routed pass, which has not been run.
+- **Outbound rate** (`goals`): 97.06% against 100% in the workload run. The bench's fabric returns one read at a
+  time, so reads reach their last beat 164.5 ns after acceptance on average against the 159 ns applied, while the
+  block's own turnaround (3.8 ns) is within its per-tag budget of 4.84 ns (`doc/plan.rst`, Budgets). Three
+  attempts are recorded (88.99%, 89.70%, 97.06%).
+- **RTL four-state run** (project check): inside `make signoff` it did not compile, since Icarus rejects the
+  initialized automatic variables that the rate redesign added to the fetcher. The check now rewrites them for
+  Icarus in its copy of the RTL, and passes on the RTL of 0781aa4 when run alone after the release pass; it has
+  not run inside a `make signoff` since.
+
+What changed for this pass, each for a cause that an earlier run showed:
+
+- Rates. The read latency is counted from the accepted request to the last beat, which by Little's law is the
   interval that the requirement's tolerance of tags x 128 B / 25 GB/s bounds (`doc/plan.rst`, Budgets). The
-  outbound staging has 144 rows, sixteen of them in flops. A queue's next descriptor line is read ahead into the
-  prefetch rows that its taken entries free. The first status word of a half line waits up to 128 cycles for its
-  partner, and inbound data beats take the write channel first. The review of that change found eight faults,
-  each fixed or listed with its covering run (`doc/design_review.rst`, DR-19 to DR-26). On the RTL of commit
-  0781aa4 the workload gives 97.06% outbound and 100.00% inbound (91.26% and 70.78% before the change with the
-  same bench), and every one of the 16 bench runs passes (`runs/rate_redesign.rst`). The outbound goal stays
-  open: the bench's fabric returns one read at a time, so reads reach their last beat 164.5 ns after acceptance
-  on average against the 159 ns applied, while the block's own turnaround is within its per-tag budget.
-- Timing of the redesign. The whole redesign at commit 912819f missed core setup at placement by 360 ps in the
-  read-ahead and the held status words. The fetcher, scheduler and completion unit were pipelined, and the RTL of
-  0781aa4 (186,092 cells) places with core setup at -10.6 ps, repaired in the tree stage (`runs/fourth_pass.rst`).
-  The cells now fill 66.9% of the free rows of the frozen outline, 80.4% with their padding.
-- Flow. Clock leaves take at most 40 flops within 35 um, the tree stage holds every clock pin to 35 ps at SS on
-  its placement estimate and splits leaves that spread over 40 um, the scan chains are stitched again leaf by leaf
-  after the tree, global routing repairs with 25 ps of setup margin and 15 ps of hold margin and then stops on any
-  clock pin over 54 ps at TT, and the ECO route is gone (`runs/flow_trials.rst`, `runs/fourth_pass.rst`).
-  On the RTL of 0781aa4 global routing ends with core setup at +24.0 ps at SS, hold at +8.8 ps at FF, no
-  overflow and every clock pin at 45.8 ps or less at TT. The trees miss requirement 7 at the tree stage, with
-  insertion of 360.3 ps (core) and 388.4 ps (link) against 350 ps at SS on placement wires, so this RTL has not
-  been routed (`runs/fourth_pass.rst`). The numbering of a driver's second twin (commit 33381c4) came after
-  that run and has not been run.
-- Hand-off. `make views` writes the GDS, abstract LEF, Liberty per mode and corner, netlist, SPEF and mode SDC,
-  and checks them against flat timing and the GDS against the LEF (`doc/integration.rst`). The integration notes,
-  the pulse report (`runs/pulse_report.rst`, 32 of 32 captures with two full pulses on each controller) and the
-  views were made from the third routed pass's final database; the latency report (`runs/latency_report.rst`)
-  comes from the bench of the merged runs on the RTL of 0781aa4.
+  outbound staging has 144 rows, sixteen of them in flops; a queue's next descriptor line is read ahead into the
+  rows that its taken entries free; a half line's first status word waits up to 128 cycles for its partner, and
+  inbound data beats take the write channel first. The review of that change found eight faults, each fixed or
+  listed with its covering run (`doc/design_review.rst`, DR-19 to DR-26). The workload went from 91.26% outbound
+  and 70.78% inbound to 97.06% and 100.00% (`runs/rate_redesign.rst`). The fetcher, scheduler and completion unit
+  were pipelined for timing (`runs/fourth_pass.rst`).
+- Clock trees (requirement 7). The PLL repeaters are left out of the driver sizing, each controller's OR drives
+  the first tree level, memory clock buffers hang on the nearest leaves' parent, leaf buffer inputs are held to
+  35 ps at SS, and drivers of clock pins over 28 ps at SS are upsized. Core insertion at the tree stage fell from
+  360.3 to 329.8 ps and link from 388.4 to 327.4 ps (`runs/release_pass.rst`, Clock trees).
+- Global routing repairs hold a second time after the first round's buffers are legalized, with 25 ps of setup
+  margin, and the ECO route is gone: detailed routing left no violation and nothing was rerouted after it.
 
-RTL freeze: the RTL is frozen at commit 75a0d89, after the changes that the first pass, the bench and the review of
-the specification called for (`runs/cut_frames_and_disables.rst`, `runs/bench_rates.rst`, `runs/first_pass.rst`).
-A later RTL change needs a reason from a report, a review or a failing test. Commit 11447be is one: it stops
-holding a tag bit and a mask bit that only ever load a 1, which synthesis removes and the proof against the RTL
-then finds without a partner; with it the proof passes at the floorplan (`runs/rtl_proof.rst`) and on the third
-routed pass's final database. The rate redesign above is another, for the rate goals that the workload missed. The frozen outline is 170.10 x 255.15
-um (43,401 um2), from 53% utilization of the frozen RTL's synthesis (`doc/plan.rst`, Floorplan).
+RTL freeze: the RTL was frozen at commit 75a0d89. Each later change has a reason from a report, a review or a failing
+test: commit 11447be stops holding a tag bit and a mask bit that only ever load a 1 (`runs/rtl_proof.rst`), and the
+rate redesign and its pipelining, ending at commit 0781aa4, answer the rate goals that the workload missed. The frozen
+outline is 170.10 x 255.15 um (43,401 um2), from 53% utilization of the frozen RTL's synthesis (`doc/plan.rst`,
+Floorplan); the cells of 0781aa4 fill 66.9% of its free rows.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Outbound rate, workload at 159 ns | 100% | 97.06% (open) | workload run, RTL of 0781aa4 |
-| Inbound rate, workload at 159 ns | 100% | 100.00% | workload run, RTL of 0781aa4 |
-| Host read latency applied, request to last beat | at least 159 ns | 159 ns at the least, 164.47 ns on average, 185 ns at the most | workload run, RTL of 0781aa4 |
-| Outbound transit | at most 16 ns | 12.11 ns | transit run, RTL of 0781aa4 |
-| Inbound transit | at most 16 ns | 15.49 ns | transit run, RTL of 0781aa4 |
-| Bench runs | every run passes | 16 of 16; 18 of 18 items of the bench check | `tb/run.sh` and `signoff run --only lock,design,bench,coverage,mutants` on the RTL of 0781aa4 with the bench of 9f677be |
-| Coverage, lines and branches | at least 90% | 98.58% and 98.04% | the same run on the bench of 9f677be |
-| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | the same run on the bench of 9f677be (`runs/mutant_survivors.rst`) |
-| Cells | about 145,000 (corrected plan); size check at 290,000 | 186,092 synthesized at 0781aa4 (143,095 in the third routed pass) | `make synth` |
-| Outline, two wide by three tall, 53% | 170.10 x 255.15 um (43,401 um2), fixed at RTL freeze | the same; cells fill 66.9% of the free rows at 0781aa4 (51.2% in the third pass) | floorplan and global placement stages |
-| SLVT share | at most 28% of cells | 6.58% of 142,369 cells | `scripts/check_vt.tcl`, final database of the third routed pass |
-| Setup and hold at every corner, sign-off | no miss | setup +2.0 ps at SS; hold -10.3 ps at FF on 10 endpoints in func, -0.2 ps at TT on 1 (open) | sign-off run of the third routed pass |
-| Clock tree insertion and skew (requirement 7) | at most 350 and 80 ps | core 342.4 and 55.3 ps, link 302.4 and 47.6 ps at SS in func (core 321.3 and 40.1 ps in the second pass) | `scripts/clock_tree.sh`, third routed pass, extracted wires |
-| Controller pulses (requirement 6) | two full-width pulses per capture, no runt | pass on the final netlist (1,188 pulses) | `tests/occ/run.sh`, third routed pass |
-| Scan shift through the 16 chains | every chain passes its pattern | pass on the final netlist (longest chain 1,585 registers) | `scripts/scan_shift.sh`, third routed pass; gatesim of the same netlist |
-| Four-state reset | no control output unknown after reset | pass on the RTL and the final netlist | `scripts/four_state.sh`, third routed pass |
-| Global routing overflow | none | 0, with M2 at 57.2% and M3 at 60.5% of the tracks left to it | global routing, third routed pass |
-| Detailed routing violations | none | 0 after 7 iterations in each routed pass; the ECO route left 1 short (open) | detailed routing of the three routed passes; ECO route of the third |
-| IR drop, power, placement, equivalence, proof against the RTL, parasitics, macros, constraints, exceptions, corners, grid, crossings | pass | pass | sign-off run of the third routed pass |
-| Routing and LVS (traced) | no violation, no short | 1 short and 63 spacing violations of the technology LEF after the ECO route (open) | sign-off run of the third routed pass |
-| DRC | no class of error beyond a stock block's | 13 markers of M2.S.6 and M3.S.6, which stock blocks do not break (open); 51,890 more in 17 rules that stock blocks break, which the check does not judge | sign-off run of the third routed pass, 94 of 468 windows |
-| Clock-pin slew at TT | at most 60 ps | 88.8 ps, 21 of 23,494 pins over (open) | sign-off run of the third routed pass |
-| Signal slew | at most Liberty's limit | no pin over at any corner | sign-off run of the third routed pass |
+| Outbound rate, workload at 159 ns | 100% | 97.06% (open) | sign-off bench, release pass |
+| Inbound rate, workload at 159 ns | 100% | 100.00% | sign-off bench, release pass |
+| Host read latency applied, request to last beat | at least 159 ns | 159 ns at the least, 164.47 ns on average, 185 ns at the most | sign-off bench, release pass |
+| Outbound transit | at most 16 ns | 12.11 ns | sign-off bench, release pass |
+| Inbound transit | at most 16 ns | 15.49 ns | sign-off bench, release pass |
+| Bench runs | every run passes | 18 of 18 items of the bench check | sign-off run, release pass |
+| Coverage, mutants | at their bars | pass | sign-off run, release pass |
+| Cells | about 145,000 (corrected plan); size check at 290,000 | 186,092 synthesized | synthesis, release pass |
+| Outline, two wide by three tall | 170.10 x 255.15 um (43,401 um2), fixed at RTL freeze | the same; cell area 26,115.3 um2 | sign-off run, release pass |
+| SLVT share | at most 28% of cells | 5.54% of 182,235 cells | `scripts/check_vt.tcl`, release pass |
+| Setup at SS, every mode | no miss | +3.0 ps (func, capture), +116.5 ps (shift) | sign-off run, release pass |
+| Hold at FF, every mode | no miss | +3.3 ps | sign-off run, release pass |
+| Clock tree insertion and skew (requirement 7) | at most 350 and 80 ps | core 324.9 and 35.1 ps, link 309.2 and 37.7 ps at SS | `scripts/clock_tree.sh`, release pass, extracted wires |
+| Clock-pin slew at TT | at most 60 ps | 58.7 ps (sign-off); 47.6 ps on global routing's estimate | sign-off run, release pass |
+| Signal slew | at most Liberty's 320 ps | 368.1 ps at SS on 56 pins of one net (open) | sign-off run, release pass |
+| Controller pulses (requirement 6) | two full-width pulses per capture, no runt | pass on the final netlist | `tests/occ/run.sh` and `runs/pulse_report.rst`, release pass |
+| Scan shift through the 16 chains | every chain passes its pattern | pass (longest chain 2,273 flops) | `scripts/scan_shift.sh`, release pass |
+| Four-state reset | no control output unknown after reset | pass on the final netlist; on the RTL, pass after the check's fix (see above) | `scripts/four_state.sh`, release pass |
+| Global routing overflow | none | 0, with M2 at 66.8% and M3 at 66.9% | global routing, release pass |
+| Detailed routing violations | none | 0 after 7 iterations | detailed routing, release pass |
+| Routing, LVS (traced), DRC, IR drop, power, placement, equivalence, proof against the RTL, parasitics, macros, crossings, constraints, exceptions, corners, grid, clocks | pass | pass; IR drop 2.51% (17.6 mV), power 150.95 mW | sign-off run, release pass |
 
-Open items stand in `signoff/pending`, each with its figure. The outbound rate is held by the fabric model's one
-return port, on which reads wait 5 to 7 ns beyond the 159 ns applied (`doc/plan.rst`, Cases below full rate,
-Return port). The synthesized design is 3.7 times the planned 50,000 cells, which makes the die larger than the
-plan's 113 x 170 um. NUM_TAGS stays at 32 (`doc/plan.rst`, Floorplan).
+Open items stand in `signoff/pending`, each with its figure and cause. The synthesized design is 3.7 times the
+planned 50,000 cells, which makes the die larger than the plan's 113 x 170 um. NUM_TAGS stays at 32
+(`doc/plan.rst`, Floorplan).
 
 Known weaknesses, found by the runs and checks so far:
 
-- The hand-off views and the integration notes were built from the third routed pass's final database. Their
-  check against flat timing passes in func at SS, FF and TT (0.01 ps at most), but fails in shift and capture on
-  `occ_sel` (183.0 ps at SS) and in capture on `scan_in` (292.4 ps at SS): those pins are bounded by a 10 ns
-  maximum delay that `write_timing_model` reduces by the clock insertion. The paths keep more than 9.1 ns of flat
-  slack. The output arcs are calibrated to flat timing, so only the input margins are an independent comparison.
-- The redesigned RTL of 0781aa4 has been placed and taken through global routing only (`runs/fourth_pass.rst`);
-  its routed timing, the routed clock slew and hold after the new leaves, and the 350 ps insertion limit with
-  about 8,000 more flops on the trees are not yet known.
+- The hand-off views (`make views`) and their check against flat timing were last completed on the database of an
+  earlier start of the same flow at the same commits, whose build folder was lost with its machine; see the
+  integration notes for what that run showed. The models' setup arcs of latency-free input bounds are calibrated
+  to flat timing, so for those arcs the check confirms its own calibration rather than comparing independently.
+- Clock-pin slew at TT is 58.7 ps at sign-off against the 60 ps limit, 1.3 ps of margin; global routing's
+  estimate reads 47.6 ps, so the estimate is not a safe guard.
+- Hold at FF is +3.3 ps at sign-off; from global routing to the routed extraction hold fell by up to 11.7 ps.
+- The placement stage's repair can leave nets of about 100 loads on one buffer (the slew miss above; the worst
+  setup path also passes a BUFx10 of 94 loads).
+- Detailed routing peaks at 47.8 GB at eight threads on this 47 GB machine and needs swap; nothing large can run
+  beside it. Two starts of the same flow gave slightly different detailed routes (52,393 and 52,806 violations
+  after the first iteration).
+- The ECO stage cannot add cells: an incremental detailed route of the whole design outgrew the machine, so a
+  routed design that needs new cells goes back to global routing.
 - The runs that catch the scheduler's note-merge and the completion unit's second-half mutants depend on timing
   and order, and were tried at seeds 1 and 2 only; the sign-off runs seed 1.
 - The bench cannot apply exactly 159 ns to every read: the interface never interleaves the beats of two reads,
@@ -111,43 +114,30 @@ Known weaknesses, found by the runs and checks so far:
 - The queues18 run gives 84.96% outbound and 91.10% inbound, below the specification's estimate of about 97% for
   18 queues; its cause has not been traced.
 - The clock driver sizing lives in the tree stage because global routing cannot resize clock drivers: a twin
-  made there crashed the router, and any swap there left the parasitics estimator inconsistent (EST-0104). The
-  tree stage's placement estimate read the east link leaves at about half their routed slew.
-
+  made there crashed the router, and any swap there left the parasitics estimator inconsistent (EST-0104).
 - The flow's sessions with both corners read the FF RVT XOR, XNOR and half-adder cells from a newer library
   whose timing groups do not match the SS one (STA-1111), so the flow's own FF hold on those cells may be off.
   Sign-off times each corner alone.
 - The pulse check is zero-delay and probes the controllers' outputs, not the tree leaves.
-- The four-state run drives no traffic, so only four register reads check buses under their valid.
+- The four-state run drives no traffic, so only four register reads check buses under their valid. On the RTL it
+  runs on a copy whose initialized automatic variables are rewritten for Icarus.
 - No run sets INBOUND in the middle of an outbound frame, and no run shows the outbound full-rate condition
   (five queues, latency within tolerance); every rate run is at 159 ns.
 - Coverage of the per-queue frame ends relies on seed 1 of the small and collide runs leaving every queue free.
 - The eight unit benches in `tests/unit/` run only in Verilator, which is two-state, because Icarus rejects
-  them. With Verilator 5.046, `make unit` (`tests/unit/run.sh`) passes all eight on the RTL of commit 4cd2625
-  in 40 runs with pinned seeds (AHB-Lite registers, completion, inbound drain, link receiver, outbound fill,
-  scheduler, staging and tag tracker).
+  them.
 - The bench's shift check on a netlist rests on the chains: a netlist whose every `scan_out` stays constant looks
-  like the RTL, and then only the functional checks run. The bench cannot tell which chain serves which domain,
-  so the claim that each domain took the scan clock rests on the stitch script's rule that no chain crosses one.
+  like the RTL, and then only the functional checks run. The claim that each domain took the scan clock rests on
+  the stitch script's rule that no chain crosses one.
 - Synthesis finds the registers that it would merge from a trial synthesis of a flat copy without ABC or flop
   mapping, so a merge made only later in the flow would be missed.
-- The rtl check's undecided points (1,091 next states on main's synthesis, among them `u_completion.cwr_ecc` and
-  `u_fetch.place_entry`) rest on its random runs, not on a proof.
-- The functional ports' budgets against the scan clock took the hold buffers of the tree stage from 1,377 to
-  3,219 in the second pass.
-- The power grid's via stacks give most of the DRC deck's markers. They lie in rules that stock blocks break, so
-  the grid was left as it is; a trial with wider M5 and M7 straps removed three of those rules' markers in test
-  windows but doubled V5.M6.AUX.2 (`runs/second_pass.rst`).
-- The ECO stage cannot add cells: an incremental detailed route of the whole design outgrew the machine. The ECO
-  route stage, which added cells and routed their nets with every other net held as special wiring, left a short and
-  most likely the spacing violations above on the third pass, and is no longer part of the flow. The final stage
-  reads the ECO stage's database, so a routed design that needs new cells goes back to global routing.
-- The core tree's insertion at SS is 342.4 ps, 8 ps under the 350 ps of requirement 7 (321.3 ps in the second
-  pass); how much of the rise the leaf splits caused has not been measured.
-- The ECO's hold and slew swaps are kept by slack totals and counts from the flow's own timing, which matched
-  sign-off's worst hold (-7.0 ps) on the second pass but read -3.9 ps on an input port that sign-off passes.
+- The rtl check's undecided points (713 of 95,656 compare points in the release pass) rest on 20,000 random
+  cycles, not on a proof.
+- The power grid's via stacks give most of the DRC deck's markers (59,930 in 18 rules that stock blocks break,
+  which the check does not judge, in 94 of 468 windows).
+- The ECO's hold and slew swaps are kept by slack totals and counts from the flow's own timing, which does not
+  include via resistance as sign-off's extraction does.
 - The clock tree check gives insertion without OCV derates.
-- Detailed routing peaks at 42.5 GB at 8 threads on this 47 GB machine, so nothing large can run beside it.
 
 ## Layout of the repository
 
@@ -185,6 +175,7 @@ Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and rumur (install
 | `tb/run.sh [RUN ...]` | builds the testbench and runs all sixteen runs or the named ones |
 | `tests/occ/run.sh` | the clock controller pulse simulation (requirement 6); `tests/occ/pulse_report.py` writes `runs/pulse_report.rst` from the final netlist |
 | `scripts/latency_report.py` | writes `runs/latency_report.rst` from the workload and transit logs |
+| `scripts/worst_paths.py` | writes the worst setup path at SS and hold path at FF of each mode from a sign-off run's timing reports (`runs/release_pass_worst_paths.txt`) |
 | `scripts/exceptions.sh` | counts the endpoints under each timing exception in every mode on `build/qde/10_final.odb` and writes `doc/exceptions.rst` |
 
 `build/` is not part of the repository. Every result is rebuilt from the committed files.
