@@ -24,6 +24,7 @@ report_slack_summary $build/reports/09_2_slack_before_repair.txt
 # Extraction after detailed routing gave up to 1.4% more slew than this estimate (324 ps against
 # the 320 ps limit at FF, on a net of 51 loads in the second routed pass), so slew is held 10%
 # under its limit here.
+set_max_fanout $max_fanout [current_design]
 repair_design -slew_margin 10
 global_route -start_incremental
 legalize
@@ -57,6 +58,28 @@ check_placement -verbose
 global_connect
 check_constrained
 write_db $build/09_2_groute.odb
+
+# Report every pin over its slew, capacitance or fanout limit on the routed estimate, and the
+# signal nets of most loads, before detailed routing
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $build/reports/09_2_design.rpt
+set loads {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set inputs 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    }
+  }
+  lappend loads [list [$net getName] $inputs]
+}
+set report [open $build/reports/09_2_design.rpt a]
+puts $report "Signal nets of most cell inputs:"
+foreach pair [lrange [lsort -integer -decreasing -index 1 $loads] 0 9] {
+  puts $report [format "  %-40s %d" {*}$pair]
+}
+close $report
 
 # Report the routed estimate
 estimate_parasitics -global_routing

@@ -46,6 +46,14 @@ set scan_chains 16
 set placement_density 0.62
 set cell_padding 1
 
+# Fanout limit of the design repairs at placement and global routing
+# The kit's Liberty sets none, so the repairs buffered for slew and capacitance alone. The release
+# pass kept one BUFx10 for 100 gate inputs in an 8 x 37 um box; its estimate passed and the routed
+# extraction read 368.1 ps of slew at SS against 320 ps. A net of 51 loads had read 324 ps at FF in
+# the second routed pass. Slew grows about with the load, so 32 loads leave about a third of the
+# limit for the routed wire's added resistance.
+set max_fanout 32
+
 # Routing layers, with M8 and M9 left to the power grid
 set signal_layers M2-M7
 set clock_layers M5-M7
