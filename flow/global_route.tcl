@@ -24,7 +24,6 @@ report_slack_summary $build/reports/09_2_slack_before_repair.txt
 # Extraction after detailed routing gave up to 1.4% more slew than this estimate (324 ps against
 # the 320 ps limit at FF, on a net of 51 loads in the second routed pass), so slew is held 10%
 # under its limit here.
-set_max_fanout $max_fanout [current_design]
 repair_design -slew_margin 10
 global_route -start_incremental
 legalize
@@ -59,10 +58,10 @@ global_connect
 check_constrained
 write_db $build/09_2_groute.odb
 
-# Report every pin over its slew, capacitance or fanout limit on the routed estimate, and the
-# signal nets of most loads, before detailed routing
+# Report every pin over its slew or capacitance limit on the routed estimate, and the signal nets
+# of most loads, before detailed routing
 estimate_parasitics -global_routing
-report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $build/reports/09_2_design.rpt
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $build/reports/09_2_design.rpt
 set loads {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue

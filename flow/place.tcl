@@ -60,8 +60,7 @@ source flow/scan_stitch.tcl
 
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement
-set_max_fanout $max_fanout [current_design]
-repair_design
+repair_design -slew_margin $placement_slew_margin
 legalize
 check_placement -verbose
 

@@ -46,13 +46,14 @@ set scan_chains 16
 set placement_density 0.62
 set cell_padding 1
 
-# Fanout limit of the design repairs at placement and global routing
-# The kit's Liberty sets none, so the repairs buffered for slew and capacitance alone. The release
-# pass kept one BUFx10 for 100 gate inputs in an 8 x 37 um box; its estimate passed and the routed
-# extraction read 368.1 ps of slew at SS against 320 ps. A net of 51 loads had read 324 ps at FF in
-# the second routed pass. Slew grows about with the load, so 32 loads leave about a third of the
-# limit for the routed wire's added resistance.
-set max_fanout 32
+# Slew margin of the design repair at placement
+# The release pass's net22909 (one BUFx10 for 100 gate inputs in an 8 x 37 um box) read 221.8 ps
+# on the placement estimate and 368.1 ps at SS in sign-off's extraction, 1.66 times as much, and
+# global routing's estimate, repaired 10% under the limit, did not catch it. A margin of 40% holds
+# every pin to 192 ps on the placement estimate, which at that ratio reaches 319 ps routed. On the
+# placement of that pass's RTL and flow, 202 nets had pins over 192 ps. A fanout limit of 32 loads in its place split
+# 1,285 nets with BUFx2 chains and took core setup at placement from -10.6 to -320.6 ps.
+set placement_slew_margin 40
 
 # Routing layers, with M8 and M9 left to the power grid
 set signal_layers M2-M7
