@@ -51,8 +51,9 @@ set cell_padding 1
 # on the placement estimate and 368.1 ps at SS in sign-off's extraction, 1.66 times as much, and
 # global routing's estimate, repaired 10% under the limit, did not catch it. A margin of 40% holds
 # every pin to 192 ps on the placement estimate, which at that ratio reaches 319 ps routed. On the
-# placement of that pass's RTL and flow, 202 nets had pins over 192 ps. A fanout limit of 32 loads in its place split
-# 1,285 nets with BUFx2 chains and took core setup at placement from -10.6 to -320.6 ps.
+# placement of that pass's RTL and flow, 202 nets had pins over 192 ps. A fanout limit of 32 loads
+# in its place split 1,285 nets with BUFx2 chains and took core setup at placement from -10.6 to
+# -320.6 ps.
 set placement_slew_margin 40
 
 # Routing layers, with M8 and M9 left to the power grid
