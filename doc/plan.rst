@@ -1217,7 +1217,7 @@ content of its inputs changes.
      - ``06_scan.odb`` to ``08_place.odb``
      - scan flops, timing-driven placement with one free site beside every
        cell, controllers at their domain's centre, PLL pins beneath them, chains stitched by place, repair of
-       slew and load
+       slew and load with slew held 40% under its limit
    * - clock trees
      - ``09_1_cts.odb``
      - one tree below each controller with leaves of at most 40 flops
@@ -1228,8 +1228,9 @@ content of its inputs changes.
    * - routing
      - ``09_2_groute.odb``, ``09_3_route.odb``
      - global routing with 55% of M2, 45% of M3 and 15% of M4 to M7 held
-       back, repair with the routed wires, a check of every clock pin's slew
-       at TT, detailed routing on M2 to M7
+       back, repair with the routed wires (slew held 10% under its limit),
+       a report of every pin over its slew or capacitance limit, a check of
+       every clock pin's slew at TT, detailed routing on M2 to M7
    * - timing ECO
      - ``09_4_eco.odb``
      - setup, hold and slew repair on extracted wires by threshold-flavour
@@ -1241,6 +1242,15 @@ content of its inputs changes.
 From the clock tree stage on, each stage reads both corners together and the
 port budgets follow the built tree. Global routing also reads TT, for its
 clock slew check.
+
+The placement stage repairs slew 40% under Liberty's 320 ps limit. In the
+release pass one net, one BUFx10 for 100 gate inputs in an 8 x 37 um box,
+read 221.8 ps on the placement estimate and 368.1 ps in sign-off's
+extraction, 1.66 times as much; global routing's repair, 10% under the limit
+on its own estimate, had passed it. At that ratio 192 ps on the placement
+estimate reaches 319 ps routed. A fanout limit of 32 loads was tried in its
+place: the repair then split 1,285 nets behind BUFx2 drivers and core setup
+after placement fell from -10.6 to -320.6 ps.
 
 Global routing repairs setup with 25 ps of margin and hold with 15 ps. On the
 third routed pass, from the end of global routing to the extraction of the

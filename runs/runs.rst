@@ -171,6 +171,22 @@ global and detailed routing.
      - +15.0 (FF) at global routing; +3.3 (FF) extracted; +3.3 (FF) at sign-off
      - 0 overflow; 0 DRT violations
      - 23,450
+   * - 305418a (RTL of 0781aa4; fanout limit of 32 loads in the design repairs)
+     - placement, stopped: the repair split 1,285 nets behind BUFx2 drivers
+     - 186,092
+     - -320.6 / -210.0 / +699.7 at placement
+     - -166,929.2
+     - +12.9 (SS) at placement
+     - not routed
+     - 23,450
+   * - e8ea2f1 (RTL of 0781aa4; placement repairs slew 40% under the limit)
+     - global routing, no pin over its slew or capacitance limit on the estimate; detailed routing not finished
+     - 186,092
+     - -13.1 / +66.4 / +699.1 at placement; +18.8 / +72.8 / +684.0 at global routing
+     - 0.0 at global routing
+     - +14.4 (FF) at global routing
+     - 0 overflow; detailed routing not finished
+     - 23,450
    * - 1cfb317 (RTL of 11447be; leaves of 40 within 35 um, fab_clk driver split)
      - global routing, stopped by the clock slew check (6 pins over 60 ps at TT, all on core_pll_far)
      - 143,095
@@ -211,4 +227,5 @@ pass, which stopped before detailed routing on the redesign's placement timing a
 is in ``fourth_pass.rst``.
 The bench traffic that catches two former mutant survivors is recorded in ``mutant_survivors.rst``.
 The release pass, with its tree changes, its routing and sign-off, is in ``release_pass.rst`` (picture
-``qde_routed.png``, worst paths ``release_pass_worst_paths.txt``).
+``qde_routed.png``, worst paths ``release_pass_worst_paths.txt``). The two attempts on its slew miss, a
+fanout limit and a slew margin at placement, are in ``slew_margin_pass.rst``.

@@ -23,20 +23,28 @@ which took 2 hours 33 minutes to the GDS and 88 minutes of sign-off (`runs/signo
 and the RTL four-state check's copy of the RTL for Icarus; the RTL, constraints and flow of release 1.0 are those
 of the run.
 
+After release 1.0, the flow's placement stage repairs slew 40% under the limit (commit e8ea2f1), to mend the slew
+miss below at its cause. That flow has been run on the same RTL through global routing (`runs/slew_margin_pass.rst`):
+no pin is over its slew or capacitance limit on global routing's estimate, core setup at SS is +18.8 ps there
+(+2.7 ps in the release pass) and hold at FF +14.4 ps. Its detailed routing had not ended when this record was written (first iteration: 51,949 violations in 49 minutes at a peak of 47.7 GB), so its routed slew is not yet measured. It has not been judged by a sign-off run, so
+the figures in the table below are still those of release 1.0.
+
 What is open:
 
 - **Signal slew** (`electrical`): 56 data pins over the 320 ps limit at SS (57 at FF), worst 368.1 ps at SS and
   386.8 ps at FF, all on net22909, where the placement stage's repair left one BUFx10 for 100 gate inputs. Global
-  routing's repair read it under its target, and the ECO stage, which only swaps flavours, could not mend it. The
-  fix (a fanout limit in the flow's repairs) needs another routed pass, which has not been run.
+  routing's repair read it under its target, and the ECO stage, which only swaps flavours, could not mend it. A
+  fanout limit of 32 loads (305418a) split 1,285 nets behind BUFx2 drivers and took core setup after placement to
+  -320.6 ps, so it was not taken; the placement stage's slew margin (e8ea2f1, above) is the second attempt, and
+  its routed slew is not yet measured.
 - **Outbound rate** (`goals`): 97.06% against 100% in the workload run. The bench's fabric returns one read at a
   time, so reads reach their last beat 164.5 ns after acceptance on average against the 159 ns applied, while the
   block's own turnaround (3.8 ns) is within its per-tag budget of 4.84 ns (`doc/plan.rst`, Budgets). Three
   attempts are recorded (88.99%, 89.70%, 97.06%).
 - **RTL four-state run** (project check): inside `make signoff` it did not compile, since Icarus rejects the
   initialized automatic variables that the rate redesign added to the fetcher. The check now rewrites them for
-  Icarus in its copy of the RTL, and passes on the RTL of 0781aa4 when run alone after the release pass; it has
-  not run inside a `make signoff` since.
+  Icarus in its copy of the RTL, and passes on the RTL of 0781aa4 when run alone after the release pass; no
+  `make signoff` has reached the project checks since.
 
 What changed for this pass, each for a cause that an earlier run showed:
 
@@ -99,9 +107,13 @@ Known weaknesses, found by the runs and checks so far:
   estimate reads 47.6 ps, so the estimate is not a safe guard.
 - Hold at FF is +3.3 ps at sign-off; from global routing to the routed extraction hold fell by up to 11.7 ps.
 - The placement stage's repair can leave nets of about 100 loads on one buffer (the slew miss above; the worst
-  setup path also passes a BUFx10 of 94 loads).
+  setup path also passes a BUFx10 of 94 loads). The 40% slew margin at placement rests on one net's ratio of
+  1.66 between the placement estimate and sign-off's extraction; most nets read far less routed than that ratio
+  gives, so the margin buys buffers (1,245 in 217 nets at placement, against 629 in 59) that most nets do not
+  need. A fanout limit, the usual remedy, splits nets behind BUFx2 drivers in this OpenROAD and was not usable.
 - Detailed routing peaks at 47.8 GB at eight threads on this 47 GB machine and needs swap; nothing large can run
-  beside it. Two starts of the same flow gave slightly different detailed routes (52,393 and 52,806 violations
+  beside it. With the placement slew margin it swapped in its second iteration and ran slower than in the
+  release pass (the first iteration took 49 minutes, and the second had reached half its work 31 minutes later). Two starts of the same flow gave slightly different detailed routes (52,393 and 52,806 violations
   after the first iteration).
 - The ECO stage cannot add cells: an incremental detailed route of the whole design outgrew the machine, so a
   routed design that needs new cells goes back to global routing.
