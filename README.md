@@ -19,15 +19,17 @@ command passes, setup and hold among them.
 The figures below come from the release pass (`runs/release_pass.rst`): one `make signoff NUM_CORES=8
 SIGNOFF_CORES=12` in a clean clone of main at commit 116c30c (RTL of commit 0781aa4), from an empty build folder,
 which took 2 hours 33 minutes to the GDS and 88 minutes of sign-off (`runs/signoff.csv`, worst paths in
-`runs/release_pass_worst_paths.txt`). The commits after 116c30c change only records, documents, the pending list
-and the RTL four-state check's copy of the RTL for Icarus; the RTL, constraints and flow of release 1.0 are those
-of the run.
+`runs/release_pass_worst_paths.txt`). The commits from 116c30c to release 1.0 (3b89fbc) change only records,
+documents, the pending list and the RTL four-state check's copy of the RTL for Icarus; the RTL, constraints and
+flow of release 1.0 are those of the run. Main's flow has changed since, as follows.
 
 After release 1.0, the flow's placement stage repairs slew 40% under the limit (commit e8ea2f1), to mend the slew
-miss below at its cause. That flow has been run on the same RTL through global routing (`runs/slew_margin_pass.rst`):
-no pin is over its slew or capacitance limit on global routing's estimate, core setup at SS is +18.8 ps there
-(+2.7 ps in the release pass) and hold at FF +14.4 ps. Its detailed routing had not ended when this record was written (first iteration: 51,949 violations in 49 minutes at a peak of 47.7 GB), so its routed slew is not yet measured. It has not been judged by a sign-off run, so
-the figures in the table below are still those of release 1.0.
+miss below at its cause. That flow has been run on the same RTL through global routing
+(`runs/slew_margin_pass.rst`): no pin is over its slew or capacitance limit on global routing's estimate, core
+setup at SS is +18.8 ps there (+2.7 ps in the release pass) and hold at FF +14.4 ps. Its detailed routing had not
+ended when this record was written (first iteration: 51,949 violations in 49 minutes at a peak of 47.7 GB), so its
+routed slew is not yet measured. It has not been judged by a sign-off run, so the figures in the table below are
+still those of release 1.0.
 
 What is open:
 
