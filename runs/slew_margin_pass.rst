@@ -110,14 +110,23 @@ net21564 (144).
 Detailed routing and the ECO
 ----------------------------
 
-Detailed routing started at 21:13. Its first iteration left 51,949 violations (52,806 in the release pass) after 49 minutes 49 seconds, at a peak of 47.7 GB, and the second then swapped: it had reached half its work, at 37,761 violations, after 31 minutes. The pass had not reached the end of detailed routing when this record was written, so there is no routed database, no extraction and no measured slew for it yet.
+Detailed routing started at 21:13. Its first iteration left 51,949 violations
+(52,806 in the release pass) in 49 minutes 49 seconds, at a peak of 47.7 GB.
+The second swapped (up to 5 GB of swap in use) and took 68 minutes; it left
+5,444 violations (5,462 there). The release pass's detailed routing took 1
+hour 18 minutes for all seven iterations. The third iteration here had reached
+30% of its work, at 4,549 violations, at 23:22, when the run was left to land
+the records. The pass has therefore no routed database, no extraction and no
+measured slew yet.
 
 Sign-off
 --------
 
-Not run: the pass has no routed database yet. The release pass's sign-off run stays the last one (``release_pass.rst``).
+Not run: the pass has no routed database yet. The release pass's sign-off run
+stays the last one (``release_pass.rst``).
 
 Project checks
 --------------
 
-Not run, for the same reason. The RTL four-state check, changed after the release pass, has therefore still not run inside ``make signoff``.
+Not run, for the same reason. The RTL four-state check, changed after the
+release pass, has therefore still not run inside ``make signoff``.

@@ -27,8 +27,8 @@ After release 1.0, the flow's placement stage repairs slew 40% under the limit (
 miss below at its cause. That flow has been run on the same RTL through global routing
 (`runs/slew_margin_pass.rst`): no pin is over its slew or capacitance limit on global routing's estimate, core
 setup at SS is +18.8 ps there (+2.7 ps in the release pass) and hold at FF +14.4 ps. Its detailed routing had not
-ended when this record was written (first iteration: 51,949 violations in 49 minutes at a peak of 47.7 GB), so its
-routed slew is not yet measured. It has not been judged by a sign-off run, so the figures in the table below are
+ended when this record was written (5,444 violations after two iterations, 1 hour 58 minutes at a peak of 47.8 GB,
+in swap), so its routed slew is not yet measured. It has not been judged by a sign-off run, so the figures in the table below are
 still those of release 1.0.
 
 What is open:
@@ -114,8 +114,8 @@ Known weaknesses, found by the runs and checks so far:
   gives, so the margin buys buffers (1,245 in 217 nets at placement, against 629 in 59) that most nets do not
   need. A fanout limit, the usual remedy, splits nets behind BUFx2 drivers in this OpenROAD and was not usable.
 - Detailed routing peaks at 47.8 GB at eight threads on this 47 GB machine and needs swap; nothing large can run
-  beside it. With the placement slew margin it swapped in its second iteration and ran slower than in the
-  release pass (the first iteration took 49 minutes, and the second had reached half its work 31 minutes later). Two starts of the same flow gave slightly different detailed routes (52,393 and 52,806 violations
+  beside it. With the placement slew margin it swapped in its second iteration, which took 68 minutes; the
+  first two iterations took 1 hour 58 minutes, against 1 hour 18 minutes for all seven in the release pass. Two starts of the same flow gave slightly different detailed routes (52,393 and 52,806 violations
   after the first iteration).
 - The ECO stage cannot add cells: an incremental detailed route of the whole design outgrew the machine, so a
   routed design that needs new cells goes back to global routing.
