@@ -266,8 +266,10 @@ given here, and the figures quoted are those of the RTL of commit 0781aa4.
      - Listed below full rate (Cases below full rate, Second reads). Reading
        only the free half lines and two more descriptor tags would remove
        it and are not built. queues18 measures 84.96% outbound and 91.10%
-       inbound, below the specification's estimate, for a cause not yet
-       traced.
+       inbound. The estimate held each line read 169 ns, and the run's
+       cycle account measures 184.3 ns, so twelve tags serve 89%, and ten
+       of its 18 queues take through the state table stage
+       (``runs/queues18_trace.rst``).
      - queues18 (18 inbound queues in turn and unaligned outbound entries),
        which reports both rates
    * - DR-25

@@ -924,7 +924,9 @@ testbench measures each of them and reports its figure:
    * - Inbound frames to nine or more queues in turn while outbound runs
        unaligned 256-byte entries at full rate
      - each inbound line is read twice, so read returns need 10.5 beats per
-       10.24 ns and line reads 12.4 descriptor tags, against 12 (about 97%)
+       10.24 ns and line reads 13.5 descriptor tags, against 12 (89%), and
+       queues without a note take through the state table stage (queues18:
+       84.96% outbound, 91.10% inbound)
      - queues9_12, queues18
    * - Entries below 256 bytes
      - no rate is required

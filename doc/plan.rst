@@ -589,10 +589,10 @@ channel, 32 GB/s.
      - 12 for 8.3 (12.4 at most)
      - one 64-byte line per 20.48 ns over both directions, each held about
        169 ns at 159 ns of latency, so 169 / 20.48 = 8.3. Inbound lines that
-       are read twice add 4.1, which makes 12.4. Twelve tags then serve 97%
-       of the line reads, so both directions fall short (see Cases below
-       full rate). Two more tags (IDs 44 and 45, unused in ``hst_rd_tag``)
-       would cover it, but the tag tracker does not have them.
+       are read twice add 4.1, which makes 12.4. The queues18 run measures
+       184.3 ns from the store stage's decision to the placed line, so three
+       reads per 40.96 ns need 13.5 tags, and twelve serve 89% of the line
+       reads (see Cases below full rate).
    * - data tags
      - 32 tags, 4.84 ns of overhead, 3.3 ns used
      - each tag may take 32 x 128 / 25 = 163.84 ns from one request to the
@@ -753,10 +753,16 @@ inbound staging waits behind it.
 
 Second reads. From nine inbound queues in turn every inbound line is read
 twice. With both directions at full rate the read returns then need 10.5
-beats per 10.24 ns (102.5%) and the line reads 12.4 descriptor tags, so the
-rates fall about 3% short (unaligned outbound entries at most about 97%).
+beats per 10.24 ns (102.5%), and the line reads, each held 184.3 ns as
+measured in the queues18 run, need 13.5 descriptor tags. Twelve serve 89%,
+and inbound read-aheads take freed tags ahead of outbound polls, so outbound
+bears most of the loss. A take answered from the state table stage (about
+7 cycles, for a queue without one of the eight notes) is also longer than the
+drain's look-ahead hides. With 18 queues in turn ten queues have no note, and
+queues18 measures 84.96% outbound and 91.10% inbound (``runs/queues18_trace.rst``).
 Reading only the half line whose rows are free would avoid the second read,
-and two more descriptor tags would cover the rest. Neither is built.
+and a fast take for every queue in turn would cover the inbound loss. Neither
+is built, and a trial with 14 tags alone reached 94.02% outbound.
 
 A queue that takes its entries more than about 85 ns apart leaves out the
 last entry of each line and needs two reads per line. The second read of a

@@ -125,8 +125,10 @@ Known weaknesses, found by the runs and checks so far:
   and the engine issues reads on consecutive cycles, so no order of whole reads keeps more than 1,292 of the
   workload's 1,600 deadlines (`runs/rate_redesign.rst`). The workload prints the smallest, mean and largest
   latency to the last beat.
-- The queues18 run gives 84.96% outbound and 91.10% inbound, below the specification's estimate of about 97% for
-  18 queues; its cause has not been traced.
+- The queues18 run gives 84.96% outbound and 91.10% inbound. Its cycle account (`runs/queues18_trace.rst`) shows
+  that each line read holds a descriptor tag 184.3 ns, not the 169 ns that the specification first assumed, so
+  twelve tags serve 89% of the reads, and that ten of its 18 queues hold no note and take through the state table
+  stage in about 7 cycles. Neither limit is mended, and the trace's monitor is not committed.
 - The clock driver sizing lives in the tree stage because global routing cannot resize clock drivers: a twin
   made there crashed the router, and any swap there left the parasitics estimator inconsistent (EST-0104).
 - The flow's sessions with both corners read the FF RVT XOR, XNOR and half-adder cells from a newer library
