@@ -1256,7 +1256,12 @@ extraction, 1.66 times as much; global routing's repair, 10% under the limit
 on its own estimate, had passed it. At that ratio 192 ps on the placement
 estimate reaches 319 ps routed. A fanout limit of 32 loads was tried in its
 place: the repair then split 1,285 nets behind BUFx2 drivers and core setup
-after placement fell from -10.6 to -320.6 ps.
+after placement fell from -10.6 to -320.6 ps. The margin mended that net
+(114.7 ps routed) but not net17860, 84 gate inputs on one BUFx10 in an
+11 x 20 um box, which read 130 ps on the placement estimate and 333.5 ps at
+FF on the routed extraction, a ratio of 2.57 (``runs/slew_margin_pass.rst``).
+Its driver's own slew is 75 ps, so the loss is in the routed tree, which the
+estimate does not see.
 
 Global routing repairs setup with 25 ps of margin and hold with 15 ps. On the
 third routed pass, from the end of global routing to the extraction of the

@@ -187,6 +187,14 @@ global and detailed routing.
      - +14.4 (FF) at global routing
      - 0 overflow; detailed routing not finished
      - 23,450
+   * - c4da332 (flow of e8ea2f1, RTL of 0781aa4; the same build folder from detailed routing on)
+     - sign-off, SIGNOFF FAIL: 15 pins of net17860 over the slew limit at FF (333.5 ps), and four stale pending rows
+     - 186,092
+     - -9.1 / +114.2 / +682.3 routed; +9.7 / +114.2 / +682.3 after the ECO and at sign-off
+     - 0.0
+     - +6.2 (FF)
+     - 0 overflow; 0 after 7 iterations
+     - 23,450
    * - 1cfb317 (RTL of 11447be; leaves of 40 within 35 um, fab_clk driver split)
      - global routing, stopped by the clock slew check (6 pins over 60 ps at TT, all on core_pll_far)
      - 143,095
@@ -228,4 +236,6 @@ is in ``fourth_pass.rst``.
 The bench traffic that catches two former mutant survivors is recorded in ``mutant_survivors.rst``.
 The release pass, with its tree changes, its routing and sign-off, is in ``release_pass.rst`` (picture
 ``qde_routed.png``, worst paths ``release_pass_worst_paths.txt``). The two attempts on its slew miss, a
-fanout limit and a slew margin at placement, are in ``slew_margin_pass.rst``.
+fanout limit and a slew margin at placement, are in ``slew_margin_pass.rst``, with the margin's routed pass
+and its sign-off (picture ``qde_routed.png``, worst paths ``slew_margin_pass_worst_paths.txt``). The
+cycle account of the queues18 run is in ``queues18_trace.rst``.

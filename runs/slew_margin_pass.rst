@@ -110,23 +110,149 @@ net21564 (144).
 Detailed routing and the ECO
 ----------------------------
 
-Detailed routing started at 21:13. Its first iteration left 51,949 violations
-(52,806 in the release pass) in 49 minutes 49 seconds, at a peak of 47.7 GB.
-The second swapped (up to 5 GB of swap in use) and took 68 minutes; it left
-5,444 violations (5,462 there). The release pass's detailed routing took 1
-hour 18 minutes for all seven iterations. The third iteration here had reached
-30% of its work, at 4,549 violations, at 23:22, when the run was left to land
-the records. The pass has therefore no routed database, no extraction and no
-measured slew yet.
+The first start of detailed routing was left unfinished in its third
+iteration to land the records. A clean clone at c4da332, which changes only
+records since e8ea2f1, then ran ``make signoff NUM_CORES=8
+SIGNOFF_CORES=12`` in the same build folder at 00:23. Every stage up to global
+routing had the same inputs and was kept, so the run began at detailed
+routing, with nothing else large on the machine.
+
+Detailed routing converged in seven iterations (51,949, 5,444, 3,486, 68, 14,
+14 and 0 violations) in 2 hours 56 minutes, at a peak of 47.8 GB. The first
+two iterations swapped (up to 7 GB of swap in use) and took 46 and 61
+minutes. The first iterations gave the same counts as the first start, so the
+route repeats at eight threads. The routed wire is 1,130,219 um with
+1,992,087 vias, and the router's antenna check found no violation.
+
+On the routed extraction, core setup at SS fell from +18.8 ps at global
+routing to -9.1 ps (TNS -9.3 ps, three endpoints), about 28 ps, and hold at
+FF from +14.4 to +6.2 ps. The ECO stage swapped three cells to SL for setup
+and none for hold:
+
+::
+
+   SS  core_clk  worst setup slack      9.7 ps, TNS        0.0 ps, worst hold slack    32.3 ps
+   SS  link_clk  worst setup slack    114.2 ps, TNS        0.0 ps, worst hold slack    33.8 ps
+   FF  core_clk  worst setup slack    237.5 ps, TNS        0.0 ps, worst hold slack     6.2 ps
+   FF  link_clk  worst setup slack    456.4 ps, TNS        0.0 ps, worst hold slack     7.0 ps
+   Slew round 1: 16 pins over their limit
+   Slew round 2: 15 pins over their limit
+   Slew swaps kept: 1, pins left over their limit: 15
+
+The 16 pins are all on one net, net17860: 84 gate inputs behind a BUFx10 in
+an 11 x 20 um box, placed by the placement stage's repair (``place17861``).
+The ECO stage took the driver to SL, which left 15. A probe of the placed,
+globally routed and routed databases, not committed, read it as follows:
+
+.. list-table:: net17860 and the release pass's net22909, worst input slew
+   :header-rows: 1
+
+   * - Net
+     - Placement estimate (ps)
+     - Global routing database, placement estimate (ps)
+     - Routed extraction (ps)
+   * - net17860 (84 inputs)
+     - 129.5 (driver 106.7)
+     - 130.0
+     - 333.5 (driver 75.4, SL)
+   * - net22909 (38 inputs after the repair)
+     - 88.7
+     - 86.9
+     - 114.7
+
+The driver's own slew is low, and the routed tree, with 286 vias and most of
+its segments on M2 and M3, degrades it to 333.5 ps at the far inputs. The
+ratio of routed to estimated slew is 2.57 on this net against 1.66 on
+net22909, so no margin on the placement estimate catches it without buffering
+most nets that need none. Global routing's own estimate of the net was not
+read, since the probe did not repeat the global route.
 
 Sign-off
 --------
 
-Not run: the pass has no routed database yet. The release pass's sign-off run
-stays the last one (``release_pass.rst``).
+The sign-off run started at 03:42 on the GDS of 03:41. At 06:02, when this
+record was written, it had reported 25 checks: 21 pass, electrical fails and
+three have nothing to judge. Routing, clocks, sdc, constrained, exceptions
+and goals were still waiting on the timing audit of the shift mode, which
+started at 05:36 after those of func and capture had taken about 58 minutes
+each. The run was left at that point, so it wrote no ``signoff.csv`` and no
+verdict line, and the committed ``signoff.csv`` is still the release pass's.
+Its electrical check fails, so its verdict can only be SIGNOFF FAIL, for one
+cause:
+
+::
+
+   FAIL  electrical   12 of 19 items passed, 3296 s
+           fail pending/slew/func/SS: nothing fails under the pending row qde:electrical:slew/func/SS: remove the row
+           fail slew/func/FF: 15 pins over; worst _251665_/A2 0.3335 ns (at most 0.32), _251667_/B 0.3333 ns (at most 0.32)
+   PASS  slack        49 of 49 items passed, 3310 s
+
+Signal slew now passes at SS and TT in every mode, and fails at FF on the 15
+pins of net17860, at 333.5 ps, the same figure as the ECO stage's
+extraction. The pending list still held rows for SS and TT from the release
+pass, and four of them matched nothing, which the command counts as failures.
+Those rows are removed (commit 635acb7), and the three FF rows now give this
+pass's figure. With that list, ``signoff run --only electrical`` on the same
+database reports the check as open:
+
+::
+
+   OPEN  electrical   12 of 15 items passed, 2058 s
+   SIGNOFF PARTIAL qde (not signed off): 0 passed; open: electrical; not run: lock, design, ...
+
+Every other check passes, setup and hold among them (func and capture +9.7 ps
+at SS, shift +114.2 ps, hold +6.2 ps at FF). The worst paths are in
+``slew_margin_pass_worst_paths.txt``.
+
+.. list-table:: Release pass against this pass, sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Release pass
+     - This pass
+   * - Setup at SS, func and capture
+     - +3.0 ps
+     - +9.7 ps
+   * - Hold at FF
+     - +3.3 ps
+     - +6.2 ps
+   * - Signal slew, pins over 320 ps
+     - 56 at SS (368.1 ps), 57 at FF (386.8 ps)
+     - none at SS or TT, 15 at FF (333.5 ps)
+   * - Detailed routing
+     - 7 iterations, 1 hour 18 minutes
+     - 7 iterations, 2 hours 56 minutes, in swap
+   * - Core and link tree insertion and skew at SS, func
+     - 324.9 and 35.1 ps, 309.2 and 37.7 ps
+     - 326.2 and 35.2 ps, 295.6 and 23.3 ps
+   * - SLVT share
+     - 5.54% of 182,235 cells
+     - 5.61% of 182,817 cells
 
 Project checks
 --------------
 
-Not run, for the same reason. The RTL four-state check, changed after the
-release pass, has therefore still not run inside ``make signoff``.
+``scripts/project_checks.sh`` ran beside the sign-off run on the same final
+database, and all seven pass:
+
+::
+
+   PASS  floorplan: Floorplan check: 51 passed, 0 failed
+   PASS  slvt: VT PASS (SLVT 5.61% of 182817 cells, limit 28%)
+   PASS  clock_tree: CLOCK TREE PASS
+   PASS  pulses
+   PASS  four_state_rtl: Simulated in 29 s
+   PASS  four_state_netlist: Simulated in 595 s
+   PASS  scan_shift: Simulated in 1592 s
+
+The core tree has 326.2 ps of insertion and 35.2 ps of skew at SS in func,
+and the link tree 295.6 ps and 23.3 ps. The RTL four-state check, changed
+after the release pass, passes inside ``make signoff`` for the first time.
+
+Not done
+--------
+
+The hand-off views, the pulse report and the integration notes' pin table
+were not rebuilt from this pass's database. A third attempt on the slew miss
+needs a remedy that does not rest on the estimate, such as a split of every
+net of more than about 80 inputs at placement, and a routed pass to judge it.

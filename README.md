@@ -8,47 +8,44 @@ entry's status back once its last byte has been accepted, and then posts an inte
 one level `qde` in ASAP7 at 1.0 GHz, with ten SRAM macros, from SystemVerilog through OpenROAD-flow-scripts
 synthesis and the project's own Tcl stages.
 
-![Routed layout of the release pass, wiring above M3](runs/qde_routed.png)
+![Routed layout of the slew margin pass, wiring above M3](runs/qde_routed.png)
 
 ## Status
 
-Release 1.0 (tag `v1.0`) is **not signed off**. Its sign-off verdict is SIGNOFF FAIL: the `electrical` check fails on
-one net's slew, and the `goals` check is open on the listed outbound rate. Every other check of the `signoff`
-command passes, setup and hold among them.
+Neither release 1.0 (tag `v1.0`) nor main is signed off. The last sign-off run is that of the slew margin pass
+(`runs/slew_margin_pass.rst`, worst paths in `runs/slew_margin_pass_worst_paths.txt`), on main's flow: `make signoff
+NUM_CORES=8 SIGNOFF_CORES=12` in a clean clone of main at commit c4da332 (RTL of commit 0781aa4, flow of commit
+e8ea2f1). An earlier start of the same flow, from an empty build folder, made its synthesis, placement, trees and
+global routing, and the run kept them since their inputs had not changed. Detailed routing took 2 hours 56 minutes.
+The sign-off run started at 03:42 and had reported 25 of its checks at 06:02, when these records were written (21
+pass, one fails, three have nothing to judge). Routing, clocks, sdc, constrained, exceptions and goals were still
+waiting on the shift mode's timing audit, so there is no verdict line and no new `runs/signoff.csv` (the committed
+one is the release pass's).
 
-The figures below come from the release pass (`runs/release_pass.rst`): one `make signoff NUM_CORES=8
-SIGNOFF_CORES=12` in a clean clone of main at commit 116c30c (RTL of commit 0781aa4), from an empty build folder,
-which took 2 hours 33 minutes to the GDS and 88 minutes of sign-off (`runs/signoff.csv`, worst paths in
-`runs/release_pass_worst_paths.txt`). The commits from 116c30c to release 1.0 (3b89fbc) change only records,
-documents, the pending list and the RTL four-state check's copy of the RTL for Icarus; the RTL, constraints and
-flow of release 1.0 are those of the run. Main's flow has changed since, as follows.
+Its verdict can only be SIGNOFF FAIL, from the `electrical` check: 15 pins of one net are over the slew limit at FF,
+and four pending rows for slew at SS and TT, written for release 1.0, no longer matched any failure. Commit 635acb7
+removes those rows and lists the FF miss. On the same database with that list, `signoff run --only electrical` gives
+OPEN (12 of 15 items passed, the three FF rows open). The outbound rate stays a listed miss of the `goals` check
+(97.06% in this run's bench). Every other check that reported passes, setup and hold among them, and all seven
+project checks pass on the same database. The figures below are those of this run unless the table says otherwise.
 
-After release 1.0, the flow's placement stage repairs slew 40% under the limit (commit e8ea2f1), to mend the slew
-miss below at its cause. That flow has been run on the same RTL through global routing
-(`runs/slew_margin_pass.rst`): no pin is over its slew or capacitance limit on global routing's estimate, core
-setup at SS is +18.8 ps there (+2.7 ps in the release pass) and hold at FF +14.4 ps. Its detailed routing had not
-ended when this record was written (5,444 violations after two iterations, 1 hour 58 minutes at a peak of 47.8 GB,
-in swap), so its routed slew is not yet measured. It has not been judged by a sign-off run, so the figures in the table below are
-still those of release 1.0.
+Release 1.0 (3b89fbc) is the release pass's database (`runs/release_pass.rst`), whose sign-off failed on 56 pins of
+one net at 368.1 ps. The commits since change the placement stage's slew margin, the records and the pending list.
 
 What is open:
 
-- **Signal slew** (`electrical`): 56 data pins over the 320 ps limit at SS (57 at FF), worst 368.1 ps at SS and
-  386.8 ps at FF, all on net22909, where the placement stage's repair left one BUFx10 for 100 gate inputs. Global
-  routing's repair read it under its target, and the ECO stage, which only swaps flavours, could not mend it. A
-  fanout limit of 32 loads (305418a) split 1,285 nets behind BUFx2 drivers and took core setup after placement to
-  -320.6 ps, so it was not taken; the placement stage's slew margin (e8ea2f1, above) is the second attempt, and
-  its routed slew is not yet measured.
+- **Signal slew** (`electrical`): 15 data pins over the 320 ps limit at FF, worst 333.5 ps, all on net17860,
+  where the placement stage's repair left one BUFx10 for 84 gate inputs. Every pin is within the limit at SS and
+  TT. The driver's slew is 75 ps, and the routed tree degrades it to 333.5 ps at the far inputs, while the
+  placement estimate read 130 ps. Two attempts are recorded: a fanout limit of 32 loads (305418a) took core setup
+  after placement to -320.6 ps and was not taken, and the placement stage's 40% slew margin (e8ea2f1) mended the
+  release pass's net (368.1 ps, now 114.7 ps) but not this one, whose routed slew is 2.57 times its estimate.
 - **Outbound rate** (`goals`): 97.06% against 100% in the workload run. The bench's fabric returns one read at a
   time, so reads reach their last beat 164.5 ns after acceptance on average against the 159 ns applied, while the
   block's own turnaround (3.8 ns) is within its per-tag budget of 4.84 ns (`doc/plan.rst`, Budgets). Three
   attempts are recorded (88.99%, 89.70%, 97.06%).
-- **RTL four-state run** (project check): inside `make signoff` it did not compile, since Icarus rejects the
-  initialized automatic variables that the rate redesign added to the fetcher. The check now rewrites them for
-  Icarus in its copy of the RTL, and passes on the RTL of 0781aa4 when run alone after the release pass; no
-  `make signoff` has reached the project checks since.
 
-What changed for this pass, each for a cause that an earlier run showed:
+What changed for the release pass, each for a cause that an earlier run showed:
 
 - Rates. The read latency is counted from the accepted request to the last beat, which by Little's law is the
   interval that the requirement's tolerance of tags x 128 B / 25 GB/s bounds (`doc/plan.rst`, Budgets). The
@@ -73,27 +70,28 @@ Floorplan); the cells of 0781aa4 fill 66.9% of its free rows.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Outbound rate, workload at 159 ns | 100% | 97.06% (open) | sign-off bench, release pass |
-| Inbound rate, workload at 159 ns | 100% | 100.00% | sign-off bench, release pass |
-| Host read latency applied, request to last beat | at least 159 ns | 159 ns at the least, 164.47 ns on average, 185 ns at the most | sign-off bench, release pass |
-| Outbound transit | at most 16 ns | 12.11 ns | sign-off bench, release pass |
-| Inbound transit | at most 16 ns | 15.49 ns | sign-off bench, release pass |
-| Bench runs | every run passes | 18 of 18 items of the bench check | sign-off run, release pass |
-| Coverage, mutants | at their bars | pass | sign-off run, release pass |
-| Cells | about 145,000 (corrected plan); size check at 290,000 | 186,092 synthesized | synthesis, release pass |
+| Outbound rate, workload at 159 ns | 100% | 97.06% (open) | sign-off bench, slew margin pass |
+| Inbound rate, workload at 159 ns | 100% | 100.00% | sign-off bench, slew margin pass |
+| Host read latency applied, request to last beat | at least 159 ns | 159 ns at the least, 164.47 ns on average, 185 ns at the most | sign-off bench, slew margin pass |
+| Outbound transit | at most 16 ns | 12.11 ns | sign-off bench, slew margin pass |
+| Inbound transit | at most 16 ns | 15.49 ns | sign-off bench, slew margin pass |
+| Bench runs | every run passes | 18 of 18 items of the bench check | sign-off run, slew margin pass |
+| Coverage, mutants | at their bars | pass | sign-off run, slew margin pass |
+| Cells | about 145,000 (corrected plan); size check at 290,000 | 186,092 synthesized | synthesis, slew margin pass |
 | Outline, two wide by three tall | 170.10 x 255.15 um (43,401 um2), fixed at RTL freeze | the same; cell area 26,115.3 um2 | sign-off run, release pass |
-| SLVT share | at most 28% of cells | 5.54% of 182,235 cells | `scripts/check_vt.tcl`, release pass |
-| Setup at SS, every mode | no miss | +3.0 ps (func, capture), +116.5 ps (shift) | sign-off run, release pass |
-| Hold at FF, every mode | no miss | +3.3 ps | sign-off run, release pass |
-| Clock tree insertion and skew (requirement 7) | at most 350 and 80 ps | core 324.9 and 35.1 ps, link 309.2 and 37.7 ps at SS | `scripts/clock_tree.sh`, release pass, extracted wires |
-| Clock-pin slew at TT | at most 60 ps | 58.7 ps (sign-off); 47.6 ps on global routing's estimate | sign-off run, release pass |
-| Signal slew | at most Liberty's 320 ps | 368.1 ps at SS on 56 pins of one net (open) | sign-off run, release pass |
-| Controller pulses (requirement 6) | two full-width pulses per capture, no runt | pass on the final netlist | `tests/occ/run.sh` and `runs/pulse_report.rst`, release pass |
-| Scan shift through the 16 chains | every chain passes its pattern | pass (longest chain 2,273 flops) | `scripts/scan_shift.sh`, release pass |
-| Four-state reset | no control output unknown after reset | pass on the final netlist; on the RTL, pass after the check's fix (see above) | `scripts/four_state.sh`, release pass |
-| Global routing overflow | none | 0, with M2 at 66.8% and M3 at 66.9% | global routing, release pass |
-| Detailed routing violations | none | 0 after 7 iterations | detailed routing, release pass |
-| Routing, LVS (traced), DRC, IR drop, power, placement, equivalence, proof against the RTL, parasitics, macros, crossings, constraints, exceptions, corners, grid, clocks | pass | pass; IR drop 2.51% (17.6 mV), power 150.95 mW | sign-off run, release pass |
+| SLVT share | at most 28% of cells | 5.61% of 182,817 cells | `scripts/check_vt.tcl`, slew margin pass |
+| Setup at SS, every mode | no miss | +9.7 ps (func, capture), +114.2 ps (shift) | sign-off run, slew margin pass |
+| Hold at FF, every mode | no miss | +6.2 ps | sign-off run, slew margin pass |
+| Clock tree insertion and skew (requirement 7) | at most 350 and 80 ps | core 326.2 and 35.2 ps, link 295.6 and 23.3 ps at SS | `scripts/clock_tree.sh`, slew margin pass, extracted wires |
+| Clock-pin slew at TT | at most 60 ps | 58.7 ps (sign-off) and 47.6 ps on global routing's estimate in the release pass; 45.6 ps on the estimate in the slew margin pass, whose clocks check had not reported | sign-off run, release pass; global routing, slew margin pass |
+| Signal slew | at most Liberty's 320 ps | within at SS and TT; 333.5 ps at FF on 15 pins of one net (open) | sign-off run, slew margin pass |
+| Controller pulses (requirement 6) | two full-width pulses per capture, no runt | pass on the final netlist | `tests/occ/run.sh`, slew margin pass; `runs/pulse_report.rst`, release pass |
+| Scan shift through the 16 chains | every chain passes its pattern | pass | `scripts/scan_shift.sh`, slew margin pass |
+| Four-state reset | no control output unknown after reset | pass on the RTL and on the final netlist | `scripts/four_state.sh`, slew margin pass |
+| Global routing overflow | none | 0, with M2 at 67.06% and M3 at 67.14% | global routing, slew margin pass |
+| Detailed routing violations | none | 0 after 7 iterations | detailed routing, slew margin pass |
+| LVS (traced), DRC, IR drop, power, placement, equivalence, proof against the RTL, parasitics, macros, crossings, corners, grid, gate simulation, structure, size | pass | pass; IR drop 2.51% (17.6 mV) | sign-off run, slew margin pass |
+| Routing, constraints, exceptions, SDC, clocks | pass | pass in the release pass; not reported in the slew margin pass when this was written | sign-off run, release pass |
 
 Open items stand in `signoff/pending`, each with its figure and cause. The synthesized design is 3.7 times the
 planned 50,000 cells, which makes the die larger than the plan's 113 x 170 um. NUM_TAGS stays at 32
@@ -102,21 +100,25 @@ planned 50,000 cells, which makes the die larger than the plan's 113 x 170 um. N
 Known weaknesses, found by the runs and checks so far:
 
 - The hand-off views (`make views`) and their check against flat timing were last completed on the database of an
-  earlier start of the same flow at the same commits, whose build folder was lost with its machine; see the
-  integration notes for what that run showed. The models' setup arcs of latency-free input bounds are calibrated
-  to flat timing, so for those arcs the check confirms its own calibration rather than comparing independently.
-- Clock-pin slew at TT is 58.7 ps at sign-off against the 60 ps limit, 1.3 ps of margin; global routing's
-  estimate reads 47.6 ps, so the estimate is not a safe guard.
-- Hold at FF is +3.3 ps at sign-off; from global routing to the routed extraction hold fell by up to 11.7 ps.
-- The placement stage's repair can leave nets of about 100 loads on one buffer (the slew miss above; the worst
-  setup path also passes a BUFx10 of 94 loads). The 40% slew margin at placement rests on one net's ratio of
-  1.66 between the placement estimate and sign-off's extraction; most nets read far less routed than that ratio
-  gives, so the margin buys buffers (1,245 in 217 nets at placement, against 629 in 59) that most nets do not
-  need. A fanout limit, the usual remedy, splits nets behind BUFx2 drivers in this OpenROAD and was not usable.
+  earlier start of the release pass's flow, whose build folder was lost with its machine, and were not rebuilt from
+  the slew margin pass. The integration notes, their pin table and `runs/pulse_report.rst` are also of the release
+  pass. The models' setup arcs of latency-free input bounds are calibrated to flat timing, so for those arcs the
+  check confirms its own calibration rather than comparing independently.
+- Clock-pin slew at TT was 58.7 ps at the release pass's sign-off against the 60 ps limit, 1.3 ps of margin, while
+  global routing's estimate read 47.6 ps, so the estimate is not a safe guard. The slew
+  margin pass's clocks check had not reported when this was written; its global routing estimate read 45.6 ps.
+- Hold at FF is +6.2 ps at sign-off. From global routing to the routed extraction, hold fell by 8.2 ps and core
+  setup by about 28 ps in the slew margin pass (11.7 ps of hold in the release pass).
+- The placement stage's repair can leave nets of 80 to 100 loads on one buffer (the slew miss above; the worst
+  setup path also passes buffers of 31 and 36 loads). The 40% slew margin at placement rests on net22909's ratio
+  of 1.66 between the placement estimate and sign-off's extraction. It buys buffers (1,245 in 217 nets at
+  placement, against 629 in 59) that most nets do not need, and still missed net17860, whose ratio is 2.57. A
+  fanout limit, the usual remedy, splits nets behind BUFx2 drivers in this OpenROAD and was not usable.
 - Detailed routing peaks at 47.8 GB at eight threads on this 47 GB machine and needs swap; nothing large can run
-  beside it. With the placement slew margin it swapped in its second iteration, which took 68 minutes; the
-  first two iterations took 1 hour 58 minutes, against 1 hour 18 minutes for all seven in the release pass. Two starts of the same flow gave slightly different detailed routes (52,393 and 52,806 violations
-  after the first iteration).
+  beside it. In the slew margin pass it took 2 hours 56 minutes, the first two iterations swapping (46 and 61
+  minutes), against 1 hour 18 minutes for all seven in the release pass. Two starts of the release pass's flow
+  gave slightly different detailed routes (52,393 and 52,806 violations after the first iteration); two starts of
+  the slew margin pass gave the same counts for as far as the first ran.
 - The ECO stage cannot add cells: an incremental detailed route of the whole design outgrew the machine, so a
   routed design that needs new cells goes back to global routing.
 - The runs that catch the scheduler's note-merge and the completion unit's second-half mutants depend on timing
@@ -147,10 +149,10 @@ Known weaknesses, found by the runs and checks so far:
   the stitch script's rule that no chain crosses one.
 - Synthesis finds the registers that it would merge from a trial synthesis of a flat copy without ABC or flop
   mapping, so a merge made only later in the flow would be missed.
-- The rtl check's undecided points (713 of 95,656 compare points in the release pass) rest on 20,000 random
-  cycles, not on a proof.
-- The power grid's via stacks give most of the DRC deck's markers (59,930 in 18 rules that stock blocks break,
-  which the check does not judge, in 94 of 468 windows).
+- The rtl check's undecided points (713 of 95,656 compare points in the release pass and in the slew margin pass)
+  rest on 20,000 random cycles, not on a proof.
+- The power grid's via stacks give most of the DRC deck's markers (59,968 in 18 rules that stock blocks break,
+  which the check does not judge, in 94 of 468 windows, in the slew margin pass).
 - The ECO's hold and slew swaps are kept by slack totals and counts from the flow's own timing, which does not
   include via resistance as sign-off's extraction does.
 - The clock tree check gives insertion without OCV derates.
