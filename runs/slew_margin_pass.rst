@@ -119,7 +119,7 @@ routing, with nothing else large on the machine.
 
 Detailed routing converged in seven iterations (51,949, 5,444, 3,486, 68, 14,
 14 and 0 violations) in 2 hours 56 minutes, at a peak of 47.8 GB. The first
-two iterations swapped (up to 7 GB of swap in use) and took 46 and 61
+two iterations swapped (up to 7 GB of swap in use) and took 54 and 59
 minutes. The first iterations gave the same counts as the first start, so the
 route repeats at eight threads. The routed wire is 1,130,219 um with
 1,992,087 vias, and the router's antenna check found no violation.

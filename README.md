@@ -115,7 +115,7 @@ Known weaknesses, found by the runs and checks so far:
   placement, against 629 in 59) that most nets do not need, and still missed net17860, whose ratio is 2.57. A
   fanout limit, the usual remedy, splits nets behind BUFx2 drivers in this OpenROAD and was not usable.
 - Detailed routing peaks at 47.8 GB at eight threads on this 47 GB machine and needs swap; nothing large can run
-  beside it. In the slew margin pass it took 2 hours 56 minutes, the first two iterations swapping (46 and 61
+  beside it. In the slew margin pass it took 2 hours 56 minutes, the first two iterations swapping (54 and 59
   minutes), against 1 hour 18 minutes for all seven in the release pass. Two starts of the release pass's flow
   gave slightly different detailed routes (52,393 and 52,806 violations after the first iteration); two starts of
   the slew margin pass gave the same counts for as far as the first ran.
