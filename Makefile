@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route split eco final gds views views-check signoff ci-flow model bench unit clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds views views-check signoff ci-flow model bench unit clean FORCE
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
@@ -130,25 +130,13 @@ $(STAMPS)/droute.sum: $(STAMPS)/groute.sum FORCE
 $(QDE_BUILD)/09_3_route.odb: $(STAMPS)/droute.sum | $(QDE_BUILD)/09_2_groute.odb
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/09_3_route.log
 
-# A second driver for each net that the routed wires take over its slew limit, and an incremental
-# route of the changed nets
-# The glibc allocator's arenas are held to two, since the detailed router's memory grows with
-# them; the stage's record gives the peak that its run measured.
-split: $(QDE_BUILD)/09_3_split.odb
-
-$(STAMPS)/split.sum: $(STAMPS)/droute.sum FORCE
-	$(call record_inputs,$< flow/eco_split.tcl flow/eco_common.tcl)
-
-$(QDE_BUILD)/09_3_split.odb: $(STAMPS)/split.sum | $(QDE_BUILD)/09_3_route.odb
-	MALLOC_ARENA_MAX=2 $(OPENROAD) flow/eco_split.tcl 2>&1 | tee $(LOGS)/09_3_split.log
-
 # Timing repair on the extracted wires of the routed design
 eco: $(QDE_BUILD)/09_4_eco.odb
 
-$(STAMPS)/eco.sum: $(STAMPS)/split.sum FORCE
-	$(call record_inputs,$< flow/eco.tcl flow/eco_apply.tcl flow/eco_common.tcl)
+$(STAMPS)/eco.sum: $(STAMPS)/droute.sum FORCE
+	$(call record_inputs,$< flow/eco.tcl flow/eco_apply.tcl)
 
-$(QDE_BUILD)/09_4_eco.odb: $(STAMPS)/eco.sum | $(QDE_BUILD)/09_3_split.odb
+$(QDE_BUILD)/09_4_eco.odb: $(STAMPS)/eco.sum | $(QDE_BUILD)/09_3_route.odb
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/09_4_eco.log
 	$(OPENROAD) flow/eco_apply.tcl 2>&1 | tee $(LOGS)/09_4_eco_apply.log
 

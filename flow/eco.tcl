@@ -2,16 +2,15 @@
 #
 # The repair only swaps cells between the threshold flavours (L, R and SL) of one function and
 # drive. The flavours' abstracts differ in the implant layers alone and share their footprint and
-# every metal shape, so the routed wires stay valid and no net is routed again. Cells are added
-# only by flow/eco_split.tcl, before this stage, which routes the nets it changes; this stage does
-# not route, and it stops if the repair made any other change.
+# every metal shape, so the routed wires stay valid and no net is routed again. An incremental
+# detailed route of this block grew past 43 GB by a fifth of its first pass and was stopped by the
+# machine's 47 GB, so the stage does not route. It stops if the repair made any other change.
 # It swaps flavours for setup, then hold, then pins over their slew limit. This session decides
 # the swaps and lists them in reports/09_4_swaps.txt; flow/eco_apply.tcl applies them.
 
 set corners {SS FF}
 source flow/common.tcl
-source flow/eco_common.tcl
-read_db $build/09_3_split.odb
+read_db $build/09_3_route.odb
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_constraints flow/qde.sdc
@@ -67,6 +66,35 @@ proc flavour_step {master steps} {
     return ""
   }
   return $next
+}
+
+# Object names carry brackets, which a pattern would read as a character class
+proc exact {name} {
+  return [string map {[ \\[ ] \\] * \\* ? \\?} $name]
+}
+
+# A path point's cell by name, or "" for a port
+proc pin_cell {pin} {
+  if {[get_property $pin is_port]} {
+    return ""
+  }
+  return [get_full_name [get_cells -of_objects $pin]]
+}
+
+# An endpoint by name: a register pin, a memory's bus pin, or a port
+# A bus pin's brackets index its bit, so it is found by its plain name.
+proc endpoint_object {name} {
+  set pin [get_pins -quiet [exact $name]]
+  if {$pin eq ""} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      set pin ""
+    }
+  }
+  if {$pin eq ""} {
+    set pin [get_ports [exact $name]]
+  }
+  return $pin
 }
 
 proc clock_driver {register} {
@@ -170,6 +198,19 @@ puts "Hold swaps kept: [llength $swaps]"
 # Slew: the driver of each net with a pin over its slew limit at either corner goes one flavour
 # faster. A swap is kept only if the number of pins over their limit falls and neither slack total
 # nor the worst setup slack gets worse, as above.
+proc slew_violators {} {
+  sta::with_output_to_variable text { report_check_types -max_slew -violators }
+  set pins [dict create]
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
+      dict set pins $pin $slack
+    } elseif {[string match "*VIOLATED*" $line]} {
+      utl::error FLW 59 "a line of the slew report could not be read: $line"
+    }
+  }
+  return $pins
+}
 
 set slew_swaps 0
 for {set round 1} {$round <= 3} {incr round} {

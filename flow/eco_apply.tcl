@@ -5,7 +5,7 @@
 # stops on any listed change that is not a flavour swap of the cell's present master.
 
 set build $::env(QDE_BUILD)
-read_db $build/09_3_split.odb
+read_db $build/09_3_route.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 

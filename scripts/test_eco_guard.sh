@@ -115,7 +115,7 @@ echo "PASS: the ECO guard passed the flavour swap and stopped on the other chang
 # The swaps' application, on lists written from the picked cells
 read -r _ flavour_cell flavour_old flavour_new < <(grep '^flavour ' "$out/picks.txt")
 read -r _ drive_cell drive_old drive_new < <(grep '^drive ' "$out/picks.txt")
-ln -sf "$(realpath "$database")" "$out/09_3_split.odb"
+ln -sf "$(realpath "$database")" "$out/09_3_route.odb"
 apply_failed=0
 apply() {
   local case=$1 expected=$2 line=$3 status=0
