@@ -9,13 +9,13 @@ core at 1.0 GHz. Its signals are routed on M2 to M7, and M8 and M9 carry its
 power grid. What is seen at its ports and registers is given in the
 Abakan-QDE interface document, which this guide does not repeat.
 
-The figures below come from the release pass: one ``make signoff NUM_CORES=8
-SIGNOFF_CORES=12`` from an empty build folder at commit 116c30c (RTL of
-commit 0781aa4). Its verdict is SIGNOFF FAIL: the electrical check fails on
-one net's slew, and the outbound rate goal is open. The block is therefore not
-signed off, and the misses that you inherit are listed at the end of this
-guide. Where a figure below comes from an earlier start of the same flow at
-the same commits, whose build folder was lost, the text says so.
+The figures below come from the slew margin pass (RTL of commit 0781aa4,
+flow of commit e8ea2f1) and its sign-off run, ``make signoff NUM_CORES=8
+SIGNOFF_CORES=12`` at commit ab572b0. Its verdict is SIGNOFF OPEN: the
+electrical check is open on one net's slew at FF, and the outbound rate goal
+is open. The block is therefore not signed off, and the misses that you
+inherit are listed at the end of this guide. Where a figure comes from the
+earlier release pass, the text says so.
 
 Placing the block
 -----------------
@@ -219,7 +219,7 @@ A capture pattern runs as follows:
    clock, launch and capture, and the others stay low.
 4. Raise ``scan_en`` and shift the result out.
 
-The pulse simulation on the final netlist of the release pass checks
+The pulse simulation on the final netlist of the slew margin pass checks
 this sequence for each controller, with the ``scan_en`` fall swept over 32
 phases of the PLL period. Its report (Clock controller pulses, in the run
 records) shows exactly two full-width pulses in every capture and no runt.
@@ -372,12 +372,9 @@ setup margin moved by 20 ps in a model, 20 ps taken off the setup margins of
 ``write_timing_model`` gave ``scan_in[9]`` put back into the capture model at
 SS, and a pin dropped from the abstract.
 
-``make views NUM_CORES=2`` on the final database of the earlier start of the
-release pass (views stage and checks of commit 116c30c) gave the results
-below, and every check passed. On the final database of the release pass
-itself, ``make views NUM_CORES=4`` passed all eight checks again, with every
-port group within 0.01 ps of flat timing; its uncalibrated outputs differed by
-up to 35.48 ps on ``ahb_hresp`` in func at SS.
+The results below come from ``make views NUM_CORES=2`` on the final database
+of the slew margin pass (RTL of commit 0781aa4, flow of commit e8ea2f1), with
+the views stage and checks of commit ab572b0. All eight checks passed.
 
 .. list-table:: Largest difference from flat timing (ps)
    :header-rows: 1
@@ -426,7 +423,7 @@ up to 35.48 ps on ``ahb_hresp`` in func at SS.
      - 0.01
      - 0.01
      - 0.01
-     - 0.00
+     - 0.01
      - 0.00
      - 0.00
      - pass
@@ -449,16 +446,20 @@ up to 35.48 ps on ``ahb_hresp`` in func at SS.
 
 The outputs agree to 0.01 ps because their tables were calibrated at the
 stated load, so at that load the check confirms the calibration rather than
-the model. Before calibration the outputs differed by up to 35.64 ps in func
-at SS (``ahb_hresp``, hold), 20.66 ps at FF and 25.69 ps at TT. The
-functional inputs were not calibrated, and their margins agree with flat
-timing as written. In func ``occ_sel``, ``scan_en`` and ``test_mode`` reach no
-register, because ``test_mode`` is held at 0, so they have no port check.
+the model. Before calibration the outputs differed by up to 38.67 ps in func
+at SS (``ahb_hrdata[31]``, hold), 20.37 ps at FF (``hst_wr_data[50]``, hold)
+and 26.24 ps at TT (``ahb_hrdata[31]``, hold). In shift the scan outputs
+differed most, by up to 43.49 ps at SS and 25.21 ps at FF (``scan_out[12]``,
+hold). The functional inputs were not calibrated, and their margins agree
+with flat timing as written. In func ``occ_sel``, ``scan_en`` and
+``test_mode`` reach no register, because ``test_mode`` is held at 0, so they
+have no port check.
 
 The setup margins raised for bounds that ignore clock latency (see the notes
 on the models) agree by the same token, since they were set from flat timing.
 Before the raise these inputs read more slack through the model than flat
-timing by the clock arrival at the register that bounds them:
+timing by the clock arrival at the register that bounds them. Where two
+resets tie to the hundredth of a picosecond, both are named.
 
 .. list-table:: Difference before the raise (ps)
    :header-rows: 1
@@ -468,44 +469,44 @@ timing by the clock arrival at the register that bounds them:
      - ``occ_sel``
      - resets
    * - func, SS
-     - 285.94 (``scan_in[3]``)
+     - 291.26 (``scan_in[3]``)
      - none
-     - 268.98 (``link_rst_n``)
+     - 271.15 (``core_rst_n``, ``link_rst_n``)
    * - func, FF
-     - 205.37 (``scan_in[1]``)
+     - 209.49 (``scan_in[3]``)
      - none
-     - 191.55 (``link_rst_n``)
+     - 189.11 (``core_rst_n``, ``link_rst_n``)
    * - func, TT
-     - 231.44 (``scan_in[1]``)
+     - 236.77 (``scan_in[3]``)
      - none
-     - 217.49 (``link_rst_n``)
+     - 214.79 (``core_rst_n``, ``link_rst_n``)
    * - shift, SS
      - none
-     - 183.56 (``occ_sel[2]``)
-     - 309.04 (``core_rst_n``)
+     - 183.31 (``occ_sel[2]``)
+     - 305.73 (``link_rst_n``)
    * - shift, FF
      - none
-     - 125.59 (``occ_sel[2]``)
-     - 222.78 (``core_rst_n``)
+     - 125.39 (``occ_sel[2]``)
+     - 220.13 (``core_rst_n``, ``link_rst_n``)
    * - capture, SS
-     - 285.94 (``scan_in[3]``)
-     - 183.56 (``occ_sel[2]``)
-     - 267.99 (``core_rst_n``)
+     - 291.26 (``scan_in[3]``)
+     - 183.31 (``occ_sel[2]``)
+     - 261.49 (``link_rst_n``)
    * - capture, FF
-     - 205.37 (``scan_in[1]``)
-     - 125.59 (``occ_sel[2]``)
-     - 190.50 (``core_rst_n``)
+     - 209.49 (``scan_in[3]``)
+     - 125.39 (``occ_sel[2]``)
+     - 185.94 (``core_rst_n``, ``link_rst_n``)
 
 In shift ``scan_in`` is captured by the scan clock, whose ordinary check the
 model carries as written. The flat timing of ``occ_sel[2]`` in shift at SS
-ends at the fabric controller's ``pulse_count[1]``, which the fabric clock
-reaches 183.56 ps after its pin.
+ends in the fabric controller, whose flops the fabric clock reaches 183.31 ps
+after its pin.
 
 In func the bounds of ``occ_sel`` (1 ns) and ``ahb_hresetn`` (4 ns) also end
-at gate inputs whose outputs ``test_mode`` holds, up to 23.75 ps from the pins
+at gate inputs whose outputs ``test_mode`` holds, up to 23.70 ps from the pins
 at SS, so no register sees the pins through them. The models have no arc for
 these ends, and through a model your top reads the two bounds with up to
-23.75 ps (``occ_sel[2]``) and 22.50 ps (``ahb_hresetn``) more slack than flat
+23.70 ps (``occ_sel[1]``) and 22.52 ps (``ahb_hresetn``) more slack than flat
 timing. Nothing depends on those figures, and the check lists them without
 judging them.
 
@@ -524,61 +525,62 @@ derates took from any port's slack in flat timing:
      - test
      - resets
    * - func, SS
-     - 36.6
-     - 26.5
-     - 21.7
-     - 49.8
+     - 36.0
+     - 27.3
+     - 25.3
+     - 49.6
      - none
-     - 10.2
+     - 9.4
    * - func, FF
-     - 23.7
-     - 15.4
-     - 12.5
-     - 22.4
+     - 23.4
+     - 15.8
+     - 13.5
+     - 22.3
      - none
-     - 5.0
+     - 4.5
    * - func, TT
-     - 28.2
-     - 19.3
-     - 15.7
-     - 32.0
+     - 27.9
+     - 19.8
+     - 17.7
+     - 31.9
      - none
-     - 6.9
+     - 6.2
    * - shift, SS
-     - 39.4
-     - 28.6
-     - 25.5
-     - 66.4
-     - 16.1
-     - 41.5
+     - 38.8
+     - 29.5
+     - 29.3
+     - 66.3
+     - 17.1
+     - 42.5
    * - shift, FF
-     - 25.9
-     - 17.0
-     - 15.5
+     - 25.6
+     - 17.5
+     - 16.8
      - 34.5
      - 9.4
-     - 24.5
+     - 26.2
    * - capture, SS
-     - 36.6
-     - 26.5
-     - 21.7
-     - 49.8
-     - 16.1
-     - 41.5
+     - 36.0
+     - 27.3
+     - 25.3
+     - 49.6
+     - 17.1
+     - 42.5
    * - capture, FF
-     - 23.7
-     - 15.4
-     - 12.5
-     - 22.4
+     - 23.4
+     - 15.8
+     - 13.5
+     - 22.3
      - 9.4
-     - 24.5
+     - 26.2
 
 Each mode SDC of the views was also read back on the final database at SS
 with ``scripts/check_view_sdc.tcl`` (for example ``QDE_BUILD=build/qde
 QDE_MODE=func QDE_CORNER=SS openroad -no_init -exit
 scripts/check_view_sdc.tcl``), outside ``make views``. Each gave the worst
-slack of the sign-off run of the release pass to the hundredth of a
-picosecond:
+slack that sign-off timing reports on the same database, to the hundredth of
+a picosecond. Rounded to 0.1 ps, the setup slacks are the sign-off figures
+of +9.7 ps (func, capture) and +114.2 ps (shift).
 
 .. list-table:: Mode SDC read back at SS
    :header-rows: 1
@@ -586,35 +588,39 @@ picosecond:
    * - Mode
      - Worst setup slack (ps)
      - Worst hold slack (ps)
-     - Sign-off run, setup and hold (ps)
+     - Sign-off timing, setup and hold (ps)
    * - func
-     - 2.06
-     - 29.86
-     - 2.06 and 29.86
+     - 9.67
+     - 32.31
+     - 9.67 and 32.31
    * - shift
-     - 118.80
-     - 29.86
-     - 118.80 and 29.86
+     - 114.16
+     - 32.31
+     - 114.16 and 32.31
    * - capture
-     - 2.06
-     - 29.86
-     - 2.06 and 29.86
+     - 9.67
+     - 32.31
+     - 9.67 and 32.31
 
-The GDS check passed: the die area is (0, 0) to (170.1, 255.15) um as in the
-abstract, and all 1,499 pins (1,497 signal pins, ``VDD`` and ``VSS``) have
-their labels and shapes. ``scripts/test_check_views.sh``, run on copies of
-these views, caught five of the six damaged views. It missed the setup margin
-moved by 20 ps, because the move takes the rising setup arc of
-``hst_rd_ready`` in the func model at SS from 148.11 to 168.11 ps, and its
-falling arc of 172.84 ps still sets the port's setup slack. The timing check
-compares only the worst slack of each port, so a model error that leaves a
-port's worst edge unchanged is not seen.
+The GDS check passed. The die area runs from (0, 0) to (170.1, 255.15) um,
+as in the abstract, and each of the 1,499 pins (1,497 signal pins, ``VDD``
+and ``VSS``) has its label and shape.
+
+``scripts/test_check_views.sh`` was run on copies of the release pass's views
+and has not been rerun on those of the slew margin pass. On the release pass
+it caught five of the six damaged views. It missed the setup margin moved by
+20 ps, because the move took the rising setup arc of ``hst_rd_ready`` in the
+func model at SS from 148.11 to 168.11 ps, and its falling arc of 172.84 ps
+still set the port's setup slack. In the slew margin pass's model these arcs
+are 150.77 and 180.06 ps, so the same move would again be hidden. The timing
+check compares only the worst slack of each port, so a model error that
+leaves a port's worst edge unchanged is not seen.
 
 Listed misses
 -------------
 
-The sign-off run of the release pass left the misses below, and each stands
-in the block's pending list. Each affects you as the last column states.
+The sign-off run of the slew margin pass left the misses below, and each
+stands in the block's pending list. Each affects you as the last column states.
 
 .. list-table:: Misses
    :header-rows: 1
@@ -632,20 +638,17 @@ in the block's pending list. Each affects you as the last column states.
        against the 159 ns applied. Full rate needs the last beat of each read
        within about 160.5 ns of its acceptance, that wait included.
    * - Data-pin slew
-     - 56 pins over the limit of 320 ps at SS and TT and 57 at FF, the worst
-       at 368.1 ps (SS) and 386.8 ps (FF)
-     - All are gate inputs on one net inside the inbound drain, net22909, on
-       which one BUFx10 drives 100 gate inputs. Setup and hold were met at
-       every corner with these slews, but the block is not signed off until
-       that net is within the limit.
+     - 15 pins over the limit of 320 ps at FF, the worst at 333.5 ps; none
+       at SS or TT
+     - All are gate inputs on one net, net17860, on which one BUFx10 drives
+       84 gate inputs. Setup and hold were met at every corner with these
+       slews, but the block is not signed off until that net is within the
+       limit.
 
-Inside ``make signoff`` the four-state check of the RTL did not compile,
-since Icarus rejects the initialized automatic variables in the row loop of
-the descriptor fetch. The check now rewrites them for Icarus in its copy of
-the RTL and passes on the same RTL when run alone; the same check on the
-final netlist passed inside the run.
+The project's own checks, the four-state checks of the RTL and of the final
+netlist among them, passed inside the same ``make signoff``.
 
 The rates and the transit are reported with their runs in Rates, read latency
 and transit, in the run records. Both transit figures of the sign-off run of
-the release pass (12.11 ns outbound and 15.49 ns inbound) are within the 16 ns
+the slew margin pass (12.11 ns outbound and 15.49 ns inbound) are within the 16 ns
 of the channel protocol.

@@ -188,12 +188,28 @@ global and detailed routing.
      - 0 overflow; detailed routing not finished
      - 23,450
    * - c4da332 (flow of e8ea2f1, RTL of 0781aa4; the same build folder from detailed routing on)
-     - sign-off, SIGNOFF FAIL: 15 pins of net17860 over the slew limit at FF (333.5 ps), and four stale pending rows
+     - sign-off, left after 25 checks with no verdict line: electrical failed on 15 pins of net17860 over the slew limit at FF (333.5 ps) and on four stale pending rows
      - 186,092
      - -9.1 / +114.2 / +682.3 routed; +9.7 / +114.2 / +682.3 after the ECO and at sign-off
      - 0.0
      - +6.2 (FF)
      - 0 overflow; 0 after 7 iterations
+     - 23,450
+   * - ab572b0 (the same database as c4da332, pending list of 635acb7)
+     - sign-off, SIGNOFF OPEN: open electrical (the same 15 pins at FF) and goals (outbound rate 97.06%); 26 checks pass, all seven project checks pass
+     - 186,082
+     - +9.7 / +114.2 / +682.3
+     - 0.0
+     - +6.2 (FF)
+     - 0 overflow; 0
+     - 23,450
+   * - 32b2928 (load split trial on the database of c4da332)
+     - incremental detailed route of one split net, stopped in its first iteration in five routes as its memory grew about 2 GB a minute, and stopped on signal 11 before routing in a sixth (``split_trial.rst``)
+     - 186,092
+     - not timed
+     - not timed
+     - not timed
+     - not finished
      - 23,450
    * - 1cfb317 (RTL of 11447be; leaves of 40 within 35 um, fab_clk driver split)
      - global routing, stopped by the clock slew check (6 pins over 60 ps at TT, all on core_pll_far)

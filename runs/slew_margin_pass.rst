@@ -170,7 +170,7 @@ read, since the probe did not repeat the global route.
 Sign-off
 --------
 
-The sign-off run started at 03:42 on the GDS of 03:41. At 06:02, when this
+The first sign-off run started at 03:42 on the GDS of 03:41. At 06:02, when this
 record was written, it had reported 25 checks: 21 pass, electrical fails and
 three have nothing to judge. Routing, clocks, sdc, constrained, exceptions
 and goals were still waiting on the timing audit of the shift mode, which
@@ -200,8 +200,29 @@ database reports the check as open:
    OPEN  electrical   12 of 15 items passed, 2058 s
    SIGNOFF PARTIAL qde (not signed off): 0 passed; open: electrical; not run: lock, design, ...
 
-Every other check passes, setup and hold among them (func and capture +9.7 ps
-at SS, shift +114.2 ps, hold +6.2 ps at FF). The worst paths are in
+The same database was signed off again with that list, by ``make signoff
+NUM_CORES=8 SIGNOFF_CORES=12`` in the same clone at commit ab572b0, which
+changes only records and the pending list, so every stage was kept. The run
+started at 09:06 and gave its verdict at 12:33, after 3 h 27 min, of which the
+three timing audits took most (shift and capture side by side from 10:04 to
+11:02, func from 11:02 to about 12:00):
+
+::
+
+   OPEN  electrical   12 of 15 items passed, 3524 s
+   PASS  slack        49 of 49 items passed, 3549 s
+   PASS  clocks       21 of 21 items passed, 10450 s
+   PASS  routing      6 of 6 items passed, 12423 s
+   OPEN  goals        6 of 7 items passed, 0 s
+           fail bench_outbound_rate_pct: 97.06 (at least 100) [open: ...]
+   SIGNOFF OPEN qde (not signed off): 26 passed; open: electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` is this run's. Every check other than the two open ones
+passes, setup and hold among them (func and capture +9.7 ps at SS, shift
++114.2 ps, hold +6.2 ps at FF). Clock-pin slew at TT is 52.1 ps against 60 ps
+(45.6 ps on global routing's estimate). The IR drop is 2.51% (17.6 mV), and
+the DRC deck's checked rules are clean, with 59,968 markers in the rules that
+stock blocks break. The worst paths are in
 ``slew_margin_pass_worst_paths.txt``.
 
 .. list-table:: Release pass against this pass, sign-off
@@ -232,8 +253,8 @@ at SS, shift +114.2 ps, hold +6.2 ps at FF). The worst paths are in
 Project checks
 --------------
 
-``scripts/project_checks.sh`` ran beside the sign-off run on the same final
-database, and all seven pass:
+``scripts/project_checks.sh`` ran beside both sign-off runs on the same final
+database, and all seven pass in both. The lines of the first:
 
 ::
 
@@ -252,7 +273,10 @@ after the release pass, passes inside ``make signoff`` for the first time.
 Not done
 --------
 
-The hand-off views, the pulse report and the integration notes' pin table
-were not rebuilt from this pass's database. A third attempt on the slew miss
-needs a remedy that does not rest on the estimate, such as a split of every
-net of more than about 80 inputs at placement, and a routed pass to judge it.
+The views, the pulse report, the pin table and the exception table were
+rebuilt from this pass's database after the second sign-off run began
+(``doc/integration.rst``, How the views were checked). A third attempt on the
+slew miss, a second driver for net17860 on the routed database, outgrew the
+machine's memory in its incremental detailed route (``split_trial.rst``). A
+split of every net of more than about 80 inputs before detailed routing, and
+a whole routed pass to judge it, remain to be tried.

@@ -12,22 +12,18 @@ synthesis and the project's own Tcl stages.
 
 ## Status
 
-Neither release 1.0 (tag `v1.0`) nor main is signed off. The last sign-off run is that of the slew margin pass
-(`runs/slew_margin_pass.rst`, worst paths in `runs/slew_margin_pass_worst_paths.txt`), on main's flow: `make signoff
-NUM_CORES=8 SIGNOFF_CORES=12` in a clean clone of main at commit c4da332 (RTL of commit 0781aa4, flow of commit
-e8ea2f1). An earlier start of the same flow, from an empty build folder, made its synthesis, placement, trees and
-global routing, and the run kept them since their inputs had not changed. Detailed routing took 2 hours 56 minutes.
-The sign-off run started at 03:42 and had reported 25 of its checks at 06:02, when these records were written (21
-pass, one fails, three have nothing to judge). Routing, clocks, sdc, constrained, exceptions and goals were still
-waiting on the shift mode's timing audit, so there is no verdict line and no new `runs/signoff.csv` (the committed
-one is the release pass's).
+Neither release 1.0 (tag `v1.0`) nor main is signed off. The last sign-off run gave **SIGNOFF OPEN**: `make
+signoff NUM_CORES=8 SIGNOFF_CORES=12` in a clean clone of main at commit ab572b0, on the database of the slew
+margin pass (`runs/slew_margin_pass.rst`, worst paths in `runs/slew_margin_pass_worst_paths.txt`; RTL of commit
+0781aa4, flow of commit e8ea2f1, which main's flow still is). That database was built by an earlier run of the
+same flow in that clone (at commit c4da332, whose own sign-off was left before its verdict), and its stages up to
+global routing by a start before that from an empty build folder; each later run kept the stages whose inputs had
+not changed. The run's `runs/signoff.csv` is committed.
 
-Its verdict can only be SIGNOFF FAIL, from the `electrical` check: 15 pins of one net are over the slew limit at FF,
-and four pending rows for slew at SS and TT, written for release 1.0, no longer matched any failure. Commit 635acb7
-removes those rows and lists the FF miss. On the same database with that list, `signoff run --only electrical` gives
-OPEN (12 of 15 items passed, the three FF rows open). The outbound rate stays a listed miss of the `goals` check
-(97.06% in this run's bench). Every other check that reported passes, setup and hold among them, and all seven
-project checks pass on the same database. The figures below are those of this run unless the table says otherwise.
+26 checks pass, setup and hold among them. Two are open, each with its rows in `signoff/pending`: `electrical`,
+with 15 pins of one net over the slew limit at FF, and `goals`, with the outbound rate at 97.06%. All seven
+project checks pass on the same database. The figures below are those of this run unless the table says
+otherwise.
 
 Release 1.0 (3b89fbc) is the release pass's database (`runs/release_pass.rst`), whose sign-off failed on 56 pins of
 one net at 368.1 ps. The commits since change the placement stage's slew margin, the records and the pending list.
@@ -39,7 +35,9 @@ What is open:
   TT. The driver's slew is 75 ps, and the routed tree degrades it to 333.5 ps at the far inputs, while the
   placement estimate read 130 ps. Two attempts are recorded: a fanout limit of 32 loads (305418a) took core setup
   after placement to -320.6 ps and was not taken, and the placement stage's 40% slew margin (e8ea2f1) mended the
-  release pass's net (368.1 ps, now 114.7 ps) but not this one, whose routed slew is 2.57 times its estimate.
+  release pass's net (368.1 ps, now 114.7 ps) but not this one, whose routed slew is 2.57 times its estimate. A
+  third, a second driver for the net on the routed database (`runs/split_trial.rst`), could not be routed: every
+  incremental detailed route of it outgrew the machine's memory in its first iteration.
 - **Outbound rate** (`goals`): 97.06% against 100% in the workload run. The bench's fabric returns one read at a
   time, so reads reach their last beat 164.5 ns after acceptance on average against the 159 ns applied, while the
   block's own turnaround (3.8 ns) is within its per-tag budget of 4.84 ns (`doc/plan.rst`, Budgets). Three
@@ -83,15 +81,15 @@ Floorplan); the cells of 0781aa4 fill 66.9% of its free rows.
 | Setup at SS, every mode | no miss | +9.7 ps (func, capture), +114.2 ps (shift) | sign-off run, slew margin pass |
 | Hold at FF, every mode | no miss | +6.2 ps | sign-off run, slew margin pass |
 | Clock tree insertion and skew (requirement 7) | at most 350 and 80 ps | core 326.2 and 35.2 ps, link 295.6 and 23.3 ps at SS | `scripts/clock_tree.sh`, slew margin pass, extracted wires |
-| Clock-pin slew at TT | at most 60 ps | 58.7 ps (sign-off) and 47.6 ps on global routing's estimate in the release pass; 45.6 ps on the estimate in the slew margin pass, whose clocks check had not reported | sign-off run, release pass; global routing, slew margin pass |
+| Clock-pin slew at TT | at most 60 ps | 52.1 ps (45.6 ps on global routing's estimate) | sign-off run, slew margin pass |
 | Signal slew | at most Liberty's 320 ps | within at SS and TT; 333.5 ps at FF on 15 pins of one net (open) | sign-off run, slew margin pass |
-| Controller pulses (requirement 6) | two full-width pulses per capture, no runt | pass on the final netlist | `tests/occ/run.sh`, slew margin pass; `runs/pulse_report.rst`, release pass |
+| Controller pulses (requirement 6) | two full-width pulses per capture, no runt | pass on the final netlist | `tests/occ/run.sh` and `runs/pulse_report.rst`, slew margin pass |
 | Scan shift through the 16 chains | every chain passes its pattern | pass | `scripts/scan_shift.sh`, slew margin pass |
 | Four-state reset | no control output unknown after reset | pass on the RTL and on the final netlist | `scripts/four_state.sh`, slew margin pass |
 | Global routing overflow | none | 0, with M2 at 67.06% and M3 at 67.14% | global routing, slew margin pass |
 | Detailed routing violations | none | 0 after 7 iterations | detailed routing, slew margin pass |
 | LVS (traced), DRC, IR drop, power, placement, equivalence, proof against the RTL, parasitics, macros, crossings, corners, grid, gate simulation, structure, size | pass | pass; IR drop 2.51% (17.6 mV) | sign-off run, slew margin pass |
-| Routing, constraints, exceptions, SDC, clocks | pass | pass in the release pass; not reported in the slew margin pass when this was written | sign-off run, release pass |
+| Routing, constraints, exceptions, SDC, clocks | pass | pass | sign-off run, slew margin pass |
 
 Open items stand in `signoff/pending`, each with its figure and cause. The synthesized design is 3.7 times the
 planned 50,000 cells, which makes the die larger than the plan's 113 x 170 um. NUM_TAGS stays at 32
@@ -99,14 +97,12 @@ planned 50,000 cells, which makes the die larger than the plan's 113 x 170 um. N
 
 Known weaknesses, found by the runs and checks so far:
 
-- The hand-off views (`make views`) and their check against flat timing were last completed on the database of an
-  earlier start of the release pass's flow, whose build folder was lost with its machine, and were not rebuilt from
-  the slew margin pass. The integration notes, their pin table and `runs/pulse_report.rst` are also of the release
-  pass. The models' setup arcs of latency-free input bounds are calibrated to flat timing, so for those arcs the
-  check confirms its own calibration rather than comparing independently.
-- Clock-pin slew at TT was 58.7 ps at the release pass's sign-off against the 60 ps limit, 1.3 ps of margin, while
-  global routing's estimate read 47.6 ps, so the estimate is not a safe guard. The slew
-  margin pass's clocks check had not reported when this was written; its global routing estimate read 45.6 ps.
+- The hand-off views were rebuilt and checked (`make views`, all eight checks pass) from the slew margin pass's
+  database, but `scripts/test_check_views.sh` was not rerun on them. The models' setup arcs of latency-free input
+  bounds are calibrated to flat timing, so for those arcs the check confirms its own calibration rather than
+  comparing independently.
+- Clock-pin slew at TT is 52.1 ps at sign-off against the 60 ps limit, while global routing's estimate read
+  45.6 ps. In the release pass the two were 58.7 and 47.6 ps, so the estimate is not a safe guard.
 - Hold at FF is +6.2 ps at sign-off. From global routing to the routed extraction, hold fell by 8.2 ps and core
   setup by about 28 ps in the slew margin pass (11.7 ps of hold in the release pass).
 - The placement stage's repair can leave nets of 80 to 100 loads on one buffer (the slew miss above; the worst
@@ -119,8 +115,10 @@ Known weaknesses, found by the runs and checks so far:
   minutes), against 1 hour 18 minutes for all seven in the release pass. Two starts of the release pass's flow
   gave slightly different detailed routes (52,393 and 52,806 violations after the first iteration); two starts of
   the slew margin pass gave the same counts for as far as the first ran.
-- The ECO stage cannot add cells: an incremental detailed route of the whole design outgrew the machine, so a
-  routed design that needs new cells goes back to global routing.
+- The ECO stage cannot add cells. Every incremental detailed route tried on this block outgrew the machine: the
+  load split trial's five routes (`runs/split_trial.rst`) grew by about 2 GB a minute through their first
+  iteration, whether the other nets kept their guides, lost them or were marked FIXED. A routed design that needs
+  new cells therefore goes back to global routing.
 - The runs that catch the scheduler's note-merge and the completion unit's second-half mutants depend on timing
   and order, and were tried at seeds 1 and 2 only; the sign-off runs seed 1.
 - The bench cannot apply exactly 159 ns to every read: the interface never interleaves the beats of two reads,
