@@ -2,10 +2,11 @@
 #
 # In the routed slew margin pass, every data pin whose slew at FF came above 250 ps sat on a
 # signal net of 49 or more gate inputs, and the one net over the 320 ps limit (net17860, 333.5 ps)
-# had 84 inputs on one buffer. The global-route estimate read that net at 205.9 ps, and the nets of
-# over 48 inputs with a pin above 180 ps came out 5% to 71% slower routed than that estimate, so a
-# slew margin on the estimate cannot hold them. Of those nets, the ones of 49 to 64 inputs came
-# out at most 267.3 ps and the ones of 65 or more up to 333.5 ps.
+# had 84 inputs on one buffer. The global-route estimate read that net at 205.9 ps. Of the nets of
+# over 48 inputs with a pin above 180 ps, most came out up to 71% slower routed than that estimate,
+# and net17872 (146 inputs) read under 100 ps on it and 293.4 ps routed, so a slew margin on the
+# estimate cannot hold them. The ones of 49 to 64 inputs came out at most 267.3 ps, and the ones of
+# 65 or more up to 333.5 ps.
 #
 # Each signal net of more than max_loads gate inputs that a buffer or an inverter drives is
 # therefore cut into groups of at most group_loads inputs, by halving the loads' box across its
