@@ -224,6 +224,22 @@ foreach port $unclocked {
   dict lappend slacks $port unclocked [port_slack $port max]
 }
 
+# Keep each clocked port's slack of each edge as well, still without derates, so that the views
+# check compares a model's rising and falling arcs one by one and not only the worse of the two
+set edges [open $views/check/qde_${mode}_$corners.edges w]
+puts $edges "# port setup_rise setup_fall hold_rise hold_fall (ps, without derates), flat timing of $build/10_final.odb"
+foreach port $timed {
+  if {$port in $unclocked} continue
+  set row [list $port]
+  foreach side {max min} {
+    foreach edge {rise fall} {
+      lappend row [port_slack $port ${side}_$edge]
+    }
+  }
+  puts $edges [join $row]
+}
+close $edges
+
 # Find each input's worst bound that ignores clock latency
 # write_timing_model takes the capturing register's clock arrival off every setup arc. A
 # maximum delay with -ignore_clock_latency does not count that arrival, so through the model

@@ -11,6 +11,7 @@ set library [expr {[info exists ::env(QDE_LIBERTY)] ? $::env(QDE_LIBERTY) : "$vi
 set earliest_library [expr {[info exists ::env(QDE_LIBERTY_MIN)] ? $::env(QDE_LIBERTY_MIN) : "$views/qde_${mode}_${corner}_min.lib"}]
 set lef [expr {[info exists ::env(QDE_LEF)] ? $::env(QDE_LEF) : "$views/qde.lef"}]
 set flat $views/check/qde_${mode}_$corner.flat
+set edges $views/check/qde_${mode}_$corner.edges
 set work $views/check
 
 proc fail {message} {
@@ -18,7 +19,7 @@ proc fail {message} {
   exit 1
 }
 
-foreach file [list $library $earliest_library $lef $flat $views/qde.v $work/qde_${mode}_$corner.sdc] {
+foreach file [list $library $earliest_library $lef $flat $edges $views/qde.v $work/qde_${mode}_$corner.sdc] {
   if {![file exists $file]} {
     fail "missing $file"
   }
@@ -165,7 +166,7 @@ if {![llength $rows]} {
 
 set name [expr {[info exists ::env(QDE_REPORT)] ? $::env(QDE_REPORT) : "agreement_${mode}_$corner"}]
 set report [open $work/$name.txt w]
-puts $report "# port, flat setup and hold, model setup and hold, differences (ps); $mode at $corner"
+puts $report "# port, flat setup and hold, model setup and hold, differences (ps); $mode at $corner; rows marked\n# edges give the differences of setup rise, setup fall, hold rise and hold fall"
 set worst {}
 set derate_share {}
 set unmatched 0
@@ -210,6 +211,43 @@ foreach row $rows {
   }
   puts $report "$port $flat_setup $flat_hold $model_setup $model_hold [join $differences]"
 }
+
+# Compare each edge of the clocked ports as well, so that a model arc of the edge that does not
+# set a port's worst slack is still checked
+set source [open $edges]
+set compared 0
+while {[gets $source line] >= 0} {
+  if {[string index $line 0] eq "#" || [string trim $line] eq ""} continue
+  if {[llength $line] != 5} {
+    fail "unparsed line in $edges: $line"
+  }
+  set port [lindex $line 0]
+  set group [port_group $port]
+  set differences {}
+  foreach check {setup_rise setup_fall hold_rise hold_fall} flat_value [lrange $line 1 end] \
+      side {max_rise max_fall min_rise min_fall} {
+    set model_value [port_slack $port $side]
+    if {$flat_value eq "-" && $model_value eq "-"} {
+      lappend differences "-"
+    } elseif {$flat_value eq "-" || $model_value eq "-"} {
+      lappend differences "unmatched"
+      incr unmatched
+    } else {
+      set difference [expr {abs($model_value - $flat_value)}]
+      lappend differences [format %.2f $difference]
+      if {![dict exists $worst $group] || $difference > [lindex [dict get $worst $group] 0]} {
+        dict set worst $group [list $difference "$port ([string map {_ { }} $check])"]
+      }
+    }
+  }
+  puts $report "$port edges [join $differences]"
+  incr compared
+}
+close $source
+if {!$compared} {
+  fail "no ports in $edges"
+}
+puts "Compared both edges of $compared clocked ports"
 close $report
 
 # Judge each group
