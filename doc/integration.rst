@@ -68,9 +68,10 @@ at a pitch of 21.6 um. Their positions are in the last table above. Your grid
 connects to the M9 straps from above.
 
 The static IR drop limit of the requirements is 3% per rail, and the drops of
-the block and of your grid add. The sign-off run of the release pass measured
-the block's own drop with ideal supplies at its M9 pins, at the 151.0 mW that
-the workload run draws at TT. Each register file macro is
+the block and of your grid add. The sign-off run of the slew margin pass
+measured the block's own drop with ideal supplies at its M9 pins, at the
+151.0 mW that the workload run draws at TT; the release pass's run gave the
+same figures. Each register file macro is
 counted at 3 mW and each single-port macro at 4 mW, their power at full rate.
 
 .. list-table:: IR drop of the block
@@ -351,7 +352,10 @@ The timing check reads the abstract and each model (latest and earliest)
 with a top that holds one block, whose ports come from the netlist. It times
 every port through the model and compares each port's setup and hold slack
 with the flat timing of the final database at the same corner, with the same
-clocks and with every port at zero delay from its clock. An input that has no
+clocks and with every port at zero delay from its clock. For each port with a
+clock it also compares the setup and hold slack of each edge, rising and
+falling, so that a model arc of the edge that does not set the port's worst
+slack is checked too. An input that has no
 clock in the mode (the resets, and the scan and test pins in func) gets a zero
 delay without a clock, so that its maximum delays are compared too. Such an
 input is timed on both sides only at the registers and outputs that it
@@ -372,9 +376,13 @@ setup margin moved by 20 ps in a model, 20 ps taken off the setup margins of
 ``write_timing_model`` gave ``scan_in[9]`` put back into the capture model at
 SS, and a pin dropped from the abstract.
 
-The results below come from ``make views NUM_CORES=2`` on the final database
-of the slew margin pass (RTL of commit 0781aa4, flow of commit e8ea2f1), with
-the views stage and checks of commit ab572b0. All eight checks passed.
+The results below come from the final database of the slew margin pass (RTL
+of commit 0781aa4, flow of commit e8ea2f1), with the views stage and checks
+that compare both edges (commit 0ccad30). The views target's commands
+were run with four and then three of its sessions side by side, at two
+threads each, and ``scripts/check_views.sh`` then checked all seven models and
+the GDS. All eight checks passed, and the edge rows compared 1,490 clocked
+ports in func and 1,453 in shift and capture.
 
 .. list-table:: Largest difference from flat timing (ps)
    :header-rows: 1
@@ -446,11 +454,12 @@ the views stage and checks of commit ab572b0. All eight checks passed.
 
 The outputs agree to 0.01 ps because their tables were calibrated at the
 stated load, so at that load the check confirms the calibration rather than
-the model. Before calibration the outputs differed by up to 38.67 ps in func
-at SS (``ahb_hrdata[31]``, hold), 20.37 ps at FF (``hst_wr_data[50]``, hold)
-and 26.24 ps at TT (``ahb_hrdata[31]``, hold). In shift the scan outputs
-differed most, by up to 43.49 ps at SS and 25.21 ps at FF (``scan_out[12]``,
-hold). The functional inputs were not calibrated, and their margins agree
+the model. Before calibration the outputs differed by up to 39.54 ps in func
+at SS (``ahb_hrdata[31]``, hold of the rising edge), 20.37 ps at FF
+(``hst_wr_data[50]``, hold) and 26.74 ps at TT (``lnk_tx_queue[1]``, hold of
+the rising edge). In shift the scan outputs differed most, by up to 43.49 ps
+at SS (``scan_out[12]``) and 25.39 ps at FF (``scan_out[12]``, hold of the
+falling edge). The functional inputs were not calibrated, and their margins agree
 with flat timing as written. In func ``occ_sel``, ``scan_en`` and
 ``test_mode`` reach no register, because ``test_mode`` is held at 0, so they
 have no port check.
@@ -489,11 +498,11 @@ resets tie to the hundredth of a picosecond, both are named.
      - 125.39 (``occ_sel[2]``)
      - 220.13 (``core_rst_n``, ``link_rst_n``)
    * - capture, SS
-     - 291.26 (``scan_in[3]``)
+     - 291.27 (``scan_in[3]``)
      - 183.31 (``occ_sel[2]``)
      - 261.49 (``link_rst_n``)
    * - capture, FF
-     - 209.49 (``scan_in[3]``)
+     - 209.50 (``scan_in[3]``)
      - 125.39 (``occ_sel[2]``)
      - 185.94 (``core_rst_n``, ``link_rst_n``)
 
@@ -606,15 +615,14 @@ The GDS check passed. The die area runs from (0, 0) to (170.1, 255.15) um,
 as in the abstract, and each of the 1,499 pins (1,497 signal pins, ``VDD``
 and ``VSS``) has its label and shape.
 
-``scripts/test_check_views.sh`` was run on copies of the release pass's views
-and has not been rerun on those of the slew margin pass. On the release pass
-it caught five of the six damaged views. It missed the setup margin moved by
-20 ps, because the move took the rising setup arc of ``hst_rd_ready`` in the
-func model at SS from 148.11 to 168.11 ps, and its falling arc of 172.84 ps
-still set the port's setup slack. In the slew margin pass's model these arcs
-are 150.77 and 180.06 ps, so the same move would again be hidden. The timing
-check compares only the worst slack of each port, so a model error that
-leaves a port's worst edge unchanged is not seen.
+``scripts/test_check_views.sh`` was run on copies of these views and caught
+all six damaged views. The setup margin moved by 20 ps takes the rising setup
+arc of ``hst_rd_ready`` in the func model at SS from 150.77 to 170.77 ps,
+while its falling arc of 180.06 ps still sets the port's worst setup slack.
+Run on copies of the same views with the checks of commit ab572b0, which
+compared only each port's worst slack, the script missed that move and
+caught the other five, as it had on the release pass's views. The edge rows
+now show it as a difference of 20.00 ps at ``hst_rd_ready`` (setup rise).
 
 Listed misses
 -------------

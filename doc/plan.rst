@@ -1233,8 +1233,10 @@ content of its inputs changes.
        and FF
    * - routing
      - ``09_2_groute.odb``, ``09_3_route.odb``
-     - global routing with 55% of M2, 45% of M3 and 15% of M4 to M7 held
-       back, repair with the routed wires (slew held 10% under its limit),
+     - signal nets of more than 64 gate inputs split into groups of at most
+       48, each on its own copy of the driver, global routing with 55% of M2,
+       45% of M3 and 15% of M4 to M7 held back, repair with the routed wires
+       (slew held 10% under its limit),
        a report of every pin over its slew or capacitance limit, a check of
        every clock pin's slew at TT, detailed routing on M2 to M7
    * - timing ECO
@@ -1262,6 +1264,25 @@ after placement fell from -10.6 to -320.6 ps. The margin mended that net
 FF on the routed extraction, a ratio of 2.57 (``runs/slew_margin_pass.rst``).
 Its driver's own slew is 75 ps, so the loss is in the routed tree, which the
 estimate does not see.
+
+Global routing's estimate does not see it either: it read 205.9 ps for that
+net at FF. In the slew margin pass, all 106 nets with a data pin above 180 ps
+at FF on the routed extraction had more than 16 gate inputs, and 105 of them
+more than 32. Every pin above 250 ps sat on a net of more than 48. At their
+worst pin, net17872, of 146 inputs, read under 100 ps on the global-route
+estimate and 293.4 ps routed. Of the other 94 nets of more than 48 inputs, 92
+came out 1% to 71% slower routed than that estimate, and two up to 3.1%
+faster. The nets of 49 to 64
+inputs reached at most 267.3 ps, and those of 65 or more up to 333.5 ps. So the global routing stage
+first splits every signal net of more than 64 gate inputs that a buffer or an
+inverter drives (``flow/load_split.tcl``): the loads are halved across the
+longer side of their box until each group holds at most 48, the group
+nearest the driver stays on it, and each other group gets a copy of the
+driver, fed from the driver's input net and placed at the group's centre. On
+the slew margin pass's clock tree database that split 229 nets with 253
+copies, and left none whole; slack on the placement estimate moved by at
+most 2.3 ps. A split on the routed database was tried first and could not be
+routed (``runs/split_trial.rst``).
 
 Global routing repairs setup with 25 ps of margin and hold with 15 ps. On the
 third routed pass, from the end of global routing to the extraction of the

@@ -97,8 +97,9 @@ planned 50,000 cells, which makes the die larger than the plan's 113 x 170 um. N
 
 Known weaknesses, found by the runs and checks so far:
 
-- The hand-off views were rebuilt and checked (`make views`, all eight checks pass) from the slew margin pass's
-  database, but `scripts/test_check_views.sh` was not rerun on them. The models' setup arcs of latency-free input
+- The hand-off views of the slew margin pass's database pass all eight checks, which now compare each clocked
+  port's rising and falling edges one by one, and `scripts/test_check_views.sh` catches all six damaged views on
+  copies of them (`doc/integration.rst`, How the views were checked). The models' setup arcs of latency-free input
   bounds are calibrated to flat timing, so for those arcs the check confirms its own calibration rather than
   comparing independently.
 - Clock-pin slew at TT is 52.1 ps at sign-off against the 60 ps limit, while global routing's estimate read
