@@ -170,6 +170,24 @@ puts $report "# port, flat setup and hold, model setup and hold, differences (ps
 set worst {}
 set derate_share {}
 set unmatched 0
+
+# Compare a flat slack with the model's, keep the group's largest difference, and return the
+# difference as the report shows it
+proc compare {flat_value model_value group label} {
+  global worst unmatched
+  if {$flat_value eq "-" && $model_value eq "-"} {
+    return "-"
+  }
+  if {$flat_value eq "-" || $model_value eq "-"} {
+    incr unmatched
+    return unmatched
+  }
+  set difference [expr {abs($model_value - $flat_value)}]
+  if {![dict exists $worst $group] || $difference > [lindex [dict get $worst $group] 0]} {
+    dict set worst $group [list $difference $label]
+  }
+  return [format %.2f $difference]
+}
 set held_gates {}
 foreach row $rows {
   lassign $row port setup_derated hold_derated flat_setup flat_hold start flat_plain
@@ -188,18 +206,7 @@ foreach row $rows {
   set group [port_group $port]
   set differences {}
   foreach flat_value [list $flat_setup $flat_hold] model_value [list $model_setup $model_hold] {
-    if {$flat_value eq "-" && $model_value eq "-"} {
-      lappend differences "-"
-    } elseif {$flat_value eq "-" || $model_value eq "-"} {
-      lappend differences "unmatched"
-      incr unmatched
-    } else {
-      set difference [expr {abs($model_value - $flat_value)}]
-      lappend differences [format %.2f $difference]
-      if {![dict exists $worst $group] || $difference > [lindex [dict get $worst $group] 0]} {
-        dict set worst $group [list $difference $port]
-      }
-    }
+    lappend differences [compare $flat_value $model_value $group $port]
   }
   foreach derated [list $setup_derated $hold_derated] plain [list $flat_setup $flat_hold] {
     if {$derated ne "-" && $plain ne "-"} {
@@ -226,19 +233,8 @@ while {[gets $source line] >= 0} {
   set differences {}
   foreach check {setup_rise setup_fall hold_rise hold_fall} flat_value [lrange $line 1 end] \
       side {max_rise max_fall min_rise min_fall} {
-    set model_value [port_slack $port $side]
-    if {$flat_value eq "-" && $model_value eq "-"} {
-      lappend differences "-"
-    } elseif {$flat_value eq "-" || $model_value eq "-"} {
-      lappend differences "unmatched"
-      incr unmatched
-    } else {
-      set difference [expr {abs($model_value - $flat_value)}]
-      lappend differences [format %.2f $difference]
-      if {![dict exists $worst $group] || $difference > [lindex [dict get $worst $group] 0]} {
-        dict set worst $group [list $difference "$port ([string map {_ { }} $check])"]
-      }
-    }
+    lappend differences [compare $flat_value [port_slack $port $side] $group \
+      "$port ([string map {_ { }} $check])"]
   }
   puts $report "$port edges [join $differences]"
   incr compared
