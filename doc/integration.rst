@@ -378,10 +378,11 @@ SS, and a pin dropped from the abstract.
 
 The results below come from the final database of the slew margin pass (RTL
 of commit 0781aa4, flow of commit e8ea2f1), with the views stage and checks
-that compare both edges (commit 0ccad30). The views target's commands
-were run with four and then three of its sessions side by side, at two
-threads each, and ``scripts/check_views.sh`` then checked all seven models and
-the GDS. All eight checks passed, and the edge rows compared 1,490 clocked
+that compare both edges (commit 0ccad30; the checks of commit 652204f, which
+share one comparison between the two kinds of row, gave the same lines). The
+views target's commands were run with four and then three of its sessions
+side by side, at two threads each, and ``scripts/check_views.sh`` then
+checked all seven models and the GDS. All eight checks passed, and the edge rows compared 1,490 clocked
 ports in func and 1,453 in shift and capture.
 
 .. list-table:: Largest difference from flat timing (ps)
