@@ -86,6 +86,40 @@ which the later repairs grew by one).
 Detailed routing
 ----------------
 
-The first iteration found 52,241 violations in 58 minutes, at a peak of
-47.7 GB, and the second left 5,475 (51,949 and 5,444 in the slew margin pass).
-The third had reached 3,440 at 90% when this record was first written.
+Detailed routing converged in seven iterations (52,241, 5,475, 3,649, 80,
+10, 8 and 0 violations) in 3 hours 28 minutes, at a peak of 47.8 GB, and
+wrote its database at 20:38. The first three iterations took 58, 69 and 52
+minutes in swap (51,949, 5,444 and 3,486 violations in the slew margin pass,
+whose route took 2 hours 56 minutes). The routed wire is 1,136,276 um with
+1,997,502 vias (1,130,219 um and 1,992,087 vias before), and the router's
+antenna check found no violation.
+
+On the ECO stage's extraction of the routed wires, core setup at SS fell from
++16.8 ps at global routing to -10.9 ps (TNS -11.1 ps), and hold at FF from
++15.0 to +5.4 ps (scan clock; core +5.9 ps). The ECO stage swapped two cells
+to SL for setup and none for hold, and found no pin over its slew limit at
+either corner:
+
+::
+
+   SS  core_clk  worst setup slack      7.3 ps, TNS        0.0 ps, worst hold slack    31.6 ps
+   SS  link_clk  worst setup slack     95.8 ps, TNS        0.0 ps, worst hold slack    36.8 ps
+   FF  core_clk  worst setup slack    245.8 ps, TNS        0.0 ps, worst hold slack     5.9 ps
+   FF  scan_clk  worst setup slack    467.3 ps, TNS        0.0 ps, worst hold slack     5.4 ps
+   Slew round 1: 0 pins over their limit
+   Slew swaps kept: 0, pins left over their limit: 0
+
+In the slew margin pass the same stage found 16 pins over the limit, all on
+net17860, and left 15. The final database was written at 20:50.
+
+Not done
+--------
+
+Sign-off has not been run on this database, so its figures (setup +7.3 ps at
+SS and hold +5.4 ps at FF, against +9.7 and +6.2 ps in the slew margin pass's
+sign-off) are the flow's own extraction, not sign-off's, and the slew miss
+stays open in ``signoff/pending`` until ``make signoff`` judges it. The GDS,
+the views, the project checks and the layout picture of this pass were not
+made. The setup shift from global routing to the routed extraction was
+27.7 ps at the core's worst endpoint, against the 25 ps margin that global
+routing repairs with.

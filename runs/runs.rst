@@ -203,6 +203,14 @@ global and detailed routing.
      - +6.2 (FF)
      - 0 overflow; 0
      - 23,450
+   * - 90256e9 (load split at global routing; RTL of 0781aa4, stages to the tree kept from the slew margin pass)
+     - ECO and final database, not signed off: 0 violations after 7 iterations, no pin over the slew limit on the ECO stage's extraction (``load_split_pass.rst``)
+     - 186,092
+     - +16.8 / +67.0 / +684.4 at global routing; -10.9 / +95.8 / +680.2 routed; +7.3 / +95.8 / +680.2 after the ECO
+     - 0.0 after the ECO
+     - +5.4 (FF) after the ECO
+     - 0 overflow; 0 after 7 iterations
+     - 23,450
    * - 32b2928 (load split trial on the database of c4da332)
      - incremental detailed route of one split net, stopped in its first iteration in five routes as its memory grew about 2 GB a minute, and stopped on signal 11 before routing in a sixth (``split_trial.rst``)
      - 186,092
@@ -255,3 +263,5 @@ The release pass, with its tree changes, its routing and sign-off, is in ``relea
 fanout limit and a slew margin at placement, are in ``slew_margin_pass.rst``, with the margin's routed pass
 and its sign-off (picture ``qde_routed.png``, worst paths ``slew_margin_pass_worst_paths.txt``). The
 cycle account of the queues18 run is in ``queues18_trace.rst``.
+The load split at global routing and its routed pass are in ``load_split_pass.rst``, with the probe behind it
+(``slew_estimate_probe.tcl`` and ``slew_estimate_probe.py``).

@@ -15,7 +15,8 @@ synthesis and the project's own Tcl stages.
 Neither release 1.0 (tag `v1.0`) nor main is signed off. The last sign-off run gave **SIGNOFF OPEN**: `make
 signoff NUM_CORES=8 SIGNOFF_CORES=12` in a clean clone of main at commit ab572b0, on the database of the slew
 margin pass (`runs/slew_margin_pass.rst`, worst paths in `runs/slew_margin_pass_worst_paths.txt`; RTL of commit
-0781aa4, flow of commit e8ea2f1, which main's flow still is). That database was built by an earlier run of the
+0781aa4, flow of commit e8ea2f1; main's flow has since gained the load split at global routing, b2428c3, and
+the views check's comparison of both edges, 0ccad30). That database was built by an earlier run of the
 same flow in that clone (at commit c4da332, whose own sign-off was left before its verdict), and its stages up to
 global routing by a start before that from an empty build folder; each later run kept the stages whose inputs had
 not changed. The run's `runs/signoff.csv` is committed.
@@ -26,7 +27,8 @@ project checks pass on the same database. The figures below are those of this ru
 otherwise.
 
 Release 1.0 (3b89fbc) is the release pass's database (`runs/release_pass.rst`), whose sign-off failed on 56 pins of
-one net at 368.1 ps. The commits since change the placement stage's slew margin, the records and the pending list.
+one net at 368.1 ps. The commits since change the placement stage's slew margin, add the load split at global routing
+and the views check's edge rows, and change the records and the pending list.
 
 What is open:
 
@@ -37,7 +39,12 @@ What is open:
   after placement to -320.6 ps and was not taken, and the placement stage's 40% slew margin (e8ea2f1) mended the
   release pass's net (368.1 ps, now 114.7 ps) but not this one, whose routed slew is 2.57 times its estimate. A
   third, a second driver for the net on the routed database (`runs/split_trial.rst`), could not be routed: every
-  incremental detailed route of it outgrew the machine's memory in its first iteration.
+  incremental detailed route of it outgrew the machine's memory in its first iteration. A fourth, in the flow since commit
+  b2428c3, splits every signal net of more than 64 gate inputs into groups of at most 48 at global routing, each on
+  its own copy of the driver (229 nets in this design). Its routed pass (`runs/load_split_pass.rst`) has no overflow
+  and no pin over the slew limit on the global-route estimate. It routed clean in 3 h 28 min, and on the ECO stage's
+  extraction no pin is over the limit at SS or FF, with setup +7.3 ps at SS and hold +5.4 ps at FF after two
+  flavour swaps. Sign-off has not been run on it.
 - **Outbound rate** (`goals`): 97.06% against 100% in the workload run. The bench's fabric returns one read at a
   time, so reads reach their last beat 164.5 ns after acceptance on average against the 159 ns applied, while the
   block's own turnaround (3.8 ns) is within its per-tag budget of 4.84 ns (`doc/plan.rst`, Budgets). Three
