@@ -736,13 +736,15 @@ is received. Between the two either can happen, and a frame is never split.
 
 Link reset alone. The link layer is reset by the same pin. The engine holds no
 transmit credits and owes 128 receive credits, which it returns from the first
-cycle after the link domain leaves reset. In the core domain, every data read in
-flight is marked discarded, so its returns are accepted and written nowhere,
-and no outbound entry is dispatched until the link is ready and every discarded
-read has returned. Every outbound entry whose acceptance the core domain has
-not yet seen completes with RESET and bytes equal to its length. The acceptance
-records in flight are flushed with the link layer, so this can include an entry
-whose last beat left ``lnk_tx`` up to 20 ns before ``link_rst_n`` fell. Such an
+cycle after the link domain leaves reset. In the core domain, the reset starts
+a flush, which marks every data read in flight discarded and issues no new data
+read. Reads resume when the flush ends, two core cycles after ``link_rst_n``
+rises. A discarded read's returns write nothing, and its tag is used again only
+after its last beat. Every outbound entry whose acceptance the core domain has
+not yet seen completes with RESET and bytes equal to its length, and so does
+every entry dispatched while the flush lasts. The acceptance records in flight
+are flushed with the link layer, so this can include an entry whose last beat
+left ``lnk_tx`` up to 20 ns before ``link_rst_n`` fell. Such an
 entry completes with RESET or with the status it would have had without the
 reset, and an entry whose last beat left earlier completes with its own status.
 The rest of an outbound frame cut by the reset, up to and including its EOF

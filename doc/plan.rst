@@ -532,14 +532,16 @@ synchronized into each side's clock, so both sides empty together. The units
 around them flush as the interface document states under Resets.
 
 A flush marks every outstanding data tag discarded. A discarded return writes
-nothing, a tag is freed only at its last beat, and the outbound staging
-reservation restarts only after every discarded tag has returned. The flush
-also drops the reads that the tag tracker has split off an entry but not yet
-issued, and no read is issued while it lasts, so a tag freed by a discarded
-return is never handed to a read of an entry that completes with RESET. A
-frame cut by a link reset is remembered as one queue and flag, and its
-remaining entries up to EOF are taken and sent straight to the completion unit
-with RESET status.
+nothing, and a tag is freed only at its last beat. The flush also drops the
+reads that the tag tracker has split off an entry but not yet issued, and no
+read is issued while it lasts, so a tag freed by a discarded return is never
+handed to a read of an entry that completes with RESET. Entries that reach the
+tag tracker during the flush go straight to the completion unit with RESET
+status. When the flush ends, two core cycles after ``link_rst_n`` rises, the
+outbound staging reservation restarts and reads resume, while discarded reads
+can still be outstanding. A frame cut by a link reset is remembered as one
+queue and flag, and its remaining entries up to EOF are taken and sent
+straight to the completion unit with RESET status.
 
 Budgets
 -------
