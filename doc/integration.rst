@@ -164,14 +164,15 @@ reset two rising edges of its clock after its pin rises.
      - ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY
 
 You can assert and release each reset alone, at any time and in any order.
-The staging between the core and link domains empties on both sides while
-either of them is in reset, and each domain's logic then flushes as the
-interface document states under Resets. After ``core_rst_n`` rises the core
-clears its queue table, which takes at most 140 core cycles, so software must
-wait for STATUS.CORE_READY before it uses a core register. Drive the fabric
-stop's reset from ``core_rst_n`` and the link layer's reset from
-``link_rst_n``, because the engine forgets its reads in flight and its
-credits on the assumption that the other side of each port is reset with it.
+Hold each reset pin low for at least 16 ns. The staging between the core and
+link domains empties on both sides while either of them is in reset, and each
+domain's logic then flushes as the interface document states under Resets.
+After ``core_rst_n`` rises the core clears its queue table, which takes at
+most 140 core cycles, so software must wait for STATUS.CORE_READY before it
+uses a core register. Drive the fabric stop's reset from ``core_rst_n`` and
+the link layer's reset from ``link_rst_n``, because the engine forgets its
+reads in flight and its credits on the assumption that the other side of each
+port is reset with it.
 
 Test
 ----
@@ -261,7 +262,8 @@ Each budget is the time that your side may take, each way.
      - 4 ns on ``scan_clk``
      - 4 ns on ``scan_clk``
    * - ``core_rst_n``, ``link_rst_n``, ``ahb_hresetn``
-     - asynchronous, released within one period of the domain's clock
+     - asynchronous, released within one period of the domain's clock, held low
+       for at least 16 ns
      - as func
      - as func
 

@@ -694,12 +694,13 @@ frame's entries go out as a new frame.
 Resets
 ------
 
-Each domain has its own reset pin. A pin is asserted asynchronously and
-released through a two-flop synchronizer in its own clock, so the domain
-leaves reset two rising edges of its clock after the pin rises (three if the
-pin rises within the setup time of an edge). Inputs sampled at those two edges
-are ignored, and the input sampled at the next edge is the first one handled.
-While a domain is in reset its ports accept nothing.
+Each domain has its own reset pin. Hold each reset pin low for at least 16 ns.
+A pin is asserted asynchronously and released through a two-flop synchronizer
+in its own clock, so the domain leaves reset two rising edges of its clock
+after the pin rises (three if the pin rises within the setup time of an edge).
+Inputs sampled at those two edges are ignored, and the input sampled at the
+next edge is the first one handled. While a domain is in reset its ports accept
+nothing.
 
 .. list-table:: Ports of a domain in reset
    :header-rows: 1

@@ -86,6 +86,8 @@ module qde_regs (
   // Detect toggle changes
   // The toggles take one flop more than the ready flags. A toggle that a core or link
   // reset clears is then seen only while its ready flag already reads 0, and sets no bit.
+  // This needs the reset pin held low for at least 16 ns, because the link ready flag is
+  // low only for the pulse and two or three link cycles.
   always_ff @(posedge clk) begin
     toggle_delayed <= toggle_sync;
     toggle_seen <= toggle_delayed;

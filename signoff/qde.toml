@@ -98,7 +98,7 @@ reason = "register request and answer, held stable until the toggle that announc
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_sched.core_ready*", "u_reg_core.u_error_events.event_toggle*", "u_link_events.event_toggle*", "u_link_events.ready*"]
-reason = "domain ready flags and error event toggles, each a level that changes at most once in 32 cycles"
+reason = "domain ready flags and error event toggles. A toggle changes at most once in 32 cycles of its clock, except when a reset clears it, and the ready flags stay low for at least the reset's 16 ns minimum width, so the fabric sees the ready flag low whenever a reset clears a toggle"
 
 [[crossing]]
 scheme = "qualified"
