@@ -12,6 +12,7 @@ This document gives everything that can be seen at the ports and registers. A
 testbench written from it alone must be able to check every transfer. The
 clocks are asynchronous to each other, so every rule that relates two clocks is
 given in nanoseconds or as an order, never as a cycle count across domains.
+The rules hold with each clock at its listed frequency.
 
 Ports
 -----
@@ -313,11 +314,12 @@ The engine can request a tag again 3 cycles after the cycle in which the last
 beat of its read is transferred, when the request port is free.
 
 A write beat is transferred in a cycle in which ``hst_wr_valid`` and
-``hst_wr_ready`` are both high. Writes are posted, have no response and are
-performed in the order they are transferred. A write beat carries bytes of one
-entry's buffer, one or two status words, or one interrupt message, never a mix.
-Every write beat has at least one byte enabled, except in the one case given
-under Resets.
+``hst_wr_ready`` are both high. The engine holds a read request or a write
+beat, with its payload, until the fabric takes it, unless a core reset comes
+first. Writes are posted, have no response and are performed in the order they
+are transferred. A write beat carries bytes of one entry's buffer, one or two
+status words, or one interrupt message, never a mix. Every write beat has at
+least one byte enabled, except in the one case given under Resets.
 
 Link protocol
 -------------
@@ -457,9 +459,12 @@ aligned to 64 bytes because the ring base is.
    * - 10
      - 1
      - INT, send an interrupt message after this entry completes
+   * - 10
+     - 7:2
+     - ignored
    * - 11
      -
-     - reserved
+     - ignored
    * - 12 to 15
      -
      - status word, written by the engine. Software writes 0 before posting.
@@ -496,9 +501,11 @@ are combined is free.
 When more than one status applies to an entry, the first of RESET,
 FRAME_ERROR, DATA_ERROR and OK that applies is written.
 
-An interrupt message is one write beat to the address in INT_ADDR, with
-enables ``32'h000000FF`` and bytes 0 to 7 holding the 64-bit value of the queue
-number. Every other byte is 0.
+An interrupt message is one write beat to the address that INT_ADDR holds when
+the message is sent, with enables ``32'h000000FF`` and bytes 0 to 7 holding the
+64-bit value of the queue number. Every other byte is 0. The message is sent
+when the engine picks it for the write channel, after its request and no later
+than the first cycle in which its beat is presented.
 
 Queues
 ------
@@ -525,14 +532,17 @@ Dispatch. The engine dispatches an entry of a queue only while CTRL.ENABLE and
 the queue's ENABLE are both set and the fetch cursor is behind the producer
 cursor. Entries of one queue are dispatched, moved and completed in ring order.
 The order between queues is free, except that outbound frames are sent whole
-and one at a time. When you disable a queue, or clear CTRL.ENABLE, in the middle
-of an outbound frame, the engine finishes that frame before it stops, and it
-reads the frame's remaining descriptor lines to do so. A Q_CFG write that sets
-INBOUND in the middle of an outbound frame cuts the frame as a failed
-descriptor line does (see Errors and poison). The engine reads a descriptor
-line for an entry only after the doorbell that posted the entry, and never
-moves data for an entry that was not posted when its line was read (it reads
-the line again for later entries).
+and one at a time. The engine serves the queues round robin, and an outbound
+queue sends one frame per turn. When you disable a queue, or clear
+CTRL.ENABLE, in the middle of an outbound frame, the engine finishes that frame
+before it stops, and it reads the frame's remaining descriptor lines to do so.
+A frame is in the middle once its first entry has been dispatched, and until
+then it waits for the enables. A Q_CFG write that sets INBOUND in the middle
+of an outbound frame cuts the frame as a failed descriptor line does (see
+Errors and poison), and ENABLE keeps the value written. The engine reads a
+descriptor line for an entry only after the doorbell that posted the entry, and
+never moves data for an entry that was not posted when its line was read (it
+reads the line again for later entries).
 
 Outbound. Every byte of a frame goes out exactly once, in ring order. An entry
 is accepted when the link beat that holds its last byte is sent. Its status is
@@ -550,20 +560,23 @@ producer cursor. Every beat of the dropped frame up to its eof is discarded and
 returns its credit, and ERROR.RX_DROPPED and DROP_QUEUE are set. A frame that
 runs out of posted entries in its middle is handled in the same way from that
 point. The entries it has already filled complete with their own status and EOF
-0, and ERROR.RX_DROPPED and DROP_QUEUE report the cut. While a posted entry
-exists but its descriptor is still being read, the engine waits for it and
-does not drop.
+0, and ERROR.RX_DROPPED and DROP_QUEUE report the cut. A queue disabled in the
+middle of a frame is handled the same way from its next entry. While a posted
+entry exists but its descriptor is still being read, the engine waits for it
+and does not drop. While CTRL.ENABLE is 0, an inbound frame for a queue with a
+posted entry waits, and the inbound frames behind it wait too.
 
 A frame that ends with an abort beat sets ERROR.RX_FRAME_ERROR. If an entry was
 partly filled by it, that entry completes with FRAME_ERROR, EOF set and the
 bytes placed so far. Entries that the frame filled before stay as they
-completed.
+completed. A frame that is only an abort beat takes no entry.
 
 Completion. Status words of one queue are written in ring order, and the
 completion cursor advances once the status write has been transferred. The
 order between queues is free. The engine never writes an entry's status
 before the entry's last byte has been accepted, outbound by the link and
-inbound by the fabric.
+inbound by the fabric. Beyond the 128-cycle hold, the delay of a status write
+is not bounded, because it depends on the writes of other queues.
 
 Interrupts. An entry with INT set raises a request for its queue once its
 status write has been transferred. Each queue has at most one unsent message,
@@ -577,7 +590,8 @@ Registers
 ---------
 
 Accesses are 32 bits wide. Offsets not listed read 0 and ignore writes, with
-OKAY. A write to a read-only register is ignored with OKAY.
+OKAY. Bits that the table does not name read 0 and ignore writes. A write to a
+read-only register is ignored with OKAY.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -654,6 +668,12 @@ the queue state reset with ``core_rst_n``, the fabric-domain ones with
 ``ahb_hresetn``. An ERROR bit is set by every event of its kind and cleared by
 writing 1 to it. When a set and a clear meet in one cycle, the bit stays set.
 
+An event shows in ERROR and DROP_QUEUE within 100 ns, and STATUS follows a
+domain into and out of reset within 20 ns. The 100 ns run from the transfer
+of the beat that causes the event, or for RX_DROPPED and RX_FRAME_ERROR from
+the time the engine reads that beat out of the inbound staging, which can be
+much later while frames ahead of it wait there.
+
 Errors and poison
 -----------------
 
@@ -718,10 +738,12 @@ The staging buffers between the core and link domains are emptied on both sides
 whenever either domain is in reset.
 
 Core reset alone. Every queue's state, CTRL and INT_ADDR are cleared, and all
-reads in flight are forgotten (the fabric stop is reset by the same pin). After
-the synchronizer releases, the engine clears the state table with 128 writes,
-and the core domain counts as in reset until that sweep ends. It ends at most
-140 core cycles after ``core_rst_n`` rises. Meanwhile:
+reads in flight are forgotten (the fabric stop is reset by the same pin). A
+core-register access in flight when ``core_rst_n`` falls ends OKAY or ERROR,
+and the reset clears what it wrote. After the synchronizer releases, the engine
+clears the state table with 128 writes, and the core domain counts as in reset
+until that sweep ends. It ends at most 140 core cycles after ``core_rst_n``
+rises. Meanwhile:
 
 - an access to a core register gets ERROR and has no effect, and STATUS.CORE_READY is 0,
 - a frame in progress on ``lnk_tx`` ends with an abort beat as soon as a credit is held,
@@ -780,13 +802,17 @@ ends is handled normally:
      - a core-register access whose address phase is in that cycle is performed
    * - core
      - the synchronizer releases
-     - ``hst_rsp_ready`` is high, and reads start once the software enables a queue
+     - ``hst_rsp_ready`` is driven high at the third rising edge after the pin
+       rises (the fourth if the pin rises within the setup time of an edge), and
+       reads start once the software enables a queue
    * - core, link side
      - 150 ns after ``core_rst_n`` rises
      - a sof received in the next cycle starts a frame that is received
    * - link
      - the link domain leaves reset
-     - a ``lnk_tx_credit`` pulse in the next cycle is counted, and the 128 receive credits start
+     - a ``lnk_tx_credit`` pulse in the next cycle is counted, and the 128 receive
+       credits start. The first is driven high at the third rising edge after the
+       pin rises (the fourth if the pin rises within the setup time of an edge).
    * - fabric
      - the fabric domain leaves reset
      - an AHB transfer whose address phase is in the next cycle is performed
@@ -844,8 +870,9 @@ The rate of a direction is the percentage of link cycles that carry a beat,
 over a window that starts 1 us after the first request and lasts at least 4 us,
 with a transmit credit every cycle, the fabric ready every cycle and every
 transfer kept to the software rules. Outbound, the engine sustains one beat
-per link cycle for entries of 256 bytes or more at any byte alignment, when the
-read latency is within the tolerance and at least five queues are active.
+per link cycle for entries of 256 bytes or more at any byte alignment, when
+every read's last beat, including any wait for the return port, is presented
+within about 160.5 ns of its acceptance, and at least five queues are active.
 
 The workload run applies its read latency of 159 ns to the last beat of every
 read. The run ``workload_first_beat`` repeats the same traffic with the latency
