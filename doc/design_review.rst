@@ -84,9 +84,9 @@ given here, and the figures quoted are those of the RTL of commit 0781aa4.
        landed in reused rows after a link reset, and registers written right
        after a core reset were erased by the sweep.
      - serious
-     - Outstanding tags are discarded and freed at their last beat, the
-       staging restarts after the discards return, and the core counts as in
-       reset until its sweep ends.
+     - Outstanding tags are discarded and freed at their last beat, a
+       discarded return writes nothing, and the core counts as in reset until
+       its sweep ends.
      - reset_core, reset_link, reset_fab
    * - DR-9
      - Poison kept per beat charged an uncorrectable error to the wrong

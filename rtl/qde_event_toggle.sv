@@ -14,9 +14,9 @@ module qde_event_toggle #(
   output logic [DATA_WIDTH-1:0] event_data_held
 );
 
-  // Toggles change at most once in 32 cycles. The fabric clock (4 ns) then sees every
-  // level, and event_data_held stays put until the fabric has sampled it (at most
-  // five fabric cycles after the toggle changes).
+  // Toggles change at most once in 32 cycles, except when a reset clears them. The
+  // fabric clock (4 ns) then sees every level, and event_data_held stays put until the
+  // fabric has sampled it (at most five fabric cycles after the toggle changes).
   localparam logic [4:0] HOLD_LAST = 5'd31;
 
   logic [EVENTS-1:0]     pending;
