@@ -724,6 +724,7 @@ and the core domain counts as in reset until that sweep ends. It ends at most
 
 - an access to a core register gets ERROR and has no effect, and STATUS.CORE_READY is 0,
 - a frame in progress on ``lnk_tx`` ends with an abort beat as soon as a credit is held,
+  and no other beat is sent before it, even when the first credit comes after the sweep,
 - the link side accepts every received beat and discards it with its credit
   returned, until the first sof that it sees after the core is ready, and
 - the link side returns one credit for every inbound staging row that the reset emptied.

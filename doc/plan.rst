@@ -541,6 +541,11 @@ frame cut by a link reset is remembered as one queue and flag, and its
 remaining entries up to EOF are taken and sent straight to the completion unit
 with RESET status.
 
+A core flush that finds a frame open on ``lnk_tx`` owes it an abort beat. The
+link layer may grant no credit until long after the flush ends, so
+``qde_link_tx`` keeps the debt in a flag until a credit sends the abort beat,
+and sends no other beat meanwhile.
+
 Budgets
 -------
 
@@ -1512,7 +1517,9 @@ Testbench runs
        by a failed second line, one inside a row and one on a row boundary
    * - reset_core
      - core reset alone in mid-traffic, credits after it, and the first
-       access after it
+       access after it, then three core resets in a frame that has run out of
+       transmit credits, with credits coming back during the reset, 2 ns after
+       it and 300 ns after it
    * - reset_link
      - link reset alone in mid-traffic a few ns after an outbound entry is
        accepted while all 32 data tags are out, RESET statuses, no read of an

@@ -392,6 +392,7 @@ module qde_link_tx
   logic [3:0]   row_poison;
   logic         send;
   logic         flush_abort;
+  logic         abort_owed;
   logic         spend;
   logic         link_frame_open;
   logic [5:0]   link_frame_queue;
@@ -427,9 +428,9 @@ module qde_link_tx
   assign use_held = held_valid && held_row == send_row;
   assign row_data = use_current ? rd_data : held_data;
   assign row_poison = use_current ? rd_poison : held_poison;
-  assign send = !core_flush && plan_count != 3'd0 && credit_some
+  assign send = !core_flush && !abort_owed && plan_count != 3'd0 && credit_some
              && (!head_uses_row || ((use_current || use_held) && committed_at[0] && sent_count != 3'(SENT_DEPTH)));
-  assign flush_abort = core_flush && link_frame_open && credit_some;
+  assign flush_abort = (core_flush || abort_owed) && link_frame_open && credit_some;
   assign spend = send || flush_abort;
   assign plan_pop = send;
   assign sent_push = send && head_uses_row;
@@ -523,6 +524,17 @@ module qde_link_tx
       credit_count <= credit_down;
       credit_some <= credit_more;
       credit_more <= credit_count > 10'd2;
+    end
+  end
+
+  // Keep the abort of a flushed frame until a credit sends it
+  // The core flush can end before the link layer grants a credit, so the owed abort outlives it and holds
+  // back the next frame.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      abort_owed <= 1'b0;
+    end else begin
+      abort_owed <= (core_flush || abort_owed) && link_frame_open && !flush_abort;
     end
   end
 

@@ -1436,7 +1436,77 @@ module qde_tb;
     pick_queues(4, queues);
     reset_traffic(queues, 10);
     wait_done(20000.0);
+
+    // Core resets in a frame that has run out of transmit credits
+    cut_frame_reset(-10.0);
+    cut_frame_reset(300.0);
+    cut_frame_reset(2.0);
     closing_checks();
+  endtask
+
+  // Reset the core for 20 ns while a frame waits on lnk_tx with no credit held, and grant credits again
+  // credit_after ns after the release (a negative figure grants them during the reset). The frame must end
+  // with an abort beat before the next frame starts.
+  task automatic cut_frame_reset(realtime credit_after);
+    int chosen [$];
+    int q;
+    int beats_before;
+    int beats_at_reset;
+    realtime deadline;
+    pick_free_queues(1, chosen);
+    q = chosen[0];
+
+    // Stop granting credits and send a frame longer than the credits held
+    u_link.tx_credit_percent = 0;
+    #10;
+    beats_before = u_link.tx_received;
+    add_queue(q, 1'b0, 4);
+    for (int e = 0; e < 3; e++) void'(host.post_outbound(q, 4096, 0, e == 2, 1'b0));
+    ring(q);
+    deadline = $realtime + 5000.0;
+    while ((u_link.tx_credits_held() != 0 || model.tx_frame == null) && $realtime < deadline) #10;
+    #20;
+    if (u_link.tx_credits_held() != 0 || model.tx_frame == null) begin
+      bench_error($sformatf("queue %0d: the frame did not stop for lack of credits", q));
+      u_link.tx_credit_percent = 100;
+      return;
+    end
+    beats_at_reset = u_link.tx_received;
+    bench_note($sformatf("queue %0d: frame stopped after %0d beats with no credit held", q, beats_at_reset - beats_before));
+    bench_note($sformatf("core reset, credits from %0.0f ns after its release", credit_after));
+
+    // Reset the core alone
+    @(posedge core_pll_clk);
+    #(core_period / 4.0);
+    core_rst_n = 1'b0;
+    model.core_reset();
+    host.forget();
+    if (credit_after < 0) begin
+      #(20.0 + credit_after);
+      u_link.tx_credit_percent = 100;
+      #(-credit_after);
+    end else begin
+      #20;
+    end
+    release_core();
+    if (credit_after >= 0) begin
+      #(credit_after);
+      u_link.tx_credit_percent = 100;
+    end
+
+    // Look for the abort beat once the core is ready and credits have come
+    #20;
+    wait_ready(2000.0);
+    model.core_ready_seen();
+    model.core_settled();
+    bench_note($sformatf("lnk_tx beats since the reset: %0d", u_link.tx_received - beats_at_reset));
+
+    // A new frame on the same queue after the reset
+    start_engine();
+    add_queue(q, 1'b0, 4);
+    void'(host.post_outbound(q, 300, 0, 1'b1, 1'b0));
+    ring(q);
+    wait_done(5000.0);
   endtask
 
   // Outbound one-entry frames of 256 bytes on more queues, so that every data tag stays out
