@@ -680,8 +680,9 @@ A descriptor line that holds an uncorrectable word or came from a beat with
 ``hst_rsp_err`` sets DESC_ERROR when it returns. Only the entries that the
 read is used for count: entries past the producer cursor at the read's issue,
 entries already held, and entries whose prefetch row still holds an earlier
-entry are read again later, and an error in them is reported by the read that
-brings them. The engine drops the line and clears the queue's ENABLE bit once
+entry are read again later, and an error in them sets DESC_ERROR only through
+the read that brings them. Their damaged words still set HOST_CORRECTED or
+HOST_UNCORRECTABLE. The engine drops the line and clears the queue's ENABLE bit once
 the fetch cursor reaches the first entry that the line should have brought,
 so an inbound queue still serves the entries it read before. An outbound frame in progress on that queue is cut after
 the entries read from earlier lines. Every byte of those entries is sent, each

@@ -294,8 +294,10 @@ that it writes is dropped and sets DESC_ERROR when it returns. The queue's
 ENABLE is cleared through the read-modify-write stage once the fetch cursor
 reaches the first entry that the failed read should have brought, so the
 usable entries before it are still served. Until then the queue reads no
-other line. Errors in entries that the read does not write are ignored,
-because those entries are read again before they are used.
+other line. Errors in entries that the read does not write set no
+DESC_ERROR, because those entries are read again before they are used. They
+still set HOST_CORRECTED or HOST_UNCORRECTABLE, as every word of a return beat
+does.
 
 When a queue reads its lines depends on its direction. An outbound queue reads
 the line of its fetch cursor once its last usable entry has been taken, as
@@ -1513,8 +1515,10 @@ Testbench runs
    * - ecc
      - single and double errors and read errors at entry boundaries in both
        directions, and in descriptor lines, a single error at each of the 72
-       bit positions of a word in each direction, and two outbound frames cut
-       by a failed second line, one inside a row and one on a row boundary
+       bit positions of a word in each direction, two outbound frames cut
+       by a failed second line, one inside a row and one on a row boundary,
+       and errors in return words that hold no byte the engine uses (beside an
+       8-byte entry, and in an entry that its line read does not write)
    * - reset_core
      - core reset alone in mid-traffic, credits after it, and the first
        access after it, then three core resets in a frame that has run out of
@@ -1524,8 +1528,8 @@ Testbench runs
      - link reset alone in mid-traffic a few ns after an outbound entry is
        accepted while all 32 data tags are out, RESET statuses, no read of an
        entry that completes with RESET after the flush, the first frame after
-       the reset, an inbound entry closed before its first byte, and the first
-       credit after it
+       the reset, an inbound entry closed before its first byte, a damaged
+       return discarded after the flush, and the first credit after it
    * - reset_fab
      - fabric reset alone in mid-traffic, and the first access after it
    * - registers

@@ -615,7 +615,8 @@ module qde_desc_fetch
   end
 
   // Judge the beat by the entries it writes
-  // Entries left out are read again before use, so their errors are ignored.
+  // Entries left out are read again before use, so their errors set no DESC_ERROR. The host error bits
+  // still report every word of the beat.
   assign place_used = {place_keep, place_kept_low};
   assign place_live = !place_discard && place_fetching;
   assign place_final = place_beat;
@@ -654,9 +655,9 @@ module qde_desc_fetch
       desc_error <= 1'b0;
       line_done <= 1'b0;
     end else begin
-      host_corrected <= place_end && place_live && !place_error && |(place_used & place_corrected);
-      host_uncorrectable <= place_end && place_live && !place_error && |(place_used & place_uncorrectable);
-      host_read_error <= place_end && place_live && place_error && |place_used;
+      host_corrected <= place_end && !place_error && |place_corrected;
+      host_uncorrectable <= place_end && !place_error && |place_uncorrectable;
+      host_read_error <= place_end && place_error;
       desc_error <= finish && place_live && line_bad;
       line_done <= finish;
     end

@@ -156,26 +156,26 @@ module qde_out_fill
   logic [255:0] corrected;
   logic [3:0]   single_error;
   logic [3:0]   double_error;
-  logic [3:0]   payload_word;
 
   always_comb begin
     for (int word = 0; word < 4; word++) begin
       {double_error[word], single_error[word], corrected[64*word +: 64]} =
         secded_decode(ret_data[64*word +: 64], ret_ecc[8*word +: 8]);
-      payload_word[word] = (2'(word) >= ret_lo[4:3]) && (2'(word) <= ret_hi[4:3]);
     end
   end
 
   // Report host errors
+  // Every accepted beat reports, including words outside the payload and a return discarded after a
+  // link flush.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       host_corrected <= 1'b0;
       host_uncorrectable <= 1'b0;
       host_read_error <= 1'b0;
     end else begin
-      host_corrected <= take && ((single_error & payload_word) != 4'd0);
-      host_uncorrectable <= take && ((double_error & payload_word) != 4'd0);
-      host_read_error <= take && ret_err;
+      host_corrected <= accept && (single_error != 4'd0);
+      host_uncorrectable <= accept && (double_error != 4'd0);
+      host_read_error <= accept && ret_err;
     end
   end
 

@@ -1050,6 +1050,42 @@ module qde_tb;
     failed_inbound_refill();
     refill_doorbells();
     closing_checks();
+    unused_word_faults();
+  endtask
+
+  // Damaged return words that hold no byte the engine uses still set the host error bits, and a damaged
+  // descriptor entry that the line read does not write sets no DESC_ERROR
+  task automatic unused_word_faults();
+    int chosen [$];
+    qde_tb_entry entry;
+    logic [31:0] value;
+    pick_free_queues(2, chosen);
+
+    // An 8-byte entry at byte 8 of its beat, with word 0 damaged
+    add_queue(chosen[0], 1'b0, 4);
+    for (int kind = 0; kind < 2; kind++) begin
+      entry = host.post_outbound(chosen[0], 8, 8, 1'b1, 1'b0);
+      if (kind == 0) memory.add_double_fault(entry.buffer - 8);
+      else memory.add_single_fault(entry.buffer - 8);
+      bench_note($sformatf("queue %0d: 8-byte entry at offset 8 with a %s error in word 0 of its beat", chosen[0],
+                           kind == 0 ? "double" : "single"));
+      ring(chosen[0]);
+      wait_done(5000.0);
+      check_errors(1);
+    end
+
+    // A line read while entries 0 and 1 are posted, with a double error in entry 3
+    memory.add_line_fault(host.next_ring_base(0) + 32, 2);
+    add_queue(chosen[1], 1'b0, 4);
+    for (int e = 0; e < 2; e++) void'(host.post_outbound(chosen[1], random_range(20, 90), random_range(0, 63), e == 1, 1'b0));
+    bench_note($sformatf("queue %0d: line read with entries 0 and 1 posted and a double error in entry 3", chosen[1]));
+    ring(chosen[1]);
+    wait_done(5000.0);
+    check_errors(1);
+    read_register(host.queue_register(chosen[1], Q_CFG), value);
+    if (!value[9]) bench_error($sformatf("queue %0d disabled by an error in an entry that its line read does not write", chosen[1]));
+    read_register(REG_ERROR, value);
+    if (value != 0) bench_error($sformatf("ERROR reads %h after clearing", value));
   endtask
 
   // An inbound queue whose second line fails while frames still come for the entries of its first line.
@@ -1558,6 +1594,7 @@ module qde_tb;
     bench_note($sformatf("link reset asserted with %0d data tags out and %0d line reads in flight", tags, lines.size()));
     model.flush_grace = 2.0 * core_period;
     model.link_reset();
+    damage_discarded_return();
     #60;
     read_register(REG_STATUS, value);
     if (value[1]) bench_error("STATUS.LINK_READY reads 1 during a link reset");
@@ -1595,6 +1632,36 @@ module qde_tb;
     bench_note($sformatf("%0d data reads issued past the link flush, %0d of them for an entry that completed with RESET",
                          model.reads_after_reset, model.reset_entries_read));
     closing_checks();
+  endtask
+
+  // Damage the first beat of a data read that returns after the link flush, one word uncorrectable and one
+  // corrected, and take the faults away once that read has returned. The engine discards the beat and must
+  // still report both words.
+  task automatic damage_discarded_return();
+    int pick;
+    int tag;
+    longint address;
+    pick = -1;
+    foreach (u_fabric.waiting[i]) begin
+      if (u_fabric.waiting[i].tag < 32 && u_fabric.waiting[i].due > u_fabric.cycle + 30) pick = i;
+    end
+    if (pick < 0) begin
+      bench_error("no data read left to return after the link flush");
+      return;
+    end
+    tag = u_fabric.waiting[pick].tag;
+    address = u_fabric.waiting[pick].address;
+    memory.add_double_fault(address);
+    memory.add_single_fault(address + 8);
+    bench_note($sformatf("data read of tag %0d at %h damaged, due %0d cycles after the link reset", tag, address,
+                         u_fabric.waiting[pick].due - u_fabric.cycle));
+    fork
+      begin
+        while (u_fabric.tag_busy[tag]) @(posedge core_pll_clk);
+        memory.single_fault.delete(address >>> 5);
+        memory.double_fault.delete(address >>> 5);
+      end
+    join_none
   endtask
 
   // Fabric reset alone in mid traffic

@@ -394,13 +394,13 @@ class qde_tb_model;
     longint beat_address;
     longint byte_address;
     int position;
-    bit certain;
-    certain = tag >= 32 || !tag_discarded[tag];
-    if (single_words != 0) error_event(ERR_HOST_CORRECTED, certain);
-    if (double_words != 0) error_event(ERR_HOST_UNCORRECTABLE, certain);
-    if (read_error) error_event(ERR_HOST_READ_ERROR, certain);
+
+    // Every word of every return beat counts, a discarded one's too
+    if (single_words != 0) error_event(ERR_HOST_CORRECTED);
+    if (double_words != 0) error_event(ERR_HOST_UNCORRECTABLE);
+    if (read_error) error_event(ERR_HOST_READ_ERROR);
     if (tag >= 32) begin
-      if (double_words != 0 || read_error) line_fault(address);
+      if (line_entry_bad(address + 32 * beat, read_error ? 4'hf : double_words)) line_fault(address);
       return;
     end
     entry = tag_entry[tag];
@@ -415,6 +415,21 @@ class qde_tb_model;
         frame.arrival[position] = $realtime;
       end
     end
+  endfunction
+
+  // Find whether a bad word of a descriptor beat lies in a rung entry still open, which the line read writes
+  function bit line_entry_bad(longint beat_address, logic [3:0] bad_words);
+    int q;
+    if (bad_words == 0) return 0;
+    q = line_owner(beat_address);
+    if (q < 0) return 1;
+    for (int k = 0; k < 4; k++) begin
+      if (!bad_words[k]) continue;
+      foreach (open_entries[q][i]) begin
+        if (open_entries[q][i].descriptor == beat_address + 16 * (k / 2) && open_entries[q][i].number < rung[q]) return 1;
+      end
+    end
+    return 0;
   endfunction
 
   // A failed descriptor line disables its queue
