@@ -1059,31 +1059,47 @@ module qde_tb;
     int chosen [$];
     qde_tb_entry entry;
     logic [31:0] value;
-    pick_free_queues(2, chosen);
+    string fault;
+    pick_free_queues(3, chosen);
 
     // An 8-byte entry at byte 8 of its beat, with word 0 damaged
     add_queue(chosen[0], 1'b0, 4);
     for (int kind = 0; kind < 2; kind++) begin
       entry = host.post_outbound(chosen[0], 8, 8, 1'b1, 1'b0);
-      if (kind == 0) memory.add_double_fault(entry.buffer - 8);
-      else memory.add_single_fault(entry.buffer - 8);
-      bench_note($sformatf("queue %0d: 8-byte entry at offset 8 with a %s error in word 0 of its beat", chosen[0],
-                           kind == 0 ? "double" : "single"));
+      if (kind == 0) begin
+        memory.add_double_fault(entry.buffer - 8);
+        fault = "a double";
+      end else begin
+        memory.add_single_fault(entry.buffer - 8);
+        fault = "a single";
+      end
+      bench_note($sformatf("queue %0d: 8-byte entry at offset 8 with %s error in word 0 of its beat", chosen[0], fault));
       ring(chosen[0]);
       wait_done(5000.0);
       check_errors(1);
     end
 
-    // A line read while entries 0 and 1 are posted, with a double error in entry 3
-    memory.add_line_fault(host.next_ring_base(0) + 32, 2);
-    add_queue(chosen[1], 1'b0, 4);
-    for (int e = 0; e < 2; e++) void'(host.post_outbound(chosen[1], random_range(20, 90), random_range(0, 63), e == 1, 1'b0));
-    bench_note($sformatf("queue %0d: line read with entries 0 and 1 posted and a double error in entry 3", chosen[1]));
-    ring(chosen[1]);
-    wait_done(5000.0);
-    check_errors(1);
-    read_register(host.queue_register(chosen[1], Q_CFG), value);
-    if (!value[9]) bench_error($sformatf("queue %0d disabled by an error in an entry that its line read does not write", chosen[1]));
+    // Line reads while entries 0 and 1 are posted, with a double error in entry 3, then a read error on the
+    // beat of entries 2 and 3
+    for (int kind = 0; kind < 2; kind++) begin
+      if (kind == 0) begin
+        memory.add_line_fault(host.next_ring_base(0) + 32, 2);
+        fault = "a double error in entry 3";
+      end else begin
+        memory.add_line_fault(host.next_ring_base(0) + 32, 3);
+        fault = "a read error on entries 2 and 3";
+      end
+      add_queue(chosen[1 + kind], 1'b0, 4);
+      for (int e = 0; e < 2; e++)
+        void'(host.post_outbound(chosen[1 + kind], random_range(20, 90), random_range(0, 63), e == 1, 1'b0));
+      bench_note($sformatf("queue %0d: line read with entries 0 and 1 posted and %s", chosen[1 + kind], fault));
+      ring(chosen[1 + kind]);
+      wait_done(5000.0);
+      check_errors(1);
+      read_register(host.queue_register(chosen[1 + kind], Q_CFG), value);
+      if (!value[9])
+        bench_error($sformatf("queue %0d disabled by an error in entries that its line read does not write", chosen[1 + kind]));
+    end
     read_register(REG_ERROR, value);
     if (value != 0) bench_error($sformatf("ERROR reads %h after clearing", value));
   endtask
@@ -1634,32 +1650,46 @@ module qde_tb;
     closing_checks();
   endtask
 
-  // Damage the first beat of a data read that returns after the link flush, one word uncorrectable and one
-  // corrected, and take the faults away once that read has returned. The engine discards the beat and must
-  // still report both words.
+  // Damage two data reads that return after the link flush: the first beat of one with an uncorrectable and
+  // a corrected word, the first beat of the other with a read error. The faults are taken away once each read
+  // has returned. The engine discards both beats and must still report them.
   task automatic damage_discarded_return();
-    int pick;
+    int picks [$];
     int tag;
     longint address;
-    pick = -1;
+    string fault;
     foreach (u_fabric.waiting[i]) begin
-      if (u_fabric.waiting[i].tag < 32 && u_fabric.waiting[i].due > u_fabric.cycle + 30) pick = i;
+      if (u_fabric.waiting[i].tag < 32 && u_fabric.waiting[i].due > u_fabric.cycle + 30) picks.push_front(i);
     end
-    if (pick < 0) begin
-      bench_error("no data read left to return after the link flush");
+    if (picks.size() < 2) begin
+      bench_error("fewer than two data reads left to return after the link flush");
       return;
     end
-    tag = u_fabric.waiting[pick].tag;
-    address = u_fabric.waiting[pick].address;
-    memory.add_double_fault(address);
-    memory.add_single_fault(address + 8);
-    bench_note($sformatf("data read of tag %0d at %h damaged, due %0d cycles after the link reset", tag, address,
-                         u_fabric.waiting[pick].due - u_fabric.cycle));
+    for (int p = 0; p < 2; p++) begin
+      tag = u_fabric.waiting[picks[p]].tag;
+      address = u_fabric.waiting[picks[p]].address;
+      if (p == 0) begin
+        memory.add_double_fault(address);
+        memory.add_single_fault(address + 8);
+        fault = "double and single error";
+      end else begin
+        memory.add_error_fault(address);
+        fault = "read error";
+      end
+      bench_note($sformatf("data read of tag %0d at %h damaged (%s), due %0d cycles after the link reset", tag, address,
+                           fault, u_fabric.waiting[picks[p]].due - u_fabric.cycle));
+      clear_faults_after_return(tag, address);
+    end
+  endtask
+
+  // Take a read's faults away once it has returned
+  task automatic clear_faults_after_return(int tag, longint address);
     fork
       begin
         while (u_fabric.tag_busy[tag]) @(posedge core_pll_clk);
         memory.single_fault.delete(address >>> 5);
         memory.double_fault.delete(address >>> 5);
+        memory.error_fault.delete(address >>> 5);
       end
     join_none
   endtask
