@@ -700,8 +700,9 @@ A descriptor line that holds an uncorrectable word or came from a beat with
 ``hst_rsp_err`` sets DESC_ERROR when it returns. Only the entries that the
 read is used for count: entries past the producer cursor at the read's issue,
 entries already held, and entries whose prefetch row still holds an earlier
-entry are read again later, and an error in them is reported by the read that
-brings them. The engine drops the line and clears the queue's ENABLE bit once
+entry are read again later, and an error in them sets DESC_ERROR only through
+the read that brings them. Their damaged words still set HOST_CORRECTED or
+HOST_UNCORRECTABLE. The engine drops the line and clears the queue's ENABLE bit once
 the fetch cursor reaches the first entry that the line should have brought,
 so an inbound queue still serves the entries it read before. An outbound frame in progress on that queue is cut after
 the entries read from earlier lines. Every byte of those entries is sent, each
@@ -747,6 +748,7 @@ rises. Meanwhile:
 
 - an access to a core register gets ERROR and has no effect, and STATUS.CORE_READY is 0,
 - a frame in progress on ``lnk_tx`` ends with an abort beat as soon as a credit is held,
+  and no other beat is sent before it, even when the first credit comes after the sweep,
 - the link side accepts every received beat and discards it with its credit
   returned, until the first sof that it sees after the core is ready, and
 - the link side returns one credit for every inbound staging row that the reset emptied.

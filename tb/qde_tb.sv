@@ -1050,6 +1050,58 @@ module qde_tb;
     failed_inbound_refill();
     refill_doorbells();
     closing_checks();
+    unused_word_faults();
+  endtask
+
+  // Damaged return words that hold no byte the engine uses still set the host error bits, and a damaged
+  // descriptor entry that the line read does not write sets no DESC_ERROR
+  task automatic unused_word_faults();
+    int chosen [$];
+    qde_tb_entry entry;
+    logic [31:0] value;
+    string fault;
+    pick_free_queues(3, chosen);
+
+    // An 8-byte entry at byte 8 of its beat, with word 0 damaged
+    add_queue(chosen[0], 1'b0, 4);
+    for (int kind = 0; kind < 2; kind++) begin
+      entry = host.post_outbound(chosen[0], 8, 8, 1'b1, 1'b0);
+      if (kind == 0) begin
+        memory.add_double_fault(entry.buffer - 8);
+        fault = "a double";
+      end else begin
+        memory.add_single_fault(entry.buffer - 8);
+        fault = "a single";
+      end
+      bench_note($sformatf("queue %0d: 8-byte entry at offset 8 with %s error in word 0 of its beat", chosen[0], fault));
+      ring(chosen[0]);
+      wait_done(5000.0);
+      check_errors(1);
+    end
+
+    // Line reads while entries 0 and 1 are posted, with a double error in entry 3, then a read error on the
+    // beat of entries 2 and 3
+    for (int kind = 0; kind < 2; kind++) begin
+      if (kind == 0) begin
+        memory.add_line_fault(host.next_ring_base(0) + 32, 2);
+        fault = "a double error in entry 3";
+      end else begin
+        memory.add_line_fault(host.next_ring_base(0) + 32, 3);
+        fault = "a read error on entries 2 and 3";
+      end
+      add_queue(chosen[1 + kind], 1'b0, 4);
+      for (int e = 0; e < 2; e++)
+        void'(host.post_outbound(chosen[1 + kind], random_range(20, 90), random_range(0, 63), e == 1, 1'b0));
+      bench_note($sformatf("queue %0d: line read with entries 0 and 1 posted and %s", chosen[1 + kind], fault));
+      ring(chosen[1 + kind]);
+      wait_done(5000.0);
+      check_errors(1);
+      read_register(host.queue_register(chosen[1 + kind], Q_CFG), value);
+      if (!value[9])
+        bench_error($sformatf("queue %0d disabled by an error in entries that its line read does not write", chosen[1 + kind]));
+    end
+    read_register(REG_ERROR, value);
+    if (value != 0) bench_error($sformatf("ERROR reads %h after clearing", value));
   endtask
 
   // An inbound queue whose second line fails while frames still come for the entries of its first line.
@@ -1436,7 +1488,77 @@ module qde_tb;
     pick_queues(4, queues);
     reset_traffic(queues, 10);
     wait_done(20000.0);
+
+    // Core resets in a frame that has run out of transmit credits
+    cut_frame_reset(-10.0);
+    cut_frame_reset(300.0);
+    cut_frame_reset(2.0);
     closing_checks();
+  endtask
+
+  // Reset the core for 20 ns while a frame waits on lnk_tx with no credit held, and grant credits again
+  // credit_after ns after the release (a negative figure grants them during the reset). The frame must end
+  // with an abort beat before the next frame starts.
+  task automatic cut_frame_reset(realtime credit_after);
+    int chosen [$];
+    int q;
+    int beats_before;
+    int beats_at_reset;
+    realtime deadline;
+    pick_free_queues(1, chosen);
+    q = chosen[0];
+
+    // Stop granting credits and send a frame longer than the credits held
+    u_link.tx_credit_percent = 0;
+    #10;
+    beats_before = u_link.tx_received;
+    add_queue(q, 1'b0, 4);
+    for (int e = 0; e < 3; e++) void'(host.post_outbound(q, 4096, 0, e == 2, 1'b0));
+    ring(q);
+    deadline = $realtime + 5000.0;
+    while ((u_link.tx_credits_held() != 0 || model.tx_frame == null) && $realtime < deadline) #10;
+    #20;
+    if (u_link.tx_credits_held() != 0 || model.tx_frame == null) begin
+      bench_error($sformatf("queue %0d: the frame did not stop for lack of credits", q));
+      u_link.tx_credit_percent = 100;
+      return;
+    end
+    beats_at_reset = u_link.tx_received;
+    bench_note($sformatf("queue %0d: frame stopped after %0d beats with no credit held", q, beats_at_reset - beats_before));
+    bench_note($sformatf("core reset, credits from %0.0f ns after its release", credit_after));
+
+    // Reset the core alone
+    @(posedge core_pll_clk);
+    #(core_period / 4.0);
+    core_rst_n = 1'b0;
+    model.core_reset();
+    host.forget();
+    if (credit_after < 0) begin
+      #(20.0 + credit_after);
+      u_link.tx_credit_percent = 100;
+      #(-credit_after);
+    end else begin
+      #20;
+    end
+    release_core();
+    if (credit_after >= 0) begin
+      #(credit_after);
+      u_link.tx_credit_percent = 100;
+    end
+
+    // Look for the abort beat once the core is ready and credits have come
+    #20;
+    wait_ready(2000.0);
+    model.core_ready_seen();
+    model.core_settled();
+    bench_note($sformatf("lnk_tx beats since the reset: %0d", u_link.tx_received - beats_at_reset));
+
+    // A new frame on the same queue after the reset
+    start_engine();
+    add_queue(q, 1'b0, 4);
+    void'(host.post_outbound(q, 300, 0, 1'b1, 1'b0));
+    ring(q);
+    wait_done(5000.0);
   endtask
 
   // Outbound one-entry frames of 256 bytes on more queues, so that every data tag stays out
@@ -1488,6 +1610,7 @@ module qde_tb;
     bench_note($sformatf("link reset asserted with %0d data tags out and %0d line reads in flight", tags, lines.size()));
     model.flush_grace = 2.0 * core_period;
     model.link_reset();
+    damage_discarded_return();
     #60;
     read_register(REG_STATUS, value);
     if (value[1]) bench_error("STATUS.LINK_READY reads 1 during a link reset");
@@ -1525,6 +1648,50 @@ module qde_tb;
     bench_note($sformatf("%0d data reads issued past the link flush, %0d of them for an entry that completed with RESET",
                          model.reads_after_reset, model.reset_entries_read));
     closing_checks();
+  endtask
+
+  // Damage two data reads that return after the link flush: the first beat of one with an uncorrectable and
+  // a corrected word, the first beat of the other with a read error. The faults are taken away once each read
+  // has returned. The engine discards both beats and must still report them.
+  task automatic damage_discarded_return();
+    int picks [$];
+    int tag;
+    longint address;
+    string fault;
+    foreach (u_fabric.waiting[i]) begin
+      if (u_fabric.waiting[i].tag < 32 && u_fabric.waiting[i].due > u_fabric.cycle + 30) picks.push_front(i);
+    end
+    if (picks.size() < 2) begin
+      bench_error("fewer than two data reads left to return after the link flush");
+      return;
+    end
+    for (int p = 0; p < 2; p++) begin
+      tag = u_fabric.waiting[picks[p]].tag;
+      address = u_fabric.waiting[picks[p]].address;
+      if (p == 0) begin
+        memory.add_double_fault(address);
+        memory.add_single_fault(address + 8);
+        fault = "double and single error";
+      end else begin
+        memory.add_error_fault(address);
+        fault = "read error";
+      end
+      bench_note($sformatf("data read of tag %0d at %h damaged (%s), due %0d cycles after the link reset", tag, address,
+                           fault, u_fabric.waiting[picks[p]].due - u_fabric.cycle));
+      clear_faults_after_return(tag, address);
+    end
+  endtask
+
+  // Take a read's faults away once it has returned
+  task automatic clear_faults_after_return(int tag, longint address);
+    fork
+      begin
+        while (u_fabric.tag_busy[tag]) @(posedge core_pll_clk);
+        memory.single_fault.delete(address >>> 5);
+        memory.double_fault.delete(address >>> 5);
+        memory.error_fault.delete(address >>> 5);
+      end
+    join_none
   endtask
 
   // Fabric reset alone in mid traffic
