@@ -541,9 +541,10 @@ module qde_tb;
     bench_note($sformatf("rate window %0.0f to %0.0f ns", window_start, window_end));
   endtask
 
+  real outbound_rate;
+  real inbound_rate;
+
   task automatic close_window(string outbound_name, string inbound_name);
-    real outbound_rate;
-    real inbound_rate;
     #(window_end - $realtime + 5.0);
     outbound_rate = 100.0 * u_link.window_tx / (u_link.window_cycles > 0 ? u_link.window_cycles : 1);
     inbound_rate = 100.0 * u_link.window_rx / (u_link.window_cycles > 0 ? u_link.window_cycles : 1);
@@ -586,21 +587,62 @@ module qde_tb;
     wait_done(20000.0);
   endtask
 
+  // Put every domain into reset and start the host memory and the model afresh
+  task automatic restart_all();
+    @(posedge core_pll_clk);
+    #(core_period / 4.0);
+    core_rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    ahb_hresetn = 1'b0;
+    #50;
+    memory = new();
+    model = new(memory);
+    host = new(memory, model);
+  endtask
+
   // Runs
+  // The workload repeats its traffic from a full reset for each seed, and its rate figures are the lowest of them.
+  int first_seed = 1;
+  int workload_seeds = 8;
+
   task automatic run_workload(bit first_beat);
     string prefix;
+    real outbound_lowest;
+    real inbound_lowest;
+    real outbound_highest;
+    real inbound_highest;
 
     // Name the first-beat figures apart, so that the sign-off never takes them for the locked ones
     prefix = first_beat ? "first_beat_" : "";
-    set_latency(159.0);
-    u_fabric.latency_to_first = first_beat;
-    bring_up();
-    stream(8, 8, 80, 256, -1, 1'b1, {prefix, "outbound_rate_pct"}, {prefix, "inbound_rate_pct"});
+    outbound_lowest = 100.0;
+    inbound_lowest = 100.0;
+    outbound_highest = 0.0;
+    inbound_highest = 0.0;
+    for (int pass = 0; pass < workload_seeds; pass++) begin
+      if (pass > 0) restart_all();
+      void'($urandom(first_seed + pass));
+      bench_note($sformatf("seed %0d", first_seed + pass));
+      set_latency(159.0);
+      u_fabric.latency_to_first = first_beat;
+      bring_up();
+      stream(8, 8, 80, 256, -1, 1'b1, "", "");
+      bench_note($sformatf("seed %0d: outbound rate %0.2f%%, inbound rate %0.2f%%", first_seed + pass, outbound_rate,
+                           inbound_rate));
+      if (outbound_rate < outbound_lowest) outbound_lowest = outbound_rate;
+      if (inbound_rate < inbound_lowest) inbound_lowest = inbound_rate;
+      if (outbound_rate > outbound_highest) outbound_highest = outbound_rate;
+      if (inbound_rate > inbound_highest) inbound_highest = inbound_rate;
+      closing_checks();
+    end
+    bench_note($sformatf("seeds %0d to %0d: outbound %0.2f to %0.2f%%, inbound %0.2f to %0.2f%%", first_seed,
+                         first_seed + workload_seeds - 1, outbound_lowest, outbound_highest, inbound_lowest,
+                         inbound_highest));
+    $display("FIGURE %soutbound_rate_pct %0.2f", prefix, outbound_lowest);
+    $display("FIGURE %sinbound_rate_pct %0.2f", prefix, inbound_lowest);
     $display("FIGURE %sread_latency_ns %0.2f", prefix, u_fabric.latency_min * core_period);
     $display("FIGURE %sread_latency_max_ns %0.2f", prefix, u_fabric.latency_max * core_period);
     $display("FIGURE %sread_latency_mean_ns %0.2f", prefix, u_fabric.latency_mean() * core_period);
     if (first_beat) $display("FIGURE first_beat_last_beat_latency_mean_ns %0.2f", u_fabric.last_beat_mean() * core_period);
-    closing_checks();
   endtask
 
   task automatic run_aligned();
@@ -2091,12 +2133,15 @@ module qde_tb;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
     if (!$value$plusargs("test=%s", name)) name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("seeds=%d", workload_seeds)) workload_seeds = 8;
     if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = 20;
     void'($urandom(seed));
+    first_seed = seed;
     run_name = name;
     check_encoder();
     bench_note($sformatf("core clock period %0.3f ns, seed %0d", core_period, seed));
     limit = 60000.0;
+    if (name == "workload" || name == "workload_first_beat") limit = 15000.0 * workload_seeds;
     fork
       begin
         #(limit);

@@ -45,7 +45,7 @@ for run in "${runs[@]}"; do
   echo "run.sh: $run"
   start=$(date +%s.%N)
   "$folder/obj/bench" "+test=$run" ${PLUSARGS:-} +period_ns=1.0 > "$folder/$run.log" 2>&1 || true
-  awk '/^\[|^FIGURE/ && shown++ < 40 { print "  " $0 }' "$folder/$run.log"
+  awk '/^FIGURE/ || (/^\[/ && shown++ < 40) { print "  " $0 }' "$folder/$run.log"
   verdict=$(grep -E "^BENCH (PASS|FAIL)" "$folder/$run.log" | tail -1)
 
   # Count an error or failed assertion as a failure, as the sign-off does
