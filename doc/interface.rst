@@ -845,10 +845,12 @@ per link cycle for entries of 256 bytes or more at any byte alignment, when the
 read latency is within the tolerance and at least five queues are active.
 
 The workload run applies its read latency of 159 ns to the last beat of every
-read. The run ``workload_first_beat`` repeats the same traffic with the latency
-applied to the first beat instead and prints its figures with the prefix
-``first_beat_``, so you can see how much the definition moves the rates. The
-sign-off does not run it, and no limit applies to its figures.
+read. It repeats its traffic from a full reset for seeds 1 to 8, and the figure
+of each direction is the lowest of the eight. The run ``workload_first_beat``
+repeats the same traffic with the latency applied to the first beat instead and
+prints its figures with the prefix ``first_beat_``, so you can see how much the
+definition moves the rates. The sign-off does not run it, and no limit applies
+to its figures.
 
 Inbound, the engine holds four entries per queue and reads a queue's next
 descriptor line ahead, once two of the entries it holds are left. A line read
@@ -866,10 +868,10 @@ status words of a half line go out in one beat. With frames sent to more than
 about twelve queues in turn, the two entries of a half line complete more than
 128 core cycles apart and their words go out alone. At 18 queues each way the
 channel then needs 11.08 beats per 10.24 ns, which leaves about 92%. These
-figures are
-estimates, and no testbench run shows full inbound rate. The workload and
-offset31 runs measure it with eight queues, as the specification lists under
-Measured rates.
+figures are estimates. With eight queues each way the workload falls short of
+full inbound rate at some seeds, because the descriptor lines of both
+directions can fall due together (see the table below). The specification
+gives the measured rates under Measured rates.
 
 The transit time of an outgoing beat runs from the latest arrival among the
 incoming beats that hold its bytes or any earlier byte of its frame, to its
@@ -921,6 +923,14 @@ testbench measures each of them and reports its figure:
      - the frame waits for the line read, and the inbound staging waits
        behind it
      - workload, offset31
+   * - Eight or more queues each way whose descriptor lines fall due
+       together
+     - twelve descriptor tags cover the 8.3 line reads in flight on average,
+       but the reads of one direction's queues in turn peak at one per queue.
+       An inbound read-ahead that waits for a tag longer than its lead (about
+       75 ns with eight queues) holds the inbound staging behind its queue
+       (workload: 99.33% inbound at the lowest of seeds 1 to 8)
+     - workload
    * - Inbound frames to nine or more queues in turn while outbound runs
        unaligned 256-byte entries at full rate
      - each inbound line is read twice, so read returns need 10.5 beats per

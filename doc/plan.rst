@@ -592,7 +592,9 @@ channel, 32 GB/s.
        are read twice add 4.1, which makes 12.4. The queues18 run measures
        184.3 ns from the store stage's decision to the placed line, so three
        reads per 40.96 ns need 13.5 tags, and twelve serve 89% of the line
-       reads (see Cases below full rate).
+       reads (see Cases below full rate). The reads of each direction's
+       queues in turn peak at one per queue, 16 at 256-byte entries, which
+       the twelve do not cover.
    * - data tags
      - 32 tags, 4.84 ns of overhead, 3.3 ns used
      - each tag may take 32 x 128 / 25 = 163.84 ns from one request to the
@@ -746,10 +748,25 @@ before the read returns. That holds up to eight queues (2 x 8 x 10.24 =
 163.84 ns). From nine queues the line's last entry is left out, and from 17
 queues its third as well (17 x 10.24 is over 170 ns). The line is then read a
 second time, issued by the take that leaves two usable entries or one. The
-workload's eight queues are enough and need no second reads, with the line
-returning about 6 ns after its last row is freed. A queue whose frames come
+workload's eight queues need no second reads, with the line returning about
+6 ns after its last row is freed. A queue whose frames come
 faster than three per descriptor round trip still waits for its line, and the
 inbound staging waits behind it.
+
+Descriptor tag bursts. The read-aheads of eight inbound queues in turn go out
+about 10 ns apart and each holds its tag about 170 ns, so all eight are in
+flight at once, and the outbound queues, served in turn, read their lines in
+the same way. Twelve tags cover the 8.3 reads of the average but not the two
+peaks together. When outbound reads have taken the last tags, an inbound
+read-ahead waits for one, up to 125 ns in the traced run against a lead of
+about 75 ns (three turns of 81.92 ns less the round trip), and the inbound
+staging waits behind its queue. The workload therefore measures 99.33% inbound
+at the lowest of seeds 1 to 8, and run one seed at a time the inbound rate
+falls below 100% at seven of seeds 1 to 32, to 95.65% at seed 5. Leaving the
+last two tags to inbound reads gives 100% at every seed tried, but holds
+outbound near two tags when inbound entries are taken faster than one per
+10.24 ns (frames shorter than their entries), so it is not built
+(``runs/inbound_tag_bursts.rst``).
 
 Second reads. From nine inbound queues in turn every inbound line is read
 twice. With both directions at full rate the read returns then need 10.5
@@ -790,9 +807,10 @@ Measured rates
 ~~~~~~~~~~~~~~
 
 The testbench measured these figures with ``QDE_TB_FOLDER=build/tb bash
-tb/run.sh`` on the RTL of commit 0781aa4, with the pipelined fetcher,
-scheduler and completion unit (seed 1, a 1.0 ns core clock and 159 ns of read
-latency). All 13 runs pass.
+tb/run.sh`` on the RTL of commit 694e6c1, whose rates at seed 1 are those of
+0781aa4 with the pipelined fetcher, scheduler and completion unit (a 1.0 ns
+core clock and 159 ns of read latency). All 16 runs pass. The workload rows
+are the lowest of seeds 1 to 8, and the other runs use seed 1.
 The previous column is the RTL of commit 313983e, from before the 144-row
 staging, the inbound read-ahead and the held status words, run with the bench
 of 9c07e75. Latency is counted to the last beat, and the rows marked first
@@ -809,22 +827,22 @@ beat come from ``workload_first_beat``, which counts it to the first beat.
    * - workload
      - outbound rate
      - 91.26%
-     - 97.06%
+     - 95.94%
      - 100% at 159 ns (tags and staging)
    * - workload, first beat
      - outbound rate
      - 89.70%
-     - 95.84%
+     - 95.78%
      - about 98% (tags, estimate)
    * - workload
      - inbound rate
      - 70.78%
-     - 100.00%
+     - 99.33%
      - 100%
    * - workload, first beat
      - inbound rate
      - 71.90%
-     - 100.00%
+     - 99.74%
      - 100%
    * - aligned
      - outbound rate
@@ -852,11 +870,13 @@ beat come from ``workload_first_beat``, which counts it to the first beat.
      - 15.49 ns
      - 16 ns at most
 
-Both transit figures are within the limit, and the inbound rate is full in
-both runs that measure it. The workload's outbound rate is held by the time
-each data tag takes to come back, not by the entry sizes, since every read
-carries 128 bytes. The workload now prints the largest and mean latency to
-the last beat, 185.00 and 164.47 ns at 0781aa4. The accounts below come from
+Both transit figures are within the limit. Over seeds 1 to 8 the workload's
+outbound rate runs from 95.94% to 97.92% and its inbound rate from 99.33% to
+100.00% (see Descriptor tag bursts under Cases below full rate for the inbound
+shortfall). The workload's outbound rate is held by the time each data tag
+takes to come back, not by the entry sizes, since every read carries 128
+bytes. The workload prints the largest and mean latency to the last beat,
+193.00 and 164.58 ns over its eight seeds. The accounts below come from
 monitors on the RTL of 912819f, whose workload gave 96.54% outbound. There the
 data reads took 165.9 ns on average from request to
 last beat, because they wait 6.9 ns for the return port on top of the 159 ns,
@@ -1484,8 +1504,10 @@ Testbench runs
      - What it drives and checks
    * - workload
      - eight queues each way, 256-byte entries at offsets 0, 1, 3, 8 and 31 and
-       packed starts inside a row, INT on every entry, read latency 159 ns.
-       Reports both rates and the latency, and gives the activity for power.
+       packed starts inside a row, INT on every entry, read latency 159 ns,
+       repeated from a full reset for seeds 1 to 8. Reports each seed's rates,
+       the lowest of each direction and the latency, and gives the activity
+       for power.
    * - aligned
      - as workload with every buffer 32-byte aligned, reporting its own rate
    * - offset31

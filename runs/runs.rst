@@ -265,3 +265,5 @@ and its sign-off (picture ``qde_routed.png``, worst paths ``slew_margin_pass_wor
 cycle account of the queues18 run is in ``queues18_trace.rst``.
 The load split at global routing and its routed pass are in ``load_split_pass.rst``, with the probe behind it
 (``slew_estimate_probe.tcl`` and ``slew_estimate_probe.py``).
+The workload rates over seeds, the descriptor tag bursts behind the inbound shortfall and the trials of a
+tag reserve are in ``inbound_tag_bursts.rst``.
