@@ -324,6 +324,15 @@ usable row, so takes of its queue go on while it passes the stage. It leaves
 the queue's note alone, because a take may already have stepped the note
 past the cursor that the booking stored.
 
+The usable rows that a take counts are registered, so they do not yet show a
+read that ends in the take's own cycle. A take therefore reads ahead only when
+its queue has no line read in flight, which includes a read that ends in that
+cycle and one that the stage is issuing. A booking that is still waiting when
+a line read of its queue is issued drops its read-ahead, because that read
+can bring the entry. The fetcher also notes when the fetch cursor leaves the
+line of a read in flight. Such a read writes no entry, because its entries
+lie behind the cursor even where their rows look free to the next lap.
+
 A few cases need care during a refill:
 
 - A doorbell that arrives while a line read is in flight changes nothing in

@@ -109,6 +109,19 @@ module qde_desc_fetch
     return value ^ carry;
   endfunction
 
+  // Find whether a line read brings an entry that the rows do not already hold
+  // An entry of the cursor's line is held once its row is usable or the cursor has passed it, and one of the next line once its row below the slot is usable.
+  function automatic logic brings_entry(input logic [3:0] usable, input logic [1:0] slot, input logic [2:0] count, input logic next);
+    logic found;
+    found = 1'b0;
+    for (int r = 0; r < 4; r++) begin
+      if (3'(r) < count && (next ? !(2'(r) < slot && usable[r]) : (2'(r) >= slot && !usable[r]))) begin
+        found = 1'b1;
+      end
+    end
+    return found;
+  endfunction
+
   // Per-queue rows and line read
   logic [1:0]  line_slot [64];
   logic [3:0]  row_usable [64];
@@ -117,6 +130,7 @@ module qde_desc_fetch
   logic [63:0] read_busy;
   logic [63:0] read_drop;
   logic [63:0] read_next;
+  logic [63:0] read_behind;
   logic [2:0]  read_count [64];
   logic [63:0] stop_pending;
   logic [63:0] stop_ripe;
@@ -255,6 +269,7 @@ module qde_desc_fetch
       read_busy <= 64'd0;
       read_drop <= 64'd0;
       read_next <= 64'd0;
+      read_behind <= 64'd0;
       stop_pending <= 64'd0;
       line_ready <= 64'd0;
       line_busy <= 64'd0;
@@ -274,14 +289,16 @@ module qde_desc_fetch
         automatic logic [3:0] written = row_written[q];
         automatic logic [1:0] slot = line_slot[q];
         automatic logic       next = read_next[q];
+        automatic logic       behind = read_behind[q];
         automatic logic [3:0] eof = line_eof[q];
         automatic logic       busy = read_busy[q];
         automatic logic       stop = stop_pending[q];
 
-        // Take the row at the cursor
+        // Take the row at the cursor, and note when the cursor leaves the line of the read in flight
         if (take_here) begin
           usable[slot] = 1'b0;
           if (slot == 2'd3) begin
+            behind = !next;
             next = 1'b0;
           end
           slot = slot + 2'd1;
@@ -316,9 +333,11 @@ module qde_desc_fetch
           written = 4'd0;
           if (line_command_ahead) begin
             next = line_command_next && !crossed;
+            behind = !line_command_next && crossed;
           end else begin
             slot = line_command_slot;
             next = 1'b0;
+            behind = 1'b0;
           end
         end else if (command_here && line_command_drop) begin
           // A base or size change spoils the rows and cancels a stop still waiting, and a read in flight is thrown away on return.
@@ -337,6 +356,7 @@ module qde_desc_fetch
         row_written[q] <= written;
         line_slot[q] <= slot;
         read_next[q] <= next;
+        read_behind[q] <= behind;
         line_eof[q] <= eof;
         read_busy[q] <= busy;
         stop_pending[q] <= stop;
@@ -367,6 +387,9 @@ module qde_desc_fetch
       end
       if (line_command_valid && line_command_fetch && line_command_ahead) begin
         assert (line_command_next || !command_crossed) else $error("read of a line that the fetch cursor has left");
+        assert (brings_entry(row_usable[line_command_queue] & ~((dispatch_take && dispatch_queue == line_command_queue) ? 4'b0001 << line_slot[line_command_queue] : 4'd0),
+                             line_slot[line_command_queue] + 2'(dispatch_take && dispatch_queue == line_command_queue),
+                             line_command_count, line_command_next && !command_crossed)) else $error("read ahead of entries that the rows already hold");
       end
       if (line_command_valid && line_command_fetch && !line_command_ahead) begin
         assert ((row_usable[line_command_queue] & ~(line_command_take ? 4'b0001 << line_slot[line_command_queue] : 4'd0)) == 4'd0) else $error("read at the cursor while rows are usable");
@@ -596,12 +619,13 @@ module qde_desc_fetch
 
   // Decide whether the entry now placed may take its row
   // An entry goes in only below the snapshot, at or past the fetch cursor, and into a row whose previous entry has been taken.
+  // The row and slot alone cannot tell a line that the cursor has left from the next lap's, so such a read keeps no entry.
   // Every queue judges the row from its own flops, so the row update needs no lookup of the placed queue.
   assign place_row = {place_beat, place_half};
 
   always_comb begin
     for (int q = 0; q < 64; q++) begin
-      keep_row[q] = {1'b0, place_row} < read_count[q] && (read_next[q] || place_row >= line_slot[q]) && !row_usable[q][place_row] && !row_written[q][place_row];
+      keep_row[q] = {1'b0, place_row} < read_count[q] && !read_behind[q] && (read_next[q] || place_row >= line_slot[q]) && !row_usable[q][place_row] && !row_written[q][place_row];
       line_bad_row[q] = (place_live && ((keep_row[q] && place_bad[1]) || (place_kept_low && place_bad[0]))) || table_error[place_index];
     end
   end

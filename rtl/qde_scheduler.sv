@@ -442,6 +442,7 @@ module qde_scheduler
   logic [15:0] store_read_entry;
   logic        take_early;
   logic        take_early_three;
+  logic        take_read_near;
   logic        store_left_two;
   logic        store_poll_ahead;
   logic        store_run_two;
@@ -646,7 +647,7 @@ module qde_scheduler
     queue_ready <= line_ready[issue_queue];
     queue_busy <= line_busy[issue_queue];
     queue_final <= line_final[issue_queue];
-    queue_early <= line_left_two[issue_queue] || line_left_one[issue_queue];
+    queue_early <= (line_left_two[issue_queue] || line_left_one[issue_queue]) && !line_busy[issue_queue];
     queue_left_two <= line_left_two[issue_queue];
     queue_left_one <= line_left_one[issue_queue];
     queue_next_eof <= line_next_eof[issue_queue];
@@ -1228,6 +1229,14 @@ module qde_scheduler
   end
 
   always_ff @(posedge clk) begin
+    // Drop the read-ahead of a waiting booking when a line read of its queue goes out, since that read may bring the entry
+    // A booking that has already left is stopped at the store stage by the line state, which shows the read by then. A booking written below in the same cycle overrides this.
+    for (int i = 0; i < 2; i++) begin
+      if (line_command_valid && line_command_fetch && line_command_queue == book_queue[i]) begin
+        book_early[i] <= 1'b0;
+      end
+    end
+
     if (take_fast && book_join) begin
       book_count[!book_tail] <= book_count[!book_tail] + 2'd1;
       book_final[!book_tail] <= line_final[take_select];
@@ -1263,7 +1272,12 @@ module qde_scheduler
   end
 
   assign note_found = |note_take;
-  assign take_early = line_left_two[take_select] || line_left_one[take_select];
+
+  // Read ahead only while the queue has no line read in flight, counting one that ends now or whose line command goes out now
+  // The line state is registered, so a read that ends in this cycle has not yet made its rows usable there, and it may bring the entry.
+  // A read that the store stage issues in this cycle reaches the booking through its line command in the next.
+  assign take_read_near = line_command_valid && line_command_fetch && line_command_queue == take_select;
+  assign take_early = (line_left_two[take_select] || line_left_one[take_select]) && !line_busy[take_select] && !take_read_near;
   assign take_early_three = line_left_two[take_select];
 
   always_comb begin
