@@ -1518,7 +1518,9 @@ Testbench runs
      - single and double errors and read errors at entry boundaries in both
        directions, and in descriptor lines, a single error at each of the 72
        bit positions of a word in each direction, and two outbound frames cut
-       by a failed second line, one inside a row and one on a row boundary
+       by a failed second line, one inside a row and one on a row boundary.
+       Last, three inbound queues take frames timed against the return of a
+       line's second read, one core cycle later in each of 32 rounds
    * - reset_core
      - core reset alone in mid-traffic, credits after it, and the first
        access after it

@@ -1049,6 +1049,7 @@ module qde_tb;
     if (model.frames_cut != 2) bench_error($sformatf("%0d frames ended with an abort beat after a failed line, not 2", model.frames_cut));
     failed_inbound_refill();
     refill_doorbells();
+    line_return_takes();
     closing_checks();
   endtask
 
@@ -1334,6 +1335,76 @@ module qde_tb;
       u_link.send(host.inbound_frame(q, 256));
     end else begin
       void'(host.post_outbound(q, random_range(200, 400), random_range(0, 63), 1'b1, round % 4 == 1));
+    end
+  endtask
+
+  // Takes that meet the return of a line's second read. Each round posts the first half of a line and waits
+  // for its read, then posts the second half, which the engine reads ahead into the same line, and sends a frame
+  // over all four entries timed against that read's return, one core cycle later in each round. Over the rounds
+  // the frame's first take falls in every cycle around the read's last row. A read-ahead decided from the rows
+  // as they were before that row would read the line a third time, after the frame has taken it, and fill the
+  // next lap's rows with its entries, so the next line would go unread and the next frame land in old buffers.
+  task automatic line_return_takes(int first_offset = -28, int rounds = 32);
+    int queues [$];
+    set_latency(136.0);
+    pick_free_queues(3, queues);
+    foreach (queues[i]) add_queue(queues[i], 1'b1, 4);
+    bench_note($sformatf("takes against second line reads on queues %0d %0d %0d, frames %0d to %0d ns from the return",
+                         queues[0], queues[1], queues[2], first_offset, first_offset + rounds - 1));
+    fork
+      line_return_queue(queues[0], first_offset, rounds, 0);
+      line_return_queue(queues[1], first_offset, rounds, rounds / 3);
+      line_return_queue(queues[2], first_offset, rounds, 2 * rounds / 3);
+    join
+    foreach (queues[i]) check_cursors(queues[i]);
+  endtask
+
+  // Wait for a further read of a line, after the doorbell that posted entries into it
+  task automatic wait_line_read(int q, longint line, int reads_before, string half);
+    realtime deadline;
+    deadline = $realtime + 1000.0;
+    while (u_fabric.line_reads_of(line) == reads_before && $realtime < deadline) @(posedge core_pll_clk);
+    if (u_fabric.line_reads_of(line) == reads_before)
+      bench_error($sformatf("queue %0d: line %h not read after the doorbell of its %s half", q, line, half));
+  endtask
+
+  // Rounds of one queue, starting at its own place in the sweep of frame times
+  task automatic line_return_queue(int q, int first_offset, int rounds, int shift);
+    longint line;
+    int reads_before;
+    int offset;
+    int length;
+    realtime accepted;
+    realtime deadline;
+    for (int round = 0; round < rounds; round++) begin
+      offset = first_offset + (round + shift) % rounds;
+      line = host.ring_base[q] + 16 * (host.producer[q] % host.ring_size(q));
+
+      // Post the first half of the line and wait for its read to return
+      reads_before = u_fabric.line_reads_of(line);
+      for (int e = 0; e < 2; e++) void'(host.post_inbound(q, 16, random_range(0, 63), chance(20)));
+      ring(q);
+      wait_line_read(q, line, reads_before, "first");
+      #(latency_cycles * core_period + 20.0);
+
+      // Post the second half and time the frame against the read that it starts
+      reads_before = u_fabric.line_reads_of(line);
+      for (int e = 0; e < 2; e++) void'(host.post_inbound(q, 16, random_range(0, 63), chance(20)));
+      ring(q);
+      wait_line_read(q, line, reads_before, "second");
+      accepted = $realtime;
+      #(latency_cycles * core_period + offset);
+      length = 48 + random_range(1, 16);
+      u_link.send(host.inbound_frame(q, length));
+
+      // Wait for the four entries to complete
+      deadline = $realtime + 2000.0;
+      while (model.completed[q] < host.producer[q] && $realtime < deadline) #5;
+      if (model.completed[q] < host.producer[q]) begin
+        bench_error($sformatf("queue %0d: frame sent %0.0f ns after the read of line %h did not complete its entries", q,
+                              $realtime - accepted, line));
+        return;
+      end
     end
   endtask
 
