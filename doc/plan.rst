@@ -325,13 +325,17 @@ the queue's note alone, because a take may already have stepped the note
 past the cursor that the booking stored.
 
 The usable rows that a take counts are registered, so they do not yet show a
-read that ends in the take's own cycle. A take therefore reads ahead only when
-its queue has no line read in flight, which includes a read that ends in that
-cycle and one that the stage is issuing. A booking that is still waiting when
-a line read of its queue is issued drops its read-ahead, because that read
-can bring the entry. The fetcher also notes when the fetch cursor leaves the
-line of a read in flight. Such a read writes no entry, because its entries
-lie behind the cursor even where their rows look free to the next lap.
+read that ends in the take's own cycle, and a booking can wait while a read of
+its queue ends. The stage therefore checks a take's read-ahead again before it
+issues the read. As the take passes the merge, the stage counts the entries
+that the fetcher holds from the take's cursor on, from the line state and,
+for a booking, the queue's note, which names the fetcher's cursor. The read
+goes out only if some entry of the named line below the producer cursor is
+not among them, and not at all if a line read of the queue was in flight at
+the merge, because that read may end before the count is used. The fetcher
+also notes when the fetch cursor leaves the line of a read in flight. Such a
+read writes no entry, because its entries lie behind the cursor even where
+their rows look free to the next lap.
 
 A few cases need care during a refill:
 

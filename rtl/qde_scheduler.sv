@@ -442,9 +442,17 @@ module qde_scheduler
   logic [15:0] store_read_entry;
   logic        take_early;
   logic        take_early_three;
-  logic        take_read_near;
+  logic [2:0]  store_read_distance;
+  logic [1:0]  store_read_low;
+  logic [15:0] store_read_span;
+  logic [3:0]  store_line_end;
+  logic        store_early_held;
   logic        store_left_two;
   logic        store_poll_ahead;
+  logic [2:0]  store_held;
+  logic        store_held_busy;
+  logic [2:0]  merge_run;
+  logic [2:0]  merge_lead;
   logic        store_run_two;
   logic        store_fetch_any;
   logic        fifo_push;
@@ -647,7 +655,7 @@ module qde_scheduler
     queue_ready <= line_ready[issue_queue];
     queue_busy <= line_busy[issue_queue];
     queue_final <= line_final[issue_queue];
-    queue_early <= (line_left_two[issue_queue] || line_left_one[issue_queue]) && !line_busy[issue_queue];
+    queue_early <= line_left_two[issue_queue] || line_left_one[issue_queue];
     queue_left_two <= line_left_two[issue_queue];
     queue_left_one <= line_left_one[issue_queue];
     queue_next_eof <= line_next_eof[issue_queue];
@@ -947,6 +955,8 @@ module qde_scheduler
     store_span_before <= old_producer - old_fetch;
     store_span_booked <= old_producer - booked_fetch;
     store_early_distance <= early_target - booked_fetch;
+    store_held <= !merge_booked ? merge_run : (|note_merge) ? merge_run + merge_lead : 3'd0;
+    store_held_busy <= line_busy[merge_queue];
     store_left_two <= queue_left_two;
     store_poll_ahead <= merge_poll_ahead;
     store_run_two <= queue_left_one;
@@ -954,6 +964,11 @@ module qde_scheduler
     store_drop <= merge_drop;
     store_may_fetch <= merge_fetch || (merge_advance && (merge_final_take || merge_early_take));
   end
+
+  // Count the entries that the fetcher holds from a take's cursor on
+  // A stage take has not yet reached the rows. A booking's takes have, and the rows run from the fetcher's own cursor, which the note names once a take decided in the last cycle is taken off.
+  assign merge_run = !line_ready[merge_queue] ? 3'd0 : line_final[merge_queue] ? 3'd1 : line_left_one[merge_queue] ? 3'd2 : line_left_two[merge_queue] ? 3'd3 : 3'd4;
+  assign merge_lead = note_merge_index[2:0] - 3'(take_answer_wait[0] && dispatch_queue == merge_queue) - booked_fetch[2:0];
 
   // Update the queue summaries
   always_ff @(posedge clk) begin
@@ -978,9 +993,16 @@ module qde_scheduler
   assign store_read_entry = store_poll_ahead ? 16'(store_data[31:16] + (store_run_two ? 16'd2 : 16'd1))
                           : store_booked ? store_early_entry : 16'(store_data[31:16] + (store_left_two ? 16'd2 : 16'd1));
   assign store_read_final = store_advance && store_final && store_posted;
+  // A take decides its read-ahead from line state that can predate a read ending in its own cycle, or while its booking waits, so the read goes out only if the fetcher does not already hold the rest of the named line.
+  // Distances count from the cursor before a stage take and after a booking's takes, as the held entries do.
+  assign store_read_distance = store_booked ? store_early_distance[2:0] : (store_left_two ? 3'd3 : 3'd2);
+  assign store_read_low = store_booked ? store_early_entry[1:0] : store_data[17:16] + (store_left_two ? 2'd2 : 2'd1);
+  assign store_read_span = store_booked ? store_span_booked : store_span_before;
+  assign store_line_end = {1'b0, store_read_distance} + 4'd4 - {2'b00, store_read_low};
+  assign store_early_held = store_held_busy || {1'b0, store_held} >= store_line_end || (store_read_span[15:3] == 13'd0 && store_held >= store_read_span[2:0]);
   // A stage take has stepped the cursor by one, so the entries posted past it are one fewer than the span before the take.
   assign store_read_early = store_early && store_data[52] && (store_booked ? store_span_booked > store_early_distance : (store_span_before == 16'd0 || store_span_before > (store_left_two ? 16'd3 : 16'd2)));
-  assign store_refetch = ((store_read_final && !line_ready[store_queue]) || store_read_early) && ((engine_enable && store_data[53]) || store_finishing) && line_room && line_fifo_count <= 3'd3 && !line_busy[store_queue] && !(line_command_valid && line_command_fetch && line_command_queue == store_queue);
+  assign store_refetch = ((store_read_final && !line_ready[store_queue]) || (store_read_early && !store_early_held)) && ((engine_enable && store_data[53]) || store_finishing) && line_room && line_fifo_count <= 3'd3 && !line_busy[store_queue] && !(line_command_valid && line_command_fetch && line_command_queue == store_queue);
   assign store_fetch_any = store_fetch || store_refetch;
   assign store_ahead = (store_refetch && store_read_early) || (store_fetch && store_poll_ahead);
 
@@ -1229,14 +1251,6 @@ module qde_scheduler
   end
 
   always_ff @(posedge clk) begin
-    // Drop the read-ahead of a waiting booking when a line read of its queue goes out, since that read may bring the entry
-    // A booking that has already left is stopped at the store stage by the line state, which shows the read by then. A booking written below in the same cycle overrides this.
-    for (int i = 0; i < 2; i++) begin
-      if (line_command_valid && line_command_fetch && line_command_queue == book_queue[i]) begin
-        book_early[i] <= 1'b0;
-      end
-    end
-
     if (take_fast && book_join) begin
       book_count[!book_tail] <= book_count[!book_tail] + 2'd1;
       book_final[!book_tail] <= line_final[take_select];
@@ -1272,12 +1286,7 @@ module qde_scheduler
   end
 
   assign note_found = |note_take;
-
-  // Read ahead only while the queue has no line read in flight, counting one that ends now or whose line command goes out now
-  // The line state is registered, so a read that ends in this cycle has not yet made its rows usable there, and it may bring the entry.
-  // A read that the store stage issues in this cycle reaches the booking through its line command in the next.
-  assign take_read_near = line_command_valid && line_command_fetch && line_command_queue == take_select;
-  assign take_early = (line_left_two[take_select] || line_left_one[take_select]) && !line_busy[take_select] && !take_read_near;
+  assign take_early = line_left_two[take_select] || line_left_one[take_select];
   assign take_early_three = line_left_two[take_select];
 
   always_comb begin
