@@ -326,6 +326,19 @@ usable row, so takes of its queue go on while it passes the stage. It leaves
 the queue's note alone, because a take may already have stepped the note
 past the cursor that the booking stored.
 
+The usable rows that a take counts are registered, so they do not yet show a
+read that ends in the take's own cycle, and a booking can wait while a read of
+its queue ends. The stage therefore checks a take's read-ahead again before it
+issues the read. As the take passes the merge, the stage counts the entries
+that the fetcher holds from the take's cursor on, from the line state and,
+for a booking, the queue's note, which names the fetcher's cursor. The read
+goes out only if some entry of the named line below the producer cursor is
+not among them, and not at all if a line read of the queue was in flight at
+the merge, because that read may end before the count is used. The fetcher
+also notes when the fetch cursor leaves the line of a read in flight. Such a
+read writes no entry, because its entries lie behind the cursor even where
+their rows look free to the next lap.
+
 A few cases need care during a refill:
 
 - A doorbell that arrives while a line read is in flight changes nothing in
@@ -1542,7 +1555,9 @@ Testbench runs
        bit positions of a word in each direction, two outbound frames cut
        by a failed second line, one inside a row and one on a row boundary,
        and errors in return words that hold no byte the engine uses (beside an
-       8-byte entry, and in an entry that its line read does not write)
+       8-byte entry, and in an entry that its line read does not write).
+       Last, three inbound queues take frames timed against the return of a
+       line's second read, one core cycle later in each of 32 rounds
    * - reset_core
      - core reset alone in mid-traffic, credits after it, and the first
        access after it, then three core resets in a frame that has run out of
