@@ -642,53 +642,145 @@ module qde_tb;
     closing_checks();
   endtask
 
-  // Light traffic, one descriptor line per queue at a time
+  // Transit with the fabric unpaced, over sizes and offsets and then under the workload's load
+  // Inbound frames of the sweep arrive one at a time, because a stream of short frames outruns the entry
+  // takes and then waits behind itself.
+  int transit_sizes [$] = '{1, 31, 32, 33, 160, 161, 255, 256, 257, 512, 1024, 2048, 4096};
+  localparam int LOAD_ENTRIES = 48;
+
+  // Wait until every posted entry has completed and both ports are quiet
+  task automatic wait_quiet(realtime limit);
+    realtime deadline;
+    deadline = $realtime + limit;
+    while (!(model.outstanding() == 0 && u_fabric.idle() && u_link.rx_idle())) begin
+      if ($realtime > deadline) begin
+        bench_error($sformatf("entry did not finish within %0.0f ns", limit));
+        model.report_outstanding();
+        return;
+      end
+      #4;
+    end
+  endtask
+
+  // Wait until an inbound entry holds every byte of its frame
+  task automatic wait_written(qde_tb_entry entry, realtime limit);
+    realtime deadline;
+    deadline = $realtime + limit;
+    while (entry.placed == 0 || entry.written < entry.placed) begin
+      if ($realtime > deadline) begin
+        bench_error($sformatf("queue %0d entry %0d not written within %0.0f ns", entry.queue, entry.number, limit));
+        return;
+      end
+      #2;
+    end
+  endtask
+
+  // Tell whether a descriptor line read is still outstanding at the fabric
+  function automatic bit line_in_flight(longint line);
+    longint lines [$];
+    u_fabric.lines_outstanding(lines);
+    foreach (lines[i]) if (lines[i] == line) return 1;
+    return 0;
+  endfunction
+
   task automatic run_transit();
     int queues [$];
+    int outbound [$];
+    int inbound [$];
     int lines_before [$];
+    qde_tb_entry entries [$];
     longint line;
-    set_latency(159.0);
-    u_fabric.paced = 1;
-    u_fabric.pace_step = core_period / LINK_PERIOD;
+    realtime outbound_largest;
+    realtime inbound_largest;
+
+    // Apply the sweep's latency to the first beat, so that every read returns in the order of its request
+    set_latency(40.0);
+    u_fabric.latency_to_first = 1;
     bring_up();
-    pick_queues(8, queues);
-    for (int i = 0; i < 8; i++) add_queue(queues[i], i >= 4, 4);
-    for (int round = 0; round < 3; round++) begin
-      bench_note($sformatf("round %0d", round));
-
-      // Outbound alone, so that its status writes do not delay inbound data
-      for (int i = 0; i < 4; i++) begin
-        for (int e = 0; e < 4; e++) void'(host.post_outbound(queues[i], 256, random_range(0, 63), 1'b1, 1'b0));
-        ring(queues[i]);
-      end
-      wait_done(10000.0);
-
-      // Inbound entries, read before their frames arrive
-      lines_before.delete();
-      for (int i = 4; i < 8; i++) begin
-        line = host.ring_base[queues[i]] + 64 * round;
-        lines_before.push_back(u_fabric.line_reads_of(line));
-        for (int e = 0; e < 4; e++) void'(host.post_inbound(queues[i], 256, random_range(0, 63), 1'b0));
-        ring(queues[i]);
-      end
-      for (int i = 4; i < 8; i++) begin
-        line = host.ring_base[queues[i]] + 64 * round;
-        while (u_fabric.line_reads_of(line) <= lines_before[i - 4]) #10;
-      end
-      #(2.0 * latency_cycles * core_period);
-
-      // One frame at a time, so that no frame waits behind another
-      for (int e = 0; e < 4; e++) begin
-        for (int i = 4; i < 8; i++) begin
-          u_link.send(host.inbound_frame(queues[i], 256));
-          wait_link_idle(2000.0);
-          #100;
-        end
-      end
-      wait_done(10000.0);
+    pick_free_queues(16, queues);
+    for (int i = 0; i < 8; i++) begin
+      outbound.push_back(queues[i]);
+      inbound.push_back(queues[8 + i]);
+      add_queue(queues[i], 1'b0, 6);
+      add_queue(queues[8 + i], 1'b1, 6);
     end
-    $display("FIGURE outbound_transit_ns %0.2f", model.outbound_transit);
-    $display("FIGURE inbound_transit_ns %0.2f", model.inbound_transit);
+    outbound_largest = 0;
+    inbound_largest = 0;
+
+    // Send each size at offsets 0 to 31, one entry a frame, the frames back to back
+    foreach (transit_sizes[s]) begin
+      model.outbound_transit = 0;
+      foreach (outbound[i]) begin
+        for (int e = 0; e < 4; e++) void'(host.post_outbound(outbound[i], transit_sizes[s], 4 * i + e, 1'b1, 1'b0));
+      end
+      foreach (outbound[i]) ring(outbound[i]);
+      wait_quiet(10000.0);
+      bench_note($sformatf("outbound %0d bytes: transit %0.2f ns", transit_sizes[s], model.outbound_transit));
+      if (model.outbound_transit > outbound_largest) outbound_largest = model.outbound_transit;
+    end
+
+    // Receive each size at offsets 0 to 31, after the line read of every entry has returned
+    foreach (transit_sizes[s]) begin
+      model.inbound_transit = 0;
+      lines_before.delete();
+      entries.delete();
+      foreach (inbound[i]) begin
+        line = host.ring_base[inbound[i]] + 64 * s;
+        lines_before.push_back(u_fabric.line_reads_of(line));
+        for (int e = 0; e < 4; e++) entries.push_back(host.post_inbound(inbound[i], transit_sizes[s], 4 * i + e, 1'b0));
+        ring(inbound[i]);
+      end
+      foreach (inbound[i]) begin
+        line = host.ring_base[inbound[i]] + 64 * s;
+        while (u_fabric.line_reads_of(line) <= lines_before[i]) #4;
+      end
+      wait_quiet(2000.0);
+      foreach (entries[k]) begin
+        u_link.send(host.inbound_frame(entries[k].queue, transit_sizes[s]));
+        wait_written(entries[k], 2000.0);
+      end
+      wait_quiet(2000.0);
+      bench_note($sformatf("inbound %0d bytes: transit %0.2f ns", transit_sizes[s], model.inbound_transit));
+      if (model.inbound_transit > inbound_largest) inbound_largest = model.inbound_transit;
+    end
+
+    // Run the workload's traffic, sending each inbound frame only once its entry's line read has returned
+    set_latency(159.0);
+    u_fabric.latency_to_first = 0;
+    model.outbound_transit = 0;
+    model.inbound_transit = 0;
+    pick_free_queues(16, queues);
+    outbound.delete();
+    inbound.delete();
+    for (int i = 0; i < 8; i++) begin
+      outbound.push_back(queues[i]);
+      inbound.push_back(queues[8 + i]);
+      add_queue(queues[i], 1'b0, 7);
+      add_queue(queues[8 + i], 1'b1, 7);
+    end
+    bench_note($sformatf("8 outbound and 8 inbound queues of %0d entries of 256 bytes", LOAD_ENTRIES));
+    foreach (inbound[i]) begin
+      for (int e = 0; e < LOAD_ENTRIES; e++) void'(host.post_inbound(inbound[i], 256, random_range(0, 63), 1'b1));
+    end
+    foreach (outbound[i]) begin
+      for (int e = 0; e < LOAD_ENTRIES; e++) void'(host.post_outbound(outbound[i], 256, random_range(0, 63), 1'b1, 1'b1));
+    end
+    foreach (inbound[i]) ring(inbound[i]);
+    foreach (outbound[i]) ring(outbound[i]);
+    for (int e = 0; e < LOAD_ENTRIES; e++) begin
+      foreach (inbound[i]) begin
+        line = host.ring_base[inbound[i]] + 64 * (e / 4);
+        while (u_fabric.line_reads_of(line) == 0 || line_in_flight(line)) @(posedge core_pll_clk);
+        u_link.send(host.inbound_frame(inbound[i], 256));
+      end
+    end
+    wait_done(20000.0);
+    bench_note($sformatf("workload traffic: outbound transit %0.2f ns, inbound transit %0.2f ns", model.outbound_transit,
+                         model.inbound_transit));
+    if (model.outbound_transit > outbound_largest) outbound_largest = model.outbound_transit;
+    if (model.inbound_transit > inbound_largest) inbound_largest = model.inbound_transit;
+    $display("FIGURE outbound_transit_ns %0.2f", outbound_largest);
+    $display("FIGURE inbound_transit_ns %0.2f", inbound_largest);
     closing_checks();
   endtask
 

@@ -44,8 +44,6 @@ module qde_tb_fabric
   int     wr_stall_longest = 1;
   int     gap_percent = 0;
   int     stall_percent = 0;
-  bit     paced = 0;
-  real    pace_step = 0.78125;
   bit     stopped = 0;
 
   // Read state
@@ -54,7 +52,6 @@ module qde_tb_fabric
   bit     returning = 0;
   int     beat_index = 0;
   bit     tag_busy [64];
-  real    tokens = 0.0;
   longint cycle = 0;
   longint latency_min = -1;
   longint latency_max = -1;
@@ -198,14 +195,9 @@ module qde_tb_fabric
   bit           next_rd_ready;
   bit           next_wr_ready;
   int           choice;
-  bit           may_present;
 
   always @(posedge clk) begin
     cycle++;
-    if (paced) begin
-      tokens = tokens + pace_step;
-      if (tokens > 1.0) tokens = 1.0;
-    end
     if (!rst_n || stopped) begin
 
       // Reset the fabric with the engine's core domain, or hold it while the engine is in test mode
@@ -276,14 +268,13 @@ module qde_tb_fabric
       next_valid = rsp_valid && !rsp_ready;
       load_beat = 1'b0;
       if (!next_valid) begin
-        may_present = !paced || tokens >= 1.0;
         if (returning) begin
-          if (may_present && !chance(stall_percent)) begin
+          if (!chance(stall_percent)) begin
             fetch_beat(beat_index, next_data, next_check, next_error, next_single, next_double);
             next_valid = 1'b1;
             load_beat = 1'b1;
           end
-        end else if (may_present && !chance(gap_percent)) begin
+        end else if (!chance(gap_percent)) begin
           choice = pick_read();
           if (choice >= 0) begin
             current = waiting[choice];
@@ -296,7 +287,6 @@ module qde_tb_fabric
           end
         end
         if (load_beat) time_beat(beat_index);
-        if (next_valid && paced) tokens = tokens - 1.0;
       end
       next_rd_ready = chance(rd_ready_percent);
 

@@ -500,6 +500,7 @@ class qde_tb_model;
     logic [63:0] word;
     logic [7:0] expected_check;
     bit open;
+    bit timed;
 
     // Test the handle on its own, because this Verilator drops a null test inside an && condition
     open = tx_frame != null;
@@ -592,6 +593,9 @@ class qde_tb_model;
         entries_sent++;
       end
     end
+
+    // Time the beat from the last arrival among its own bytes and every earlier byte of the frame
+    timed = 0;
     for (int p = start; p < start + count; p++) begin
       if (tx_frame.arrival[p] < 0) begin
         if (check_arrival && !link_uncertain) begin
@@ -600,9 +604,10 @@ class qde_tb_model;
         end
       end else begin
         if (tx_frame.arrival[p] > tx_prefix) tx_prefix = tx_frame.arrival[p];
-        if ($realtime - tx_prefix > outbound_transit) outbound_transit = $realtime - tx_prefix;
+        timed = 1;
       end
     end
+    if (timed && $realtime - tx_prefix > outbound_transit) outbound_transit = $realtime - tx_prefix;
     tx_beats++;
     if (eof) begin
       frames_received++;
@@ -918,6 +923,8 @@ class qde_tb_model;
     int beat;
     logic [7:0] expected_check;
     realtime arrival;
+    realtime latest;
+    latest = -1.0;
     if (!beat_owner.exists(address >>> 5)) begin
       bench_error($sformatf("write to %h (enables %h), where no inbound byte belongs", address, strobe));
       return;
@@ -950,13 +957,16 @@ class qde_tb_model;
         beat = position / 32;
         arrival = frame.beat_time[beat];
         if (arrival < 0) bench_error($sformatf("write to %h before its frame beat arrived", address + i));
-        else if ($realtime - arrival > inbound_transit) inbound_transit = $realtime - arrival;
+        else if (arrival > latest) latest = arrival;
       end
       expected_check = secded_encode(data[64*k +: 64]) ^ (poisoned ? 8'h03 : 8'h00);
       if (check[8*k +: 8] != expected_check)
         bench_error($sformatf("write at %h word %0d: check byte %h, expected %h (%s)", address, k, check[8*k +: 8],
                               expected_check, word_state(poisoned, any)));
     end
+
+    // Time the beat from the last arrival among the received beats that hold its bytes
+    if (latest >= 0 && $realtime - latest > inbound_transit) inbound_transit = $realtime - latest;
   endfunction
 
   // Forget queue state, registers and work in flight at a core reset
