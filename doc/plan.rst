@@ -351,6 +351,17 @@ into reads of at most five beats, reserves the staging rows of each read when
 the read is issued, and pushes an entry record to the link side. Every frame
 starts at a row boundary, and the rest of its last row is padding.
 
+Data reads are issued no faster than the link sends their bytes. A credit
+gains 25 bytes every core cycle, the link's rate, up to a burst of 64 bytes. A
+read is issued only while the credit is 0 or more, and it takes off its link
+bytes, which are its own bytes and, at a frame end, the rest of its last row.
+Reads that return in order at a constant latency then reach the staging no
+faster than the link drains it, apart from the five beats of one read and the
+burst, and outbound transit stays within its limit at any entry size (see
+Outbound transit below). The fabric's return order and timing are outside the
+engine's control, and a read that returns late or after a later one still
+leaves beats waiting in the staging.
+
 ``qde_out_fill`` has two stages: decode and correct, then rotate by the read's
 constant shift and merge. Each staging macro takes its own row address and bit
 mask, so one rotated beat can land in two rows in one cycle. A word split
@@ -605,7 +616,7 @@ channel, 32 GB/s.
        rows in flops give 144, which hold 184.32 ns and cover latencies up to
        about 168 ns (estimate)
    * - outbound transit
-     - about 12.4 ns of 16
+     - 15.23 ns of 16 with reads returned in order
      - see below
    * - inbound transit
      - about 14.8 ns of 16
@@ -664,8 +675,17 @@ rows and 8-bit pointers.
      - 1 to 2 link cycles, up to 2.56 ns
    * - link read, check bits and port flop, departure
      - 3 link cycles, 3.84 ns
+   * - wait behind earlier rows, reads paced to the link and returned in order
+     - up to about 4 link cycles, 5.1 ns
    * - total
-     - about 12.4 ns (estimate)
+     - about 12.4 ns without the wait (estimate), 15.23 ns measured at most
+
+The wait is the queue that the pacing leaves in the staging. The burst and the
+five beats of one read arrive at a beat per core cycle while the link sends
+one per 1.28 ns. The transit run measures 10.1 ns for 1-byte entries, which
+wait behind nothing. A read that the fabric returns late adds its delay to
+every beat queued behind it, and the wait row does not cover that case (see
+Measured rates).
 
 .. list-table:: Inbound transit, from the received beat's arrival to the write beat's departure
    :header-rows: 1
@@ -843,8 +863,8 @@ beat come from ``workload_first_beat``, which counts it to the first beat.
      - about 94% (channel estimate)
    * - transit
      - outbound transit
-     - 12.11 ns
-     - 12.11 ns
+     - 134.31 ns
+     - 22.75 ns
      - 16 ns at most
    * - transit
      - inbound transit
@@ -852,8 +872,55 @@ beat come from ``workload_first_beat``, which counts it to the first beat.
      - 15.49 ns
      - 16 ns at most
 
-Both transit figures are within the limit, and the inbound rate is full in
-both runs that measure it. The workload's outbound rate is held by the time
+The transit rows come from the present transit run, with the previous column
+on the RTL before the read pacing. The run takes entries of 1, 31, 32, 33,
+160, 161, 255, 256, 257, 512, 1,024, 2,048 and 4,096 bytes at byte offsets 0
+to 31 in each direction, with the fabric unpaced and reads returned in order
+40 cycles after the request to their first beat. Outbound, the 32 entries of
+a size are sent back to back, and inbound the frames arrive one at a time
+after their line reads have returned. It then runs the workload's traffic for
+48 entries a queue, with each inbound frame sent once its entry's line read has
+returned. Each figure is the largest over both parts.
+
+.. list-table:: Largest transit by part of the transit run
+   :header-rows: 1
+
+   * - Part
+     - Outbound before pacing
+     - Outbound
+     - Inbound
+   * - entries of 1 to 33 bytes
+     - 11.31 ns
+     - 11.31 ns
+     - 15.49 ns
+   * - entries of 160 to 257 bytes
+     - 55.23 ns
+     - 14.75 ns
+     - 14.49 ns
+   * - entries of 512 to 4,096 bytes
+     - 134.31 ns
+     - 15.23 ns
+     - 14.49 ns
+   * - workload traffic
+     - 24.71 ns
+     - 22.75 ns
+     - 14.57 ns
+
+Outbound transit is within the limit at every size and offset, but not under
+the workload's traffic. The workload's fabric returns one read at a time with
+159 ns to its last beat, so it often returns reads late. It then returns them
+back to back at 32 bytes a core cycle against the link's 25, and returns a
+short read after a longer one that was requested after it. Either way the
+beats behind the late read wait in the staging, and the pacing cannot prevent
+that, because the reads were issued no faster than the link.
+
+The pacing costs outbound rate, because a data tag that is freed while the
+credit is short waits for it. Over seeds 1 to 8 the workload gives 95.81% to
+96.86% outbound with the pacing, against 96.83% to 97.47% without it (96.32%
+and 97.06% at seed 1, with the rows above taken before the pacing). The
+aligned and offset31 runs give 99.90% and 97.73% outbound at seed 1, against
+100.00% and 98.46%. Inbound transit is within the limit, and the inbound rate
+is full in both runs that measure it. The workload's outbound rate is held by the time
 each data tag takes to come back, not by the entry sizes, since every read
 carries 128 bytes. The workload now prints the largest and mean latency to
 the last beat, 185.00 and 164.47 ns at 0781aa4. The accounts below come from
@@ -1500,7 +1567,9 @@ Testbench runs
      - as queues9_12 with 18 inbound queues, so that every inbound line is read
        twice, reporting both rates
    * - transit
-     - light traffic in each direction, reporting both transit figures
+     - entries of 1 to 4,096 bytes at every byte offset in each direction, with
+       the fabric unpaced, then the workload's traffic, reporting the largest
+       transit each way
    * - random
      - random sizes, offsets, queue counts, frames across lines, return order
        (with reads that return after both of their neighbours), ready and

@@ -232,6 +232,7 @@ module qde_tag_tracker
   logic [4:0]   next_hi;
   logic         next_frame_end;
   logic [OUT_POINTER_BITS-1:0] next_rows_end;
+  logic [7:0]   next_link_bytes;
 
   // Issued read stage state
   logic         read_valid;
@@ -281,6 +282,15 @@ module qde_tag_tracker
   assign split_frame_end = split_last_read && split_eof;
   assign pad_needed = pack_pos[4:0] != 5'd0;
 
+  // Count the link bytes of the read, its last row whole at a frame end
+  logic [4:0] split_tail;
+  logic [4:0] split_row_fill;
+  logic [7:0] split_link_bytes;
+
+  assign split_tail = pack_pos[4:0] + split_bytes[4:0];
+  assign split_row_fill = split_frame_end ? 5'd0 - split_tail : 5'd0;
+  assign split_link_bytes = split_bytes + {3'b0, split_row_fill};
+
   // Place the read in the ring
   // The base is the ring position of lane 0 of the first beat, so it lies below the packed position by
   // the start lane and wraps below row 0 to the end of the ring.
@@ -307,6 +317,27 @@ module qde_tag_tracker
                     ? (OUT_POINTER_BITS + 1)'(next_rows_end - read_ptr)
                     : (OUT_POINTER_BITS + 1)'(int'(next_rows_end) + RING_COUNT - int'(read_ptr));
   assign rows_fit = int'(rows_ahead) <= OUT_STAGE_ROWS;
+
+  // Pace data reads to the link rate
+  // Returns can come at 32 bytes a core cycle while the link sends 25, so reads issued faster than the link
+  // leave their beats queued in the staging past the transit limit. A read needs a credit of 0 or more and
+  // spends its link bytes, and the credit gains 25 bytes a cycle up to PACE_BURST. Both next values are formed
+  // from flops, so the issue decision only selects one.
+  localparam int PACE_GAIN = 25;
+  localparam int PACE_BURST = 64;
+
+  logic signed [9:0]  pace_credit;
+  logic signed [10:0] pace_gained;
+  logic signed [10:0] pace_spent;
+  logic signed [9:0]  pace_idle;
+  logic signed [9:0]  pace_issue;
+  logic               pace_open;
+
+  assign pace_gained = 11'(pace_credit) + 11'(PACE_GAIN);
+  assign pace_spent = pace_gained - 11'(next_link_bytes);
+  assign pace_idle = (pace_gained > 11'(PACE_BURST)) ? 10'(PACE_BURST) : 10'(pace_gained);
+  assign pace_issue = (pace_spent > 11'(PACE_BURST)) ? 10'(PACE_BURST) : 10'(pace_spent);
+  assign pace_open = !pace_credit[9];
 
   // Return beat decode
   logic         rsp_accept;
@@ -347,13 +378,25 @@ module qde_tag_tracker
   logic split_open;
 
   assign read_open = !read_valid || drd_ready;
-  assign next_move = next_valid && !link_flush && (next_pad ? !pad_valid : (read_open && tag_available && rows_fit));
+  assign next_move = next_valid && !link_flush
+                   && (next_pad ? !pad_valid : (read_open && tag_available && rows_fit && pace_open));
   assign read_load = next_move && !next_pad;
   assign pad_load = next_move && next_pad;
   assign next_open = !next_valid || next_move;
   assign split_step = split_valid && next_open && !link_flush;
   assign split_finishing = split_step && (split_abort || split_last_read);
   assign split_open = !split_valid || split_finishing;
+
+  // Spend or gain pacing credit
+  always_ff @(posedge clk) begin
+    if (!rst_n || link_flush) begin
+      pace_credit <= 10'(PACE_BURST);
+    end else if (read_load) begin
+      pace_credit <= pace_issue;
+    end else begin
+      pace_credit <= pace_idle;
+    end
+  end
 
   // Pop the intake head
   logic pop_normal;
@@ -510,6 +553,7 @@ module qde_tag_tracker
       next_base <= split_abort ? {pack_ring[OUT_POS_BITS-1:5], 5'b0} : pack_base;
       next_frame_end <= split_frame_end || split_abort;
       next_rows_end <= rows_after;
+      next_link_bytes <= split_link_bytes;
     end
   end
 
