@@ -258,6 +258,8 @@ cycle accounts of the outbound fill and the inbound drain, are in ``rate_redesig
 pass, which stopped before detailed routing on the redesign's placement timing and on the clock slew check,
 is in ``fourth_pass.rst``.
 The bench traffic that catches two former mutant survivors is recorded in ``mutant_survivors.rst``.
+The transit run with the fabric unpaced and the read pacing that it led to are recorded in
+``transit_pacing.rst``.
 The release pass, with its tree changes, its routing and sign-off, is in ``release_pass.rst`` (picture
 ``qde_routed.png``, worst paths ``release_pass_worst_paths.txt``). The two attempts on its slew miss, a
 fanout limit and a slew margin at placement, are in ``slew_margin_pass.rst``, with the margin's routed pass
