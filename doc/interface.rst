@@ -884,17 +884,17 @@ frame's entries already in a descriptor line read before the frame arrives.
 The specification's limit is 16 ns.
 
 The engine issues data reads no faster than the link sends their bytes. Outbound
-transit therefore stays within the limit for entries of any size at any byte
-offset, one frame at a time or back to back, as long as the fabric returns the
-reads in the order of their requests at a constant latency. It does not hold
+transit therefore stays within the limit for entries of 1 to 4,096 bytes at any
+byte offset, with frames sent back to back, as long as the fabric returns
+the reads in the order of their requests at a constant latency. It does not hold
 when the fabric returns a read late or after a later read. Frames leave in
 order, so every beat that has arrived behind the late read waits for it, and a
 fabric that then returns its delayed reads back to back delivers up to 32 bytes
 a core cycle against the link's 25. The workload's fabric does both (159 ns to
 the last beat, one read at a time), and under the workload's traffic outbound
 transit exceeds the limit. Inbound transit stays within the limit for entries
-of any size at any offset, and under the workload's traffic, when every frame
-arrives after the line read of its entries has returned. The specification
+of 1 to 4,096 bytes at any offset, and under the workload's traffic, when every
+frame arrives after the line read of its entries has returned. The specification
 lists the measured figures under Measured rates.
 
 Some cases cannot run at full rate with these ports and memories. The
