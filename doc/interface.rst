@@ -893,9 +893,11 @@ fabric that then returns its delayed reads back to back delivers up to 32 bytes
 a core cycle against the link's 25. The workload's fabric does both (159 ns to
 the last beat, one read at a time), and under the workload's traffic outbound
 transit exceeds the limit. Inbound transit stays within the limit for entries
-of 1 to 4,096 bytes at any offset, and under the workload's traffic, when every
-frame arrives after the line read of its entries has returned. The specification
-lists the measured figures under Measured rates.
+of 1 to 4,096 bytes at any offset, one frame at a time, when every frame arrives
+after the line read of its entries has returned. Under the workload's traffic
+the write channel is busy in about 98% of the core cycles, so rows that queue
+in the inbound staging drain slowly, and inbound transit can exceed the limit.
+The specification lists the measured figures under Measured rates.
 
 Some cases cannot run at full rate with these ports and memories. The
 testbench measures each of them and reports its figure:

@@ -919,8 +919,19 @@ credit is short waits for it. Over seeds 1 to 8 the workload gives 95.81% to
 96.86% outbound with the pacing, against 96.83% to 97.47% without it (96.32%
 and 97.06% at seed 1, with the rows above taken before the pacing). The
 aligned and offset31 runs give 99.90% and 97.73% outbound at seed 1, against
-100.00% and 98.46%. Inbound transit is within the limit, and the inbound rate
-is full in both runs that measure it. The workload's outbound rate is held by the time
+100.00% and 98.46%. Inbound transit is within the limit at seed 1, and the
+inbound rate is full in both runs that measure it.
+
+The sweep's figures hold across seeds, but the workload part's do not. Over
+seeds 1 to 8 the transit run gives 21.19 to 23.79 ns outbound and 14.57 to
+17.25 ns inbound in that part, with inbound over the limit at seeds 2, 7 and 8
+(17.25, 16.65 and 17.17 ns), and at seed 2 before the pacing as well
+(16.33 ns). The inbound write channel carries the nine data beats of an
+unaligned 256-byte entry, the status words and the messages, about 10 of every
+10.24 core cycles, so a queue that forms in the inbound staging drains only
+slowly. At seed 2 about 14 rows stayed queued in the inbound staging for more
+than 100 ns (the link layer held 112 to 114 of its 128 receive credits), and a
+frame's first beat left 17.25 ns after it arrived. The workload's outbound rate is held by the time
 each data tag takes to come back, not by the entry sizes, since every read
 carries 128 bytes. The workload now prints the largest and mean latency to
 the last beat, 185.00 and 164.47 ns at 0781aa4. The accounts below come from

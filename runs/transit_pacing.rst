@@ -92,6 +92,49 @@ The inbound rates of queues9_12 also fell, from 98.56 and 97.02% to 97.57 and
 The sign-off's bench check passes its 18 items in 52 s. Its twelve runs take
 8.7 s together, the transit run 1.8 s of it (0.6 s for the old run).
 
+The transit run at seeds 1 to 8 on the paced RTL gives these figures, and the
+sweep's outbound figure stays between 15.23 and 15.31 ns:
+
+.. list-table:: Transit run over seeds, paced RTL (ns)
+   :header-rows: 1
+
+   * - Seed
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - outbound, workload traffic
+     - 22.75
+     - 23.47
+     - 22.39
+     - 21.91
+     - 22.91
+     - 23.79
+     - 22.63
+     - 21.19
+   * - inbound, workload traffic
+     - 14.57
+     - 17.25
+     - 14.57
+     - 14.57
+     - 14.57
+     - 14.57
+     - 16.65
+     - 17.17
+
+Before the pacing, seed 2 gives 16.33 ns inbound as well. A monitor of the
+receive beats and write beats at seed 2 (not committed) shows the link layer
+holding only 112 to 114 of its 128 receive credits for over 100 ns while the drain wrote
+nine data beats, a status beat or a message for every 256-byte frame, one a
+core cycle. The 14 rows queued in the inbound staging then drain only in the
+write channel's spare cycles, and frame 1368's first beat arrived at 42,187.25
+ns and was written at 42,204.50 ns.
+
 Left open: outbound transit under the workload's traffic (22.75 ns), which the
-engine cannot bound while the fabric returns late reads back to back, and the
+engine cannot bound while the fabric returns late reads back to back; inbound
+transit under the same traffic at other seeds than 1 (up to 17.25 ns); and the
 rate lost to the pacing, about 0.7% of the workload's outbound rate.
