@@ -630,8 +630,10 @@ now show it as a difference of 20.00 ps at ``hst_rd_ready`` (setup rise).
 Listed misses
 -------------
 
-The sign-off run of the slew margin pass left the misses below, and each
-stands in the block's pending list. Each affects you as the last column states.
+The misses below stand in the block's pending list. The slew figures come from
+the sign-off run of the slew margin pass, and the rate and transit figures from
+the testbench on the RTL of commit dbc1dbf, where each workload rate is the
+lowest of seeds 1 to 8. Each affects you as the last column states.
 
 .. list-table:: Misses
    :header-rows: 1
@@ -641,13 +643,26 @@ stands in the block's pending list. Each affects you as the last column states.
      - Figure
      - What it means for you
    * - Outbound rate
-     - 97.06% of full rate at 159 ns of read latency
-     - The engine sends a beat in about 97 of 100 link cycles at this latency.
+     - 95.58% of full rate at 159 ns of read latency
+     - The engine sends a beat in about 96 of 100 link cycles at this latency.
        The host port takes one return beat per core cycle, and a read whose
        beats fall due while another read returns waits for it, so in the
-       workload the last beats came 164.5 ns after acceptance on average
+       workload the last beats came 164.3 ns after acceptance on average
        against the 159 ns applied. Full rate needs the last beat of each read
        within about 160.5 ns of its acceptance, that wait included.
+   * - Inbound rate
+     - 98.05% of full rate with eight queues each way
+     - An inbound queue's next descriptor line can wait for one of the twelve
+       descriptor tags longer than its lead when the line reads of both
+       directions fall due together. The frames behind that queue then wait
+       in the inbound staging and hold the link layer's credits.
+   * - Outbound transit
+     - 22.75 ns against 16 ns, under the workload's traffic
+     - Outbound transit stays within 16 ns (15.23 ns at most) for entries of
+       1 to 4,096 bytes at any offset while the fabric returns reads in
+       request order at a constant latency. A read that returns late, or
+       after a later read, holds every beat behind it in the outbound
+       staging.
    * - Data-pin slew
      - 15 pins over the limit of 320 ps at FF, the worst at 333.5 ps; none
        at SS or TT
@@ -657,9 +672,10 @@ stands in the block's pending list. Each affects you as the last column states.
        limit.
 
 The project's own checks, the four-state checks of the RTL and of the final
-netlist among them, passed inside the same ``make signoff``.
+netlist among them, passed inside the ``make signoff`` of the slew margin pass.
 
 The rates and the transit are reported with their runs in Rates, read latency
-and transit, in the run records. Both transit figures of the sign-off run of
-the slew margin pass (12.11 ns outbound and 15.49 ns inbound) are within the 16 ns
-of the channel protocol.
+and transit, in the run records. Inbound transit is 15.49 ns in the transit run
+on the RTL of dbc1dbf, within the 16 ns of the channel protocol. Under the
+workload's traffic it exceeds the limit at some seeds, because the write
+channel is nearly full and drains a queue in the inbound staging slowly.

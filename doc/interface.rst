@@ -977,14 +977,14 @@ testbench measures each of them and reports its figure:
        but the reads of one direction's queues in turn peak at one per queue.
        An inbound read-ahead that waits for a tag longer than its lead (about
        75 ns with eight queues) holds the inbound staging behind its queue
-       (workload: 99.33% inbound at the lowest of seeds 1 to 8)
+       (workload: 98.05% inbound at the lowest of seeds 1 to 8)
      - workload
    * - Inbound frames to nine or more queues in turn while outbound runs
        unaligned 256-byte entries at full rate
      - each inbound line is read twice, so read returns need 10.5 beats per
        10.24 ns and line reads 13.5 descriptor tags, against 12 (89%), and
        queues without a note take through the state table stage (queues18:
-       84.96% outbound, 91.10% inbound)
+       87.78% outbound, 91.04% inbound)
      - queues9_12, queues18
    * - Entries below 256 bytes
      - no rate is required

@@ -802,10 +802,11 @@ the same way. Twelve tags cover the 8.3 reads of the average but not the two
 peaks together. When outbound reads have taken the last tags, an inbound
 read-ahead waits for one, up to 125 ns in the traced run against a lead of
 about 75 ns (three turns of 81.92 ns less the round trip), and the inbound
-staging waits behind its queue. The workload therefore measures 99.33% inbound
-at the lowest of seeds 1 to 8, and run one seed at a time the inbound rate
-falls below 100% at seven of seeds 1 to 32, to 95.65% at seed 5. Leaving the
-last two tags to inbound reads gives 100% at every seed tried, but holds
+staging waits behind its queue. The workload therefore falls short of full
+inbound rate at some seeds (see Measured rates). Run one seed at a time on the
+RTL of 694e6c1, where the dip was traced, the inbound rate fell below 100% at
+seven of seeds 1 to 32, to 95.65% at seed 5. Leaving the last two tags to
+inbound reads gives 100% at every seed tried, but holds
 outbound near two tags when inbound entries are taken faster than one per
 10.24 ns (frames shorter than their entries), so it is not built
 (``runs/inbound_tag_bursts.rst``).
@@ -818,7 +819,8 @@ and inbound read-aheads take freed tags ahead of outbound polls, so outbound
 bears most of the loss. A take answered from the state table stage (about
 7 cycles, for a queue without one of the eight notes) is also longer than the
 drain's look-ahead hides. With 18 queues in turn ten queues have no note, and
-queues18 measures 84.96% outbound and 91.10% inbound (``runs/queues18_trace.rst``).
+queues18 measures 87.78% outbound and 91.04% inbound on the RTL of dbc1dbf
+(``runs/queues18_trace.rst``).
 Reading only the half line whose rows are free would avoid the second read,
 and a fast take for every queue in turn would cover the inbound loss. Neither
 is built, and a trial with 14 tags alone reached 94.02% outbound.
@@ -849,10 +851,10 @@ Measured rates
 ~~~~~~~~~~~~~~
 
 The testbench measured these figures with ``QDE_TB_FOLDER=build/tb bash
-tb/run.sh`` on the RTL of commit 694e6c1, whose rates at seed 1 are those of
-0781aa4 with the pipelined fetcher, scheduler and completion unit (a 1.0 ns
-core clock and 159 ns of read latency). All 16 runs pass. The workload rows
-are the lowest of seeds 1 to 8, and the other runs use seed 1.
+tb/run.sh`` on the RTL of commit dbc1dbf, which has the pipelined fetcher,
+scheduler and completion unit of 0781aa4 and the read pacing (a 1.0 ns core
+clock and 159 ns of read latency). All 16 runs pass. The workload rows are the
+lowest of seeds 1 to 8, and the other runs use seed 1.
 The previous column is the RTL of commit 313983e, from before the 144-row
 staging, the inbound read-ahead and the held status words, run with the bench
 of 9c07e75. Latency is counted to the last beat, and the rows marked first
@@ -869,32 +871,32 @@ beat come from ``workload_first_beat``, which counts it to the first beat.
    * - workload
      - outbound rate
      - 91.26%
-     - 95.94%
+     - 95.58%
      - 100% at 159 ns (tags and staging)
    * - workload, first beat
      - outbound rate
      - 89.70%
-     - 95.78%
+     - 95.26%
      - about 98% (tags, estimate)
    * - workload
      - inbound rate
      - 70.78%
-     - 99.33%
+     - 98.05%
      - 100%
    * - workload, first beat
      - inbound rate
      - 71.90%
-     - 99.74%
+     - 98.08%
      - 100%
    * - aligned
      - outbound rate
      - 92.45%
-     - 100.00%
+     - 99.90%
      - 100%
    * - offset31
      - outbound rate
      - 91.14%
-     - 98.46%
+     - 97.73%
      - about 94% (channel estimate)
    * - offset31
      - inbound rate
@@ -955,37 +957,37 @@ beats behind the late read wait in the staging, and the pacing cannot prevent
 that, because the reads were issued no faster than the link.
 
 The pacing costs outbound rate, because a data tag that is freed while the
-credit is short waits for it. Over seeds 1 to 8 the workload gives 95.81% to
-96.86% outbound with the pacing, against 96.83% to 97.47% without it (96.32%
-and 97.06% at seed 1, with the rows above taken before the pacing). The
-aligned and offset31 runs give 99.90% and 97.73% outbound at seed 1, against
-100.00% and 98.46%. Inbound transit is within the limit at seed 1, and the
-inbound rate is full in both runs that measure it.
+credit is short waits for it. At seed 1 the workload gives 96.32% outbound,
+against 97.06% on the RTL of 694e6c1 without the pacing, so the cost is about
+0.7%. On that RTL the aligned and offset31 runs gave 100.00% and 98.46%
+outbound. Inbound transit is within the limit at seed 1.
 
-The sweep's figures hold across seeds, but the workload part's do not. Over
-seeds 1 to 8 the transit run gives 21.19 to 23.79 ns outbound and 14.57 to
-17.25 ns inbound in that part, with inbound over the limit at seeds 2, 7 and 8
-(17.25, 16.65 and 17.17 ns), and at seed 2 before the pacing as well
-(16.33 ns). The inbound write channel carries the nine data beats of an
-unaligned 256-byte entry, the status words and the messages, about 10 of every
-10.24 core cycles, so a queue that forms in the inbound staging drains only
-slowly. At seed 2 about 14 rows stayed queued in the inbound staging for more
-than 100 ns (the link layer held 112 to 114 of its 128 receive credits), and a
-frame's first beat left 17.25 ns after it arrived.
+The sweep's figures hold across seeds, but the workload part's do not. Run one
+seed at a time for seeds 1 to 8, the transit run gives 15.23 to 15.31 ns
+outbound in the sweep, and 21.19 to 23.79 ns outbound and 14.57 to 17.25 ns
+inbound in the workload part, with inbound over the limit at seeds 2, 7 and 8
+(17.25, 16.65 and 17.17 ns). Seed 2 gave 16.33 ns inbound before the pacing as
+well. The inbound write channel carries the nine data beats of an unaligned
+256-byte entry, the status words and the messages, about 10 of every 10.24
+core cycles, so a queue that forms in the inbound staging drains only slowly.
+At seed 2 about 14 rows stayed queued in the inbound staging for more than
+100 ns (the link layer held 112 to 114 of its 128 receive credits), and a
+frame's first beat left 17.25 ns after it arrived. That trace was taken on the
+RTL of e50cdd5, which gives the same transit figures at every seed.
 
-Both transit figures are within the limit. Over seeds 1 to 8 the workload's
-outbound rate runs from 95.94% to 97.92% and its inbound rate from 99.33% to
-100.00% (see Descriptor tag bursts under Cases below full rate for the inbound
-shortfall). The workload's outbound rate is held by the time each data tag
-takes to come back, not by the entry sizes, since every read carries 128
-bytes. The workload prints the largest and mean latency to the last beat,
-193.00 and 164.58 ns over its eight seeds. The accounts below come from
-monitors on the RTL of 912819f, whose workload gave 96.54% outbound. There the
-data reads took 165.9 ns on average from request to
-last beat, because they wait 6.9 ns for the return port on top of the 159 ns,
-and the block adds 3.8 ns before the tag's next request. A tag thus comes
-back every 169.7 ns against the 163.84 ns that full rate allows, which gives
-32 x 128 / 169.7 / 25 = 96.6% (see Return port under Cases below full rate).
+Over seeds 1 to 8 the workload's outbound rate reaches at most 96.74%, and its
+inbound rate falls below 100% at seeds 4, 6 and 8 (see Descriptor tag bursts
+under Cases below full rate for the inbound shortfall). The workload's
+outbound rate is held by the time each data tag takes to come back, not by the
+entry sizes, since every read carries 128 bytes. The workload prints the
+largest and mean latency to the last beat, 187.00 and 164.33 ns over its eight
+seeds. The accounts below come from monitors on the RTL of 912819f, whose
+workload gave 96.54% outbound. There the data reads took 165.9 ns on average
+from request to last beat, because they wait 6.9 ns for the return port on top
+of the 159 ns, and the block adds 3.8 ns before the tag's next request. A tag
+thus comes back every 169.7 ns against the 163.84 ns that full rate allows,
+which gives 32 x 128 / 169.7 / 25 = 96.6% (see Return port under Cases below
+full rate).
 The block's 3.8 ns are within its 4.84 ns budget. The offset31 run does
 better than the channel estimate because each of its entries is a frame of
 its own, which the link sends in nine beats, and its outbound side waits for

@@ -151,8 +151,10 @@ What is open
 ------------
 
 The inbound rate of the workload stays at 99.33% (lowest of seeds 1 to 8),
-below the specification's 100%, with the cause above. A mend needs either a
-priority that knows when each line read falls due, or more descriptor tags
-than the twelve that the design review sized for the average. Neither was
-tried. The scheduler bench was run on the trials only, and the netlist
-benches, coverage and mutants were not run.
+below the specification's 100%, with the cause above. On the RTL of dbc1dbf,
+which adds the read pacing and the fetcher, reset and error reporting changes,
+the eight-seed run gives 98.05% inbound (seed 8) and 95.58% outbound, and that
+dip has not been traced. A mend needs either a priority that knows when each
+line read falls due, or more descriptor tags than the twelve that the design
+review sized for the average. Neither was tried. The scheduler bench was run
+on the trials only, and the netlist benches, coverage and mutants were not run.

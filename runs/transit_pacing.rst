@@ -87,7 +87,11 @@ gave at most 15.55 ns (2,048 bytes), so the margin is about half a nanosecond.
      - 84.19
 
 The inbound rates of queues9_12 also fell, from 98.56 and 97.02% to 97.57 and
-95.84%. The workload's inbound rate stays at 100% at seed 1.
+95.84%. The workload's inbound rate stays at 100% at seed 1. On the RTL of
+dbc1dbf, which adds the fetcher, reset and error reporting changes, the
+eight-seed workload run gives 96.32, 95.84, 96.74, 96.10, 96.16, 96.26, 95.81
+and 95.58% outbound and queues18 gives 87.78% outbound, while the other rates
+and every transit figure in this record are unchanged.
 
 The sign-off's bench check passes its 18 items in 52 s. Its twelve runs take
 8.7 s together, the transit run 1.8 s of it (0.6 s for the old run).
