@@ -290,6 +290,7 @@ module qde_out_fill_tb;
   longint stat_transit_first_max = 0;
   longint stat_transit_sum = 0;
   longint stat_transit_count = 0;
+  longint stat_discard_damaged = 0;
   longint expect_corrected = 0;
   longint expect_uncorrectable = 0;
   longint expect_read_error = 0;
@@ -339,7 +340,6 @@ module qde_out_fill_tb;
     first = beat_store.size();
     for (int beat = 0; beat < count; beat++) begin
       host_beat_t host;
-      logic [3:0] payload_word;
       logic [3:0] single_word;
       logic [3:0] double_word;
       int         beat_lo;
@@ -357,7 +357,6 @@ module qde_out_fill_tb;
       end
       for (int word = 0; word < 4; word++) begin
         host.ecc[8*word +: 8] = secded_encode(host.data[64*word +: 64]);
-        payload_word[word] = (8 * word + 7 >= beat_lo) && (8 * word <= beat_hi);
         single_word[word] = 1'b0;
         double_word[word] = 1'b0;
         if (int'($urandom_range(99)) < double_percent) begin
@@ -380,8 +379,11 @@ module qde_out_fill_tb;
         end
       end
       host.err = int'($urandom_range(99)) < err_percent;
-      host.corrected = (single_word & payload_word) != 4'd0;
-      host.uncorrectable = (double_word & payload_word) != 4'd0;
+
+      // Expect events from every word of the beat
+      host.corrected = single_word != 4'd0;
+      host.uncorrectable = double_word != 4'd0;
+
       for (int lane = beat_lo; lane <= beat_hi; lane++) begin
         int index;
         index = 32 * (first_host_beat + beat) + lane - offset;
@@ -676,6 +678,14 @@ module qde_out_fill_tb;
             break;
           end
           stat_beats_in++;
+
+          // Count the host events of every accepted beat, discarded returns too
+          expect_corrected += host.corrected;
+          expect_uncorrectable += host.uncorrectable;
+          expect_read_error += host.err;
+          if ((pool[pick].discard || link_flush) && (host.corrected || host.uncorrectable || host.err)) begin
+            stat_discard_damaged++;
+          end
           if (!pool[pick].discard && !link_flush) begin
             longint first_position;
             longint last_position;
@@ -684,9 +694,6 @@ module qde_out_fill_tb;
             for (longint row = first_position / 32; row <= last_position / 32; row++) begin
               row_arrival[row] = $time;
             end
-            expect_corrected += host.corrected;
-            expect_uncorrectable += host.uncorrectable;
-            expect_read_error += host.err;
           end
         end
         ret_valid <= 1'b0;
@@ -1375,9 +1382,15 @@ module qde_out_fill_tb;
 
     // Link side reset in mid-traffic
     $display("phase: link reset in mid-traffic");
+    single_percent = 10;
+    double_percent = 4;
+    err_percent = 3;
     for (int i = 0; i < 30; i++) begin
       random_frame($urandom_range(6, 1), 1, 500, 1'b0);
     end
+    single_percent = 0;
+    double_percent = 0;
+    err_percent = 0;
     repeat (300) @(posedge core_clk);
     @(negedge link_clk);
     link_rst_n = 1'b0;
@@ -1404,6 +1417,10 @@ module qde_out_fill_tb;
       random_frame($urandom_range(6, 1), 1, 500, 1'b0);
     end
     run_until_done("after link reset", 200000);
+    $display("  damaged beats discarded after the flush %0d", stat_discard_damaged);
+    if (stat_discard_damaged == 0) begin
+      fail("no damaged beat was discarded after the link reset");
+    end
 
     // Core side reset in mid-frame
     $display("phase: core reset in mid-frame");
@@ -1437,9 +1454,6 @@ module qde_out_fill_tb;
     if (expect_flush_abort) begin
       fail("no abort beat while the core was in reset");
     end
-    expect_corrected = seen_corrected;
-    expect_uncorrectable = seen_uncorrectable;
-    expect_read_error = seen_read_error;
     @(negedge core_clk);
     core_rst_n = 1'b1;
     cross_core_rst_n = 1'b1;
