@@ -346,6 +346,18 @@ module qde_tag_tracker_tb;
   longint min_reuse_gap = 1000;
   longint most_rows_reserved = 0;
 
+  // Link rate pacing of data reads
+  // A read spends its own bytes and, at a frame end, the rest of its last row. The rate phase lets a
+  // read fall behind by PACE_SLACK bytes, a little over a cycle of link time.
+  localparam int PACE_RATE = 25;
+  localparam int PACE_BURST = 64;
+  localparam int PACE_SLACK = 32;
+
+  bit     pace_logging = 1'b0;
+  longint pace_cycles[$];
+  int     pace_bytes[$];
+  int     pace_most_outstanding = 0;
+
   // Reserve packed bytes in the staging model
   function automatic void reserve_bytes(input longint first, input longint count);
     for (longint p = first; p < first + count; p++) begin
@@ -555,6 +567,9 @@ module qde_tag_tracker_tb;
           end else begin
             longint rows_end;
             f.info = read_expect.pop_front();
+            if (pace_logging) begin
+              pace_bytes.push_back(f.info.bytes + (f.info.frame_end ? (32 - (f.info.pack_first + f.info.bytes) % 32) % 32 : 0));
+            end
             if (f.info.beat_address != f.beat_address || f.info.beats != f.beats) begin
               fail($sformatf("read split: got %0h/%0d, expected %0h/%0d", f.beat_address, f.beats, f.info.beat_address, f.info.beats));
             end
@@ -912,6 +927,18 @@ module qde_tag_tracker_tb;
     $finish;
   end
 
+  // Log every issued data read
+  always @(posedge clk) begin
+    if (rst_n && pace_logging) begin
+      if (drd_valid && drd_ready) begin
+        pace_cycles.push_back(cycle);
+      end
+      if (outstanding_count > pace_most_outstanding) begin
+        pace_most_outstanding = outstanding_count;
+      end
+    end
+  end
+
   // Helpers for the phases
   int next_index [64];
 
@@ -1078,34 +1105,79 @@ module qde_tag_tracker_tb;
     check_all_written();
     $display("  reads %0d", reads_seen);
 
-    // One read a cycle
-    $display("phase rate: back-to-back reads");
-    set_knobs(100, 0, 100, 100, 100, 60, 60, 100);
+    // Reads paced to the link
+    $display("phase rate: reads paced to the link");
+    set_knobs(100, 0, 100, 100, 100, 20, 20, 100);
     wait_idle(1000);
     begin
-      longint first_read;
-      int count;
+      longint span;
+      longint lead;
+      longint least_lead;
+      longint most_excess;
+      longint total;
+
+      // Queue long frames, open frames and short frames
       for (int n = 0; n < 12; n++) begin
         entry_queue_tb.push_back(make_entry(4, 64'h0000_0006_0000_0000 + n * 4096 + 5, 300, 1'b1));
       end
-      first_read = -1;
-      count = 0;
-      while (count < 24) begin
-        @(posedge clk);
-        if (hst_rd_valid && hst_rd_ready) begin
-          if (first_read < 0) begin
-            first_read = cycle;
+      for (int n = 0; n < 16; n++) begin
+        entry_queue_tb.push_back(make_entry(4, 64'h0000_0006_4000_0000 + n * 4096 + $urandom_range(31), $urandom_range(400, 33), $urandom_range(1) == 0));
+      end
+      for (int n = 0; n < 16; n++) begin
+        entry_queue_tb.push_back(make_entry(4, 64'h0000_0006_6000_0000 + n * 4096 + $urandom_range(31), $urandom_range(60, 20), 1'b1));
+      end
+
+      // Log the reads until the tracker is idle
+      pace_cycles.delete();
+      pace_bytes.delete();
+      pace_most_outstanding = 0;
+      most_rows_reserved = 0;
+      pace_logging = 1'b1;
+      wait_idle(20000);
+      pace_logging = 1'b0;
+      check_all_written();
+      if (pace_cycles.size() != pace_bytes.size() || pace_cycles.size() < 2) begin
+        fail($sformatf("%0d reads issued against %0d taken by the fabric", pace_cycles.size(), pace_bytes.size()));
+      end else begin
+        // Check the bytes of every run of reads against the link rate and burst
+        most_excess = -1000000;
+        for (int last = 1; last < pace_cycles.size(); last++) begin
+          total = 0;
+          for (int first = last - 1; first >= 0; first--) begin
+            total += pace_bytes[first];
+            span = pace_cycles[last] - pace_cycles[first];
+            if (total - PACE_RATE * span > most_excess) begin
+              most_excess = total - PACE_RATE * span;
+            end
           end
-          count++;
+        end
+
+        // Check that the reads kept up with the link rate from the first one
+        least_lead = 1000000;
+        total = 0;
+        for (int k = 1; k < pace_cycles.size(); k++) begin
+          total += pace_bytes[k - 1];
+          lead = total - PACE_RATE * (pace_cycles[k] - pace_cycles[0]);
+          if (lead < least_lead) begin
+            least_lead = lead;
+          end
+        end
+        span = pace_cycles[pace_cycles.size() - 1] - pace_cycles[0];
+        $display("  %0d reads, %0d link bytes before the last in %0d cycles (%0.2f bytes a cycle)", pace_cycles.size(), total, span, real'(total) / real'(span));
+        $display("  link bytes ahead of %0d a cycle: most %0d (limit %0d), least %0d (limit %0d)",
+          PACE_RATE, most_excess, PACE_BURST, least_lead, -PACE_SLACK);
+        $display("  most reads outstanding %0d of %0d, most rows reserved %0d of %0d", pace_most_outstanding, NUM_TAGS, most_rows_reserved, OUT_STAGE_ROWS);
+        if (most_excess > PACE_BURST) begin
+          fail($sformatf("reads ran %0d link bytes ahead of the link rate, more than the %0d-byte burst", most_excess, PACE_BURST));
+        end
+        if (least_lead < -PACE_SLACK) begin
+          fail($sformatf("reads fell %0d link bytes behind the link rate", -least_lead));
+        end
+        if (pace_most_outstanding >= NUM_TAGS || most_rows_reserved > OUT_STAGE_ROWS - 6) begin
+          fail("tags or staging rows ran out, so the rate bound does not apply");
         end
       end
-      $display("  24 reads in %0d cycles", cycle - first_read + 1);
-      if (cycle - first_read + 1 > 26) begin
-        fail("reads were not issued one a cycle");
-      end
     end
-    wait_idle(20000);
-    check_all_written();
 
     // Reuse of a freed tag with every tag busy
     $display("phase reuse: freed tags go straight back out");
