@@ -153,8 +153,12 @@ What is open
 The inbound rate of the workload stays at 99.33% (lowest of seeds 1 to 8),
 below the specification's 100%, with the cause above. On the RTL of dbc1dbf,
 which adds the read pacing and the fetcher, reset and error reporting changes,
-the eight-seed run gives 98.05% inbound (seed 8) and 95.58% outbound, and that
-dip has not been traced. A mend needs either a priority that knows when each
+the eight-seed run gives 98.05% inbound (seed 8) and 95.58% outbound. The
+same bench on the RTL of 3643ddd (every change but the pacing) gives 99.33%
+and 95.94%, and on dbc1dbf with the fetcher and scheduler of 694e6c1 it gives
+98.05% and 95.58% again, so the pacing lowers the inbound figure and the
+fetcher change moves neither rate. How the pacing reaches the inbound side has
+not been traced. A mend needs either a priority that knows when each
 line read falls due, or more descriptor tags than the twelve that the design
 review sized for the average. Neither was tried. The scheduler bench was run
 on the trials only, and the netlist benches, coverage and mutants were not run.
