@@ -211,6 +211,14 @@ global and detailed routing.
      - +5.4 (FF) after the ECO
      - 0 overflow; 0 after 7 iterations
      - 23,450
+   * - dbc1dbf (RTL repairs and read pacing; flow of the load split pass, from an empty build folder)
+     - clock tree; global routing running (``repair_pass.rst``)
+     - 187,138
+     - +2.8 / +93.3 / +668.1 at placement; +5.0 / +83.2 / +668.4 after the tree
+     - 0.0
+     - +9.2 (FF) after the tree
+     - not routed
+     - 23,606
    * - 32b2928 (load split trial on the database of c4da332)
      - incremental detailed route of one split net, stopped in its first iteration in five routes as its memory grew about 2 GB a minute, and stopped on signal 11 before routing in a sixth (``split_trial.rst``)
      - 186,092
@@ -260,6 +268,7 @@ is in ``fourth_pass.rst``.
 The bench traffic that catches two former mutant survivors is recorded in ``mutant_survivors.rst``.
 The transit run with the fabric unpaced and the read pacing that it led to are recorded in
 ``transit_pacing.rst``.
+The pass of the repaired RTL of dbc1dbf from an empty build folder is in ``repair_pass.rst``.
 The release pass, with its tree changes, its routing and sign-off, is in ``release_pass.rst`` (picture
 ``qde_routed.png``, worst paths ``release_pass_worst_paths.txt``). The two attempts on its slew miss, a
 fanout limit and a slew margin at placement, are in ``slew_margin_pass.rst``, with the margin's routed pass

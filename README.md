@@ -12,43 +12,69 @@ synthesis and the project's own Tcl stages.
 
 ## Status
 
-Neither release 1.0 (tag `v1.0`) nor main is signed off. The last sign-off run gave **SIGNOFF OPEN**: `make
-signoff NUM_CORES=8 SIGNOFF_CORES=12` in a clean clone of main at commit ab572b0, on the database of the slew
-margin pass (`runs/slew_margin_pass.rst`, worst paths in `runs/slew_margin_pass_worst_paths.txt`; RTL of commit
-0781aa4, flow of commit e8ea2f1; main's flow has since gained the load split at global routing, b2428c3, and
-the views check's comparison of both edges, 0ccad30). That database was built by an earlier run of the
-same flow in that clone (at commit c4da332, whose own sign-off was left before its verdict), and its stages up to
-global routing by a start before that from an empty build folder; each later run kept the stages whose inputs had
-not changed. The run's `runs/signoff.csv` is committed.
+Neither release 1.0 (tag `v1.0`) nor main is signed off, and main's RTL has not yet been laid out to the end.
 
-26 checks pass, setup and hold among them. Two are open, each with its rows in `signoff/pending`: `electrical`,
-with 15 pins of one net over the slew limit at FF, and `goals`, with the outbound rate at 97.06%. All seven
-project checks pass on the same database. The figures below are those of this run unless the table says
-otherwise.
+Main's RTL (commit dbc1dbf) changes four things against the RTL of the last laid-out passes (0781aa4). Each comes
+with a testbench case that fails on the RTL before it:
+
+- A descriptor line that returns after the fetch cursor has left it no longer writes rows of the next lap, and
+  the scheduler reads a line ahead only while the fetcher does not hold its entries (the `ecc` run's last case).
+- A frame in progress at a core reset ends with an abort beat with the first credit after the reset, however late
+  that credit comes, and no frame starts before it (`reset_core`).
+- Every word of every return beat reports HOST_CORRECTED, HOST_UNCORRECTABLE or HOST_READ_ERROR, also outside an
+  entry's bytes, in descriptor entries that the line read does not write, and in returns discarded after a link
+  reset (`ecc`, `reset_link`).
+- Outbound data reads are paced to the link rate, which brings the largest outbound transit for entries of 1 to
+  4,096 bytes at every offset from 134.31 to 15.23 ns (`runs/transit_pacing.rst`).
+
+The bench now measures what the requirements name: the transit run has the fabric unpaced, sweeps entry sizes and
+offsets and adds the workload's traffic, and the workload run judges each rate over seeds 1 to 8, with the lowest
+as the figure (`runs/inbound_tag_bursts.rst`). On dbc1dbf all 16 runs pass, and `signoff run --only
+lock,design,bench,coverage,mutants` passes all five checks (mutant survivors 14, 21, 22 and 109, as before).
+
+A new pass of dbc1dbf from an empty build folder (`runs/repair_pass.rst`) has reached the clock tree, with core
+setup +5.0 ps at SS and hold +9.2 ps at FF on the placement wires. Global routing, detailed routing, the ECO,
+GDS and sign-off have not yet run on it.
+
+The last sign-off run gave **SIGNOFF OPEN**: `make signoff NUM_CORES=8 SIGNOFF_CORES=12` in a clean clone of main
+at commit ab572b0, on the database of the slew margin pass (`runs/slew_margin_pass.rst`, worst paths in
+`runs/slew_margin_pass_worst_paths.txt`; RTL of commit 0781aa4, flow of commit e8ea2f1). Its `runs/signoff.csv` is
+committed. 26 checks passed, setup and hold among them, and `electrical` (15 pins of one net over the slew limit
+at FF) and `goals` (outbound rate) were open. The layout figures below are those of that run. The load split pass
+after it (`runs/load_split_pass.rst`) routed clean with no pin over the slew limit, but its database was lost with
+the machine's build folder before its sign-off ran.
 
 Release 1.0 (3b89fbc) is the release pass's database (`runs/release_pass.rst`), whose sign-off failed on 56 pins of
-one net at 368.1 ps. The commits since change the placement stage's slew margin, add the load split at global routing
-and the views check's edge rows, and change the records and the pending list.
+one net at 368.1 ps.
 
-What is open:
+What is open, each with its rows in `signoff/pending`:
 
-- **Signal slew** (`electrical`): 15 data pins over the 320 ps limit at FF, worst 333.5 ps, all on net17860,
-  where the placement stage's repair left one BUFx10 for 84 gate inputs. Every pin is within the limit at SS and
-  TT. The driver's slew is 75 ps, and the routed tree degrades it to 333.5 ps at the far inputs, while the
-  placement estimate read 130 ps. Two attempts are recorded: a fanout limit of 32 loads (305418a) took core setup
-  after placement to -320.6 ps and was not taken, and the placement stage's 40% slew margin (e8ea2f1) mended the
-  release pass's net (368.1 ps, now 114.7 ps) but not this one, whose routed slew is 2.57 times its estimate. A
-  third, a second driver for the net on the routed database (`runs/split_trial.rst`), could not be routed: every
-  incremental detailed route of it outgrew the machine's memory in its first iteration. A fourth, in the flow since commit
-  b2428c3, splits every signal net of more than 64 gate inputs into groups of at most 48 at global routing, each on
-  its own copy of the driver (229 nets in this design). Its routed pass (`runs/load_split_pass.rst`) has no overflow
-  and no pin over the slew limit on the global-route estimate. It routed clean in 3 h 28 min, and on the ECO stage's
-  extraction no pin is over the limit at SS or FF, with setup +7.3 ps at SS and hold +5.4 ps at FF after two
-  flavour swaps. Sign-off has not been run on it.
-- **Outbound rate** (`goals`): 97.06% against 100% in the workload run. The bench's fabric returns one read at a
-  time, so reads reach their last beat 164.5 ns after acceptance on average against the 159 ns applied, while the
-  block's own turnaround (3.8 ns) is within its per-tag budget of 4.84 ns (`doc/plan.rst`, Budgets). Three
-  attempts are recorded (88.99%, 89.70%, 97.06%).
+- **Signal slew** (`electrical`): 15 data pins over the 320 ps limit at FF in the slew margin pass, worst 333.5 ps,
+  all on net17860, where the placement stage's repair left one BUFx10 for 84 gate inputs. Every pin is within the
+  limit at SS and TT. The routed tree degrades the driver's 75 ps to 333.5 ps at the far inputs, while the
+  placement estimate read 130 ps. Three attempts failed: a fanout limit of 32 loads (305418a) took core setup after
+  placement to -320.6 ps; the placement stage's 40% slew margin (e8ea2f1) mended the release pass's net but not
+  this one, whose routed slew is 2.57 times its estimate; and a second driver on the routed database
+  (`runs/split_trial.rst`) could not be routed within the machine's memory. A fourth, in the flow since commit
+  b2428c3, splits every signal net of more than 64 gate inputs into groups of at most 48 at global routing, each
+  on its own copy of the driver. Its routed pass had no pin over the limit on the ECO stage's extraction at SS or
+  FF, with setup +7.3 ps at SS and hold +5.4 ps at FF, and was not signed off.
+- **Outbound rate** (`goals`): 95.58%, the lowest of seeds 1 to 8 (up to 96.74%), against 100%. The bench's
+  fabric returns one read at a time, so reads reach their last beat 164.3 ns after acceptance on average against
+  the 159 ns applied, while the block's own turnaround (3.8 ns) is within its per-tag budget of 4.84 ns
+  (`doc/plan.rst`, Budgets). The read pacing costs about 0.7% at seed 1 (97.06 to 96.32%). Three attempts are
+  recorded (88.99%, 89.70%, 97.06% at seed 1).
+- **Inbound rate** (`goals`): 98.05%, the lowest of seeds 1 to 8, against 100%. Twelve descriptor tags cover the
+  average of line reads in flight but not the bursts in which both directions' lines fall due together, and the
+  read pacing lowers the figure from 99.33%. A tag reserve for inbound line reads reached 100% but cut outbound
+  below one entry per 10.24 ns in the scheduler bench, so it is not in the RTL (`runs/inbound_tag_bursts.rst`).
+- **Outbound transit** (`goals`): 22.75 ns against 16 ns, under the workload's traffic, where the fabric model
+  returns reads late and then back to back faster than the link sends. Over entry sizes and offsets it is
+  15.23 ns (`runs/transit_pacing.rst`).
+
+Trial scripts kept outside the build and CI: `runs/eco_route_trial.tcl` runs on the second routed pass's ECO
+database (RTL of commit 75a0d89), `runs/split_trial.tcl` and `runs/slew_estimate_probe.tcl` on the slew margin
+pass's routed database (built at commit c4da332), as their run records say.
 
 What changed for the release pass, each for a cause that an earlier run showed:
 
@@ -69,20 +95,21 @@ What changed for the release pass, each for a cause that an earlier run showed:
 
 RTL freeze: the RTL was frozen at commit 75a0d89. Each later change has a reason from a report, a review or a failing
 test: commit 11447be stops holding a tag bit and a mask bit that only ever load a 1 (`runs/rtl_proof.rst`), and the
-rate redesign and its pipelining, ending at commit 0781aa4, answer the rate goals that the workload missed. The frozen
+rate redesign and its pipelining, ending at commit 0781aa4, answer the rate goals that the workload missed, and the
+repairs of dbc1dbf answer cases at the ports that broke the interface's rules. The frozen
 outline is 170.10 x 255.15 um (43,401 um2), from 53% utilization of the frozen RTL's synthesis (`doc/plan.rst`,
 Floorplan); the cells of 0781aa4 fill 66.9% of its free rows.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Outbound rate, workload at 159 ns | 100% | 97.06% (open) | sign-off bench, slew margin pass |
-| Inbound rate, workload at 159 ns | 100% | 100.00% | sign-off bench, slew margin pass |
-| Host read latency applied, request to last beat | at least 159 ns | 159 ns at the least, 164.47 ns on average, 185 ns at the most | sign-off bench, slew margin pass |
-| Outbound transit | at most 16 ns | 12.11 ns | sign-off bench, slew margin pass |
-| Inbound transit | at most 16 ns | 15.49 ns | sign-off bench, slew margin pass |
-| Bench runs | every run passes | 18 of 18 items of the bench check | sign-off run, slew margin pass |
-| Coverage, mutants | at their bars | pass | sign-off run, slew margin pass |
-| Cells | about 145,000 (corrected plan); size check at 290,000 | 186,092 synthesized | synthesis, slew margin pass |
+| Outbound rate, workload at 159 ns | 100% | 95.58%, lowest of seeds 1 to 8 (open) | bench on dbc1dbf |
+| Inbound rate, workload at 159 ns | 100% | 98.05%, lowest of seeds 1 to 8 (open) | bench on dbc1dbf |
+| Host read latency applied, request to last beat | at least 159 ns | 159 ns at the least, 164.33 ns on average, 187 ns at the most | bench on dbc1dbf |
+| Outbound transit | at most 16 ns | 22.75 ns under the workload's traffic (open), 15.23 ns over entry sizes and offsets | bench on dbc1dbf |
+| Inbound transit | at most 16 ns | 15.49 ns at seed 1 (17.25 ns at seed 2) | bench on dbc1dbf |
+| Bench runs | every run passes | 18 of 18 items of the bench check, 16 of 16 runs of `tb/run.sh` | bench on dbc1dbf |
+| Coverage, mutants | at their bars | pass | `signoff run --only lock,design,bench,coverage,mutants` on dbc1dbf |
+| Cells | about 145,000 (corrected plan); size check at 290,000 | 187,138 synthesized (186,092 for 0781aa4) | synthesis, repair pass |
 | Outline, two wide by three tall | 170.10 x 255.15 um (43,401 um2), fixed at RTL freeze | the same; cell area 26,115.3 um2 | sign-off run, release pass |
 | SLVT share | at most 28% of cells | 5.61% of 182,817 cells | `scripts/check_vt.tcl`, slew margin pass |
 | Setup at SS, every mode | no miss | +9.7 ps (func, capture), +114.2 ps (shift) | sign-off run, slew margin pass |
@@ -133,7 +160,7 @@ Known weaknesses, found by the runs and checks so far:
   and the engine issues reads on consecutive cycles, so no order of whole reads keeps more than 1,292 of the
   workload's 1,600 deadlines (`runs/rate_redesign.rst`). The workload prints the smallest, mean and largest
   latency to the last beat.
-- The queues18 run gives 84.96% outbound and 91.10% inbound. Its cycle account (`runs/queues18_trace.rst`) shows
+- The queues18 run gives 87.78% outbound and 91.04% inbound on dbc1dbf (84.96% and 91.10% on 0781aa4). Its cycle account (`runs/queues18_trace.rst`) shows
   that each line read holds a descriptor tag 184.3 ns, not the 169 ns that the specification first assumed, so
   twelve tags serve 89% of the reads, and that ten of its 18 queues hold no note and take through the state table
   stage in about 7 cycles. Neither limit is mended, and the trace's monitor is not committed.
@@ -142,6 +169,20 @@ Known weaknesses, found by the runs and checks so far:
 - The flow's sessions with both corners read the FF RVT XOR, XNOR and half-adder cells from a newer library
   whose timing groups do not match the SS one (STA-1111), so the flow's own FF hold on those cells may be off.
   Sign-off times each corner alone.
+- Inbound transit passes 16 ns at three of eight seeds in the transit run's workload part (17.25, 16.65 and
+  17.17 ns at seeds 2, 7 and 8), where rows wait in the inbound staging behind a busy write channel. The sign-off
+  runs seed 1 (15.49 ns), and the transit run asserts nothing on either figure, so only the goals catch a
+  transit over the limit. The tag tracker's unit bench checks the read pacing against the link rate.
+- The read pacing counts 25 bytes a core cycle, so it holds the link rate only with each clock at its listed
+  frequency.
+- Once the scheduler reads ahead only lines that the fetcher does not hold, no top-level run sends a stale line
+  to the fetcher, so its check of each returned entry against the fetch cursor is not exercised on its own.
+  A trial without the scheduler's check on takes that pass through its stage fired the fetcher's assertion in the
+  `queues18` run.
+- The `reset_core` case whose credit comes 2 ns after the release fails on the old RTL only where the credit
+  falls after the core flush, which depends on the clocks' phase.
+- In the workload's eight-seed run every seed after the first starts at another phase of the clocks and the
+  fabric model, so its figure differs from a one-seed run of the same seed.
 - The pulse check is zero-delay and probes the controllers' outputs, not the tree leaves.
 - The four-state run drives no traffic, so only four register reads check buses under their valid. On the RTL it
   runs on a copy whose initialized automatic variables are rewritten for Icarus.
