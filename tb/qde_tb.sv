@@ -208,11 +208,14 @@ module qde_tb;
   qde_tb_model  model;
   qde_tb_host   host;
 
-  initial begin
+  // Start the host memory, the model and the software state afresh
+  function automatic void new_models();
     memory = new();
     model = new(memory);
     host = new(memory, model);
-  end
+  endfunction
+
+  initial new_models();
 
   // Ports of a domain in reset accept nothing
   // The checks hold in functional mode only, and the capture test turns them off.
@@ -595,9 +598,7 @@ module qde_tb;
     link_rst_n = 1'b0;
     ahb_hresetn = 1'b0;
     #50;
-    memory = new();
-    model = new(memory);
-    host = new(memory, model);
+    new_models();
   endtask
 
   // Runs
