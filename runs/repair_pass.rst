@@ -48,5 +48,48 @@ repairs (``reports/09_cts_slack.txt``)::
 Global routing
 --------------
 
-Global routing was still running when this record was written.
+Global routing ran from 08:13 to 08:46. The load split cut 226 nets with 263
+copies of their drivers (``reports/09_2_split.rpt``), and the stage's repairs
+left no pin over its slew or capacitance limit on the routed estimate
+(``reports/09_2_design.rpt``), where the largest signal net has 67 inputs.
+Before the repairs core setup read -126.6 ps at SS. Setup repair, with its
+25 ps margin, resized 141 cells and added 8 buffers, and hold repair, with its
+15 ps margin, sent 1,308 endpoints and then 49 to its two rounds.
+
+.. list-table:: Global routing
+   :header-rows: 1
+
+   * - Figure
+     - Load split pass (RTL of 0781aa4)
+     - This pass (RTL of dbc1dbf)
+   * - Setup at SS, core / link / fab (ps)
+     - +16.8 / +67.0 / +684.4
+     - +16.3 / +63.1 / +668.1
+   * - Hold at FF, core / link / fab (ps)
+     - +15.0 / +15.0 / +15.0
+     - +12.2 / +13.0 / +15.3
+   * - Cells after the stage
+     - 183,113
+     - 183,574
+   * - Clock-pin slew at TT, worst
+     - 44.9 ps
+     - 46.5 ps
+   * - Overflow; M2 and M3 use; wire
+     - 0; 67.26% and 67.40%; 1,486,403 um
+     - 0; 67.74% and 68.12%; 1,493,983 um
+
+The worst core path runs in the scheduler, from ``u_sched.store_queue[2]``
+to ``u_sched.issue_early_entry[4]``, through two buffers of 28 and 49 loads,
+and it is not one of the paths that the repairs changed. Hold at FF ends
+2.8 ps under the stage's margin, because the second round's 49 buffers were
+legalized after it. In the slew margin pass hold fell by 8.2 ps from this
+stage to the routed extraction, so the ECO stage may need hold swaps.
+
+Detailed routing, the ECO and GDS
+---------------------------------
+
+With no overflow and setup within its margin, ``make gds NUM_CORES=8`` was
+started on the same build folder at 08:46 for detailed routing, the ECO
+stage, the final stage and the GDS. Those stages, the views and sign-off had
+not finished when this record was written.
 

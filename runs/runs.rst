@@ -212,12 +212,12 @@ global and detailed routing.
      - 0 overflow; 0 after 7 iterations
      - 23,450
    * - dbc1dbf (RTL repairs and read pacing; flow of the load split pass, from an empty build folder)
-     - clock tree; global routing running (``repair_pass.rst``)
+     - global routing; detailed routing started (``repair_pass.rst``)
      - 187,138
-     - +2.8 / +93.3 / +668.1 at placement; +5.0 / +83.2 / +668.4 after the tree
+     - +2.8 / +93.3 / +668.1 at placement; +5.0 / +83.2 / +668.4 after the tree; +16.3 / +63.1 / +668.1 at global routing
      - 0.0
-     - +9.2 (FF) after the tree
-     - not routed
+     - +12.2 (FF) at global routing
+     - 0 overflow; not yet routed
      - 23,606
    * - 32b2928 (load split trial on the database of c4da332)
      - incremental detailed route of one split net, stopped in its first iteration in five routes as its memory grew about 2 GB a minute, and stopped on signal 11 before routing in a sixth (``split_trial.rst``)

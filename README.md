@@ -32,9 +32,10 @@ offsets and adds the workload's traffic, and the workload run judges each rate o
 as the figure (`runs/inbound_tag_bursts.rst`). On dbc1dbf all 16 runs pass, and `signoff run --only
 lock,design,bench,coverage,mutants` passes all five checks (mutant survivors 14, 21, 22 and 109, as before).
 
-A new pass of dbc1dbf from an empty build folder (`runs/repair_pass.rst`) has reached the clock tree, with core
-setup +5.0 ps at SS and hold +9.2 ps at FF on the placement wires. Global routing, detailed routing, the ECO,
-GDS and sign-off have not yet run on it.
+A new pass of dbc1dbf from an empty build folder (`runs/repair_pass.rst`) has reached global routing with no
+overflow, no pin over the slew limit, core setup +16.3 ps at SS and hold +12.2 ps at FF. Its detailed routing
+was started, and the ECO, GDS, views and sign-off have not yet run on it, so no layout figure below is of
+main's RTL.
 
 The last sign-off run gave **SIGNOFF OPEN**: `make signoff NUM_CORES=8 SIGNOFF_CORES=12` in a clean clone of main
 at commit ab572b0, on the database of the slew margin pass (`runs/slew_margin_pass.rst`, worst paths in
