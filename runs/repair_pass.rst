@@ -23,8 +23,8 @@ in 195 nets from its repair and the slack below (``reports/08_place_slack.txt``)
    SS  scan_clk  worst setup slack     52.0 ps, TNS        0.0 ps, worst hold slack    10.5 ps
 
 The worst core path runs in the tag tracker, from ``u_tags.tag_busy[0]`` to
-``u_tags.rec_data[15]``, and is not one of the paths that the repairs
-changed. The placement of 0781aa4 gave -10.6 ps core setup in the fourth
+``u_tags.rec_data[15]``, in the cone of the read issue decision that the
+read pacing widened by one input from a flop. The placement of 0781aa4 gave -10.6 ps core setup in the fourth
 pass. The steps of CI that need a placed database passed on this one: the
 floorplan check (51 of 51) and its damaged-design case, the ECO guard's
 cases, and ``signoff run --early``.
@@ -79,8 +79,10 @@ Before the repairs core setup read -126.6 ps at SS. Setup repair, with its
      - 0; 67.74% and 68.12%; 1,493,983 um
 
 The worst core path runs in the scheduler, from ``u_sched.store_queue[2]``
-to ``u_sched.issue_early_entry[4]``, through two buffers of 28 and 49 loads,
-and it is not one of the paths that the repairs changed. Hold at FF ends
+to ``u_sched.issue_early_entry[4]``, through two buffers of 28 and 49 loads.
+It passes the store stage's line read decision, to which the repair of stale
+rows added one term, into the take's booking. Which cells of it that term
+added has not been traced. Hold at FF ends
 2.8 ps under the stage's margin, because the second round's 49 buffers were
 legalized after it. In the slew margin pass hold fell by 8.2 ps from this
 stage to the routed extraction, so the ECO stage may need hold swaps.

@@ -34,8 +34,8 @@ lock,design,bench,coverage,mutants` passes all five checks (mutant survivors 14,
 
 A new pass of dbc1dbf from an empty build folder (`runs/repair_pass.rst`) has reached global routing with no
 overflow, no pin over the slew limit, core setup +16.3 ps at SS and hold +12.2 ps at FF. Its detailed routing
-was started, and the ECO, GDS, views and sign-off have not yet run on it, so no layout figure below is of
-main's RTL.
+was started, and the ECO, GDS, views and sign-off have not yet run on it. The layout figures below are those of
+the slew margin pass (RTL of 0781aa4).
 
 The last sign-off run gave **SIGNOFF OPEN**: `make signoff NUM_CORES=8 SIGNOFF_CORES=12` in a clean clone of main
 at commit ab572b0, on the database of the slew margin pass (`runs/slew_margin_pass.rst`, worst paths in
