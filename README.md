@@ -53,17 +53,17 @@ What is open, each with its rows in `signoff/pending`:
 - **Signal slew** (`electrical`): 15 data pins over the 320 ps limit at FF in the slew margin pass, worst 333.5 ps,
   all on net17860, where the placement stage's repair left one BUFx10 for 84 gate inputs. Every pin is within the
   limit at SS and TT. The routed tree degrades the driver's 75 ps to 333.5 ps at the far inputs, while the
-  placement estimate read 130 ps. Three attempts failed: a fanout limit of 32 loads (305418a) took core setup after
-  placement to -320.6 ps; the placement stage's 40% slew margin (e8ea2f1) mended the release pass's net but not
-  this one, whose routed slew is 2.57 times its estimate; and a second driver on the routed database
-  (`runs/split_trial.rst`) could not be routed within the machine's memory. A fourth, in the flow since commit
+  placement estimate read 130 ps. Three attempts failed. A fanout limit of 32 loads (305418a) took core setup after placement
+  to -320.6 ps. The placement stage's 40% slew margin (e8ea2f1) mended the release pass's net but not this one,
+  whose routed slew is 2.57 times its estimate. A second driver on the routed database (`runs/split_trial.rst`)
+  could not be routed within the machine's memory. A fourth, in the flow since commit
   b2428c3, splits every signal net of more than 64 gate inputs into groups of at most 48 at global routing, each
   on its own copy of the driver. Its routed pass had no pin over the limit on the ECO stage's extraction at SS or
   FF, with setup +7.3 ps at SS and hold +5.4 ps at FF, and was not signed off.
 - **Outbound rate** (`goals`): 95.58%, the lowest of seeds 1 to 8 (up to 96.74%), against 100%. The bench's
   fabric returns one read at a time, so reads reach their last beat 164.3 ns after acceptance on average against
   the 159 ns applied, while the block's own turnaround (3.8 ns) is within its per-tag budget of 4.84 ns
-  (`doc/plan.rst`, Budgets). The read pacing costs about 0.7% at seed 1 (97.06 to 96.32%). Three attempts are
+  (specification, Budgets). The read pacing costs about 0.7% at seed 1 (97.06 to 96.32%). Three attempts are
   recorded (88.99%, 89.70%, 97.06% at seed 1).
 - **Inbound rate** (`goals`): 98.05%, the lowest of seeds 1 to 8, against 100%. Twelve descriptor tags cover the
   average of line reads in flight but not the bursts in which both directions' lines fall due together, and the
@@ -80,11 +80,11 @@ pass's routed database (built at commit c4da332), as their run records say.
 What changed for the release pass, each for a cause that an earlier run showed:
 
 - Rates. The read latency is counted from the accepted request to the last beat, which by Little's law is the
-  interval that the requirement's tolerance of tags x 128 B / 25 GB/s bounds (`doc/plan.rst`, Budgets). The
+  interval that the requirement's tolerance of tags x 128 B / 25 GB/s bounds (specification, Budgets). The
   outbound staging has 144 rows, sixteen of them in flops; a queue's next descriptor line is read ahead into the
   rows that its taken entries free; a half line's first status word waits up to 128 cycles for its partner, and
   inbound data beats take the write channel first. The review of that change found eight faults, each fixed or
-  listed with its covering run (`doc/design_review.rst`, DR-19 to DR-26). The workload went from 91.26% outbound
+  listed with its covering run (design review table, DR-19 to DR-26). The workload went from 91.26% outbound
   and 70.78% inbound to 97.06% and 100.00% (`runs/rate_redesign.rst`). The fetcher, scheduler and completion unit
   were pipelined for timing (`runs/fourth_pass.rst`).
 - Clock trees (requirement 7). The PLL repeaters are left out of the driver sizing, each controller's OR drives
@@ -98,7 +98,7 @@ RTL freeze: the RTL was frozen at commit 75a0d89. Each later change has a reason
 test: commit 11447be stops holding a tag bit and a mask bit that only ever load a 1 (`runs/rtl_proof.rst`), and the
 rate redesign and its pipelining, ending at commit 0781aa4, answer the rate goals that the workload missed, and the
 repairs of dbc1dbf answer cases at the ports that broke the interface's rules. The frozen
-outline is 170.10 x 255.15 um (43,401 um2), from 53% utilization of the frozen RTL's synthesis (`doc/plan.rst`,
+outline is 170.10 x 255.15 um (43,401 um2), from 53% utilization of the frozen RTL's synthesis (specification,
 Floorplan); the cells of 0781aa4 fill 66.9% of its free rows.
 
 | Target | Specification | Measured | Source |
@@ -128,13 +128,13 @@ Floorplan); the cells of 0781aa4 fill 66.9% of its free rows.
 
 Open items stand in `signoff/pending`, each with its figure and cause. The synthesized design is 3.7 times the
 planned 50,000 cells, which makes the die larger than the plan's 113 x 170 um. NUM_TAGS stays at 32
-(`doc/plan.rst`, Floorplan).
+(specification, Floorplan).
 
 Known weaknesses, found by the runs and checks so far:
 
 - The hand-off views of the slew margin pass's database pass all eight checks, which now compare each clocked
   port's rising and falling edges one by one, and `scripts/test_check_views.sh` catches all six damaged views on
-  copies of them (`doc/integration.rst`, How the views were checked). The models' setup arcs of latency-free input
+  copies of them (integration guide, How the views were checked). The models' setup arcs of latency-free input
   bounds are calibrated to flat timing, so for those arcs the check confirms its own calibration rather than
   comparing independently.
 - Clock-pin slew at TT is 52.1 ps at sign-off against the 60 ps limit, while global routing's estimate read
