@@ -15,7 +15,7 @@ file mkdir $build/reports
 # Cut the signal nets of most loads into groups, each on its own copy of the driver, since the
 # routed slew of those nets runs far above their estimate (the reasons are in flow/load_split.tcl)
 source flow/load_split.tcl
-split_loads 64 48 $build/reports/09_2_split.rpt
+split_loads 48 48 $build/reports/09_2_split.rpt
 global_connect
 legalize
 
@@ -30,7 +30,7 @@ estimate_parasitics -global_routing
 report_slack_summary $build/reports/09_2_slack_before_repair.txt
 # Extraction after detailed routing gave up to 1.4% more slew than this estimate on a net of 51
 # loads in the second routed pass (324 ps against the 320 ps limit at FF). In the slew margin pass
-# the nets of up to 64 inputs came out at most 267.3 ps routed at FF, and the nets of more are split
+# the nets of up to 48 inputs came out at most 217.1 ps routed at FF, and the nets of more are split
 # above, so slew is held 10% under its limit here.
 repair_design -slew_margin 10
 global_route -start_incremental

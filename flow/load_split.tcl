@@ -6,7 +6,9 @@
 # over 48 inputs with a pin above 180 ps, most came out up to 71% slower routed than that estimate,
 # and net17872 (146 inputs) read under 100 ps on it and 293.4 ps routed, so a slew margin on the
 # estimate cannot hold them. The ones of 49 to 64 inputs came out at most 267.3 ps, and the ones of
-# 65 or more up to 333.5 ps.
+# 65 or more up to 333.5 ps. With only those of 65 or more split, the repair pass then routed a net
+# of 63 inputs on one BUFx10 (net20382) to 351.4 ps at FF, so the flow splits every net of more than
+# 48 inputs, the most for which no pin came above 217.1 ps.
 #
 # Each signal net of more than max_loads gate inputs that a buffer or an inverter drives is
 # therefore cut into groups of at most group_loads inputs, by halving the loads' box across its
