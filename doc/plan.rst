@@ -1358,7 +1358,7 @@ content of its inputs changes.
        and FF
    * - routing
      - ``09_2_groute.odb``, ``09_3_route.odb``
-     - signal nets of more than 64 gate inputs split into groups of at most
+     - signal nets of more than 48 gate inputs split into groups of at most
        48, each on its own copy of the driver, global routing with 55% of M2,
        45% of M3 and 15% of M4 to M7 held back, repair with the routed wires
        (slew held 10% under its limit),
@@ -1398,9 +1398,12 @@ worst pin, net17872, of 146 inputs, read under 100 ps on the global-route
 estimate and 293.4 ps routed. Of the other 94 nets of more than 48 inputs, 92
 came out 1% to 71% slower routed than that estimate, and two up to 3.1%
 faster. The nets of 49 to 64
-inputs reached at most 267.3 ps, and those of 65 or more up to 333.5 ps. So the global routing stage
-first splits every signal net of more than 64 gate inputs that a buffer or an
-inverter drives (``flow/load_split.tcl``): the loads are halved across the
+inputs reached at most 267.3 ps, and those of 65 or more up to 333.5 ps. A
+split of the nets of more than 64 inputs alone then left a net of 63 inputs on
+one BUFx10 at 351.4 ps at FF in the repair pass (``runs/repair_pass.rst``),
+while no net of 48 inputs or fewer has come above 217.1 ps. So the global
+routing stage first splits every signal net of more than 48 gate inputs that a
+buffer or an inverter drives (``flow/load_split.tcl``): the loads are halved across the
 longer side of their box until each group holds at most 48, the group
 nearest the driver stays on it, and each other group gets a copy of the
 driver, fed from the driver's input net and placed at the group's centre. On

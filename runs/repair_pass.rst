@@ -91,7 +91,55 @@ Detailed routing, the ECO and GDS
 ---------------------------------
 
 With no overflow and setup within its margin, ``make gds NUM_CORES=8`` was
-started on the same build folder at 08:46 for detailed routing, the ECO
-stage, the final stage and the GDS. Those stages, the views and sign-off had
-not finished when this record was written.
+started on the same build folder at 08:46. Detailed routing converged in
+seven iterations (52,826, 5,511, 3,720, 67, 6, 6 and 0 violations) in
+1 hour 32 minutes at a peak of 47.8 GB, against 3 hours 28 minutes in the
+load split pass. The first two iterations took 27 and 36 minutes and swapped
+only up to about 8 GB. The routed wire is 1,140,871 um with 2,016,194 vias,
+and the router's antenna check found no violation.
 
+On the ECO stage's extraction core setup at SS fell from +16.3 ps at global
+routing to -1.2 ps (TNS -1.2 ps), and hold at FF from +12.2 to +3.2 ps (core
+and scan clock). One swap to SL (``u_completion.out_count[3]``) took setup to
++6.0 ps, and hold needed none::
+
+   SS  core_clk  worst setup slack      6.0 ps, TNS        0.0 ps, worst hold slack    30.4 ps
+   SS  link_clk  worst setup slack     87.9 ps, TNS        0.0 ps, worst hold slack    35.4 ps
+   FF  core_clk  worst setup slack    252.0 ps, TNS        0.0 ps, worst hold slack     3.2 ps
+   FF  link_clk  worst setup slack    480.4 ps, TNS        0.0 ps, worst hold slack     8.4 ps
+   Slew round 1: 26 pins over their limit
+   Slew swaps kept: 0, pins left over their limit: 26
+
+The final database and the GDS were written at 10:28 and 10:30.
+
+Slew miss on a net of 63 inputs
+-------------------------------
+
+A probe on the ECO database with the stage's own extraction (the commands of
+the ECO stage's slew report, run by hand and not committed) placed all 26 pins
+on one net, net20382, 63 gate inputs on one BUFx10 (``place20383``), which the
+placement stage's repair had made:
+
+::
+
+   corner  pins over 320 ps  worst
+   SS      25                _323966_/A 339.4 ps
+   FF      26                _323966_/A 351.4 ps
+
+The split cuts only nets of more than 64 inputs, because in the slew margin
+pass the nets of 49 to 64 came out at most 267.3 ps. This net is one input
+short of the threshold. The ECO stage tried a faster flavour of its driver and
+kept none, because the slew is in the wire. The nets of 48 inputs or fewer
+have come out at most 217.1 ps, so the split now cuts every net of more than
+48 inputs (commit 6844afd).
+
+Second start at global routing
+------------------------------
+
+A clean clone at 6844afd got a copy of this pass's stages up to the clock
+tree and their stamps, and ``make gds NUM_CORES=8`` began there at global
+routing at 10:55. Its figures are not yet in this record. The first route's
+database stays in its own build folder, and sign-off's electrical and slack
+checks were started on it at 10:41 (``signoff run --only electrical,slack``
+with its own output folder) to compare sign-off's extraction with the
+stage's.

@@ -212,12 +212,20 @@ global and detailed routing.
      - 0 overflow; 0 after 7 iterations
      - 23,450
    * - dbc1dbf (RTL repairs and read pacing; flow of the load split pass, from an empty build folder)
-     - global routing; detailed routing started (``repair_pass.rst``)
+     - GDS, not signed off: 0 violations after 7 iterations, 26 pins of one net of 63 inputs over the slew limit at FF on the ECO stage's extraction (``repair_pass.rst``)
      - 187,138
-     - +2.8 / +93.3 / +668.1 at placement; +5.0 / +83.2 / +668.4 after the tree; +16.3 / +63.1 / +668.1 at global routing
-     - 0.0
-     - +12.2 (FF) at global routing
-     - 0 overflow; not yet routed
+     - +2.8 / +93.3 / +668.1 at placement; +5.0 / +83.2 / +668.4 after the tree; +16.3 / +63.1 / +668.1 at global routing; -1.2 / +87.9 / +669.5 routed; +6.0 / +87.9 / +669.5 after the ECO
+     - 0.0 after the ECO
+     - +3.2 (FF) after the ECO
+     - 0 overflow; 0 after 7 iterations
+     - 23,606
+   * - 6844afd (split above 48 inputs; stages to the tree kept from the repair pass)
+     - global routing started (``repair_pass.rst``)
+     - 187,138
+     - not yet timed
+     - not yet timed
+     - not yet timed
+     - not yet routed
      - 23,606
    * - 32b2928 (load split trial on the database of c4da332)
      - incremental detailed route of one split net, stopped in its first iteration in five routes as its memory grew about 2 GB a minute, and stopped on signal 11 before routing in a sixth (``split_trial.rst``)

@@ -32,10 +32,13 @@ offsets and adds the workload's traffic, and the workload run judges each rate o
 as the figure (`runs/inbound_tag_bursts.rst`). On dbc1dbf all 16 runs pass, and `signoff run --only
 lock,design,bench,coverage,mutants` passes all five checks (mutant survivors 14, 21, 22 and 109, as before).
 
-A new pass of dbc1dbf from an empty build folder (`runs/repair_pass.rst`) has reached global routing with no
-overflow, no pin over the slew limit, core setup +16.3 ps at SS and hold +12.2 ps at FF. Its detailed routing
-was started, and the ECO, GDS, views and sign-off have not yet run on it. The layout figures below are those of
-the slew margin pass (RTL of 0781aa4).
+A new pass of dbc1dbf from an empty build folder (`runs/repair_pass.rst`) was routed with 0 violations in
+1 h 32 min and taken to GDS. On the ECO stage's extraction core setup is +6.0 ps at SS after one flavour swap and
+hold +3.2 ps at FF, but 26 pins of one net are over the slew limit at FF (351.4 ps), a net of 63 inputs that the
+load split, which then cut only nets of more than 64, left whole. The split now cuts every net of more than 48
+inputs (commit 6844afd), and a second start of the pass from global routing was running when this was written.
+Neither database has been through `make signoff`. The layout figures below are those of the slew margin pass
+(RTL of 0781aa4).
 
 The last sign-off run gave **SIGNOFF OPEN**: `make signoff NUM_CORES=8 SIGNOFF_CORES=12` in a clean clone of main
 at commit ab572b0, on the database of the slew margin pass (`runs/slew_margin_pass.rst`, worst paths in
@@ -57,9 +60,10 @@ What is open, each with its rows in `signoff/pending`:
   to -320.6 ps. The placement stage's 40% slew margin (e8ea2f1) mended the release pass's net but not this one,
   whose routed slew is 2.57 times its estimate. A second driver on the routed database (`runs/split_trial.rst`)
   could not be routed within the machine's memory. A fourth, in the flow since commit
-  b2428c3, splits every signal net of more than 64 gate inputs into groups of at most 48 at global routing, each
+  b2428c3, split every signal net of more than 64 gate inputs into groups of at most 48 at global routing, each
   on its own copy of the driver. Its routed pass had no pin over the limit on the ECO stage's extraction at SS or
-  FF, with setup +7.3 ps at SS and hold +5.4 ps at FF, and was not signed off.
+  FF and was not signed off, but on the repaired RTL it left a net of 63 inputs at 351.4 ps at FF. The fifth,
+  since commit 6844afd, splits every net of more than 48 inputs, and has not yet been routed.
 - **Outbound rate** (`goals`): 95.58%, the lowest of seeds 1 to 8 (up to 96.74%), against 100%. The bench's
   fabric returns one read at a time, so reads reach their last beat 164.3 ns after acceptance on average against
   the 159 ns applied, while the block's own turnaround (3.8 ns) is within its per-tag budget of 4.84 ns
