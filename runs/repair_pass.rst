@@ -138,8 +138,25 @@ Second start at global routing
 
 A clean clone at 6844afd got a copy of this pass's stages up to the clock
 tree and their stamps, and ``make gds NUM_CORES=8`` began there at global
-routing at 10:55. Its figures are not yet in this record. The first route's
-database stays in its own build folder, and sign-off's electrical and slack
-checks were started on it at 10:41 (``signoff run --only electrical,slack``
-with its own output folder) to compare sign-off's extraction with the
-stage's.
+routing at 10:55. Its figures are not yet in this record. The split there cut 539 nets with 576 copies of their drivers and left 12
+whole, all driven by flip-flops (SDFHx4, 50 to 63 inputs), which the split
+does not copy.
+
+Sign-off's electrical and slack checks on the first route
+-----------------------------------------------------------
+
+``signoff run signoff/qde.toml --only electrical,slack -j 10`` with its own
+output folder, on the first route's final database at 10:41, confirmed the
+stage's extraction. Its verdict is SIGNOFF FAIL, because the pending list
+holds the miss at FF only::
+
+   FAIL  electrical   8 of 15 items passed, 1235 s
+         fail slew/func/SS: 25 pins over; worst _323966_/A 0.3394 ns (at most 0.32)
+         fail slew/func/TT: 23 pins over; worst _323966_/A 0.3365 ns (at most 0.32)
+         fail slew/func/FF: 26 pins over; worst _323966_/A 0.3514 ns (at most 0.32)
+   PASS  slack        49 of 49 items passed, 1237 s
+   figures: period_ns=1 setup_slack_ns=0.006021 hold_slack_ns=0.003209
+
+Setup (+6.0 ps) and hold (+3.2 ps) thus pass in every mode and corner on
+sign-off's extraction as well. The other checks, the views, the project
+checks and a layout picture of the wiring were not made for this route.

@@ -37,7 +37,8 @@ A new pass of dbc1dbf from an empty build folder (`runs/repair_pass.rst`) was ro
 hold +3.2 ps at FF, but 26 pins of one net are over the slew limit at FF (351.4 ps), a net of 63 inputs that the
 load split, which then cut only nets of more than 64, left whole. The split now cuts every net of more than 48
 inputs (commit 6844afd), and a second start of the pass from global routing was running when this was written.
-Neither database has been through `make signoff`. The layout figures below are those of the slew margin pass
+Sign-off's electrical and slack checks alone on the first route pass setup (+6.0 ps) and hold (+3.2 ps) in every
+mode and fail on those pins at SS, TT and FF. Neither database has been through `make signoff`. The layout figures below are those of the slew margin pass
 (RTL of 0781aa4).
 
 The last sign-off run gave **SIGNOFF OPEN**: `make signoff NUM_CORES=8 SIGNOFF_CORES=12` in a clean clone of main
