@@ -726,8 +726,21 @@ module qde_tb;
     return 0;
   endfunction
 
-  task automatic run_transit();
+  // Set up eight free queues each way with rings of 2**log2_size entries
+  task automatic add_transit_queues(int log2_size, ref int outbound [$], ref int inbound [$]);
     int queues [$];
+    pick_free_queues(16, queues);
+    outbound.delete();
+    inbound.delete();
+    for (int i = 0; i < 8; i++) begin
+      outbound.push_back(queues[i]);
+      inbound.push_back(queues[8 + i]);
+      add_queue(queues[i], 1'b0, log2_size);
+      add_queue(queues[8 + i], 1'b1, log2_size);
+    end
+  endtask
+
+  task automatic run_transit();
     int outbound [$];
     int inbound [$];
     int lines_before [$];
@@ -740,13 +753,7 @@ module qde_tb;
     set_latency(40.0);
     u_fabric.latency_to_first = 1;
     bring_up();
-    pick_free_queues(16, queues);
-    for (int i = 0; i < 8; i++) begin
-      outbound.push_back(queues[i]);
-      inbound.push_back(queues[8 + i]);
-      add_queue(queues[i], 1'b0, 6);
-      add_queue(queues[8 + i], 1'b1, 6);
-    end
+    add_transit_queues(6, outbound, inbound);
     outbound_largest = 0;
     inbound_largest = 0;
 
@@ -792,15 +799,7 @@ module qde_tb;
     u_fabric.latency_to_first = 0;
     model.outbound_transit = 0;
     model.inbound_transit = 0;
-    pick_free_queues(16, queues);
-    outbound.delete();
-    inbound.delete();
-    for (int i = 0; i < 8; i++) begin
-      outbound.push_back(queues[i]);
-      inbound.push_back(queues[8 + i]);
-      add_queue(queues[i], 1'b0, 7);
-      add_queue(queues[8 + i], 1'b1, 7);
-    end
+    add_transit_queues(7, outbound, inbound);
     bench_note($sformatf("8 outbound and 8 inbound queues of %0d entries of 256 bytes", LOAD_ENTRIES));
     foreach (inbound[i]) begin
       for (int e = 0; e < LOAD_ENTRIES; e++) void'(host.post_inbound(inbound[i], 256, random_range(0, 63), 1'b1));
