@@ -138,9 +138,43 @@ Second start at global routing
 
 A clean clone at 6844afd got a copy of this pass's stages up to the clock
 tree and their stamps, and ``make gds NUM_CORES=8`` began there at global
-routing at 10:55. Its figures are not yet in this record. The split there cut 539 nets with 576 copies of their drivers and left 12
-whole, all driven by flip-flops (SDFHx4, 50 to 63 inputs), which the split
-does not copy.
+routing at 10:55. The split there cut 539 nets with 576 copies of their
+drivers and left 12 whole, all driven by flip-flops (SDFHx4, 50 to 63
+inputs), which the split does not copy. Global routing ended at 11:22:
+
+.. list-table:: Global routing, split above 64 and above 48 inputs
+   :header-rows: 1
+
+   * - Figure
+     - Above 64 (first route)
+     - Above 48
+   * - Setup at SS before repair, core (ps)
+     - -126.6
+     - -102.9
+   * - Setup at SS, core / link / fab (ps)
+     - +16.3 / +63.1 / +668.1
+     - +3.5 / +63.7 / +658.2
+   * - Hold at FF, core / link / fab (ps)
+     - +12.2 / +13.0 / +15.3
+     - +11.7 / +14.3 / +15.0
+   * - Cells after the stage
+     - 183,574
+     - 183,891
+   * - Clock-pin slew at TT, worst
+     - 46.5 ps
+     - 48.1 ps
+   * - Overflow; M2 and M3 use; wire
+     - 0; 67.74% and 68.12%; 1,493,983 um
+     - 0; 67.70% and 68.22%; 1,501,897 um
+
+Setup repair stopped 21.5 ps short of its 25 ps margin. The worst core path
+now runs from ``u_in_drain.rd_meta_row[1]`` to ``u_in_stage.rd_meta[11]``,
+through two placement buffers of 24 and 38 loads at 130 and 159 ps of slew,
+and no copy of the split lies on it. From global routing to the routed
+extraction core setup fell by 17.5 ps in the first route and by 27.7 ps in
+the load split pass, so this route is likely to need more than flavour swaps.
+Detailed routing was started at 11:22 with no overflow and setup met on the
+estimate, and it had not ended when this record was written.
 
 Sign-off's electrical and slack checks on the first route
 -----------------------------------------------------------

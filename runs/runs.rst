@@ -220,12 +220,12 @@ global and detailed routing.
      - 0 overflow; 0 after 7 iterations
      - 23,606
    * - 6844afd (split above 48 inputs; stages to the tree kept from the repair pass)
-     - global routing started (``repair_pass.rst``)
+     - global routing; detailed routing started (``repair_pass.rst``)
      - 187,138
-     - not yet timed
-     - not yet timed
-     - not yet timed
-     - not yet routed
+     - +3.5 / +63.7 / +658.2 at global routing
+     - 0.0
+     - +11.7 (FF) at global routing
+     - 0 overflow; not yet routed
      - 23,606
    * - 32b2928 (load split trial on the database of c4da332)
      - incremental detailed route of one split net, stopped in its first iteration in five routes as its memory grew about 2 GB a minute, and stopped on signal 11 before routing in a sixth (``split_trial.rst``)

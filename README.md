@@ -36,7 +36,8 @@ A new pass of dbc1dbf from an empty build folder (`runs/repair_pass.rst`) was ro
 1 h 32 min and taken to GDS. On the ECO stage's extraction core setup is +6.0 ps at SS after one flavour swap and
 hold +3.2 ps at FF, but 26 pins of one net are over the slew limit at FF (351.4 ps), a net of 63 inputs that the
 load split, which then cut only nets of more than 64, left whole. The split now cuts every net of more than 48
-inputs (commit 6844afd), and a second start of the pass from global routing was running when this was written.
+inputs (commit 6844afd), and a second start of the pass from global routing has no overflow, core setup +3.5 ps at SS and hold +11.7 ps
+at FF there. Its detailed routing was running when this was written.
 Sign-off's electrical and slack checks alone on the first route pass setup (+6.0 ps) and hold (+3.2 ps) in every
 mode and fail on those pins at SS, TT and FF. Neither database has been through `make signoff`. The layout figures below are those of the slew margin pass
 (RTL of 0781aa4).
