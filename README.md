@@ -32,15 +32,15 @@ offsets and adds the workload's traffic, and the workload run judges each rate o
 as the figure (`runs/inbound_tag_bursts.rst`). On dbc1dbf all 16 runs pass, and `signoff run --only
 lock,design,bench,coverage,mutants` passes all five checks (mutant survivors 14, 21, 22 and 109, as before).
 
-A new pass of dbc1dbf from an empty build folder (`runs/repair_pass.rst`) was routed with 0 violations in
-1 h 32 min and taken to GDS. On the ECO stage's extraction core setup is +6.0 ps at SS after one flavour swap and
-hold +3.2 ps at FF, but 26 pins of one net are over the slew limit at FF (351.4 ps), a net of 63 inputs that the
-load split, which then cut only nets of more than 64, left whole. The split now cuts every net of more than 48
-inputs (commit 6844afd), and a second start of the pass from global routing has no overflow, core setup +3.5 ps at SS and hold +11.7 ps
-at FF there. Its detailed routing was running when this was written.
-Sign-off's electrical and slack checks alone on the first route pass setup (+6.0 ps) and hold (+3.2 ps) in every
-mode and fail on those pins at SS, TT and FF. Neither database has been through `make signoff`. The layout figures below are those of the slew margin pass
-(RTL of 0781aa4).
+A new pass of dbc1dbf from an empty build folder (`runs/repair_pass.rst`) was routed with 0 violations in 1 h 32
+min and taken to GDS. On the ECO stage's extraction core setup is +6.0 ps at SS after one flavour swap and hold
++3.2 ps at FF, but 26 pins of one net are over the slew limit at FF (351.4 ps), a net of 63 inputs that the load
+split, which then cut only nets of more than 64, left whole. The split now cuts every net of more than 48 inputs
+(commit 6844afd), and a second start of the pass from global routing has no overflow, core setup +3.5 ps at SS and
+hold +11.7 ps at FF there. Its detailed routing was running when this was written. Sign-off's electrical and slack
+checks alone on the first route pass setup (+6.0 ps) and hold (+3.2 ps) in every mode and fail on those pins at SS,
+TT and FF. Neither database has been through `make signoff`. The layout figures below are those of the slew margin
+pass (RTL of 0781aa4).
 
 The last sign-off run gave **SIGNOFF OPEN**: `make signoff NUM_CORES=8 SIGNOFF_CORES=12` in a clean clone of main
 at commit ab572b0, on the database of the slew margin pass (`runs/slew_margin_pass.rst`, worst paths in
