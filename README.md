@@ -190,6 +190,8 @@ Known weaknesses, found by the runs and checks so far:
   falls after the core flush, which depends on the clocks' phase.
 - In the workload's eight-seed run every seed after the first starts at another phase of the clocks and the
   fabric model, so its figure differs from a one-seed run of the same seed.
+- The load split copies only buffers and inverters, so 12 nets of 50 to 63 inputs driven by flip-flops stay whole
+  in the repair pass's second start, and the largest of them may come out as slow as net20382 did.
 - The pulse check is zero-delay and probes the controllers' outputs, not the tree leaves.
 - The four-state run drives no traffic, so only four register reads check buses under their valid. On the RTL it
   runs on a copy whose initialized automatic variables are rewritten for Icarus.
