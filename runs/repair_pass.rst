@@ -174,7 +174,8 @@ and no copy of the split lies on it. From global routing to the routed
 extraction core setup fell by 17.5 ps in the first route and by 27.7 ps in
 the load split pass, so this route is likely to need more than flavour swaps.
 Detailed routing was started at 11:22 with no overflow and setup met on the
-estimate, and it had not ended when this record was written.
+estimate. The machine stopped during its first iteration, with the build
+folder kept.
 
 Sign-off's electrical and slack checks on the first route
 -----------------------------------------------------------
@@ -194,3 +195,32 @@ holds the miss at FF only::
 Setup (+6.0 ps) and hold (+3.2 ps) thus pass in every mode and corner on
 sign-off's extraction as well. The other checks, the views, the project
 checks and a layout picture of the wiring were not made for this route.
+
+Second route
+------------
+
+``make gds NUM_CORES=8`` was started again at 14:19 in the same clone and
+build folder. The content stamps kept every stage up to global routing, so the
+run began at detailed routing from the saved global route database. Detailed
+routing converged in five iterations (52,712, 5,672, 3,866, 142 and 0
+violations) in 1 hour 44 minutes at a peak of 47.8 GB; the first two took 31
+and 38 minutes. The routed wire is 1,150,062 um with 2,021,500 vias, and the
+router's antenna check found no violation.
+
+On the ECO stage's extraction core setup at SS is +3.4 ps, the same as at
+global routing (+3.5 ps), where the first route lost 17.5 ps. Hold at FF fell
+from +11.7 to +5.7 ps. No pin is over its slew limit at SS or FF, so the stage
+swapped no cell (``reports/09_4_swaps.txt`` lists none)::
+
+   SS  core_clk  worst setup slack      3.4 ps, TNS        0.0 ps, worst hold slack    31.4 ps
+   SS  link_clk  worst setup slack     98.6 ps, TNS        0.0 ps, worst hold slack    33.9 ps
+   SS  fab_clk   worst setup slack    672.7 ps, TNS        0.0 ps, worst hold slack    39.4 ps
+   FF  core_clk  worst setup slack    262.5 ps, TNS        0.0 ps, worst hold slack     5.7 ps
+   FF  link_clk  worst setup slack    497.4 ps, TNS        0.0 ps, worst hold slack     8.4 ps
+   FF  fab_clk   worst setup slack    835.3 ps, TNS        0.0 ps, worst hold slack    14.1 ps
+   Slew round 1: 0 pins over their limit
+   Slew swaps kept: 0, pins left over their limit: 0
+
+The final database and the GDS were written at 16:15 and 16:17. The three
+slew rows were taken off the pending list (commit 9a2cbae), since a row that
+matches nothing fails sign-off.
