@@ -1409,7 +1409,10 @@ nearest the driver stays on it, and each other group gets a copy of the
 driver, fed from the driver's input net and placed at the group's centre. On
 the slew margin pass's clock tree database that split 229 nets with 253
 copies, and left none whole; slack on the placement estimate moved by at
-most 2.3 ps. A split on the routed database was tried first and could not be
+most 2.3 ps. On the repair pass's second route (RTL of dbc1dbf) it split 539
+nets with 576 copies and left 12 nets of 50 to 63 inputs whole, because
+flip-flops drive them. Its sign-off run found no data pin over the limit, the
+worst at 296.4 ps at SS and 262.8 ps at FF. A split on the routed database was tried first and could not be
 routed (``runs/split_trial.rst``).
 
 Global routing repairs setup with 25 ps of margin and hold with 15 ps. On the
