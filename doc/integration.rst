@@ -4,18 +4,16 @@ Abakan-QDE integration
 Abakan-QDE is the queued descriptor I/O engine of one channel link. The
 processor carries eight of them, one for each channel link, and you place each
 as a hard block named ``qde``. The block is 170.10 um wide and 255.15 um tall
-in ASAP7, holds about 182,000 standard cells and ten SRAM macros, and runs its
+in ASAP7, holds about 184,000 standard cells and ten SRAM macros, and runs its
 core at 1.0 GHz. Its signals are routed on M2 to M7, and M8 and M9 carry its
 power grid. What is seen at its ports and registers is given in the
 Abakan-QDE interface document, which this guide does not repeat.
 
-The figures below come from the slew margin pass (RTL of commit 0781aa4,
-flow of commit e8ea2f1) and its sign-off run, ``make signoff NUM_CORES=8
-SIGNOFF_CORES=12`` at commit ab572b0. Its verdict is SIGNOFF OPEN: the
-electrical check is open on one net's slew at FF, and the outbound rate goal
-is open. The block is therefore not signed off, and the misses that you
-inherit are listed at the end of this guide. Where a figure comes from the
-earlier release pass, the text says so.
+The figures in this guide come from the second route of the repair pass (RTL
+of commit dbc1dbf, flow of commit 6844afd) and its sign-off run, ``make
+signoff NUM_CORES=8 SIGNOFF_CORES=15`` at commit 9a2cbae. Its verdict is
+@VERDICT@. The block is not signed off, and the misses that you inherit are
+listed at the end of this guide.
 
 Placing the block
 -----------------
@@ -68,11 +66,10 @@ at a pitch of 21.6 um. Their positions are in the last table above. Your grid
 connects to the M9 straps from above.
 
 The static IR drop limit of the requirements is 3% per rail, and the drops of
-the block and of your grid add. The sign-off run of the slew margin pass
-measured the block's own drop with ideal supplies at its M9 pins, at the
-151.0 mW that the workload run draws at TT; the release pass's run gave the
-same figures. Each register file macro is
-counted at 3 mW and each single-port macro at 4 mW, their power at full rate.
+the block and of your grid add. The sign-off run measured the block's own
+drop with ideal supplies at its M9 pins, at the 150.9 mW that the workload run
+draws at TT. Each register file macro is counted at 3 mW and each single-port
+macro at 4 mW, their power at full rate.
 
 .. list-table:: IR drop of the block
    :header-rows: 1
@@ -82,16 +79,16 @@ counted at 3 mW and each single-port macro at 4 mW, their power at full rate.
      - Worst point
      - Left for your grid
    * - ``VDD``
-     - 2.51% (17.6 mV)
+     - 2.51% (17.55 mV)
      - an inbound staging register file, (109.2, 112.0) um
-     - 0.49% (3.4 mV)
+     - 0.49% (3.45 mV)
    * - ``VSS``
-     - 2.02% (14.2 mV)
+     - 2.02% (14.14 mV)
      - an outbound staging register file, (100.8, 111.6) um
-     - 0.98% (6.8 mV)
+     - 0.98% (6.86 mV)
 
 Your grid must therefore hold the drop from the bumps to the block's M9 pins
-within 3.4 mV on ``VDD`` and 6.8 mV on ``VSS`` for each of the eight blocks.
+within 3.45 mV on ``VDD`` and 6.86 mV on ``VSS`` for each of the eight blocks.
 Note that eight blocks draw about 1.21 W together at this activity.
 
 Clocks
@@ -114,27 +111,27 @@ delay, which the timing models give as their clock tree path arcs.
      - ``core_clk``
      - 1.0 GHz
      - core PLL
-     - 297.2 / 208.0 / 237.8
+     - 299.7 / 210.7 / 240.4
    * - ``link_pll_clk``
      - ``link_clk``
      - 781.25 MHz
      - link PLL
-     - 279.6 / 194.5 / 223.2
+     - 274.1 / 191.0 / 219.0
    * - ``ahb_hclk``
      - ``fab_clk``
      - 250 MHz
      - SoC fabric
-     - 185.0 / 120.2 / 141.9
+     - 185.6 / 120.5 / 142.3
    * - ``scan_clk``
      - ``scan_clk``
      - 100 MHz, shift only
      - tester pin
-     - 366.8 / 253.9 in shift
+     - 372.6 / 258.4 in shift
 
 The three functional clocks are asynchronous to each other and to the scan
 clock, and every crossing inside the block is synchronized. The arrivals are
-the mean over each clock's registers in the sign-off run of the release
-pass. Setup uncertainty is 3% of each period and hold uncertainty 8 ps.
+the mean over each clock's registers in the timing of the sign-off run.
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps.
 
 Resets
 ------
@@ -202,10 +199,9 @@ domain is in reset.
      - one PLL clock, two pulses at full frequency
 
 Sixteen chains run from ``scan_in`` to ``scan_out``, split by domain, and no
-chain crosses a domain. The longest holds 2,273 registers in the release
-pass. The scan flops have only an inverted output, so a chain can return its
-pattern inverted. The controllers' own flops and the reset synchronizers are
-off the chains.
+chain crosses a domain. The longest holds 2,274 registers. The scan flops
+have only an inverted output, so a chain can return its pattern inverted. The
+controllers' own flops and the reset synchronizers are off the chains.
 
 A capture pattern runs as follows:
 
@@ -221,10 +217,11 @@ A capture pattern runs as follows:
    clock, launch and capture, and the others stay low.
 4. Raise ``scan_en`` and shift the result out.
 
-The pulse simulation on the final netlist of the slew margin pass checks
-this sequence for each controller, with the ``scan_en`` fall swept over 32
-phases of the PLL period. Its report (Clock controller pulses, in the run
-records) shows exactly two full-width pulses in every capture and no runt.
+The pulse simulation on the final netlist checks this sequence for each
+controller, with the ``scan_en`` fall swept over 32 phases of the PLL period.
+It gives exactly two full-width pulses in all 32 captures of each controller,
+and no runt. The run records keep its report for the slew margin pass (Clock
+controller pulses), with the same result.
 
 Port budgets
 ------------
@@ -325,11 +322,10 @@ Note the following about the models:
   each input's setup margin, which suits a check that counts that arrival.
   The bounds of ``occ_sel``, of ``scan_in`` in capture and func, and of the
   three resets are maximum delays that ignore clock latency, so with the
-  margins as written your top would read the arrival as extra slack (183.56
-  ps on ``occ_sel[2]`` in shift at SS, the fabric clock's arrival at its
-  controller's pulse counter). The stage therefore raises each such setup
-  margin to the flat data arrival plus setup time of the worst path under
-  the bound. Time these pins with the maximum delays of the mode SDC, which
+  margins as written your top would read the arrival as extra slack, by the
+  amounts that the table Difference before the raise gives below. The stage
+  therefore raises each such setup margin to the flat data arrival plus setup
+  time of the worst path under the bound. Time these pins with the maximum delays of the mode SDC, which
   ignore latency, and they give the flat slack of the block. A check that
   counts latency instead is pessimistic by the register's clock arrival.
 - The models carry no on-chip variation. The flat timing of the block takes
@@ -378,14 +374,12 @@ setup margin moved by 20 ps in a model, 20 ps taken off the setup margins of
 ``write_timing_model`` gave ``scan_in[9]`` put back into the capture model at
 SS, and a pin dropped from the abstract.
 
-The results below come from the final database of the slew margin pass (RTL
-of commit 0781aa4, flow of commit e8ea2f1), with the views stage and checks
-that compare both edges (commit 0ccad30; the checks of commit 652204f, which
-share one comparison between the two kinds of row, gave the same lines). The
-views target's commands were run with four and then three of its sessions
-side by side, at two threads each, and ``scripts/check_views.sh`` then
-checked all seven models and the GDS. All eight checks passed, and the edge rows compared 1,490 clocked
-ports in func and 1,453 in shift and capture.
+The results below come from ``make views`` on the final database of the
+second route of the repair pass, with the views stage and checks of commit
+9a2cbae. It was run once, with its seven sessions one after another at eight
+threads each, and ``scripts/check_views.sh`` then checked all seven models
+and the GDS. All eight checks passed, and the edge rows compared 1,453
+clocked ports in func and 1,490 in shift and capture.
 
 .. list-table:: Largest difference from flat timing (ps)
    :header-rows: 1
@@ -410,7 +404,7 @@ ports in func and 1,453 in shift and capture.
      - 0.01
      - 0.01
      - 0.01
-     - 0.00
+     - 0.01
      - none
      - 0.00
      - pass
@@ -457,13 +451,13 @@ ports in func and 1,453 in shift and capture.
 
 The outputs agree to 0.01 ps because their tables were calibrated at the
 stated load, so at that load the check confirms the calibration rather than
-the model. Before calibration the outputs differed by up to 39.54 ps in func
-at SS (``ahb_hrdata[31]``, hold of the rising edge), 20.37 ps at FF
-(``hst_wr_data[50]``, hold) and 26.74 ps at TT (``lnk_tx_queue[1]``, hold of
-the rising edge). In shift the scan outputs differed most, by up to 43.49 ps
-at SS (``scan_out[12]``) and 25.39 ps at FF (``scan_out[12]``, hold of the
-falling edge). The functional inputs were not calibrated, and their margins agree
-with flat timing as written. In func ``occ_sel``, ``scan_en`` and
+the model. Before calibration the outputs differed by up to 39.17 ps in func
+at SS (``lnk_tx_data[80]``, hold of the rising edge), 21.07 ps at FF
+(``lnk_tx_data[80]``, hold) and 27.56 ps at TT (``lnk_tx_data[80]``, hold of
+the rising edge). In shift the scan outputs differed most, by up to 41.90 ps
+at SS (``scan_out[8]`` and ``scan_out[9]``, hold) and 23.88 ps at FF
+(``scan_out[10]``, hold). The functional inputs were not calibrated, and their
+margins agree with flat timing as written. In func ``occ_sel``, ``scan_en`` and
 ``test_mode`` reach no register, because ``test_mode`` is held at 0, so they
 have no port check.
 
@@ -481,44 +475,46 @@ resets tie to the hundredth of a picosecond, both are named.
      - ``occ_sel``
      - resets
    * - func, SS
-     - 291.26 (``scan_in[3]``)
+     - 296.34 (``scan_in[11]``)
      - none
-     - 271.15 (``core_rst_n``, ``link_rst_n``)
+     - 280.53 (``core_rst_n``, ``link_rst_n``)
    * - func, FF
-     - 209.49 (``scan_in[3]``)
+     - 213.60 (``scan_in[11]``)
      - none
-     - 189.11 (``core_rst_n``, ``link_rst_n``)
+     - 198.34 (``core_rst_n``, ``link_rst_n``)
    * - func, TT
-     - 236.77 (``scan_in[3]``)
+     - 241.25 (``scan_in[11]``)
      - none
-     - 214.79 (``core_rst_n``, ``link_rst_n``)
+     - 225.13 (``core_rst_n``, ``link_rst_n``)
    * - shift, SS
      - none
-     - 183.31 (``occ_sel[2]``)
-     - 305.73 (``link_rst_n``)
+     - 163.13 (``occ_sel[2]``)
+     - 310.53 (``core_rst_n``, ``link_rst_n``)
    * - shift, FF
      - none
-     - 125.39 (``occ_sel[2]``)
-     - 220.13 (``core_rst_n``, ``link_rst_n``)
+     - 111.74 (``occ_sel[2]``)
+     - 231.98 (``link_rst_n``)
    * - capture, SS
-     - 291.27 (``scan_in[3]``)
-     - 183.31 (``occ_sel[2]``)
-     - 261.49 (``link_rst_n``)
+     - 296.34 (``scan_in[11]``)
+     - 163.13 (``occ_sel[2]``)
+     - 257.35 (``core_rst_n``)
    * - capture, FF
-     - 209.50 (``scan_in[3]``)
-     - 125.39 (``occ_sel[2]``)
-     - 185.94 (``core_rst_n``, ``link_rst_n``)
+     - 213.59 (``scan_in[11]``)
+     - 111.74 (``occ_sel[2]``)
+     - 191.04 (``link_rst_n``)
 
 In shift ``scan_in`` is captured by the scan clock, whose ordinary check the
 model carries as written. The flat timing of ``occ_sel[2]`` in shift at SS
-ends in the fabric controller, whose flops the fabric clock reaches 183.31 ps
-after its pin.
+ends in the fabric controller. The model takes 163.13 ps of clock arrival off
+its margin, while the timing of the sign-off run has the fabric clock reach the
+controller's flops 183.1 to 183.6 ps after its pin. The cause of those 20 ps
+has not been traced, and the raise removes them with the rest.
 
 In func the bounds of ``occ_sel`` (1 ns) and ``ahb_hresetn`` (4 ns) also end
-at gate inputs whose outputs ``test_mode`` holds, up to 23.70 ps from the pins
+at gate inputs whose outputs ``test_mode`` holds, up to 24.19 ps from the pins
 at SS, so no register sees the pins through them. The models have no arc for
 these ends, and through a model your top reads the two bounds with up to
-23.70 ps (``occ_sel[1]``) and 22.52 ps (``ahb_hresetn``) more slack than flat
+23.60 ps (``occ_sel[1]``) and 22.25 ps (``ahb_hresetn``) more slack than flat
 timing. Nothing depends on those figures, and the check lists them without
 judging them.
 
@@ -538,53 +534,53 @@ derates took from any port's slack in flat timing:
      - resets
    * - func, SS
      - 36.0
-     - 27.3
-     - 25.3
-     - 49.6
-     - none
-     - 9.4
-   * - func, FF
-     - 23.4
-     - 15.8
-     - 13.5
-     - 22.3
-     - none
-     - 4.5
-   * - func, TT
      - 27.9
-     - 19.8
-     - 17.7
-     - 31.9
+     - 22.8
+     - 49.1
      - none
-     - 6.2
+     - 5.5
+   * - func, FF
+     - 22.2
+     - 16.1
+     - 13.1
+     - 22.1
+     - none
+     - 2.9
+   * - func, TT
+     - 26.8
+     - 20.2
+     - 16.5
+     - 31.5
+     - none
+     - 3.8
    * - shift, SS
-     - 38.8
-     - 29.5
-     - 29.3
-     - 66.3
-     - 17.1
-     - 42.5
+     - 38.9
+     - 30.6
+     - 26.6
+     - 66.0
+     - 16.3
+     - 42.4
    * - shift, FF
-     - 25.6
-     - 17.5
-     - 16.8
-     - 34.5
-     - 9.4
-     - 26.2
+     - 24.5
+     - 18.2
+     - 16.2
+     - 34.4
+     - 9.0
+     - 23.9
    * - capture, SS
      - 36.0
-     - 27.3
-     - 25.3
-     - 49.6
-     - 17.1
-     - 42.5
+     - 27.9
+     - 22.8
+     - 49.0
+     - 16.3
+     - 42.4
    * - capture, FF
-     - 23.4
-     - 15.8
-     - 13.5
-     - 22.3
-     - 9.4
-     - 26.2
+     - 22.2
+     - 16.1
+     - 13.1
+     - 22.1
+     - 9.0
+     - 23.9
 
 Each mode SDC of the views was also read back on the final database at SS
 with ``scripts/check_view_sdc.tcl`` (for example ``QDE_BUILD=build/qde
@@ -592,7 +588,7 @@ QDE_MODE=func QDE_CORNER=SS openroad -no_init -exit
 scripts/check_view_sdc.tcl``), outside ``make views``. Each gave the worst
 slack that sign-off timing reports on the same database, to the hundredth of
 a picosecond. Rounded to 0.1 ps, the setup slacks are the sign-off figures
-of +9.7 ps (func, capture) and +114.2 ps (shift).
+of +3.4 ps (func, capture) and +98.6 ps (shift).
 
 .. list-table:: Mode SDC read back at SS
    :header-rows: 1
@@ -602,17 +598,17 @@ of +9.7 ps (func, capture) and +114.2 ps (shift).
      - Worst hold slack (ps)
      - Sign-off timing, setup and hold (ps)
    * - func
-     - 9.67
-     - 32.31
-     - 9.67 and 32.31
+     - 3.37
+     - 31.36
+     - 3.37 and 31.36
    * - shift
-     - 114.16
-     - 32.31
-     - 114.16 and 32.31
+     - 98.59
+     - 31.36
+     - 98.59 and 31.36
    * - capture
-     - 9.67
-     - 32.31
-     - 9.67 and 32.31
+     - 3.37
+     - 31.36
+     - 3.37 and 31.36
 
 The GDS check passed. The die area runs from (0, 0) to (170.1, 255.15) um,
 as in the abstract, and each of the 1,499 pins (1,497 signal pins, ``VDD``
@@ -620,18 +616,14 @@ and ``VSS``) has its label and shape.
 
 ``scripts/test_check_views.sh`` was run on copies of these views and caught
 all six damaged views. The setup margin moved by 20 ps takes the rising setup
-arc of ``hst_rd_ready`` in the func model at SS from 150.77 to 170.77 ps,
-while its falling arc of 180.06 ps still sets the port's worst setup slack.
-Run on copies of the same views with the checks of commit ab572b0, which
-compared only each port's worst slack, the script missed that move and
-caught the other five, as it had on the release pass's views. The edge rows
-now show it as a difference of 20.00 ps at ``hst_rd_ready`` (setup rise).
+arc of ``hst_rd_ready`` in the func model at SS from 181.97 to 201.97 ps. That
+arc also sets the port's worst setup slack (the falling arc is 167.14 ps), so
+the port row and the edge row both show the difference of 20.00 ps.
 
 Listed misses
 -------------
 
-The misses below stand in the block's pending list. The slew figures come from
-the sign-off run of the slew margin pass, and the rate and transit figures from
+The misses below stand in the block's pending list. Their figures come from
 the testbench on the RTL of commit dbc1dbf, where each workload rate is the
 lowest of seeds 1 to 8. Each affects you as the last column states.
 
@@ -663,16 +655,10 @@ lowest of seeds 1 to 8. Each affects you as the last column states.
        request order at a constant latency. A read that returns late, or
        after a later read, holds every beat behind it in the outbound
        staging.
-   * - Data-pin slew
-     - 15 pins over the limit of 320 ps at FF, the worst at 333.5 ps; none
-       at SS or TT
-     - All are gate inputs on one net, net17860, on which one BUFx10 drives
-       84 gate inputs. Setup and hold were met at every corner with these
-       slews, but the block is not signed off until that net is within the
-       limit.
 
 The project's own checks, the four-state checks of the RTL and of the final
-netlist among them, passed inside the ``make signoff`` of the slew margin pass.
+netlist among them, passed inside the ``make signoff`` of the second route of
+the repair pass.
 
 The rates and the transit are reported with their runs in Rates, read latency
 and transit, in the run records. Inbound transit is 15.49 ns in the transit run
