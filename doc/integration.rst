@@ -12,7 +12,7 @@ Abakan-QDE interface document, which this guide does not repeat.
 The figures in this guide come from the second route of the repair pass (RTL
 of commit dbc1dbf, flow of commit 6844afd) and its sign-off run, ``make
 signoff NUM_CORES=8 SIGNOFF_CORES=15`` at commit 9a2cbae. Its verdict is
-@VERDICT@. The block is not signed off, and the misses that you inherit are
+SIGNOFF OPEN, with only the rate and transit goals open. The block is not signed off, and the misses that you inherit are
 listed at the end of this guide.
 
 Placing the block

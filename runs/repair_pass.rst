@@ -224,3 +224,61 @@ swapped no cell (``reports/09_4_swaps.txt`` lists none)::
 The final database and the GDS were written at 16:15 and 16:17. The three
 slew rows were taken off the pending list (commit 9a2cbae), since a row that
 matches nothing fails sign-off.
+
+Sign-off of the second route
+----------------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_CORES=15`` ran in the same clone at commit
+9a2cbae, which changes only records and the pending list against 6844afd, so
+every stage was kept. It started at 16:22 and gave its verdict after
+2 hours 6 minutes. The timing audits took most of it (func and capture side
+by side, then shift)::
+
+   PASS  electrical   15 of 15 items passed, 1903 s
+   PASS  slack        49 of 49 items passed, 1923 s
+   PASS  ir           2 of 2 items passed, 4542 s
+   PASS  clocks       21 of 21 items passed, 6486 s
+   PASS  routing      6 of 6 items passed, 7584 s
+   OPEN  goals        4 of 7 items passed, 0 s
+   SIGNOFF OPEN qde (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The three open goals are the outbound rate (95.58%), the inbound rate
+(98.05%) and the outbound transit (22.75 ns), each with its pending row.
+``runs/signoff.csv`` is this run's, and the worst paths are in
+``repair_pass_worst_paths.txt``. The seven project checks that ``make
+signoff`` runs beside it passed, and ``make views`` on the same database then
+passed its eight checks.
+
+.. list-table:: Sign-off, slew margin pass against this route
+   :header-rows: 1
+
+   * - Figure
+     - Slew margin pass (RTL of 0781aa4)
+     - Repair pass, second route (RTL of dbc1dbf)
+   * - Setup at SS, func and capture / shift
+     - +9.7 / +114.2 ps
+     - +3.4 / +98.6 ps
+   * - Hold at FF
+     - +6.2 ps
+     - +5.7 ps
+   * - Worst data-pin slew
+     - 333.5 ps at FF, 15 pins over
+     - 296.4 ps at SS, 262.8 ps at FF, none over
+   * - Clock-pin slew at TT
+     - 52.1 ps
+     - 50.4 ps
+   * - Core insertion and skew at SS (``scripts/clock_tree.sh``)
+     - 326.2 and 35.2 ps
+     - 326.7 and 34.7 ps
+   * - IR drop, VDD
+     - 2.51%
+     - 2.51% (17.5 mV)
+   * - Cells placed (``scripts/check_vt.tcl``); cell area
+     - 182,817; not recorded
+     - 183,891; 26,377.3 um2
+   * - Wire; vias
+     - 1,130,219 um; 1,992,087
+     - 1,150,063 um; 2,021,500
+
+Setup and hold leave little margin, which the README lists among the known
+weaknesses.

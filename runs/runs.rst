@@ -220,12 +220,12 @@ global and detailed routing.
      - 0 overflow; 0 after 7 iterations
      - 23,606
    * - 6844afd (split above 48 inputs; stages to the tree kept from the repair pass)
-     - global routing; detailed routing started (``repair_pass.rst``)
+     - sign-off at 9a2cbae, SIGNOFF OPEN on the goals only: 0 violations after 5 iterations, no pin over the slew limit (``repair_pass.rst``)
      - 187,138
-     - +3.5 / +63.7 / +658.2 at global routing
+     - +3.5 / +63.7 / +658.2 at global routing; +3.4 / +98.6 / +672.7 routed, no ECO swap; +3.4 (func, capture) at sign-off
      - 0.0
-     - +11.7 (FF) at global routing
-     - 0 overflow; not yet routed
+     - +5.7 (FF) routed and at sign-off
+     - 0 overflow; 0 after 5 iterations
      - 23,606
    * - 32b2928 (load split trial on the database of c4da332)
      - incremental detailed route of one split net, stopped in its first iteration in five routes as its memory grew about 2 GB a minute, and stopped on signal 11 before routing in a sixth (``split_trial.rst``)
@@ -264,8 +264,7 @@ its sign-off, in ``frozen_pass.rst`` (worst paths ``frozen_pass_worst_paths.txt`
 the second routed pass, its ECO and sign-off in ``second_pass.rst`` (worst paths
 ``second_pass_worst_paths.txt``). The rtl proof of
 main's synthesis is in ``rtl_proof.rst``, and the third pass, with that synthesis, its
-ECO route and sign-off, in ``third_pass.rst`` (picture ``qde_routed.png``, worst paths
-``third_pass_worst_paths.txt``). The held status words and the write arbiter's new
+ECO route and sign-off, in ``third_pass.rst`` (worst paths ``third_pass_worst_paths.txt``). The held status words and the write arbiter's new
 priorities are recorded in ``write_channel.rst``. The time of the CI run and where it goes are in
 ``ci_time.rst``. The trials of the clock
 leaves, the scan order by leaf and the margins of global routing are in
@@ -276,11 +275,12 @@ is in ``fourth_pass.rst``.
 The bench traffic that catches two former mutant survivors is recorded in ``mutant_survivors.rst``.
 The transit run with the fabric unpaced and the read pacing that it led to are recorded in
 ``transit_pacing.rst``.
-The pass of the repaired RTL of dbc1dbf from an empty build folder is in ``repair_pass.rst``.
-The release pass, with its tree changes, its routing and sign-off, is in ``release_pass.rst`` (picture
-``qde_routed.png``, worst paths ``release_pass_worst_paths.txt``). The two attempts on its slew miss, a
+The pass of the repaired RTL of dbc1dbf from an empty build folder, with the second route of the split above 48
+inputs and its sign-off, is in ``repair_pass.rst`` (picture ``qde_routed.png``, worst paths
+``repair_pass_worst_paths.txt``).
+The release pass, with its tree changes, its routing and sign-off, is in ``release_pass.rst`` (worst paths ``release_pass_worst_paths.txt``). The two attempts on its slew miss, a
 fanout limit and a slew margin at placement, are in ``slew_margin_pass.rst``, with the margin's routed pass
-and its sign-off (picture ``qde_routed.png``, worst paths ``slew_margin_pass_worst_paths.txt``). The
+and its sign-off (worst paths ``slew_margin_pass_worst_paths.txt``; its picture is ``qde_routed.png`` at commit 63fcf3d). The
 cycle account of the queues18 run is in ``queues18_trace.rst``.
 The load split at global routing and its routed pass are in ``load_split_pass.rst``, with the probe behind it
 (``slew_estimate_probe.tcl`` and ``slew_estimate_probe.py``).

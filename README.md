@@ -8,13 +8,19 @@ entry's status back once its last byte has been accepted, and then posts an inte
 one level `qde` in ASAP7 at 1.0 GHz, with ten SRAM macros, from SystemVerilog through OpenROAD-flow-scripts
 synthesis and the project's own Tcl stages.
 
-![Routed layout of the slew margin pass, wiring above M3](runs/qde_routed.png)
+![Routed layout of the repair pass's second route, wiring above M3](runs/qde_routed.png)
 
 ## Status
 
-Neither release 1.0 (tag `v1.0`) nor main is signed off, and main's RTL has not yet been laid out to the end.
+Main is not signed off. The last sign-off run gave **SIGNOFF OPEN**: `make signoff NUM_CORES=8 SIGNOFF_CORES=15`
+in a clean clone of main at commit 9a2cbae, on the repair pass's second route (`runs/repair_pass.rst`, worst
+paths in `runs/repair_pass_worst_paths.txt`; RTL of commit dbc1dbf, flow of commit 6844afd). Its
+`runs/signoff.csv` is committed. The run took 2 hours 6 minutes. 27 checks passed, electrical, slack, routing,
+clocks and drc among them, and only `goals` is open, on the outbound rate, the inbound rate and the outbound
+transit. The seven project checks that run beside it passed. The layout figures below are those of that run, and
+the picture above is its routed layout.
 
-Main's RTL (commit dbc1dbf) changes four things against the RTL of the last laid-out passes (0781aa4). Each comes
+Main's RTL (commit dbc1dbf) repairs four faults against the RTL of the passes before it (0781aa4). Each comes
 with a testbench case that fails on the RTL before it:
 
 - A descriptor line that returns after the fetch cursor has left it no longer writes rows of the next lap, and
@@ -27,45 +33,19 @@ with a testbench case that fails on the RTL before it:
 - Outbound data reads are paced to the link rate, which brings the largest outbound transit for entries of 1 to
   4,096 bytes at every offset from 134.31 to 15.23 ns (`runs/transit_pacing.rst`).
 
-The bench now measures what the requirements name: the transit run has the fabric unpaced, sweeps entry sizes and
+The bench measures what the requirements name: the transit run has the fabric unpaced, sweeps entry sizes and
 offsets and adds the workload's traffic, and the workload run judges each rate over seeds 1 to 8, with the lowest
-as the figure (`runs/inbound_tag_bursts.rst`). On dbc1dbf all 16 runs pass, and `signoff run --only
-lock,design,bench,coverage,mutants` passes all five checks (mutant survivors 14, 21, 22 and 109, as before).
+as the figure (`runs/inbound_tag_bursts.rst`).
 
-A new pass of dbc1dbf from an empty build folder (`runs/repair_pass.rst`) was routed with 0 violations in 1 h 32
-min and taken to GDS. On the ECO stage's extraction core setup is +6.0 ps at SS after one flavour swap and hold
-+3.2 ps at FF, but 26 pins of one net are over the slew limit at FF (351.4 ps), a net of 63 inputs that the load
-split, which then cut only nets of more than 64, left whole. The split now cuts every net of more than 48 inputs
-(commit 6844afd), and a second start of the pass from global routing has no overflow, core setup +3.5 ps at SS and
-hold +11.7 ps at FF there. Its detailed routing was running when this was written. Sign-off's electrical and slack
-checks alone on the first route pass setup (+6.0 ps) and hold (+3.2 ps) in every mode and fail on those pins at SS,
-TT and FF. Neither database has been through `make signoff`. The layout figures below are those of the slew margin
-pass (RTL of 0781aa4).
-
-The last sign-off run gave **SIGNOFF OPEN**: `make signoff NUM_CORES=8 SIGNOFF_CORES=12` in a clean clone of main
-at commit ab572b0, on the database of the slew margin pass (`runs/slew_margin_pass.rst`, worst paths in
-`runs/slew_margin_pass_worst_paths.txt`; RTL of commit 0781aa4, flow of commit e8ea2f1). Its `runs/signoff.csv` is
-committed. 26 checks passed, setup and hold among them, and `electrical` (15 pins of one net over the slew limit
-at FF) and `goals` (outbound rate) were open. The layout figures below are those of that run. The load split pass
-after it (`runs/load_split_pass.rst`) routed clean with no pin over the slew limit, but its database was lost with
-the machine's build folder before its sign-off ran.
-
-Release 1.0 (3b89fbc) is the release pass's database (`runs/release_pass.rst`), whose sign-off failed on 56 pins of
-one net at 368.1 ps.
+The signal slew miss of the passes before is closed by the load split at global routing (commit 6844afd): every
+signal net of more than 48 gate inputs is split into groups of at most 48, each on its own copy of its driver. On
+the repair pass's second route no pin is over the 320 ps limit in any mode or corner (worst 296.4 ps at SS, on a
+flip-flop's scan input). The first route of the same RTL, whose split cut only nets of more than 64 inputs, had 26 pins of a
+63-input net at up to 351.4 ps. Release 1.0 (tag `v1.0`, 3b89fbc) is the release pass's database
+(`runs/release_pass.rst`), whose sign-off failed on 56 pins of one net at 368.1 ps.
 
 What is open, each with its rows in `signoff/pending`:
 
-- **Signal slew** (`electrical`): 15 data pins over the 320 ps limit at FF in the slew margin pass, worst 333.5 ps,
-  all on net17860, where the placement stage's repair left one BUFx10 for 84 gate inputs. Every pin is within the
-  limit at SS and TT. The routed tree degrades the driver's 75 ps to 333.5 ps at the far inputs, while the
-  placement estimate read 130 ps. Three attempts failed. A fanout limit of 32 loads (305418a) took core setup after placement
-  to -320.6 ps. The placement stage's 40% slew margin (e8ea2f1) mended the release pass's net but not this one,
-  whose routed slew is 2.57 times its estimate. A second driver on the routed database (`runs/split_trial.rst`)
-  could not be routed within the machine's memory. A fourth, in the flow since commit
-  b2428c3, split every signal net of more than 64 gate inputs into groups of at most 48 at global routing, each
-  on its own copy of the driver. Its routed pass had no pin over the limit on the ECO stage's extraction at SS or
-  FF and was not signed off, but on the repaired RTL it left a net of 63 inputs at 351.4 ps at FF. The fifth,
-  since commit 6844afd, splits every net of more than 48 inputs, and has not yet been routed.
 - **Outbound rate** (`goals`): 95.58%, the lowest of seeds 1 to 8 (up to 96.74%), against 100%. The bench's
   fabric returns one read at a time, so reads reach their last beat 164.3 ns after acceptance on average against
   the 159 ns applied, while the block's own turnaround (3.8 ns) is within its per-tag budget of 4.84 ns
@@ -117,20 +97,20 @@ Floorplan); the cells of 0781aa4 fill 66.9% of its free rows.
 | Bench runs | every run passes | 18 of 18 items of the bench check, 16 of 16 runs of `tb/run.sh` | bench on dbc1dbf |
 | Coverage, mutants | at their bars | pass | `signoff run --only lock,design,bench,coverage,mutants` on dbc1dbf |
 | Cells | about 145,000 (corrected plan); size check at 290,000 | 187,138 synthesized (186,092 for 0781aa4) | synthesis, repair pass |
-| Outline, two wide by three tall | 170.10 x 255.15 um (43,401 um2), fixed at RTL freeze | the same; cell area 26,115.3 um2 | sign-off run, release pass |
-| SLVT share | at most 28% of cells | 5.61% of 182,817 cells | `scripts/check_vt.tcl`, slew margin pass |
-| Setup at SS, every mode | no miss | +9.7 ps (func, capture), +114.2 ps (shift) | sign-off run, slew margin pass |
-| Hold at FF, every mode | no miss | +6.2 ps | sign-off run, slew margin pass |
-| Clock tree insertion and skew (requirement 7) | at most 350 and 80 ps | core 326.2 and 35.2 ps, link 295.6 and 23.3 ps at SS | `scripts/clock_tree.sh`, slew margin pass, extracted wires |
-| Clock-pin slew at TT | at most 60 ps | 52.1 ps (45.6 ps on global routing's estimate) | sign-off run, slew margin pass |
-| Signal slew | at most Liberty's 320 ps | within at SS and TT; 333.5 ps at FF on 15 pins of one net (open) | sign-off run, slew margin pass |
-| Controller pulses (requirement 6) | two full-width pulses per capture, no runt | pass on the final netlist | `tests/occ/run.sh` and `runs/pulse_report.rst`, slew margin pass |
-| Scan shift through the 16 chains | every chain passes its pattern | pass | `scripts/scan_shift.sh`, slew margin pass |
-| Four-state reset | no control output unknown after reset | pass on the RTL and on the final netlist | `scripts/four_state.sh`, slew margin pass |
-| Global routing overflow | none | 0, with M2 at 67.06% and M3 at 67.14% | global routing, slew margin pass |
-| Detailed routing violations | none | 0 after 7 iterations | detailed routing, slew margin pass |
-| LVS (traced), DRC, IR drop, power, placement, equivalence, proof against the RTL, parasitics, macros, crossings, corners, grid, gate simulation, structure, size | pass | pass; IR drop 2.51% (17.6 mV) | sign-off run, slew margin pass |
-| Routing, constraints, exceptions, SDC, clocks | pass | pass | sign-off run, slew margin pass |
+| Outline, two wide by three tall | 170.10 x 255.15 um (43,401 um2), fixed at RTL freeze | the same; cell area 26,377.3 um2, 73.5% of the core | sign-off run, repair pass, second route |
+| SLVT share | at most 28% of cells | 6.45% of 183,891 cells | `scripts/check_vt.tcl`, repair pass, second route |
+| Setup at SS, every mode | no miss | +3.4 ps (func, capture), +98.6 ps (shift) | sign-off run, repair pass, second route |
+| Hold at FF, every mode | no miss | +5.7 ps | sign-off run, repair pass, second route |
+| Clock tree insertion and skew (requirement 7) | at most 350 and 80 ps | core 326.7 and 34.7 ps, link 303.6 and 33.5 ps at SS | `scripts/clock_tree.sh`, repair pass, second route, extracted wires |
+| Clock-pin slew at TT | at most 60 ps | 50.4 ps (48.1 ps on global routing's estimate) | sign-off run, repair pass, second route |
+| Signal slew | at most Liberty's 320 ps | within in every mode and corner; worst 296.4 ps at SS, 262.8 ps at FF | sign-off run, repair pass, second route |
+| Controller pulses (requirement 6) | two full-width pulses per capture, no runt | pass on the final netlist | `tests/occ/run.sh`, repair pass, second route (method in `runs/pulse_report.rst`) |
+| Scan shift through the 16 chains | every chain passes its pattern | pass | `scripts/scan_shift.sh`, repair pass, second route |
+| Four-state reset | no control output unknown after reset | pass on the RTL and on the final netlist | `scripts/four_state.sh`, repair pass, second route |
+| Global routing overflow | none | 0, with M2 at 67.70% and M3 at 68.22% | global routing, repair pass, second start |
+| Detailed routing violations | none | 0 after 5 iterations | detailed routing, repair pass, second route |
+| LVS (traced), DRC, IR drop, power, placement, equivalence, proof against the RTL, parasitics, macros, crossings, corners, grid, gate simulation, structure, size | pass | pass; IR drop 2.51% (17.5 mV) | sign-off run, repair pass, second route |
+| Routing, constraints, exceptions, SDC, clocks | pass | pass | sign-off run, repair pass, second route |
 
 Open items stand in `signoff/pending`, each with its figure and cause. The synthesized design is 3.7 times the
 planned 50,000 cells, which makes the die larger than the plan's 113 x 170 um. NUM_TAGS stays at 32
@@ -138,17 +118,19 @@ planned 50,000 cells, which makes the die larger than the plan's 113 x 170 um. N
 
 Known weaknesses, found by the runs and checks so far:
 
-- The hand-off views of the slew margin pass's database pass all eight checks, which now compare each clocked
+- The hand-off views of the repair pass's second route (`make views`) pass all eight checks, which now compare each clocked
   port's rising and falling edges one by one, and `scripts/test_check_views.sh` catches all six damaged views on
   copies of them (integration guide, How the views were checked). The models' setup arcs of latency-free input
   bounds are calibrated to flat timing, so for those arcs the check confirms its own calibration rather than
   comparing independently.
-- Clock-pin slew at TT is 52.1 ps at sign-off against the 60 ps limit, while global routing's estimate read
-  45.6 ps. In the release pass the two were 58.7 and 47.6 ps, so the estimate is not a safe guard.
-- Hold at FF is +6.2 ps at sign-off. From global routing to the routed extraction, hold fell by 8.2 ps and core
-  setup by about 28 ps in the slew margin pass (11.7 ps of hold in the release pass).
-- The placement stage's repair can leave nets of 80 to 100 loads on one buffer (the slew miss above; the worst
-  setup path also passes buffers of 31 and 36 loads). The 40% slew margin at placement rests on net22909's ratio
+- Clock-pin slew at TT is 50.4 ps at sign-off against the 60 ps limit, while global routing's estimate read
+  48.1 ps. In the release pass the two were 58.7 and 47.6 ps, so the estimate is not a safe guard.
+- Setup at SS is +3.4 ps and hold at FF +5.7 ps at sign-off, so the route has little margin. From global routing
+  to the routed extraction core setup fell by 0.1 ps in the repair pass's second route, by 17.5 ps in its first
+  route and by about 28 ps in the slew margin pass, and hold by 6.0, 9.0 and 8.2 ps. Global routing's setup
+  repair stopped 21.5 ps short of its 25 ps margin in the second route.
+- The placement stage's repair can leave nets of 80 to 100 loads on one buffer (the slew misses before the load split; the
+  worst setup path of the repair pass's second start at global routing passes buffers of 24 and 38 loads). The 40% slew margin at placement rests on net22909's ratio
   of 1.66 between the placement estimate and sign-off's extraction. It buys buffers (1,245 in 217 nets at
   placement, against 629 in 59) that most nets do not need, and still missed net17860, whose ratio is 2.57. A
   fanout limit, the usual remedy, splits nets behind BUFx2 drivers in this OpenROAD and was not usable.
@@ -156,7 +138,8 @@ Known weaknesses, found by the runs and checks so far:
   beside it. In the slew margin pass it took 2 hours 56 minutes, the first two iterations swapping (54 and 59
   minutes), against 1 hour 18 minutes for all seven in the release pass. Two starts of the release pass's flow
   gave slightly different detailed routes (52,393 and 52,806 violations after the first iteration); two starts of
-  the slew margin pass gave the same counts for as far as the first ran.
+  the slew margin pass gave the same counts for as far as the first ran. The repair pass's two routes took
+  1 hour 32 minutes and 1 hour 44 minutes.
 - The ECO stage cannot add cells. Every incremental detailed route tried on this block outgrew the machine: the
   load split trial's five routes (`runs/split_trial.rst`) grew by about 2 GB a minute through their first
   iteration, whether the other nets kept their guides, lost them or were marked FIXED. A routed design that needs
@@ -191,7 +174,8 @@ Known weaknesses, found by the runs and checks so far:
 - In the workload's eight-seed run every seed after the first starts at another phase of the clocks and the
   fabric model, so its figure differs from a one-seed run of the same seed.
 - The load split copies only buffers and inverters, so 12 nets of 50 to 63 inputs driven by flip-flops stay whole
-  in the repair pass's second start, and the largest of them may come out as slow as net20382 did.
+  in the repair pass's second route. No routed pin there is over the limit, but nothing in the flow bounds those
+  nets, and a buffer's net of 63 inputs (net20382) came out at 351.4 ps in the first route.
 - The pulse check is zero-delay and probes the controllers' outputs, not the tree leaves.
 - The four-state run drives no traffic, so only four register reads check buses under their valid. On the RTL it
   runs on a copy whose initialized automatic variables are rewritten for Icarus.
@@ -205,13 +189,17 @@ Known weaknesses, found by the runs and checks so far:
   the stitch script's rule that no chain crosses one.
 - Synthesis finds the registers that it would merge from a trial synthesis of a flat copy without ABC or flop
   mapping, so a merge made only later in the flow would be missed.
-- The rtl check's undecided points (713 of 95,656 compare points in the release pass and in the slew margin pass)
+- The rtl check's undecided points (712 of 95,923 compare points in the repair pass's second route)
   rest on 20,000 random cycles, not on a proof.
-- The power grid's via stacks give most of the DRC deck's markers (59,968 in 18 rules that stock blocks break,
-  which the check does not judge, in 94 of 468 windows, in the slew margin pass).
+- The power grid's via stacks give most of the DRC deck's markers (60,879 in 17 rules that stock blocks break,
+  which the check does not judge, in 94 of 468 windows, in the repair pass's second route).
 - The ECO's hold and slew swaps are kept by slack totals and counts from the flow's own timing, which does not
   include via resistance as sign-off's extraction does.
 - The clock tree check gives insertion without OCV derates.
+- The timing models' clock tree arcs of `ahb_hclk` (158.3 to 175.5 ps at SS) are 15 to 20 ps under the fabric
+  clock's register arrivals in sign-off's timing (mean 185.6 ps), while those of `core_pll_clk` agree within
+  about 2 ps. A top balanced to the models' arcs would clock its fabric side that much early. The cause was not
+  traced.
 
 ## Layout of the repository
 
