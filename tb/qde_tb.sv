@@ -1339,7 +1339,96 @@ module qde_tb;
     frame_ends();
     set_latency(159.0);
     move_every_ring();
+    register_rewrites(300);
     closing_checks();
+  endtask
+
+  // Rewrite Q_CFG, Q_BASE_LO and Q_BASE_HI of four running inbound queues with the values they hold, at random
+  // moments, while frames of one to four entries arrive and lines return 25 ns after their request, in order.
+  // Each write throws away the queue's prefetched entries, so every entry not yet dispatched must be read again,
+  // from the line of the fetch cursor on. A line read that puts another entry into the cursor's row shows up as a
+  // frame written into the wrong buffer.
+  bit rewriting = 0;
+
+  task automatic register_rewrites(int count);
+    int candidates [$];
+    int queues [$];
+    int frames_before;
+    bit order_before;
+    frames_before = u_link.rx_frames_sent;
+    order_before = u_fabric.out_of_order;
+    u_fabric.out_of_order = 0;
+    set_latency(25.0);
+
+    // Pick four inbound queues of 16 entries or more
+    for (int q = 0; q < 64; q++) begin
+      if (model.configured[q] && host.inbound[q] && host.ring_size(q) >= 16) candidates.push_back(q);
+    end
+    if (candidates.size() < 4) begin
+      bench_error($sformatf("only %0d inbound queues of 16 entries for the register rewrites", candidates.size()));
+      return;
+    end
+    while (queues.size() < 4) begin
+      int pick;
+      pick = random_range(0, candidates.size() - 1);
+      queues.push_back(candidates[pick]);
+      candidates.delete(pick);
+    end
+    bench_note($sformatf("%0d register rewrites on running inbound queues %0d %0d %0d %0d", count, queues[0],
+                         queues[1], queues[2], queues[3]));
+
+    // Keep the queues busy until every rewrite has been made
+    // Both sides pause after each access, because a bus user that asks again at once would keep the other out.
+    rewriting = 1;
+    fork
+      rewrite_traffic(queues);
+      begin
+        for (int i = 1; i <= count; i++) begin
+          rewrite_register(queues[random_range(0, 3)]);
+          if (i % 100 == 0) bench_note($sformatf("%0d register rewrites made", i));
+          #(random_range(4, 40));
+        end
+        rewriting = 0;
+      end
+    join
+    wait_done(5000.0);
+    foreach (queues[i]) check_cursors(queues[i]);
+    bench_note($sformatf("%0d frames sent to the queues during the rewrites", u_link.rx_frames_sent - frames_before));
+    u_fabric.out_of_order = order_before;
+  endtask
+
+  // Post up to eight entries of 1 to 160 bytes on each queue in turn as its ring frees, each group with its frames
+  task automatic rewrite_traffic(int queues [$]);
+    int lengths [$];
+    int count;
+    bit posted;
+    while (rewriting) begin
+      posted = 0;
+      foreach (queues[i]) begin
+        count = host.space(queues[i]);
+        if (count > 8) count = 8;
+        if (count == 0) continue;
+        lengths.delete();
+        for (int e = 0; e < count; e++) begin
+          lengths.push_back(random_range(1, 160));
+          void'(host.post_inbound(queues[i], lengths[e], random_range(0, 63), 1'b0));
+        end
+        ring(queues[i]);
+        plan_frames(queues[i], lengths, 4);
+        posted = 1;
+        #(random_range(4, 40));
+      end
+      if (!posted) #20;
+    end
+  endtask
+
+  // Write one of the three registers with its own value
+  task automatic rewrite_register(int q);
+    case (random_range(0, 2))
+      0: write_register(host.queue_register(q, Q_CFG), host.config_value(q, 1'b1));
+      1: write_register(host.queue_register(q, Q_BASE_LO), host.ring_base[q][31:0]);
+      default: write_register(host.queue_register(q, Q_BASE_HI), host.ring_base[q][63:32]);
+    endcase
   endtask
 
   // Turn half of eight idle inbound queues outbound, then run both directions at once. The kept queues
@@ -2472,6 +2561,7 @@ module qde_tb;
     bench_note($sformatf("core clock period %0.3f ns, seed %0d", core_period, seed));
     limit = 60000.0;
     if (name == "workload" || name == "workload_first_beat") limit = 15000.0 * workload_seeds;
+    if (name == "collide") limit = 100000.0;
     fork
       begin
         #(limit);
