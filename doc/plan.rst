@@ -233,7 +233,11 @@ comes three cycles after the request. The fetch cursor advance is booked and
 applied afterwards, in order, by the read-modify-write stage, which stays the
 only writer of word 1 and of the pending flags. While a booking of a queue
 waits, polls, slow takes and register line operations of that queue are held,
-so no one reads a fetch cursor that is about to move. Back-to-back takes of one
+so no one reads a fetch cursor that is about to move. In turn, a register
+write that clears the rows holds off fast takes of its queue from its
+acceptance until the clear has reached the fetcher. A take decided in the
+cycle in which the write enters the stage could otherwise book a read-ahead
+that goes out after the clear. Back-to-back takes of one
 queue join into one booking. A take whose entry is not in a valid line goes
 through the stage and is answered when the line arrives. A take of a disabled,
 outbound or empty queue is answered ``take_none`` in one cycle.
@@ -280,12 +284,21 @@ checked and corrected, and each of its four entries is written into its row
 only when all of these hold:
 
 - the entry lies below the producer cursor captured at the read's issue,
-- the entry lies at or past the fetch cursor,
-- its row is free, which means that the entry four places before it has been
-  taken, and
-- the row does not already hold the entry.
+- the entry lies at or past the fetch cursor and fewer than four entries past
+  it, so the entry four places before it has been taken,
+- the row does not already hold the entry, and
+- if the entry belongs to the line after the cursor's, every entry from the
+  cursor to the end of the cursor's line is usable.
 
 An entry that fails one of these is not written, and a later read brings it.
+The fetcher holds no entry indices. Instead it notes whether the read in
+flight is of the cursor's line, of the next line, or of a line that the cursor
+has left, and updates the note whenever a take steps the slot past row 3.
+An entry of the cursor's line is then in range when its row is at or past the
+slot, an entry of the next line when its row is below the slot, and an entry
+of a line that the cursor has left never. A read of the next line that
+finds the rest of the cursor's line not usable, as after a register write
+has cleared the rows, writes no entry rather than leave a gap.
 Without the snapshot, a line read while only entry 0 was posted would later
 serve the stale entries 1 to 3. The rows that one read has written become
 usable together after its last beat, so no entry of a bad line is ever
@@ -334,10 +347,7 @@ that the fetcher holds from the take's cursor on, from the line state and,
 for a booking, the queue's note, which names the fetcher's cursor. The read
 goes out only if some entry of the named line below the producer cursor is
 not among them, and not at all if a line read of the queue was in flight at
-the merge, because that read may end before the count is used. The fetcher
-also notes when the fetch cursor leaves the line of a read in flight. Such a
-read writes no entry, because its entries lie behind the cursor even where
-their rows look free to the next lap.
+the merge, because that read may end before the count is used.
 
 A few cases need care during a refill:
 
@@ -1673,8 +1683,11 @@ Testbench runs
        models listed above, and Q_BASE_LO writes that move an enabled
        inbound queue's ring once after its next entries have been read and
        once while their line read is in flight, then the frame ends below.
-       Last, every queue is turned inbound and its ring is moved while its
-       line read is in flight.
+       Then every queue is turned inbound and its ring is moved while its
+       line read is in flight. Last, four of those queues take frames of one
+       to four entries, with line reads returning in order after 25 ns,
+       while Q_CFG, Q_BASE_LO and Q_BASE_HI of a random one of them are
+       written 300 times with the values they hold.
    * - small
      - 1- to 16-byte entries and out-of-order returns, with the assertion that
        every Gray register changes by at most one bit per cycle, then the

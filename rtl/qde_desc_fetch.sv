@@ -127,6 +127,7 @@ module qde_desc_fetch
   logic [3:0]  row_usable [64];
   logic [3:0]  row_written [64];
   logic [3:0]  line_eof [64];
+  logic [63:0] line_rest_held;
   logic [63:0] read_busy;
   logic [63:0] read_drop;
   logic [63:0] read_next;
@@ -277,6 +278,7 @@ module qde_desc_fetch
       line_left_two <= 64'd0;
       line_left_one <= 64'd0;
       line_next_eof <= 64'd0;
+      line_rest_held <= 64'd0;
     end else begin
       for (int q = 0; q < 64; q++) begin
         automatic logic       command_here = line_command_valid && line_command_queue == 6'(q);
@@ -368,6 +370,7 @@ module qde_desc_fetch
         line_left_two[q] <= usable[slot] && usable[slot + 2'd1] && usable[slot + 2'd2] && !usable[slot + 2'd3];
         line_left_one[q] <= usable[slot] && usable[slot + 2'd1] && !usable[slot + 2'd2];
         line_next_eof[q] <= eof[slot];
+        line_rest_held[q] <= &(usable | ((4'd1 << slot) - 4'd1));
       end
     end
   end
@@ -378,6 +381,7 @@ module qde_desc_fetch
       for (int q = 0; q < 64; q++) begin
         assert (line_ready[q] == row_usable[q][line_slot[q]] && line_busy[q] == (read_busy[q] || stop_pending[q]) && line_next_eof[q] == line_eof[q][line_slot[q]]) else $error("line state differs from the rows");
         assert (line_final[q] == (row_usable[q][line_slot[q]] && !row_usable[q][line_slot[q] + 2'd1])) else $error("line state differs from the rows");
+        assert (line_rest_held[q] == &(row_usable[q] | ((4'd1 << line_slot[q]) - 4'd1))) else $error("line state differs from the rows");
       end
       if (line_command_valid && line_command_take) begin
         assert (row_usable[line_command_queue][line_slot[line_command_queue]]) else $error("take from a row that is not usable");
@@ -618,14 +622,15 @@ module qde_desc_fetch
   end
 
   // Decide whether the entry now placed may take its row
-  // An entry goes in only below the snapshot, at or past the fetch cursor, and into a row whose previous entry has been taken.
-  // The row and slot alone cannot tell a line that the cursor has left from the next lap's, so such a read keeps no entry.
+  // An entry goes in only below the snapshot, among the four entries from the fetch cursor on, and into a row that does not hold it yet.
+  // The read's line is the cursor's, the next one, or one the cursor has left, so the entry index against the cursor comes from that flag and the row against the slot.
+  // A next line's entry also needs the rest of the cursor's line held, so the usable rows keep running from the slot without a gap.
   // Every queue judges the row from its own flops, so the row update needs no lookup of the placed queue.
   assign place_row = {place_beat, place_half};
 
   always_comb begin
     for (int q = 0; q < 64; q++) begin
-      keep_row[q] = {1'b0, place_row} < read_count[q] && !read_behind[q] && (read_next[q] || place_row >= line_slot[q]) && !row_usable[q][place_row] && !row_written[q][place_row];
+      keep_row[q] = {1'b0, place_row} < read_count[q] && !read_behind[q] && (read_next[q] ? (place_row < line_slot[q] && line_rest_held[q]) : place_row >= line_slot[q]) && !row_usable[q][place_row] && !row_written[q][place_row];
       line_bad_row[q] = (place_live && ((keep_row[q] && place_bad[1]) || (place_kept_low && place_bad[0]))) || table_error[place_index];
     end
   end

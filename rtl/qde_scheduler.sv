@@ -1194,7 +1194,8 @@ module qde_scheduler
   assign take_deciding = intake_accept || (intake_held && !intake_issued);
 
   // A line operation in flight may change the line, and any operation in the stage may change the summaries. A read-ahead changes no usable row, so takes of its queue go on past it.
-  assign take_line_busy = (issue_valid && issue_line_op && issue_kind != KIND_BOOK && issue_queue == take_select) || (merge_valid && merge_line_op && merge_kind != KIND_BOOK && merge_queue == take_select) || (store_valid && store_line_op && (!store_booked || (store_fetch_any && !store_ahead)) && store_queue == take_select) || (line_command_valid && !line_command_ahead && line_command_queue == take_select);
+  // A register write that clears the rows holds off takes of its queue from its acceptance on. Otherwise a take could book a read-ahead in the cycle the write is picked, and the read would go out after the clear as a read of the next line.
+  assign take_line_busy = (command_busy && command_line_op && command_target == take_select) || (issue_valid && issue_line_op && issue_kind != KIND_BOOK && issue_queue == take_select) || (merge_valid && merge_line_op && merge_kind != KIND_BOOK && merge_queue == take_select) || (store_valid && store_line_op && (!store_booked || (store_fetch_any && !store_ahead)) && store_queue == take_select) || (line_command_valid && !line_command_ahead && line_command_queue == take_select);
   assign take_queue_busy = (issue_valid && issue_queue == take_select) || (merge_valid && merge_queue == take_select) || (store_valid && store_queue == take_select) || book_mask[take_select];
 
   // Join a take to the newest booking of its queue, so a burst of takes costs one stage update. A booking that leaves for the stage in this cycle carries the joined take with it.
