@@ -296,9 +296,10 @@ flight is of the cursor's line, of the next line, or of a line that the cursor
 has left, and updates the note whenever a take steps the slot past row 3.
 An entry of the cursor's line is then in range when its row is at or past the
 slot, an entry of the next line when its row is below the slot, and an entry
-of a line that the cursor has left never. A read of the next line that
-finds the rest of the cursor's line not usable, as after a register write
-has cleared the rows, writes no entry rather than leave a gap.
+of a line that the cursor has left never. The fourth condition keeps the usable
+rows without a gap, because a read of the next line writes nothing unless the
+cursor's line is held to its end.
+
 Without the snapshot, a line read while only entry 0 was posted would later
 serve the stale entries 1 to 3. The rows that one read has written become
 usable together after its last beat, so no entry of a bad line is ever
