@@ -48,6 +48,7 @@ module qde_completion
 
   localparam int OUT_DEPTH = 32;
   localparam int IN_DEPTH = 4;
+  localparam int WAIT_DEPTH = 4;
   localparam int TRACK_DEPTH = 4;
   localparam int HELD_SLOTS = 16;
 
@@ -219,6 +220,59 @@ module qde_completion
   assign out_first_half = (out_head_one_hot & out_upper_half) == 32'd0;
   assign out_merge = out_first_half && out_second_pair && out_second_done;
 
+  // Inbound records waiting for the intake
+  // The drain stops at an entry's end while its record is refused, so these slots keep it going when
+  // status words and messages hold the write channel. A shift register keeps the head a flop output
+  // and leaves the intake's own read muxes at four slots.
+  typedef struct packed {
+    logic [5:0]  queue;
+    logic [63:4] desc;
+    logic [15:0] index;
+    logic [12:0] bytes;
+    logic [1:0]  status;
+    logic        eof;
+    logic        interrupt;
+  } in_record_t;
+
+  in_record_t  wait_record [WAIT_DEPTH];
+  in_record_t  wait_arrival;
+  logic [2:0]  wait_count;
+  logic [2:0]  wait_count_next;
+  logic        wait_push;
+  logic        wait_pop;
+  logic        in_room;
+
+  assign wait_arrival = '{queue: icp_queue, desc: icp_desc_addr, index: icp_index, bytes: icp_bytes,
+                          status: icp_status, eof: icp_eof, interrupt: icp_int};
+  assign wait_push = icp_valid && icp_ready;
+  assign wait_pop = (wait_count != 3'd0) && in_room;
+  assign wait_count_next = wait_count + {2'b0, wait_push} - {2'b0, wait_pop};
+
+  // Shift the waiting records toward the head
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < WAIT_DEPTH; k++) begin
+      if (wait_pop) begin
+        if (wait_push && 3'(k + 1) == wait_count) begin
+          wait_record[k] <= wait_arrival;
+        end else if (k + 1 < WAIT_DEPTH) begin
+          wait_record[k] <= wait_record[k + 1];
+        end
+      end else if (wait_push && 3'(k) == wait_count) begin
+        wait_record[k] <= wait_arrival;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_count <= '0;
+      icp_ready <= 1'b0;
+    end else begin
+      wait_count <= wait_count_next;
+      icp_ready <= wait_count_next != 3'(WAIT_DEPTH);
+    end
+  end
+
   // Inbound record storage
   logic [5:0]   in_queue [IN_DEPTH];
   logic [63:4]  in_desc [IN_DEPTH];
@@ -238,18 +292,18 @@ module qde_completion
   logic         in_push_pair;
   logic [1:0]   in_pop;
 
-  assign in_push = icp_valid && icp_ready;
-  assign in_push_pair = in_last_valid && (icp_queue == in_last_queue) && (icp_index == in_last_index + 16'd1) && icp_index[0];
+  assign in_push = wait_pop;
+  assign in_push_pair = in_last_valid && (wait_record[0].queue == in_last_queue) && (wait_record[0].index == in_last_index + 16'd1) && wait_record[0].index[0];
 
   // Take an inbound record
   always_ff @(posedge clk) begin
     if (in_push) begin
-      in_queue[in_tail] <= icp_queue;
-      in_desc[in_tail] <= icp_desc_addr;
-      in_bytes[in_tail] <= icp_bytes;
-      in_status[in_tail] <= icp_status;
-      in_eof[in_tail] <= icp_eof;
-      in_interrupt[in_tail] <= icp_int;
+      in_queue[in_tail] <= wait_record[0].queue;
+      in_desc[in_tail] <= wait_record[0].desc;
+      in_bytes[in_tail] <= wait_record[0].bytes;
+      in_status[in_tail] <= wait_record[0].status;
+      in_eof[in_tail] <= wait_record[0].eof;
+      in_interrupt[in_tail] <= wait_record[0].interrupt;
       in_pair[in_tail] <= in_push_pair;
     end
   end
@@ -269,7 +323,7 @@ module qde_completion
       in_last_valid <= 1'b0;
       in_last_queue <= '0;
       in_last_index <= '0;
-      icp_ready <= 1'b0;
+      in_room <= 1'b0;
     end else begin
       in_head <= in_head + in_pop;
       in_count <= in_count_next;
@@ -277,10 +331,10 @@ module qde_completion
       if (in_push) begin
         in_tail <= in_tail + 2'd1;
         in_last_valid <= 1'b1;
-        in_last_queue <= icp_queue;
-        in_last_index <= icp_index;
+        in_last_queue <= wait_record[0].queue;
+        in_last_index <= wait_record[0].index;
       end
-      icp_ready <= in_count_next != 3'(IN_DEPTH);
+      in_room <= in_count_next != 3'(IN_DEPTH);
     end
   end
 
