@@ -4,7 +4,7 @@ package qde_pkg;
 
   // Sizes
   localparam int NUM_TAGS = 32;
-  localparam int DESC_TAGS = 12;
+  localparam int DESC_TAGS = 16;
   localparam int DESC_TAG_BASE = 32;
   localparam int NUM_QUEUES = 64;
   localparam int STAGE_ROWS = 128;

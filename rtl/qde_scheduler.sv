@@ -316,7 +316,7 @@ module qde_scheduler
   logic [1:0]  lock_state;
   logic [5:0]  lock_owner;
   logic [1:0]  out_used;
-  logic [3:0]  line_used;
+  logic [4:0]  line_used;
 
   // Table port
   logic        port_open;
@@ -498,7 +498,7 @@ module qde_scheduler
 
   // Find credits
   assign out_room = out_used < OUT_DEPTH;
-  assign line_room = line_used < 4'(DESC_TAGS);
+  assign line_room = line_used < 5'(DESC_TAGS);
 
   // Find conflicts with line operations in flight
   // The fetcher applies a line command three cycles after the table read, and the next operation samples the line state as it reads the table, so two line operations on one queue are kept four reads apart.
@@ -665,7 +665,7 @@ module qde_scheduler
   assign lock_open = lock_state == LOCK_FREE || merge_finishing;
 
   // Leave room for a line read that the store stage may add this cycle
-  assign merge_line_room = (line_used + 4'(store_valid && store_may_fetch)) < 4'(DESC_TAGS) && line_fifo_count <= 3'd1;
+  assign merge_line_room = (line_used + 5'(store_valid && store_may_fetch)) < 5'(DESC_TAGS) && line_fifo_count <= 3'd1;
   // The queue that holds the frame lock goes on to its EOF entry after it or the engine is disabled.
   assign merge_can = queue_pending && ((queue_enabled && engine_enable) || merge_finishing);
 
@@ -1018,9 +1018,9 @@ module qde_scheduler
   // Count line reads in flight
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      line_used <= 4'd0;
+      line_used <= 5'd0;
     end else begin
-      line_used <= line_used + 4'(store_valid && store_fetch_any) - 4'(line_done);
+      line_used <= line_used + 5'(store_valid && store_fetch_any) - 5'(line_done);
     end
   end
 

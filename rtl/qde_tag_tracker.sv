@@ -625,9 +625,9 @@ module qde_tag_tracker
   end
 
   // Descriptor tags
-  logic [11:0] desc_busy;
+  logic [DESC_TAGS-1:0] desc_busy;
   logic [5:0]  desc_queue [DESC_TAGS];
-  logic [11:0] desc_freed;
+  logic [DESC_TAGS-1:0] desc_freed;
   logic [31:0] desc_one_hot;
   logic [4:0]  desc_tag;
   logic        line_accept;
@@ -635,13 +635,13 @@ module qde_tag_tracker
   logic [63:6] line_address;
   logic [4:0]  line_tag;
   logic        line_valid_next;
-  logic [11:0] desc_busy_next;
+  logic [DESC_TAGS-1:0] desc_busy_next;
 
   assign line_accept = lrq_valid && lrq_ready;
-  assign desc_one_hot = lowest_one({20'b0, ~desc_busy});
+  assign desc_one_hot = lowest_one({(32 - DESC_TAGS)'(0), ~desc_busy});
   assign desc_tag = one_hot_index(desc_one_hot);
-  assign desc_freed = (rsp_accept && rsp_last && rsp_for_desc) ? (12'd1 << rsp_desc_tag) : 12'd0;
-  assign desc_busy_next = (desc_busy & ~desc_freed) | (line_accept ? desc_one_hot[11:0] : 12'd0);
+  assign desc_freed = (rsp_accept && rsp_last && rsp_for_desc) ? (DESC_TAGS'(1) << rsp_desc_tag) : '0;
+  assign desc_busy_next = (desc_busy & ~desc_freed) | (line_accept ? desc_one_hot[DESC_TAGS-1:0] : '0);
   assign line_valid_next = line_accept || (line_valid && !lrd_ready);
 
   // Take a descriptor line request
@@ -659,7 +659,7 @@ module qde_tag_tracker
         line_address <= lrq_address;
         line_tag <= desc_tag;
       end
-      lrq_ready <= !line_valid_next && (desc_busy_next != 12'hfff);
+      lrq_ready <= !line_valid_next && (desc_busy_next != '1);
     end
   end
 

@@ -215,7 +215,7 @@ module qde_tb_fabric
         if (rd_addr[4:0] != 0) bench_error($sformatf("read address %h is not 32-byte aligned", rd_addr));
         if (rd_beats > 4) bench_error($sformatf("read of %0d beats", rd_beats + 1));
         if (tag_busy[rd_tag]) bench_error($sformatf("tag %0d reused while its read is outstanding", rd_tag));
-        if (!(rd_tag < 32 || (rd_tag >= 32 && rd_tag <= 43))) bench_error($sformatf("read tag %0d out of range", rd_tag));
+        if (!(rd_tag < 32 || (rd_tag >= 32 && rd_tag <= 47))) bench_error($sformatf("read tag %0d out of range", rd_tag));
         tag_busy[rd_tag] = 1'b1;
         if (rd_tag < 32) data_index[rd_tag] = data_reads++;
         request.address = longint'(rd_addr);

@@ -538,7 +538,7 @@ module qde_tag_tracker_tb;
         end
         if (f.tag >= 32) begin
           f.line = 1'b1;
-          if (f.tag >= 44) begin
+          if (f.tag >= 32 + DESC_TAGS) begin
             fail($sformatf("descriptor tag %0d out of range", f.tag));
           end
           if (f.beats != 2) begin
