@@ -689,7 +689,7 @@ module qde_tb;
   // Inbound frames of the sweep arrive one at a time, because a stream of short frames outruns the entry
   // takes and then waits behind itself.
   int transit_sizes [$] = '{1, 31, 32, 33, 160, 161, 255, 256, 257, 512, 1024, 2048, 4096};
-  localparam int LOAD_ENTRIES = 48;
+  localparam int LOAD_ENTRIES = 200;
 
   // Wait until every posted entry has completed and both ports are quiet
   task automatic wait_quiet(realtime limit);
@@ -794,12 +794,13 @@ module qde_tb;
       if (model.inbound_transit > inbound_largest) inbound_largest = model.inbound_transit;
     end
 
-    // Run the workload's traffic, sending each inbound frame only once its entry's line read has returned
+    // Run the workload's traffic with an interrupt on every entry, sending each inbound frame only once its
+    // entry's line read has returned
     set_latency(159.0);
     u_fabric.latency_to_first = 0;
     model.outbound_transit = 0;
     model.inbound_transit = 0;
-    add_transit_queues(7, outbound, inbound);
+    add_transit_queues(8, outbound, inbound);
     bench_note($sformatf("8 outbound and 8 inbound queues of %0d entries of 256 bytes", LOAD_ENTRIES));
     foreach (inbound[i]) begin
       for (int e = 0; e < LOAD_ENTRIES; e++) void'(host.post_inbound(inbound[i], 256, random_range(0, 63), 1'b1));
@@ -819,6 +820,8 @@ module qde_tb;
     wait_done(20000.0);
     bench_note($sformatf("workload traffic: outbound transit %0.2f ns, inbound transit %0.2f ns", model.outbound_transit,
                          model.inbound_transit));
+    if (model.inbound_transit > 16.0)
+      bench_error($sformatf("inbound transit %0.2f ns under the workload's traffic, above 16 ns", model.inbound_transit));
     if (model.outbound_transit > outbound_largest) outbound_largest = model.outbound_transit;
     if (model.inbound_transit > inbound_largest) inbound_largest = model.inbound_transit;
     $display("FIGURE outbound_transit_ns %0.2f", outbound_largest);
