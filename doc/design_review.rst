@@ -34,7 +34,8 @@ given here, and the figures quoted are those of the RTL of commit 0781aa4.
      - Four descriptor tags held each direction near 48%, because both
        directions need a line every 20.48 ns, each held about 169 ns.
      - serious
-     - Twelve descriptor tags (32 to 43) for the 8.3 needed.
+     - Sixteen descriptor tags (32 to 47) for the 8.3 needed on average and
+       the 16 of both directions' peaks together.
      - workload
    * - DR-3
      - 32 tags and 4 KB of staging do not cover 159 ns of read latency. Three

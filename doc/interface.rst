@@ -118,7 +118,7 @@ is on bits ``8i+7:8i``, and byte ``i`` is at the lowest address plus ``i``.
    * - ``hst_rd_tag``
      - out
      - 6
-     - 0 to NUM_TAGS-1 for data reads, 32 to 43 for descriptor line reads
+     - 0 to NUM_TAGS-1 for data reads, 32 to 47 for descriptor line reads
    * - ``hst_rsp_valid``
      - in
      - 1
@@ -298,7 +298,7 @@ The engine reads only the 32-byte beats that hold a byte of the entry's buffer
 or of the descriptor line that it needs. An entry of B beats is read as
 ``ceil(B/5)`` reads in address order, each of five beats except the last. A
 descriptor line is one read of two beats at a 64-byte aligned address, with a
-tag from 32 to 43. A 256-byte entry at any byte offset therefore takes two data
+tag from 32 to 47. A 256-byte entry at any byte offset therefore takes two data
 tags.
 
 Read latency is counted in core cycles from the cycle in which a request is
@@ -900,10 +900,8 @@ status words of a half line go out in one beat. With frames sent to more than
 about twelve queues in turn, the two entries of a half line complete more than
 128 core cycles apart and their words go out alone. At 18 queues each way the
 channel then needs 11.08 beats per 10.24 ns, which leaves about 92%. These
-figures are estimates. With eight queues each way the workload falls short of
-full inbound rate at some seeds, because the descriptor lines of both
-directions can fall due together (see the table below). The specification
-gives the measured rates under Measured rates.
+figures are estimates. The specification gives the measured rates under
+Measured rates.
 
 The transit time of an outgoing beat runs from the latest arrival among the
 incoming beats that hold its bytes or any earlier byte of its frame, to its
@@ -927,11 +925,10 @@ fabric that then returns its delayed reads back to back delivers up to 32 bytes
 a core cycle against the link's 25. The workload's fabric does both (159 ns to
 the last beat, one read at a time), and under the workload's traffic outbound
 transit exceeds the limit. Inbound transit stays within the limit for entries
-of 1 to 4,096 bytes at any offset, one frame at a time, when every frame arrives
-after the line read of its entries has returned. Under the workload's traffic
-the write channel is busy in about 98% of the core cycles, so rows that queue
-in the inbound staging drain slowly, and inbound transit can exceed the limit.
-The specification lists the measured figures under Measured rates.
+of 1 to 4,096 bytes at any offset, when every frame arrives after the line
+read of its entries has returned, both for frames one at a time and under the
+workload's traffic with an interrupt requested by every entry. The
+specification lists the measured figures under Measured rates.
 
 Some cases cannot run at full rate with these ports and memories. The
 testbench measures each of them and reports its figure:
@@ -971,20 +968,11 @@ testbench measures each of them and reports its figure:
      - the frame waits for the line read, and the inbound staging waits
        behind it
      - workload, offset31
-   * - Eight or more queues each way whose descriptor lines fall due
-       together
-     - twelve descriptor tags cover the 8.3 line reads in flight on average,
-       but the reads of one direction's queues in turn peak at one per queue.
-       An inbound read-ahead that waits for a tag longer than its lead (about
-       75 ns with eight queues) holds the inbound staging behind its queue
-       (workload: 98.05% inbound at the lowest of seeds 1 to 8)
-     - workload
    * - Inbound frames to nine or more queues in turn while outbound runs
        unaligned 256-byte entries at full rate
      - each inbound line is read twice, so read returns need 10.5 beats per
-       10.24 ns and line reads 13.5 descriptor tags, against 12 (89%), and
-       queues without a note take through the state table stage (queues18:
-       87.78% outbound, 91.04% inbound)
+       10.24 ns, and queues without a note take through the state table
+       stage (queues18: 95.62% outbound, 89.60% inbound)
      - queues9_12, queues18
    * - Entries below 256 bytes
      - no rate is required

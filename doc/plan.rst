@@ -275,7 +275,7 @@ write to the queue's Q_BASE_LO, Q_BASE_HI or Q_CFG clears them all, so the
 entries not yet dispatched are read again under the new base and size.
 Doorbells and writes to CTRL and INT_ADDR leave the rows as they are.
 
-A line read takes a descriptor tag (32 to 43) and two beats. The return is
+A line read takes a descriptor tag (32 to 47) and two beats. The return is
 checked and corrected, and each of its four entries is written into its row
 only when all of these hold:
 
@@ -462,6 +462,15 @@ raised the flag has been accepted. A due message goes first, then a held
 word that must be written (see below), and the outbound and inbound status
 writes alternate.
 
+The drain hands over an entry's record with the entry's last write beat, and
+it holds that beat while its record slot is taken. Inbound records therefore
+enter four flop slots, shifted toward the head, in front of an intake of four
+records that waits for the write channel. A status word waits up to eight
+cycles behind data beats, and messages and outbound words take the same
+channel, so four records alone filled under the workload's traffic with
+every entry requesting an interrupt, and the drain then stopped at an entry's
+end until a record had left (``runs/inbound_transit_rate.rst``).
+
 The two entries of a 32-byte half line share one write beat whenever both are
 complete. The second entry usually completes some frames after the first,
 because queues are served in turn, so the first entry's status word is set
@@ -619,15 +628,14 @@ channel, 32 GB/s.
      - 4 cycles in 10.24
      - one row write and one row read per entry each way
    * - descriptor tags
-     - 12 for 8.3 (12.4 at most)
+     - 16 for 8.3 (13.5 at most)
      - one 64-byte line per 20.48 ns over both directions, each held about
        169 ns at 159 ns of latency, so 169 / 20.48 = 8.3. Inbound lines that
        are read twice add 4.1, which makes 12.4. The queues18 run measures
        184.3 ns from the store stage's decision to the placed line, so three
-       reads per 40.96 ns need 13.5 tags, and twelve serve 89% of the line
-       reads (see Cases below full rate). The reads of each direction's
-       queues in turn peak at one per queue, 16 at 256-byte entries, which
-       the twelve do not cover.
+       reads per 40.96 ns need 13.5 tags. The reads of each direction's
+       queues in turn peak at one per queue, which with eight queues each way
+       makes 16.
    * - data tags
      - 32 tags, 4.84 ns of overhead, 3.3 ns used
      - each tag may take 32 x 128 / 25 = 163.84 ns from one request to the
@@ -729,6 +737,10 @@ Measured rates).
    * - total
      - about 14.8 ns (estimate)
 
+The count assumes that the drain never waits for the completion unit at an
+entry's end, which the record slots in front of its inbound intake provide
+(see Completion unit).
+
 Cases below full rate
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -798,32 +810,28 @@ inbound staging waits behind it.
 Descriptor tag bursts. The read-aheads of eight inbound queues in turn go out
 about 10 ns apart and each holds its tag about 170 ns, so all eight are in
 flight at once, and the outbound queues, served in turn, read their lines in
-the same way. Twelve tags cover the 8.3 reads of the average but not the two
-peaks together. When outbound reads have taken the last tags, an inbound
-read-ahead waits for one, up to 125 ns in the traced run against a lead of
-about 75 ns (three turns of 81.92 ns less the round trip), and the inbound
-staging waits behind its queue. The workload therefore falls short of full
-inbound rate at some seeds (see Measured rates). Run one seed at a time on the
-RTL of 694e6c1, where the dip was traced, the inbound rate fell below 100% at
-seven of seeds 1 to 32, to 95.65% at seed 5. Leaving the last two tags to
-inbound reads gives 100% at every seed tried, but holds
-outbound near two tags when inbound entries are taken faster than one per
-10.24 ns (frames shorter than their entries), so it is not built
-(``runs/inbound_tag_bursts.rst``).
+the same way. The two peaks together need 16 tags, against the 8.3 of the
+average. With the twelve tags of the first design, an inbound read-ahead
+waited for a tag when outbound reads held the last ones, up to 125 ns in a
+traced run against a lead of about 75 ns (three turns of 81.92 ns less the
+round trip), and the inbound staging waited behind its queue
+(``runs/inbound_tag_bursts.rst``). Sixteen tags (32 to 47) cover both peaks,
+and every tag is shared by both directions, so outbound keeps all of them
+when inbound is idle.
 
 Second reads. From nine inbound queues in turn every inbound line is read
 twice. With both directions at full rate the read returns then need 10.5
 beats per 10.24 ns (102.5%), and the line reads, each held 184.3 ns as
-measured in the queues18 run, need 13.5 descriptor tags. Twelve serve 89%,
-and inbound read-aheads take freed tags ahead of outbound polls, so outbound
-bears most of the loss. A take answered from the state table stage (about
-7 cycles, for a queue without one of the eight notes) is also longer than the
-drain's look-ahead hides. With 18 queues in turn ten queues have no note, and
-queues18 measures 87.78% outbound and 91.04% inbound on the RTL of dbc1dbf
-(``runs/queues18_trace.rst``).
+measured in the queues18 run, need 13.5 of the 16 descriptor tags. A take
+answered from the state table stage (about 7 cycles, for a queue without one
+of the eight notes) is longer than the drain's look-ahead hides. With 18
+queues in turn ten queues have no note, and queues18 measures 95.62%
+outbound and 89.60% inbound (``runs/inbound_transit_rate.rst``). With twelve
+tags it gave 87.78% and 91.04% (``runs/queues18_trace.rst``), because the
+line reads were short of tags and outbound bore most of the loss.
 Reading only the half line whose rows are free would avoid the second read,
 and a fast take for every queue in turn would cover the inbound loss. Neither
-is built, and a trial with 14 tags alone reached 94.02% outbound.
+is built.
 
 A queue that takes its entries more than about 85 ns apart leaves out the
 last entry of each line and needs two reads per line. The second read of a
@@ -921,8 +929,8 @@ to 31 in each direction, with the fabric unpaced and reads returned in order
 40 cycles after the request to their first beat. Outbound, the 32 entries of
 a size are sent back to back, and inbound the frames arrive one at a time
 after their line reads have returned. It then runs the workload's traffic for
-48 entries a queue, with each inbound frame sent once its entry's line read has
-returned. Each figure is the largest over both parts.
+48 entries a queue (200 since ae06e42), with each inbound frame sent once its
+entry's line read has returned. Each figure is the largest over both parts.
 
 .. list-table:: Largest transit by part of the transit run
    :header-rows: 1
@@ -974,6 +982,14 @@ At seed 2 about 14 rows stayed queued in the inbound staging for more than
 100 ns (the link layer held 112 to 114 of its 128 receive credits), and a
 frame's first beat left 17.25 ns after it arrived. That trace was taken on the
 RTL of e50cdd5, which gives the same transit figures at every seed.
+
+The rows queued because the drain stopped at an entry's end while the
+completion unit's inbound intake was full (see Completion unit). With the
+record slots in front of the intake and sixteen descriptor tags (RTL of
+ae06e42), the workload part, now 200 entries a queue, gives 14.57 ns inbound
+at every seed from 1 to 8, and the workload gives 100.00% inbound at every
+seed from 1 to 8 with 95.71 to 96.38% outbound
+(``runs/inbound_transit_rate.rst``).
 
 Over seeds 1 to 8 the workload's outbound rate reaches at most 96.74%, and its
 inbound rate falls below 100% at seeds 4, 6 and 8 (see Descriptor tag bursts
@@ -1634,8 +1650,9 @@ Testbench runs
        twice, reporting both rates
    * - transit
      - entries of 1 to 4,096 bytes at every byte offset in each direction, with
-       the fabric unpaced, then the workload's traffic, reporting the largest
-       transit each way
+       the fabric unpaced, then the workload's traffic with an interrupt on
+       every entry, reporting the largest transit each way and failing when
+       inbound transit in that traffic is above 16 ns
    * - random
      - random sizes, offsets, queue counts, frames across lines, return order
        (with reads that return after both of their neighbours), ready and

@@ -286,3 +286,5 @@ The load split at global routing and its routed pass are in ``load_split_pass.rs
 (``slew_estimate_probe.tcl`` and ``slew_estimate_probe.py``).
 The workload rates over seeds, the descriptor tag bursts behind the inbound shortfall and the trials of a
 tag reserve are in ``inbound_tag_bursts.rst``.
+The record slots in front of the completion unit's inbound intake and the sixteen descriptor tags, with the
+transit run's longer workload part, are in ``inbound_transit_rate.rst``.
