@@ -25,8 +25,17 @@ Four record slots now sit in front of the intake as a shift register, so the
 head is a flop output and the intake keeps its four-slot read muxes and its
 ready flag from a flop. The record is taken as soon as the drain offers it.
 The queue alone gave 14.57 ns at seeds 2, 7 and 8 but 16.45 ns at seed 1,
-where 877bfc5 gives 14.57 ns. That case was not traced. With sixteen tags as
-well every seed from 1 to 8 gives 14.57 ns.
+where 877bfc5 gives 14.57 ns. With sixteen tags as well every seed from 1 to
+8 gives 14.57 ns. A monitor in a copy of ef81ac8 (not committed) shows the
+drain with no placed row but a committed row waiting for four cycles before
+the late beat left, which points at a late entry take at the frame's start::
+
+   DBG DRAIN 41890.50 empty rows_ready 1
+   DBG DRAIN 41893.50 empty rows_ready 0
+   DBG TRANSIT 41896.50 addr 00007f00000c2800 transit 16.45
+
+Why the take was late, and why sixteen tags remove the case, was not
+traced.
 
 The transit run's workload part now runs 200 entries a queue on rings of 256
 entries, as long as the reported traffic, and fails when inbound transit in it
@@ -52,6 +61,11 @@ inbound is idle, and the scheduler bench's sustained-rate case, which the tag
 reserve failed, passes with outbound at 1.32 and inbound at 1.70 entries per
 10.24 ns. About 300 flops are added in the tag tracker and the fetcher's
 table, and about 400 in the record queue.
+
+A trial with 14 tags (a copy of ae06e42 with ``DESC_TAGS`` changed, not
+committed) also gave 100.00% inbound at seeds 1 to 8, but 95.10% outbound at
+the lowest seed, below the 95.58% of 877bfc5, and 94.11% outbound and 91.10%
+inbound in queues18, so 16 tags were kept.
 
 Results
 -------
@@ -125,9 +139,9 @@ Its inbound side was not traced. With the latency counted to the first beat,
 the workload's outbound rate falls by 0.8 points at its lowest seed and 0.2
 on average, although the workload itself gains at its lowest seed. More line
 reads in flight take more turns of the fabric model's one return port, which
-is the likely cause, but this was not traced. The 16.45 ns of the record queue alone at
-seed 1 was not traced either, so a cause that the sixteen tags hide may be
-left. The added flops have not been through synthesis or timing, and the
+is the likely cause, but this was not traced. The late take behind the
+16.45 ns of the record queue alone at seed 1 was not explained, so a cause
+that the sixteen tags hide may be left. The added flops have not been through synthesis or timing, and the
 integration notes still give the figures of the last layout. The pending
 list loses its inbound rate row, and its outbound transit row gives the
 figure of the longer part.
