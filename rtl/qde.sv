@@ -510,6 +510,7 @@ module qde (
 
   // Tag tracker
   logic [OUT_POINTER_BITS-1:0] out_stage_read_ptr;
+  logic [OUT_POINTER_BITS-1:0] out_stage_commit_ptr;
   logic rec_valid;
   logic rec_ready;
   logic [19:0] rec_data;
@@ -578,6 +579,7 @@ module qde (
     .oen_interrupt        (oen_interrupt),
     .oen_abort            (oen_abort),
     .stage_read_ptr       (out_stage_read_ptr),
+    .stage_commit_ptr     (out_stage_commit_ptr),
     .rec_valid            (rec_valid),
     .rec_ready            (rec_ready),
     .rec_data             (rec_data),
@@ -752,6 +754,7 @@ module qde (
     .wr_meta        (1'b0),
     .wr_commit      (out_wr_commit),
     .wr_read_ptr    (out_stage_read_ptr),
+    .wr_commit_ptr  (out_stage_commit_ptr),
     .rclk           (link_clk),
     .rrst_n         (cross_link_rst_n),
     .rd_en          (out_rd_en),
@@ -902,6 +905,7 @@ module qde (
     .wr_meta        (in_wr_meta),
     .wr_commit      (in_wr_commit),
     .wr_read_ptr    (in_wr_read_ptr),
+    .wr_commit_ptr  (),
     .rclk           (core_clk),
     .rrst_n         (cross_core_rst_n),
     .rd_en          (in_rd_en),

@@ -18,6 +18,7 @@ module qde_staging #(
   input  logic [META_WIDTH-1:0]     wr_meta,
   input  logic                      wr_commit,
   output logic [PTR_BITS-1:0]       wr_read_ptr,
+  output logic [PTR_BITS-1:0]       wr_commit_ptr,
 
   input  logic                      rclk,
   input  logic                      rrst_n,
@@ -170,6 +171,8 @@ module qde_staging #(
       commit_gray <= commit_gray_next;
     end
   end
+
+  assign wr_commit_ptr = commit_binary - POINTER_START;
 
   always_ff @(posedge wclk) begin
     if (wrst_n) begin

@@ -33,6 +33,7 @@ module qde_tag_tracker
   input  logic         oen_abort,
 
   input  logic [OUT_POINTER_BITS-1:0] stage_read_ptr,
+  input  logic [OUT_POINTER_BITS-1:0] stage_commit_ptr,
 
   output logic         rec_valid,
   input  logic         rec_ready,
@@ -319,25 +320,25 @@ module qde_tag_tracker
   assign rows_fit = int'(rows_ahead) <= OUT_STAGE_ROWS;
 
   // Pace data reads to the link rate
-  // Returns can come at 32 bytes a core cycle while the link sends 25, so reads issued faster than the link
-  // leave their beats queued in the staging past the transit limit. A read needs a credit of 0 or more and
-  // spends its link bytes, and the credit gains 25 bytes a cycle up to PACE_BURST. Both next values are formed
-  // from flops, so the issue decision only selects one.
+  // Returns are held to the link below, so reads issued far ahead of the link would only queue at the fabric,
+  // where descriptor line reads wait behind them. A read needs a credit of 0 or more and spends its link bytes,
+  // and the credit gains 25 bytes a cycle up to PACE_BURST, which lets reads catch up on cycles lost to other
+  // causes. Both next values are formed from flops, so the issue decision only selects one.
   localparam int PACE_GAIN = 25;
-  localparam int PACE_BURST = 64;
+  localparam int PACE_BURST = 512;
 
-  logic signed [9:0]  pace_credit;
-  logic signed [10:0] pace_gained;
-  logic signed [10:0] pace_spent;
-  logic signed [9:0]  pace_idle;
-  logic signed [9:0]  pace_issue;
+  logic signed [11:0] pace_credit;
+  logic signed [12:0] pace_gained;
+  logic signed [12:0] pace_spent;
+  logic signed [11:0] pace_idle;
+  logic signed [11:0] pace_issue;
   logic               pace_open;
 
-  assign pace_gained = 11'(pace_credit) + 11'(PACE_GAIN);
-  assign pace_spent = pace_gained - 11'(next_link_bytes);
-  assign pace_idle = (pace_gained > 11'(PACE_BURST)) ? 10'(PACE_BURST) : 10'(pace_gained);
-  assign pace_issue = (pace_spent > 11'(PACE_BURST)) ? 10'(PACE_BURST) : 10'(pace_spent);
-  assign pace_open = !pace_credit[9];
+  assign pace_gained = 13'(pace_credit) + 13'(PACE_GAIN);
+  assign pace_spent = pace_gained - 13'(next_link_bytes);
+  assign pace_idle = (pace_gained > 13'(PACE_BURST)) ? 12'(PACE_BURST) : 12'(pace_gained);
+  assign pace_issue = (pace_spent > 13'(PACE_BURST)) ? 12'(PACE_BURST) : 12'(pace_spent);
+  assign pace_open = !pace_credit[11];
 
   // Return beat decode
   logic         rsp_accept;
@@ -390,7 +391,7 @@ module qde_tag_tracker
   // Spend or gain pacing credit
   always_ff @(posedge clk) begin
     if (!rst_n || link_flush) begin
-      pace_credit <= 10'(PACE_BURST);
+      pace_credit <= 12'(PACE_BURST);
     end else if (read_load) begin
       pace_credit <= pace_issue;
     end else begin
@@ -701,7 +702,6 @@ module qde_tag_tracker
   logic        incoming_fetch;
 
   assign in_read = beat_index != 3'd0;
-  assign rsp_ready = rsp_ready_q;
 
   always_comb begin
     incoming.data = rsp_data;
@@ -822,6 +822,45 @@ module qde_tag_tracker
       skid_beat.discard <= 1'b1;
     end
   end
+
+  // Hold data returns while the link has enough queued
+  // Returns come at up to 32 bytes a core cycle against the link's 25, and a beat taken behind more rows than
+  // the link sends in the transit limit waits past it. Data beats are refused while the rows up to the last
+  // beat taken reach HOLD_ROWS ahead of the link's read pointer, and only while committed rows wait for the
+  // link. Rows behind a read still outstanding never drain by themselves, so a hold that counted them could
+  // lock against a fabric that is presenting a later read. HOLD_ROWS includes the read pointer's crossing
+  // delay, and 14 rows already let a beat wait 16.5 ns. Every term is a flop, so the ready to the port stays
+  // off the return beat's path.
+  localparam int HOLD_ROWS = 13;
+
+  logic [OUT_ROW_BITS:0]   taken_end_row;
+  logic [OUT_ROW_BITS-1:0] taken_row;
+  logic [OUT_ROW_BITS-1:0] link_row;
+  logic [OUT_ROW_BITS:0]   taken_ahead;
+  logic                    hold_returns;
+
+  // Take the row past the beat, two rows on when the beat starts inside a row
+  assign taken_end_row = (OUT_ROW_BITS + 1)'(incoming.pos[OUT_POS_BITS-1:5])
+                       + (OUT_ROW_BITS + 1)'(1 + (incoming.pos[4:0] != 5'd0));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || link_flush) begin
+      taken_row <= '0;
+    end else if (incoming_fill && !incoming.discard) begin
+      taken_row <= (int'(taken_end_row) >= OUT_STAGE_ROWS) ? OUT_ROW_BITS'(int'(taken_end_row) - OUT_STAGE_ROWS)
+                                                           : OUT_ROW_BITS'(taken_end_row);
+    end
+  end
+
+  // Compare with the link's row
+  assign link_row = (int'(stage_read_ptr) >= OUT_STAGE_ROWS) ? OUT_ROW_BITS'(int'(stage_read_ptr) - OUT_STAGE_ROWS)
+                                                               : OUT_ROW_BITS'(stage_read_ptr);
+  assign taken_ahead = (taken_row >= link_row) ? (OUT_ROW_BITS + 1)'(taken_row - link_row)
+                     : (OUT_ROW_BITS + 1)'(int'(taken_row) + OUT_STAGE_ROWS - int'(link_row));
+  assign hold_returns = int'(taken_ahead) >= HOLD_ROWS && stage_commit_ptr != stage_read_ptr;
+
+  // Let line beats pass a hold, since they never enter the staging
+  assign rsp_ready = rsp_ready_q && !(hold_returns && !rsp_tag[5]);
 
   assign ret_valid = out_fill;
   assign ret_data = out_beat.data;

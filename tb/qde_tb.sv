@@ -646,10 +646,36 @@ module qde_tb;
     if (first_beat) $display("FIGURE first_beat_last_beat_latency_mean_ns %0.2f", u_fabric.last_beat_mean() * core_period);
   endtask
 
+  // Outbound entries at random offsets without interrupts, which must run at full rate
+  task automatic full_rate_case(string name, int queues, int entries, int shortest, int longest, real latency);
+    int chosen [$];
+    int reads_before;
+    set_latency(latency);
+    reads_before = u_fabric.reads_accepted;
+    pick_free_queues(queues, chosen);
+    foreach (chosen[i]) add_queue(chosen[i], 1'b0, 7);
+    bench_note($sformatf("%s: %0d outbound queues of %0d entries of %0d to %0d bytes, %0.0f ns to the last beat", name,
+                         queues, entries, shortest, longest, latency));
+    foreach (chosen[i]) begin
+      for (int e = 0; e < entries; e++)
+        void'(host.post_outbound(chosen[i], random_range(shortest, longest), random_range(0, 63), 1'b1, 1'b0));
+    end
+    foreach (chosen[i]) ring(chosen[i]);
+    open_window(reads_before);
+    close_window({name, "_outbound_rate_pct"}, "");
+    if (outbound_rate < 100.0)
+      bench_error($sformatf("%s: outbound rate %0.2f%%, below full rate", name, outbound_rate));
+    wait_done(20000.0);
+  endtask
+
+  // Aligned entries at the workload's latency, then the full-rate cases
   task automatic run_aligned();
     set_latency(159.0);
     bring_up();
     stream(8, 0, 80, 256, 0, 1'b1, "aligned_outbound_rate_pct", "");
+    full_rate_case("mixed6", 6, 48, 256, 1024, 100.0);
+    full_rate_case("short5", 5, 120, 256, 256, 60.0);
+    full_rate_case("long5", 5, 120, 256, 256, 150.0);
     closing_checks();
   endtask
 
