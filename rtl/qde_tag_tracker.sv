@@ -826,17 +826,20 @@ module qde_tag_tracker
   // Hold data returns while the link has enough queued
   // Returns come at up to 32 bytes a core cycle against the link's 25, and a beat taken behind more rows than
   // the link sends in the transit limit waits past it. Data beats are refused while the rows up to the last
-  // beat taken reach HOLD_ROWS ahead of the link's read pointer, and only while committed rows wait for the
-  // link. Rows behind a read still outstanding never drain by themselves, so a hold that counted them could
-  // lock against a fabric that is presenting a later read. HOLD_ROWS includes the read pointer's crossing
-  // delay, and 14 rows already let a beat wait 16.5 ns. Every term is a flop, so the ready to the port stays
-  // off the return beat's path.
+  // beat taken reach HOLD_ROWS ahead of the link's read pointer, and only while HOLD_SENDABLE committed rows
+  // wait for the link. Rows behind a read still outstanding never drain by themselves, so a hold that counted
+  // them could lock against a fabric that is presenting a later read, and the committed rows left at the
+  // release keep the link busy while the next beats come through. HOLD_ROWS includes the read pointer's
+  // crossing delay, and 14 rows already let a beat wait 16.5 ns. Every term is a flop, so the ready to the
+  // port stays off the return beat's path.
   localparam int HOLD_ROWS = 13;
+  localparam int HOLD_SENDABLE = 8;
 
   logic [OUT_ROW_BITS:0]   taken_end_row;
   logic [OUT_ROW_BITS-1:0] taken_row;
   logic [OUT_ROW_BITS-1:0] link_row;
   logic [OUT_ROW_BITS:0]   taken_ahead;
+  logic [OUT_POINTER_BITS-1:0] sendable_rows;
   logic                    hold_returns;
 
   // Take the row past the beat, two rows on when the beat starts inside a row
@@ -857,7 +860,9 @@ module qde_tag_tracker
                                                                : OUT_ROW_BITS'(stage_read_ptr);
   assign taken_ahead = (taken_row >= link_row) ? (OUT_ROW_BITS + 1)'(taken_row - link_row)
                      : (OUT_ROW_BITS + 1)'(int'(taken_row) + OUT_STAGE_ROWS - int'(link_row));
-  assign hold_returns = int'(taken_ahead) >= HOLD_ROWS && stage_commit_ptr != stage_read_ptr;
+  assign sendable_rows = (stage_commit_ptr >= stage_read_ptr) ? stage_commit_ptr - stage_read_ptr
+                       : OUT_POINTER_BITS'(int'(stage_commit_ptr) + 2 * OUT_STAGE_ROWS - int'(stage_read_ptr));
+  assign hold_returns = int'(taken_ahead) >= HOLD_ROWS && int'(sendable_rows) >= HOLD_SENDABLE;
 
   // Let line beats pass a hold, since they never enter the staging
   assign rsp_ready = rsp_ready_q && !(hold_returns && !rsp_tag[5]);

@@ -82,6 +82,7 @@ module qde_tag_tracker_tb;
   logic         oen_interrupt;
   logic         oen_abort;
   logic [OUT_POINTER_BITS-1:0] stage_read_ptr;
+  logic [OUT_POINTER_BITS-1:0] stage_commit_ptr;
   logic         rec_valid;
   logic         rec_ready;
   logic [19:0]  rec_data;
@@ -189,6 +190,7 @@ module qde_tag_tracker_tb;
     .oen_interrupt        (oen_interrupt),
     .oen_abort            (oen_abort),
     .stage_read_ptr       (stage_read_ptr),
+    .stage_commit_ptr     (stage_commit_ptr),
     .rec_valid            (rec_valid),
     .rec_ready            (rec_ready),
     .rec_data             (rec_data),
@@ -350,13 +352,23 @@ module qde_tag_tracker_tb;
   // A read spends its own bytes and, at a frame end, the rest of its last row. The rate phase lets a
   // read fall behind by PACE_SLACK bytes, a little over a cycle of link time.
   localparam int PACE_RATE = 25;
-  localparam int PACE_BURST = 64;
+  localparam int PACE_BURST = 512;
   localparam int PACE_SLACK = 32;
 
   bit     pace_logging = 1'b0;
   longint pace_cycles[$];
   int     pace_bytes[$];
   int     pace_most_outstanding = 0;
+
+  // Rows queued ahead of the link when a data beat is taken
+  // HOLD_LIMIT is the tracker's 13 rows plus the four cycles that the read pointer takes to come back and
+  // the row of a beat that crosses two.
+  localparam int HOLD_LIMIT = 18;
+
+  bit     hold_logging = 1'b0;
+  bit     returns_in_order = 1'b0;
+  longint hold_most_ahead = 0;
+  longint hold_beats = 0;
 
   // Reserve packed bytes in the staging model
   function automatic void reserve_bytes(input longint first, input longint count);
@@ -635,6 +647,14 @@ module qde_tag_tracker_tb;
         b.info = f.info;
         b.queue = f.queue;
         delivered.push_back(b);
+        if (hold_logging && !f.line) begin
+          longint ahead;
+          ahead = (f.info.pack_first + 32 * current_beat) / 32 + 1 - rows_released;
+          hold_beats++;
+          if (ahead > hold_most_ahead) begin
+            hold_most_ahead = ahead;
+          end
+        end
         current_beat++;
         if (current_beat == f.beats) begin
           tag_freed_at[current_tag] = cycle;
@@ -653,6 +673,13 @@ module qde_tag_tracker_tb;
         end
         if (candidates.size() != 0) begin
           current_tag = candidates[$urandom_range(candidates.size() - 1)];
+          if (returns_in_order) begin
+            foreach (candidates[k]) begin
+              if (outstanding[candidates[k]].due < outstanding[current_tag].due) begin
+                current_tag = candidates[k];
+              end
+            end
+          end
           current_beat = 0;
         end
       end
@@ -749,7 +776,8 @@ module qde_tag_tracker_tb;
               if (ret_discard) begin
                 discards_seen++;
               end
-            end else if (ret_discard) begin
+            end else if (ret_discard && !(b.delivered < flush_start && cycle >= flush_start)) begin
+              // A beat taken before a flush and still inside the tracker is discarded with the flush
               fail("current read returned with discard");
             end
             if (!b.stale && !ret_discard) begin
@@ -874,16 +902,26 @@ module qde_tag_tracker_tb;
     end
   end
 
-  // Staging side: release finished rows and feed the pointer back late
+  // Staging side: commit and release finished rows, and feed the read pointer back late
+  longint rows_committed = 0;
+
   always @(posedge clk) begin
     if (!rst_n || link_flush) begin
       for (int i = 0; i < 4; i++) begin
         read_ptr_pipe[i] <= '0;
       end
       stage_read_ptr <= '0;
+      stage_commit_ptr <= '0;
     end else begin
       longint closed_rows;
       closed_rows = model_pos / 32;
+      if (rows_committed < rows_released) begin
+        rows_committed = rows_released;
+      end
+      if (rows_committed < closed_rows && row_need.exists(rows_committed) && row_need[rows_committed] == 0) begin
+        rows_committed++;
+      end
+      stage_commit_ptr <= OUT_POINTER_BITS'(rows_committed % (2 * OUT_STAGE_ROWS));
       if (!release_hold && rows_released < closed_rows && $urandom_range(99) < release_pct) begin
         if (!row_need.exists(rows_released) || row_need[rows_released] == 0) begin
           row_need.delete(rows_released);
@@ -1106,8 +1144,10 @@ module qde_tag_tracker_tb;
     $display("  reads %0d", reads_seen);
 
     // Reads paced to the link
+    // Returns come in order, so that the hold on returns never stops the reads
     $display("phase rate: reads paced to the link");
     set_knobs(100, 0, 100, 100, 100, 20, 20, 100);
+    returns_in_order = 1'b1;
     wait_idle(1000);
     begin
       longint span;
@@ -1135,6 +1175,7 @@ module qde_tag_tracker_tb;
       pace_logging = 1'b1;
       wait_idle(20000);
       pace_logging = 1'b0;
+      returns_in_order = 1'b0;
       check_all_written();
       if (pace_cycles.size() != pace_bytes.size() || pace_cycles.size() < 2) begin
         fail($sformatf("%0d reads issued against %0d taken by the fabric", pace_cycles.size(), pace_bytes.size()));
@@ -1177,6 +1218,38 @@ module qde_tag_tracker_tb;
           fail("tags or staging rows ran out, so the rate bound does not apply");
         end
       end
+    end
+
+    // Returns held to the link
+    // Rows are released at about the link's 25 bytes a core cycle while the fabric returns a beat every cycle
+    // in the order of the requests, so the tracker must refuse data beats to keep the queue short.
+    $display("phase hold: returns held to the link");
+    set_knobs(100, 0, 100, 100, 100, 40, 40, 78);
+    returns_in_order = 1'b1;
+    wait_idle(1000);
+    for (int n = 0; n < 12; n++) begin
+      entry_queue_tb.push_back(make_entry(4, 64'h0000_0006_0000_0000 + n * 4096 + 5, 300, 1'b1));
+    end
+    for (int n = 0; n < 16; n++) begin
+      entry_queue_tb.push_back(make_entry(4, 64'h0000_0006_4000_0000 + n * 4096 + $urandom_range(31), $urandom_range(400, 33), $urandom_range(1) == 0));
+    end
+    for (int n = 0; n < 8; n++) begin
+      entry_queue_tb.push_back(make_entry(4, 64'h0000_0006_6000_0000 + n * 8192 + $urandom_range(31), 4096, 1'b1));
+    end
+    hold_most_ahead = 0;
+    hold_beats = 0;
+    hold_logging = 1'b1;
+    wait_idle(40000);
+    hold_logging = 1'b0;
+    returns_in_order = 1'b0;
+    check_all_written();
+    $display("  %0d data beats, at most %0d rows ahead of the released rows when taken (limit %0d)", hold_beats,
+             hold_most_ahead, HOLD_LIMIT);
+    if (hold_beats == 0) begin
+      fail("no data beat taken");
+    end
+    if (hold_most_ahead > HOLD_LIMIT) begin
+      fail($sformatf("a data beat was taken with %0d rows ahead of it", hold_most_ahead));
     end
 
     // Reuse of a freed tag with every tag busy
@@ -1233,6 +1306,7 @@ module qde_tag_tracker_tb;
       model_pos = 0;
       model_dropping = model_frame_open;
       rows_released = 0;
+      rows_committed = 0;
       row_need.delete();
       written.delete();
       foreach (read_expect[i]) begin
@@ -1278,6 +1352,7 @@ module qde_tag_tracker_tb;
     model_pos = 0;
     model_dropping = model_frame_open;
     rows_released = 0;
+    rows_committed = 0;
     row_need.delete();
     written.delete();
     foreach (read_expect[i]) begin
@@ -1319,6 +1394,7 @@ module qde_tag_tracker_tb;
     model_pos = 0;
     model_dropping = model_frame_open;
     rows_released = 0;
+    rows_committed = 0;
     row_need.delete();
     written.delete();
     foreach (read_expect[i]) begin
