@@ -126,7 +126,9 @@ is on bits ``8i+7:8i``, and byte ``i`` is at the lowest address plus ``i``.
    * - ``hst_rsp_ready``
      - out
      - 1
-     - the engine accepts the beat
+     - the engine accepts the beat. It is low for data beats while the
+       outbound staging holds enough for the link (see Rates, latency and
+       transit).
    * - ``hst_rsp_tag``
      - in
      - 6
@@ -917,16 +919,20 @@ outgoing data beats, measured with no backpressure and with every inbound
 frame's entries already in a descriptor line read before the frame arrives.
 The specification's limit is 16 ns.
 
-The engine issues data reads no faster than the link sends their bytes. Outbound
-transit therefore stays within the limit for entries of 1 to 4,096 bytes at any
-byte offset, with frames sent back to back, as long as the fabric returns
-the reads in the order of their requests at a constant latency. It does not hold
-when the fabric returns a read late or after a later read. Frames leave in
-order, so every beat that has arrived behind the late read waits for it, and a
-fabric that then returns its delayed reads back to back delivers up to 32 bytes
-a core cycle against the link's 25. The workload's fabric does both (159 ns to
-the last beat, one read at a time), and under the workload's traffic outbound
-transit exceeds the limit. Inbound transit stays within the limit for entries
+The fabric can return up to 32 bytes a core cycle and the link sends 25, so
+the engine bounds the outbound queue at the return port. It holds
+``hst_rsp_ready`` low for data beats while the staging rows up to its last
+accepted data beat reach 13 rows ahead of the link, and only while at least 8
+rows that the link can send are waiting. Descriptor line beats are not held, but one can
+wait behind a data beat that is. A held beat has not arrived, and its wait
+counts in the read latency. The engine also issues data reads no faster than
+the link sends their bytes, with a burst of 512 bytes, so that data reads do
+not queue at the fabric ahead of the descriptor line reads. Outbound transit
+therefore stays within the limit for entries of 1 to 4,096 bytes at any byte
+offset, at any return timing, as long as the fabric returns the reads in the
+order of their requests. Frames leave in order, so a read that returns after a
+later one leaves every beat that has arrived behind it waiting, and outbound
+transit then exceeds the limit. Inbound transit stays within the limit for entries
 of 1 to 4,096 bytes at any offset, one frame at a time, when every frame arrives
 after the line read of its entries has returned. Under the workload's traffic
 the write channel is busy in about 98% of the core cycles, so rows that queue
@@ -977,7 +983,7 @@ testbench measures each of them and reports its figure:
        but the reads of one direction's queues in turn peak at one per queue.
        An inbound read-ahead that waits for a tag longer than its lead (about
        75 ns with eight queues) holds the inbound staging behind its queue
-       (workload: 98.05% inbound at the lowest of seeds 1 to 8)
+       (workload: 97.63% inbound at the lowest of seeds 1 to 8)
      - workload
    * - Inbound frames to nine or more queues in turn while outbound runs
        unaligned 256-byte entries at full rate

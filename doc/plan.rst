@@ -366,16 +366,25 @@ into reads of at most five beats, reserves the staging rows of each read when
 the read is issued, and pushes an entry record to the link side. Every frame
 starts at a row boundary, and the rest of its last row is padding.
 
-Data reads are issued no faster than the link sends their bytes. A credit
-gains 25 bytes every core cycle, the link's rate, up to a burst of 64 bytes. A
-read is issued only while the credit is 0 or more, and it takes off its link
-bytes, which are its own bytes and, at a frame end, the rest of its last row.
-Reads that return in order at a constant latency then reach the staging no
-faster than the link drains it, apart from the five beats of one read and the
-burst, and outbound transit stays within its limit at any entry size (see
-Outbound transit below). The fabric's return order and timing are outside the
-engine's control, and a read that returns late or after a later one still
-leaves beats waiting in the staging.
+The tracker keeps outbound transit within its limit at the return port. It
+notes the staging row past each data beat that it takes, and while that row is
+13 or more rows ahead of the link's read pointer, as seen in the core domain,
+and at least 8 committed rows wait for the link, it refuses data beats.
+The host port then drops ``hst_rsp_ready`` in the next cycle. The hold is
+formed from flops only. It ignores rows behind a read that has not returned,
+because only committed rows are sure to drain, so a fabric that presents a
+later read first is never locked out. The 8 committed rows left at a release
+keep the link busy while the next beats come through. Descriptor line beats pass the tracker
+during a hold.
+
+Data reads are also paced. A credit gains 25 bytes every core cycle, the link's
+rate, up to a burst of 512 bytes. A read is issued only while the credit is 0
+or more, and it takes off its link bytes, which are its own bytes and, at a
+frame end, the rest of its last row. Without the pacing, reads run up to 144
+rows ahead, the hold keeps them waiting at the fabric, and descriptor line
+reads queue behind them, which starves five queues at 60 ns of latency. The
+burst lets reads catch up on cycles lost to a busy request port or a missing
+tag.
 
 ``qde_out_fill`` has two stages: decode and correct, then rotate by the read's
 constant shift and merge. Each staging macro takes its own row address and bit
@@ -640,7 +649,7 @@ channel, 32 GB/s.
        rows in flops give 144, which hold 184.32 ns and cover latencies up to
        about 168 ns (estimate)
    * - outbound transit
-     - 15.23 ns of 16 with reads returned in order
+     - 15.39 ns of 16 with reads returned in order
      - see below
    * - inbound transit
      - about 14.8 ns of 16
@@ -699,17 +708,21 @@ rows and 8-bit pointers.
      - 1 to 2 link cycles, up to 2.56 ns
    * - link read, check bits and port flop, departure
      - 3 link cycles, 3.84 ns
-   * - wait behind earlier rows, reads paced to the link and returned in order
+   * - wait behind earlier rows, returns held at 13 rows ahead of the link
      - up to about 4 link cycles, 5.1 ns
    * - total
-     - about 12.4 ns without the wait (estimate), 15.23 ns measured at most
+     - about 12.4 ns without the wait (estimate), 15.39 ns measured at most
 
-The wait is the queue that the pacing leaves in the staging. The burst and the
-five beats of one read arrive at a beat per core cycle while the link sends
-one per 1.28 ns. The transit run measures 10.1 ns for 1-byte entries, which
-wait behind nothing. A read that the fabric returns late adds its delay to
-every beat queued behind it, and the wait row does not cover that case (see
-Measured rates).
+The wait is the queue that the hold leaves in the staging. The 13 rows are
+counted against the read pointer as it reaches the core domain, about three
+rows late while the link sends, and two or three more beats pass the port
+before the hold shows there. A link that starts from idle has no such lag, so
+the largest wait comes at the start of a stream. The transit run gives 15.23
+ns outbound at 13 rows and 16.47 ns at 14, and the link stays busy through a
+stream of 4,096-byte entries at 13 rows but not at 10. The transit run
+measures 10.1 ns for 1-byte entries, which wait behind nothing. A read that
+the fabric returns after a later one adds its delay to every beat queued
+behind it, and the wait row does not cover that case.
 
 .. list-table:: Inbound transit, from the received beat's arrival to the write beat's departure
    :header-rows: 1
@@ -851,10 +864,12 @@ Measured rates
 ~~~~~~~~~~~~~~
 
 The testbench measured these figures with ``QDE_TB_FOLDER=build/tb bash
-tb/run.sh`` on the RTL of commit dbc1dbf, which has the pipelined fetcher,
-scheduler and completion unit of 0781aa4 and the read pacing (a 1.0 ns core
-clock and 159 ns of read latency). All 16 runs pass. The workload rows are the
-lowest of seeds 1 to 8, and the other runs use seed 1.
+tb/run.sh`` on the RTL of commit b066fb1, which has the pipelined fetcher,
+scheduler and completion unit of 0781aa4, the hold on data returns and the
+read pacing with its 512-byte burst (a 1.0 ns core clock and 159 ns of read
+latency). The aligned run fails on its long5 case (99.55% outbound), and
+every other run passes. The workload rows are the lowest of seeds 1 to 8, and
+the other runs use seed 1.
 The previous column is the RTL of commit 313983e, from before the 144-row
 staging, the inbound read-ahead and the held status words, run with the bench
 of 9c07e75. Latency is counted to the last beat, and the rows marked first
@@ -871,32 +886,32 @@ beat come from ``workload_first_beat``, which counts it to the first beat.
    * - workload
      - outbound rate
      - 91.26%
-     - 95.58%
+     - 94.75%
      - 100% at 159 ns (tags and staging)
    * - workload, first beat
      - outbound rate
      - 89.70%
-     - 95.26%
+     - 94.82%
      - about 98% (tags, estimate)
    * - workload
      - inbound rate
      - 70.78%
-     - 98.05%
+     - 97.63%
      - 100%
    * - workload, first beat
      - inbound rate
      - 71.90%
-     - 98.08%
+     - 97.76%
      - 100%
    * - aligned
      - outbound rate
      - 92.45%
-     - 99.90%
+     - 100.00%
      - 100%
    * - offset31
      - outbound rate
      - 91.14%
-     - 97.73%
+     - 96.70%
      - about 94% (channel estimate)
    * - offset31
      - inbound rate
@@ -906,7 +921,7 @@ beat come from ``workload_first_beat``, which counts it to the first beat.
    * - transit
      - outbound transit
      - 134.31 ns
-     - 22.75 ns
+     - 15.23 ns
      - 16 ns at most
    * - transit
      - inbound transit
@@ -929,44 +944,52 @@ returned. Each figure is the largest over both parts.
 
    * - Part
      - Outbound before pacing
-     - Outbound
+     - Outbound, paced (dbc1dbf)
+     - Outbound, held
      - Inbound
    * - entries of 1 to 33 bytes
+     - 11.31 ns
      - 11.31 ns
      - 11.31 ns
      - 15.49 ns
    * - entries of 160 to 257 bytes
      - 55.23 ns
      - 14.75 ns
+     - 15.23 ns
      - 14.49 ns
    * - entries of 512 to 4,096 bytes
      - 134.31 ns
      - 15.23 ns
+     - 15.19 ns
      - 14.49 ns
    * - workload traffic
      - 24.71 ns
      - 22.75 ns
+     - 15.23 ns
      - 14.57 ns
 
-Outbound transit is within the limit at every size and offset, but not under
-the workload's traffic. The workload's fabric returns one read at a time with
-159 ns to its last beat, so it often returns reads late. It then returns them
-back to back at 32 bytes a core cycle against the link's 25, and returns a
-short read after a longer one that was requested after it. Either way the
-beats behind the late read wait in the staging, and the pacing cannot prevent
-that, because the reads were issued no faster than the link.
+Outbound transit is within the limit at every size and offset and under the
+workload's traffic. The workload's fabric returns one read at a time with 159
+ns to its last beat, so it often returns reads late and then back to back at
+32 bytes a core cycle against the link's 25. With the pacing alone the beats
+behind a late read waited in the staging (22.75 ns). The hold keeps them at
+the fabric instead, so they have not arrived until the queue ahead of them is
+short.
 
-The pacing costs outbound rate, because a data tag that is freed while the
-credit is short waits for it. At seed 1 the workload gives 96.32% outbound,
-against 97.06% on the RTL of 694e6c1 without the pacing, so the cost is about
-0.7%. On that RTL the aligned and offset31 runs gave 100.00% and 98.46%
-outbound. Inbound transit is within the limit at seed 1.
+The hold costs outbound rate in the workload, because a held beat keeps its
+data tag out longer. The mean latency to the last beat rises from 164.33 to
+167.20 ns over the eight seeds, and the lowest outbound rate falls from 95.58%
+to 94.75%. With neither the pacing nor the hold the same bench gives 95.94 to
+97.92% (97.06% at seed 1). The pacing with its 512-byte burst costs no rate
+in the workload, where the tags limit first, and keeps the three full-rate
+cases of the aligned run at 100% except long5 (99.55%), whose reads already
+take 155 to 157 ns before any hold.
 
-The sweep's figures hold across seeds, but the workload part's do not. Run one
-seed at a time for seeds 1 to 8, the transit run gives 15.23 to 15.31 ns
-outbound in the sweep, and 21.19 to 23.79 ns outbound and 14.57 to 17.25 ns
-inbound in the workload part, with inbound over the limit at seeds 2, 7 and 8
-(17.25, 16.65 and 17.17 ns). Seed 2 gave 16.33 ns inbound before the pacing as
+Run one seed at a time for seeds 1 to 8, the transit run gives 15.23 to 15.39
+ns outbound, and 15.49 ns inbound at every seed. On the paced RTL of dbc1dbf
+it gave 21.19 to 23.79 ns outbound and 14.57 to 17.25 ns inbound in the
+workload part, with inbound over the limit at seeds 2, 7 and 8 (17.25, 16.65
+and 17.17 ns). Seed 2 gave 16.33 ns inbound before the pacing as
 well. The inbound write channel carries the nine data beats of an unaligned
 256-byte entry, the status words and the messages, about 10 of every 10.24
 core cycles, so a queue that forms in the inbound staging drains only slowly.
@@ -975,12 +998,12 @@ At seed 2 about 14 rows stayed queued in the inbound staging for more than
 frame's first beat left 17.25 ns after it arrived. That trace was taken on the
 RTL of e50cdd5, which gives the same transit figures at every seed.
 
-Over seeds 1 to 8 the workload's outbound rate reaches at most 96.74%, and its
-inbound rate falls below 100% at seeds 4, 6 and 8 (see Descriptor tag bursts
+Over seeds 1 to 8 the workload's outbound rate reaches at most 96.70%, and its
+inbound rate falls below 100% at seeds 2, 4 and 5 (see Descriptor tag bursts
 under Cases below full rate for the inbound shortfall). The workload's
 outbound rate is held by the time each data tag takes to come back, not by the
 entry sizes, since every read carries 128 bytes. The workload prints the
-largest and mean latency to the last beat, 187.00 and 164.33 ns over its eight
+largest and mean latency to the last beat, 193.00 and 167.20 ns over its eight
 seeds. The accounts below come from monitors on the RTL of 912819f, whose
 workload gave 96.54% outbound. There the data reads took 165.9 ns on average
 from request to last beat, because they wait 6.9 ns for the return port on top
@@ -1620,7 +1643,11 @@ Testbench runs
        the lowest of each direction and the latency, and gives the activity
        for power.
    * - aligned
-     - as workload with every buffer 32-byte aligned, reporting its own rate
+     - as workload with every buffer 32-byte aligned, reporting its own rate,
+       then three outbound cases without interrupts at random offsets that
+       must reach 100%: mixed6 (six queues, 256 to 1,024 bytes, 100 ns),
+       short5 (five queues, 256 bytes, 60 ns) and long5 (five queues, 256
+       bytes, 150 ns)
    * - offset31
      - 258-byte entries at offset 31, reporting the rate
    * - size325
