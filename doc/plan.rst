@@ -883,9 +883,10 @@ Measured rates
 ~~~~~~~~~~~~~~
 
 The testbench measured these figures with ``QDE_TB_FOLDER=build/tb bash
-tb/run.sh`` on the RTL of commit b066fb1, which has the pipelined fetcher,
-scheduler and completion unit of 0781aa4, the hold on data returns and the
-read pacing with its 512-byte burst (a 1.0 ns core clock and 159 ns of read
+tb/run.sh`` on the RTL of commit dd5e8df, which has the pipelined fetcher,
+scheduler and completion unit of 0781aa4, sixteen descriptor tags, the record
+slots in front of the completion unit, the hold on data returns and the read
+pacing with its 512-byte burst (a 1.0 ns core clock and 159 ns of read
 latency). The aligned run fails on its long5 case (99.55% outbound), and
 every other run passes. The workload rows are the lowest of seeds 1 to 8, and
 the other runs use seed 1.
@@ -905,22 +906,22 @@ beat come from ``workload_first_beat``, which counts it to the first beat.
    * - workload
      - outbound rate
      - 91.26%
-     - 94.75%
+     - 95.33%
      - 100% at 159 ns (tags and staging)
    * - workload, first beat
      - outbound rate
      - 89.70%
-     - 94.82%
+     - 94.53%
      - about 98% (tags, estimate)
    * - workload
      - inbound rate
      - 70.78%
-     - 97.63%
+     - 100.00%
      - 100%
    * - workload, first beat
      - inbound rate
      - 71.90%
-     - 97.76%
+     - 100.00%
      - 100%
    * - aligned
      - outbound rate
@@ -930,7 +931,7 @@ beat come from ``workload_first_beat``, which counts it to the first beat.
    * - offset31
      - outbound rate
      - 91.14%
-     - 96.70%
+     - 96.99%
      - about 94% (channel estimate)
    * - offset31
      - inbound rate
@@ -984,7 +985,7 @@ entry's line read has returned. Each figure is the largest over both parts.
    * - workload traffic
      - 24.71 ns
      - 22.75 ns
-     - 15.23 ns
+     - 15.15 ns
      - 14.57 ns
 
 Outbound transit is within the limit at every size and offset and under the
@@ -996,10 +997,12 @@ the fabric instead, so they have not arrived until the queue ahead of them is
 short.
 
 The hold costs outbound rate in the workload, because a held beat keeps its
-data tag out longer. The mean latency to the last beat rises from 164.33 to
-167.20 ns over the eight seeds, and the lowest outbound rate falls from 95.58%
-to 94.75%. With neither the pacing nor the hold the same bench gives 95.94 to
-97.92% (97.06% at seed 1). The pacing with its 512-byte burst costs no rate
+data tag out longer. On the RTL of b066fb1, with twelve descriptor tags, the
+mean latency to the last beat rose from 164.33 to 167.20 ns over the eight
+seeds, and the lowest outbound rate fell from 95.58% to 94.75%. With sixteen
+descriptor tags as well (dd5e8df) the mean is 166.70 ns and the lowest
+outbound rate 95.33% (95.33 to 96.42%). With neither the pacing nor the hold
+the bench of b066fb1 gives 95.94 to 97.92% (97.06% at seed 1). The pacing with its 512-byte burst costs no rate
 in the workload, where the tags limit first, and keeps the three full-rate
 cases of the aligned run at 100% except long5 (99.55%), whose reads already
 take 155 to 157 ns before any hold.
@@ -1025,12 +1028,11 @@ at every seed from 1 to 8, and the workload gives 100.00% inbound at every
 seed from 1 to 8 with 95.71 to 96.38% outbound
 (``runs/inbound_transit_rate.rst``).
 
-Over seeds 1 to 8 the workload's outbound rate reaches at most 96.70%, and its
-inbound rate falls below 100% at seeds 2, 4 and 5 (see Descriptor tag bursts
-under Cases below full rate for the inbound shortfall). The workload's
+Over seeds 1 to 8 the workload's outbound rate reaches at most 96.42%, and its
+inbound rate is 100.00% at every seed. The workload's
 outbound rate is held by the time each data tag takes to come back, not by the
 entry sizes, since every read carries 128 bytes. The workload prints the
-largest and mean latency to the last beat, 193.00 and 167.20 ns over its eight
+largest and mean latency to the last beat, 186.00 and 166.70 ns over its eight
 seeds. The accounts below come from monitors on the RTL of 912819f, whose
 workload gave 96.54% outbound. There the data reads took 165.9 ns on average
 from request to last beat, because they wait 6.9 ns for the return port on top
