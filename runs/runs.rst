@@ -288,3 +288,5 @@ The workload rates over seeds, the descriptor tag bursts behind the inbound shor
 tag reserve are in ``inbound_tag_bursts.rst``.
 The record slots in front of the completion unit's inbound intake and the sixteen descriptor tags, with the
 transit run's longer workload part, are in ``inbound_transit_rate.rst``.
+The trial of 40 and 48 data tags, and of more staging rows with and without the hold on data returns, is in
+``data_tag_trial.rst``.
