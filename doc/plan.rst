@@ -380,13 +380,15 @@ starts at a row boundary, and the rest of its last row is padding.
 The tracker keeps outbound transit within its limit at the return port. It
 notes the staging row past each data beat that it takes, and while that row is
 13 or more rows ahead of the link's read pointer, as seen in the core domain,
-and at least 8 committed rows wait for the link, it refuses data beats.
-The host port then drops ``hst_rsp_ready`` in the next cycle. The hold is
-formed from flops only. It ignores rows behind a read that has not returned,
-because only committed rows are sure to drain, so a fabric that presents a
-later read first is never locked out. The 8 committed rows left at a release
-keep the link busy while the next beats come through. Descriptor line beats pass the tracker
-during a hold.
+and at least 8 committed rows wait for the link, it refuses data beats. The
+host port then drops ``hst_rsp_ready`` in the next cycle. The hold is a
+register that the tracker loads one cycle ahead, from the next values of the
+staging pointers and of the taken row, so it always matches the current rows
+and the ready to the host port passes only two gates after it. It ignores rows
+behind a read that has not returned, because only committed rows are sure to
+drain, so a fabric that presents a later read first is never locked out. The 8
+committed rows left at a release keep the link busy while the next beats come
+through. Descriptor line beats pass the tracker during a hold.
 
 Data reads are also paced. A credit gains 25 bytes every core cycle, the link's
 rate, up to a burst of 512 bytes. A read is issued only while the credit is 0

@@ -510,7 +510,8 @@ module qde (
 
   // Tag tracker
   logic [OUT_POINTER_BITS-1:0] out_stage_read_ptr;
-  logic [OUT_POINTER_BITS-1:0] out_stage_commit_ptr;
+  logic [OUT_POINTER_BITS-1:0] out_stage_read_next;
+  logic [OUT_POINTER_BITS-1:0] out_stage_commit_next;
   logic rec_valid;
   logic rec_ready;
   logic [19:0] rec_data;
@@ -579,7 +580,8 @@ module qde (
     .oen_interrupt        (oen_interrupt),
     .oen_abort            (oen_abort),
     .stage_read_ptr       (out_stage_read_ptr),
-    .stage_commit_ptr     (out_stage_commit_ptr),
+    .stage_read_next      (out_stage_read_next),
+    .stage_commit_next    (out_stage_commit_next),
     .rec_valid            (rec_valid),
     .rec_ready            (rec_ready),
     .rec_data             (rec_data),
@@ -754,7 +756,8 @@ module qde (
     .wr_meta        (1'b0),
     .wr_commit      (out_wr_commit),
     .wr_read_ptr    (out_stage_read_ptr),
-    .wr_commit_ptr  (out_stage_commit_ptr),
+    .wr_read_next   (out_stage_read_next),
+    .wr_commit_next (out_stage_commit_next),
     .rclk           (link_clk),
     .rrst_n         (cross_link_rst_n),
     .rd_en          (out_rd_en),
@@ -905,7 +908,8 @@ module qde (
     .wr_meta        (in_wr_meta),
     .wr_commit      (in_wr_commit),
     .wr_read_ptr    (in_wr_read_ptr),
-    .wr_commit_ptr  (),
+    .wr_read_next   (),
+    .wr_commit_next (),
     .rclk           (core_clk),
     .rrst_n         (cross_core_rst_n),
     .rd_en          (in_rd_en),

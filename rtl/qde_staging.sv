@@ -18,7 +18,8 @@ module qde_staging #(
   input  logic [META_WIDTH-1:0]     wr_meta,
   input  logic                      wr_commit,
   output logic [PTR_BITS-1:0]       wr_read_ptr,
-  output logic [PTR_BITS-1:0]       wr_commit_ptr,
+  output logic [PTR_BITS-1:0]       wr_read_next,
+  output logic [PTR_BITS-1:0]       wr_commit_next,
 
   input  logic                      rclk,
   input  logic                      rrst_n,
@@ -172,7 +173,7 @@ module qde_staging #(
     end
   end
 
-  assign wr_commit_ptr = commit_binary - POINTER_START;
+  assign wr_commit_next = wrst_n ? commit_binary_next - POINTER_START : '0;
 
   always_ff @(posedge wclk) begin
     if (wrst_n) begin
@@ -191,12 +192,10 @@ module qde_staging #(
     .sync_out (read_gray_at_writer)
   );
 
+  assign wr_read_next = wrst_n ? from_gray(read_gray_at_writer) - POINTER_START : '0;
+
   always_ff @(posedge wclk) begin
-    if (!wrst_n) begin
-      wr_read_ptr <= '0;
-    end else begin
-      wr_read_ptr <= from_gray(read_gray_at_writer) - POINTER_START;
-    end
+    wr_read_ptr <= wr_read_next;
   end
 
   // Read pointer

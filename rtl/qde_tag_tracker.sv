@@ -33,7 +33,8 @@ module qde_tag_tracker
   input  logic         oen_abort,
 
   input  logic [OUT_POINTER_BITS-1:0] stage_read_ptr,
-  input  logic [OUT_POINTER_BITS-1:0] stage_commit_ptr,
+  input  logic [OUT_POINTER_BITS-1:0] stage_read_next,
+  input  logic [OUT_POINTER_BITS-1:0] stage_commit_next,
 
   output logic         rec_valid,
   input  logic         rec_ready,
@@ -830,39 +831,77 @@ module qde_tag_tracker
   // wait for the link. Rows behind a read still outstanding never drain by themselves, so a hold that counted
   // them could lock against a fabric that is presenting a later read, and the committed rows left at the
   // release keep the link busy while the next beats come through. HOLD_ROWS includes the read pointer's
-  // crossing delay, and 14 rows already let a beat wait 16.5 ns. Every term is a flop, so the ready to the
-  // port stays off the return beat's path.
+  // crossing delay, and 14 rows already let a beat wait 16.5 ns.
   localparam int HOLD_ROWS = 13;
   localparam int HOLD_SENDABLE = 8;
 
-  logic [OUT_ROW_BITS:0]   taken_end_row;
-  logic [OUT_ROW_BITS-1:0] taken_row;
-  logic [OUT_ROW_BITS-1:0] link_row;
-  logic [OUT_ROW_BITS:0]   taken_ahead;
-  logic [OUT_POINTER_BITS-1:0] sendable_rows;
-  logic                    hold_returns;
+  // Tell whether a row, moved on by a few rows, lies fewer than HOLD_ROWS rows ahead of the link's row
+  // The row is compared with bounds taken from the link's row alone, for the window and for its images one
+  // lap up and down, so the row itself needs no add, wrap or subtraction.
+  function automatic logic near_link(input logic [OUT_ROW_BITS-1:0] row, input int offset,
+                                     input logic [OUT_ROW_BITS-1:0] link_row);
+    int low;
+    low = int'(link_row) - offset;
+    return (int'(row) >= low && int'(row) < low + HOLD_ROWS)
+        || int'(row) >= low + OUT_STAGE_ROWS
+        || int'(row) < low + HOLD_ROWS - OUT_STAGE_ROWS;
+  endfunction
+
+  logic [OUT_ROW_BITS:0]       taken_end_row;
+  logic [OUT_ROW_BITS-1:0]     taken_end_wrapped;
+  logic                        taken_clear;
+  logic                        taken_load;
+  logic [OUT_ROW_BITS-1:0]     taken_row;
+  logic [OUT_ROW_BITS-1:0]     taken_row_kept;
+  logic [OUT_ROW_BITS-1:0]     link_row_next;
+  logic [OUT_POINTER_BITS-1:0] sendable_next;
+  logic [OUT_POS_BITS-1:0]     start_pos;
+  logic                        near_start;
+  logic                        near_kept;
+  logic                        near_loaded;
+  logic                        hold_next;
+  logic                        hold_returns;
 
   // Take the row past the beat, two rows on when the beat starts inside a row
   assign taken_end_row = (OUT_ROW_BITS + 1)'(incoming.pos[OUT_POS_BITS-1:5])
                        + (OUT_ROW_BITS + 1)'(1 + (incoming.pos[4:0] != 5'd0));
+  assign taken_end_wrapped = (int'(taken_end_row) >= OUT_STAGE_ROWS)
+                           ? OUT_ROW_BITS'(int'(taken_end_row) - OUT_STAGE_ROWS)
+                           : OUT_ROW_BITS'(taken_end_row);
+  assign taken_clear = !rst_n || link_flush;
+  assign taken_load = incoming_fill && !incoming.discard;
+  assign taken_row_kept = taken_clear ? '0 : taken_row;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || link_flush) begin
+    if (taken_clear) begin
       taken_row <= '0;
-    end else if (incoming_fill && !incoming.discard) begin
-      taken_row <= (int'(taken_end_row) >= OUT_STAGE_ROWS) ? OUT_ROW_BITS'(int'(taken_end_row) - OUT_STAGE_ROWS)
-                                                           : OUT_ROW_BITS'(taken_end_row);
+    end else if (taken_load) begin
+      taken_row <= taken_end_wrapped;
     end
   end
 
-  // Compare with the link's row
-  assign link_row = (int'(stage_read_ptr) >= OUT_STAGE_ROWS) ? OUT_ROW_BITS'(int'(stage_read_ptr) - OUT_STAGE_ROWS)
-                                                               : OUT_ROW_BITS'(stage_read_ptr);
-  assign taken_ahead = (taken_row >= link_row) ? (OUT_ROW_BITS + 1)'(taken_row - link_row)
-                     : (OUT_ROW_BITS + 1)'(int'(taken_row) + OUT_STAGE_ROWS - int'(link_row));
-  assign sendable_rows = (stage_commit_ptr >= stage_read_ptr) ? stage_commit_ptr - stage_read_ptr
-                       : OUT_POINTER_BITS'(int'(stage_commit_ptr) + 2 * OUT_STAGE_ROWS - int'(stage_read_ptr));
-  assign hold_returns = int'(taken_ahead) >= HOLD_ROWS && int'(sendable_rows) >= HOLD_SENDABLE;
+  // Decide the hold for the next cycle from the next pointers and taken row
+  // The hold drives the port's ready and, through it, the load enables of the return registers, so it
+  // comes from a flop. A beat inside a read ends one row past the beat before it, so only the first beat
+  // of a read compares its tag's base. Every candidate is compared, and the beat only selects a result.
+  assign link_row_next = (int'(stage_read_next) >= OUT_STAGE_ROWS)
+                       ? OUT_ROW_BITS'(int'(stage_read_next) - OUT_STAGE_ROWS)
+                       : OUT_ROW_BITS'(stage_read_next);
+  assign sendable_next = (stage_commit_next >= stage_read_next)
+                       ? stage_commit_next - stage_read_next
+                       : OUT_POINTER_BITS'(int'(stage_commit_next) + 2 * OUT_STAGE_ROWS
+                                           - int'(stage_read_next));
+  assign start_pos = pad_insert ? pad_base : tag_base[rsp_data_tag];
+  assign near_start = (start_pos[4:0] != 5'd0) ? near_link(start_pos[OUT_POS_BITS-1:5], 2, link_row_next)
+                                               : near_link(start_pos[OUT_POS_BITS-1:5], 1, link_row_next);
+  assign near_kept = near_link(taken_row_kept, 0, link_row_next);
+  assign near_loaded = (in_read && !pad_insert) ? near_link(taken_row, 1, link_row_next) : near_start;
+  assign hold_next = !((taken_load && !taken_clear) ? near_loaded : near_kept)
+                   && int'(sendable_next) >= HOLD_SENDABLE;
+
+  always_ff @(posedge clk) begin
+    hold_returns <= hold_next;
+  end
 
   // Let line beats pass a hold, since they never enter the staging
   assign rsp_ready = rsp_ready_q && !(hold_returns && !rsp_tag[5]);

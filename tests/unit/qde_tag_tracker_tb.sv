@@ -82,7 +82,8 @@ module qde_tag_tracker_tb;
   logic         oen_interrupt;
   logic         oen_abort;
   logic [OUT_POINTER_BITS-1:0] stage_read_ptr;
-  logic [OUT_POINTER_BITS-1:0] stage_commit_ptr;
+  logic [OUT_POINTER_BITS-1:0] stage_read_next;
+  logic [OUT_POINTER_BITS-1:0] stage_commit_next;
   logic         rec_valid;
   logic         rec_ready;
   logic [19:0]  rec_data;
@@ -190,7 +191,8 @@ module qde_tag_tracker_tb;
     .oen_interrupt        (oen_interrupt),
     .oen_abort            (oen_abort),
     .stage_read_ptr       (stage_read_ptr),
-    .stage_commit_ptr     (stage_commit_ptr),
+    .stage_read_next      (stage_read_next),
+    .stage_commit_next    (stage_commit_next),
     .rec_valid            (rec_valid),
     .rec_ready            (rec_ready),
     .rec_data             (rec_data),
@@ -910,8 +912,7 @@ module qde_tag_tracker_tb;
       for (int i = 0; i < 4; i++) begin
         read_ptr_pipe[i] <= '0;
       end
-      stage_read_ptr <= '0;
-      stage_commit_ptr <= '0;
+      stage_commit_next <= '0;
     end else begin
       longint closed_rows;
       closed_rows = model_pos / 32;
@@ -921,7 +922,7 @@ module qde_tag_tracker_tb;
       if (rows_committed < closed_rows && row_need.exists(rows_committed) && row_need[rows_committed] == 0) begin
         rows_committed++;
       end
-      stage_commit_ptr <= OUT_POINTER_BITS'(rows_committed % (2 * OUT_STAGE_ROWS));
+      stage_commit_next <= OUT_POINTER_BITS'(rows_committed % (2 * OUT_STAGE_ROWS));
       if (!release_hold && rows_released < closed_rows && $urandom_range(99) < release_pct) begin
         if (!row_need.exists(rows_released) || row_need[rows_released] == 0) begin
           row_need.delete(rows_released);
@@ -932,8 +933,14 @@ module qde_tag_tracker_tb;
       for (int i = 1; i < 4; i++) begin
         read_ptr_pipe[i] <= read_ptr_pipe[i - 1];
       end
-      stage_read_ptr <= read_ptr_pipe[3];
     end
+  end
+
+  // Give the read pointer a cycle ahead, as the staging does
+  assign stage_read_next = (!rst_n || link_flush) ? '0 : read_ptr_pipe[3];
+
+  always @(posedge clk) begin
+    stage_read_ptr <= stage_read_next;
   end
 
   // Hold a request until the fabric takes it
