@@ -236,14 +236,15 @@ module qde_completion
 
   in_record_t  wait_record [WAIT_DEPTH];
   in_record_t  wait_arrival;
+  in_record_t  wait_head;
   logic [2:0]  wait_count;
   logic [2:0]  wait_count_next;
   logic        wait_push;
   logic        wait_pop;
   logic        in_room;
 
-  assign wait_arrival = '{queue: icp_queue, desc: icp_desc_addr, index: icp_index, bytes: icp_bytes,
-                          status: icp_status, eof: icp_eof, interrupt: icp_int};
+  assign wait_arrival = {icp_queue, icp_desc_addr, icp_index, icp_bytes, icp_status, icp_eof, icp_int};
+  assign wait_head = wait_record[0];
   assign wait_push = icp_valid && icp_ready;
   assign wait_pop = (wait_count != 3'd0) && in_room;
   assign wait_count_next = wait_count + {2'b0, wait_push} - {2'b0, wait_pop};
@@ -293,17 +294,17 @@ module qde_completion
   logic [1:0]   in_pop;
 
   assign in_push = wait_pop;
-  assign in_push_pair = in_last_valid && (wait_record[0].queue == in_last_queue) && (wait_record[0].index == in_last_index + 16'd1) && wait_record[0].index[0];
+  assign in_push_pair = in_last_valid && (wait_head.queue == in_last_queue) && (wait_head.index == in_last_index + 16'd1) && wait_head.index[0];
 
   // Take an inbound record
   always_ff @(posedge clk) begin
     if (in_push) begin
-      in_queue[in_tail] <= wait_record[0].queue;
-      in_desc[in_tail] <= wait_record[0].desc;
-      in_bytes[in_tail] <= wait_record[0].bytes;
-      in_status[in_tail] <= wait_record[0].status;
-      in_eof[in_tail] <= wait_record[0].eof;
-      in_interrupt[in_tail] <= wait_record[0].interrupt;
+      in_queue[in_tail] <= wait_head.queue;
+      in_desc[in_tail] <= wait_head.desc;
+      in_bytes[in_tail] <= wait_head.bytes;
+      in_status[in_tail] <= wait_head.status;
+      in_eof[in_tail] <= wait_head.eof;
+      in_interrupt[in_tail] <= wait_head.interrupt;
       in_pair[in_tail] <= in_push_pair;
     end
   end
@@ -331,8 +332,8 @@ module qde_completion
       if (in_push) begin
         in_tail <= in_tail + 2'd1;
         in_last_valid <= 1'b1;
-        in_last_queue <= wait_record[0].queue;
-        in_last_index <= wait_record[0].index;
+        in_last_queue <= wait_head.queue;
+        in_last_index <= wait_head.index;
       end
       in_room <= in_count_next != 3'(IN_DEPTH);
     end
