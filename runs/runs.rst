@@ -227,6 +227,22 @@ global and detailed routing.
      - +5.7 (FF) routed and at sign-off
      - 0 overflow; 0 after 5 iterations
      - 23,606
+   * - dd5e8df (transit and rate repairs; flow of 6844afd, from an empty build folder)
+     - global routing, stopped by the clock slew check (25 pins over 54 ps at TT, worst 82.7 ps) (``transit_rate_pass.rst``)
+     - 193,329
+     - -102.2 / +19.7 / +709.6 at placement; -24.1 / +17.3 / +709.1 after the tree; -7.0 / +1.8 / +696.2 at global routing
+     - -13.4 at global routing
+     - +13.9 (FF)
+     - 0 overflow; not routed
+     - 24,329
+   * - dd5e8df (tree pins held to 30 ps, up to six rounds, ad2b174; stages to placement kept)
+     - global routing, stopped by the clock slew check (11 pins over 54 ps at TT, worst 61.3 ps) (``transit_rate_pass.rst``)
+     - 193,329
+     - -30.3 / +8.9 / +710.8 after the tree; -61.0 / +19.4 / +696.2 at global routing
+     - -2,608.5 at global routing
+     - +7.0 (FF)
+     - 0 overflow; not routed
+     - 24,329
    * - 32b2928 (load split trial on the database of c4da332)
      - incremental detailed route of one split net, stopped in its first iteration in five routes as its memory grew about 2 GB a minute, and stopped on signal 11 before routing in a sixth (``split_trial.rst``)
      - 186,092
@@ -290,3 +306,5 @@ The record slots in front of the completion unit's inbound intake and the sixtee
 transit run's longer workload part, are in ``inbound_transit_rate.rst``.
 The trial of 40 and 48 data tags, and of more staging rows with and without the hold on data returns, is in
 ``data_tag_trial.rst``.
+The hold on data returns and its trials are in ``outbound_transit_bound.rst``. The pass of the RTL of dd5e8df,
+whose two starts stopped at global routing, is in ``transit_rate_pass.rst``.

@@ -1,0 +1,120 @@
+Transit and rate pass: the RTL of dd5e8df through global routing
+================================================================
+
+The RTL of commit dd5e8df mends five faults against dbc1dbf: stale
+descriptor rows after a Q_CFG or Q_BASE write, the inbound rate with eight
+queues each way (sixteen descriptor tags), inbound transit with interrupts
+(record slots in front of the completion unit), and outbound transit under the
+workload's traffic (the hold on data returns, with a 512-byte pacing burst).
+It was run in a clean clone of main at dd5e8df, from an empty build folder, as
+``make build/qde/09_2_groute.odb NUM_CORES=8``. Both starts of global routing
+stopped on the stage's own clock-pin slew check, so no routed database exists
+for this RTL and nothing was signed off.
+
+Synthesis and placement
+-----------------------
+
+Synthesis gives 193,329 cells (187,138 for dbc1dbf) and a chip area of
+28,253 um2, of which 24,329 um2 are standard cells (23,606 for dbc1dbf). Placement repair added 1,223 buffers in 193 nets, and the slack at
+placement (``reports/08_place_slack.txt``) reads::
+
+   SS  core_clk  worst setup slack   -102.2 ps, TNS    -7150.9 ps, worst hold slack    38.1 ps
+   SS  link_clk  worst setup slack     19.7 ps, TNS        0.0 ps, worst hold slack    13.0 ps
+   SS  fab_clk   worst setup slack    709.6 ps, TNS        0.0 ps, worst hold slack    40.7 ps
+
+against +2.8 ps core for dbc1dbf. The worst core paths end at the inbound
+drain's ``held_strb`` and ``held_valid`` registers through a cone of about 16
+cells, which starts at the synchronized core reset. The drain's RTL did not
+change, so the cone comes from synthesis and placement, not from a new term.
+
+Clock trees and global routing, first start
+-------------------------------------------
+
+The tree stage's repair rounds stopped after the third, which still split
+three drivers and left 12 clock pins over 35 ps at SS. After its repairs core
+setup read -24.1 ps (+5.0 ps for dbc1dbf). Global routing split 553 nets with
+607 driver copies, and setup repair took core from -118.3 ps to -7.0 ps at
+SS, with hold at FF +13.9 ps. The two worst core paths were::
+
+   u_out_stage.commit_binary[4] -> u_host.rsp_skid_data[33]        -7.0 ps
+   u_in_drain.slot_head[1]      -> u_in_drain.placed_data[104]     -6.4 ps
+
+The first passes through the hold's pointer arithmetic into the host port's
+return ready and the 256-bit enable of its skid register. The stage then
+stopped (``FLW-0082``)::
+
+   Clock-pin slew at TT on 31826 pins: worst 82.7 ps, 24 over 60 ps, 25 over 54 ps
+       82.7 ps  u_in_drain.slot_data[3][167]$_DFFE_PP_/CLK    clknet_leaf_411_core_clk
+       67.5 ps  u_completion.in_desc[1][30]$_DFFE_PP_/CLK     clknet_leaf_292_core_clk
+
+Leaf 411 drives 41 of the drain's slot registers from a BUFx24 and read
+33.1 ps at SS in the tree stage, under the 35 ps at which a driver at the
+largest size gets a twin. Leaf 292's buffer input read 37.4 ps there.
+
+Second start
+------------
+
+The tree stage was run again with pins held to 30 ps and up to six rounds
+(commit ad2b174). Five rounds ran and the last changed nothing, with 13 pins
+still over 30 ps. Core setup after the tree read -30.3 ps. Global routing then
+read::
+
+   SS  core_clk  worst setup slack    -61.0 ps, TNS    -2608.5 ps, worst hold slack    32.8 ps
+   SS  link_clk  worst setup slack     19.4 ps, TNS        0.0 ps, worst hold slack    40.2 ps
+   FF  core_clk  worst setup slack    244.0 ps, TNS        0.0 ps, worst hold slack     7.0 ps
+   Clock-pin slew at TT on 31826 pins: worst 61.3 ps, 8 over 60 ps, 11 over 54 ps
+
+and stopped on the same check, now on ``clknet_leaf_298_core_clk``, again among
+the drain's slot registers. The worst core path runs from
+``u_in_drain.slot_head[0]`` to ``u_in_drain.placed_data[152]``, with its launch
+leaf at 350.2 ps and its capture leaf at 298.2 ps, and with 166.6 ps and 123.1
+ps on two gates that drive long wires. M2 and M3 were 70.54% and 72.15% used
+with no overflow (67.74% and 68.12% for dbc1dbf), over 1,630,390 um of wire.
+The tree setting is back at 35 ps and three rounds (commit d314877), since it
+cost 54 ps of setup for 14 fewer slow pins.
+
+.. list-table:: Global routing
+   :header-rows: 1
+
+   * - Figure
+     - dbc1dbf, repair pass
+     - dd5e8df, first start
+     - dd5e8df, second start
+   * - Core setup at SS after the tree
+     - +5.0 ps
+     - -24.1 ps
+     - -30.3 ps
+   * - Core setup at SS, global routing
+     - +16.3 ps
+     - -7.0 ps
+     - -61.0 ps
+   * - Hold at FF, core
+     - +12.2 ps
+     - +13.9 ps
+     - +7.0 ps
+   * - Clock pins over 54 ps at TT, worst
+     - none, 46.5 ps
+     - 25, 82.7 ps
+     - 11, 61.3 ps
+
+Diagnosis
+---------
+
+Every miss of both starts lies in the inbound drain's slot registers, 1,024
+flip-flops that the placer spread over 41 x 132 um, against 39 x 103 um for
+dbc1dbf (from ``09_1_cts.odb`` of each pass). Their tile density is 0.55
+against 0.63 for the core, so they are spread rather than crowded: their clock
+leaves and the drain's slot select drive long wires. What made placement
+spread them further was not traced. The design grew by 6,191 cells, and the
+core's mean density rose from 0.61 to 0.63.
+
+What followed
+-------------
+
+Commit 9a21bfb registers the return hold one cycle ahead from the staging's
+next pointers, so that the hold's arithmetic leaves the first start's worst
+path. It matched the combinational hold in every cycle of every bench run, and
+a synthesis of the staging, tag tracker and host port alone took the path into
+``u_host.rsp_skid_data`` from 17 cells and 795 ps to 7 cells and 471 ps. It has
+not been laid out. The drain's slot registers need to be kept together, for
+example in a placement region, before the next start, and that is not built.
