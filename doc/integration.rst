@@ -15,6 +15,12 @@ signoff NUM_CORES=8 SIGNOFF_CORES=15`` at commit 9a2cbae. Its verdict is
 SIGNOFF OPEN, with only the rate and transit goals open. The block is not signed off, and the misses that you inherit are
 listed at the end of this guide.
 
+The interface document describes the RTL of main, which differs at the ports
+from the block of these figures in two ways. Descriptor line reads use tags
+32 to 47, where the block uses 32 to 43, and the engine holds
+``hst_rsp_ready`` low for data beats to bound outbound transit, which the
+block does not do. The RTL of main has not yet been laid out to the end.
+
 Placing the block
 -----------------
 
