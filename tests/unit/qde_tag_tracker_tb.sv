@@ -987,6 +987,16 @@ module qde_tag_tracker_tb;
   // Helpers for the phases
   int next_index [64];
 
+  // Queue twelve long frames of 300 bytes, then sixteen frames of random length that may stay open
+  task automatic queue_long_and_open();
+    for (int n = 0; n < 12; n++) begin
+      entry_queue_tb.push_back(make_entry(4, 64'h0000_0006_0000_0000 + n * 4096 + 5, 300, 1'b1));
+    end
+    for (int n = 0; n < 16; n++) begin
+      entry_queue_tb.push_back(make_entry(4, 64'h0000_0006_4000_0000 + n * 4096 + $urandom_range(31), $urandom_range(400, 33), $urandom_range(1) == 0));
+    end
+  endtask
+
   function automatic entry_t make_entry(input int queue, input longint buffer, input int length, input bit eof);
     entry_t e;
     e.queue = queue;
@@ -1164,12 +1174,7 @@ module qde_tag_tracker_tb;
       longint total;
 
       // Queue long frames, open frames and short frames
-      for (int n = 0; n < 12; n++) begin
-        entry_queue_tb.push_back(make_entry(4, 64'h0000_0006_0000_0000 + n * 4096 + 5, 300, 1'b1));
-      end
-      for (int n = 0; n < 16; n++) begin
-        entry_queue_tb.push_back(make_entry(4, 64'h0000_0006_4000_0000 + n * 4096 + $urandom_range(31), $urandom_range(400, 33), $urandom_range(1) == 0));
-      end
+      queue_long_and_open();
       for (int n = 0; n < 16; n++) begin
         entry_queue_tb.push_back(make_entry(4, 64'h0000_0006_6000_0000 + n * 4096 + $urandom_range(31), $urandom_range(60, 20), 1'b1));
       end
@@ -1234,12 +1239,7 @@ module qde_tag_tracker_tb;
     set_knobs(100, 0, 100, 100, 100, 40, 40, 78);
     returns_in_order = 1'b1;
     wait_idle(1000);
-    for (int n = 0; n < 12; n++) begin
-      entry_queue_tb.push_back(make_entry(4, 64'h0000_0006_0000_0000 + n * 4096 + 5, 300, 1'b1));
-    end
-    for (int n = 0; n < 16; n++) begin
-      entry_queue_tb.push_back(make_entry(4, 64'h0000_0006_4000_0000 + n * 4096 + $urandom_range(31), $urandom_range(400, 33), $urandom_range(1) == 0));
-    end
+    queue_long_and_open();
     for (int n = 0; n < 8; n++) begin
       entry_queue_tb.push_back(make_entry(4, 64'h0000_0006_6000_0000 + n * 8192 + $urandom_range(31), 4096, 1'b1));
     end

@@ -95,7 +95,7 @@ Floorplan); the cells of 0781aa4 fill 66.9% of its free rows.
 | Host read latency applied, request to last beat | at least 159 ns | 159 ns at the least, 166.70 ns on average, 186 ns at the most | bench on dd5e8df |
 | Outbound transit | at most 16 ns | 15.23 ns over entry sizes and offsets, 15.15 ns under the workload's traffic | bench on dd5e8df |
 | Inbound transit | at most 16 ns | 15.49 ns, 14.57 ns under the workload's traffic with interrupts at seeds 1 to 8 | bench on dd5e8df |
-| Bench runs | every run passes | 18 of 18 items of the bench check; 16 of 17 runs of `tb/run.sh` (long5 fails, open) | bench on f942baf |
+| Bench runs | every run passes | 18 of 18 items of the bench check; 16 of 17 runs of `tb/run.sh` (long5 fails, open) | bench on 71f2305 |
 | Coverage, mutants | at their bars | pass | `signoff run --only lock,design,bench,coverage,mutants` on f942baf |
 | Cells | about 145,000 (corrected plan); size check at 290,000 | 193,329 synthesized for dd5e8df, 187,138 for dbc1dbf | synthesis, transit and rate pass and repair pass |
 | Outline, two wide by three tall | 170.10 x 255.15 um (43,401 um2), fixed at RTL freeze | the same; cell area 26,377.3 um2, 73.5% of the core | sign-off run, repair pass, second route |
