@@ -108,6 +108,23 @@ leaves and the drain's slot select drive long wires. What made placement
 spread them further was not traced. The design grew by 6,191 cells, and the
 core's mean density rose from 0.61 to 0.63.
 
+Placement of main's RTL
+-----------------------
+
+The RTL of commit fbb12c4, which adds the registered hold and the completion
+unit's record rewritten for Icarus, was synthesized and placed in the same
+clone with ``make place NUM_CORES=8``. Synthesis gives 193,585 cells, and
+placement added 1,241 buffers in 206 nets::
+
+   SS  core_clk  worst setup slack    -18.6 ps, TNS     -252.2 ps, worst hold slack    24.2 ps
+   SS  link_clk  worst setup slack    112.6 ps, TNS        0.0 ps, worst hold slack    13.2 ps
+   SS  fab_clk   worst setup slack    737.5 ps, TNS        0.0 ps, worst hold slack    40.9 ps
+
+The worst core path again runs from the synchronized core reset into the
+inbound drain (``u_in_drain.read_ptr[6]``). Placement put the drain's slot
+registers in 39 x 110 um this time, against 41 x 132 um for dd5e8df. The tree
+stage and global routing were not run on it.
+
 What followed
 -------------
 
@@ -116,5 +133,6 @@ next pointers, so that the hold's arithmetic leaves the first start's worst
 path. It matched the combinational hold in every cycle of every bench run, and
 a synthesis of the staging, tag tracker and host port alone took the path into
 ``u_host.rsp_skid_data`` from 17 cells and 795 ps to 7 cells and 471 ps. It has
-not been laid out. The drain's slot registers need to be kept together, for
-example in a placement region, before the next start, and that is not built.
+not been routed. The spread of the drain's slot registers changes from one
+placement to the next, so keeping them together, for example in a placement
+region, would take that chance out of the next start. That is not built.
