@@ -243,6 +243,14 @@ global and detailed routing.
      - +7.0 (FF)
      - 0 overflow; not routed
      - 24,329
+   * - fbb12c4 (registered return hold; flow of 6844afd)
+     - placement (``transit_rate_pass.rst``)
+     - 193,585
+     - -18.6 / +112.6 / +737.5 at placement
+     - -252.2
+     - +11.8
+     - not routed
+     - 24,344
    * - 32b2928 (load split trial on the database of c4da332)
      - incremental detailed route of one split net, stopped in its first iteration in five routes as its memory grew about 2 GB a minute, and stopped on signal 11 before routing in a sixth (``split_trial.rst``)
      - 186,092

@@ -41,7 +41,8 @@ The RTL of dd5e8df, the same design before those last two commits, was taken thr
 (`runs/transit_rate_pass.rst`). Both starts stopped at global routing on the flow's clock-pin slew check (25
 and 11 pins over 54 ps at TT), with core setup at -7.0 and -61.0 ps there. Every miss lies among the inbound
 drain's 1,024 slot registers, which placement spread over 41 x 132 um, against 39 x 103 um for dbc1dbf. Keeping
-them together is the next step, and is not built.
+them together is the next step, and is not built. Main's RTL at fbb12c4 was placed too: core setup read -18.6 ps
+at placement (-102.2 ps for dd5e8df), with the slot registers in 39 x 110 um, and it was taken no further.
 
 What is open, each with its rows in `signoff/pending`:
 
