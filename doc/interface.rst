@@ -779,8 +779,12 @@ entry, also completes with RESET without moving data, so no partial frame is
 sent later.
 
 An inbound entry being filled when the link reset comes completes with RESET
-and the bytes written so far. If none of its bytes was written, the engine
-closes it with one write beat with no byte enabled before its status write.
+and the bytes written so far. The engine can take an entry as soon as the
+received bytes for it are in the inbound staging, before the entries ahead of
+it are written, so a reset can cut more than one entry of a queue, and every
+cut entry after the first has no byte written. If none of an entry's bytes was
+written, the engine closes it with one write beat with no byte enabled before
+its status write.
 That beat has ``hst_wr_strb``, data and check bytes all 0 (the check bytes of
 all-zero data), and it is addressed to the beat that holds the entry's first
 byte or to the beat below it. The fabric accepts it and writes nothing. Queue

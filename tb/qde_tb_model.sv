@@ -891,15 +891,23 @@ class qde_tb_model;
   endfunction
 
   // An inbound entry that a link reset cut
+  // The drain may already have taken later entries for bytes that the reset emptied from the staging, and
+  // those can only close empty with RESET. The ones that never close are rolled back once the engine settles.
   function void cut_inbound(qde_tb_entry entry, int bytes);
     int q;
-    qde_tb_entry later [$];
     q = entry.queue;
     entry.placed = bytes;
     foreach (open_entries[q][i]) begin
-      if (open_entries[q][i].number > entry.number && open_entries[q][i].uncertain) later.push_back(open_entries[q][i]);
+      qde_tb_entry later;
+      later = open_entries[q][i];
+      if (later.number <= entry.number || !later.uncertain) continue;
+      if (later.written != 0)
+        bench_error($sformatf("queue %0d entry %0d: %0d bytes written after entry %0d was cut at %0d bytes", q,
+                              later.number, later.written, entry.number, bytes));
+      forget_owner(later);
+      later.placed = 0;
+      later.expected_status = status_word(0, ST_RESET, 1'b0);
     end
-    roll_back(q, later);
   endfunction
 
   // Return consumed inbound entries to the free list
