@@ -55,9 +55,6 @@ What is open, each with its rows in `signoff/pending`:
   99.55% against full rate. The run is kept out of the sign-off's bench list while it fails, because the
   sign-off's mutant and coverage checks need every run of that list to pass. The aligned run's other two
   full-rate cases (mixed6 and short5) give 100.00%.
-- **reset_link at seeds 3 and 4**: the run fails there since the return hold ("status write to entry ...,
-  which has nothing to complete"), and passes at seed 1, which the sign-off runs. It passes at those seeds on
-  877bfc5. Its cause is not found.
 
 Trial scripts kept outside the build and CI: `runs/eco_route_trial.tcl` runs on the second routed pass's ECO
 database (RTL of commit 75a0d89), `runs/split_trial.tcl` and `runs/slew_estimate_probe.tcl` on the slew margin
@@ -180,6 +177,12 @@ Known weaknesses, found by the runs and checks so far:
 - The mutant check leaves a survivor in the fetcher's row keep (`place_row < line_slot[q]` stuck at 1). By the
   fetcher's own assertion on `line_rest_held`, a next line's entry that passes the rest of the keep can only reach
   a row below the slot, so the term looks redundant, but no proof was run.
+- The reset_link run failed at seeds 3 and 4 once the return hold moved the link reset against inbound placement:
+  the bench's model expected at most one cut entry per queue, where the engine had taken a second, empty entry
+  ahead. The model now accepts later cut entries closed empty with RESET (passes at seeds 1 to 12), but its new
+  check that such an entry holds no byte has not been seen to fail on a bad input.
+- Run one seed a process, the workload gives 94.94% outbound at the lowest of seeds 1 to 8 on dd5e8df, against
+  95.33% in the eight-seed run that the sign-off reads (see the weakness on seed phases below).
 - The workload_first_beat run's lowest outbound rate fell from 95.26% on dbc1dbf to 94.53% on dd5e8df. Not traced.
 - The `reset_core` case whose credit comes 2 ns after the release fails on the old RTL only where the credit
   falls after the core flush, which depends on the clocks' phase.
