@@ -127,3 +127,45 @@ proc sink_span {net} {
   return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
 }
+
+# Upsize or split the tree cells that drive clock pins over a slew target on the routed estimate
+# The tree stage judges the clock pins on placement wires. Global routing can lay a leaf's wire
+# well off its estimate: on the RTL of dd5e8df a leaf of 41 registers on a BUFx24 read 33.1 ps
+# at SS on placement wires and 82.7 ps at TT once routed. Each round reads every clock pin at one
+# corner, gives each slow pin's driver the next size or, at the largest, a twin that takes the far
+# half of its sinks, and reroutes the changed nets. It ends after a round that changes nothing.
+proc repair_routed_clock_slew {corner target rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -global_routing
+    set drivers [dict create]
+    set slow 0
+    foreach entry [clock_pin_slews $corner] {
+      lassign $entry name slew pin
+      if {$slew <= $target} break
+      incr slow
+      foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set drivers [get_name [get_cells -of_objects $driver]] resize
+      }
+    }
+    set resized 0
+    set split 0
+    dict for {name mode} $drivers {
+      if {[string match *_pll_repeater_* $name]} {
+        puts "Clock driver $name is a PLL repeater and stays"
+        continue
+      }
+      switch [resize_clock_driver $name $mode] {
+        upsized { incr resized }
+        split { incr split }
+      }
+    }
+    puts "Routed clock round $round: $slow clock pins over $target ps at $corner,\
+      $resized drivers upsized, $split split"
+    if {$resized + $split == 0} {
+      return
+    }
+    global_route -start_incremental
+    legalize
+    global_route -end_incremental
+  }
+}

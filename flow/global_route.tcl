@@ -37,6 +37,12 @@ global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $build/reports/09_2_congestion_design.rpt
 
+# Mend clock pins that the routed wires made slow, ahead of the timing repair that their new
+# arrivals need. The target lies under the stage's bar of 54 ps at TT (flow/clock_slew.tcl),
+# since detailed routing still adds to the clock nets.
+source flow/clock_repair.tcl
+repair_routed_clock_slew TT 50.0 3
+
 # Repair setup at the slow corner and hold at both, with the delay cells as at the clock tree
 # The margins come from the third pass, from this estimate to the routed extraction. Core setup
 # at SS fell by 22.3 ps at its worst endpoint, so setup takes 25 ps. Hold at FF fell by 25.6 ps
@@ -97,5 +103,4 @@ report_clock_skew -digits 1 > $build/reports/09_2_skew.rpt
 report_slack_summary $build/reports/09_2_slack.txt
 
 # Check every clock pin's slew at TT on the routed estimate
-source flow/clock_repair.tcl
 source flow/clock_slew.tcl
