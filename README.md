@@ -179,8 +179,12 @@ Known weaknesses, found by the runs and checks so far:
   a row below the slot, so the term looks redundant, but no proof was run.
 - The reset_link run failed at seeds 3 and 4 once the return hold moved the link reset against inbound placement:
   the bench's model expected at most one cut entry per queue, where the engine had taken a second, empty entry
-  ahead. The model now accepts later cut entries closed empty with RESET (passes at seeds 1 to 12), but its new
-  check that such an entry holds no byte has not been seen to fail on a bad input.
+  ahead. The model now accepts later cut entries closed empty with RESET (passes at seeds 1 to 12). Its check
+  that such an entry holds no byte fails reset_link at seed 5 when the completion unit rewrites a held inbound
+  status word as RESET at the link flush (`tb/test_cut_check.sh` applies that fault from `tests/cases/cut_check/`
+  to a copy of the RTL). Only seed 5 of 1 to 12 holds such a word at the flush, so a change that moves the link
+  reset's phase needs the seed chosen again. No fault in the drain's own flush handling was found that reaches
+  the check, because the drain holds no bytes of a later entry at the flush.
 - Run one seed a process, the workload gives 94.94% outbound at the lowest of seeds 1 to 8 on dd5e8df, against
   95.33% in the eight-seed run that the sign-off reads (see the weakness on seed phases below).
 - The workload_first_beat run's lowest outbound rate fell from 95.26% on dbc1dbf to 94.53% on dd5e8df. Not traced.
