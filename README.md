@@ -254,6 +254,7 @@ Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and rumur (install
 | `make signoff` | everything to the GDS, then `signoff run signoff/qde.toml --record` and the project's own checks (`scripts/project_checks.sh`) |
 | `make model` | the Murphi models |
 | `tb/run.sh [RUN ...]` | builds the testbench and runs all seventeen runs or the named ones |
+| `tb/test_cut_check.sh` | runs reset_link on a copy of the RTL with a completion fault (`tests/cases/cut_check/`) and requires the model's cut-entry check to fail it |
 | `tests/occ/run.sh` | the clock controller pulse simulation (requirement 6); `tests/occ/pulse_report.py` writes `runs/pulse_report.rst` from the final netlist |
 | `scripts/latency_report.py` | writes `runs/latency_report.rst` from the workload and transit logs |
 | `scripts/worst_paths.py` | writes the worst setup path at SS and hold path at FF of each mode from a sign-off run's timing reports (`runs/release_pass_worst_paths.txt`) |
