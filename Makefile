@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route eco final gds views views-check signoff ci-flow model bench unit clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds views views-check signoff ci-flow model bench unit formal clean FORCE
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
@@ -247,6 +247,10 @@ bench:
 # Unit benches on the RTL
 unit:
 	bash tests/unit/run.sh
+
+# Equivalence proof of the fetcher's row keep survivor
+formal:
+	bash tests/formal/run.sh
 
 clean:
 	rm -rf $(QDE_BUILD)
