@@ -201,6 +201,8 @@ module keep_row_miter
   end
 
   // Hold the rest of the line consistent with the rows
+  // This makes the mutated term redundant. With the flag set every row from the slot on is
+  // usable, and a usable row is never kept, so a kept row of the next line is below the slot.
   always_comb begin
     if (checking) begin
       for (int q = 0; q < 64; q++) begin
