@@ -15,6 +15,10 @@ if [ ${#runs[@]} -eq 0 ]; then
         reset_core reset_link reset_fab registers)
 fi
 
+# QDE_TB_EXTRA names further bench files, such as the diagnostic monitors in tb/diag/, which read the engine's
+# internal signals and so stay out of the sign-off's file list
+extra=(${QDE_TB_EXTRA:-})
+
 # Behavioural models of the two kit cells inside the clock controllers; the sign-off
 # command supplies its own from the Liberty files.
 cat > "$folder/cells.v" <<'EOF'
@@ -35,7 +39,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-
   --timescale 1ns/1ps --x-initial unique --x-assign unique -j 3 \
   -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
   --top-module qde_tb --Mdir "$folder/obj" -o bench \
-  rtl/qde_pkg.sv rtl/qde.sv rtl/qde_[!p]*.sv rtl/qde_p[!k]*.sv "$folder/cells.v" models/*.v tb/*.sv \
+  rtl/qde_pkg.sv rtl/qde.sv rtl/qde_[!p]*.sv rtl/qde_p[!k]*.sv "$folder/cells.v" models/*.v tb/*.sv "${extra[@]}" \
   > "$folder/build.log" 2>&1 || { grep -m5 "%Error" "$folder/build.log"; echo "run.sh: build failed, see $folder/build.log"; exit 1; }
 echo "run.sh: built in $(( $(date +%s) - start )) s"
 
