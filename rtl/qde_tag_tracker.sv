@@ -334,7 +334,6 @@ module qde_tag_tracker
   logic signed [11:0] pace_idle;
   logic signed [11:0] pace_issue;
   logic               pace_open;
-  logic               issue_open;
 
   assign pace_gained = 13'(pace_credit) + 13'(PACE_GAIN);
   assign pace_spent = pace_gained - 13'(next_link_bytes);
@@ -382,7 +381,7 @@ module qde_tag_tracker
 
   assign read_open = !read_valid || drd_ready;
   assign next_move = next_valid && !link_flush
-                   && (next_pad ? !pad_valid : (read_open && tag_available && rows_fit && pace_open && issue_open));
+                   && (next_pad ? !pad_valid : (read_open && tag_available && rows_fit && pace_open));
   assign read_load = next_move && !next_pad;
   assign pad_load = next_move && next_pad;
   assign next_open = !next_valid || next_move;
@@ -825,25 +824,43 @@ module qde_tag_tracker
     end
   end
 
-  // Bound the rows queued ahead of the link at the issue
-  // Returns are taken as they come, and a data read waits instead while the rows taken and not yet read by
-  // the link, plus the beats of reads that should return within DUE_WINDOW cycles, reach ISSUE_BOUND. A read
-  // counts as due once the fabric returns a read issued at most DUE_WINDOW cycles before it, which follows
-  // the fabric's latency without knowing it.
-  localparam int ISSUE_BOUND = 30;
-  localparam int DUE_WINDOW = 10;
+  // Hold data returns while the link has enough queued
+  // Returns come at up to 32 bytes a core cycle against the link's 25, and a beat taken behind more rows than
+  // the link sends in the transit limit waits past it. Data beats are refused while the rows up to the last
+  // beat taken reach HOLD_ROWS ahead of the link's read pointer, and only while HOLD_SENDABLE committed rows
+  // wait for the link. Rows behind a read still outstanding never drain by themselves, so a hold that counted
+  // them could lock against a fabric that is presenting a later read, and the committed rows left at the
+  // release keep the link busy while the next beats come through. HOLD_ROWS includes the read pointer's
+  // crossing delay, and 14 rows already let a beat wait 16.5 ns.
+  localparam int HOLD_ROWS = 13;
+  localparam int HOLD_SENDABLE = 8;
 
-  logic [OUT_ROW_BITS-1:0] taken_row;
-  logic [OUT_ROW_BITS:0]   taken_end_row;
-  logic [OUT_ROW_BITS-1:0] taken_end_wrapped;
-  logic                    taken_load;
-  logic [OUT_ROW_BITS-1:0] link_row_next;
-  logic [7:0]              issue_clock;
-  logic [7:0]              tag_issued [NUM_TAGS];
-  logic [2:0]              tag_beats [NUM_TAGS];
-  logic [7:0]              returned_issue;
-  int                      queued_rows;
-  int                      due_beats;
+  // Tell whether a row, moved on by a few rows, lies fewer than HOLD_ROWS rows ahead of the link's row
+  // The row is compared with bounds taken from the link's row alone, for the window and for its images one
+  // lap up and down, so the row itself needs no add, wrap or subtraction.
+  function automatic logic near_link(input logic [OUT_ROW_BITS-1:0] row, input int offset,
+                                     input logic [OUT_ROW_BITS-1:0] link_row);
+    int low;
+    low = int'(link_row) - offset;
+    return (int'(row) >= low && int'(row) < low + HOLD_ROWS)
+        || int'(row) >= low + OUT_STAGE_ROWS
+        || int'(row) < low + HOLD_ROWS - OUT_STAGE_ROWS;
+  endfunction
+
+  logic [OUT_ROW_BITS:0]       taken_end_row;
+  logic [OUT_ROW_BITS-1:0]     taken_end_wrapped;
+  logic                        taken_clear;
+  logic                        taken_load;
+  logic [OUT_ROW_BITS-1:0]     taken_row;
+  logic [OUT_ROW_BITS-1:0]     taken_row_kept;
+  logic [OUT_ROW_BITS-1:0]     link_row_next;
+  logic [OUT_POINTER_BITS-1:0] sendable_next;
+  logic [OUT_POS_BITS-1:0]     start_pos;
+  logic                        near_start;
+  logic                        near_kept;
+  logic                        near_loaded;
+  logic                        hold_next;
+  logic                        hold_returns;
 
   // Take the row past the beat, two rows on when the beat starts inside a row
   assign taken_end_row = (OUT_ROW_BITS + 1)'(incoming.pos[OUT_POS_BITS-1:5])
@@ -851,67 +868,43 @@ module qde_tag_tracker
   assign taken_end_wrapped = (int'(taken_end_row) >= OUT_STAGE_ROWS)
                            ? OUT_ROW_BITS'(int'(taken_end_row) - OUT_STAGE_ROWS)
                            : OUT_ROW_BITS'(taken_end_row);
+  assign taken_clear = !rst_n || link_flush;
   assign taken_load = incoming_fill && !incoming.discard;
-  assign link_row_next = (int'(stage_read_next) >= OUT_STAGE_ROWS)
-                       ? OUT_ROW_BITS'(int'(stage_read_next) - OUT_STAGE_ROWS)
-                       : OUT_ROW_BITS'(stage_read_next);
+  assign taken_row_kept = taken_clear ? '0 : taken_row;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || link_flush) begin
+    if (taken_clear) begin
       taken_row <= '0;
     end else if (taken_load) begin
       taken_row <= taken_end_wrapped;
     end
   end
 
-  // Stamp each read with its issue cycle, and note the stamp of the read returning now
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      issue_clock <= '0;
-      returned_issue <= '0;
-    end else begin
-      issue_clock <= issue_clock + 8'd1;
-      if (rsp_accept && rsp_for_data) begin
-        returned_issue <= tag_issued[rsp_data_tag];
-      end
-    end
-  end
+  // Decide the hold for the next cycle from the next pointers and taken row
+  // The hold drives the port's ready and, through it, the load enables of the return registers, so it
+  // comes from a flop. A beat inside a read ends one row past the beat before it, so only the first beat
+  // of a read compares its tag's base. Every candidate is compared, and the beat only selects a result.
+  assign link_row_next = (int'(stage_read_next) >= OUT_STAGE_ROWS)
+                       ? OUT_ROW_BITS'(int'(stage_read_next) - OUT_STAGE_ROWS)
+                       : OUT_ROW_BITS'(stage_read_next);
+  assign sendable_next = (stage_commit_next >= stage_read_next)
+                       ? stage_commit_next - stage_read_next
+                       : OUT_POINTER_BITS'(int'(stage_commit_next) + 2 * OUT_STAGE_ROWS
+                                           - int'(stage_read_next));
+  assign start_pos = pad_insert ? pad_base : tag_base[rsp_data_tag];
+  assign near_start = (start_pos[4:0] != 5'd0) ? near_link(start_pos[OUT_POS_BITS-1:5], 2, link_row_next)
+                                               : near_link(start_pos[OUT_POS_BITS-1:5], 1, link_row_next);
+  assign near_kept = near_link(taken_row_kept, 0, link_row_next);
+  assign near_loaded = (in_read && !pad_insert) ? near_link(taken_row, 1, link_row_next) : near_start;
+  assign hold_next = !((taken_load && !taken_clear) ? near_loaded : near_kept)
+                   && int'(sendable_next) >= HOLD_SENDABLE;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < NUM_TAGS; i++) begin
-      if (read_load && alloc_one_hot[i]) begin
-        tag_issued[i] <= issue_clock;
-        tag_beats[i] <= next_beats;
-      end
-    end
+    hold_returns <= hold_next;
   end
 
-  // Count the rows queued and the beats due, and open the issue for the next cycle
-  always_comb begin
-    queued_rows = int'(taken_row) - int'(link_row_next);
-    if (queued_rows < 0) begin
-      queued_rows = queued_rows + OUT_STAGE_ROWS;
-    end
-    if (queued_rows > OUT_STAGE_ROWS / 2) begin
-      queued_rows = 0;
-    end
-    due_beats = 0;
-    for (int i = 0; i < NUM_TAGS; i++) begin
-      if (tag_busy[i] && !tag_discard[i] && 8'(tag_issued[i] - returned_issue) <= 8'(DUE_WINDOW)) begin
-        due_beats = due_beats + int'(tag_beats[i]) + 1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      issue_open <= 1'b0;
-    end else begin
-      issue_open <= queued_rows + due_beats < ISSUE_BOUND;
-    end
-  end
-
-  assign rsp_ready = rsp_ready_q;
+  // Let line beats pass a hold, since they never enter the staging
+  assign rsp_ready = rsp_ready_q && !(hold_returns && !rsp_tag[5]);
 
   assign ret_valid = out_fill;
   assign ret_data = out_beat.data;
