@@ -313,6 +313,7 @@ tag reserve are in ``inbound_tag_bursts.rst``.
 The record slots in front of the completion unit's inbound intake and the sixteen descriptor tags, with the
 transit run's longer workload part, are in ``inbound_transit_rate.rst``.
 The trial of 40 and 48 data tags, and of more staging rows with and without the hold on data returns, is in
-``data_tag_trial.rst``.
+``data_tag_trial.rst``. The cycle account of the outbound rate and the trial of a bound on read issue in place
+of the return hold are in ``outbound_window_trial.rst``.
 The hold on data returns and its trials are in ``outbound_transit_bound.rst``. The pass of the RTL of dd5e8df,
 whose two starts stopped at global routing, is in ``transit_rate_pass.rst``.

@@ -50,7 +50,9 @@ What is open, each with its rows in `signoff/pending`:
   dd5e8df (the registered hold gives the same figures). The bench's fabric returns one read at a time, so reads
   reach their last beat 166.70 ns after acceptance on average against the 159 ns applied, and the return hold
   adds to that wait. A trial of 40 and 48 data tags gave 95.39%, and 100% came only without the hold, with
-  outbound transit at 39.75 ns (`runs/data_tag_trial.rst`).
+  outbound transit at 39.75 ns (`runs/data_tag_trial.rst`). A bound on read issue in place of the hold gave
+  96.48% with outbound transit at 32.63 ns, since a read's bytes arrive one read latency after the bound acts
+  (`runs/outbound_window_trial.rst`).
 - **long5** (`tb_run_long5`, the project's own key): five outbound queues of 256-byte entries at 150 ns give
   99.55% against full rate. The run is kept out of the sign-off's bench list while it fails, because the
   sign-off's mutant and coverage checks need every run of that list to pass. The aligned run's other two
@@ -174,9 +176,12 @@ Known weaknesses, found by the runs and checks so far:
   to the fetcher, so its check of each returned entry against the fetch cursor is not exercised on its own.
   A trial without the scheduler's check on takes that pass through its stage fired the fetcher's assertion in the
   `queues18` run.
-- The mutant check leaves a survivor in the fetcher's row keep (`place_row < line_slot[q]` stuck at 1). By the
-  fetcher's own assertion on `line_rest_held`, a next line's entry that passes the rest of the keep can only reach
-  a row below the slot, so the term looks redundant, but no proof was run.
+- The mutant check leaves a survivor in the fetcher's row keep (`place_row < line_slot[q]` stuck at 1), which is
+  equivalent to the RTL. `make formal` proves by k-induction that the RTL and the mutant, given the same inputs,
+  give the same outputs and prefetch memory pins in every cycle after a reset, for any inputs (about 23 minutes,
+  outside CI). The proof takes both prefetch buffers to hold the same words after reset. It fails with a
+  counterexample at the fourth cycle when `place_row >= line_slot[q]` is stuck at 1 instead. The sign-off's own
+  analysis of the mutant does not finish, so its check still counts it as a survivor.
 - The reset_link run failed at seeds 3 and 4 once the return hold moved the link reset against inbound placement:
   the bench's model expected at most one cut entry per queue, where the engine had taken a second, empty entry
   ahead. The model now accepts later cut entries closed empty with RESET (passes at seeds 1 to 12). Its check
@@ -253,6 +258,7 @@ Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and rumur (install
 | `make eco` | timing and slew repair by threshold-flavour swaps on the extracted wires of the routed database (`build/qde/09_4_eco.odb`), which the final stage reads |
 | `make signoff` | everything to the GDS, then `signoff run signoff/qde.toml --record` and the project's own checks (`scripts/project_checks.sh`) |
 | `make model` | the Murphi models |
+| `make formal` | the equivalence proof of the fetcher's row keep survivor (`tests/formal/run.sh`) |
 | `tb/run.sh [RUN ...]` | builds the testbench and runs all seventeen runs or the named ones |
 | `tb/test_cut_check.sh` | runs reset_link on a copy of the RTL with a completion fault (`tests/cases/cut_check/`) and requires the model's cut-entry check to fail it |
 | `tests/occ/run.sh` | the clock controller pulse simulation (requirement 6); `tests/occ/pulse_report.py` writes `runs/pulse_report.rst` from the final netlist |
