@@ -40,9 +40,24 @@ foreach instance [$block getInsts] {
 # changes its master.
 global_route -start_incremental
 
+# Keep the delay cells out of the setup repair
+# Their masters are barred, so the threshold swap offered a plain buffer in their place and took
+# HB4xp67_ASAP7_75t_R to BUFx4_ASAP7_75t_SL, whose pins differ. The hold and slew loops below still
+# swap their flavours.
+set delay_cells {}
+foreach instance [$block getInsts] {
+  if {[string match HB* [[$instance getMaster] getName]]} {
+    $instance setDoNotTouch 1
+    lappend delay_cells $instance
+  }
+}
+
 # Setup at SS: faster flavours on the failing paths, with a margin of 2 ps
 repair_timing -setup -setup_margin 2 -sequence vt_swap -skip_last_gasp -skip_pin_swap \
   -skip_gate_cloning -skip_buffer_removal -skip_buffering -skip_size_down -verbose
+foreach instance $delay_cells {
+  $instance setDoNotTouch 0
+}
 
 # Hold at FF: slower flavours on the failing paths. A hold repair by the resizer would add buffers
 # and so new nets; this loop only swaps flavours.
@@ -234,27 +249,33 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   set progress 0
+  # Try each faster flavour in turn, since one step can leave the pin over its limit. A delay cell
+  # that hold repair put on a 72 um wire read 401.9 ps at R and 286.9 ps at SL.
   foreach cell $drivers {
     set object [get_cells [exact $cell]]
     set old [get_property $object ref_name]
-    set master [flavour_step $old $faster]
-    if {$master eq "" || [dict exists $tried "$cell $master"]} {
-      continue
-    }
-    dict set tried "$cell $master" 1
     set count [dict size [slew_violators]]
     set hold_tns [total_negative_slack -min]
     set setup_tns [total_negative_slack -max]
     set setup_wns [worst_slack -max]
-    replace_cell $object $master
-    set after [dict size [slew_violators]]
-    if {$after < $count && [total_negative_slack -min] >= $hold_tns - 0.01
-        && [total_negative_slack -max] >= $setup_tns - 0.01
-        && [worst_slack -max] >= min($setup_wns, $setup_floor)} {
-      lappend swaps [list $cell $old $master "slew: $count pins over" "$after pins over"]
-      incr slew_swaps
-      incr progress
-    } else {
+    set kept 0
+    set master [flavour_step $old $faster]
+    while {$master ne "" && ![dict exists $tried "$cell $master"]} {
+      dict set tried "$cell $master" 1
+      replace_cell $object $master
+      set after [dict size [slew_violators]]
+      if {$after < $count && [total_negative_slack -min] >= $hold_tns - 0.01
+          && [total_negative_slack -max] >= $setup_tns - 0.01
+          && [worst_slack -max] >= min($setup_wns, $setup_floor)} {
+        lappend swaps [list $cell $old $master "slew: $count pins over" "$after pins over"]
+        incr slew_swaps
+        incr progress
+        set kept 1
+        break
+      }
+      set master [flavour_step $master $faster]
+    }
+    if {!$kept} {
       replace_cell $object $old
     }
   }
