@@ -4,22 +4,22 @@ Abakan-QDE integration
 Abakan-QDE is the queued descriptor I/O engine of one channel link. The
 processor carries eight of them, one for each channel link, and you place each
 as a hard block named ``qde``. The block is 170.10 um wide and 255.15 um tall
-in ASAP7, holds about 184,000 standard cells and ten SRAM macros, and runs its
+in ASAP7, holds about 190,000 standard cells and ten SRAM macros, and runs its
 core at 1.0 GHz. Its signals are routed on M2 to M7, and M8 and M9 carry its
 power grid. What is seen at its ports and registers is given in the
 Abakan-QDE interface document, which this guide does not repeat.
 
-The figures in this guide come from the second route of the repair pass (RTL
-of commit dbc1dbf, flow of commit 6844afd) and its sign-off run, ``make
-signoff NUM_CORES=8 SIGNOFF_CORES=15`` at commit 9a2cbae. Its verdict is
-SIGNOFF OPEN, with only the rate and transit goals open. The block is not signed off, and the misses that you inherit are
-listed at the end of this guide.
+The figures in this guide come from the transit and rate pass (RTL of commit
+fbb12c4, flow of commit 62a2edf), built from an empty build folder with
+``make gds NUM_CORES=8``, and from its sign-off run, ``make signoff
+NUM_CORES=8 SIGNOFF_CORES=12`` at commit 62a2edf. Its verdict is @@VERDICT@@.
+The block is not signed off, and the misses that you inherit are listed at
+the end of this guide.
 
-The interface document describes the RTL of main, which differs at the ports
-from the block of these figures in two ways. Descriptor line reads use tags
-32 to 47, where the block uses 32 to 43, and the engine holds
-``hst_rsp_ready`` low for data beats to bound outbound transit, which the
-block does not do. The RTL of main has not yet been laid out to the end.
+The block carries the RTL of main, so the block and the interface document
+describe the same RTL. Its descriptor line reads use tags 32 to 47, and it
+holds ``hst_rsp_ready`` low for data beats to bound outbound transit, as that
+document states.
 
 Placing the block
 -----------------
@@ -59,7 +59,11 @@ Pins
 Every pin is a minimum-width shape on the block's edge. The tables below list
 each port with its layer and the span of its bits along the edge, measured
 from the lower left corner of the block. They are written from the final
-database by ``scripts/pin_table.tcl``.
+database by ``scripts/pin_table.tcl``, and were last written from that of the
+repair pass's second route. In the abstract of this pass every pin and strap
+is in the same place but for the two PLL clock pins on the south edge, which
+follow their controllers: ``core_pll_clk`` is at x 71.388 um (70.668 um in
+the table) and ``link_pll_clk`` at x 153.852 um (153.084 um in the table).
 
 .. include:: integration_pins.rst
 
@@ -73,7 +77,7 @@ connects to the M9 straps from above.
 
 The static IR drop limit of the requirements is 3% per rail, and the drops of
 the block and of your grid add. The sign-off run measured the block's own
-drop with ideal supplies at its M9 pins, at the 150.9 mW that the workload run
+drop with ideal supplies at its M9 pins, at the 153.6 mW that the workload run
 draws at TT. Each register file macro is counted at 3 mW and each single-port
 macro at 4 mW, their power at full rate.
 
@@ -85,17 +89,17 @@ macro at 4 mW, their power at full rate.
      - Worst point
      - Left for your grid
    * - ``VDD``
-     - 2.51% (17.55 mV)
+     - 2.51% (17.59 mV)
      - an inbound staging register file, (109.2, 112.0) um
-     - 0.49% (3.45 mV)
+     - 0.49% (3.41 mV)
    * - ``VSS``
-     - 2.02% (14.14 mV)
+     - 2.03% (14.23 mV)
      - an outbound staging register file, (100.8, 111.6) um
-     - 0.98% (6.86 mV)
+     - 0.97% (6.77 mV)
 
 Your grid must therefore hold the drop from the bumps to the block's M9 pins
-within 3.45 mV on ``VDD`` and 6.86 mV on ``VSS`` for each of the eight blocks.
-Note that eight blocks draw about 1.21 W together at this activity.
+within 3.41 mV on ``VDD`` and 6.77 mV on ``VSS`` for each of the eight blocks.
+Note that eight blocks draw about 1.23 W together at this activity.
 
 Clocks
 ------
@@ -117,22 +121,22 @@ delay, which the timing models give as their clock tree path arcs.
      - ``core_clk``
      - 1.0 GHz
      - core PLL
-     - 299.7 / 210.7 / 240.4
+     - 299.8 / 210.6 / 240.4
    * - ``link_pll_clk``
      - ``link_clk``
      - 781.25 MHz
      - link PLL
-     - 274.1 / 191.0 / 219.0
+     - 283.5 / 197.9 / 226.7
    * - ``ahb_hclk``
      - ``fab_clk``
      - 250 MHz
      - SoC fabric
-     - 185.6 / 120.5 / 142.3
+     - 192.0 / 125.3 / 147.4
    * - ``scan_clk``
      - ``scan_clk``
      - 100 MHz, shift only
      - tester pin
-     - 372.6 / 258.4 in shift
+     - 369.7 / 257.3 in shift
 
 The three functional clocks are asynchronous to each other and to the scan
 clock, and every crossing inside the block is synchronized. The arrivals are
@@ -380,9 +384,9 @@ setup margin moved by 20 ps in a model, 20 ps taken off the setup margins of
 ``write_timing_model`` gave ``scan_in[9]`` put back into the capture model at
 SS, and a pin dropped from the abstract.
 
-The results below come from ``make views`` on the final database of the
-second route of the repair pass, with the views stage and checks of commit
-9a2cbae. It was run once, with its seven sessions one after another at eight
+The results below come from ``make views NUM_CORES=3`` on the final database
+of the transit and rate pass, with the views stage and checks of commit
+62a2edf. It was run once, with its seven sessions one after another at three
 threads each, and ``scripts/check_views.sh`` then checked all seven models
 and the GDS. All eight checks passed, and the edge rows compared 1,453
 clocked ports in func and 1,490 in shift and capture.
@@ -410,7 +414,7 @@ clocked ports in func and 1,490 in shift and capture.
      - 0.01
      - 0.01
      - 0.01
-     - 0.01
+     - 0.00
      - none
      - 0.00
      - pass
@@ -427,7 +431,7 @@ clocked ports in func and 1,490 in shift and capture.
      - 0.01
      - 0.01
      - 0.01
-     - 0.00
+     - 0.01
      - 0.00
      - pass
    * - shift, FF
@@ -443,7 +447,7 @@ clocked ports in func and 1,490 in shift and capture.
      - 0.01
      - 0.01
      - 0.01
-     - 0.00
+     - 0.01
      - 0.00
      - pass
    * - capture, FF
@@ -457,12 +461,11 @@ clocked ports in func and 1,490 in shift and capture.
 
 The outputs agree to 0.01 ps because their tables were calibrated at the
 stated load, so at that load the check confirms the calibration rather than
-the model. Before calibration the outputs differed by up to 39.17 ps in func
-at SS (``lnk_tx_data[80]``, hold of the rising edge), 21.07 ps at FF
-(``lnk_tx_data[80]``, hold) and 27.56 ps at TT (``lnk_tx_data[80]``, hold of
-the rising edge). In shift the scan outputs differed most, by up to 41.90 ps
-at SS (``scan_out[8]`` and ``scan_out[9]``, hold) and 23.88 ps at FF
-(``scan_out[10]``, hold). The functional inputs were not calibrated, and their
+the model. Before calibration the outputs differed by up to 43.29 ps in func
+at SS, 21.69 ps at FF and 29.30 ps at TT, each on ``ahb_hresp`` (hold of the
+rising edge). In shift they differed by up to 45.70 ps at SS (``ahb_hresp``,
+hold of the rising edge, with ``scan_out[6]`` next at 45.59 ps) and 24.77 ps
+at FF (``scan_out[6]``, hold). The functional inputs were not calibrated, and their
 margins agree with flat timing as written. In func ``occ_sel``, ``scan_en`` and
 ``test_mode`` reach no register, because ``test_mode`` is held at 0, so they
 have no port check.
@@ -481,46 +484,46 @@ resets tie to the hundredth of a picosecond, both are named.
      - ``occ_sel``
      - resets
    * - func, SS
-     - 296.34 (``scan_in[11]``)
+     - 289.74 (``scan_in[12]``)
      - none
-     - 280.53 (``core_rst_n``, ``link_rst_n``)
+     - 273.20 (``core_rst_n``, ``link_rst_n``)
    * - func, FF
-     - 213.60 (``scan_in[11]``)
+     - 208.42 (``scan_in[0]``)
      - none
-     - 198.34 (``core_rst_n``, ``link_rst_n``)
+     - 192.77 (``link_rst_n``)
    * - func, TT
-     - 241.25 (``scan_in[11]``)
+     - 235.34 (``scan_in[0]``)
      - none
-     - 225.13 (``core_rst_n``, ``link_rst_n``)
+     - 219.66 (``core_rst_n``, ``link_rst_n``)
    * - shift, SS
      - none
-     - 163.13 (``occ_sel[2]``)
-     - 310.53 (``core_rst_n``, ``link_rst_n``)
+     - 185.31 (``occ_sel[2]``)
+     - 340.79 (``core_rst_n``, ``link_rst_n``)
    * - shift, FF
      - none
-     - 111.74 (``occ_sel[2]``)
-     - 231.98 (``link_rst_n``)
+     - 127.38 (``occ_sel[2]``)
+     - 246.32 (``core_rst_n``)
    * - capture, SS
-     - 296.34 (``scan_in[11]``)
-     - 163.13 (``occ_sel[2]``)
-     - 257.35 (``core_rst_n``)
+     - 289.74 (``scan_in[12]``)
+     - 185.31 (``occ_sel[2]``)
+     - 285.84 (``core_rst_n``, ``link_rst_n``)
    * - capture, FF
-     - 213.59 (``scan_in[11]``)
-     - 111.74 (``occ_sel[2]``)
-     - 191.04 (``link_rst_n``)
+     - 208.42 (``scan_in[0]``)
+     - 127.38 (``occ_sel[2]``)
+     - 202.28 (``core_rst_n``)
 
 In shift ``scan_in`` is captured by the scan clock, whose ordinary check the
 model carries as written. The flat timing of ``occ_sel[2]`` in shift at SS
-ends in the fabric controller. The model takes 163.13 ps of clock arrival off
+ends in the fabric controller. The model takes 185.31 ps of clock arrival off
 its margin, while the timing of the sign-off run has the fabric clock reach the
-controller's flops 183.1 to 183.6 ps after its pin. The cause of those 20 ps
+controller's flops 207.9 to 208.0 ps after its pin. The cause of those 23 ps
 has not been traced, and the raise removes them with the rest.
 
 In func the bounds of ``occ_sel`` (1 ns) and ``ahb_hresetn`` (4 ns) also end
-at gate inputs whose outputs ``test_mode`` holds, up to 24.19 ps from the pins
+at gate inputs whose outputs ``test_mode`` holds, up to 41.82 ps from the pins
 at SS, so no register sees the pins through them. The models have no arc for
 these ends, and through a model your top reads the two bounds with up to
-23.60 ps (``occ_sel[1]``) and 22.25 ps (``ahb_hresetn``) more slack than flat
+23.54 ps (``occ_sel[2]``) and 22.48 ps (``ahb_hresetn``) more slack than flat
 timing. Nothing depends on those figures, and the check lists them without
 judging them.
 
@@ -539,64 +542,66 @@ derates took from any port's slack in flat timing:
      - test
      - resets
    * - func, SS
-     - 36.0
-     - 27.9
-     - 22.8
-     - 49.1
+     - 36.8
+     - 30.8
+     - 26.3
+     - 52.1
      - none
-     - 5.5
+     - 8.8
    * - func, FF
-     - 22.2
-     - 16.1
-     - 13.1
-     - 22.1
+     - 23.3
+     - 18.0
+     - 14.6
+     - 23.5
      - none
-     - 2.9
+     - 4.2
    * - func, TT
-     - 26.8
-     - 20.2
-     - 16.5
-     - 31.5
+     - 27.7
+     - 22.5
+     - 18.4
+     - 33.6
      - none
-     - 3.8
+     - 5.8
    * - shift, SS
-     - 38.9
-     - 30.6
-     - 26.6
-     - 66.0
-     - 16.3
-     - 42.4
+     - 39.5
+     - 33.1
+     - 30.1
+     - 69.3
+     - 16.7
+     - 45.6
    * - shift, FF
-     - 24.5
-     - 18.2
-     - 16.2
-     - 34.4
-     - 9.0
-     - 23.9
+     - 25.5
+     - 19.8
+     - 17.6
+     - 36.1
+     - 9.4
+     - 26.2
    * - capture, SS
-     - 36.0
-     - 27.9
-     - 22.8
-     - 49.0
-     - 16.3
-     - 42.4
+     - 36.8
+     - 30.8
+     - 26.3
+     - 52.1
+     - 16.7
+     - 45.6
    * - capture, FF
-     - 22.2
-     - 16.1
-     - 13.1
-     - 22.1
-     - 9.0
-     - 23.9
+     - 23.3
+     - 18.0
+     - 14.6
+     - 23.5
+     - 9.4
+     - 26.2
 
-Each mode SDC of the views was also read back on the final database at SS
-with ``scripts/check_view_sdc.tcl`` (for example ``QDE_BUILD=build/qde
+Each mode SDC of the views can also be read back on the final database at
+SS with ``scripts/check_view_sdc.tcl`` (for example ``QDE_BUILD=build/qde
 QDE_MODE=func QDE_CORNER=SS openroad -no_init -exit
-scripts/check_view_sdc.tcl``), outside ``make views``. Each gave the worst
-slack that sign-off timing reports on the same database, to the hundredth of
-a picosecond. Rounded to 0.1 ps, the setup slacks are the sign-off figures
-of +3.4 ps (func, capture) and +98.6 ps (shift).
+scripts/check_view_sdc.tcl``), outside ``make views``. This has not been done
+on the database of this pass, whose sign-off timing at SS reads 3.73 ps of
+setup and 30.81 ps of hold slack in func and capture, and 40.74 and 30.81 ps
+in shift. The table below is from the repair pass's second route. There each
+mode SDC gave the worst slack that sign-off timing reported on the same
+database, to the hundredth of a picosecond.
 
-.. list-table:: Mode SDC read back at SS
+.. list-table:: Mode SDC read back at SS, repair pass, second route
    :header-rows: 1
 
    * - Mode
@@ -620,11 +625,12 @@ The GDS check passed. The die area runs from (0, 0) to (170.1, 255.15) um,
 as in the abstract, and each of the 1,499 pins (1,497 signal pins, ``VDD``
 and ``VSS``) has its label and shape.
 
-``scripts/test_check_views.sh`` was run on copies of these views and caught
-all six damaged views. The setup margin moved by 20 ps takes the rising setup
-arc of ``hst_rd_ready`` in the func model at SS from 181.97 to 201.97 ps. That
-arc also sets the port's worst setup slack (the falling arc is 167.14 ps), so
-the port row and the edge row both show the difference of 20.00 ps.
+``scripts/test_check_views.sh`` has not been run on the views of this pass.
+On copies of the repair pass's second route it caught all six damaged views.
+There the setup margin moved by 20 ps took the rising setup arc of
+``hst_rd_ready`` in the func model at SS from 181.97 to 201.97 ps. That arc
+also set the port's worst setup slack (the falling arc was 167.14 ps), so the
+port row and the edge row both showed the difference of 20.00 ps.
 
 Listed misses
 -------------
@@ -663,8 +669,7 @@ lowest of seeds 1 to 8. Each affects you as the last column states.
        staging.
 
 The project's own checks, the four-state checks of the RTL and of the final
-netlist among them, passed inside the ``make signoff`` of the second route of
-the repair pass.
+netlist among them, passed inside the ``make signoff`` of this pass.
 
 The rates and the transit are reported with their runs in Rates, read latency
 and transit, in the run records. Inbound transit is 15.49 ns in the transit run
