@@ -636,8 +636,8 @@ Listed misses
 -------------
 
 The misses below stand in the block's pending list. Their figures come from
-the testbench on the RTL of commit dbc1dbf, where each workload rate is the
-lowest of seeds 1 to 8. Each affects you as the last column states.
+the testbench on the RTL of the block, where each workload rate is the lowest
+of seeds 1 to 8. Each affects you as the last column states.
 
 .. list-table:: Misses
    :header-rows: 1
@@ -647,32 +647,32 @@ lowest of seeds 1 to 8. Each affects you as the last column states.
      - Figure
      - What it means for you
    * - Outbound rate
-     - 95.58% of full rate at 159 ns of read latency
-     - The engine sends a beat in about 96 of 100 link cycles at this latency.
+     - 95.33% of full rate at 159 ns of read latency (95.33 to 96.42% over
+       the seeds)
+     - The engine sends a beat in about 95 of 100 link cycles at this latency.
        The host port takes one return beat per core cycle, and a read whose
-       beats fall due while another read returns waits for it, so in the
-       workload the last beats came 164.3 ns after acceptance on average
-       against the 159 ns applied. Full rate needs the last beat of each read
-       within about 160.5 ns of its acceptance, that wait included.
-   * - Inbound rate
-     - 98.05% of full rate with eight queues each way
-     - An inbound queue's next descriptor line can wait for one of the twelve
-       descriptor tags longer than its lead when the line reads of both
-       directions fall due together. The frames behind that queue then wait
-       in the inbound staging and hold the link layer's credits.
-   * - Outbound transit
-     - 22.75 ns against 16 ns, under the workload's traffic
-     - Outbound transit stays within 16 ns (15.23 ns at most) for entries of
-       1 to 4,096 bytes at any offset while the fabric returns reads in
-       request order at a constant latency. A read that returns late, or
-       after a later read, holds every beat behind it in the outbound
-       staging.
+       beats fall due while another read returns waits for it. The hold on
+       data returns, which keeps outbound transit within 16 ns, adds to that
+       wait, so in the workload the last beats came 166.70 ns after
+       acceptance on average against the 159 ns applied. Full rate needs the
+       last beat of each read within about 160.5 ns of its acceptance, that
+       wait included.
+   * - Five outbound queues (``tb_run_long5``)
+     - 99.55% of full rate with five outbound queues of 256-byte entries at
+       random offsets and 150 ns of read latency
+     - Its reads take 155 to 157 ns before any wait, and the hold on data
+       returns pushes some of them past the 160.5 ns that 32 data tags
+       allow. The other two full-rate cases of the aligned run (mixed6 and
+       short5) give 100.00%.
+
+The inbound rate and outbound transit are no longer missed. The inbound rate
+is 100.00% at every seed from 1 to 8, with sixteen descriptor tags. Outbound
+transit is 15.23 ns at most in the transit run, over entry sizes and offsets,
+and 15.15 ns in its workload part. Inbound transit is 15.49 ns in the transit
+run and 14.57 ns in its workload part, which has an interrupt on every entry.
+All four are within the 16 ns of the channel protocol. The run records give
+these figures with their runs in Outbound window trial (Figures of main and of
+the attempt).
 
 The project's own checks, the four-state checks of the RTL and of the final
 netlist among them, passed inside the ``make signoff`` of this pass.
-
-The rates and the transit are reported with their runs in Rates, read latency
-and transit, in the run records. Inbound transit is 15.49 ns in the transit run
-on the RTL of dbc1dbf, within the 16 ns of the channel protocol. Under the
-workload's traffic it exceeds the limit at some seeds, because the write
-channel is nearly full and drains a queue in the inbound staging slowly.
