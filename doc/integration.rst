@@ -12,7 +12,7 @@ Abakan-QDE interface document, which this guide does not repeat.
 The figures in this guide come from the transit and rate pass (RTL of commit
 fbb12c4, flow of commit 62a2edf), built from an empty build folder with
 ``make gds NUM_CORES=8``, and from its sign-off run, ``make signoff
-NUM_CORES=8 SIGNOFF_CORES=12`` at commit 62a2edf. Its verdict is @@VERDICT@@.
+NUM_CORES=8 SIGNOFF_CORES=12`` at commit 62a2edf. Its verdict is SIGNOFF OPEN, with only the outbound rate goal open.
 The block is not signed off, and the misses that you inherit are listed at
 the end of this guide.
 
@@ -59,11 +59,8 @@ Pins
 Every pin is a minimum-width shape on the block's edge. The tables below list
 each port with its layer and the span of its bits along the edge, measured
 from the lower left corner of the block. They are written from the final
-database by ``scripts/pin_table.tcl``, and were last written from that of the
-repair pass's second route. In the abstract of this pass every pin and strap
-is in the same place but for the two PLL clock pins on the south edge, which
-follow their controllers: ``core_pll_clk`` is at x 71.388 um (70.668 um in
-the table) and ``link_pll_clk`` at x 153.852 um (153.084 um in the table).
+database by ``scripts/pin_table.tcl``, here from that of the transit and
+rate pass.
 
 .. include:: integration_pins.rst
 
@@ -520,8 +517,9 @@ controller's flops 207.9 to 208.0 ps after its pin. The cause of those 23 ps
 has not been traced, and the raise removes them with the rest.
 
 In func the bounds of ``occ_sel`` (1 ns) and ``ahb_hresetn`` (4 ns) also end
-at gate inputs whose outputs ``test_mode`` holds, up to 41.82 ps from the pins
-at SS, so no register sees the pins through them. The models have no arc for
+at gate inputs whose outputs ``test_mode`` holds, so no register sees the pins
+through them. The bound of ``ahb_hresetn`` leaves 3,958.18 ps of flat slack at
+SS, so its gate input lies 41.82 ps from the pin. The models have no arc for
 these ends, and through a model your top reads the two bounds with up to
 23.54 ps (``occ_sel[2]``) and 22.48 ps (``ahb_hresetn``) more slack than flat
 timing. Nothing depends on those figures, and the check lists them without
@@ -594,14 +592,11 @@ derates took from any port's slack in flat timing:
 Each mode SDC of the views can also be read back on the final database at
 SS with ``scripts/check_view_sdc.tcl`` (for example ``QDE_BUILD=build/qde
 QDE_MODE=func QDE_CORNER=SS openroad -no_init -exit
-scripts/check_view_sdc.tcl``), outside ``make views``. This has not been done
-on the database of this pass, whose sign-off timing at SS reads 3.73 ps of
-setup and 30.81 ps of hold slack in func and capture, and 40.74 and 30.81 ps
-in shift. The table below is from the repair pass's second route. There each
-mode SDC gave the worst slack that sign-off timing reported on the same
-database, to the hundredth of a picosecond.
+scripts/check_view_sdc.tcl``), outside ``make views``. On the database of
+this pass each mode SDC gave the worst slack that sign-off timing reported,
+to the hundredth of a picosecond.
 
-.. list-table:: Mode SDC read back at SS, repair pass, second route
+.. list-table:: Mode SDC read back at SS
    :header-rows: 1
 
    * - Mode
@@ -609,28 +604,26 @@ database, to the hundredth of a picosecond.
      - Worst hold slack (ps)
      - Sign-off timing, setup and hold (ps)
    * - func
-     - 3.37
-     - 31.36
-     - 3.37 and 31.36
+     - 3.73
+     - 30.81
+     - 3.73 and 30.81
    * - shift
-     - 98.59
-     - 31.36
-     - 98.59 and 31.36
+     - 40.74
+     - 30.81
+     - 40.74 and 30.81
    * - capture
-     - 3.37
-     - 31.36
-     - 3.37 and 31.36
+     - 3.73
+     - 30.81
+     - 3.73 and 30.81
 
 The GDS check passed. The die area runs from (0, 0) to (170.1, 255.15) um,
 as in the abstract, and each of the 1,499 pins (1,497 signal pins, ``VDD``
 and ``VSS``) has its label and shape.
 
-``scripts/test_check_views.sh`` has not been run on the views of this pass.
-On copies of the repair pass's second route it caught all six damaged views.
-There the setup margin moved by 20 ps took the rising setup arc of
-``hst_rd_ready`` in the func model at SS from 181.97 to 201.97 ps. That arc
-also set the port's worst setup slack (the falling arc was 167.14 ps), so the
-port row and the edge row both showed the difference of 20.00 ps.
+``scripts/test_check_views.sh`` caught all six damaged views on copies of the
+views of this pass. The setup margin moved by 20 ps showed as a difference of
+20.00 ps on ``hst_rd_ready`` in the func model at SS, and the lowered capture
+select as 20.00 ps on ``occ_sel[2]``.
 
 Listed misses
 -------------

@@ -251,6 +251,14 @@ global and detailed routing.
      - +11.8
      - not routed
      - 24,344
+   * - fbb12c4 (flow of 62a2edf, from an empty build folder)
+     - sign-off at 62a2edf, SIGNOFF OPEN on the goals only (the outbound rate) (``transit_rate_pass.rst``)
+     - 193,585
+     - -11.0 / +116.4 / +735.1 after the tree; -17.5 / +76.9 / +727.8 at global routing; -60.0 / +114.6 / +729.3 routed; +3.7 / +114.6 / +729.3 after 41 ECO swaps and at sign-off (func, capture)
+     - -61.2 at global routing; -420.2 routed; 0.0 after the ECO
+     - +4.5 (FF) after the ECO and at sign-off
+     - 0 overflow; 0 after 6 iterations
+     - 24,344
    * - 32b2928 (load split trial on the database of c4da332)
      - incremental detailed route of one split net, stopped in its first iteration in five routes as its memory grew about 2 GB a minute, and stopped on signal 11 before routing in a sixth (``split_trial.rst``)
      - 186,092
@@ -316,4 +324,5 @@ The trial of 40 and 48 data tags, and of more staging rows with and without the 
 ``data_tag_trial.rst``. The cycle account of the outbound rate and the trial of a bound on read issue in place
 of the return hold are in ``outbound_window_trial.rst``.
 The hold on data returns and its trials are in ``outbound_transit_bound.rst``. The pass of the RTL of dd5e8df,
-whose two starts stopped at global routing, is in ``transit_rate_pass.rst``.
+whose two starts stopped at global routing, and the routed pass and sign-off of main's RTL of fbb12c4 are in
+``transit_rate_pass.rst`` (picture ``qde_routed.png``, worst paths ``transit_rate_pass_worst_paths.txt``).

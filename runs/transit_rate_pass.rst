@@ -1,5 +1,5 @@
-Transit and rate pass: the RTL of dd5e8df through global routing
-================================================================
+Transit and rate pass
+=====================
 
 The RTL of commit dd5e8df mends five faults against dbc1dbf: stale
 descriptor rows after a Q_CFG or Q_BASE write, the inbound rate with eight
@@ -136,3 +136,140 @@ a synthesis of the staging, tag tracker and host port alone took the path into
 not been routed. The spread of the drain's slot registers changes from one
 placement to the next, so keeping them together, for example in a placement
 region, would take that chance out of the next start. That is not built.
+
+Routed pass of main's RTL
+-------------------------
+
+The RTL of fbb12c4, which main still carries, was run again from an empty
+build folder in main's checkout, with the flow of 7ef9f69, as ``make
+build/qde/09_2_groute.odb NUM_CORES=8`` and then ``make gds NUM_CORES=8``.
+Synthesis and placement repeated the earlier placement exactly (193,585
+cells, core setup -18.6 ps at placement). Flow commit 7ef9f69 adds to global
+routing up to three rounds that read every clock pin at TT on the routed
+estimate and give the driver of each pin over 50 ps the next size or a twin,
+so that a leaf whose routed wire comes out far above its estimate is mended
+before the timing repair instead of stopping the stage.
+
+The tree stage read core setup -119.8 ps before its repair and -11.0 ps
+after, with hold at FF +10.2 ps. Global routing ended with no overflow (M2 at
+70.63%, M3 at 72.00%, 1,632,847 um of wire) and split 570 nets with 618
+driver copies. Its clock round found no pin over 50 ps and changed nothing::
+
+   Routed clock round 1: 0 clock pins over 50.0 ps at TT, 0 drivers upsized, 0 split
+   Clock-pin slew at TT on 31827 pins: worst 46.0 ps, 0 over 60 ps, 0 over 54 ps
+
+Setup repair took core from -123.1 ps to its 25 ps margin, and the two hold
+rounds (1,054 and 49 buffers) left it at::
+
+   SS  core_clk  worst setup slack    -17.5 ps, TNS      -61.2 ps, worst hold slack    35.2 ps
+   SS  link_clk  worst setup slack     76.9 ps, TNS        0.0 ps, worst hold slack    40.6 ps
+   FF  core_clk  worst setup slack    252.5 ps, TNS        0.0 ps, worst hold slack    15.0 ps
+
+The three worst core paths lie in the inbound drain, from ``slot_head`` and
+``meta_head`` to ``placed_data`` and ``slot_head``, with the launch leaf 40 to
+58 ps later than the capture leaf. Two pins were over the slew limit at FF
+(``input652/A`` at 326.7 ps and ``hold25497/Y`` at 325.5 ps, against 320 ps).
+Detailed routing was started on this database.
+
+Detailed routing, ECO and final
+-------------------------------
+
+Detailed routing ended with no violation after six iterations (58,331,
+7,360, 5,600, 111, 1 and 0, the last on guide tiles), in 1 h 43 min at 8 threads with a peak of
+47.8 GB, 14 GB of it in swap. The extracted wires read core setup -60.0 ps
+at SS (TNS -420.2 ps) and hold +4.5 ps at FF.
+
+The ECO stage's first start stopped on its own guard::
+
+   [ERROR FLW-0053] the ECO changed hold25497 from HB4xp67_ASAP7_75t_R to BUFx4_ASAP7_75t_SL, which is not a flavour swap
+
+The delay cells' masters are barred in that stage, so the resizer's threshold
+swap offered a plain buffer of the same size, whose pins differ, in place of
+one of them. The delay cells are now kept out of the setup swap (commit
+62a2edf). The second start met setup, but left two pins over their slew limit
+at FF: ``hold25497/Y`` and ``input652/A``, on one 72 um net from a delay cell
+that the hold repair of global routing had put at the port, 401.9 ps and 405.8
+ps against 320 ps. One flavour step (R to L) did not bring them under the
+limit, so the slew loop, which kept a step only when the count of pins fell,
+gave it back. The loop now tries each faster flavour in turn (commit 62a2edf),
+and the third start swapped 38 cells for setup and 3 for slew::
+
+   Slew round 1: 4 pins over their limit
+   Slew round 2: 0 pins over their limit
+   SS  core_clk  worst setup slack      3.7 ps, TNS        0.0 ps, worst hold slack    30.8 ps
+   SS  link_clk  worst setup slack    114.6 ps, TNS        0.0 ps, worst hold slack    31.9 ps
+   FF  core_clk  worst setup slack    235.1 ps, TNS        0.0 ps, worst hold slack     4.5 ps
+
+The delay cell reads 286.9 ps at SL, and the hold slack of the path through it
+is 108.6 ps at FF. Hold repair at global routing runs after the stage's slew
+repair, so its delay cells get no slew repair there. The groute report
+already showed these two pins at 326.7 and 325.5 ps. That order is unchanged.
+
+.. list-table:: Global routing to the ECO
+   :header-rows: 1
+
+   * - Figure
+     - Repair pass, second route (dbc1dbf)
+     - This pass (fbb12c4)
+   * - Core setup at SS, global routing
+     - +3.5 ps
+     - -17.5 ps
+   * - Core setup at SS, routed and extracted
+     - +3.4 ps
+     - -60.0 ps
+   * - Core setup at SS after the ECO
+     - +3.4 ps (no swap)
+     - +3.7 ps (41 swaps)
+   * - Hold at FF after the ECO
+     - +5.7 ps
+     - +4.5 ps
+   * - Clock pins at TT, global routing
+     - worst 48.1 ps
+     - worst 46.0 ps
+   * - Detailed routing
+     - 0 after 5 iterations, 1 h 44 min
+     - 0 after 6 iterations, 1 h 43 min
+
+Sign-off
+--------
+
+``make signoff NUM_CORES=8 SIGNOFF_CORES=12`` ran in the same checkout at
+commit 62a2edf, so every stage was kept, and ``make views NUM_CORES=3`` ran
+beside it. It started at 09:40 and gave its verdict after 1 hour 48 minutes::
+
+   PASS  electrical   15 of 15 items passed, 2021 s
+   PASS  slack        49 of 49 items passed, 2028 s
+   PASS  clocks       21 of 21 items passed, 5489 s
+   PASS  routing      6 of 6 items passed, 6468 s
+   OPEN  goals        6 of 7 items passed, 0 s
+   SIGNOFF OPEN qde (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The one open goal is the outbound rate (95.33%), with its pending row. The
+inbound rate (100%) and the outbound transit (15.23 ns), open at the repair
+pass's sign-off, now pass. ``runs/signoff.csv`` is this run's, and the worst
+paths are in ``transit_rate_pass_worst_paths.txt``.
+
+The timing checks read::
+
+   func     SS setup worst slack      3.7 ps
+   func     FF hold  worst slack      4.5 ps
+   shift    SS setup worst slack     40.7 ps
+   shift    FF hold  worst slack      4.5 ps
+   capture  SS setup worst slack      3.7 ps
+   capture  FF hold  worst slack      4.5 ps
+
+The worst signal slew is 316.3 ps at SS on ``input653/A`` and 250.3 ps at FF,
+against 320 ps, and the worst clock pin at TT is 55.5 ps on
+``u_in_stage.meta[81][7]`` against 60 ps. IR drop is 2.51% (17.6 mV). The
+mutant check kept its five earlier survivors (14, 21, 22, 30 and 109), and the
+rtl check left 712 of 98,239 compare points to random simulation. The seven
+project checks beside it passed::
+
+   PASS  floorplan: Floorplan check: 51 passed, 0 failed
+   PASS  slvt: VT PASS (SLVT 7.36% of 189847 cells, limit 28%)
+   PASS  clock_tree: CLOCK TREE PASS
+   0 of 7 project checks failed
+
+The clock trees read core 336.9 ps of insertion and 43.5 ps of skew, and link
+317.7 and 42.4 ps, at SS on the extracted wires. ``make views`` passed all
+eight of its checks (``0 of 8 view checks failed``).

@@ -8,18 +8,17 @@ entry's status back once its last byte has been accepted, and then posts an inte
 one level `qde` in ASAP7 at 1.0 GHz, with ten SRAM macros, from SystemVerilog through OpenROAD-flow-scripts
 synthesis and the project's own Tcl stages.
 
-![Routed layout of the repair pass's second route, wiring above M3](runs/qde_routed.png)
+![Routed layout of the transit and rate pass, RTL of fbb12c4, wiring above M3](runs/qde_routed.png)
 
 ## Status
 
-Main is not signed off, and its RTL has no routed layout. The last sign-off run gave **SIGNOFF OPEN**:
-`make signoff NUM_CORES=8 SIGNOFF_CORES=15` in a clean clone of main at commit 9a2cbae, on the repair pass's
-second route (`runs/repair_pass.rst`, worst paths in `runs/repair_pass_worst_paths.txt`; RTL of commit dbc1dbf,
-flow of commit 6844afd). Its `runs/signoff.csv` is committed. 27 checks passed, electrical, slack, routing, clocks
-and drc among them, and only `goals` was open, on the outbound rate, the inbound rate and the outbound transit. The
-layout figures in the table below are those of that run, and the picture above is its routed layout.
+Main is not signed off. Its RTL (that of commit fbb12c4) has been laid out and run through sign-off once, with the
+verdict **SIGNOFF OPEN**: `make signoff NUM_CORES=8 SIGNOFF_CORES=12` in main's checkout at commit 62a2edf,
+from an empty build folder (`runs/transit_rate_pass.rst`, worst paths in
+`runs/transit_rate_pass_worst_paths.txt`). Its `runs/signoff.csv` is committed. 27 checks passed, electrical, slack, routing, clocks, drc and lvs among them, and only `goals` was open, on the outbound rate alone (95.33%, its pending row). The seven project checks beside it and the eight checks of `make views` on the same database passed. The layout
+figures in the table below are those of that run, and the picture above is its routed layout.
 
-Main's RTL (commit 71f2305) mends four more faults against dbc1dbf. Each comes with a testbench case or run that
+Main's RTL mends four faults against dbc1dbf, the RTL of the previous sign-off. Each comes with a testbench case or run that
 fails on the RTL before it:
 
 - A Q_CFG or Q_BASE write holds off fast takes of its queue from its acceptance, so that no read-ahead booked
@@ -37,12 +36,15 @@ fails on the RTL before it:
   register loaded one cycle ahead from the staging's next pointers (commit 9a21bfb), and the completion unit's new
   record was rewritten for Icarus (commit 71f2305), so that the four-state check compiles.
 
-The RTL of dd5e8df, the same design before those last two commits, was taken through the flow
-(`runs/transit_rate_pass.rst`). Both starts stopped at global routing on the flow's clock-pin slew check (25
-and 11 pins over 54 ps at TT), with core setup at -7.0 and -61.0 ps there. Every miss lies among the inbound
-drain's 1,024 slot registers, which placement spread over 41 x 132 um, against 39 x 103 um for dbc1dbf. Keeping
-them together is the next step, and is not built. Main's RTL at fbb12c4 was placed too: core setup read -18.6 ps
-at placement (-102.2 ps for dd5e8df), with the slot registers in 39 x 110 um, and it was taken no further.
+The layout (`runs/transit_rate_pass.rst`) repeated exactly the earlier placement of the same RTL. Two starts of
+the RTL of dd5e8df had stopped at global routing on the flow's clock-pin slew check, with every slow pin among
+the inbound drain's slot registers. Global routing now upsizes or splits the driver of any clock pin over 50 ps
+at TT on its routed estimate before its timing repair (commit 7ef9f69). In this run no pin was over, so that
+round changed nothing, and the worst clock pin read 46.0 ps there. Global routing left core setup at -17.5 ps
+and no overflow, and detailed routing ended clean after six iterations. On the extracted wires core setup read
+-60.0 ps. The ECO stage, with two mends of its own (commit 62a2edf), brought it to +3.7 ps by 38 threshold
+flavour swaps, and mended by 3 more the two pins that a delay cell of global routing's hold repair left over the
+slew limit on a 72 um wire.
 
 What is open, each with its rows in `signoff/pending`:
 
@@ -84,7 +86,7 @@ test: commit 11447be stops holding a tag bit and a mask bit that only ever load 
 rate redesign and its pipelining, ending at commit 0781aa4, answer the rate goals that the workload missed, and the
 repairs of dbc1dbf and dd5e8df answer cases at the ports that broke the interface's rules and the transit and rate
 goals. The bench rows of the table below come from main's RTL (the figures of dd5e8df are unchanged by its last
-two commits), and the layout rows from the sign-off run of the repair pass's second route. The frozen
+two commits), and the layout rows from the sign-off run of the transit and rate pass. The frozen
 outline is 170.10 x 255.15 um (43,401 um2), from 53% utilization of the frozen RTL's synthesis (specification,
 Floorplan); the cells of 0781aa4 fill 66.9% of its free rows.
 
@@ -97,21 +99,21 @@ Floorplan); the cells of 0781aa4 fill 66.9% of its free rows.
 | Inbound transit | at most 16 ns | 15.49 ns, 14.57 ns under the workload's traffic with interrupts at seeds 1 to 8 | bench on dd5e8df |
 | Bench runs | every run passes | 18 of 18 items of the bench check; 16 of 17 runs of `tb/run.sh` (long5 fails, open) | bench on 71f2305 |
 | Coverage, mutants | at their bars | pass | `signoff run --only lock,design,bench,coverage,mutants` on f942baf |
-| Cells | about 145,000 (corrected plan); size check at 290,000 | 193,329 synthesized for dd5e8df, 187,138 for dbc1dbf | synthesis, transit and rate pass and repair pass |
-| Outline, two wide by three tall | 170.10 x 255.15 um (43,401 um2), fixed at RTL freeze | the same; cell area 26,377.3 um2, 73.5% of the core | sign-off run, repair pass, second route |
-| SLVT share | at most 28% of cells | 6.45% of 183,891 cells | `scripts/check_vt.tcl`, repair pass, second route |
-| Setup at SS, every mode | no miss | +3.4 ps (func, capture), +98.6 ps (shift) | sign-off run, repair pass, second route |
-| Hold at FF, every mode | no miss | +5.7 ps | sign-off run, repair pass, second route |
-| Clock tree insertion and skew (requirement 7) | at most 350 and 80 ps | core 326.7 and 34.7 ps, link 303.6 and 33.5 ps at SS | `scripts/clock_tree.sh`, repair pass, second route, extracted wires |
-| Clock-pin slew at TT | at most 60 ps | 50.4 ps (48.1 ps on global routing's estimate) | sign-off run, repair pass, second route |
-| Signal slew | at most Liberty's 320 ps | within in every mode and corner; worst 296.4 ps at SS, 262.8 ps at FF | sign-off run, repair pass, second route |
-| Controller pulses (requirement 6) | two full-width pulses per capture, no runt | pass on the final netlist | `tests/occ/run.sh`, repair pass, second route (method in `runs/pulse_report.rst`) |
-| Scan shift through the 16 chains | every chain passes its pattern | pass | `scripts/scan_shift.sh`, repair pass, second route |
-| Four-state reset | no control output unknown after reset | pass on the RTL and on the final netlist | `scripts/four_state.sh`, repair pass, second route |
-| Global routing overflow | none | 0, with M2 at 67.70% and M3 at 68.22% | global routing, repair pass, second start |
-| Detailed routing violations | none | 0 after 5 iterations | detailed routing, repair pass, second route |
-| LVS (traced), DRC, IR drop, power, placement, equivalence, proof against the RTL, parasitics, macros, crossings, corners, grid, gate simulation, structure, size | pass | pass; IR drop 2.51% (17.5 mV) | sign-off run, repair pass, second route |
-| Routing, constraints, exceptions, SDC, clocks | pass | pass | sign-off run, repair pass, second route |
+| Cells | about 145,000 (corrected plan); size check at 290,000 | 193,585 synthesized, 189,847 after routing and repair | synthesis and final database, transit and rate pass |
+| Outline, two wide by three tall | 170.10 x 255.15 um (43,401 um2), fixed at RTL freeze | the same | sign-off run, transit and rate pass |
+| SLVT share | at most 28% of cells | 7.36% of 189,847 cells | `scripts/check_vt.tcl`, transit and rate pass |
+| Setup at SS, every mode | no miss | +3.7 ps (func, capture), +40.7 ps (shift) | sign-off run, transit and rate pass |
+| Hold at FF, every mode | no miss | +4.5 ps | sign-off run, transit and rate pass |
+| Clock tree insertion and skew (requirement 7) | at most 350 and 80 ps | core 336.9 and 43.5 ps, link 317.7 and 42.4 ps at SS | `scripts/clock_tree.sh`, transit and rate pass, extracted wires |
+| Clock-pin slew at TT | at most 60 ps | 55.5 ps (46.0 ps on global routing's estimate) | sign-off run, transit and rate pass |
+| Signal slew | at most Liberty's 320 ps | within in every mode and corner; worst 316.3 ps at SS, 250.3 ps at FF | sign-off run, transit and rate pass |
+| Controller pulses (requirement 6) | two full-width pulses per capture, no runt | pass on the final netlist | `tests/occ/run.sh`, transit and rate pass (method in `runs/pulse_report.rst`) |
+| Scan shift through the 16 chains | every chain passes its pattern | pass | `scripts/scan_shift.sh`, transit and rate pass |
+| Four-state reset | no control output unknown after reset | pass on the RTL and on the final netlist | `scripts/four_state.sh`, transit and rate pass |
+| Global routing overflow | none | 0, with M2 at 70.63% and M3 at 72.00% | global routing, transit and rate pass |
+| Detailed routing violations | none | 0 after 6 iterations | detailed routing, transit and rate pass |
+| LVS (traced), DRC, IR drop, power, placement, equivalence, proof against the RTL, parasitics, macros, crossings, corners, grid, gate simulation, structure, size | pass | pass; IR drop 2.51% (17.6 mV) | sign-off run, transit and rate pass |
+| Routing, constraints, exceptions, SDC, clocks | pass | pass | sign-off run, transit and rate pass |
 
 Open items stand in `signoff/pending`, each with its figure and cause. The synthesized design is 3.7 times the
 planned 50,000 cells, which makes the die larger than the plan's 113 x 170 um. NUM_TAGS stays at 32
@@ -119,17 +121,24 @@ planned 50,000 cells, which makes the die larger than the plan's 113 x 170 um. N
 
 Known weaknesses, found by the runs and checks so far:
 
-- The hand-off views of the repair pass's second route (`make views`) pass all eight checks, which now compare each clocked
+- The hand-off views of the transit and rate pass (`make views`) pass all eight checks, which now compare each clocked
   port's rising and falling edges one by one, and `scripts/test_check_views.sh` catches all six damaged views on
   copies of them (integration guide, How the views were checked). The models' setup arcs of latency-free input
   bounds are calibrated to flat timing, so for those arcs the check confirms its own calibration rather than
   comparing independently.
-- Clock-pin slew at TT is 50.4 ps at sign-off against the 60 ps limit, while global routing's estimate read
-  48.1 ps. In the release pass the two were 58.7 and 47.6 ps, so the estimate is not a safe guard.
-- Setup at SS is +3.4 ps and hold at FF +5.7 ps at sign-off, so the route has little margin. From global routing
-  to the routed extraction core setup fell by 0.1 ps in the repair pass's second route, by 17.5 ps in its first
-  route and by about 28 ps in the slew margin pass, and hold by 6.0, 9.0 and 8.2 ps. Global routing's setup
-  repair stopped 21.5 ps short of its 25 ps margin in the second route.
+- Clock-pin slew at TT is 55.5 ps at sign-off against the 60 ps limit, while global routing's estimate read
+  46.0 ps. In the repair pass's second route the two were 50.4 and 48.1 ps, and in the release pass 58.7 and
+  47.6 ps, so the estimate is not a safe guard.
+- Global routing's clock round (commit 7ef9f69) changed nothing in the transit and rate pass, so it has not been
+  seen to act. An earlier trial that made a twin of a clock driver at global routing crashed the router, and a
+  swap there left the parasitics estimator inconsistent (EST-0104). Where the round acts, it may stop the stage.
+- Global routing repairs hold after its slew repair, so its delay cells get no slew repair there. One of them,
+  on a 72 um wire to an input buffer, was 401.9 ps at FF until the ECO stage made it SL. The worst signal slew
+  at sign-off is 316.3 ps at SS, on `input653/A`, 3.7 ps under the limit.
+- Setup at SS is +3.7 ps and hold at FF +4.5 ps at sign-off, so the route has little margin. From global routing
+  to the routed extraction core setup fell by 42.5 ps in the transit and rate pass (from -17.5 to -60.0 ps, which
+  38 flavour swaps mended), by 0.1 ps in the repair pass's second route and by about 28 ps in the slew margin
+  pass. Global routing's hold rounds took core setup from its 25 ps margin to -17.5 ps in this pass.
 - The placement stage's repair can leave nets of 80 to 100 loads on one buffer (the slew misses before the load split; the
   worst setup path of the repair pass's second start at global routing passes buffers of 24 and 38 loads). The 40% slew margin at placement rests on net22909's ratio
   of 1.66 between the placement estimate and sign-off's extraction. It buys buffers (1,245 in 217 nets at
@@ -155,8 +164,8 @@ Known weaknesses, found by the runs and checks so far:
   descriptor tags). Its cycle account on dbc1dbf (`runs/queues18_trace.rst`) shows that each line read holds a
   descriptor tag 184.3 ns, and that ten of its 18 queues hold no note and take through the state table stage in
   about 7 cycles. The inbound drop with sixteen tags was not traced, and the monitor is not committed.
-- The clock driver sizing lives in the tree stage because global routing cannot resize clock drivers: a twin
-  made there crashed the router, and any swap there left the parasitics estimator inconsistent (EST-0104).
+- The tree stage sizes the clock drivers on placement wires, and global routing's round only mends pins that its
+  routed estimate shows over 50 ps (see above).
 - The flow's sessions with both corners read the FF RVT XOR, XNOR and half-adder cells from a newer library
   whose timing groups do not match the SS one (STA-1111), so the flow's own FF hold on those cells may be off.
   Sign-off times each corner alone.
@@ -197,8 +206,8 @@ Known weaknesses, found by the runs and checks so far:
   falls after the core flush, which depends on the clocks' phase.
 - In the workload's eight-seed run every seed after the first starts at another phase of the clocks and the
   fabric model, so its figure differs from a one-seed run of the same seed.
-- The load split copies only buffers and inverters, so 12 nets of 50 to 63 inputs driven by flip-flops stay whole
-  in the repair pass's second route. No routed pin there is over the limit, but nothing in the flow bounds those
+- The load split copies only buffers and inverters, so 11 nets of 49 to 68 inputs driven by flip-flops stay whole
+  in the transit and rate pass. No routed pin there is over the limit, but nothing in the flow bounds those
   nets, and a buffer's net of 63 inputs (net20382) came out at 351.4 ps in the first route.
 - The pulse check is zero-delay and probes the controllers' outputs, not the tree leaves.
 - The four-state run drives no traffic, so only four register reads check buses under their valid. On the RTL it
@@ -213,10 +222,10 @@ Known weaknesses, found by the runs and checks so far:
   the stitch script's rule that no chain crosses one.
 - Synthesis finds the registers that it would merge from a trial synthesis of a flat copy without ABC or flop
   mapping, so a merge made only later in the flow would be missed.
-- The rtl check's undecided points (712 of 95,923 compare points in the repair pass's second route)
+- The rtl check's undecided points (712 of 98,239 compare points in the transit and rate pass)
   rest on 20,000 random cycles, not on a proof.
-- The power grid's via stacks give most of the DRC deck's markers (60,879 in 17 rules that stock blocks break,
-  which the check does not judge, in 94 of 468 windows, in the repair pass's second route).
+- The power grid's via stacks give most of the DRC deck's markers (64,629 in 18 rules that stock blocks break,
+  which the check does not judge, in 94 of 468 windows, in the transit and rate pass).
 - The ECO's hold and slew swaps are kept by slack totals and counts from the flow's own timing, which does not
   include via resistance as sign-off's extraction does.
 - The clock tree check gives insertion without OCV derates.
