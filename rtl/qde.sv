@@ -534,6 +534,7 @@ module qde (
   logic [5:0] drd_tag;
   logic rsp_valid;
   logic rsp_ready;
+  logic rsp_hold;
   logic [5:0] rsp_tag;
   logic [255:0] rsp_data;
   logic [31:0] rsp_ecc;
@@ -604,6 +605,7 @@ module qde (
     .drd_tag              (drd_tag),
     .rsp_valid            (rsp_valid),
     .rsp_ready            (rsp_ready),
+    .rsp_hold             (rsp_hold),
     .rsp_tag              (rsp_tag),
     .rsp_data             (rsp_data),
     .rsp_ecc              (rsp_ecc),
@@ -674,6 +676,7 @@ module qde (
     .drd_tag           (drd_tag),
     .rsp_valid         (rsp_valid),
     .rsp_ready         (rsp_ready),
+    .rsp_hold          (rsp_hold),
     .rsp_tag           (rsp_tag),
     .rsp_data          (rsp_data),
     .rsp_ecc           (rsp_ecc),

@@ -38,6 +38,7 @@ module qde_host_port (
 
   output logic         rsp_valid,
   input  logic         rsp_ready,
+  input  logic         rsp_hold,
   output logic [5:0]   rsp_tag,
   output logic [255:0] rsp_data,
   output logic [31:0]  rsp_ecc,
@@ -210,9 +211,24 @@ module qde_host_port (
   logic         rsp_err_q;
   logic         rsp_live;
   logic         rsp_open;
+  logic         line_open;
+  logic         line_next;
 
   assign rsp_live = hst_rsp_valid && rsp_ready_q;
   assign rsp_open = !rsp_valid_q || rsp_ready;
+
+  // Tell whether the next beat presented belongs to a descriptor line read
+  // The fabric presents every beat of a read before any other, so a line beat on the pins, or a line read
+  // taken in part, fixes what comes next, and the hold on data returns can let it through.
+  assign line_next = rsp_live ? (hst_rsp_tag[5] && !hst_rsp_last) : (line_open || (hst_rsp_valid && hst_rsp_tag[5]));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_open <= 1'b0;
+    end else if (rsp_live) begin
+      line_open <= hst_rsp_tag[5] && !hst_rsp_last;
+    end
+  end
 
   // Pass return beats through a skid pair
   // The ready pin comes from its own flop, so one more beat can land after the output stalls.
@@ -228,7 +244,7 @@ module qde_host_port (
       end else if (rsp_live) begin
         rsp_skid_valid <= 1'b1;
       end
-      rsp_ready_q <= rsp_open || !(rsp_skid_valid || rsp_live);
+      rsp_ready_q <= (rsp_open || !(rsp_skid_valid || rsp_live)) && !(rsp_hold && !line_next);
     end
   end
 

@@ -632,7 +632,9 @@ module qde_out_fill
   // Accept a beat only when no spill slot can overflow
   // The ready is registered, so the forecast follows each macro's spilled words through every beat that
   // may still reach the merge: the one there now, the one accepted now and the one that the next ready
-  // lets in, which is taken to spill.
+  // lets in, which is taken to spill. A spilled word leaves only in a cycle in which its macro takes no
+  // word, so the ready also drops while the commit row is full and waits for a spilled word alone.
+  // Otherwise back-to-back beats that use every macro keep the word, and the link, waiting.
   logic ready_next;
 
   always_comb begin
@@ -649,7 +651,7 @@ module qde_out_fill
     spilled = spill_step(spilled, checked_valid ? checked_writes : 8'd0);
     spilled = spill_step(spilled, take ? in_writes : 8'd0);
     total = spilled[2:0] + spilled[5:3] + spilled[8:6] + spilled[11:9];
-    ready_next = total < 3'(SPILL_SLOTS);
+    ready_next = total < 3'(SPILL_SLOTS) && !(commit_blocked && row_full[commit_row]);
   end
 
   always_ff @(posedge clk) begin

@@ -62,6 +62,7 @@ module qde_tag_tracker
 
   input  logic         rsp_valid,
   output logic         rsp_ready,
+  output logic         rsp_hold,
   input  logic [5:0]   rsp_tag,
   input  logic [255:0] rsp_data,
   input  logic [31:0]  rsp_ecc,
@@ -826,7 +827,7 @@ module qde_tag_tracker
 
   // Hold data returns while the link has enough queued
   // Returns come at up to 32 bytes a core cycle against the link's 25, and a beat taken behind more rows than
-  // the link sends in the transit limit waits past it. Data beats are refused while the rows up to the last
+  // the link sends in the transit limit waits past it. Data beats are refused at the pins while the rows up to the last
   // beat taken reach HOLD_ROWS ahead of the link's read pointer, and only while HOLD_SENDABLE committed rows
   // wait for the link. Rows behind a read still outstanding never drain by themselves, so a hold that counted
   // them could lock against a fabric that is presenting a later read, and the committed rows left at the
@@ -860,7 +861,6 @@ module qde_tag_tracker
   logic                        near_kept;
   logic                        near_loaded;
   logic                        hold_next;
-  logic                        hold_returns;
 
   // Take the row past the beat, two rows on when the beat starts inside a row
   assign taken_end_row = (OUT_ROW_BITS + 1)'(incoming.pos[OUT_POS_BITS-1:5])
@@ -899,12 +899,11 @@ module qde_tag_tracker
   assign hold_next = !((taken_load && !taken_clear) ? near_loaded : near_kept)
                    && int'(sendable_next) >= HOLD_SENDABLE;
 
-  always_ff @(posedge clk) begin
-    hold_returns <= hold_next;
-  end
-
-  // Let line beats pass a hold, since they never enter the staging
-  assign rsp_ready = rsp_ready_q && !(hold_returns && !rsp_tag[5]);
+  // Hold at the pins
+  // The host port registers the decision into its ready, so every beat that it takes in reaches the staging and
+  // counts in the taken row. The port lets descriptor line reads through.
+  assign rsp_hold = hold_next;
+  assign rsp_ready = rsp_ready_q;
 
   assign ret_valid = out_fill;
   assign ret_data = out_beat.data;
