@@ -773,6 +773,96 @@ module qde_tb;
     end
   endtask
 
+  // Send outbound entries one at a time on queue 4, with the fabric returning any due read one time in five
+  // Transit is not bounded when reads return out of order, but a beat must still leave within 16 ns of the
+  // later of its own arrival and the departure of the link's beat before it, so that the link never idles
+  // while a beat that it could send waits inside.
+  task automatic reorder_case();
+    int sizes [$];
+    int offsets [$];
+    realtime wait_largest;
+    set_latency(40.0);
+    u_fabric.latency_to_first = 0;
+    u_fabric.out_of_order_percent = 20;
+    add_queue(4, 1'b0, 7);
+    for (int e = 0; e < 6; e++) begin
+      sizes.push_back(4096);
+      offsets.push_back(30);
+    end
+    for (int e = 0; e < 6; e++) begin
+      sizes.push_back(random_range(0, 1) ? 4096 : 2048);
+      offsets.push_back(random_range(0, 63));
+    end
+    for (int e = 0; e < 12; e++) begin
+      sizes.push_back(random_range(1, 2048));
+      offsets.push_back(random_range(0, 63));
+    end
+    bench_note($sformatf("reorder: %0d entries on queue 4, one at a time, %0d cycles to the last beat", sizes.size(),
+                         latency_cycles));
+    wait_largest = 0;
+    foreach (sizes[e]) begin
+      model.outbound_wait = 0;
+      void'(host.post_outbound(4, sizes[e], offsets[e], 1'b1, 1'b0));
+      ring(4);
+      wait_quiet(10000.0);
+      if (model.outbound_wait > 16.0)
+        bench_error($sformatf("reorder: entry %0d of %0d bytes at offset %0d has a beat that waited %0.2f ns", e,
+                              sizes[e], offsets[e], model.outbound_wait));
+      if (model.outbound_wait > wait_largest) wait_largest = model.outbound_wait;
+    end
+    u_fabric.out_of_order_percent = 0;
+    bench_note($sformatf("reorder: longest wait past a beat's arrival and the beat before it %0.2f ns", wait_largest));
+  endtask
+
+  // Run the workload's traffic at one seed from a full reset, sending each inbound frame only once its entry's
+  // line read has returned, and check transit each way
+  task automatic transit_load(int seed, output realtime outbound_seen, output realtime inbound_seen);
+    int outbound [$];
+    int inbound [$];
+    longint line;
+
+    // Start at the same phase of the core and link clocks, 32 ns apart, so that a seed gives the same traffic
+    // whatever ran before it
+    #(32.0 * $ceil($realtime / 32.0) - $realtime + 16.0);
+    restart_all();
+    void'($urandom(seed));
+    set_latency(159.0);
+    u_fabric.latency_to_first = 0;
+    bring_up();
+    model.outbound_transit = 0;
+    model.inbound_transit = 0;
+    add_transit_queues(8, outbound, inbound);
+    bench_note($sformatf("seed %0d: 8 outbound and 8 inbound queues of %0d entries of 256 bytes", seed, LOAD_ENTRIES));
+    foreach (inbound[i]) begin
+      for (int e = 0; e < LOAD_ENTRIES; e++) void'(host.post_inbound(inbound[i], 256, random_range(0, 63), 1'b1));
+    end
+    foreach (outbound[i]) begin
+      for (int e = 0; e < LOAD_ENTRIES; e++)
+        void'(host.post_outbound(outbound[i], 256, random_range(0, 63), 1'b1, 1'b1));
+    end
+    foreach (inbound[i]) ring(inbound[i]);
+    foreach (outbound[i]) ring(outbound[i]);
+    for (int e = 0; e < LOAD_ENTRIES; e++) begin
+      foreach (inbound[i]) begin
+        line = host.ring_base[inbound[i]] + 64 * (e / 4);
+        while (u_fabric.line_reads_of(line) == 0 || line_in_flight(line)) @(posedge core_pll_clk);
+        u_link.send(host.inbound_frame(inbound[i], 256));
+      end
+    end
+    wait_done(20000.0);
+    outbound_seen = model.outbound_transit;
+    inbound_seen = model.inbound_transit;
+    bench_note($sformatf("seed %0d: workload traffic, outbound transit %0.2f ns, inbound transit %0.2f ns", seed,
+                         outbound_seen, inbound_seen));
+    if (outbound_seen > 16.0)
+      bench_error($sformatf("seed %0d: outbound transit %0.2f ns under the workload's traffic, above 16 ns", seed,
+                            outbound_seen));
+    if (inbound_seen > 16.0)
+      bench_error($sformatf("seed %0d: inbound transit %0.2f ns under the workload's traffic, above 16 ns", seed,
+                            inbound_seen));
+    closing_checks();
+  endtask
+
   task automatic run_transit();
     int outbound [$];
     int inbound [$];
@@ -781,11 +871,19 @@ module qde_tb;
     longint line;
     realtime outbound_largest;
     realtime inbound_largest;
+    realtime outbound_low;
+    realtime outbound_high;
+    realtime inbound_low;
+    realtime inbound_high;
+    realtime outbound_seen;
+    realtime inbound_seen;
+
+    bring_up();
+    reorder_case();
 
     // Apply the sweep's latency to the first beat, so that every read returns in the order of its request
     set_latency(40.0);
     u_fabric.latency_to_first = 1;
-    bring_up();
     add_transit_queues(6, outbound, inbound);
     outbound_largest = 0;
     inbound_largest = 0;
@@ -827,39 +925,28 @@ module qde_tb;
       if (model.inbound_transit > inbound_largest) inbound_largest = model.inbound_transit;
     end
 
-    // Run the workload's traffic with an interrupt on every entry, sending each inbound frame only once its
-    // entry's line read has returned
-    set_latency(159.0);
-    u_fabric.latency_to_first = 0;
-    model.outbound_transit = 0;
-    model.inbound_transit = 0;
-    add_transit_queues(8, outbound, inbound);
-    bench_note($sformatf("8 outbound and 8 inbound queues of %0d entries of 256 bytes", LOAD_ENTRIES));
-    foreach (inbound[i]) begin
-      for (int e = 0; e < LOAD_ENTRIES; e++) void'(host.post_inbound(inbound[i], 256, random_range(0, 63), 1'b1));
+    closing_checks();
+
+    // Run the workload's traffic with an interrupt on every entry from a full reset, once for each of the
+    // workload's seeds
+    outbound_low = 1000.0;
+    outbound_high = 0;
+    inbound_low = 1000.0;
+    inbound_high = 0;
+    for (int pass = 0; pass < workload_seeds; pass++) begin
+      transit_load(first_seed + pass, outbound_seen, inbound_seen);
+      if (outbound_seen < outbound_low) outbound_low = outbound_seen;
+      if (outbound_seen > outbound_high) outbound_high = outbound_seen;
+      if (inbound_seen < inbound_low) inbound_low = inbound_seen;
+      if (inbound_seen > inbound_high) inbound_high = inbound_seen;
     end
-    foreach (outbound[i]) begin
-      for (int e = 0; e < LOAD_ENTRIES; e++) void'(host.post_outbound(outbound[i], 256, random_range(0, 63), 1'b1, 1'b1));
-    end
-    foreach (inbound[i]) ring(inbound[i]);
-    foreach (outbound[i]) ring(outbound[i]);
-    for (int e = 0; e < LOAD_ENTRIES; e++) begin
-      foreach (inbound[i]) begin
-        line = host.ring_base[inbound[i]] + 64 * (e / 4);
-        while (u_fabric.line_reads_of(line) == 0 || line_in_flight(line)) @(posedge core_pll_clk);
-        u_link.send(host.inbound_frame(inbound[i], 256));
-      end
-    end
-    wait_done(20000.0);
-    bench_note($sformatf("workload traffic: outbound transit %0.2f ns, inbound transit %0.2f ns", model.outbound_transit,
-                         model.inbound_transit));
-    if (model.inbound_transit > 16.0)
-      bench_error($sformatf("inbound transit %0.2f ns under the workload's traffic, above 16 ns", model.inbound_transit));
-    if (model.outbound_transit > outbound_largest) outbound_largest = model.outbound_transit;
-    if (model.inbound_transit > inbound_largest) inbound_largest = model.inbound_transit;
+    bench_note($sformatf("seeds %0d to %0d: workload traffic, outbound transit %0.2f to %0.2f ns, inbound %0.2f to %0.2f ns",
+                         first_seed, first_seed + workload_seeds - 1, outbound_low, outbound_high, inbound_low,
+                         inbound_high));
+    if (outbound_high > outbound_largest) outbound_largest = outbound_high;
+    if (inbound_high > inbound_largest) inbound_largest = inbound_high;
     $display("FIGURE outbound_transit_ns %0.2f", outbound_largest);
     $display("FIGURE inbound_transit_ns %0.2f", inbound_largest);
-    closing_checks();
   endtask
 
   // Entry length mix from 1 byte to 4 KB
@@ -2597,6 +2684,7 @@ module qde_tb;
     bench_note($sformatf("core clock period %0.3f ns, seed %0d", core_period, seed));
     limit = 60000.0;
     if (name == "workload" || name == "workload_first_beat") limit = 15000.0 * workload_seeds;
+    if (name == "transit") limit = 60000.0 + 30000.0 * workload_seeds;
     if (name == "collide") limit = 100000.0;
     fork
       begin

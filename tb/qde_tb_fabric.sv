@@ -39,6 +39,7 @@ module qde_tb_fabric
   int     latency = 159;
   bit     latency_to_first = 0;
   bit     out_of_order = 0;
+  int     out_of_order_percent = 0;
   int     rd_ready_percent = 100;
   int     wr_ready_percent = 100;
   int     wr_stall_longest = 1;
@@ -170,16 +171,18 @@ module qde_tb_fabric
   endfunction
 
   // Choose the next read to return
+  // The fabric returns the read that fell due first, or any due read when out of order, always or in a
+  // given share of its choices
   function automatic int pick_read();
     int choices [$];
+    bit any_due;
     for (int i = 0; i < waiting.size(); i++) begin
-      if (waiting[i].due <= cycle + 1) begin
-        choices.push_back(i);
-        if (!out_of_order) break;
-      end
+      if (waiting[i].due <= cycle + 1) choices.push_back(i);
     end
     if (choices.size() == 0) return -1;
-    if (!out_of_order) return choices[0];
+    any_due = out_of_order;
+    if (!any_due && out_of_order_percent > 0) any_due = $urandom_range(99) < out_of_order_percent;
+    if (!any_due) return choices[0];
     return choices[$urandom % choices.size()];
   endfunction
 

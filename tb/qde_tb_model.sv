@@ -83,6 +83,8 @@ class qde_tb_model;
   int          reset_entries_read;
   int          line_reads_ahead;
   realtime     outbound_transit;
+  realtime     outbound_wait;
+  realtime     tx_departed;
   realtime     inbound_transit;
 
   function new(qde_tb_memory memory_handle);
@@ -125,6 +127,8 @@ class qde_tb_model;
     reset_entries_read = 0;
     line_reads_ahead = 0;
     outbound_transit = 0;
+    outbound_wait = 0;
+    tx_departed = 0;
     inbound_transit = 0;
     for (int q = 0; q < 64; q++) begin
       configured[q] = 0;
@@ -623,6 +627,11 @@ class qde_tb_model;
       end
     end
     if (timed && $realtime - tx_prefix > outbound_transit) outbound_transit = $realtime - tx_prefix;
+
+    // Time the beat's own wait, from the later of that arrival and the departure of the link's beat before it
+    if (timed && $realtime - (tx_prefix > tx_departed ? tx_prefix : tx_departed) > outbound_wait)
+      outbound_wait = $realtime - (tx_prefix > tx_departed ? tx_prefix : tx_departed);
+    tx_departed = $realtime;
     tx_beats++;
     if (eof) begin
       frames_received++;

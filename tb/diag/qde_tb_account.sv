@@ -183,12 +183,12 @@ module qde_tb_account
                reserved, tags, overdue,
                (qde_tb.hst_rsp_valid && qde_tb.hst_rsp_ready) ? (qde_tb.hst_rsp_tag[5] ? "L" : "D")
                : (qde_tb.hst_rsp_valid ? "R" : "-"),
-               qde_tb.dut.u_tags.rsp_ready_q && !qde_tb.dut.u_tags.rsp_ready, qde_tb.dut.u_tags.read_load, qde_tb.lnk_tx_valid,
+               qde_tb.dut.u_tags.rsp_hold, qde_tb.dut.u_tags.read_load, qde_tb.lnk_tx_valid,
                qde_tb.u_fabric.cycle - qde_tb.u_fabric.current.accepted);
     end
 
-    // Note why the tracker refuses, which the host port shows a cycle later
-    held_before = qde_tb.dut.u_tags.rsp_ready_q && !qde_tb.dut.u_tags.rsp_ready;
+    // Note why the host port will refuse, which its registered ready shows a cycle later
+    held_before = qde_tb.dut.u_tags.rsp_hold;
     full_before = !qde_tb.dut.u_tags.rsp_ready_q;
   end
 
