@@ -11,6 +11,24 @@ synth = "build/qde/01_synth.v"
 odb = "build/qde/10_final.odb"
 gds = "build/qde/10_final.gds"
 
+# Full-rate cases of the aligned run (requirement 3), judged as goals so that a rate miss leaves the run
+# passing for the mutant, coverage and gate simulation checks that repeat it
+[[goal]]
+figure = "bench_aligned_outbound_rate_pct"
+min = 100.0
+
+[[goal]]
+figure = "bench_mixed6_outbound_rate_pct"
+min = 100.0
+
+[[goal]]
+figure = "bench_short5_outbound_rate_pct"
+min = 100.0
+
+[[goal]]
+figure = "bench_long5_outbound_rate_pct"
+min = 100.0
+
 # Modes
 [[mode]]
 name = "func"

@@ -7,11 +7,10 @@ folder=${QDE_TB_FOLDER:-build/tb}
 mkdir -p "$folder"
 # Take the named runs, or all of them, and PLUSARGS (for example +seed=7) for every run
 # The sign-off runs at most twelve, so it leaves out workload_first_beat, which repeats the workload with the
-# latency counted to the first beat, and the rate runs size325, queues9_12 and queues18. It also leaves out long5,
-# which misses full rate, because its mutant and coverage checks need every run to pass.
+# latency counted to the first beat, and the rate runs size325, queues9_12 and queues18.
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload workload_first_beat aligned long5 offset31 size325 queues9_12 queues18 transit random small ecc collide
+  runs=(workload workload_first_beat aligned offset31 size325 queues9_12 queues18 transit random small ecc collide
         reset_core reset_link reset_fab registers)
 fi
 

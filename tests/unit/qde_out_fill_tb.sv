@@ -623,6 +623,16 @@ module qde_out_fill_tb;
     end
   end
 
+  // Sample the ready in the middle of each cycle
+  // The driver changes the return port a tenth of a cycle after each edge, because a value set in the edge's
+  // own time step can reach the fill's registers at that edge. By then the fill shows the ready of the next
+  // cycle, so the driver judges each transfer by the ready sampled before the edge.
+  logic ret_ready_before;
+
+  always @(negedge core_clk) begin
+    ret_ready_before = ret_ready;
+  end
+
   // Return reads, all beats of a read together
   initial begin
     forever begin
@@ -638,7 +648,7 @@ module qde_out_fill_tb;
       end
       if (pick < 0) begin
         ret_valid <= 1'b0;
-        @(posedge core_clk);
+        @(posedge core_clk) #0.1;
         continue;
       end
       epoch = reset_epoch;
@@ -651,7 +661,7 @@ module qde_out_fill_tb;
           host_beat_t host;
           while (gap_percent > 0 && int'($urandom_range(99)) < gap_percent) begin
             ret_valid <= 1'b0;
-            @(posedge core_clk);
+            @(posedge core_clk) #0.1;
           end
           if (epoch != reset_epoch) begin
             break;
@@ -669,10 +679,10 @@ module qde_out_fill_tb;
           ret_hi <= (beat == read.beats - 1) ? 5'(read.hi) : 5'd31;
           ret_frame_end <= read.frame_end;
           ret_discard <= pool[pick].discard;
-          @(posedge core_clk);
-          while (!ret_ready && epoch == reset_epoch) begin
+          @(posedge core_clk) #0.1;
+          while (!ret_ready_before && epoch == reset_epoch) begin
             stat_stalls++;
-            @(posedge core_clk);
+            @(posedge core_clk) #0.1;
           end
           if (epoch != reset_epoch) begin
             break;

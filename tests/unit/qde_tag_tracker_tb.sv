@@ -48,6 +48,7 @@ module qde_tag_tracker_tb;
   logic [5:0]   drd_tag;
   logic         rsp_valid;
   logic         rsp_ready;
+  logic         rsp_hold;
   logic [5:0]   rsp_tag;
   logic [255:0] rsp_data;
   logic [31:0]  rsp_ecc;
@@ -141,6 +142,7 @@ module qde_tag_tracker_tb;
     .drd_tag           (drd_tag),
     .rsp_valid         (rsp_valid),
     .rsp_ready         (rsp_ready),
+    .rsp_hold          (rsp_hold),
     .rsp_tag           (rsp_tag),
     .rsp_data          (rsp_data),
     .rsp_ecc           (rsp_ecc),
@@ -215,6 +217,7 @@ module qde_tag_tracker_tb;
     .drd_tag              (drd_tag),
     .rsp_valid            (rsp_valid),
     .rsp_ready            (rsp_ready),
+    .rsp_hold             (rsp_hold),
     .rsp_tag              (rsp_tag),
     .rsp_data             (rsp_data),
     .rsp_ecc              (rsp_ecc),
