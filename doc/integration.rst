@@ -640,29 +640,36 @@ of seeds 1 to 8. Each affects you as the last column states.
      - Figure
      - What it means for you
    * - Outbound rate
-     - 95.33% of full rate at 159 ns of read latency (95.33 to 96.42% over
+     - 95.23% of full rate at 159 ns of read latency (95.23 to 96.06% over
        the seeds)
      - The engine sends a beat in about 95 of 100 link cycles at this latency.
        The host port takes one return beat per core cycle, and a read whose
        beats fall due while another read returns waits for it. The hold on
        data returns, which keeps outbound transit within 16 ns, adds to that
-       wait, so in the workload the last beats came 166.70 ns after
+       wait, so in the workload the last beats came 167.14 ns after
        acceptance on average against the 159 ns applied. Full rate needs the
        last beat of each read within about 160.5 ns of its acceptance, that
        wait included.
-   * - Five outbound queues (``tb_run_long5``)
-     - 99.55% of full rate with five outbound queues of 256-byte entries at
+   * - Five outbound queues at 150 ns (long5)
+     - 99.46% of full rate with five outbound queues of 256-byte entries at
        random offsets and 150 ns of read latency
      - Its reads take 155 to 157 ns before any wait, and the hold on data
        returns pushes some of them past the 160.5 ns that 32 data tags
-       allow. The other two full-rate cases of the aligned run (mixed6 and
-       short5) give 100.00%.
+       allow.
+   * - Five outbound queues at 60 ns (short5)
+     - 99.94% of full rate with five outbound queues of 256-byte entries at
+       random offsets and 60 ns of read latency
+     - The hold refuses return beats at the pins, so after a release the
+       first beat reaches the engine two cycles after the decision, and a
+       descriptor line read presented during a hold loses a cycle. The
+       mixed6 case (six queues, 256 to 1,024 bytes, 100 ns) gives 100.00%.
 
 The inbound rate and outbound transit are no longer missed. The inbound rate
 is 100.00% at every seed from 1 to 8, with sixteen descriptor tags. Outbound
-transit is 15.23 ns at most in the transit run, over entry sizes and offsets,
-and 15.15 ns in its workload part. Inbound transit is 15.49 ns in the transit
-run and 14.57 ns in its workload part, which has an interrupt on every entry.
+transit is 15.31 ns at most in the transit run, 15.23 ns over entry sizes and
+offsets and 14.91 to 15.31 ns in its workload part at seeds 1 to 8. Inbound
+transit is 15.49 ns in the transit run and 14.57 ns in its workload part,
+which has an interrupt on every entry.
 All four are within the 16 ns of the channel protocol. The run records give
 these figures with their runs in Outbound window trial (Figures of main and of
 the attempt).

@@ -925,16 +925,27 @@ The fabric can return up to 32 bytes a core cycle and the link sends 25, so
 the engine bounds the outbound queue at the return port. It holds
 ``hst_rsp_ready`` low for data beats while the staging rows up to its last
 accepted data beat reach 13 rows ahead of the link, and only while at least 8
-rows that the link can send are waiting. Descriptor line beats are not held, but one can
-wait behind a data beat that is. A held beat has not arrived, and its wait
-counts in the read latency. The engine also issues data reads no faster than
-the link sends their bytes, with a burst of 512 bytes, so that data reads do
-not queue at the fabric ahead of the descriptor line reads. Outbound transit
-therefore stays within the limit for entries of 1 to 4,096 bytes at any byte
-offset, at any return timing, as long as the fabric returns the reads in the
-order of their requests. Frames leave in order, so a read that returns after a
-later one leaves every beat that has arrived behind it waiting, and outbound
-transit then exceeds the limit. Inbound transit stays within the limit for entries
+rows that the link can send are waiting. Descriptor line beats are not held.
+When a line beat is presented during a hold, ``hst_rsp_ready`` rises in the
+next cycle and stays high until the line read's last beat is transferred. A
+line read can still wait behind a data read that is held. A held beat has not
+arrived, and its wait counts in the read latency. The engine also issues
+data reads no faster than the link sends their bytes, with a burst of 512
+bytes, so that data reads do not queue at the fabric ahead of the descriptor
+line reads.
+
+Outbound transit stays within the limit when the fabric returns the reads in
+the order of their requests. The testbench measures it for entries of 1 to
+4,096 bytes at byte offsets 0 to 31 with 40 cycles to the first beat, and
+under the workload's traffic at 159 cycles to the last beat for seeds 1 to 8.
+Frames leave in order, so a read that returns after a later one leaves every
+beat that has arrived behind it waiting, and outbound transit can then exceed
+the limit. Even then a beat waits only for the beats ahead of it on the link.
+With the fabric returning any due read one time in five, the testbench
+measures at most 10.59 ns from the later of a beat's own arrival and the
+departure of the link's beat before it to the beat's departure.
+
+Inbound transit stays within the limit for entries
 of 1 to 4,096 bytes at any offset, when every frame arrives after the line
 read of its entries has returned, both for frames one at a time and under the
 workload's traffic with an interrupt requested by every entry.

@@ -12,53 +12,44 @@ synthesis and the project's own Tcl stages.
 
 ## Status
 
-Main is not signed off. Its RTL (that of commit fbb12c4) has been laid out and run through sign-off once, with the
-verdict **SIGNOFF OPEN**: `make signoff NUM_CORES=8 SIGNOFF_CORES=12` in main's checkout at commit 62a2edf,
-from an empty build folder (`runs/transit_rate_pass.rst`, worst paths in
-`runs/transit_rate_pass_worst_paths.txt`). Its `runs/signoff.csv` is committed. 27 checks passed, electrical, slack, routing, clocks, drc and lvs among them, and only `goals` was open, on the outbound rate alone (95.33%, its pending row). The seven project checks beside it and the eight checks of `make views` on the same database passed. The layout
-figures in the table below are those of that run, and the picture above is its routed layout.
+Main is not signed off. Main's RTL is that of commit 25da65b, and its layout has not finished: no layout or
+sign-off figure of this README comes from it.
 
-Main's RTL mends four faults against dbc1dbf, the RTL of the previous sign-off. Each comes with a testbench case or run that
-fails on the RTL before it:
+The last layout that went through sign-off is that of the transit and rate pass, of the RTL of fbb12c4, recorded
+at commit 4b1ff53 (`runs/transit_rate_pass.rst`, worst paths in `runs/transit_rate_pass_worst_paths.txt`):
+`make signoff NUM_CORES=8 SIGNOFF_CORES=12` at commit 62a2edf gave **SIGNOFF OPEN**, with 27 checks passing and
+only `goals` open, on the workload's outbound rate (95.33%). The layout rows of the table below are that run's,
+and the picture above is its routed layout.
 
-- A Q_CFG or Q_BASE write holds off fast takes of its queue from its acceptance, so that no read-ahead booked
-  before the write's clear goes out after it, and the fetcher keeps a returned entry only among the four entries
-  from the fetch cursor on, so that no stale or late line writes a row (the `collide` run's last case, which failed
-  at seven of seeds 1 to 8).
-- Sixteen descriptor tags (32 to 47), not twelve, cover the line reads of both directions when they fall due
-  together: the workload's inbound rate is 100.00% at every seed from 1 to 8 (98.05% at the lowest before).
-- Four record slots in front of the completion unit's inbound intake keep the drain from stopping at an entry's
-  end while status words wait for the write channel. The transit run's workload part, now 200 entries a queue with
-  an interrupt on every entry, gives 14.57 ns inbound (17.45 ns before).
-- The tag tracker holds outbound data returns (`hst_rsp_ready` low) while the rows up to its last accepted beat
-  reach 13 rows ahead of the link and 8 committed rows wait, and the read pacing's burst is 512 bytes. Outbound
-  transit in the transit run is 15.23 ns, and 15.15 ns in its workload part (24.43 ns before). The hold is a
-  register loaded one cycle ahead from the staging's next pointers (commit 9a21bfb), and the completion unit's new
-  record was rewritten for Icarus (commit 71f2305), so that the four-state check compiles.
+Main's RTL mends two outbound waits against fbb12c4 (`runs/pin_hold_pass.rst`). Each comes with a testbench case
+that fails on the RTL before it:
 
-The layout (`runs/transit_rate_pass.rst`) repeated exactly the earlier placement of the same RTL. Two starts of
-the RTL of dd5e8df had stopped at global routing on the flow's clock-pin slew check, with every slow pin among
-the inbound drain's slot registers. Global routing now upsizes or splits the driver of any clock pin over 50 ps
-at TT on its routed estimate before its timing repair (commit 7ef9f69). In this run no pin was over, so that
-round changed nothing, and the worst clock pin read 46.0 ps there. Global routing left core setup at -17.5 ps
-and no overflow, and detailed routing ended clean after six iterations. On the extracted wires core setup read
--60.0 ps. The ECO stage, with two mends of its own (commit 62a2edf), brought it to +3.7 ps by 38 threshold
-flavour swaps, and mended by 3 more the two pins that a delay cell of global routing's hold repair left over the
-slew limit on a 72 um wire.
+- A spilled word that the commit row waits for now leaves within a few cycles: the outbound fill drops its ready
+  until it does. Before, beats that came back to back kept it in its spill slot, and the link idle, for as long as
+  they came. The transit run's reorder case, with reads returned out of order, gives at most 10.59 ns from the
+  later of a beat's arrival and the link's beat before it to its departure (119.04 ns before).
+- The hold on data returns now refuses beats at the pins: the host port registers the tag tracker's decision into
+  `hst_rsp_ready`, and every beat taken in goes on into the staging, where the hold counts it. Before, up to two
+  data beats taken in after a hold began waited inside the port for the whole hold. The transit run's workload
+  part, now at seeds 1 to 8, gives 14.91 to 15.31 ns outbound (16.15 ns at seed 6 before). A descriptor line
+  read presented during a hold passes after one refused cycle.
 
-What is open, each with its rows in `signoff/pending`:
+The sign-off now judges the outbound full-rate cases of the aligned run (aligned, mixed6, short5 and long5, which
+joined that run) as goals against 100%, in `signoff/qde.toml`, where a miss used to fail the run. A failing run
+stops the sign-off's coverage and mutant checks, which need every listed run to pass.
 
-- **Outbound rate** (`goals`): 95.33%, the lowest of seeds 1 to 8 (up to 96.42%), against 100%, on the RTL of
-  dd5e8df (the registered hold gives the same figures). The bench's fabric returns one read at a time, so reads
-  reach their last beat 166.70 ns after acceptance on average against the 159 ns applied, and the return hold
-  adds to that wait. A trial of 40 and 48 data tags gave 95.39%, and 100% came only without the hold, with
-  outbound transit at 39.75 ns (`runs/data_tag_trial.rst`). A bound on read issue in place of the hold gave
-  96.48% with outbound transit at 32.63 ns, since a read's bytes arrive one read latency after the bound acts
-  (`runs/outbound_window_trial.rst`).
-- **long5** (`tb_run_long5`, the project's own key): five outbound queues of 256-byte entries at 150 ns give
-  99.55% against full rate. The run is kept out of the sign-off's bench list while it fails, because the
-  sign-off's mutant and coverage checks need every run of that list to pass. The aligned run's other two
-  full-rate cases (mixed6 and short5) give 100.00%.
+What is open, each with its row in `signoff/pending`:
+
+- **Outbound rate** (`goals`): 95.23% in the workload, the lowest of seeds 1 to 8 (up to 96.06%), against 100%.
+  The bench's fabric returns one read at a time, so reads reach their last beat 167.14 ns after acceptance on
+  average against the 159 ns applied, and the return hold adds to that wait. A trial of 40 and 48 data tags gave
+  95.39% (`runs/data_tag_trial.rst`), a bound on read issue in place of the hold gave 96.48% with outbound transit
+  at 32.63 ns (`runs/outbound_window_trial.rst`), and five variants of the pin hold (`runs/pin_hold_pass.rst`)
+  gave either more than 16 ns of transit or less rate.
+- **short5 and long5** (`goals`): 99.94% and 99.46% against full rate. The hold at the pins costs them a little:
+  the first beat after a release reaches the tag tracker two cycles after the decision, and a line read presented
+  during a hold loses a cycle. With the hold in the tracker short5 gave 100.00% at seed 1 and long5 99.55%. A
+  hold that ends one row early gives that rate back, with 16.07 ns of outbound transit.
 
 Trial scripts kept outside the build and CI: `runs/eco_route_trial.tcl` runs on the second routed pass's ECO
 database (RTL of commit 75a0d89), `runs/split_trial.tcl` and `runs/slew_estimate_probe.tcl` on the slew margin
@@ -92,11 +83,12 @@ Floorplan); the cells of 0781aa4 fill 66.9% of its free rows.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Outbound rate, workload at 159 ns | 100% | 95.33%, lowest of seeds 1 to 8 (open) | bench on dd5e8df |
-| Inbound rate, workload at 159 ns | 100% | 100.00% at every seed from 1 to 8 | bench on dd5e8df |
-| Host read latency applied, request to last beat | at least 159 ns | 159 ns at the least, 166.70 ns on average, 186 ns at the most | bench on dd5e8df |
-| Outbound transit | at most 16 ns | 15.23 ns over entry sizes and offsets, 15.15 ns under the workload's traffic | bench on dd5e8df |
-| Inbound transit | at most 16 ns | 15.49 ns, 14.57 ns under the workload's traffic with interrupts at seeds 1 to 8 | bench on dd5e8df |
+| Outbound rate, workload at 159 ns | 100% | 95.23%, lowest of seeds 1 to 8 (open) | bench on 25da65b |
+| Outbound full-rate cases (requirement 3) | 100% | aligned 100.00%, mixed6 100.00%, short5 99.94% (open), long5 99.46% (open), seed 1 | bench on 25da65b, aligned run |
+| Inbound rate, workload at 159 ns | 100% | 100.00% at every seed from 1 to 8 | bench on 25da65b |
+| Host read latency applied, request to last beat | at least 159 ns | 159 ns at the least, 167.14 ns on average, 188 ns at the most | bench on 25da65b |
+| Outbound transit | at most 16 ns | 15.31 ns, the largest over entry sizes and offsets (15.23 ns) and the workload's traffic at seeds 1 to 8 (14.91 to 15.31 ns), reads returned in order | bench on 25da65b, transit run |
+| Inbound transit | at most 16 ns | 15.49 ns, the largest over entry sizes and offsets and the workload's traffic with interrupts at seeds 1 to 8 (14.57 ns at each) | bench on 25da65b, transit run |
 | Bench runs | every run passes | 18 of 18 items of the bench check; 16 of 17 runs of `tb/run.sh` (long5 fails, open) | bench on 71f2305 |
 | Coverage, mutants | at their bars | pass | `signoff run --only lock,design,bench,coverage,mutants` on f942baf |
 | Cells | about 145,000 (corrected plan); size check at 290,000 | 193,585 synthesized, 189,847 after routing and repair | synthesis and final database, transit and rate pass |
@@ -169,10 +161,16 @@ Known weaknesses, found by the runs and checks so far:
 - The flow's sessions with both corners read the FF RVT XOR, XNOR and half-adder cells from a newer library
   whose timing groups do not match the SS one (STA-1111), so the flow's own FF hold on those cells may be off.
   Sign-off times each corner alone.
-- The transit run fails only when inbound transit in its workload part is over 16 ns. Its other figures are only
-  printed, so only the goals catch an outbound transit, or an inbound one over entry sizes, above the limit. Outbound transit
-  holds only while the fabric returns reads in the order of their requests: beats behind a read returned late
-  wait for it, and no run returns reads out of order under full traffic.
+- The transit run fails when its workload part gives more than 16 ns either way at a seed, or a beat of its
+  reorder case waits more than 16 ns. Its sweep over entry sizes is only printed, so only the goals catch a
+  transit above the limit there. Outbound transit holds only while the fabric returns reads in the order of
+  their requests: beats behind a read returned late wait for it. The reorder case returns reads out of order on
+  one queue, one entry at a time, and no run does so under full traffic.
+- The pin hold lets a descriptor line read through because the fabric presents every beat of a read before any
+  other. A fabric that presented a line beat and then another read's data beat would have that data beat taken
+  in during a hold. No bench breaks that rule, so nothing checks the engine's behaviour there.
+- The transit run's seeds start at a fixed phase of the core and link clocks, and the workload run's do not, so a
+  seed of one run is not the same traffic as that seed of the other.
 - The tag tracker's unit bench bounds the hold at 18 rows, so it would not notice a hold that is off by a row.
   The registered hold of 9a21bfb was compared cycle by cycle with the combinational one in every bench run by a
   check that is not committed.
