@@ -16,10 +16,12 @@ NUM_CORES=8 SIGNOFF_CORES=12`` at commit 62a2edf. Its verdict is SIGNOFF OPEN, w
 The block is not signed off, and the misses that you inherit are listed at
 the end of this guide.
 
-The block carries the RTL of main, so the block and the interface document
-describe the same RTL. Its descriptor line reads use tags 32 to 47, and it
-holds ``hst_rsp_ready`` low for data beats to bound outbound transit, as that
-document states.
+The layout figures are of the RTL of fbb12c4. Main's RTL (commit 25da65b)
+differs from it in two places that the interface document describes: the hold
+on data returns drops ``hst_rsp_ready`` at the pins, where fbb12c4 held beats
+inside after taking them in, and it lets a descriptor line read through a hold
+after one refused cycle. The misses at the end of this guide are those of
+main's RTL. Descriptor line reads use tags 32 to 47 in both.
 
 Placing the block
 -----------------
