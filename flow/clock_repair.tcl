@@ -147,6 +147,15 @@ proc repair_routed_clock_slew {corner target rounds} {
         dict set drivers [get_name [get_cells -of_objects $driver]] resize
       }
     }
+    if {![dict size $drivers]} {
+      puts "Routed clock round $round: $slow clock pins over $target ps at $corner"
+      return
+    }
+
+    # Edit inside the incremental route, so that the router sees each new twin and its net
+    # A twin made before -start_incremental is unknown to the router, which then crashed when
+    # legalization moved its cells (addDirtyNet, signal 11).
+    global_route -start_incremental
     set resized 0
     set split 0
     dict for {name mode} $drivers {
@@ -161,11 +170,10 @@ proc repair_routed_clock_slew {corner target rounds} {
     }
     puts "Routed clock round $round: $slow clock pins over $target ps at $corner,\
       $resized drivers upsized, $split split"
+    legalize
+    global_route -end_incremental
     if {$resized + $split == 0} {
       return
     }
-    global_route -start_incremental
-    legalize
-    global_route -end_incremental
   }
 }
