@@ -119,10 +119,11 @@ $(QDE_BUILD)/09_1_cts.odb: $(STAMPS)/cts.sum | $(QDE_BUILD)/08_place.odb
 route: $(QDE_BUILD)/09_3_route.odb
 
 $(STAMPS)/groute.sum: $(STAMPS)/cts.sum FORCE
-	$(call record_inputs,$< flow/global_route.tcl flow/load_split.tcl flow/clock_repair.tcl flow/clock_slew.tcl)
+	$(call record_inputs,$< flow/global_route.tcl flow/global_route_repair.tcl flow/load_split.tcl flow/clock_repair.tcl flow/clock_slew.tcl)
 
 $(QDE_BUILD)/09_2_groute.odb: $(STAMPS)/groute.sum | $(QDE_BUILD)/09_1_cts.odb
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/09_2_groute.log
+	$(OPENROAD) flow/global_route_repair.tcl 2>&1 | tee $(LOGS)/09_2_groute_repair.log
 
 $(STAMPS)/droute.sum: $(STAMPS)/groute.sum FORCE
 	$(call record_inputs,$< flow/detail_route.tcl)
