@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 copy=build/cut_check
 fault=tests/cases/cut_check/held_reset.patch
-seed=5
+seed=12
 message="queue [0-9]+ entry [0-9]+: [0-9]+ bytes written after entry [0-9]+ was cut at [0-9]+ bytes"
 
 # Copy the RTL and apply the fault to the copy
@@ -17,7 +17,7 @@ ln -s "$PWD/tb" "$copy/tb"
 ln -s "$PWD/models" "$copy/models"
 
 # Build the bench on the copy and run the link reset
-# The held word that the fault rewrites is present at the flush only at this seed of 1 to 12.
+# The held word that the fault rewrites is present at the flush at this seed, the first of 1 to 40 that has it.
 unset QDE_TB_FOLDER
 PLUSARGS="+seed=$seed" "$copy/tb/run.sh" reset_link
 status=$?

@@ -121,9 +121,11 @@ Known weaknesses, found by the runs and checks so far:
 - Clock-pin slew at TT is 55.5 ps at sign-off against the 60 ps limit, while global routing's estimate read
   46.0 ps. In the repair pass's second route the two were 50.4 and 48.1 ps, and in the release pass 58.7 and
   47.6 ps, so the estimate is not a safe guard.
-- Global routing's clock round (commit 7ef9f69) changed nothing in the transit and rate pass, so it has not been
-  seen to act. An earlier trial that made a twin of a clock driver at global routing crashed the router, and a
-  swap there left the parasitics estimator inconsistent (EST-0104). Where the round acts, it may stop the stage.
+- Global routing's clock round first acted in the pin hold pass (20 clock pins over 50 ps at TT, one leaf driver
+  split) and stopped the stage twice: the router crashed on the twin's net made before the incremental route,
+  and then timing repair stopped with EST-0104 on the database that the round had edited. The round now edits
+  inside the incremental route (commit a7d8df3), and timing repair runs in a new session that routes the
+  database again (commit 45ad23a), which costs one more global route.
 - Global routing repairs hold after its slew repair, so its delay cells get no slew repair there. One of them,
   on a 72 um wire to an input buffer, was 401.9 ps at FF until the ECO stage made it SL. The worst signal slew
   at sign-off is 316.3 ps at SS, on `input653/A`, 3.7 ps under the limit.
@@ -192,10 +194,11 @@ Known weaknesses, found by the runs and checks so far:
 - The reset_link run failed at seeds 3 and 4 once the return hold moved the link reset against inbound placement:
   the bench's model expected at most one cut entry per queue, where the engine had taken a second, empty entry
   ahead. The model now accepts later cut entries closed empty with RESET (passes at seeds 1 to 12). Its check
-  that such an entry holds no byte fails reset_link at seed 5 when the completion unit rewrites a held inbound
+  that such an entry holds no byte fails reset_link at seed 12 when the completion unit rewrites a held inbound
   status word as RESET at the link flush (`tb/test_cut_check.sh` applies that fault from `tests/cases/cut_check/`
-  to a copy of the RTL). Only seed 5 of 1 to 12 holds such a word at the flush, so a change that moves the link
-  reset's phase needs the seed chosen again. No fault in the drain's own flush handling was found that reaches
+  to a copy of the RTL). On the RTL of 25da65b seeds 12, 15, 23, 36, 38 and 40 of 1 to 40 hold such a word at
+  the flush, and on that of fbb12c4 only seed 5 of 1 to 12 did, so a change that moves the link reset's phase
+  needs the seed chosen again. No fault in the drain's own flush handling was found that reaches
   the check, because the drain holds no bytes of a later entry at the flush.
 - Run one seed a process, the workload gives 94.94% outbound at the lowest of seeds 1 to 8 on dd5e8df, against
   95.33% in the eight-seed run that the sign-off reads (see the weakness on seed phases below).
