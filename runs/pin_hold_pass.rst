@@ -202,10 +202,41 @@ The clock tree stage was not run again for the first of these changes, since
 calls: its input record was renewed by hand, so a clean build runs it again
 with the same result.
 
-LAYOUTRESULT
+The second session routed the database again, and its setup repair took core
+from -177.1 ps before repair (first session) to its 25 ps margin with 451
+resizes and 39 buffers. Hold repair inserted 1,024 buffers, and 39 more after
+the reroute. The stage's reports (``09_2_slack.txt``, ``09_2_clock_slew.rpt``
+and ``09_2_design.rpt``) read::
+
+   SS  core_clk  worst setup slack    -15.0 ps, TNS      -44.3 ps, worst hold slack    39.2 ps
+   SS  link_clk  worst setup slack     66.9 ps, TNS        0.0 ps, worst hold slack    33.9 ps
+   SS  fab_clk   worst setup slack    626.6 ps, TNS        0.0 ps, worst hold slack    41.0 ps
+   FF  core_clk  worst setup slack    252.7 ps, TNS        0.0 ps, worst hold slack    15.0 ps
+   Clock-pin slew at TT on 31827 pins: worst 51.8 ps, 0 over 60 ps, 0 over 54 ps
+   input379/A                            320.0  334.1  -14.1 (VIOLATED)
+   hold24707/Y                           320.0  333.3  -13.3 (VIOLATED)
+
+The first session's route had no overflow (M2 at 70.82%, M3 at 72.27%), and
+the second reported no congestion. The worst core path runs from the
+scheduler's ``store_queue`` to its ``note_index`` registers (-15.0 ps), and the
+next from the inbound drain into the inbound staging (-11.9 ps); neither
+passes the return port. The six slowest clock pins (51.8 ps) hang on the core
+PLL repeater's own net, which the round leaves alone. The two slew misses are
+an input buffer and a hold buffer that the hold repair placed after the slew
+repair, which the ECO stage's slew swap would take next. Against the transit
+and rate pass at global routing (-17.5 ps core setup, 46.0 ps clock pins),
+setup is 2.5 ps better and the clock pins 5.8 ps slower.
+
+Detailed routing was started at 02:32 and stopped unfinished, with no
+iteration complete, so this RTL has no routed database, no ECO and no
+sign-off. The last layout that finished is that of the transit and rate
+pass, recorded at commit 4b1ff53.
 
 Not done
 --------
+
+Detailed routing, the ECO, the final stage, ``make views`` and ``make signoff``
+of this RTL were not run to the end.
 
 The outbound rate with reads returned out of order, and at 60, 100 and
 150 cycles of latency over many seeds, was not measured here beyond the runs

@@ -259,6 +259,14 @@ global and detailed routing.
      - +4.5 (FF) after the ECO and at sign-off
      - 0 overflow; 0 after 6 iterations
      - 24,344
+   * - 25da65b (flow of 45ad23a, from an empty build folder)
+     - global routing; detailed routing stopped unfinished (``pin_hold_pass.rst``)
+     - 193,908
+     - -61.4 / +106.4 / +645.1 at placement; -24.2 / +110.7 / +641.4 after the tree; -15.0 / +66.9 / +626.6 at global routing
+     - -2463.6 at placement; -44.3 at global routing
+     - +15.0 (FF) at global routing
+     - 0 overflow; not routed
+     - 24,384
    * - 32b2928 (load split trial on the database of c4da332)
      - incremental detailed route of one split net, stopped in its first iteration in five routes as its memory grew about 2 GB a minute, and stopped on signal 11 before routing in a sixth (``split_trial.rst``)
      - 186,092
@@ -326,3 +334,5 @@ of the return hold are in ``outbound_window_trial.rst``.
 The hold on data returns and its trials are in ``outbound_transit_bound.rst``. The pass of the RTL of dd5e8df,
 whose two starts stopped at global routing, and the routed pass and sign-off of main's RTL of fbb12c4 are in
 ``transit_rate_pass.rst`` (picture ``qde_routed.png``, worst paths ``transit_rate_pass_worst_paths.txt``).
+The pin hold's two mends of the outbound path, their testbench cases and the holds tried, and the layout of
+its RTL through global routing with the clock round's two stops, are in ``pin_hold_pass.rst``.

@@ -12,8 +12,12 @@ synthesis and the project's own Tcl stages.
 
 ## Status
 
-Main is not signed off. Main's RTL is that of commit 25da65b, and its layout has not finished: no layout or
-sign-off figure of this README comes from it.
+Main is not signed off. Main's RTL is that of commit 25da65b. Its layout, from an empty build folder with the
+flow of commit 45ad23a (`runs/pin_hold_pass.rst`), reached global routing: core setup -15.0 ps at SS, hold
++15.0 ps at FF, no overflow, clock pins at most 51.8 ps at TT, and two signal pins over the 320 ps slew limit
+(334.1 and 333.3 ps), which the ECO stage's slew swap would take next. Detailed routing was started and stopped
+unfinished, so this RTL has no routed database and no sign-off, and no layout or sign-off figure in the table
+below comes from it.
 
 The last layout that went through sign-off is that of the transit and rate pass, of the RTL of fbb12c4, recorded
 at commit 4b1ff53 (`runs/transit_rate_pass.rst`, worst paths in `runs/transit_rate_pass_worst_paths.txt`):
@@ -75,9 +79,9 @@ What changed for the release pass, each for a cause that an earlier run showed:
 RTL freeze: the RTL was frozen at commit 75a0d89. Each later change has a reason from a report, a review or a failing
 test: commit 11447be stops holding a tag bit and a mask bit that only ever load a 1 (`runs/rtl_proof.rst`), and the
 rate redesign and its pipelining, ending at commit 0781aa4, answer the rate goals that the workload missed, and the
-repairs of dbc1dbf and dd5e8df answer cases at the ports that broke the interface's rules and the transit and rate
-goals. The bench rows of the table below come from main's RTL (the figures of dd5e8df are unchanged by its last
-two commits), and the layout rows from the sign-off run of the transit and rate pass. The frozen
+repairs of dbc1dbf, dd5e8df and 25da65b answer cases at the ports that broke the interface's rules and the transit
+and rate goals. The bench rows of the table below come from main's RTL (25da65b), and the layout rows from the
+sign-off run of the transit and rate pass (RTL of fbb12c4). The frozen
 outline is 170.10 x 255.15 um (43,401 um2), from 53% utilization of the frozen RTL's synthesis (specification,
 Floorplan); the cells of 0781aa4 fill 66.9% of its free rows.
 
